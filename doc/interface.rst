@@ -1,0 +1,630 @@
+.. ------------------------------------------------------------------
+.. interface.rst   Ports, registers, formats and ordering rules
+.. ------------------------------------------------------------------
+
+=====================================
+Fornacite-ACS interface specification
+=====================================
+
+Fornacite-ACS checks up to four flit-mode headers per cycle against the
+port's requester-ID context table and PASID-context table, rewrites the
+OHC-A PASID and privilege fields of headers that go upstream, and marks
+every header forward, redirect or block. This document gives everything
+that is visible at the ports of ``acs_top`` and of the lane partition
+``acs_lane``. Bit 0 is the least significant bit everywhere, and all
+numbers are hexadecimal where they carry the prefix ``0x``.
+
+1 Clocks and resets
+===================
+
+1.1 Clock and reset pins
+------------------------
+
+The design has one core clock and one test clock, as listed below.
+They are asynchronous to each other.
+
+==========  =========  ===================================================
+Pin         Direction  Function
+==========  =========  ===================================================
+``clk``     in         core clock, 888.8 ps in functional, capture and
+                       BIST modes, 10 ns in scan shift
+``rst_n``   in         core reset, active low, asserted asynchronously
+``tck``     in         test clock of the TAP, 20 ns
+``trst_n``  in         TAP reset, active low, asynchronous
+==========  =========  ===================================================
+
+1.2 Core reset
+--------------
+
+``rst_n`` is asserted asynchronously and released through a two-stage
+synchronizer followed by a reset pipeline of four ``clk`` stages. Every
+core register is reset synchronously from the end of that pipeline,
+so the core leaves reset six ``clk`` cycles after ``rst_n`` rises.
+
+The minimum assertion of ``rst_n`` is 8 cycles of ``clk`` with
+``clk`` running. A shorter pulse can be missed by the synchronizer.
+
+While the core is in reset and until ``table_init`` has written all
+twelve macros, ``in_ready`` and ``cfg_req_ready`` are low and
+``out_valid``, ``cfg_rsp_valid`` are low. Every egress port register is
+cleared by the reset whatever the level of ``out_ready``. The table
+initialization takes 256 cycles, so ``in_ready`` first rises 262 to 270
+cycles after ``rst_n`` rises. A transfer offered while ``in_ready`` is
+low is not taken and must be held by the sender.
+
+A core reset alone aborts a running BIST, clears every header, every
+configuration request and response in flight, and clears the port
+registers and status counters. The TAP is not affected: its instruction
+register and the MBIST run bit keep their values. A BIST run is not
+started by the end of a core reset, even with the run bit at 1; it
+needs a rising edge of the run bit seen after the reset ends.
+
+1.3 TAP reset
+-------------
+
+``trst_n`` resets the TAP controller to Test-Logic-Reset, loads IDCODE
+into the instruction register and clears the MBIST run bit. It acts
+asynchronously, with or without ``tck`` running. Its minimum assertion
+is 20 ns. A TAP reset alone clears the run bit, which aborts a running
+BIST in the core within four ``clk`` cycles. Headers and configuration
+traffic are not affected by a TAP reset unless a BIST run is aborted,
+in which case ``table_init`` runs again as after any BIST run.
+
+2 Header link
+=============
+
+2.1 Ports
+---------
+
+Headers arrive on the west edge and leave on the east edge. A transfer
+takes place in a cycle in which valid and ready are both high. The four
+slots of a cycle form one group. Slot ``i`` is processed by lane ``i``
+and leaves on slot ``i``.
+
+==================  =========  =====  ==========================================
+Port                Direction  Width  Function
+==================  =========  =====  ==========================================
+``in_valid``        in         4      slot ``i`` holds a header
+``in_ready``        out        1      the group is taken in this cycle
+``in_slot``         in         1024   slot ``i`` is bits ``256*i+255:256*i``
+``out_valid``       out        4      slot ``i`` holds a header
+``out_ready``       in         1      the receiver takes the group
+``out_slot``        out        1024   the header, rewritten where stated
+``out_action``      out        8      action of slot ``i``, bits ``2*i+1:2*i``
+``out_egress``      out        36     egress port mask of slot ``i``, bits
+                                      ``9*i+8:9*i``
+``out_reason``      out        16     reason code of slot ``i``, bits
+                                      ``4*i+3:4*i``
+==================  =========  =====  ==========================================
+
+``in_valid`` may have any pattern, including gaps between valid slots.
+A group with no valid slot is not a transfer and may be offered at any
+time. ``out_valid``, ``out_slot``, ``out_action``, ``out_egress`` and
+``out_reason`` are held while ``out_valid`` is nonzero and ``out_ready``
+is low. A group appears on the east port whatever the level of
+``out_ready``, so a receiver may wait for ``out_valid`` before raising
+``out_ready``. Fields of an invalid slot are 0.
+
+2.2 Latency and rate
+--------------------
+
+A header taken in cycle 0 leaves in cycle 12 when there is no bank
+conflict, no configuration traffic and ``out_ready`` is high: it is on
+the east port during cycle 12 and is taken at the end of that cycle.
+Headers leave in the order of their groups. Each slot leaves on the
+slot it entered, and every valid slot leaves with an action.
+
+A group whose bank reads hit distinct banks advances every cycle. A
+group in which ``m`` lookups read the same bank at different rows takes
+``m`` cycles in the arbiter and delays later groups by ``m - 1``
+cycles. Lookups of the same bank and the same row share one read.
+
+2.3 Slot format
+---------------
+
+A slot holds the header as eight 32-bit words. Word ``n`` is bits
+``32*n+31:32*n`` of the slot. The fields that the stage reads or writes
+are given below. All other bits pass through unchanged.
+
+=====  ========  ==================================================
+Word   Bits      Field
+=====  ========  ==================================================
+0      31:24     ``type``, header type (section 2.4)
+0      20:16     ``ohc``, OHC presence flags; bit 16 is OHC-A
+1      31:16     ``requester_id``
+2      31:16     ``completer_id`` (completions only)
+2      1:0       ``at``, address type, for types with a 32-bit address
+3      1:0       ``at``, address type, for types with a 64-bit address
+4      22        ``pv``, PASID valid (OHC-A)
+4      21        ``pmr``, privileged mode requested (OHC-A)
+4      20        ``er``, execute requested (OHC-A)
+4      19:0      ``pasid`` (OHC-A)
+7      3:0       ``dest``, egress port chosen by ingress routing, 0 to 8
+=====  ========  ==================================================
+
+A header carries a PASID when ``ohc`` bit 16 and ``pv`` are both 1.
+Word 4 is read only when ``ohc`` bit 16 is 1.
+
+2.4 Header classes
+------------------
+
+The stage sorts headers into four classes by ``type``, as listed below.
+Bit 5 of ``type`` selects the 64-bit address form, so the address type
+is in word 3, otherwise in word 2.
+
+=================  ==========  ==========================================
+``type``           Class       Checks
+=================  ==========  ==========================================
+0x01, 0x21         read        memory read
+0x40, 0x60         write       memory write
+0x4C, 0x6C         atomic      needs read and write permission
+0x0A, 0x4A         completion  completion without and with data
+any other value    other       no table lookup, forwarded to ``dest``
+=================  ==========  ==========================================
+
+Read, write and atomic headers are requests.
+
+2.5 Actions, egress mask and reason codes
+-----------------------------------------
+
+Each valid slot leaves with one of the actions below. ``out_egress``
+is a one-hot mask of the port that the header is sent to: ``dest`` for
+forward, the upstream port register for redirect, and 0 for block.
+
+======  ==========
+Value   Action
+======  ==========
+0       no header
+1       forward
+2       redirect
+3       block
+======  ==========
+
+The reason code is 0 for forward and redirect. A blocked header carries
+the code of the first failing check in the order of section 3.1.
+
+=====  =======================  ===============================================
+Code   Name                     Cause
+=====  =======================  ===============================================
+1      ``RID_RANGE``            lookup ID below the RID base or more than 255
+                                above it; the RID table is not read
+2      ``RID_ECC``              uncorrectable error in the RID entry
+3      ``RID_INVALID``          RID entry not valid
+4      ``SOURCE_BUS``           source validation: requester bus outside the
+                                secondary to subordinate range
+5      ``AT_RESERVED``          address type 3
+6      ``TRANSLATED``           translated address with translation blocking
+7      ``PASID_OFF``            PASID present and PASID not enabled
+8      ``PASID_LIMIT``          PASID above the entry's limit
+9      ``CONTEXT_RANGE``        context address of ``NUM_BANKS`` x 256 or
+                                more; no bank is read
+10     ``CONTEXT_ECC``          uncorrectable error in the bank entry
+11     ``CONTEXT_INVALID``      bank entry not valid
+12     ``DOMAIN``               bank entry domain differs from the RID entry's
+13     ``PERMISSION``           read, write or execute not permitted
+14     ``EGRESS``               egress control: ``dest`` not in the egress mask
+15     ``LOOPBACK``             ``dest`` is the ingress port and upstream
+                                forwarding is off
+=====  =======================  ===============================================
+
+3 Access check
+==============
+
+3.1 Requests
+------------
+
+For a request, the lookup ID is ``requester_id``. The index into the
+RID table is ``requester_id - rid_base``, formed as a signed 17-bit
+difference. The context address is ``context_base + pasid`` for a
+header that carries a PASID and ``context_base`` otherwise. The bank is
+the context address modulo ``NUM_BANKS`` and the row is the context
+address divided by ``NUM_BANKS``. The checks below are made in this
+order, and the first that fails blocks the header with its code.
+
+#. Index below 0 or above 255: ``RID_RANGE``.
+#. RID entry uncorrectable: ``RID_ECC``.
+#. RID entry ``valid`` is 0: ``RID_INVALID``.
+#. ``sv`` is 1 and ``requester_id[15:8]`` is below ``secondary_bus`` or
+   above ``subordinate_bus``: ``SOURCE_BUS``.
+#. ``at`` is 3: ``AT_RESERVED``.
+#. ``at`` is 2 and ``tb`` is 1: ``TRANSLATED``.
+#. PASID present and ``pasid_enable`` is 0: ``PASID_OFF``.
+#. PASID present and ``pasid`` above ``pasid_limit``: ``PASID_LIMIT``.
+#. Context address at or above ``NUM_BANKS`` x 256: ``CONTEXT_RANGE``.
+#. Bank entry uncorrectable: ``CONTEXT_ECC``.
+#. Bank entry ``valid`` is 0: ``CONTEXT_INVALID``.
+#. Bank entry ``domain`` differs from RID entry ``domain``: ``DOMAIN``.
+#. Read or atomic without ``read``, write or atomic without ``write``,
+   or ``er`` with PASID present and without ``execute``: ``PERMISSION``.
+#. Routing, in this order:
+
+   * ``dest`` equals ``upstream_port``: forward.
+   * ``dest`` equals ``own_port``: redirect if ``uf`` is 1, else block
+     with ``LOOPBACK``.
+   * ``ec`` is 1 and bit ``dest`` of ``egress_mask`` is 0: block with
+     ``EGRESS``.
+   * ``at`` is 2 and ``dt`` is 1: forward.
+   * ``rr`` is 1: redirect.
+   * Otherwise forward.
+
+A ``dest`` above 8 is taken as a peer port that no egress mask holds.
+
+3.2 Completions
+---------------
+
+A completion is routed by its requester ID, which names its
+destination, so it is looked up by ``completer_id``. Source validation,
+address type, PASID and bank checks do not apply, and no bank is read.
+Checks 1 to 3 of section 3.1 are made with the completer ID. Routing
+is then: ``dest`` equal to ``upstream_port`` forwards; a completion to
+any other port is redirected if ``cr`` is 1 and forwarded otherwise.
+
+3.3 Other headers
+-----------------
+
+A header of class other is forwarded to ``dest`` with reason 0. Neither
+table is read.
+
+3.4 Rewrite
+-----------
+
+A request whose action is forward to ``upstream_port`` or redirect,
+and which carries a PASID, is rewritten as follows. All other headers
+leave exactly as they entered.
+
+* ``pasid`` is replaced by the bank entry's ``host_pasid``.
+* ``pmr`` is cleared when the bank entry's ``privileged`` is 0.
+
+4 Tables
+========
+
+4.1 Storage and protection
+--------------------------
+
+Every table entry is stored as a 64-bit word with a (64,57) SEC-DED
+code. Bit ``k`` of the stored word is position ``k`` of the code.
+Position 0 is the overall parity, positions 1, 2, 4, 8, 16 and 32 are
+the Hamming check bits, and the 57 data bits fill the other positions
+in ascending order, data bit 0 at position 3. Check bit ``2^j`` is the
+even parity of every position from 1 to 63 whose index has bit ``j``
+set. The overall parity makes the whole word even.
+
+On a read, the syndrome is the 6-bit index of the position in error.
+With odd overall parity the error at the syndrome is corrected (a
+syndrome of 0 names the parity bit). With even parity and a nonzero
+syndrome the entry is uncorrectable. The all-zero word is a valid entry
+with ``valid`` 0.
+
+4.2 RID context entry
+---------------------
+
+Each lane holds a replica of the 256-entry RID context table. The data
+bits of an entry are listed below.
+
+=======  ==================  ============================================
+Bits     Field               Meaning
+=======  ==================  ============================================
+0        ``valid``           entry in use
+1        ``sv``              source validation
+2        ``tb``              translation blocking
+3        ``rr``              peer-to-peer request redirect
+4        ``cr``              peer-to-peer completion redirect
+5        ``uf``              upstream forwarding
+6        ``ec``              egress control
+7        ``dt``              direct translated peer-to-peer
+8        ``pasid_enable``    PASID-tagged requests allowed
+28:9     ``pasid_limit``     largest PASID allowed
+40:29    ``context_base``    first context address of the requester
+56:41    ``domain``          protection domain
+=======  ==================  ============================================
+
+4.3 PASID-context entry
+-----------------------
+
+The PASID-context table holds ``NUM_BANKS`` x 256 entries, spread over
+``NUM_BANKS`` banks at the top (``NUM_BANKS`` is 8). The data bits of
+an entry are listed below. Bits 56:50 are stored and returned but not
+interpreted.
+
+=======  ==================  ============================================
+Bits     Field               Meaning
+=======  ==================  ============================================
+0        ``valid``           entry in use
+20:1     ``host_pasid``      PASID used upstream
+21       ``read``            read permitted
+22       ``write``           write permitted
+23       ``execute``         execute permitted
+24       ``privileged``      privileged mode permitted
+33:25    ``egress_mask``     egress ports allowed, bit ``n`` for port ``n``
+49:34    ``domain``          protection domain
+56:50    reserved            stored only
+=======  ==================  ============================================
+
+5 Configuration link
+====================
+
+5.1 Ports
+---------
+
+The configuration link is on the south edge. A beat moves in a cycle in
+which valid and ready are both high.
+
+=================  =========  =====  ======================================
+Port               Direction  Width  Function
+=================  =========  =====  ======================================
+``cfg_req_valid``  in         1      request beat valid
+``cfg_req_ready``  out        1      request beat taken
+``cfg_req_data``   in         64     request beat
+``cfg_rsp_valid``  out        1      response beat valid
+``cfg_rsp_ready``  in         1      response beat taken
+``cfg_rsp_data``   out        64     response beat
+=================  =========  =====  ======================================
+
+5.2 Request packets
+-------------------
+
+A request is one command beat, followed by one data beat for a write.
+The command beat holds the fields below. Bits not listed are ignored.
+
+=======  ===========  ======================================================
+Bits     Field        Meaning
+=======  ===========  ======================================================
+63:60    ``opcode``   1 read, 2 write, 3 raw write; others are refused
+59:56    ``target``   0 port registers, 1 RID table, 2 PASID-context table,
+                      3 lane status
+51:48    ``tag``      returned in the response
+11:0     ``index``    register, entry or counter, per target (section 5.4)
+=======  ===========  ======================================================
+
+A write's data beat holds the 57 data bits in bits 56:0, and the
+check bits are computed on the way in. A raw write's data beat is the
+whole 64-bit stored word, written without change, so that single and
+double errors can be placed in an entry. A raw write to port
+registers or lane status is handled as a write.
+
+5.3 Responses
+-------------
+
+Every request gets exactly one response beat, in request order. A
+request is taken only when the previous response has been taken.
+
+=======  ===========  ======================================================
+Bits     Field        Meaning
+=======  ===========  ======================================================
+63:62    ``status``   0 done, 1 corrected error, 2 uncorrectable error,
+                      3 refused (unknown opcode, target or index)
+61:58    ``tag``      the request's tag
+57       ``write``    1 for a write or raw write
+56:0     ``data``     read data, corrected where possible; 0 for writes
+                      and refused requests
+=======  ===========  ======================================================
+
+5.4 Targets
+-----------
+
+The table below gives the index of each target.
+
+========================  ==============================================
+Target                    Index
+========================  ==============================================
+0 port registers          0 ``PORT_CFG``, 1 ``PORT_ID`` (read only)
+1 RID table               bits 7:0 entry; bits 9:8 the replica read;
+                          a write goes to all four replicas
+2 PASID-context table     bits 10:0 context address
+3 lane status             bits 3:2 lane, bits 1:0 counter (section 5.6);
+                          a write clears every counter of the lane
+========================  ==============================================
+
+An index outside these ranges is refused with status 3 and no access.
+
+5.5 Port registers
+------------------
+
+The port registers are reset to 0. ``PORT_CFG`` holds the fields below.
+
+=======  ====================  ==============================================
+Bits     Field                 Meaning
+=======  ====================  ==============================================
+15:0     ``rid_base``          requester ID of RID table entry 0
+23:16    ``secondary_bus``     lowest bus number below the port
+31:24    ``subordinate_bus``   highest bus number below the port
+35:32    ``own_port``          this port's number, 0 to 8
+39:36    ``upstream_port``     the switch's upstream port number, 0 to 8
+=======  ====================  ==============================================
+
+``PORT_ID`` reads ``NUM_BANKS`` in bits 3:0 and 0xAC5 in bits 19:8.
+
+5.6 Lane status
+---------------
+
+Each lane counts the headers that it has sent with each action, and
+captures the first header it blocked after the last clear. Counters
+are 32 bits wide and stop at their largest value.
+
+=======  ======================================================
+Counter  Content
+=======  ======================================================
+0        headers forwarded
+1        headers redirected
+2        headers blocked
+3        first blocked header: bit 31 captured, bits 19:16 reason,
+         bits 15:0 lookup ID
+=======  ======================================================
+
+5.7 Ordering of configuration and headers
+-----------------------------------------
+
+Every configuration access travels as a maintenance slot, a group with
+no header that the top inserts at the ingress by holding ``in_ready``
+low for one cycle. The slot passes the RID tables at stage 3 and the
+banks at stage 8, so it never meets a header's lookup on a macro.
+Seen from the ports, the rules are these.
+
+* A header taken before the first beat of a write sees the old entry.
+* A header taken after the write's response has been delivered sees the
+  new entry.
+* For a header taken in between, the order is free: it sees either the
+  old or the new entry, never a mixture.
+* Reads follow the same rule against earlier writes on the link: a
+  read returns the value of every earlier write.
+
+Status counters include every header that left the east port before
+the read's command beat was taken, and may include later ones.
+
+6 Places where requests meet
+============================
+
+The table below gives the outcome wherever two requests can meet on
+one address or resource.
+
+=========================================  ==================================
+Case                                       Outcome
+=========================================  ==================================
+Two lanes of one group, same bank, rows    the group takes one more cycle
+differ                                     per extra row; round robin over
+                                           lanes picks the order of reads,
+                                           which is not visible
+Two lanes of one group, same bank and row  one read serves both, no delay
+A maintenance slot and a header            ordered as section 5.7
+A configuration read and write of one      served in request order
+entry
+BIST and traffic                           BIST waits until every taken
+                                           group and maintenance slot has
+                                           passed its table reads; headers
+                                           already in the back stages leave
+                                           normally. ``in_ready`` and
+                                           ``cfg_req_ready`` stay low during
+                                           BIST and the table initialization
+                                           that follows it
+Two writes to one RID entry                the later write wins in all four
+                                           replicas
+=========================================  ==================================
+
+7 Test access
+=============
+
+7.1 Ports
+---------
+
+=============  =========  =====  ==========================================
+Port           Direction  Width  Function
+=============  =========  =====  ==========================================
+``tap_tms``    in         1      IEEE 1149.1 TMS, sampled on rising ``tck``
+``tap_tdi``    in         1      IEEE 1149.1 TDI, sampled on rising ``tck``
+``tap_tdo``    out        1      IEEE 1149.1 TDO, changes on falling
+                                 ``tck``; 0 outside Shift-IR and Shift-DR
+``scan_in``    in         16     scan chain inputs
+``scan_out``   out        16     scan chain outputs
+``scan_en``    in         1      scan shift enable
+``scan_mode``  in         1      test mode: clock gates open, resets from
+                                 the pins
+=============  =========  =====  ==========================================
+
+In functional use ``scan_en`` and ``scan_mode`` are 0 and ``scan_in``
+is ignored. ``scan_out`` is 0 in the RTL and carries the chains after
+scan insertion.
+
+7.2 TAP instructions
+--------------------
+
+The instruction register is 4 bits wide and captures ``0b0001`` in
+Capture-IR. The instructions are given below. Every code not listed
+selects BYPASS.
+
+=====  =================  =======  ===========================================
+Code   Instruction        DR bits  Data register
+=====  =================  =======  ===========================================
+0x1    ``IDCODE``         32       0x0AC50001 (read only)
+0x8    ``MBIST_CTRL``     1        run bit; a rise starts March C-, a fall
+                                   aborts it
+0x9    ``MBIST_STATUS``   110      results (read only, section 7.3)
+0xF    ``BYPASS``         1        bypass
+=====  =================  =======  ===========================================
+
+Data registers shift least significant bit first. ``MBIST_CTRL``
+captures the run bit in Capture-DR and takes the shifted value in
+Update-DR. ``trst_n`` selects ``IDCODE``.
+
+7.3 Memory BIST
+---------------
+
+A rise of the run bit, seen by the core after its own reset has ended
+and after ``table_init`` has finished, starts March C- on all twelve
+macros in parallel, once every header and maintenance slot taken has
+passed its table reads. The run takes 2,560 cycles plus its latency.
+``table_init`` then writes every entry to zero again, after which
+``in_ready`` and ``cfg_req_ready`` rise. Table contents are lost.
+
+The macros are numbered as follows: 0 to 3 are the RID tables of lanes
+0 to 3, and 4 to 11 are banks 0 to 7. ``MBIST_STATUS`` holds the fields
+below. They read 0 while the core is in reset and while a run is in
+progress, except ``busy``.
+
+========  ===========  ====================================================
+Bits      Field        Meaning
+========  ===========  ====================================================
+0         ``done``     the last run completed
+1         ``busy``     a run is in progress
+13:2      ``fail``     bit ``2+n``: macro ``n`` failed
+109:14    ``address``  bits ``14+8*n+7:14+8*n``: first failing address of
+                       macro ``n``
+========  ===========  ====================================================
+
+8 Lane partition ports
+======================
+
+``acs_lane`` is hardened once and placed four times. Its ports are
+given below. Every input but the holds and ``hdr_out_ready`` is
+registered at the lane's edge, and every output comes from a register.
+
+=====================  =========  =====  ======================================
+Port                   Direction  Width  Function
+=====================  =========  =====  ======================================
+``clk``                in         1      core clock
+``rst_n``              in         1      synchronized core reset, active low
+``hdr_in_valid``       in         1      header valid, from ``in_valid[i]``
+``hdr_in_slot``        in         256    header, from ``in_slot``
+``hdr_out_valid``      out        1      port register valid
+``hdr_out_slot``       out        256    port register header
+``hdr_out_action``     out        2      action
+``hdr_out_egress``     out        9      egress mask
+``hdr_out_reason``     out        4      reason code
+``hdr_out_ready``      in         1      load enable of the port register
+``bank_req_valid``     out        1      the lane's slot of a group holds a
+                                         header
+``bank_req_read``      out        1      the header needs a bank read
+``bank_req_addr``      out        11     context address
+``bank_req_maint``     out        1      the group is a maintenance slot
+``bank_rsp_valid``     in         1      the header's group is released
+``bank_rsp_data``      in         64     stored bank word
+``front_hold``         in         1      stages 1 to 6 hold
+``back_hold``          in         1      stages 9 to 11 hold
+``maint_valid``        in         1      maintenance slot enters stage 1
+``maint_op``           in         2      1 read, 2 write, 3 raw write
+``maint_target``       in         2      1 RID table, 3 lane status
+``maint_index``        in         8      entry, or counter in bits 1:0
+``maint_data``         in         64     write data
+``maint_rsp_valid``    out        1      RID or status read data valid
+``maint_rsp_data``     out        64     read data, corrected
+``maint_rsp_status``   out        2      0 done, 1 corrected, 2 uncorrectable
+``bist_en``            in         1      BIST owns the RID table
+``bist_we``            in         1      BIST write
+``bist_addr``          in         8      BIST address
+``bist_data``          in         1      BIST background, copied to all bits
+``bist_fail``          out        1      a read two cycles earlier mismatched
+``scan_in``            in         4      scan chain inputs
+``scan_out``           out        4      scan chain outputs
+``scan_en``            in         1      scan shift enable
+``scan_mode``          in         1      test mode
+=====================  =========  =====  ======================================
+
+The holds are registers at the top. ``front_hold`` is high in a cycle
+when the skid in front of the top's request register holds a group,
+and the lane then neither launches a bank request nor moves stages 1 to
+6. The lane's bank request register is sampled by the top in every
+cycle in which ``front_hold`` is low. ``back_hold`` is high in a cycle
+after a valid group on the east port was refused, and the lane then
+keeps stages 9 to 11. ``hdr_out_ready`` is ``out_ready`` or an empty
+east port, the same for all four lanes, and enables the port register
+directly. ``bank_rsp_valid`` pops the oldest header of the payload
+queue into stage 9, with ``bank_rsp_data`` as its bank entry.

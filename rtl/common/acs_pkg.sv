@@ -1,0 +1,121 @@
+// ------------------------------------------------------------------
+// acs_pkg.sv   Shared sizes, field positions and codes
+// ------------------------------------------------------------------
+
+package acs_pkg;
+
+  // ---- sizes ---------------------------------------------------------
+
+  localparam int NUM_LANES     = 4;
+  localparam int NUM_BANKS     = 8;
+  localparam int BANK_BITS     = 3;
+  localparam int ROW_BITS      = 8;
+  localparam int CTX_ADDR_BITS = 11;
+  localparam int SLOT_BITS     = 256;
+  localparam int WORD_BITS     = 64;
+  localparam int DATA_BITS     = 57;
+  localparam int PORT_BITS     = 9;
+  localparam int NUM_MACROS    = NUM_LANES + NUM_BANKS;
+
+  // ---- actions -------------------------------------------------------
+
+  localparam logic [1:0] ACT_NONE     = 2'd0;
+  localparam logic [1:0] ACT_FORWARD  = 2'd1;
+  localparam logic [1:0] ACT_REDIRECT = 2'd2;
+  localparam logic [1:0] ACT_BLOCK    = 2'd3;
+
+  // ---- reason codes --------------------------------------------------
+
+  localparam logic [3:0] RSN_NONE            = 4'd0;
+  localparam logic [3:0] RSN_RID_RANGE       = 4'd1;
+  localparam logic [3:0] RSN_RID_ECC         = 4'd2;
+  localparam logic [3:0] RSN_RID_INVALID     = 4'd3;
+  localparam logic [3:0] RSN_SOURCE_BUS      = 4'd4;
+  localparam logic [3:0] RSN_AT_RESERVED     = 4'd5;
+  localparam logic [3:0] RSN_TRANSLATED      = 4'd6;
+  localparam logic [3:0] RSN_PASID_OFF       = 4'd7;
+  localparam logic [3:0] RSN_PASID_LIMIT     = 4'd8;
+  localparam logic [3:0] RSN_CONTEXT_RANGE   = 4'd9;
+  localparam logic [3:0] RSN_CONTEXT_ECC     = 4'd10;
+  localparam logic [3:0] RSN_CONTEXT_INVALID = 4'd11;
+  localparam logic [3:0] RSN_DOMAIN          = 4'd12;
+  localparam logic [3:0] RSN_PERMISSION      = 4'd13;
+  localparam logic [3:0] RSN_EGRESS          = 4'd14;
+  localparam logic [3:0] RSN_LOOPBACK        = 4'd15;
+
+  // ---- header classes ------------------------------------------------
+
+  localparam logic [1:0] CLS_OTHER      = 2'd0;
+  localparam logic [1:0] CLS_READ       = 2'd1;
+  localparam logic [1:0] CLS_WRITE      = 2'd2;
+  localparam logic [1:0] CLS_ATOMIC     = 2'd3;
+
+  // ---- maintenance operations and targets ----------------------------
+
+  localparam logic [1:0] MOP_READ       = 2'd1;
+  localparam logic [1:0] MOP_WRITE      = 2'd2;
+  localparam logic [1:0] MOP_RAW_WRITE  = 2'd3;
+
+  localparam logic [1:0] TGT_PORT       = 2'd0;
+  localparam logic [1:0] TGT_RID        = 2'd1;
+  localparam logic [1:0] TGT_CONTEXT    = 2'd2;
+  localparam logic [1:0] TGT_STATUS     = 2'd3;
+
+  // ---- RID context entry ---------------------------------------------
+
+  localparam int RID_VALID        = 0;
+  localparam int RID_SV           = 1;
+  localparam int RID_TB           = 2;
+  localparam int RID_RR           = 3;
+  localparam int RID_CR           = 4;
+  localparam int RID_UF           = 5;
+  localparam int RID_EC           = 6;
+  localparam int RID_DT           = 7;
+  localparam int RID_PASID_EN     = 8;
+  localparam int RID_LIMIT_LSB    = 9;
+  localparam int RID_BASE_LSB     = 29;
+  localparam int RID_DOMAIN_LSB   = 41;
+
+  // ---- PASID-context entry -------------------------------------------
+
+  localparam int CTX_VALID        = 0;
+  localparam int CTX_HOST_LSB     = 1;
+  localparam int CTX_READ         = 21;
+  localparam int CTX_WRITE        = 22;
+  localparam int CTX_EXECUTE      = 23;
+  localparam int CTX_PRIVILEGED   = 24;
+  localparam int CTX_EGRESS_LSB   = 25;
+  localparam int CTX_DOMAIN_LSB   = 34;
+
+  // ---- identification ------------------------------------------------
+
+  localparam logic [31:0] IDCODE  = 32'h0AC5_0001;
+
+  // ---- SEC-DED (64,57) encode ----------------------------------------
+
+  // Data bits fill the code positions that are not powers of two, in
+  // ascending order; position 0 holds the overall parity.
+  function automatic logic [WORD_BITS-1:0] secded_encode(input logic [DATA_BITS-1:0] data);
+    logic [WORD_BITS-1:0] word;
+    int unsigned          next;
+    word = '0;
+    next = 0;
+    for (int unsigned pos = 3; pos < WORD_BITS; pos++) begin
+      if ((pos & (pos - 1)) != 0) begin
+        word[pos] = data[next];
+        next++;
+      end
+    end
+    for (int unsigned bit_index = 0; bit_index < 6; bit_index++) begin
+      logic parity;
+      parity = 1'b0;
+      for (int unsigned pos = 1; pos < WORD_BITS; pos++) begin
+        if (((pos >> bit_index) & 1) != 0) parity ^= word[pos];
+      end
+      word[1 << bit_index] = parity;
+    end
+    word[0] = ^word[WORD_BITS-1:1];
+    return word;
+  endfunction
+
+endpackage
