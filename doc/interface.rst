@@ -42,7 +42,13 @@ core register is reset synchronously from the end of that pipeline,
 so the core leaves reset six ``clk`` cycles after ``rst_n`` rises.
 
 The minimum assertion of ``rst_n`` is 8 cycles of ``clk`` with
-``clk`` running. A shorter pulse can be missed by the synchronizer.
+``clk`` running. That lets the assertion pass the reset pipeline and
+hold every synchronous reset for at least four cycles.
+
+``in_ready``, ``cfg_req_ready``, ``out_valid`` and ``cfg_rsp_valid``
+fall as soon as ``rst_n`` is asserted, without waiting for the reset
+pipeline, so no transfer takes place in any cycle in which ``rst_n`` is
+low. Headers and configuration requests taken before that are lost.
 
 While the core is in reset and until ``table_init`` has written all
 twelve macros, ``in_ready`` and ``cfg_req_ready`` are low and
@@ -468,6 +474,12 @@ Seen from the ports, the rules are these.
 * Reads follow the same rule against earlier writes on the link: a
   read returns the value of every earlier write.
 
+A write of ``PORT_CFG`` is not carried by a maintenance slot. The top
+holds ``in_ready`` low until every header taken before the write has
+left the east port, then writes the register, so every header sees one
+consistent set of port register values: the old set if it was taken
+before the command beat, the new set if taken after the response.
+
 Status counters include every header that left the east port before
 the read's command beat was taken, and may include later ones.
 
@@ -515,9 +527,11 @@ Port           Direction  Width  Function
                                  ``tck``; 0 outside Shift-IR and Shift-DR
 ``scan_in``    in         16     scan chain inputs
 ``scan_out``   out        16     scan chain outputs
-``scan_en``    in         1      scan shift enable
-``scan_mode``  in         1      test mode: clock gates open, resets from
-                                 the pins
+``scan_en``    in         1      scan shift enable; also opens every
+                                 clock gate
+``scan_mode``  in         1      test mode: the core reset comes from
+                                 ``rst_n`` directly, bypassing the
+                                 synchronizer and the reset pipeline
 =============  =========  =====  ==========================================
 
 In functional use ``scan_en`` and ``scan_mode`` are 0 and ``scan_in``

@@ -1,0 +1,196 @@
+.. ------------------------------------------------------------------
+.. design_review.rst   Findings against the architecture and fixes
+.. ------------------------------------------------------------------
+
+===========================
+Fornacite-ACS design review
+===========================
+
+1 Findings
+==========
+
+The architecture in the Fornacite-ACS specification was checked by
+working concrete cases through it, from the traffic and conflict
+patterns to the floorplan sizes and the reset and test modes. Rows R1
+to R9 were found before design work began, and rows C1 to C5 on a
+second reading. Every fix is in the specification or the interface
+specification.
+
+A finding is rated high when it gives a wrong action, loses, repeats
+or hangs a header, corrupts a table or misses a target. It is rated
+medium when function is intact but a test, a sign-off step or a
+floorplan margin fails. Bench runs are named by the plusarg that
+selects them, and a run marked planned does not exist yet.
+
+The findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 35 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - Group A has a two-way bank conflict and groups B and C have none.
+       The front hold was registered from "conflict or skid full", so it
+       stayed up a second cycle while B sat in the skid. Every conflict
+       cost one cycle too many (1.8 to 2.0 headers per cycle with eight
+       banks), and a header line of fixed delay paired A's header with
+       B's bank entry.
+     - high
+     - The front hold is the register of "the skid holds a group after
+       this edge" alone, so a group with largest bank load m holds the
+       lanes m - 1 cycles. Headers wait in the payload queue and meet
+       their bank entries by order (specification, sections 4.1 and 4.2).
+     - ``conflicts``, in which one two-way conflict before clean
+       groups costs exactly one cycle and a three-way conflict two.
+       ``workload``, at least 2.4 headers per cycle. Both planned.
+   * - R2
+     - ``out_ready`` is low for one cycle. With a registered
+       ``out_ready`` the lanes learn of the refusal a cycle late, the
+       east port register loads the next group, and the refused group
+       is lost or leaves out of order.
+     - high
+     - The port registers load on ``hdr_out_ready``, made from the
+       ``out_ready`` pin without a register. The registered back hold
+       stops the earlier stages, and the second egress entry takes the
+       group already moving. The path is budgeted in the specification,
+       section 12.
+     - ``backpressure``, with holds that start and end at every cycle
+       offset and single-cycle ``out_ready`` pulses. Planned.
+   * - R3
+     - Conflict-free traffic, ``out_ready`` falls in cycle t. The
+       arbiter still granted group G in cycle t, and G was released in
+       cycle t + 1 onto held lanes, overwriting the group before it.
+     - high
+     - The back hold reaches the lanes, the arbiter and the release in
+       ``return_xbar`` in the same cycle. A group whose reads are under
+       way waits in the holding registers.
+     - ``backpressure``, with the model checking that no header or
+       entry is lost or repeated. Planned.
+   * - R4
+     - A bank write in the cycle in which the arbiter grants a lane
+       read of the same bank. A RID access in a held cycle replaces
+       lookup data still on the macro output.
+     - high
+     - Every table access rides a maintenance slot, which acts on the
+       RID replicas at stage 3 and on the banks at stage 8. The register
+       behind every macro loads in the cycle after each read, whatever
+       the holds. A fifth requester at the banks was not chosen, because
+       the slot orders accesses against headers exactly and adds no
+       input to the bank grant path.
+     - ``config``, with reads and writes of the RID table and of each
+       bank at every cycle offset from a held lookup and during
+       back-pressure. Planned.
+   * - R5
+     - Secondary bus 0x20, subordinate bus 0x23, RID base 0x2000,
+       requester 0x2105. The bus check passes, and the 8-bit index 0x05
+       reads the entry of 0x2005, so the header is forwarded with
+       another function's host PASID. Context addresses of
+       ``NUM_BANKS`` x 256 or more wrapped the same way.
+     - high
+     - The RID index is formed wide, and an index outside 0 to 255
+       blocks with ``RID_RANGE``. A context address of ``NUM_BANKS`` x
+       256 or more blocks with ``CONTEXT_RANGE``.
+     - ``checks``, with RID base minus 1, base, base + 255 and
+       base + 256, PASID at its limit and one above, and the last
+       context address and one past it. Planned.
+   * - R6
+     - After one BIST run, ``rst_n`` alone cleared the core's copy of a
+       start toggle while the TAP kept it at 1, and BIST started during
+       ``table_init`` and then under traffic. A ``trst_n`` pulse alone
+       did the same from the other side.
+     - high
+     - Start and done cross as levels. ``trst_n`` clears the run bit,
+       the core-side synchronizer has no reset, and a run starts only on
+       a rise seen after the core reset has ended. Done reads 0 in
+       reset. BIST starts after ``table_init``, which runs again after
+       the run.
+     - ``resets`` and ``reset_timing``, with each reset alone in every
+       cycle of a start and of a done, at the minimum length.
+       ``bist``. Planned.
+   * - R7
+     - The board holds ``trst_n`` low with ``tck`` stopped at power-up.
+       A synchronously reset TAP keeps a state such as Shift-DR, and the
+       usual TMS sequence then passes Update-DR and writes
+       ``MBIST_CTRL``. Chains holding ``tck`` flops also fail in shift.
+     - medium
+     - ``tap_ctrl`` and the ``tck`` side of the crossing use non-scan
+       flops reset asynchronously by ``trst_n``. They stay out of the
+       16 chains and are listed in the scan map.
+     - ``tap``, with ``trst_n`` asserted while ``tck`` is stopped and
+       then a TMS sequence from Test-Logic-Reset. Scan shift simulation
+       on every chain. Both planned.
+   * - R8
+     - Eight macros and four 8 um channels need 166 um of a 170 um die,
+       leaving 2 um at each edge where 3 um were reserved for port
+       buffers. Nine banks need 183 um and twelve 249 um, which breaks
+       the outline's ratio.
+     - medium
+     - The die is 176 um wide. A narrower lane or more than eight banks
+       puts the banks in two rows. ``NUM_BANKS`` moves from 8 only if
+       that brings the placed cell count within 10% of 114,000. ``clk``
+       and ``rst_n`` sit beside the bank strip's logic rows.
+     - Floorplan check script (edges, channels, macro orientation),
+       after the floorplan is recomputed from the first synthesis.
+       Planned.
+   * - R9
+     - ``SDFHx1`` is 0.3645 um2 against 0.2916 um2 for ``DFFHQNx1``.
+       With at least 3,584 header flops in a lane, the scan swap adds
+       261 um2 and raises the lane from 56% to over 60% before lockup
+       latches, clock buffers and hold buffers.
+     - medium
+     - Lane area is sized from the netlist after scan insertion, with
+       every flop at the ``SDFHx1`` size and allowances for the rest
+       (specification, section 8.2).
+     - Utilization report of each partition after placement and after
+       routing. Planned.
+   * - C1
+     - The receiver waits for ``out_valid`` before raising
+       ``out_ready``. ``out_ready`` alone gated the port register and
+       the back hold was registered from ``out_ready`` low, so the
+       first group never reached the empty port and every stage froze.
+     - high
+     - The port register loads when ``out_ready`` is high or no slot of
+       the group in it is valid (one group-wide signal,
+       ``hdr_out_ready``). The back hold rises only when a valid group
+       is refused.
+     - ``backpressure``, with a receiver that waits for ``out_valid``.
+       Planned.
+   * - C2
+     - Completions were source-validated by their requester ID, which
+       names the destination, and were blocked.
+     - high
+     - Completions are looked up by completer ID, exempt from source
+       validation and from the PASID and bank checks, and routed by
+       ``cr``.
+     - ``checks``. Planned.
+   * - C3
+     - Registers behind hold-driven clock gates missed their
+       synchronous reset, so a refused group stayed on the east port
+       through a reset.
+     - high
+     - Every hold-driven clock gate is forced open while the core reset
+       is asserted.
+     - ``resets``, with ``out_ready`` low during the reset. Planned.
+   * - C4
+     - A run request arrives while taken headers are still in the
+       pipeline. BIST took the macros before their table reads, and the
+       headers were checked against March C- patterns.
+     - high
+     - On a run request ``in_ready`` and ``cfg_req_ready`` fall first,
+       every taken group and maintenance slot passes its table reads,
+       and only then does the front hold rise and BIST take the macros.
+     - ``bist``, with traffic and configuration requests in flight.
+       Planned.
+   * - C5
+     - A ``PORT_CFG`` write under traffic. Stages that read the port
+       registers at different cycles gave one header a mixture of old
+       and new values.
+     - high
+     - The write waits until every header taken before it has left the
+       east port (Fornacite-ACS interface specification, section 5.7).
+     - ``config``. Planned.

@@ -1,0 +1,687 @@
+.. ------------------------------------------------------------------
+.. specification.rst   Design plan, floorplan, clocking and test
+.. ------------------------------------------------------------------
+
+===========================
+Fornacite-ACS specification
+===========================
+
+1 Design
+========
+
+Fornacite-ACS is the requester-ID and PASID access-check stage of one
+x16 port of a PCIe 6.0 switch. A 144-lane switch carries nine of them.
+Up to four flit-mode headers arrive per cycle as one group. Each header
+is decoded, checked against the port's requester-ID (RID) context table
+and a PASID-context table, marked forward, redirect or block, and has
+its OHC-A PASID and privilege fields rewritten when it goes upstream.
+The block is built in ASAP7 for 1.125 GHz (888.8 ps) at the SS corner
+(0.63 V, 100 C).
+
+Slot ``i`` of a group is handled by lane ``i`` from entry to exit. The
+lane decodes its header, checks the requester's bus range, and reads
+its own replica of the RID context table. The context base of that
+entry plus the header's PASID gives a context address, which selects
+one of ``NUM_BANKS`` PASID-context banks at the top. The four lanes
+share the banks through a 4x8 request crossbar and an 8x4 return
+crossbar. The lane then checks permissions, address type, domain and
+egress, and rewrites the header. Ports, field formats, the order of the
+checks and the reason codes are given in the Fornacite-ACS interface
+specification, sections 2 to 5.
+
+1.1 Levels
+----------
+
+The design is hardened at two levels. The lane partition is hardened
+once and placed four times, and the top holds everything the lanes
+share. The cell counts below are estimates until the first synthesis.
+
+==============  ========  ======================  ===============  ======
+Level           Module    Instances               Estimated cells  Macros
+==============  ========  ======================  ===============  ======
+lane partition  acs_lane  ``u_lane0`` to          24,000 each      1
+                          ``u_lane3``
+top             acs_top   1                       18,000 own       8
+total                                             114,000          12
+==============  ========  ======================  ===============  ======
+
+1.2 Lane units
+--------------
+
+The lane contains the following units, listed from the hardest to
+close.
+
+=====================  ====================================================
+Unit                   Function
+=====================  ====================================================
+``lane_decode``        header base and OHC decode (type, RID, address
+                       type, OHC-A PASID, PV, PMR, ER)
+``lane_rid_check``     source validation against the bus range, RID
+                       index formed as RID minus RID base
+``lane_rid_table``     RID context SRAM wrapper, maintenance mux, read
+                       register
+``acs_secded_dec``     (64,57) SEC-DED correction, used once for the RID
+                       entry and once for the bank entry
+``lane_pasid_check``   ACS controls, PASID enable and limit, context
+                       address, bank and row, bank request register
+``lane_access_check``  permission and address-type checks, action and
+                       reason code
+``lane_rewrite``       OHC-A PASID and privilege rewrite
+``lane_payload``       header registers of stages 1 to 6 and 9 to 12,
+                       payload queue
+``lane_ingress``       input register with a skid of one group
+``lane_egress``        east port register with a second entry
+``lane_status``        action counters and first blocked header
+=====================  ====================================================
+
+1.3 Top units
+-------------
+
+The top contains the following units.
+
+=================  ========================================================
+Unit               Function
+=================  ========================================================
+``bank_arbiter``   request register, skid of one group, conflict
+                   detection, round-robin grant, address mux, maintenance
+                   slot handling
+``bank_sram``      one wrapper for each bank SRAM with its maintenance mux
+``return_xbar``    8x4 return crossbar, holding registers for each lane,
+                   release of complete groups
+``group_ctrl``     ``in_ready``, front and back holds, egress enable,
+                   insertion of maintenance slots
+``cfg_decoder``    configuration packets, port registers, table access,
+                   responses
+``table_init``     writes every entry of every macro to zero after reset
+                   and after BIST
+``mbist_ctrl``     March C- sequencer and results for each macro
+``tap_ctrl``       IEEE 1149.1 TAP, instruction and data registers
+``reset_ctrl``     reset synchronizer and a reset pipeline of equal depth
+                   to every lane and to the top
+=================  ========================================================
+
+SRAMs, clock gates and synchronizers are instantiated only through
+their wrappers (``acs_sram_256x64``, ``acs_clock_gate`` and
+``acs_sync``). ``NUM_BANKS`` is defined in the package ``acs_pkg`` and
+used by both levels, because a hardened block takes no parameter
+overrides.
+
+2 Targets
+=========
+
+The design is signed off against the targets below at the SS and FF
+corners, in every mode.
+
+===================================  =====================================
+Target                               Limit
+===================================  =====================================
+setup and hold                       met in every mode and corner, with
+                                     extracted parasitics and 5% OCV
+sustained rate, 8 banks              at least 2.4 headers per cycle
+latency without conflicts or holds   at most 13 cycles
+SLVT cells                           at most 28% of cells
+hold buffers                         under 8% of cell area
+clock skew across the hierarchy      within 100 ps
+scan chain lengths                   within 2% of each other
+utilization of each lane             56% (section 8.2)
+static IR drop                       3% per rail at 1.25 times the
+                                     sustained-workload power (section 9)
+===================================  =====================================
+
+3 Pipeline
+==========
+
+A header taken in cycle 0 is on the east port in cycle 12 when there
+is no bank conflict, no configuration traffic and no back-pressure.
+This is one cycle inside the limit of 13. The stages are listed below.
+The bench reports the latency (``FIGURE latency_cycles``) only from a
+run without conflicts and back-pressure.
+
+=====  =================  =====  ===========================================
+Cycle  Register           Level  Logic before the register
+=====  =================  =====  ===========================================
+1      ingress            lane   none, the skid is bypassed when empty
+2      decode             lane   header base and OHC decode
+3      RID SRAM address   lane   bus range check, RID index, maintenance
+                                 mux
+4      RID read           lane   SRAM clock-to-output only
+5      RID entry          lane   SEC-DED correction
+6      bank request       lane   ACS and PASID checks, context address,
+                                 bank and row
+7      request register   top    wire from the lane, the skid is bypassed
+                                 when empty
+8      bank SRAM address  top    conflict detection, round robin, address
+                                 and maintenance mux, wire to the bank
+9      response           lane   SRAM clock-to-output, return mux, wire to
+                                 the lane, pop of the payload queue
+10     bank entry         lane   SEC-DED correction
+11     decision           lane   permission and address-type checks,
+                                 rewrite
+12     egress             lane   none, the second entry is bypassed when
+                                 empty
+=====  =================  =====  ===========================================
+
+4 Holds and ordering
+====================
+
+4.1 Normal flow
+---------------
+
+Every lane launches its bank request at stage 6 and, in the same
+cycle, pushes its header into its payload queue. The top samples the
+four requests into the request register. In stage 8 the arbiter grants
+at most one read per bank, round robin over lanes, and lookups of the
+same bank and row share one read. Read data are collected in the
+holding registers of ``return_xbar``. When the last read of a group
+has returned, the whole group is released to the four lanes in one
+cycle (``bank_rsp_valid``), and each lane pops its oldest header into
+stage 9 with that entry. A header that needs no bank read travels with
+its group and is released with it. Headers are therefore matched to
+their bank entries by order, never by a fixed delay. Every valid slot
+leaves with an action, in group order and on the slot it entered, and
+nothing is dropped.
+
+A group whose largest bank load is ``m`` stays ``m`` cycles in the
+request register, and later groups are delayed by ``m - 1`` cycles.
+
+4.2 Front hold
+--------------
+
+``front_hold`` is the registered value of a single condition, that the
+skid in front of the request register holds a group after this clock
+edge. While it is
+high, the lanes launch no bank request and stages 1 to 6 stand still.
+The group that the lanes launch in the cycle before they see the hold
+is caught by the skid, so a group with largest bank load ``m`` holds
+the lanes for exactly ``m - 1`` cycles. Registering the hold on
+anything wider (for example on "conflict or skid full") costs one
+cycle per conflict and loses the rate (section 11).
+
+``in_ready`` is a register. The ingress skid absorbs the group taken in
+the cycle in which the front stops, and it is bypassed when empty.
+
+4.3 Back hold and the east port
+-------------------------------
+
+The east port register of every lane (stage 12) loads when
+``hdr_out_ready`` is high. This is one signal for the whole group, made
+at the top from the ``out_ready`` pin. It is high when ``out_ready`` is
+high or when no slot of the group in the port register is valid. It
+drives the clock-gate enables of the four port registers directly,
+without a register. A refused group therefore stays on the port, and an
+empty port always takes the next group, so a receiver that waits for
+``out_valid`` before raising ``out_ready`` cannot hang the link.
+
+``back_hold`` is the register of "a valid group on the east port was
+refused". It reaches stages 9 to 11 of every lane, the grants of
+``bank_arbiter`` and the release in ``return_xbar`` in the same cycle.
+Grants stop in that cycle, and a group whose reads are already under
+way waits in the holding registers. The second entry of each egress
+buffer takes the group that leaves stage 11 in the cycle of the
+refusal, before the back hold arrives.
+
+4.4 Macro read registers
+------------------------
+
+The register behind every macro loads in the cycle after each read,
+whatever the holds, and a second entry takes the data when the stage
+behind is held. The kit's SRAM model drives unknown data while the
+macro is not selected, so read data must never wait on a macro output.
+
+4.5 Configuration and headers
+-----------------------------
+
+Every configuration read or write of a table rides a maintenance slot.
+``group_ctrl`` inserts the slot as an empty group by holding
+``in_ready`` low for one cycle, and the slot then moves with the holds
+like any group. The four RID wrappers act on it at stage 3, so a RID
+write reaches all four replicas in the same cycle. ``bank_arbiter``
+acts on it at stage 8, where it meets no lane request. A lookup and a
+configuration access therefore never meet on one macro. The order seen
+at the ports is given in the Fornacite-ACS interface specification,
+section 5.7.
+
+A ``PORT_CFG`` write does not use a maintenance slot, because the port
+registers are read by every stage from 3 to 11. The top holds
+``in_ready`` low until every header taken before the write has left the
+east port, and only then writes the register. Without this wait a
+header under traffic could be checked with a mixture of old and new
+port values.
+
+4.6 Start of a BIST run
+-----------------------
+
+BIST takes every macro, so it must not start while a taken header or
+maintenance slot still needs a table read. A run request is handled in
+this order:
+
+#. ``in_ready`` and ``cfg_req_ready`` fall.
+#. Every group and maintenance slot already taken passes its table
+   reads. Under back-pressure this waits for the release of the group
+   in the request register.
+#. ``front_hold`` rises and ``mbist_ctrl`` takes the macros.
+
+Headers already past their bank reads leave normally during the run.
+``table_init`` runs again when BIST ends, and ``in_ready`` and
+``cfg_req_ready`` rise after it has finished.
+
+4.7 Hold-driven clock gates
+---------------------------
+
+The holds and ``hdr_out_ready`` drive the enables of ``acs_clock_gate``
+instances, which keeps each hold net to a few dozen loads per lane.
+Every hold-driven gate is forced open while the core reset is asserted
+and while ``scan_en`` is high. Without the reset term, a register behind
+a closed gate misses its synchronous reset, and a refused group stays
+on the east port through a reset.
+
+5 Tables
+========
+
+All 12 macros are the kit's ``fakeram_256x64`` (16.72 x 42.0 um, pins
+on M4 along one 42 um edge, one read or write per cycle). The kit
+provides only a typical Liberty view, so the macros carry a 10% derate,
+and every timing or power figure that rests on them is an estimate.
+
+The tables and their use are summarized below. Entry formats and the
+SEC-DED code are given in the Fornacite-ACS interface specification,
+section 4.
+
+=================  ========================  ===============================
+Table              Instances                 Index
+=================  ========================  ===============================
+RID context        one replica in each lane  RID minus RID base
+PASID context      ``NUM_BANKS`` banks at    bank is the context address
+                   the top                   modulo ``NUM_BANKS``, row is
+                                             the address divided by
+                                             ``NUM_BANKS``
+=================  ========================  ===============================
+
+Tables are written only through the maintenance port of each wrapper,
+by ``cfg_decoder``, ``table_init`` or ``mbist_ctrl``. The RID index is
+formed wide, and an index below 0 or above 255 blocks the header
+before the RID table is read. A context address of ``NUM_BANKS`` x 256
+or more blocks the header before any bank is read. Neither index ever
+wraps into another requester's entry.
+
+Completions are looked up by their completer ID, because their
+requester ID names the destination. They are exempt from source
+validation and from the PASID and bank checks, and are routed by the
+``cr`` control (Fornacite-ACS interface specification, section 3.2).
+
+6 Clocks and modes
+==================
+
+The core clock ``clk`` and the test clock ``tck`` are asynchronous to
+each other. The periods in each mode are given below.
+
+=======  ========  =======  ===========  ===============  ===========================
+Mode     ``clk``   ``tck``  ``scan_en``  ``scan_mode``    Use
+=======  ========  =======  ===========  ===============  ===========================
+func     888.8 ps  20 ns    0            0                traffic and configuration
+shift    10 ns     20 ns    free         1                scan load and unload
+capture  888.8 ps  20 ns    0            1                at-speed capture
+bist     888.8 ps  20 ns    0            0                March C- started by the TAP
+=======  ========  =======  ===========  ===============  ===========================
+
+Setup uncertainty is 25 ps and hold uncertainty 8 ps on both clocks.
+
+The only crossings are between ``tap_ctrl`` and ``mbist_ctrl``, and
+they carry levels, never toggles. They are listed below.
+
+=====================  ============  ====================================
+Signal                 Direction     Receiver
+=====================  ============  ====================================
+MBIST run bit          tck to clk    two-stage ``acs_sync`` with no reset
+``busy``, ``done``     clk to tck    two-stage ``acs_sync`` on ``tck``
+``fail``, ``address``  clk to tck    captured only while the synchronized
+                                     ``done`` is 1
+=====================  ============  ====================================
+
+``mbist_ctrl`` starts a run only on a rise of the synchronized run bit
+that it sees after its own reset has ended. Its edge detector follows
+the synchronized bit during reset, so a bit that is already 1 when the
+reset ends does not start a run. A fall of the bit aborts a run. The
+result fields are set before ``done`` rises and are held until the next
+run or a core reset, so a capture on the ``tck`` side never sees them
+change.
+
+7 Resets
+========
+
+``rst_n`` is asserted asynchronously and released through a two-stage
+synchronizer and a reset pipeline of four stages, equal in depth to
+every lane and to the top. The core leaves reset 6 cycles after
+``rst_n`` rises, and ``table_init`` then writes all 12 macros in 256
+cycles before ``in_ready`` and ``cfg_req_ready`` rise. Core registers
+use synchronous resets, because ASAP7 scan flops have no asynchronous
+reset. Only the reset synchronizer and the ``tck`` flops are reset
+asynchronously. In ``scan_mode`` the core reset comes from ``rst_n``
+directly.
+
+The core reset reaches the core registers through the reset pipeline,
+so ``in_ready`` and ``cfg_req_ready`` can stay high for up to five
+``clk`` cycles after ``rst_n`` falls. A transfer taken in those cycles
+is cleared with everything else in flight.
+
+``trst_n`` resets the TAP alone, asynchronously, also with ``tck``
+stopped. The ``tck`` flops are not scanned.
+
+The minimum length of each reset and the effect of each reset alone
+are given below.
+
+==========  ==================  ===============================================
+Reset       Minimum assertion   Effect when asserted alone
+==========  ==================  ===============================================
+``rst_n``   8 ``clk`` cycles,   Clears every register of the core: headers,
+            ``clk`` running     maintenance slots, configuration requests and
+                                responses in flight, port registers, status
+                                counters and BIST results. A running BIST is
+                                aborted, and the end of the reset never starts
+                                one. The TAP keeps its instruction and its run
+                                bit.
+``trst_n``  20 ns               Puts the TAP in Test-Logic-Reset with IDCODE
+                                selected and clears the run bit. A running
+                                BIST is aborted within four ``clk`` cycles and
+                                ``table_init`` then runs again. Headers and
+                                configuration traffic are otherwise not
+                                affected.
+==========  ==================  ===============================================
+
+The 8 cycles of ``rst_n`` cover the two synchronizer stages and the
+four pipeline stages with margin, let every register clock at least
+once with its reset asserted, and let the run-bit synchronizer settle,
+so that the edge detector leaves reset holding the current level.
+20 ns is one ``tck`` period and far above the minimum pulse width of
+the asynchronous flops.
+
+8 Floorplan
+===========
+
+Every size in this section is an estimate made from the cell counts of
+section 1.1. It is recomputed from the first synthesis, and the
+"first synthesis" rows are filled from that run.
+
+8.1 Outline
+-----------
+
+The die is a rectangle 1.5 times taller than wide. From north to south
+it holds lane 0, a channel, lane 1, the bank strip, lane 2, a channel,
+lane 3 and the south strip. Each lane runs the full width of the die,
+so headers flow from its west edge to its east edge. Lanes 2 and 3 are
+mirrored about the x axis (``MX``), so the bank request and response
+edge of every lane faces the bank strip. Lanes 0 and 3 reach the bank
+strip over lanes 1 and 2 on M7, which the partitions leave free.
+
+The regions and their sizes are listed below.
+
+===================  ===========  ==============================================
+Region               Size (um)    Contents
+===================  ===========  ==============================================
+die                  176 x 264    46,460 um2
+lane (each)          170 x 42.12  RID SRAM unrotated, spanning every row, with
+                                  its west edge about 57 um from the lane's
+                                  west edge
+bank strip           176 x 70     eight banks in one row, 14 um of logic rows
+                                  above and below the macros
+south strip          176 x 14     ``cfg_decoder``, ``tap_ctrl``, ``mbist_ctrl``,
+                                  test and configuration pins
+channels             5            between lanes 0 and 1 and between lanes 2
+                                  and 3
+west and east edges  3            port buffers, repeaters, lockup latches
+north edge           1.5          none
+===================  ===========  ==============================================
+
+The channels are below the 10 um allowed between partitions.
+
+8.2 Lane size
+-------------
+
+The lane is 156 rows of 0.27 um tall (42.12 um), just over the
+macro's 42.0 um. The macro spans every row, so no short row runs above
+or below it. Utilization is the standard-cell area over the row area,
+where the row area is the lane core less the macro and a 2 um keep-out
+on its west and east sides. The lane's cell area is counted after scan
+insertion, with every flop at the ``SDFHx1`` size (0.3645 um2) and
+allowances for lockup latches, clock buffers and hold buffers.
+
+The estimate of the lane's cell area is built up below.
+
+==========================  ==========  ===============  ===========
+Item                        Count       Area each (um2)  Area (um2)
+==========================  ==========  ===============  ===========
+scan flops (``SDFHx1``)     4,000       0.3645           1,458
+other cells                 20,000      0.090 (mean)     1,800
+clock buffers and gates     allowance                    100
+hold buffers                allowance                    170
+lockup latches (``DLLx1``)  8           0.2187           2
+total                       24,000                       3,530
+first synthesis             to be run                    to be run
+==========================  ==========  ===============  ===========
+
+At 56% utilization the cells need 3,530 / (0.56 x 42.12) = 149.7 um
+of row length, and the macro with its keep-out adds 16.72 + 2 x 2 =
+20.7 um. The lane width of 170.4 um is rounded to 170 um (3,148
+placement sites). The hold-buffer allowance is 4.8% of the cell area,
+inside the 8% target.
+
+8.3 Bank strip
+--------------
+
+The banks stand in one row, in facing pairs (``FN`` and ``N``) around
+8 um channels that hold their pins, with the backs of neighbouring
+pairs abutted. The row needs 8 x 16.72 + 4 x 8 = 166 um, so it fits any
+lane of 166 um or wider, and it leaves 5.1 um at each edge of a 176 um
+die. A narrower lane, or more than eight banks, puts the banks in two
+rows of half the count, and the outline keeps its 1.5 ratio through
+the height of the bank and south strips. Each 8 um channel carries
+about 280 signal pins of two macros out to the logic rows on M3, M5
+and M7, which offer about 500 vertical tracks in that width.
+
+The top's 18,000 cells, at the lane's mean of 0.147 um2, need about
+2,650 um2. The logic rows of the bank and south strips offer
+7,390 um2, which leaves room at 36% for the crossbar repeaters,
+lockup latches and hold buffers.
+
+8.4 Die size
+------------
+
+The die width is the lane width plus the two 3 um edges, 176 um. The
+height is the sum of the north edge, four lanes, two channels, the
+bank strip and the south strip, 1.5 + 4 x 42.12 + 2 x 5 + 70 + 14 =
+263.98 um, rounded to 264 um. The aspect ratio is 264 / 176 = 1.50.
+When the lanes grow, they become wider, and the bank and south strips
+grow in height to keep the ratio.
+
+8.5 Pins and layers
+-------------------
+
+The header pins of slot ``i`` lie on the west and east edges within
+lane ``i``'s span. The east edge of one lane carries 272 pins (valid,
+slot, action, egress and reason). A span of 42.12 um gives 292 sites
+on M4 at three tracks (0.144 um), so every lane's pins fit on one
+layer. ``clk`` and ``rst_n`` are on the west edge beside the bank
+strip's logic rows, never behind a macro. The configuration, scan and
+TAP pins and ``tck`` and ``trst_n`` are on the south edge.
+
+The partitions route M2 to M6 and the top routes up to M7. M8 and M9
+carry only power. The macros block M1 to M4.
+
+9 Power grid and IR drop
+========================
+
+In the lanes, the grid uses the M1 and M2 rails with M5 and M6 straps,
+and the lane's supply pins are on M6. The top adds M7 straps over the
+lanes and M8 and M9 straps fed from bumps on a 50 um pitch, which
+sign-off takes as the power sources.
+
+The IR-drop limit is 3% per rail at 1.25 times the sustained-workload
+power. Static drop scales with current, so the limit equals
+3% / 1.25 = 2.4% at the sustained-workload power, which is the power
+that the analysis uses. A lane's current passes through the top's grid
+on its way to the bumps, so the drops of the two levels add. The limit
+is divided between the levels as follows.
+
+=====  ==========================  ======================================
+Level  Static drop at sustained    Reason
+       power
+=====  ==========================  ======================================
+lane   0.4%                        short M5 and M6 straps fed from above
+                                   at every M7 crossing
+top    2.0%                        the whole current of the die through
+                                   M9, M8 and M7
+sum    2.4%
+=====  ==========================  ======================================
+
+Each SRAM is counted at 2.0 mW while active, and the analysis has every
+bank reading, which gives 24 mW for the 12 macros. The logic power
+comes from the activity of the sustained workload on the bench.
+
+10 Test
+=======
+
+10.1 Scan chains
+----------------
+
+The package offers 16 tester channels, so there are 16 scan chains.
+Chain ``k`` runs from ``scan_in[k]`` through segment ``k`` of the top
+and then through segment ``k mod 4`` of lane ``k / 4`` (integer
+division) to ``scan_out[k]``. The lane's ``clk`` flops are split into
+four segments of equal length and the top's into 16, so the chains
+differ by at most two flops against the 2% target. Flops are replaced
+by ``SDFH`` cells after the floorplan and stitched in placement order
+after global placement.
+
+A lockup latch (``DLLx1``) is placed wherever a chain passes between a
+lane and the top and wherever it passes between branches of the clock
+tree. The reset synchronizer and the ``tck`` flops stay out of the
+chains and are listed in the scan map. Shift runs at 100 MHz, so one
+load takes 10 ns per flop of the longest chain.
+
+The expected chain length is given below.
+
+===============  ===================  =================  ============
+Source           Lane flops a chain   Top flops a chain  Chain length
+===============  ===================  =================  ============
+estimate         about 1,000          to be counted      to be counted
+first synthesis  to be run            to be run          to be run
+===============  ===================  =================  ============
+
+10.2 Scan map
+-------------
+
+ASAP7 scan flops have only an inverted output, so a chain may invert
+between cells. The scan map gives the columns below for every scan
+cell. They are what diagnosis of multiple faults needs to trace a
+failing position back to candidate locations, after the method of
+*Diagnosis of Multiple Arbitrary Faults with Mask and Reinforcement
+Effect*.
+
+================  =========================================================
+Column            Content
+================  =========================================================
+chain             0 to 15
+position          distance from ``scan_out``, 0 for the last cell
+parity            1 when the value at ``scan_out`` is inverted
+instance          placed instance name
+register          RTL register and bit
+partition         ``u_lane0`` to ``u_lane3`` or top
+location          placed x and y in um
+fan-in            scan cells and ports in the cell's fan-in cone
+================  =========================================================
+
+10.3 Memory BIST
+----------------
+
+``mbist_ctrl`` runs March C- on all 12 macros in parallel at the
+functional clock. March C- makes 10 operations on each word, so a run
+takes 2,560 cycles (2.28 us) plus its latency. For each macro it
+reports pass or fail and the first failing address. Macros 0 to 3 are
+the RID tables of lanes 0 to 3 and macros 4 to 11 are banks 0 to 7. The
+final netlist is simulated with every macro passing, and again with
+one macro model made to fail, which must be reported by its macro
+number and first failing address.
+
+10.4 TAP
+--------
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register. Its
+instructions (``IDCODE``, ``MBIST_CTRL``, ``MBIST_STATUS`` and
+``BYPASS``) and the layout of the status register are given in the
+Fornacite-ACS interface specification, sections 7.2 and 7.3.
+
+11 Bank count and rate
+======================
+
+With uniformly spread context addresses, a group of four needs as many
+cycles as the largest number of its lookups that fall on one bank. The
+sustained rate is therefore 4 / E[max], where E[max] is the expected
+largest load when four lookups are drawn uniformly over ``NUM_BANKS``
+banks. The values below were computed by enumerating every draw,
+without the small gain from lookups that share a row.
+
+=============  ======  =====  =====  =====  =====  =====  =====
+``NUM_BANKS``  6       7      8      9      10     11     12
+=============  ======  =====  =====  =====  =====  =====  =====
+E[max]         1.824   1.726  1.648  1.586  1.534  1.491  1.454
+headers/cycle  2.19    2.32   2.43   2.52   2.61   2.68   2.75
+=============  ======  =====  =====  =====  =====  =====  =====
+
+Eight banks give 2.43 against the target of 2.4, a margin of 1.1%.
+Fewer than eight miss the target. The bench measures the rate
+(``FIGURE headers_per_cycle``) with all four slots valid, uniform
+context addresses, ``out_ready`` high and no configuration traffic. The
+standard deviation of the cycles per group is 0.59, so the run must
+last at least 20,000 groups. The standard error of the rate is then
+0.006 headers per cycle, under a quarter of the margin.
+
+The first synthesis counts the cells. ``NUM_BANKS`` is then set,
+between 8 and 12, to the value that brings the placed cell count
+nearest 114,000, and the design has 4 + ``NUM_BANKS`` macros. If no
+value brings the count within 10% of 114,000, ``NUM_BANKS`` stays at 8,
+which gives the 12 macros required, and the planned size is corrected.
+A value above 8 also widens the context address, the status register
+and the macro numbering of the Fornacite-ACS interface specification.
+
+12 Boundary timing
+==================
+
+The tightest paths cross partitions or the width of the top. The
+estimates below are for SS with 25 ps uncertainty and 5% OCV, before
+placement, and are replaced by placed figures. The budget of each path
+is the period less the uncertainty, 863.8 ps.
+
+=============  ==============================================  =========  ==========
+Path           From and to                                     Estimate   Slack (ps)
+                                                               (ps)
+=============  ==============================================  =========  ==========
+bank grant     request register, compare, round robin,         520        344
+               address and maintenance mux, wire of up to
+               90 um, SRAM setup
+bank return    SRAM clock-to-output with 10% derate, return    560        304
+               mux, wire over a lane, lane input
+front hold     top register, wire over a lane, buffer tree     450        414
+               across 170 um, clock-gate enable setup
+bank request   lane register to the top's request register,    250        614
+               over a lane
+egress enable  ``out_ready`` pin (400 ps input delay), wire    820        44
+               along the east edge of up to 130 um,
+               clock-gate enable setup in every lane
+=============  ==============================================  =========  ==========
+
+13 Risks
+========
+
+#. The bank grant is the critical path of the clock. Conflict detection
+   uses only the bank and row fields of the request register, and the
+   address mux is placed beside each bank.
+#. The M7 tracks over lanes 1 and 2 carry the wires to lanes 0 and 3,
+   the clock and the M7 power straps.
+#. Lockup latches and shift-mode hold buffers compete with the
+   crossbars for sites in the bank strip.
+#. The rate margin is 1.1%, so configuration traffic in the workload
+   run would hide a real shortfall.
+#. The lane's height is set by its SRAM, so any growth of the lane
+   makes it wider, and the bank strip must follow.
+#. The egress enable comes from the ``out_ready`` pin without a
+   register and has the least slack of the boundary paths.
