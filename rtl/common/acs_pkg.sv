@@ -87,6 +87,81 @@ package acs_pkg;
   localparam int CTX_EGRESS_LSB   = 25;
   localparam int CTX_DOMAIN_LSB   = 34;
 
+  // ---- slot fields ---------------------------------------------------
+
+  localparam int SLOT_OHC_A          = 16;
+  localparam int SLOT_TYPE_LSB       = 24;
+  localparam int SLOT_REQUESTER_LSB  = 48;
+  localparam int SLOT_AT_WORD2_LSB   = 64;
+  localparam int SLOT_COMPLETER_LSB  = 80;
+  localparam int SLOT_AT_WORD3_LSB   = 96;
+  localparam int SLOT_PASID_LSB      = 128;
+  localparam int SLOT_ER             = 148;
+  localparam int SLOT_PMR            = 149;
+  localparam int SLOT_PV             = 150;
+  localparam int SLOT_DEST_LSB       = 224;
+
+  localparam int ID_BITS             = 16;
+  localparam int PASID_BITS          = 20;
+  localparam int DOMAIN_BITS         = 16;
+  localparam int CONTEXT_BASE_BITS   = 12;
+
+  // ---- header types --------------------------------------------------
+
+  localparam logic [7:0] TYPE_READ_32          = 8'h01;
+  localparam logic [7:0] TYPE_READ_64          = 8'h21;
+  localparam logic [7:0] TYPE_WRITE_32         = 8'h40;
+  localparam logic [7:0] TYPE_WRITE_64         = 8'h60;
+  localparam logic [7:0] TYPE_ATOMIC_32        = 8'h4C;
+  localparam logic [7:0] TYPE_ATOMIC_64        = 8'h6C;
+  localparam logic [7:0] TYPE_COMPLETION       = 8'h0A;
+  localparam logic [7:0] TYPE_COMPLETION_DATA  = 8'h4A;
+
+  // ---- lane header fields --------------------------------------------
+
+  // Decoded at stage 2 and carried to stage 6
+  typedef struct packed {
+    logic [1:0]            request_class;
+    logic                  completion;
+    logic [1:0]            address_type;
+    logic                  pasid_present;
+    logic [PASID_BITS-1:0] pasid;
+    logic                  execute;
+  } decode_fields_t;
+
+  // Made at stage 6 and carried through the payload queue to stage 11
+  typedef struct packed {
+    logic [1:0]             request_class;
+    logic                   completion;
+    logic                   pasid_present;
+    logic                   execute;
+    logic                   direct_translated;
+    logic                   request_redirect;
+    logic                   completion_redirect;
+    logic                   upstream_forward;
+    logic                   egress_control;
+    logic [DOMAIN_BITS-1:0] domain;
+    logic [3:0]             reason;
+  } check_fields_t;
+
+  // Maintenance slot as it arrives at the lane
+  typedef struct packed {
+    logic [1:0]           op;
+    logic [1:0]           target;
+    logic [7:0]           index;
+    logic [WORD_BITS-1:0] data;
+  } maint_request_t;
+
+  // Maintenance slot after decode at stage 2
+  typedef struct packed {
+    logic                 rid_read;
+    logic                 rid_write;
+    logic                 status_read;
+    logic                 status_clear;
+    logic [7:0]           index;
+    logic [WORD_BITS-1:0] data;
+  } maint_command_t;
+
   // ---- identification ------------------------------------------------
 
   localparam logic [31:0] IDCODE  = 32'h0AC5_0001;

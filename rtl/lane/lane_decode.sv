@@ -1,0 +1,109 @@
+// ------------------------------------------------------------------
+// lane_decode.sv   Header base, OHC-A and maintenance decode
+// ------------------------------------------------------------------
+
+module lane_decode
+  import acs_pkg::*;
+(
+  input  logic                 clk,
+  input  logic                 reset,
+  input  logic                 scan_en,
+  input  logic                 front_hold,
+
+  input  logic                 in_valid,
+  input  logic [SLOT_BITS-1:0] in_slot,
+  input  logic                 in_maint,
+  input  maint_request_t       in_request,
+
+  output logic                 out_valid,
+  output logic [SLOT_BITS-1:0] out_slot,
+  output decode_fields_t       out_fields,
+  output logic [ID_BITS-1:0]   out_lookup_id,
+  output logic                 out_maint,
+  output maint_command_t       out_command
+);
+
+  logic [7:0]         header_type;
+  logic [1:0]         request_class;
+  logic               completion;
+  logic               ohc_a;
+  decode_fields_t     fields;
+  logic [ID_BITS-1:0] lookup_id;
+  maint_command_t     command;
+  logic               maint_write;
+  logic               stage_clk;
+
+  // ---- header class --------------------------------------------------
+
+  assign header_type = in_slot[SLOT_TYPE_LSB +: 8];
+
+  always_comb begin
+    request_class = CLS_OTHER;
+    completion    = 1'b0;
+    case (header_type)
+      TYPE_READ_32, TYPE_READ_64:            request_class = CLS_READ;
+      TYPE_WRITE_32, TYPE_WRITE_64:          request_class = CLS_WRITE;
+      TYPE_ATOMIC_32, TYPE_ATOMIC_64:        request_class = CLS_ATOMIC;
+      TYPE_COMPLETION, TYPE_COMPLETION_DATA: completion    = 1'b1;
+      default:                               ;
+    endcase
+  end
+
+  assign fields.request_class = request_class;
+  assign fields.completion    = completion;
+
+  // ---- lookup ID and address type -----------------------------------
+
+  assign lookup_id = completion ? in_slot[SLOT_COMPLETER_LSB +: ID_BITS]
+                                : in_slot[SLOT_REQUESTER_LSB +: ID_BITS];
+
+  assign fields.address_type = header_type[5] ? in_slot[SLOT_AT_WORD3_LSB +: 2]
+                                              : in_slot[SLOT_AT_WORD2_LSB +: 2];
+
+  // ---- OHC-A ---------------------------------------------------------
+
+  assign ohc_a                = in_slot[SLOT_OHC_A];
+  assign fields.pasid_present = ohc_a && in_slot[SLOT_PV];
+  // The PASID field reads 0 when no PASID is present, so the context
+  // address needs no select of its own at stage 6.
+  assign fields.pasid         = fields.pasid_present ? in_slot[SLOT_PASID_LSB +: PASID_BITS] : '0;
+  assign fields.execute       = fields.pasid_present && in_slot[SLOT_ER];
+
+  // ---- maintenance command -------------------------------------------
+
+  assign maint_write = (in_request.op == MOP_WRITE) || (in_request.op == MOP_RAW_WRITE);
+
+  assign command.rid_read     = (in_request.target == TGT_RID) && (in_request.op == MOP_READ);
+  assign command.rid_write    = (in_request.target == TGT_RID) && maint_write;
+  assign command.status_read  = (in_request.target == TGT_STATUS) && (in_request.op == MOP_READ);
+  assign command.status_clear = (in_request.target == TGT_STATUS) && maint_write;
+  assign command.index        = in_request.index;
+  assign command.data         = in_request.data;
+
+  // ---- decode register -----------------------------------------------
+
+  acs_clock_gate u_stage_gate (
+    .clk         (clk),
+    .enable      (reset || !front_hold),
+    .test_enable (scan_en),
+    .gated_clk   (stage_clk)
+  );
+
+  always_ff @(posedge stage_clk) begin
+    if (reset) begin
+      out_valid <= 1'b0;
+      out_maint <= 1'b0;
+    end else begin
+      out_valid <= in_valid;
+      out_maint <= in_maint;
+    end
+  end
+
+  always_ff @(posedge stage_clk) begin
+    out_slot      <= in_slot;
+    out_fields    <= fields;
+    out_lookup_id <= lookup_id;
+    out_command   <= command;
+  end
+
+endmodule

@@ -1,0 +1,158 @@
+// ------------------------------------------------------------------
+// lane_payload.sv   Payload queue, response and bank entry registers
+// ------------------------------------------------------------------
+
+module lane_payload
+  import acs_pkg::*;
+(
+  input  logic                 clk,
+  input  logic                 reset,
+  input  logic                 scan_en,
+  input  logic                 front_hold,
+  input  logic                 back_hold,
+
+  input  logic                 in_valid,
+  input  logic [SLOT_BITS-1:0] in_slot,
+  input  check_fields_t        in_fields,
+
+  input  logic                 bank_rsp_valid,
+  input  logic [WORD_BITS-1:0] bank_rsp_data,
+
+  output logic                 out_valid,
+  output logic [SLOT_BITS-1:0] out_slot,
+  output check_fields_t        out_fields,
+  output logic [DATA_BITS-1:0] out_entry,
+  output logic                 out_uncorrectable
+);
+
+  localparam int DEPTH         = 4;
+  localparam int POINTER_BITS  = $clog2(DEPTH);
+
+  logic                    push;
+  logic                    pop;
+  logic [POINTER_BITS-1:0] write_pointer;
+  logic [POINTER_BITS-1:0] read_pointer;
+  logic [POINTER_BITS:0]   count;
+  logic [SLOT_BITS-1:0]    entry_slot   [DEPTH];
+  check_fields_t           entry_fields [DEPTH];
+
+  logic                    stage9_clk;
+  logic                    stage9_valid;
+  logic [SLOT_BITS-1:0]    stage9_slot;
+  check_fields_t           stage9_fields;
+  logic [WORD_BITS-1:0]    stage9_word;
+
+  logic [DATA_BITS-1:0]    bank_data;
+  logic                    bank_corrected;
+  logic                    bank_uncorrectable;
+  logic                    stage10_clk;
+
+  // ---- payload queue -------------------------------------------------
+
+  assign push = !front_hold && in_valid;
+  assign pop  = bank_rsp_valid;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      write_pointer <= '0;
+      read_pointer  <= '0;
+      count         <= '0;
+    end else begin
+      if (push) begin
+        write_pointer <= write_pointer + 1'b1;
+      end
+      if (pop) begin
+        read_pointer <= read_pointer + 1'b1;
+      end
+      if (push && !pop) begin
+        count <= count + 1'b1;
+      end else if (pop && !push) begin
+        count <= count - 1'b1;
+      end
+    end
+  end
+
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    logic                 entry_clk;
+    logic [SLOT_BITS-1:0] slot;
+    check_fields_t        fields;
+
+    acs_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (reset || (push && (write_pointer == POINTER_BITS'(entry)))),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      slot   <= in_slot;
+      fields <= in_fields;
+    end
+
+    assign entry_slot[entry]   = slot;
+    assign entry_fields[entry] = fields;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (!(push && !pop && (count == (POINTER_BITS+1)'(DEPTH))));
+      assert (!(pop && (count == '0)));
+      assert (!(pop && back_hold));
+    end
+  end
+
+  // ---- response register ---------------------------------------------
+
+  acs_clock_gate u_stage9_gate (
+    .clk         (clk),
+    .enable      (reset || !back_hold),
+    .test_enable (scan_en),
+    .gated_clk   (stage9_clk)
+  );
+
+  always_ff @(posedge stage9_clk) begin
+    if (reset) begin
+      stage9_valid <= 1'b0;
+    end else begin
+      stage9_valid <= pop;
+    end
+  end
+
+  always_ff @(posedge stage9_clk) begin
+    stage9_slot   <= entry_slot[read_pointer];
+    stage9_fields <= entry_fields[read_pointer];
+    stage9_word   <= bank_rsp_data;
+  end
+
+  // ---- bank entry register -------------------------------------------
+
+  acs_secded_dec u_bank_decode (
+    .word          (stage9_word),
+    .data          (bank_data),
+    .corrected     (bank_corrected),
+    .uncorrectable (bank_uncorrectable)
+  );
+
+  acs_clock_gate u_stage10_gate (
+    .clk         (clk),
+    .enable      (reset || !back_hold),
+    .test_enable (scan_en),
+    .gated_clk   (stage10_clk)
+  );
+
+  always_ff @(posedge stage10_clk) begin
+    if (reset) begin
+      out_valid <= 1'b0;
+    end else begin
+      out_valid <= stage9_valid;
+    end
+  end
+
+  always_ff @(posedge stage10_clk) begin
+    out_slot          <= stage9_slot;
+    out_fields        <= stage9_fields;
+    out_entry         <= bank_data;
+    out_uncorrectable <= bank_uncorrectable;
+  end
+
+endmodule

@@ -1,0 +1,23 @@
+// ------------------------------------------------------------------
+// lane_rewrite.sv   OHC-A PASID and privilege rewrite
+// ------------------------------------------------------------------
+
+module lane_rewrite
+  import acs_pkg::*;
+(
+  input  logic [SLOT_BITS-1:0]  slot,
+  input  logic                  rewrite,
+  input  logic [PASID_BITS-1:0] host_pasid,
+  input  logic                  privileged,
+  output logic [SLOT_BITS-1:0]  rewritten
+);
+
+  always_comb begin
+    rewritten = slot;
+    if (rewrite) begin
+      rewritten[SLOT_PASID_LSB +: PASID_BITS] = host_pasid;
+      rewritten[SLOT_PMR]                     = slot[SLOT_PMR] && privileged;
+    end
+  end
+
+endmodule

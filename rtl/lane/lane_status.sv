@@ -1,0 +1,122 @@
+// ------------------------------------------------------------------
+// lane_status.sv   Action counters and first blocked header
+// ------------------------------------------------------------------
+
+module lane_status
+  import acs_pkg::*;
+(
+  input  logic                 clk,
+  input  logic                 reset,
+  input  logic                 scan_en,
+  input  logic                 front_hold,
+
+  input  logic                 port_valid,
+  input  logic [1:0]           port_action,
+  input  logic [3:0]           port_reason,
+  input  logic [SLOT_BITS-1:0] port_slot,
+  input  logic                 port_ready,
+
+  input  logic                 command_maint,
+  input  maint_command_t       command,
+  output logic [WORD_BITS-1:0] read_word
+);
+
+  logic                 clear;
+  logic                 count_clk;
+  logic [31:0]          forwarded;
+  logic [31:0]          redirected;
+  logic [31:0]          blocked;
+  logic                 captured;
+  logic [3:0]           first_reason;
+  logic [ID_BITS-1:0]   first_lookup_id;
+  logic [7:0]           port_type;
+  logic [ID_BITS-1:0]   port_lookup_id;
+  logic                 read_load;
+  logic                 read_clk;
+  logic [31:0]          selected;
+
+  // ---- clear ---------------------------------------------------------
+
+  // The clear is registered so that front_hold reaches no counter input.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      clear <= 1'b0;
+    end else begin
+      clear <= !front_hold && command_maint && command.status_clear;
+    end
+  end
+
+  // ---- counters ------------------------------------------------------
+
+  assign port_type      = port_slot[SLOT_TYPE_LSB +: 8];
+  assign port_lookup_id = ((port_type == TYPE_COMPLETION) || (port_type == TYPE_COMPLETION_DATA))
+                        ? port_slot[SLOT_COMPLETER_LSB +: ID_BITS]
+                        : port_slot[SLOT_REQUESTER_LSB +: ID_BITS];
+
+  // The counters are clocked only when the port register may load, so a
+  // header is counted in the cycle it is taken while port_ready itself
+  // reaches nothing but this gate enable.
+  acs_clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (reset || clear || port_ready),
+    .test_enable (scan_en),
+    .gated_clk   (count_clk)
+  );
+
+  always_ff @(posedge count_clk) begin
+    if (reset || clear) begin
+      forwarded       <= '0;
+      redirected      <= '0;
+      blocked         <= '0;
+      captured        <= 1'b0;
+      first_reason    <= RSN_NONE;
+      first_lookup_id <= '0;
+    end else if (port_valid) begin
+      if ((port_action == ACT_FORWARD) && (forwarded != '1)) begin
+        forwarded <= forwarded + 32'd1;
+      end
+      if ((port_action == ACT_REDIRECT) && (redirected != '1)) begin
+        redirected <= redirected + 32'd1;
+      end
+      if ((port_action == ACT_BLOCK) && (blocked != '1)) begin
+        blocked <= blocked + 32'd1;
+      end
+      if ((port_action == ACT_BLOCK) && !captured) begin
+        captured        <= 1'b1;
+        first_reason    <= port_reason;
+        first_lookup_id <= port_lookup_id;
+      end
+    end
+  end
+
+  // ---- counter read --------------------------------------------------
+
+  // A read right behind a clear sees the counters already cleared.
+  always_comb begin
+    case (command.index[1:0])
+      2'd0:    selected = forwarded;
+      2'd1:    selected = redirected;
+      2'd2:    selected = blocked;
+      default: selected = {captured, 11'b0, first_reason, first_lookup_id};
+    endcase
+    if (clear) begin
+      selected = '0;
+    end
+  end
+
+  assign read_load = !front_hold && command_maint && command.status_read;
+
+  acs_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (reset || read_load),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  // The value is stored as a code word so that it leaves through the
+  // RID entry decoder like a table read, with status 0.
+  always_ff @(posedge read_clk) begin
+    read_word <= secded_encode(DATA_BITS'(selected));
+  end
+
+endmodule
