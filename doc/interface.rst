@@ -591,46 +591,53 @@ Bits      Field        Meaning
 given below. Every input but the holds and ``hdr_out_ready`` is
 registered at the lane's edge, and every output comes from a register.
 
-=====================  =========  =====  ======================================
-Port                   Direction  Width  Function
-=====================  =========  =====  ======================================
-``clk``                in         1      core clock
-``rst_n``              in         1      synchronized core reset, active low
-``hdr_in_valid``       in         1      header valid, from ``in_valid[i]``
-``hdr_in_slot``        in         256    header, from ``in_slot``
-``hdr_out_valid``      out        1      port register valid
-``hdr_out_slot``       out        256    port register header
-``hdr_out_action``     out        2      action
-``hdr_out_egress``     out        9      egress mask
-``hdr_out_reason``     out        4      reason code
-``hdr_out_ready``      in         1      load enable of the port register
-``bank_req_valid``     out        1      the lane's slot of a group holds a
-                                         header
-``bank_req_read``      out        1      the header needs a bank read
-``bank_req_addr``      out        11     context address
-``bank_req_maint``     out        1      the group is a maintenance slot
-``bank_rsp_valid``     in         1      the header's group is released
-``bank_rsp_data``      in         64     stored bank word
-``front_hold``         in         1      stages 1 to 6 hold
-``back_hold``          in         1      stages 9 to 11 hold
-``maint_valid``        in         1      maintenance slot enters stage 1
-``maint_op``           in         2      1 read, 2 write, 3 raw write
-``maint_target``       in         2      1 RID table, 3 lane status
-``maint_index``        in         8      entry, or counter in bits 1:0
-``maint_data``         in         64     write data
-``maint_rsp_valid``    out        1      RID or status read data valid
-``maint_rsp_data``     out        64     read data, corrected
-``maint_rsp_status``   out        2      0 done, 1 corrected, 2 uncorrectable
-``bist_en``            in         1      BIST owns the RID table
-``bist_we``            in         1      BIST write
-``bist_addr``          in         8      BIST address
-``bist_data``          in         1      BIST background, copied to all bits
-``bist_fail``          out        1      a read two cycles earlier mismatched
-``scan_in``            in         4      scan chain inputs
-``scan_out``           out        4      scan chain outputs
-``scan_en``            in         1      scan shift enable
-``scan_mode``          in         1      test mode
-=====================  =========  =====  ======================================
+=======================  =========  =====  ======================================
+Port                     Direction  Width  Function
+=======================  =========  =====  ======================================
+``clk``                  in         1      core clock
+``rst_n``                in         1      synchronized core reset, active low
+``hdr_in_valid``         in         1      header valid, from ``in_valid[i]``
+``hdr_in_slot``          in         256    header, from ``in_slot``
+``hdr_out_valid``        out        1      port register valid
+``hdr_out_slot``         out        256    port register header
+``hdr_out_action``       out        2      action
+``hdr_out_egress``       out        9      egress mask
+``hdr_out_reason``       out        4      reason code
+``hdr_out_ready``        in         1      load enable of the port register
+``bank_req_valid``       out        1      the lane's slot of a group holds a
+                                           header
+``bank_req_read``        out        1      the header needs a bank read
+``bank_req_addr``        out        11     context address
+``bank_req_maint``       out        1      the group is a maintenance slot
+``bank_rsp_valid``       in         1      the header's group is released
+``bank_rsp_data``        in         64     stored bank word
+``front_hold``           in         1      stages 1 to 6 hold
+``back_hold``            in         1      stages 9 to 11 hold
+``maint_valid``          in         1      maintenance slot enters stage 1
+``maint_op``             in         2      1 read, 2 write, 3 raw write
+``maint_target``         in         2      1 RID table, 3 lane status
+``maint_index``          in         8      entry, or counter in bits 1:0
+``maint_data``           in         64     write data
+``maint_rsp_valid``      out        1      RID or status read data valid
+``maint_rsp_data``       out        64     read data, corrected
+``maint_rsp_status``     out        2      0 done, 1 corrected, 2 uncorrectable
+``bist_en``              in         1      BIST owns the RID table
+``bist_we``              in         1      BIST write
+``bist_addr``            in         8      BIST address
+``bist_data``            in         1      BIST background, copied to all bits
+``bist_fail``            out        1      the read that the top drove three
+                                           cycles earlier mismatched
+``cfg_rid_base``         in         16     ``PORT_CFG`` field ``rid_base``
+``cfg_secondary_bus``    in         8      ``PORT_CFG`` field ``secondary_bus``
+``cfg_subordinate_bus``  in         8      ``PORT_CFG`` field
+                                           ``subordinate_bus``
+``cfg_own_port``         in         4      ``PORT_CFG`` field ``own_port``
+``cfg_upstream_port``    in         4      ``PORT_CFG`` field ``upstream_port``
+``scan_in``              in         4      scan chain inputs
+``scan_out``             out        4      scan chain outputs
+``scan_en``              in         1      scan shift enable
+``scan_mode``            in         1      test mode
+=======================  =========  =====  ======================================
 
 The holds are registers at the top. ``front_hold`` is high in a cycle
 when the skid in front of the top's request register holds a group,
@@ -642,3 +649,11 @@ keeps stages 9 to 11. ``hdr_out_ready`` is ``out_ready`` or an empty
 east port, the same for all four lanes, and enables the port register
 directly. ``bank_rsp_valid`` pops the oldest header of the payload
 queue into stage 9, with ``bank_rsp_data`` as its bank entry.
+
+``maint_data`` is the 64-bit word to store, with its check bits already
+made at the top. A lane acts on a maintenance slot only when
+``maint_target`` is 1 or 3, so the top sends target 0 to the lanes that
+must ignore a status access or a context access. The ``cfg_*`` inputs
+change only while no header is in the pipeline (section 5.7). The lane
+registers ``rst_n`` once more at its edge, so the lanes leave reset one
+cycle after the top's own registers, which is not visible at the ports.

@@ -1,0 +1,64 @@
+// ------------------------------------------------------------------
+// reset_ctrl.sv   Core reset synchronizer and reset pipelines
+// ------------------------------------------------------------------
+
+module reset_ctrl
+  import acs_pkg::*;
+(
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic                 scan_mode,
+  output logic [NUM_LANES-1:0] lane_rst_n,
+  output logic                 top_rst_n,
+  output logic                 port_enable
+);
+
+  localparam int DEPTH = 4;
+  localparam int TOP   = NUM_LANES;
+
+  logic                           rst_sync_n;
+
+  // The pipelines are identical in logic and must not be merged, because
+  // each is placed beside its own partition.
+  (* keep *)
+  logic [NUM_LANES:0][DEPTH-1:0]  pipeline;
+  logic [NUM_LANES:0]             pipeline_rst_n;
+
+  // ---- synchronizer ----------------------------------------------------
+
+  acs_reset_sync u_reset_sync (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .rst_sync_n (rst_sync_n)
+  );
+
+  // ---- pipelines -------------------------------------------------------
+
+  // One pipeline of equal depth for each lane and one for the top, so
+  // that every partition leaves reset in the same cycle.
+  always_ff @(posedge clk) begin
+    for (int d = 0; d <= NUM_LANES; d++) begin
+      pipeline[d] <= {pipeline[d][DEPTH-2:0], rst_sync_n};
+    end
+  end
+
+  // ---- scan mode bypass ------------------------------------------------
+
+  // In scan mode the tester drives the reset straight from the pin.
+  always_comb begin
+    for (int d = 0; d <= NUM_LANES; d++) begin
+      pipeline_rst_n[d] = scan_mode ? rst_n : pipeline[d][DEPTH-1];
+    end
+  end
+
+  // ---- port handshakes -------------------------------------------------
+
+  // The ready and valid outputs drop with the asynchronous assertion of
+  // the synchronizer, so no transfer is taken while the reset pipeline
+  // is still on its way to the registers behind the ports.
+  assign port_enable = scan_mode ? rst_n : rst_sync_n;
+
+  assign lane_rst_n = pipeline_rst_n[NUM_LANES-1:0];
+  assign top_rst_n  = pipeline_rst_n[TOP];
+
+endmodule
