@@ -1,0 +1,144 @@
+# ------------------------------------------------------------------
+# level.mk   Stage rules shared by the lane and the top
+# ------------------------------------------------------------------
+
+FLOW_HOME      ?= /opt/orfs/flow
+THREADS        ?= 4
+LEVEL          ?= lane
+
+include flow/common/platform.mk
+include flow/$(LEVEL)/config.mk
+include tools/flow.mk
+
+COMMON_RTL     := rtl/common/acs_pkg.sv $(filter-out rtl/common/acs_pkg.sv,$(sort $(wildcard rtl/common/*.sv)))
+BUILD_DIR      := build/$(LEVEL)
+SYNTH_DIR      := $(BUILD_DIR)/synth
+RESULTS_DIR    := $(BUILD_DIR)/place
+REPORTS_DIR    := $(BUILD_DIR)/reports
+LOG_DIR        := $(BUILD_DIR)/logs
+HASH_DIR       := $(BUILD_DIR)/hash
+NETLIST        := $(SYNTH_DIR)/$(DESIGN_NAME).v
+FLOW_DIR       := flow
+EQUIV_BUDGET   ?= 900
+SDC_HELPER_DIR ?= /opt/signoff
+STAGE_PREFIX   := $(RESULTS_DIR)/$(DESIGN_NAME)
+
+export FLOW_HOME FLOW_DIR LEVEL RESULTS_DIR REPORTS_DIR NETLIST SDC_FILE SDC_HELPER_DIR \
+       EXTRA_LEFS EXTRA_LIBS EXTRA_RC_TCL
+
+.PHONY: synth floorplan scan global place image timing check selftest views equiv FORCE
+.DELETE_ON_ERROR:
+
+$(BUILD_DIR) $(SYNTH_DIR) $(RESULTS_DIR) $(REPORTS_DIR) $(LOG_DIR) $(HASH_DIR):
+	mkdir -p $@
+
+# ---- content of inputs ---------------------------------------------
+
+# A stage runs again only when the bytes of one of its inputs change.
+# $(1) stage, $(2) inputs
+define content_hash
+$(HASH_DIR)/$(1).sha: $(2) FORCE | $(HASH_DIR)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+LEVEL_SETTINGS := flow/common/platform.mk flow/$(LEVEL)/config.mk
+PNR_INPUTS      = $(LEVEL_SETTINGS) flow/common/util.tcl $(SDC_FILE) $(EXTRA_LEFS) $(EXTRA_LIBS) $(EXTRA_RC_TCL)
+
+$(eval $(call content_hash,synth,$(SYNTH_SOURCES) $(SDC_FILE) tools/synth.tcl $(LEVEL_SETTINGS)))
+$(eval $(call content_hash,floorplan,$(NETLIST) $(PNR_INPUTS) flow/common/floorplan.tcl $(wildcard flow/$(LEVEL)/sizes.tcl flow/$(LEVEL)/macros.tcl flow/$(LEVEL)/pins.tcl flow/$(LEVEL)/pdn.tcl)))
+$(eval $(call content_hash,scan,$(STAGE_PREFIX)_floorplan.odb $(PNR_INPUTS) flow/common/scan_swap.tcl))
+$(eval $(call content_hash,global,$(STAGE_PREFIX)_scan.odb $(PNR_INPUTS) flow/common/global_place.tcl flow/common/scan_stitch.tcl flow/$(LEVEL)/scan_ports.tcl))
+$(eval $(call content_hash,place,$(STAGE_PREFIX)_global.odb $(PNR_INPUTS) flow/common/detail_place.tcl))
+
+# ---- synthesis ------------------------------------------------------------
+
+synth: $(NETLIST)
+
+$(NETLIST): $(HASH_DIR)/synth.sha | $(SYNTH_DIR) $(LOG_DIR)
+	$(call run_synth,$(SYNTH_DIR),$(LOG_DIR)/synth.log)
+	@cat $(SYNTH_DIR)/synth_counts.txt
+
+# ---- floorplan and scan swap --------------------------------------------
+
+floorplan: $(STAGE_PREFIX)_floorplan.odb
+
+$(STAGE_PREFIX)_floorplan.odb: $(HASH_DIR)/floorplan.sha | $(RESULTS_DIR) $(REPORTS_DIR) $(LOG_DIR)
+	$(call run_pnr,flow/common/floorplan.tcl,$(LOG_DIR)/floorplan.log)
+
+scan: $(STAGE_PREFIX)_scan.odb
+
+$(STAGE_PREFIX)_scan.odb: $(HASH_DIR)/scan.sha
+	$(call run_pnr,flow/common/scan_swap.tcl,$(LOG_DIR)/scan.log)
+
+# ---- placement ----------------------------------------------------------------
+
+global: $(STAGE_PREFIX)_global.odb
+
+$(STAGE_PREFIX)_global.odb: $(HASH_DIR)/global.sha
+	$(call run_pnr,flow/common/global_place.tcl,$(LOG_DIR)/global.log)
+
+place: $(STAGE_PREFIX)_place.odb
+
+$(STAGE_PREFIX)_place.odb: $(HASH_DIR)/place.sha
+	$(call run_pnr,flow/common/detail_place.tcl,$(LOG_DIR)/place.log)
+
+# ---- views for the level above -----------------------------------------
+
+VIEW_STAGE     ?= place
+VIEW_DIR       := $(BUILD_DIR)/views
+
+views: $(VIEW_DIR)/$(DESIGN_NAME).lib
+
+$(VIEW_DIR)/$(DESIGN_NAME).lib: $(STAGE_PREFIX)_$(VIEW_STAGE).odb flow/common/write_views.tcl
+	mkdir -p $(VIEW_DIR)
+	VIEW_STAGE=$(VIEW_STAGE) VIEW_DIR=$(VIEW_DIR) \
+	  $(call run_pnr,flow/common/write_views.tcl,$(LOG_DIR)/views.log)
+
+# ---- pictures -------------------------------------------------------------
+
+image: $(REPORTS_DIR)/$(DESIGN_NAME)_place.png
+
+$(REPORTS_DIR)/%.png: $(RESULTS_DIR)/%.odb flow/common/image.tcl | $(LOG_DIR)
+	IMAGE_DEF=$(abspath $(RESULTS_DIR)/$*.def) IMAGE_PNG=$(abspath $@) IMAGE_WIDTH=1400 QT_QPA_PLATFORM=offscreen \
+	  openroad -threads $(THREADS) -exit flow/common/image.tcl > $(LOG_DIR)/$*.image.log 2>&1 \
+	  || { tail -20 $(LOG_DIR)/$*.image.log; exit 1; }
+
+# ---- timing by mode ------------------------------------------------------
+
+MODES          ?= func capture shift bist
+TIMING_STAGE   ?= place
+
+timing: $(STAGE_PREFIX)_$(TIMING_STAGE).odb
+	for mode in $(MODES); do \
+	  MODE=$$mode MODE_SDC=constraints/modes/$$mode.sdc TIMING_STAGE=$(TIMING_STAGE) \
+	    $(PNR_TOOL) -threads $(THREADS) -exit flow/common/mode_timing.tcl > $(LOG_DIR)/timing_$$mode.log 2>&1 \
+	    || { tail -20 $(LOG_DIR)/timing_$$mode.log; exit 1; }; \
+	  grep -h "wns" $(LOG_DIR)/timing_$$mode.log; \
+	done
+
+# ---- checks ---------------------------------------------------------------
+
+CHECK_STAGE    ?= place
+
+check: export CHECK_DEF         = $(STAGE_PREFIX)_$(CHECK_STAGE).def
+check: export CHECK_CHAINS      = $(REPORTS_DIR)/scan_chains.txt
+check: export CHECK_SIZES       = $(REPORTS_DIR)/sizes.txt
+check: export CHECK_LANE_CHAINS = build/lane/reports/scan_chains.txt
+check: $(STAGE_PREFIX)_$(CHECK_STAGE).odb
+	$(call run_pnr,tests/check_floorplan.tcl,$(LOG_DIR)/check_$(CHECK_STAGE).log)
+	@grep -h "^check" $(LOG_DIR)/check_$(CHECK_STAGE).log
+
+# A layout that breaks every rule must fail the check.
+selftest: export CHECK_DEF    = tests/cases/bad_lane.def
+selftest: export CHECK_CHAINS = tests/cases/bad_lane_chains.txt
+selftest: export CHECK_SIZES  = tests/cases/bad_lane_sizes.txt
+selftest: | $(LOG_DIR)
+	$(call run_pnr_failing,tests/check_floorplan.tcl,$(LOG_DIR)/check_selftest.log)
+
+EQUIV_STAGE    ?= place
+
+equiv: $(STAGE_PREFIX)_$(EQUIV_STAGE).odb $(NETLIST)
+	EQUIV_ODB=$(STAGE_PREFIX)_$(EQUIV_STAGE).odb EQUIV_NETLIST=$(STAGE_PREFIX)_$(EQUIV_STAGE).equiv.v \
+	  $(call run_pnr,flow/common/equiv_netlist.tcl,$(LOG_DIR)/$(EQUIV_STAGE).equiv_netlist.log)
+	$(call run_equiv,$(BUILD_DIR)/equiv,$(STAGE_PREFIX)_$(EQUIV_STAGE).equiv.v,$(LOG_DIR)/$(EQUIV_STAGE).equiv.log)

@@ -1,0 +1,73 @@
+# ------------------------------------------------------------------
+# platform.mk   ASAP7 kit files and cell choices
+# ------------------------------------------------------------------
+
+PLATFORM_DIR  := $(FLOW_HOME)/platforms/asap7
+LIB_DIR       := $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR       := $(PLATFORM_DIR)/lef
+
+# ---- threshold voltages -------------------------------------------
+
+# The first flavour gives the flops, lockup latches and clock buffers.
+VT_LIST       ?= LVT RVT SLVT
+VT_PRIMARY    := $(word 1,$(VT_LIST))
+vt_tag         = $(patsubst %VT,%,$(1))
+
+# ---- slow corner Liberty ------------------------------------------
+
+slow_libs      = $(LIB_DIR)/asap7sc7p5t_SEQ_$(1)_SS_nldm_220123.lib \
+                 $(LIB_DIR)/asap7sc7p5t_INVBUF_$(1)_SS_nldm_220122.lib.gz \
+                 $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(1)_SS_nldm_211120.lib.gz \
+                 $(LIB_DIR)/asap7sc7p5t_AO_$(1)_SS_nldm_211120.lib.gz \
+                 $(LIB_DIR)/asap7sc7p5t_OA_$(1)_SS_nldm_211120.lib.gz
+
+# The clock gate instantiated in the RTL is the RVT one, so RVT is
+# always read even where it is not in VT_LIST.
+SLOW_LIBS     := $(foreach vt,$(sort $(VT_LIST) RVT),$(call slow_libs,$(vt)))
+SLOW_LIBS     := $(call slow_libs,$(VT_PRIMARY)) \
+                 $(filter-out $(call slow_libs,$(VT_PRIMARY)),$(SLOW_LIBS))
+
+MACRO_NAME    := fakeram_256x64
+MACRO_LIB     := $(LIB_DIR)/$(MACRO_NAME).lib
+MACRO_LEF     := $(LEF_DIR)/$(MACRO_NAME).lef
+
+# ---- LEF ------------------------------------------------------------
+
+TECH_LEF      := $(LEF_DIR)/asap7_tech_1x_201209.lef
+CELL_LEFS     := $(foreach vt,$(sort $(VT_LIST) RVT),$(LEF_DIR)/asap7sc7p5t_28_$(call vt_tag,$(vt))_1x_220121a.lef)
+
+# ---- cell choices -----------------------------------------------------
+
+PRIMARY_TAG   := $(call vt_tag,$(VT_PRIMARY))
+SITE          := asap7sc7p5t
+TAP_CELL      := TAPCELL_ASAP7_75t_$(PRIMARY_TAG)
+SCAN_CELL     := SDFHx1_ASAP7_75t_$(PRIMARY_TAG)
+LOCKUP_CELL   := DLLx1_ASAP7_75t_$(PRIMARY_TAG)
+HOLD_BUFFER   := BUFx2_ASAP7_75t_$(PRIMARY_TAG)
+TIE_LOW_CELL  := TIELOx1_ASAP7_75t_$(PRIMARY_TAG)
+TIE_LOW_PIN   := L
+
+# DFFHQx4 has no scan twin, and every sequential cell but the
+# primary flavour's is barred so that the scan swap finds one family.
+DONT_USE      := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* SDF*_ASAP7* \
+                 DFFLQ*_ASAP7* ICGx*_ASAP7* \
+                 $(foreach vt,$(filter-out $(VT_PRIMARY),$(sort $(VT_LIST) RVT)),DFF*_ASAP7_75t_$(call vt_tag,$(vt)) DLL*_ASAP7_75t_$(call vt_tag,$(vt)) DHL*_ASAP7_75t_$(call vt_tag,$(vt)))
+
+export PLATFORM_DIR SLOW_LIBS MACRO_LIB MACRO_LEF TECH_LEF CELL_LEFS SITE \
+       TAP_CELL SCAN_CELL LOCKUP_CELL HOLD_BUFFER TIE_LOW_CELL TIE_LOW_PIN DONT_USE MACRO_NAME
+
+# ---- scan and clock cells ------------------------------------------
+
+SCAN_CLOCK             := clk
+SCAN_FLOP_REGEXP       := ^DFFHQNx([0-9]+)_ASAP7_75t_([A-Z]+)$$
+SCAN_CELL_FORMAT       := SDFHx%s_ASAP7_75t_%s
+SCAN_CELL_REGEXP       := ^SDFHx[0-9]+_ASAP7
+CLOCK_GATE_PATTERN     := ICG*
+CLOCK_BUFFER           := BUFx4_ASAP7_75t_$(PRIMARY_TAG)
+DANGLING_CELL_PATTERNS := TIEHI* TIELO* BUF* INV* HB*
+
+# Chains are walked in columns of 40 sites.
+STITCH_COLUMN          := 10.8
+
+export SCAN_CLOCK SCAN_FLOP_REGEXP SCAN_CELL_FORMAT SCAN_CELL_REGEXP CLOCK_GATE_PATTERN \
+       CLOCK_BUFFER DANGLING_CELL_PATTERNS STITCH_COLUMN

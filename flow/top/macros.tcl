@@ -1,0 +1,54 @@
+# ------------------------------------------------------------------
+# macros.tcl   Lanes, bank SRAMs and the south strip region
+# ------------------------------------------------------------------
+
+# ---- lanes ------------------------------------------------------------
+
+# Lanes 2 and 3 are mirrored about the x axis, so the south edge of
+# every lane, with its bank pins, faces the bank strip.
+set lane_rows [list $lane0_y R0 $lane1_y R0 $lane2_y MX $lane3_y MX]
+for {set lane 0} {$lane < $lane_count} {incr lane} {
+  set name [format $::env(LANE_INSTANCE_FORMAT) $lane]
+  lassign [lrange $lane_rows [expr {2 * $lane}] [expr {2 * $lane + 1}]] y orient
+  place_macro -macro_name $name -location [list $lane_x $y] -orientation $orient
+  set inst [[ord::get_db_block] findInst $name]
+  $inst setPlacementStatus FIRM
+  keepout $inst 0 $::env(LANE_HALO)
+}
+
+# ---- bank SRAMs -------------------------------------------------------
+
+# Banks go in facing pairs around a channel that holds their address
+# and return muxes: the west one flipped (FN, given as MY), the east
+# one plain (N).
+set banks [lsort -dictionary [lmap inst [macro_instances $::env(MACRO_NAME)] {$inst getName}]]
+set bank 0
+for {set row 0} {$row < $bank_rows} {incr row} {
+  set y [snap_up [expr {$bank_bottom + $bank_slack + $row * ($macro_height + $bank_slack)}] $::env(MACRO_PIN_PITCH)]
+  for {set pair 0} {$pair < $pairs_per_row} {incr pair} {
+    set x [expr {$pair_gap + $pair * ($pair_width + $pair_gap)}]
+    place_macro -macro_name [lindex $banks $bank] -location [list $x $y] -orientation MY
+    place_macro -macro_name [lindex $banks [expr {$bank + 1}]] \
+      -location [list [expr {$x + $macro_width + $::env(BANK_CHANNEL)}] $y] -orientation R0
+    incr bank 2
+  }
+}
+foreach inst [macro_instances $::env(MACRO_NAME)] {
+  $inst setPlacementStatus FIRM
+  keepout $inst $::env(MACRO_HALO_X) $::env(MACRO_HALO_Y)
+}
+
+# ---- south strip ------------------------------------------------------
+
+set block  [ord::get_db_block]
+set region [odb::dbRegion_create $block south_strip]
+odb::dbBox_create $region [dbu $core_left] [dbu $core_bottom] [dbu $core_right] [dbu $south_top]
+$region setRegionType INCLUSIVE
+set group [odb::dbGroup_create $region south_strip]
+foreach inst [$block getInsts] {
+  foreach prefix $::env(SOUTH_MODULES) {
+    if {[string match $prefix.* [$inst getName]]} {
+      $group addInst $inst
+    }
+  }
+}
