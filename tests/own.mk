@@ -1,0 +1,293 @@
+# ------------------------------------------------------------------
+# own.mk   Scan, BIST, four-state, layout and flat timing checks
+# ------------------------------------------------------------------
+
+FLOW_HOME ?= /opt/orfs/flow
+THREADS   ?= 4
+
+include flow/common/platform.mk
+include tools/checks.mk
+
+OWN_DIR := build/own
+
+.PHONY: own-checks own-selftest scan-shift scan-shift-lane fourstate fourstate-netlist bist \
+        layout-figures flat-timing scan-shift-bad fourstate-bad bist-bad layout-figures-bad \
+        flat-timing-bad
+
+OWN_CHECKS := scan-shift fourstate fourstate-netlist bist layout-figures flat-timing
+
+# Every check runs, and the target fails if any of them missed.
+own-checks:
+	@status=0; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) -s --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || status=1; \
+	done; exit $$status
+
+# Every check must fail on its bad input.
+own-selftest: scan-shift-bad fourstate-bad bist-bad layout-figures-bad flat-timing-bad
+
+# ================================================================
+# Data under check
+# ================================================================
+
+# A level is checked on its final layout once that exists, and on its
+# placed layout before.
+LANE_STAGE   ?= $(if $(wildcard build/lane/final/acs_lane.def),final,place)
+TOP_STAGE    ?= $(if $(wildcard build/top/final/acs_top.def),final,place)
+
+# $(1) level, $(2) stage, $(3) suffix
+stage_path    = $(if $(filter final,$(2)),build/$(1)/final/acs_$(1)$(3),build/$(1)/place/acs_$(1)_$(2)$(3))
+
+LANE_NETLIST ?= $(call stage_path,lane,$(LANE_STAGE),.v)
+TOP_NETLIST  ?= $(call stage_path,top,$(TOP_STAGE),.v)
+LANE_DEF     ?= $(call stage_path,lane,$(LANE_STAGE),.def)
+TOP_DEF      ?= $(call stage_path,top,$(TOP_STAGE),.def)
+
+LANE_CHAINS  ?= build/lane/reports/scan_chains.txt
+TOP_CHAINS   ?= build/top/reports/scan_chains.txt
+
+LANE_NAME    := acs_lane
+LANE_VIEWS   ?= build/lane/views
+LANE_LEF     ?= $(LANE_VIEWS)/$(LANE_NAME).lef
+LANE_LIB     ?= $(LANE_VIEWS)/$(LANE_NAME)_slow.lib
+
+# Routed levels bring extracted parasitics for each corner. A placed
+# level gets a wire estimate from its placement, used at both corners.
+# $(1) level, $(2) stage, $(3) corner
+spef_path     = $(if $(filter final,$(2)),build/$(1)/final/acs_$(1)_$(3).spef,$(OWN_DIR)/spef/acs_$(1)_$(2).spef)
+parasitics    = $(if $(filter final,$(1)),extracted from the routed layout,estimated from the placement)
+
+LANE_SPEF_SS ?= $(call spef_path,lane,$(LANE_STAGE),slow)
+LANE_SPEF_FF ?= $(call spef_path,lane,$(LANE_STAGE),fast)
+TOP_SPEF_SS  ?= $(call spef_path,top,$(TOP_STAGE),slow)
+TOP_SPEF_FF  ?= $(call spef_path,top,$(TOP_STAGE),fast)
+
+# ================================================================
+# Cell models for simulation
+# ================================================================
+
+# The kit's behavioural models name the RVT cells only. The other
+# flavours get renamed copies, kept under the build folder.
+CELL_MODEL_DIR := $(OWN_DIR)/cells
+KIT_MODELS     := $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v)
+MODEL_TAGS     := $(foreach vt,$(sort $(VT_LIST) RVT),$(call vt_tag,$(vt)))
+
+$(CELL_MODEL_DIR)/models.f: $(KIT_MODELS) tests/own.mk
+	mkdir -p $(CELL_MODEL_DIR)
+	rm -f $@
+	for model in $(KIT_MODELS); do \
+	  for tag in $(MODEL_TAGS); do \
+	    copy=$(CELL_MODEL_DIR)/$$(basename $$model .v)_$$tag.v; \
+	    sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$tag/g" $$model > $$copy; \
+	    echo $$copy >> $@; \
+	  done; \
+	done
+
+RTL_FILES := rtl/common/acs_pkg.sv $(filter-out rtl/common/acs_pkg.sv,$(sort $(wildcard rtl/common/*.sv))) \
+             $(sort $(wildcard rtl/lane/*.sv)) $(sort $(wildcard rtl/top/*.sv))
+RAM_MODEL ?= tb/fakeram_256x64.sv
+
+# $(1) list file, $(2) sources after the cell models
+define file_list
+mkdir -p $(dir $(1)); cat $(CELL_MODEL_DIR)/models.f > $(1); printf '%s\n' $(2) >> $(1)
+endef
+
+# $(1) file that must exist, $(2) check name
+define need_file
+test -f $(1) || { echo "$(2): $(1) is missing, so the check cannot run"; exit 1; }
+endef
+
+# ================================================================
+# Scan shift through every chain
+# ================================================================
+
+SCAN_DIR           := $(OWN_DIR)/scan
+SCAN_LANE_SEGMENTS := 4
+
+scan-shift: $(CELL_MODEL_DIR)/models.f
+	@$(call need_file,$(TOP_NETLIST),scan-shift)
+	@$(call need_file,$(LANE_NETLIST),scan-shift)
+	@mkdir -p $(SCAN_DIR)
+	tclsh tests/scan_chain_table.tcl $(SCAN_DIR)/top_chains.txt $(LANE_CHAINS) $(TOP_CHAINS) $(SCAN_LANE_SEGMENTS)
+	@$(call file_list,$(SCAN_DIR)/top.f,tb/acs_fault_pkg.sv $(RAM_MODEL) $(LANE_NETLIST) $(TOP_NETLIST) tests/scan_shift_tb.sv)
+	@echo "scan-shift: $(TOP_NETLIST) with $(LANE_NETLIST)"
+	@$(call run_check_sim,$(SCAN_DIR)/top.f,scan_shift_tb,+chains=$(SCAN_DIR)/top_chains.txt,$(SCAN_DIR)/top.log); \
+	  status=$$?; grep -h -i -e '^scan' -e error $(SCAN_DIR)/top.log; exit $$status
+
+scan-shift-lane: $(CELL_MODEL_DIR)/models.f
+	@$(call need_file,$(LANE_NETLIST),scan-shift-lane)
+	@mkdir -p $(SCAN_DIR)
+	tclsh tests/scan_chain_table.tcl $(SCAN_DIR)/lane_chains.txt $(LANE_CHAINS)
+	@$(call file_list,$(SCAN_DIR)/lane.f,tb/acs_fault_pkg.sv $(RAM_MODEL) $(LANE_NETLIST) tests/scan_shift_tb.sv)
+	@echo "scan-shift-lane: $(LANE_NETLIST)"
+	@$(call run_check_sim,$(SCAN_DIR)/lane.f,scan_shift_tb,-DSCAN_LANE +chains=$(SCAN_DIR)/lane_chains.txt,$(SCAN_DIR)/lane.log); \
+	  status=$$?; grep -h -i -e '^scan' -e error $(SCAN_DIR)/lane.log; exit $$status
+
+# The expected table is changed by the rows of the case file (chain,
+# added length, parity flip), so the shift must fail on those chains.
+scan-shift-bad: scan-shift
+	awk 'FNR == NR && !/^#/ { grow[$$1] = $$2; flip[$$1] = $$3; next } \
+	     /^#/ { print; next } \
+	     ($$1 in grow) { $$2 += grow[$$1]; $$3 = ($$3 + flip[$$1]) % 2 } { print }' \
+	  tests/cases/scan_chain_errors.txt $(SCAN_DIR)/top_chains.txt > $(SCAN_DIR)/bad_chains.txt
+	@$(call run_check_sim,$(SCAN_DIR)/top.f,scan_shift_tb,+chains=$(SCAN_DIR)/bad_chains.txt,$(SCAN_DIR)/bad.log); \
+	  status=$$?; grep -h 'FAIL' $(SCAN_DIR)/bad.log; \
+	  if [ $$status -eq 0 ]; then echo "scan-shift-bad: the wrong chain table passed"; exit 1; fi; \
+	  echo "scan-shift-bad: the wrong chain table was detected"
+
+# ================================================================
+# Four-state runs
+# ================================================================
+
+ACCESS_DIR := $(OWN_DIR)/access
+
+# The bench's own four-state runs on the RTL.
+fourstate:
+	tests/run_fourstate.sh
+
+# No control output may be unknown after reset, on the netlists.
+fourstate-netlist: $(CELL_MODEL_DIR)/models.f
+	@$(call need_file,$(TOP_NETLIST),fourstate-netlist)
+	@$(call need_file,$(LANE_NETLIST),fourstate-netlist)
+	@$(call file_list,$(ACCESS_DIR)/netlist.f,tb/acs_fault_pkg.sv $(RAM_MODEL) $(LANE_NETLIST) $(TOP_NETLIST) tests/test_access_tb.sv)
+	@echo "fourstate-netlist: $(TOP_NETLIST) with $(LANE_NETLIST)"
+	@$(call run_check_sim,$(ACCESS_DIR)/netlist.f,test_access_tb,+run=xcheck,$(ACCESS_DIR)/xcheck.log); \
+	  status=$$?; grep -h -i -e '^xcheck' -e '^test_access' -e error $(ACCESS_DIR)/xcheck.log; exit $$status
+
+# Without a reset the outputs stay unknown, which must be reported.
+fourstate-bad: $(CELL_MODEL_DIR)/models.f
+	@$(call file_list,$(ACCESS_DIR)/rtl.f,tb/acs_fault_pkg.sv $(RAM_MODEL) $(RTL_FILES) tests/test_access_tb.sv)
+	@$(call run_check_sim,$(ACCESS_DIR)/rtl.f,test_access_tb,+run=xcheck -f tests/cases/xcheck_no_reset.args,$(ACCESS_DIR)/xcheck_bad.log); \
+	  status=$$?; grep -h 'FAIL' $(ACCESS_DIR)/xcheck_bad.log; \
+	  if [ $$status -eq 0 ]; then echo "fourstate-bad: unknown outputs passed"; exit 1; fi; \
+	  echo "fourstate-bad: unknown outputs were detected"
+
+# ================================================================
+# Memory BIST through the TAP
+# ================================================================
+
+BIST_SEED ?= 1
+
+bist: $(CELL_MODEL_DIR)/models.f
+	@$(call need_file,$(TOP_NETLIST),bist)
+	@$(call need_file,$(LANE_NETLIST),bist)
+	@$(call file_list,$(ACCESS_DIR)/netlist.f,tb/acs_fault_pkg.sv $(RAM_MODEL) $(LANE_NETLIST) $(TOP_NETLIST) tests/test_access_tb.sv)
+	@echo "bist: $(TOP_NETLIST) with $(LANE_NETLIST)"
+	@status=0; \
+	for run in bist bist_fault; do \
+	  $(call run_check_sim,$(ACCESS_DIR)/netlist.f,test_access_tb,+run=$$run +seed=$(BIST_SEED),$(ACCESS_DIR)/$$run.log) \
+	    || status=1; \
+	  grep -h -i -e '^bist' -e '^test_access' -e error $(ACCESS_DIR)/$$run.log; \
+	done; exit $$status
+
+# A macro model with a stuck cell must be reported by name and address.
+bist-bad: $(CELL_MODEL_DIR)/models.f
+	@$(call file_list,$(ACCESS_DIR)/stuck.f,tb/acs_fault_pkg.sv tests/cases/fakeram_256x64_stuck.sv $(LANE_NETLIST) $(TOP_NETLIST) tests/test_access_tb.sv)
+	@$(call run_check_sim,$(ACCESS_DIR)/stuck.f,test_access_tb,+run=bist,$(ACCESS_DIR)/bist_bad.log); \
+	  status=$$?; grep -h 'FAIL' $(ACCESS_DIR)/bist_bad.log; \
+	  if [ $$status -eq 0 ]; then echo "bist-bad: the stuck cell passed"; exit 1; fi; \
+	  grep -q 'macro  7 .*FAIL at address 0x91' $(ACCESS_DIR)/bist_bad.log \
+	    || { echo "bist-bad: the stuck cell was not reported as macro 7 at 0x91"; exit 1; }; \
+	  echo "bist-bad: the stuck cell was reported by macro and address"
+
+# ================================================================
+# Figures of the layout
+# ================================================================
+
+LAYOUT_DIR := $(OWN_DIR)/layout
+
+layout-figures: export HOLD_BUFFER_PATTERN   = ^hold[0-9]+$$
+layout-figures: export TARGET_UTILIZATION    = 56
+layout-figures: export UTILIZATION_TOLERANCE = 1
+layout-figures: export SCAN_CHAINS           = 16
+layout-figures: export LANE_NAME             := $(LANE_NAME)
+layout-figures-bad: export HOLD_BUFFER_PATTERN   = ^hold[0-9]+$$
+layout-figures-bad: export TARGET_UTILIZATION    = 56
+layout-figures-bad: export UTILIZATION_TOLERANCE = 1
+
+layout-figures:
+	@$(call need_file,$(LANE_DEF),layout-figures)
+	@$(call need_file,$(TOP_DEF),layout-figures)
+	@mkdir -p $(LAYOUT_DIR)
+	@echo "layout-figures: $(TOP_DEF) with $(LANE_DEF)"
+	@status=0; \
+	LEVEL=lane LAYOUT_DEF=$(LANE_DEF) FIGURES_FILE=$(LAYOUT_DIR)/lane.txt EXTRA_LEFS= \
+	  $(call run_check_layout,tests/layout_figures.tcl,$(LAYOUT_DIR)/lane.log) || status=1; \
+	grep -h -i -e '^layout' -e error $(LAYOUT_DIR)/lane.log; \
+	LEVEL=top LAYOUT_DEF=$(TOP_DEF) FIGURES_FILE=$(LAYOUT_DIR)/top.txt EXTRA_LEFS=$(LANE_LEF) \
+	  LANE_FIGURES=$(LAYOUT_DIR)/lane.txt \
+	  $(call run_check_layout,tests/layout_figures.tcl,$(LAYOUT_DIR)/top.log) || status=1; \
+	grep -h -i -e '^layout' -e error $(LAYOUT_DIR)/top.log; \
+	exit $$status
+
+layout-figures-bad:
+	@mkdir -p $(LAYOUT_DIR)
+	@LEVEL=lane LAYOUT_DEF=tests/cases/layout_bad_lane.def FIGURES_FILE=$(LAYOUT_DIR)/bad.txt EXTRA_LEFS= \
+	  $(call run_check_layout,tests/layout_figures.tcl,$(LAYOUT_DIR)/bad.log); \
+	  status=$$?; grep -h 'FAIL' $(LAYOUT_DIR)/bad.log; \
+	  if [ $$status -eq 0 ]; then echo "layout-figures-bad: the bad layout passed"; exit 1; fi; \
+	  grep -q 'layout_figures: 4 figures missed' $(LAYOUT_DIR)/bad.log \
+	    || { echo "layout-figures-bad: not every planted miss was found"; exit 1; }; \
+	  echo "layout-figures-bad: every planted miss was detected"
+
+# ================================================================
+# Flat timing across the hierarchy
+# ================================================================
+
+TIMING_DIR := $(OWN_DIR)/timing
+FLAT_MODES ?= func shift capture bist
+
+$(OWN_DIR)/spef/acs_lane_%.spef: build/lane/place/acs_lane_%.def
+	@mkdir -p $(@D)
+	LEVEL=lane ESTIMATE_DEF=$< ESTIMATE_SPEF=$@ EXTRA_LEFS= EXTRA_LIBS= EXTRA_RC_TCL= \
+	  $(call run_check_layout,tests/estimate_spef.tcl,$@.log) || { tail -5 $@.log; exit 1; }
+
+$(OWN_DIR)/spef/acs_top_%.spef: build/top/place/acs_top_%.def
+	@mkdir -p $(@D)
+	LEVEL=top ESTIMATE_DEF=$< ESTIMATE_SPEF=$@ EXTRA_LEFS=$(LANE_LEF) EXTRA_LIBS=$(LANE_LIB) EXTRA_RC_TCL=flow/top/rc.tcl \
+	  $(call run_check_layout,tests/estimate_spef.tcl,$@.log) || { tail -5 $@.log; exit 1; }
+
+FLAT_SPEFS := $(sort $(LANE_SPEF_SS) $(LANE_SPEF_FF) $(TOP_SPEF_SS) $(TOP_SPEF_FF))
+
+flat-timing flat-timing-bad: export TOP_NAME         = acs_top
+flat-timing flat-timing-bad: export LANE_NAME       := $(LANE_NAME)
+flat-timing flat-timing-bad: export TOP_SDC          = constraints/acs_top.sdc
+flat-timing flat-timing-bad: export SS_LIBS         := $(SLOW_LIBS)
+flat-timing flat-timing-bad: export FF_LIBS         := $(FAST_LIBS)
+flat-timing flat-timing-bad: export LANE_NETLIST    := $(LANE_NETLIST)
+flat-timing flat-timing-bad: export TOP_NETLIST     := $(TOP_NETLIST)
+flat-timing flat-timing-bad: export LANE_SPEF_SS    := $(LANE_SPEF_SS)
+flat-timing flat-timing-bad: export LANE_SPEF_FF    := $(LANE_SPEF_FF)
+flat-timing flat-timing-bad: export TOP_SPEF_SS     := $(TOP_SPEF_SS)
+flat-timing flat-timing-bad: export TOP_SPEF_FF     := $(TOP_SPEF_FF)
+flat-timing flat-timing-bad: export LANE_PARASITICS := $(call parasitics,$(LANE_STAGE))
+flat-timing flat-timing-bad: export TOP_PARASITICS  := $(call parasitics,$(TOP_STAGE))
+flat-timing flat-timing-bad: export MACRO_CLOCK_PIN  = clk
+flat-timing flat-timing-bad: export CLOCK_LEAF_LIMIT = 64
+flat-timing flat-timing-bad: export SKEW_CLOCK       = clk
+flat-timing flat-timing-bad: export SKEW_LIMIT       = 100
+
+# Skew does not depend on the mode, so it is judged in func alone.
+flat-timing: $(FLAT_SPEFS)
+	@$(call need_file,$(TOP_NETLIST),flat-timing)
+	@$(call need_file,$(LANE_NETLIST),flat-timing)
+	@mkdir -p $(TIMING_DIR)
+	@echo "flat-timing: $(TOP_NETLIST) with $(LANE_NETLIST)"
+	@status=0; \
+	for mode in $(FLAT_MODES); do \
+	  MODE=$$mode MODE_SDC=constraints/modes/$$mode.sdc REPORT_PREFIX=$(TIMING_DIR)/$$mode \
+	  SKEW_CHECK=$$([ $$mode = func ] && echo 1 || echo 0) \
+	    $(call run_check_layout,tests/flat_timing.tcl,$(TIMING_DIR)/$$mode.log) || status=1; \
+	  grep -h -i -e '^flat' -e error $(TIMING_DIR)/$$mode.log; \
+	done; exit $$status
+
+# A core clock of 300 ps must fail setup.
+flat-timing-bad: $(FLAT_SPEFS)
+	@mkdir -p $(TIMING_DIR)
+	@MODE=func MODE_SDC=tests/cases/flat_tight_clock.sdc REPORT_PREFIX=$(TIMING_DIR)/bad SKEW_CHECK=0 \
+	  $(call run_check_layout,tests/flat_timing.tcl,$(TIMING_DIR)/bad.log); \
+	  status=$$?; grep -h 'FAIL' $(TIMING_DIR)/bad.log; \
+	  if [ $$status -eq 0 ]; then echo "flat-timing-bad: a 300 ps clock passed"; exit 1; fi; \
+	  grep -Eq 'ss setup +wns -[3-9][0-9]{2}\.' $(TIMING_DIR)/bad.log \
+	    || { echo "flat-timing-bad: setup at 300 ps was not reported as missed by 300 ps or more"; exit 1; }; \
+	  echo "flat-timing-bad: the missed setup was detected"
