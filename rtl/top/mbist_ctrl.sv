@@ -222,6 +222,13 @@ module mbist_ctrl
     status_address <= fail_addr;
   end
 
-  assign status_busy = busy;
+  // busy crosses to tck, so it leaves from a register, never from logic
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      status_busy <= 1'b0;
+    end else begin
+      status_busy <= busy;
+    end
+  end
 
 endmodule
