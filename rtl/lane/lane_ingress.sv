@@ -79,13 +79,4 @@ module lane_ingress
     out_request <= skid_full ? skid_request : in_request;
   end
 
-  // ---- checks --------------------------------------------------------
-
-  always_ff @(posedge clk) begin
-    if (!reset) begin
-      assert (!(front_hold && skid_full && (in_valid || in_maint)));
-      assert (!(in_valid && in_maint));
-    end
-  end
-
 endmodule

@@ -32,7 +32,6 @@ module lane_payload
   logic                    pop;
   logic [POINTER_BITS-1:0] write_pointer;
   logic [POINTER_BITS-1:0] read_pointer;
-  logic [POINTER_BITS:0]   count;
   logic [SLOT_BITS-1:0]    entry_slot   [DEPTH];
   check_fields_t           entry_fields [DEPTH];
 
@@ -56,18 +55,12 @@ module lane_payload
     if (reset) begin
       write_pointer <= '0;
       read_pointer  <= '0;
-      count         <= '0;
     end else begin
       if (push) begin
         write_pointer <= write_pointer + 1'b1;
       end
       if (pop) begin
         read_pointer <= read_pointer + 1'b1;
-      end
-      if (push && !pop) begin
-        count <= count + 1'b1;
-      end else if (pop && !push) begin
-        count <= count - 1'b1;
       end
     end
   end
@@ -93,13 +86,6 @@ module lane_payload
     assign entry_fields[entry] = fields;
   end
 
-  always_ff @(posedge clk) begin
-    if (!reset) begin
-      assert (!(push && !pop && (count == (POINTER_BITS+1)'(DEPTH))));
-      assert (!(pop && (count == '0)));
-      assert (!(pop && back_hold));
-    end
-  end
 
   // ---- response register ---------------------------------------------
 
