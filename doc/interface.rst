@@ -69,7 +69,10 @@ needs a rising edge of the run bit seen after the reset ends.
 -------------
 
 ``trst_n`` resets the TAP controller to Test-Logic-Reset, loads IDCODE
-into the instruction register and clears the MBIST run bit. It acts
+into the instruction register and clears the MBIST run bit. The
+Test-Logic-Reset state clears the run bit too when it is reached
+through ``tap_tms``, so five rising edges of ``tck`` with ``tap_tms``
+high abort a BIST run like a TAP reset. It acts
 asynchronously, with or without ``tck`` running. Its minimum assertion
 is 20 ns. A TAP reset alone clears the run bit, which aborts a running
 BIST in the core within four ``clk`` cycles. Headers and configuration

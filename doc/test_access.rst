@@ -49,9 +49,8 @@ Code   Instruction       DR bits   Function                        Capture-DR   
 =====  ================  ========  ==============================  ==============================  ===========================
 
 A rise of the run bit starts a BIST run and a fall aborts it. The run
-bit is cleared only by ``trst_n``. Test-Logic-Reset reached through
-TMS changes the instruction to ``IDCODE`` but leaves the run bit, so
-a run started before it goes on.
+bit is cleared by ``trst_n`` and by the Test-Logic-Reset state, however
+it is reached, so a run in progress is aborted by either.
 
 3 Memory BIST
 =============

@@ -173,10 +173,12 @@ module tap_ctrl
 
   // ---- MBIST run bit ---------------------------------------------------
 
-  // Only trst_n clears the run bit. Test-Logic-Reset reached through TMS
-  // leaves a run going.
+  // Test-Logic-Reset clears the run bit however it is reached, so the
+  // test logic leaves the core alone after five TMS ones.
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
+      run <= 1'b0;
+    end else if (state == TEST_LOGIC_RESET) begin
       run <= 1'b0;
     end else if (state == UPDATE_DR && select_ctrl) begin
       run <= dr_shift[0];
