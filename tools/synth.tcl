@@ -45,6 +45,13 @@ if {[llength $clock_gates] > 0} {
   set_dont_touch $clock_gates
 }
 
+# The reset bypass cells stay as instantiated, so the raw reset has no
+# path into the functional reset tree with scan_mode at 0.
+set reset_muxes [get_cells -hierarchical -filter "ref_name =~ AO22x1_ASAP7_75t_R || ref_name =~ INVx1_ASAP7_75t_R"]
+if {[llength $reset_muxes] > 0} {
+  set_dont_touch $reset_muxes
+}
+
 # ---- build ------------------------------------------------------------
 
 set_layout_estimate -figures {derate 0.05}
