@@ -45,10 +45,13 @@ module reset_ctrl
   // ---- scan mode bypass ------------------------------------------------
 
   // In scan mode the tester drives the reset straight from the pin.
-  always_comb begin
-    for (int d = 0; d <= NUM_LANES; d++) begin
-      pipeline_rst_n[d] = scan_mode ? rst_n : pipeline[d][DEPTH-1];
-    end
+  for (genvar d = 0; d <= NUM_LANES; d++) begin : g_bypass
+    acs_reset_mux u_reset_mux (
+      .test_mode          (scan_mode),
+      .functional_reset_n (pipeline[d][DEPTH-1]),
+      .test_reset_n       (rst_n),
+      .reset_n            (pipeline_rst_n[d])
+    );
   end
 
   // ---- port handshakes -------------------------------------------------
@@ -56,7 +59,12 @@ module reset_ctrl
   // The ready and valid outputs drop with the asynchronous assertion of
   // the synchronizer, so no transfer is taken while the reset pipeline
   // is still on its way to the registers behind the ports.
-  assign port_enable = scan_mode ? rst_n : rst_sync_n;
+  acs_reset_mux u_port_reset_mux (
+    .test_mode          (scan_mode),
+    .functional_reset_n (rst_sync_n),
+    .test_reset_n       (rst_n),
+    .reset_n            (port_enable)
+  );
 
   assign lane_rst_n = pipeline_rst_n[NUM_LANES-1:0];
   assign top_rst_n  = pipeline_rst_n[TOP];

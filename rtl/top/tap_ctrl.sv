@@ -173,12 +173,12 @@ module tap_ctrl
 
   // ---- MBIST run bit ---------------------------------------------------
 
-  // Test-Logic-Reset clears the run bit however it is reached, so the
-  // test logic leaves the core alone after five TMS ones.
+  // The edge that enters Test-Logic-Reset clears the run bit, so five
+  // TMS ones from any state leave the core alone.
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
       run <= 1'b0;
-    end else if (state == TEST_LOGIC_RESET) begin
+    end else if (state_next == TEST_LOGIC_RESET) begin
       run <= 1'b0;
     end else if (state == UPDATE_DR && select_ctrl) begin
       run <= dr_shift[0];
