@@ -1,0 +1,86 @@
+# ------------------------------------------------------------------
+# acs_lane.sdc   Lane partition constraints for every mode
+# ------------------------------------------------------------------
+
+# Times in ps, loads in fF. A mode file may set these first.
+if {![info exists ::clk_period]}     { set ::clk_period     888.8 }
+if {![info exists ::scan_in_delay]}  { set ::scan_in_delay  400 }
+if {![info exists ::scan_out_delay]} { set ::scan_out_delay 200 }
+if {![info exists ::port_drivers]}   { set ::port_drivers   1 }
+
+# ---- clock --------------------------------------------------------
+
+create_clock -name clk -period $::clk_period [get_ports clk]
+
+set_clock_uncertainty -setup 25 [get_clocks clk]
+set_clock_uncertainty -hold  8  [get_clocks clk]
+
+# ---- on-chip variation --------------------------------------------
+
+set_timing_derate -early 0.95
+set_timing_derate -late  1.05
+
+# The kit gives fakeram_256x64 a typical view only, which every
+# corner uses, so its cells carry a 10% derate each way.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x64]
+set_timing_derate -cell_delay -late  1.10 [get_lib_cells */fakeram_256x64]
+
+# ---- drivers and loads --------------------------------------------
+
+# Abstract views are written with port_drivers at 0, because the
+# view writer would add the driver to every arc.
+if {$::port_drivers} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 5 [all_outputs]
+
+# ---- port budgets -------------------------------------------------
+
+source /opt/signoff/sdc.tcl
+set core_clock [at_mean_arrival clk]
+
+# Header in, from the west pins through a top port buffer
+set header_inputs [get_ports {hdr_in_valid hdr_in_slot[*]}]
+set_input_delay  {*}$core_clock -max 430 $header_inputs
+set_input_delay  {*}$core_clock -min 0   $header_inputs
+
+# Header out, to the east pins through a top port buffer
+set header_outputs [get_ports {hdr_out_valid hdr_out_slot[*] hdr_out_action[*] hdr_out_egress[*] hdr_out_reason[*]}]
+set_output_delay {*}$core_clock -max 385 $header_outputs
+set_output_delay {*}$core_clock -min 0   $header_outputs
+
+# Egress enable, from the out_ready pin along the east edge
+set_input_delay  {*}$core_clock -max 690 [get_ports hdr_out_ready]
+set_input_delay  {*}$core_clock -min 0   [get_ports hdr_out_ready]
+
+# Bank request and return, across the bank strip
+set request_outputs [get_ports {bank_req_valid bank_req_read bank_req_addr[*] bank_req_maint}]
+set return_inputs   [get_ports {bank_rsp_valid bank_rsp_data[*]}]
+set_output_delay {*}$core_clock -max 490 $request_outputs
+set_output_delay {*}$core_clock -min 0   $request_outputs
+set_input_delay  {*}$core_clock -max 650 $return_inputs
+set_input_delay  {*}$core_clock -min 0   $return_inputs
+
+# Front and back holds
+set_input_delay  {*}$core_clock -max 405 [get_ports {front_hold back_hold}]
+set_input_delay  {*}$core_clock -min 0   [get_ports {front_hold back_hold}]
+
+# Reset, port registers, maintenance and BIST, registered at both ends
+set control_inputs  [get_ports {rst_n maint_valid maint_op[*] maint_target[*] maint_index[*] maint_data[*]}]
+set config_inputs   [get_ports {cfg_rid_base[*] cfg_secondary_bus[*] cfg_subordinate_bus[*] cfg_own_port[*] cfg_upstream_port[*]}]
+set bist_inputs     [get_ports {bist_en bist_we bist_addr[*] bist_data}]
+set control_outputs [get_ports {maint_rsp_valid maint_rsp_data[*] maint_rsp_status[*] bist_fail}]
+foreach inputs [list $control_inputs $config_inputs $bist_inputs] {
+    set_input_delay {*}$core_clock -max 500 $inputs
+    set_input_delay {*}$core_clock -min 0   $inputs
+}
+set_output_delay {*}$core_clock -max 500 $control_outputs
+set_output_delay {*}$core_clock -min 0   $control_outputs
+
+# Scan
+set scan_inputs  [get_ports {scan_in[*] scan_en scan_mode}]
+set scan_outputs [get_ports {scan_out[*]}]
+set_input_delay  {*}$core_clock -max $::scan_in_delay  $scan_inputs
+set_input_delay  {*}$core_clock -min 0                $scan_inputs
+set_output_delay {*}$core_clock -max $::scan_out_delay $scan_outputs
+set_output_delay {*}$core_clock -min 0                $scan_outputs
