@@ -25,6 +25,11 @@ endef
 STAGE_REPORT_HOOK := tools/stage_report.tcl
 export STAGE_REPORT_HOOK
 
+# Clock tree, routing checks and routed repair in the router's own
+# commands, as procedures that the flow calls.
+PNR_COMMANDS := tools/pnr_commands.tcl
+export PNR_COMMANDS
+
 # $(1) script, $(2) log
 define run_pnr
 	$(PNR_TOOL) -threads $(THREADS) -exit $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
