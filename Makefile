@@ -3,12 +3,12 @@
 # ------------------------------------------------------------------
 
 THREADS ?= 4
-STAGES  := synth floorplan scan global place views image timing check equiv
+STAGES  := synth floorplan scan global place cts route eco final gds views image timing check equiv
 LEVELS  := lane top
 
 LEVEL_TARGETS := $(foreach level,$(LEVELS),$(addprefix $(level)-,$(STAGES)))
 
-.PHONY: all $(LEVEL_TARGETS) ci-flow check-selftest clean-lane clean-top FORCE
+.PHONY: all $(LEVEL_TARGETS) ci-flow check-selftest signoff clean-lane clean-top FORCE
 
 all: lane-place top-place
 
@@ -18,8 +18,9 @@ $(LEVEL_TARGETS):
 	$(MAKE) -f flow/common/level.mk LEVEL=$(firstword $(subst -, ,$@)) \
 	  THREADS=$(THREADS) $(lastword $(subst -, ,$@))
 
-# The top places the lane by the views of its placed database.
-top-floorplan top-scan top-global top-place top-image top-timing top-check top-equiv: lane-views
+# The top places and times the lane by the views of its routed
+# database, and merges the lane's GDS into its own.
+$(filter-out top-synth,$(addprefix top-,$(STAGES))): lane-views lane-gds
 
 # Netlists that other checks read by path are made by their level.
 build/lane/synth/acs_lane.v build/top/synth/acs_top.v: FORCE
@@ -43,6 +44,29 @@ check-selftest:
 	$(MAKE) -f flow/common/level.mk LEVEL=lane THREADS=$(THREADS) selftest
 
 include ci.mk
+include tests/own.mk
+include flow/scan_map.mk
+
+# ---- sign-off -----------------------------------------------------------------
+
+SIGNOFF_CORES ?= 4
+SIGNOFF_OUT   ?= build/signoff
+SIGNOFF_FLAGS ?=
+
+# Every level is rebuilt to GDS and judged in turn, the lane first,
+# since the top's run reads the lane's verdict. Both runs and the
+# project's own checks always run, and the target fails if any failed.
+# Only the lines of the own checks name the sub-make, so that a dry run
+# (make -n) starts no sign-off run.
+signoff: lane-gds lane-views top-gds
+	mkdir -p $(SIGNOFF_OUT) && rm -f $(SIGNOFF_OUT)/failed
+	$(SIGNOFF) run signoff/acs_lane.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/acs_lane \
+	  || touch $(SIGNOFF_OUT)/failed
+	$(SIGNOFF) run signoff/acs_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/acs_top \
+	  || touch $(SIGNOFF_OUT)/failed
+	$(MAKE) own-checks || touch $(SIGNOFF_OUT)/failed
+	$(MAKE) scan-map || touch $(SIGNOFF_OUT)/failed
+	test ! -f $(SIGNOFF_OUT)/failed
 
 # ---- cleaning ---------------------------------------------------------------
 

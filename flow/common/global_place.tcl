@@ -28,7 +28,7 @@ global_connect
 
 # ---- timed placement -------------------------------------------------
 
-global_placement -density $::env(PLACE_DENSITY) -timing_driven -skip_initial_place
+global_placement -density $::env(PLACE_DENSITY) -timing_driven -skip_initial_place {*}$::env(PLACE_ARGS)
 
 # The stage ends legal, so that its layout can be checked and handed on.
 detailed_placement

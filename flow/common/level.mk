@@ -23,13 +23,17 @@ EQUIV_BUDGET   ?= 900
 SDC_HELPER_DIR ?= /opt/signoff
 STAGE_PREFIX   := $(RESULTS_DIR)/$(DESIGN_NAME)
 
-export FLOW_HOME FLOW_DIR LEVEL RESULTS_DIR REPORTS_DIR NETLIST SDC_FILE SDC_HELPER_DIR \
-       EXTRA_LEFS EXTRA_LIBS EXTRA_RC_TCL
+FINAL_DIR      := $(BUILD_DIR)/final
+CORNERS        ?= slow fast
+SPEF_CORNERS   := slow typical fast
 
-.PHONY: synth floorplan scan global place image timing check selftest views equiv FORCE
+export FLOW_HOME FLOW_DIR LEVEL RESULTS_DIR REPORTS_DIR FINAL_DIR NETLIST SDC_FILE SDC_HELPER_DIR \
+       EXTRA_LEFS EXTRA_LIBS EXTRA_TYPICAL_LIBS EXTRA_FAST_LIBS EXTRA_RC_TCL CORNERS SPEF_CORNERS
+
+.PHONY: synth floorplan scan global place cts route eco final gds image timing check selftest views equiv FORCE
 .DELETE_ON_ERROR:
 
-$(BUILD_DIR) $(SYNTH_DIR) $(RESULTS_DIR) $(REPORTS_DIR) $(LOG_DIR) $(HASH_DIR):
+$(BUILD_DIR) $(SYNTH_DIR) $(RESULTS_DIR) $(REPORTS_DIR) $(LOG_DIR) $(HASH_DIR) $(FINAL_DIR):
 	mkdir -p $@
 
 # ---- content of inputs ---------------------------------------------
@@ -43,13 +47,18 @@ $(HASH_DIR)/$(1).sha: $(2) FORCE | $(HASH_DIR)
 endef
 
 LEVEL_SETTINGS := flow/common/platform.mk flow/$(LEVEL)/config.mk
-PNR_INPUTS      = $(LEVEL_SETTINGS) flow/common/util.tcl $(SDC_FILE) $(EXTRA_LEFS) $(EXTRA_LIBS) $(EXTRA_RC_TCL)
+PNR_INPUTS      = $(LEVEL_SETTINGS) flow/common/util.tcl $(PNR_COMMANDS) $(SDC_FILE) $(EXTRA_LEFS) $(EXTRA_LIBS) \
+                  $(EXTRA_TYPICAL_LIBS) $(EXTRA_FAST_LIBS) $(EXTRA_RC_TCL)
 
 $(eval $(call content_hash,synth,$(SYNTH_SOURCES) $(SDC_FILE) tools/synth.tcl $(LEVEL_SETTINGS)))
 $(eval $(call content_hash,floorplan,$(NETLIST) $(PNR_INPUTS) flow/common/floorplan.tcl $(wildcard flow/$(LEVEL)/sizes.tcl flow/$(LEVEL)/macros.tcl flow/$(LEVEL)/pins.tcl flow/$(LEVEL)/pdn.tcl)))
 $(eval $(call content_hash,scan,$(STAGE_PREFIX)_floorplan.odb $(PNR_INPUTS) flow/common/scan_swap.tcl))
 $(eval $(call content_hash,global,$(STAGE_PREFIX)_scan.odb $(PNR_INPUTS) flow/common/global_place.tcl flow/common/scan_stitch.tcl flow/$(LEVEL)/scan_ports.tcl))
 $(eval $(call content_hash,place,$(STAGE_PREFIX)_global.odb $(PNR_INPUTS) flow/common/detail_place.tcl))
+$(eval $(call content_hash,cts,$(STAGE_PREFIX)_place.odb $(PNR_INPUTS) flow/common/clock.tcl))
+$(eval $(call content_hash,route,$(STAGE_PREFIX)_cts.odb $(PNR_INPUTS) flow/common/route.tcl))
+$(eval $(call content_hash,eco,$(STAGE_PREFIX)_route.odb $(PNR_INPUTS) flow/common/eco.tcl))
+$(eval $(call content_hash,final,$(STAGE_PREFIX)_eco.odb $(PNR_INPUTS) flow/common/final.tcl))
 
 # ---- synthesis ------------------------------------------------------------
 
@@ -83,26 +92,74 @@ place: $(STAGE_PREFIX)_place.odb
 $(STAGE_PREFIX)_place.odb: $(HASH_DIR)/place.sha
 	$(call run_pnr,flow/common/detail_place.tcl,$(LOG_DIR)/place.log)
 
+# ---- clock tree and routing ---------------------------------------
+
+cts: $(STAGE_PREFIX)_cts.odb
+
+$(STAGE_PREFIX)_cts.odb: $(HASH_DIR)/cts.sha
+	$(call run_pnr,flow/common/clock.tcl,$(LOG_DIR)/cts.log)
+
+route: $(STAGE_PREFIX)_route.odb
+
+$(STAGE_PREFIX)_route.odb: $(HASH_DIR)/route.sha
+	$(call run_pnr,flow/common/route.tcl,$(LOG_DIR)/route.log)
+
+eco: $(STAGE_PREFIX)_eco.odb
+
+$(STAGE_PREFIX)_eco.odb: $(HASH_DIR)/eco.sha
+	$(call run_pnr,flow/common/eco.tcl,$(LOG_DIR)/eco.log)
+
+# ---- final outputs ------------------------------------------------------
+
+FINAL_PREFIX   := $(FINAL_DIR)/$(DESIGN_NAME)
+
+final: $(FINAL_PREFIX).def
+
+$(FINAL_PREFIX).def: $(HASH_DIR)/final.sha | $(FINAL_DIR)
+	$(call run_pnr,flow/common/final.tcl,$(LOG_DIR)/final.log)
+
+gds: $(FINAL_PREFIX).gds
+
+# Cells are kept as instances of the kit's layouts, and the SRAM,
+# which the kit ships without a layout, stays an empty abstract.
+# Hardened blocks come in from their own GDS.
+$(FINAL_PREFIX).gds: $(FINAL_PREFIX).def flow/common/stream_gds.py $(EXTRA_GDS) | $(LOG_DIR)
+	PYTHONDONTWRITEBYTECODE=1 QT_QPA_PLATFORM=offscreen klayout -zz -rd design=$(DESIGN_NAME) -rd def_file=$(abspath $<) \
+	  -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  -rd lef_files="$(abspath $(TECH_LEF)) $(abspath $(CELL_LEFS)) $(abspath $(MACRO_LEF)) $(abspath $(EXTRA_LEFS))" \
+	  -rd gds_files="$(abspath $(CELL_GDS))" -rd block_files="$(abspath $(EXTRA_GDS))" \
+	  -rd allow_empty='$(GDS_ALLOW_EMPTY)' -rd out_file=$(abspath $@) \
+	  -r flow/common/stream_gds.py > $(LOG_DIR)/gds.log 2>&1 || { tail -20 $(LOG_DIR)/gds.log; exit 1; }
+	grep -h "^stream" $(LOG_DIR)/gds.log
+
 # ---- views for the level above -----------------------------------------
 
-VIEW_STAGE     ?= place
 VIEW_DIR       := $(BUILD_DIR)/views
+VIEW_CORNERS   := slow typical fast
 
-views: $(VIEW_DIR)/$(DESIGN_NAME).lib
+views: $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN_NAME)_$(corner).lib)
 
-$(VIEW_DIR)/$(DESIGN_NAME).lib: $(STAGE_PREFIX)_$(VIEW_STAGE).odb flow/common/write_views.tcl
+$(VIEW_DIR)/$(DESIGN_NAME)_%.lib: $(FINAL_PREFIX).def flow/common/write_views.tcl | $(LOG_DIR)
 	mkdir -p $(VIEW_DIR)
-	VIEW_STAGE=$(VIEW_STAGE) VIEW_DIR=$(VIEW_DIR) \
-	  $(call run_pnr,flow/common/write_views.tcl,$(LOG_DIR)/views.log)
+	VIEW_CORNER=$* VIEW_DIR=$(VIEW_DIR) VIEW_LEF=$(if $(filter slow,$*),1,0) \
+	  $(call run_pnr,flow/common/write_views.tcl,$(LOG_DIR)/views_$*.log)
 
 # ---- pictures -------------------------------------------------------------
 
-image: $(REPORTS_DIR)/$(DESIGN_NAME)_place.png
+IMAGE_STAGE    ?= place
+IMAGE_WIDTH    ?= 1400
+
+image: $(REPORTS_DIR)/$(DESIGN_NAME)_$(IMAGE_STAGE).png
 
 $(REPORTS_DIR)/%.png: $(RESULTS_DIR)/%.odb flow/common/image.tcl | $(LOG_DIR)
-	IMAGE_DEF=$(abspath $(RESULTS_DIR)/$*.def) IMAGE_PNG=$(abspath $@) IMAGE_WIDTH=1400 QT_QPA_PLATFORM=offscreen \
+	IMAGE_DEF=$(abspath $(RESULTS_DIR)/$*.def) IMAGE_PNG=$(abspath $@) IMAGE_WIDTH=$(IMAGE_WIDTH) QT_QPA_PLATFORM=offscreen \
 	  openroad -threads $(THREADS) -exit flow/common/image.tcl > $(LOG_DIR)/$*.image.log 2>&1 \
 	  || { tail -20 $(LOG_DIR)/$*.image.log; exit 1; }
+
+$(REPORTS_DIR)/$(DESIGN_NAME)_final.png: $(FINAL_PREFIX).def flow/common/image.tcl | $(LOG_DIR)
+	IMAGE_DEF=$(abspath $<) IMAGE_PNG=$(abspath $@) IMAGE_WIDTH=$(IMAGE_WIDTH) QT_QPA_PLATFORM=offscreen \
+	  openroad -threads $(THREADS) -exit flow/common/image.tcl > $(LOG_DIR)/final.image.log 2>&1 \
+	  || { tail -20 $(LOG_DIR)/final.image.log; exit 1; }
 
 # ---- timing by mode ------------------------------------------------------
 

@@ -27,6 +27,12 @@ SLOW_LIBS     := $(foreach vt,$(sort $(VT_LIST) RVT),$(call slow_libs,$(vt)))
 SLOW_LIBS     := $(call slow_libs,$(VT_PRIMARY)) \
                  $(filter-out $(call slow_libs,$(VT_PRIMARY)),$(SLOW_LIBS))
 
+# ---- typical and fast corner Liberty ------------------------------
+
+corner_libs    = $(subst _SS_,_$(2)_,$(call slow_libs,$(1)))
+TYPICAL_LIBS  := $(foreach vt,$(VT_PRIMARY) $(filter-out $(VT_PRIMARY),$(sort $(VT_LIST) RVT)),$(call corner_libs,$(vt),TT))
+FAST_LIBS     := $(foreach vt,$(VT_PRIMARY) $(filter-out $(VT_PRIMARY),$(sort $(VT_LIST) RVT)),$(call corner_libs,$(vt),FF))
+
 MACRO_NAME    := fakeram_256x64
 MACRO_LIB     := $(LIB_DIR)/$(MACRO_NAME).lib
 MACRO_LEF     := $(LEF_DIR)/$(MACRO_NAME).lef
@@ -35,6 +41,11 @@ MACRO_LEF     := $(LEF_DIR)/$(MACRO_NAME).lef
 
 TECH_LEF      := $(LEF_DIR)/asap7_tech_1x_201209.lef
 CELL_LEFS     := $(foreach vt,$(sort $(VT_LIST) RVT),$(LEF_DIR)/asap7sc7p5t_28_$(call vt_tag,$(vt))_1x_220121a.lef)
+
+CELL_GDS      := $(foreach vt,$(sort $(VT_LIST) RVT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
+
+# The kit has no layout of the SRAM, which stays a black box.
+GDS_ALLOW_EMPTY := ^fakeram_
 
 # ---- cell choices -----------------------------------------------------
 
@@ -53,8 +64,15 @@ DONT_USE      := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* SDF*_ASAP7* \
                  DFFLQ*_ASAP7* ICGx*_ASAP7* \
                  $(foreach vt,$(filter-out $(VT_PRIMARY),$(sort $(VT_LIST) RVT)),DFF*_ASAP7_75t_$(call vt_tag,$(vt)) DLL*_ASAP7_75t_$(call vt_tag,$(vt)) DHL*_ASAP7_75t_$(call vt_tag,$(vt)))
 
-export PLATFORM_DIR SLOW_LIBS MACRO_LIB MACRO_LEF TECH_LEF CELL_LEFS SITE \
-       TAP_CELL SCAN_CELL LOCKUP_CELL HOLD_BUFFER TIE_LOW_CELL TIE_LOW_PIN DONT_USE MACRO_NAME
+# Rows take fillers of the flavour of the cells beside them.
+FILL_CELLS    := $(foreach tag,$(foreach vt,$(sort $(VT_LIST) RVT),$(call vt_tag,$(vt))), \
+                   FILLER_ASAP7_75t_$(tag) FILLERxp5_ASAP7_75t_$(tag) \
+                   $(foreach size,1 2 4 6 10,DECAPx$(size)_ASAP7_75t_$(tag)))
+PHYSICAL_CELLS = $(TAP_CELL) $(FILL_CELLS)
+
+export PLATFORM_DIR SLOW_LIBS TYPICAL_LIBS FAST_LIBS MACRO_LIB MACRO_LEF TECH_LEF CELL_LEFS SITE \
+       TAP_CELL SCAN_CELL LOCKUP_CELL HOLD_BUFFER TIE_LOW_CELL TIE_LOW_PIN DONT_USE MACRO_NAME \
+       FILL_CELLS PHYSICAL_CELLS
 
 # ---- scan and clock cells ------------------------------------------
 
@@ -64,10 +82,13 @@ SCAN_CELL_FORMAT       := SDFHx%s_ASAP7_75t_%s
 SCAN_CELL_REGEXP       := ^SDFHx[0-9]+_ASAP7
 CLOCK_GATE_PATTERN     := ICG*
 CLOCK_BUFFER           := BUFx4_ASAP7_75t_$(PRIMARY_TAG)
+CLOCK_FLAVOUR          := $(PRIMARY_TAG)
+PORT_BUFFER            := BUFx4_ASAP7_75t_$(PRIMARY_TAG)
+PORT_BUFFER_PATTERN    := BUF*
 DANGLING_CELL_PATTERNS := TIEHI* TIELO* BUF* INV* HB*
 
 # Chains are walked in columns of 40 sites.
 STITCH_COLUMN          := 10.8
 
 export SCAN_CLOCK SCAN_FLOP_REGEXP SCAN_CELL_FORMAT SCAN_CELL_REGEXP CLOCK_GATE_PATTERN \
-       CLOCK_BUFFER DANGLING_CELL_PATTERNS STITCH_COLUMN
+       CLOCK_BUFFER CLOCK_FLAVOUR PORT_BUFFER PORT_BUFFER_PATTERN DANGLING_CELL_PATTERNS STITCH_COLUMN

@@ -2,6 +2,9 @@
 # util.tcl   Shared loading, checks and saving of stages
 # ------------------------------------------------------------------
 
+# Commands that the router adds to OpenROAD's set.
+source $::env(PNR_COMMANDS)
+
 proc microns {dbu} {
   return [ord::dbu_to_microns $dbu]
 }
@@ -25,18 +28,39 @@ proc fail {message} {
 
 # ---- libraries and design --------------------------------------------
 
-proc read_libraries {} {
+# Stages up to placement time the slow corner alone. From the clock
+# tree on, a stage names the corners that it repairs.
+proc corner_libraries {corner} {
+  switch $corner {
+    slow    { set libs [concat $::env(SLOW_LIBS) $::env(MACRO_LIB) $::env(EXTRA_LIBS)] }
+    typical { set libs [concat $::env(TYPICAL_LIBS) $::env(MACRO_LIB) $::env(EXTRA_TYPICAL_LIBS)] }
+    fast    { set libs [concat $::env(FAST_LIBS) $::env(MACRO_LIB) $::env(EXTRA_FAST_LIBS)] }
+    default { fail "unknown corner $corner" }
+  }
+  return $libs
+}
+
+proc read_libraries {{corners slow}} {
   read_lef $::env(TECH_LEF)
   foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEF) $::env(EXTRA_LEFS)] {
     read_lef $lef
   }
-  foreach lib [concat $::env(SLOW_LIBS) $::env(MACRO_LIB) $::env(EXTRA_LIBS)] {
-    read_liberty $lib
+  if {[llength $corners] == 1} {
+    foreach lib [corner_libraries $corners] {
+      read_liberty $lib
+    }
+    return
+  }
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib [corner_libraries $corner] {
+      read_liberty -corner $corner $lib
+    }
   }
 }
 
-proc load_stage {odb} {
-  read_libraries
+proc load_stage {odb {corners slow}} {
+  read_libraries $corners
   read_db $odb
   read_constraints
 }
@@ -48,6 +72,10 @@ proc read_constraints {} {
   if {$messages ne ""} {
     puts $messages
   }
+  # The kit's fast RVT library lacks a timing group on four XOR and XNOR
+  # arcs (STA-1122). That surfaces when the SDC first times the design
+  # and says nothing of the constraints.
+  set messages [join [lsearch -all -inline -not [split $messages "\n"] *STA-1122*] "\n"]
   if {[regexp -nocase {warning|error} $messages]} {
     fail "constraints name objects that do not exist or do nothing"
   }
@@ -55,6 +83,37 @@ proc read_constraints {} {
   if {[info exists ::env(EXTRA_RC_TCL)] && $::env(EXTRA_RC_TCL) ne ""} {
     source $::env(EXTRA_RC_TCL)
   }
+
+  # scan_en is left free so that shift paths get hold repair, but it
+  # switches only in shift mode. Its setup is checked at the shift
+  # period and its hold at speed, as the sign-off modes do.
+  # Timing views leave it out, since the level above sets its own.
+  if {![info exists ::views_only]} {
+    set shift_cycles [expr {int(ceil($::env(SHIFT_PERIOD) / [get_property [get_clocks $::env(SCAN_CLOCK)] period]))}]
+    set_multicycle_path -setup $shift_cycles -from [get_ports scan_en]
+    set_multicycle_path -hold [expr {$shift_cycles - 1}] -from [get_ports scan_en]
+  }
+
+  # Before the tree, a hardened block's clock pin is taken as early as
+  # its internal latency, as the tree will clock it. Otherwise the
+  # block's arcs read that latency late and repairs chase it.
+  if {$::env(BLOCK_NAMES) ne ""} {
+    set latency [block_clock_latency $::env(BLOCK_SLOW_LIB)]
+    foreach name $::env(BLOCK_NAMES) {
+      foreach inst [macro_instances $name] {
+        set pin [get_pins [$inst getName]/$::env(BLOCK_CLOCK_PIN)]
+        if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+          unset_clock_latency $pin
+        } else {
+          set_clock_latency [expr {-$latency}] $pin
+        }
+      }
+    }
+  }
+
+  # The platform estimates clock wires at 51 ohm/um, but the tree is
+  # routed on M4 to M6, so it is estimated as M5.
+  set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 }
 
 # ---- checks -------------------------------------------------------------
@@ -159,9 +218,11 @@ proc save_stage {stage} {
   write_verilog -remove_cells [list $::env(TAP_CELL)] [stage_file $stage v]
 }
 
-proc report_stage {name} {
+proc report_stage {name {parasitics -placement}} {
   set dir $::env(REPORTS_DIR)
-  estimate_parasitics -placement
+  if {$parasitics ne ""} {
+    estimate_parasitics $parasitics
+  }
   report_checks -path_delay max -group_path_count 10 -fields {fanout slew cap} -digits 1 > $dir/$name.setup.rpt
   report_checks -path_delay min -group_path_count 5 -digits 1 > $dir/$name.hold.rpt
   report_tns -digits 1 > $dir/$name.tns.rpt
@@ -171,6 +232,28 @@ proc report_stage {name} {
   }
   report_design_area > $dir/$name.area.rpt
   puts "$name: wns [sta::format_time [sta::worst_slack_cmd max] 1] tns [sta::format_time [sta::total_negative_slack_cmd max] 1]"
+  if {[llength [sta::scenes]] > 1} {
+    foreach scene [sta::scenes] {
+      set corner [$scene name]
+      puts "$name $corner: setup [corner_slack $corner max] hold [corner_slack $corner min]"
+    }
+  } else {
+    puts "$name: hold [sta::format_time [sta::worst_slack_cmd min] 1]"
+  }
+}
+
+proc corner_slack {corner side} {
+  set worst ""
+  foreach path [find_timing_paths -path_delay $side -scenes $corner -group_path_count 1] {
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  if {$worst eq ""} {
+    return "none"
+  }
+  return [format %.1f $worst]
 }
 
 # ---- queries --------------------------------------------------------------
@@ -296,4 +379,292 @@ proc report_sizes {names} {
     puts $file $line
   }
   close $file
+}
+
+# ---- clock tree -------------------------------------------------------------
+
+proc inst_center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return "NULL"
+}
+
+# A leaf is ungated when its buffers lead back to the root without
+# passing a clock gate.
+proc ungated_leaf {net root} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    if {$net eq $root} {
+      return 1
+    }
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set inst [$driver getInst]
+    if {[string match $::env(CLOCK_GATE_PATTERN) [[$inst getMaster] getName]]} {
+      return 0
+    }
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend inputs [$iterm getNet]
+      }
+    }
+    if {[llength $inputs] != 1} {
+      return 0
+    }
+    set net [lindex $inputs 0]
+  }
+  return 0
+}
+
+# The ungated leaf net of the register tree whose driver stands nearest
+# to the given pin. Leaves into SRAMs and hardened blocks do not count.
+proc nearest_leaf_net {iterm root} {
+  lassign [inst_center [$iterm getInst]] x y
+  set seen [dict create]
+  set best "NULL"
+  set best_distance 0
+  foreach pin [all_registers -clock_pins -edge_triggered] {
+    set sink [sta::sta_to_db_pin $pin]
+    if {[[[$sink getInst] getMaster] isBlock]} {
+      continue
+    }
+    set net [$sink getNet]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || ![ungated_leaf $net $root]} {
+      continue
+    }
+    lassign [inst_center [$driver getInst]] driver_x driver_y
+    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+    if {$best eq "NULL" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq "NULL"} {
+    fail "no ungated leaf of the clock tree for [[$iterm getInst] getName]"
+  }
+  return $best
+}
+
+# The tree net that feeds the given net through the given number of
+# buffer levels, or the last one found below the root.
+proc tree_net_above {net root levels} {
+  for {set level 0} {$level < $levels && $net ne $root} {incr level} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inputs {}
+    foreach iterm [[$driver getInst] getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend inputs [$iterm getNet]
+      }
+    }
+    if {[llength $inputs] != 1 || [lindex $inputs 0] eq $root} {
+      break
+    }
+    set net [lindex $inputs 0]
+  }
+  return $net
+}
+
+# Late arrival of the clock at a pin, in ps, at one corner.
+proc pin_arrival {pin corner} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+  if {![regexp {\(clk \^\) r\s+([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    fail "no clock arrival at [get_full_name $pin]"
+  }
+  return $late
+}
+
+proc iterm_pin {iterm} {
+  return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+
+# Arrival at the driver of a tree net; the root net counts from its port.
+proc net_arrival {net corner} {
+  set driver [net_driver $net]
+  if {$driver eq "NULL"} {
+    return [pin_arrival [get_ports [[lindex [$net getBTerms] 0] getName]] $corner]
+  }
+  return [pin_arrival [iterm_pin $driver] $corner]
+}
+
+# Delay from a clock gate's clock pin to the first register below it.
+proc branch_delay {gate corner} {
+  set net [[$gate findITerm $::env(GATE_OUTPUT_PIN)] getNet]
+  for {set depth 0} {$depth < 16} {incr depth} {
+    set next ""
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set output ""
+      foreach other [[$iterm getInst] getITerms] {
+        if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+          set output [$other getNet]
+        }
+      }
+      if {$output eq "" || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+        set sink [pin_arrival [iterm_pin $iterm] $corner]
+        return [expr {$sink - [pin_arrival [iterm_pin [$gate findITerm $::env(GATE_CLOCK_PIN)]] $corner]}]
+      }
+      set next $output
+    }
+    if {$next eq ""} {
+      break
+    }
+    set net $next
+  }
+  fail "no register below [$gate getName]"
+}
+
+# Mean of the earliest and latest internal clock latency that a block's
+# timing view gives at its clock pin, at the smallest input slew.
+proc block_clock_latency {liberty} {
+  set file [open $liberty]
+  set text [read $file]
+  close $file
+  set pattern {timing_type : %s_clock_tree_path;\s*cell_rise\([^)]*\) \{\s*values\("([-0-9.]+)}
+  if {![regexp [format $pattern min] $text -> early] || ![regexp [format $pattern max] $text -> late]} {
+    fail "no clock tree latency in $liberty"
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
+# The tree net between the root and the given leaf whose arrival comes
+# nearest to the target.
+proc tree_net_at {leaf root target corner} {
+  set best $leaf
+  set best_error [expr {abs([net_arrival $leaf $corner] - $target)}]
+  set net $leaf
+  for {set level 1} {$level < 32 && $net ne $root} {incr level} {
+    set above [tree_net_above $net $root 1]
+    if {$above eq $net} {
+      set above $root
+    }
+    set net $above
+    set error [expr {abs([net_arrival $net $corner] - $target)}]
+    if {$error < $best_error} {
+      set best $net
+      set best_error $error
+    }
+  }
+  return $best
+}
+
+# Orders {y x item} entries as a chain that always steps to the nearest
+# entry not yet taken, from the lowest one, so that runs of the chain
+# stay compact.
+proc nearest_neighbour_order {entries} {
+  set left [lsort -real -index 0 $entries]
+  set chain [list [lindex $left 0]]
+  set left [lrange $left 1 end]
+  while {[llength $left]} {
+    lassign [lindex $chain end] y x
+    set best 0
+    set best_distance -1
+    set index 0
+    foreach entry $left {
+      set distance [expr {abs([lindex $entry 0] - $y) + abs([lindex $entry 1] - $x)}]
+      if {$best_distance < 0 || $distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    lappend chain [lindex $left $best]
+    set left [lreplace $left $best $best]
+  }
+  return $chain
+}
+
+# Splits a clock gate into copies that share its inputs, each driving a
+# compact group of its registers. Each copy is placed at the middle of
+# its group. Returns the copies.
+proc split_clock_gate {gate group_size} {
+  set block [ord::get_db_block]
+  set gated [[$gate findITerm $::env(GATE_OUTPUT_PIN)] getNet]
+  set sinks {}
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+      lassign [inst_center [$iterm getInst]] x y
+      lappend sinks [list $y $x $iterm]
+    }
+  }
+  set sinks [nearest_neighbour_order $sinks]
+  set groups [expr {int(ceil([llength $sinks] / double($group_size)))}]
+  set size   [expr {int(ceil([llength $sinks] / double($groups)))}]
+  set copies [list $gate]
+  for {set group 0} {$group < $groups} {incr group} {
+    set members [lrange $sinks [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+    if {$group == 0} {
+      set copy $gate
+      set net  $gated
+    } else {
+      set copy [odb::dbInst_create $block [$gate getMaster] [$gate getName]_copy$group]
+      set net  [odb::dbNet_create $block [$gated getName]_copy$group]
+      $net setSigType CLOCK
+      foreach iterm [$gate getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        if {$pin eq $::env(GATE_OUTPUT_PIN)} {
+          [$copy findITerm $pin] connect $net
+        } elseif {[$iterm getNet] ne "NULL" && [[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+          [$copy findITerm $pin] connect [$iterm getNet]
+        }
+      }
+      foreach member $members {
+        set iterm [lindex $member 2]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      lappend copies $copy
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach member $members {
+      set sum_x [expr {$sum_x + [lindex $member 1]}]
+      set sum_y [expr {$sum_y + [lindex $member 0]}]
+    }
+    $copy setLocation [expr {int($sum_x / [llength $members])}] [expr {int($sum_y / [llength $members])}]
+    $copy setPlacementStatus PLACED
+  }
+  return $copies
+}
+
+# Clock gates whose enable is reached from the given ports.
+proc port_enabled_gates {ports} {
+  set gates {}
+  if {$ports eq ""} {
+    return $gates
+  }
+  foreach cell [fanout_cells [get_ports $ports]] {
+    set inst [[ord::get_db_block] findInst [get_full_name $cell]]
+    if {$inst ne "NULL" && [string match $::env(CLOCK_GATE_PATTERN) [[$inst getMaster] getName]]} {
+      lappend gates $inst
+    }
+  }
+  return $gates
+}
+
+proc report_clock_tree {name} {
+  set file $::env(REPORTS_DIR)/$name.clock.rpt
+  report_clock_skew -digits 1 > $file
+  report_clock_skew -hold -digits 1 >> $file
+  report_clock_latency -digits 1 >> $file
+  report_clock_latency -include_internal_latency -digits 1 >> $file
 }

@@ -1,14 +1,24 @@
 # ------------------------------------------------------------------
-# write_views.tcl   Abstract and timing view of a placed block
+# write_views.tcl   Abstract and one corner's timing view
 # ------------------------------------------------------------------
 
 source $::env(FLOW_DIR)/common/util.tcl
 
-# The views leave out the port drivers, which the timing model would
-# otherwise count into every arc.
+# Each corner is written in a session of its own, with its own Liberty
+# alone. With several corners loaded, every view would take the slow
+# corner's clock-to-output. The port drivers are left out, because the
+# view writer would count them into every arc.
 set ::port_drivers 0
-load_stage [stage_file $::env(VIEW_STAGE) odb]
+set ::views_only 1
+set ::clock_tree_built 1
+set corner $::env(VIEW_CORNER)
+set name   $::env(DESIGN_NAME)
 
-estimate_parasitics -placement
-write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$::env(DESIGN_NAME).lef
-write_timing_model -library_name $::env(DESIGN_NAME) $::env(VIEW_DIR)/$::env(DESIGN_NAME).lib
+load_stage $::env(FINAL_DIR)/$name.odb $corner
+set_propagated_clock [all_clocks]
+read_spef $::env(FINAL_DIR)/${name}_$corner.spef
+
+if {$::env(VIEW_LEF)} {
+  write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$name.lef
+}
+write_timing_model -library_name ${name}_$corner $::env(VIEW_DIR)/${name}_$corner.lib

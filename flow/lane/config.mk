@@ -27,6 +27,9 @@ TAP_DISTANCE           = 25
 IO_PLACER_H            = M4
 IO_PLACER_V            = M5
 PIN_CORNER_AVOIDANCE   = 1.08
+# Pins stand three tracks apart, so that the level above reaches each
+# one without crowding its neighbours.
+PIN_MIN_TRACKS         = 3
 MIN_ROUTING_LAYER      = M2
 MIN_CLK_ROUTING_LAYER  = M4
 MAX_ROUTING_LAYER      = M6
@@ -47,6 +50,7 @@ SCAN_OUT_PINS          = scan_out[%d]
 # on the falling edge and miss the scan outputs' at-speed budget.
 SCAN_END_LOCKUP        = 0
 SCAN_EXCLUDE           =
+SHIFT_PERIOD           = 10000
 
 # ---- equivalence ------------------------------------------------
 
@@ -55,11 +59,62 @@ EQUIV_CLOCKS           = clk
 # ---- placement -----------------------------------------------------
 
 PLACE_DENSITY          = 0.62
+PLACE_ARGS             = 
 SETUP_MARGIN           = 0
+
+# ---- clock tree ---------------------------------------------------
+
+CLOCK_WIRE_LAYER       = M5
+MACRO_CLOCK_PIN        = clk
+CTS_BUFFERS            = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+CTS_ROOT_BUFFER        = BUFx12_ASAP7_75t_L
+CTS_CLUSTER_SIZE       = 24
+CTS_CLUSTER_DIAMETER   = 30
+CTS_MAX_SKEW           = 30
+CLOCK_PORT             = clk
+CLOCK_PORTS            = clk
+MACRO_CLOCK_LEVELS     = 2
+BLOCK_NAMES            =
+BLOCK_CLOCK_PIN        = clk
+BLOCK_SLOW_LIB         =
+BLOCK_DRIVER_DELAY     = 0
+GATE_CLOCK_PIN         = CLK
+GATE_OUTPUT_PIN        = GCLK
+
+# The egress and status gates take hdr_out_ready, 690 ps into the cycle.
+# Their registers aim 20 ps after the mean, inside the 44 ps of port skew.
+SPLIT_ALL_GATES        = 0
+LATE_GATE_PORTS        = hdr_out_ready
+LATE_GATE_CELL         = ICGx4_ASAP7_75t_$(PRIMARY_TAG)
+LATE_GATE_GROUP_SIZE   = 12
+LATE_GATE_OFFSET       = 20
+LATE_GATE_DRIVER_DELAY = 35
+TREE_DELAY_STEPS       = 0
+TREE_DELAY_TOLERANCE   = 10
+
+# Hold inside the lane reads 4 to 6 ps worse in flat timing than alone.
+HOLD_MARGIN            = 6
+
+# ---- routing --------------------------------------------------------
+
+ROUTING_ADJUSTMENT     = 0.2
+ECO_ROUNDS             = 3
+
+# ---- views ----------------------------------------------------------
+
+EXTRA_TYPICAL_LIBS     =
+EXTRA_FAST_LIBS        =
+EXTRA_GDS              =
 
 export DESIGN_NAME SYNTH_EFFORT CORE_UTILIZATION CORE_ROWS CORE_MARGIN_X \
        CORE_MARGIN_Y WIDTH_GRID MACRO_PIN_PITCH MACRO_HALO_X MACRO_HALO_Y \
-       TAP_DISTANCE IO_PLACER_H IO_PLACER_V PIN_CORNER_AVOIDANCE LANE_HALO \
+       TAP_DISTANCE IO_PLACER_H IO_PLACER_V PIN_CORNER_AVOIDANCE PIN_MIN_TRACKS LANE_HALO \
        MIN_ROUTING_LAYER MIN_CLK_ROUTING_LAYER MAX_ROUTING_LAYER \
        CLOCK_SINKS_PER_BUFFER HOLD_BUFFERS_PER_FLOP SCAN_SEGMENTS \
-       SCAN_IN_PINS SCAN_OUT_PINS SCAN_END_LOCKUP SCAN_EXCLUDE PLACE_DENSITY SETUP_MARGIN
+       SCAN_IN_PINS SCAN_OUT_PINS SCAN_END_LOCKUP SCAN_EXCLUDE SHIFT_PERIOD PLACE_DENSITY PLACE_ARGS SETUP_MARGIN \
+       CLOCK_WIRE_LAYER MACRO_CLOCK_PIN CTS_BUFFERS CTS_ROOT_BUFFER CTS_CLUSTER_SIZE \
+       CTS_CLUSTER_DIAMETER CTS_MAX_SKEW CLOCK_PORT CLOCK_PORTS MACRO_CLOCK_LEVELS BLOCK_NAMES BLOCK_CLOCK_PIN \
+       BLOCK_SLOW_LIB BLOCK_DRIVER_DELAY GATE_CLOCK_PIN \
+       GATE_OUTPUT_PIN SPLIT_ALL_GATES LATE_GATE_PORTS LATE_GATE_CELL \
+       LATE_GATE_GROUP_SIZE LATE_GATE_OFFSET LATE_GATE_DRIVER_DELAY TREE_DELAY_STEPS TREE_DELAY_TOLERANCE HOLD_MARGIN \
+       ROUTING_ADJUSTMENT ECO_ROUNDS

@@ -17,7 +17,10 @@ SYNTH_EFFORT           = high
 LANE_NAME              = acs_lane
 LANE_VIEWS             = build/lane/views
 EXTRA_LEFS             = $(LANE_VIEWS)/$(LANE_NAME).lef
-EXTRA_LIBS             = $(LANE_VIEWS)/$(LANE_NAME).lib
+EXTRA_LIBS             = $(LANE_VIEWS)/$(LANE_NAME)_slow.lib
+EXTRA_TYPICAL_LIBS     = $(LANE_VIEWS)/$(LANE_NAME)_typical.lib
+EXTRA_FAST_LIBS        = $(LANE_VIEWS)/$(LANE_NAME)_fast.lib
+EXTRA_GDS              = build/lane/final/$(LANE_NAME).gds
 EXTRA_RC_TCL           = flow/top/rc.tcl
 LANE_INSTANCE_FORMAT   = u_lane%d
 
@@ -31,7 +34,11 @@ LANE_CHANNEL           = 4.86
 SOUTH_STRIP_MIN        = 14.04
 BANK_CHANNEL           = 8.1
 BANK_ROW_GAP           = 8.1
-SOUTH_MODULES          = u_cfg_decoder u_tap_ctrl u_mbist_ctrl
+# Only the TAP is held in the south strip. The configuration decoder
+# and the BIST controller read every bank and lane, and held there
+# their buses filled the corridors beside lane 3 (global route 1,500
+# gcell edges over, against none when they float).
+SOUTH_MODULES          = u_tap_ctrl
 MACRO_PIN_PITCH        = 0.048
 MACRO_HALO_X           = 1.08
 MACRO_HALO_Y           = 0.54
@@ -40,6 +47,9 @@ TAP_DISTANCE           = 25
 IO_PLACER_H            = M4
 IO_PLACER_V            = M5
 PIN_CORNER_AVOIDANCE   = 1.08
+# Pins stand three tracks apart, so that the level above reaches each
+# one without crowding its neighbours.
+PIN_MIN_TRACKS         = 3
 MIN_ROUTING_LAYER      = M2
 MIN_CLK_ROUTING_LAYER  = M4
 MAX_ROUTING_LAYER      = M7
@@ -57,6 +67,7 @@ SCAN_OUT_PINS          = scan_out[%d]
 # Every top segment ends in a lane, across the partition boundary.
 SCAN_END_LOCKUP        = 1
 SCAN_EXCLUDE           = *u_reset_sync*
+SHIFT_PERIOD           = 10000
 
 # ---- equivalence ------------------------------------------------
 
@@ -65,12 +76,56 @@ EQUIV_CLOCKS           = clk tck
 # ---- placement -----------------------------------------------------
 
 PLACE_DENSITY          = 0.62
+PLACE_ARGS             = -routability_driven
 SETUP_MARGIN           = 0
+
+# ---- clock tree ---------------------------------------------------
+
+# The lanes are joined to the register tree ahead of the top's own
+# registers by the latency of their timing views, less the delay of
+# the buffer that drives each lane's clock pin. The banks hang one
+# level above the leaves.
+CLOCK_WIRE_LAYER       = M5
+CLOCK_PORT             = clk
+CLOCK_PORTS            = clk tck
+MACRO_CLOCK_PIN        = clk
+MACRO_CLOCK_LEVELS     = 1
+BLOCK_NAMES            = $(LANE_NAME)
+BLOCK_CLOCK_PIN        = clk
+BLOCK_SLOW_LIB         = $(EXTRA_LIBS)
+BLOCK_DRIVER_DELAY     = 60
+GATE_CLOCK_PIN         = CLK
+GATE_OUTPUT_PIN        = GCLK
+SPLIT_ALL_GATES        = 1
+LATE_GATE_PORTS        =
+LATE_GATE_CELL         = ICGx4_ASAP7_75t_$(PRIMARY_TAG)
+LATE_GATE_GROUP_SIZE   = 4
+LATE_GATE_OFFSET       = 0
+LATE_GATE_DRIVER_DELAY = 35
+CTS_BUFFERS            = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+CTS_ROOT_BUFFER        = BUFx12_ASAP7_75t_L
+CTS_CLUSTER_SIZE       = 24
+CTS_CLUSTER_DIAMETER   = 30
+CTS_MAX_SKEW           = 30
+TREE_DELAY_STEPS       = 8
+TREE_DELAY_TOLERANCE   = 10
+HOLD_MARGIN            = 6
+
+# ---- routing --------------------------------------------------------
+
+ROUTING_ADJUSTMENT     = 0.2
+ECO_ROUNDS             = 3
 
 export DESIGN_NAME SYNTH_EFFORT LANE_NAME LANE_INSTANCE_FORMAT CORE_UTILIZATION \
        WIDTH_GRID EDGE_X NORTH_EDGE LANE_CHANNEL SOUTH_STRIP_MIN BANK_CHANNEL \
        BANK_ROW_GAP SOUTH_MODULES MACRO_PIN_PITCH MACRO_HALO_X MACRO_HALO_Y LANE_HALO TAP_DISTANCE \
-       IO_PLACER_H IO_PLACER_V PIN_CORNER_AVOIDANCE MIN_ROUTING_LAYER \
+       IO_PLACER_H IO_PLACER_V PIN_CORNER_AVOIDANCE PIN_MIN_TRACKS MIN_ROUTING_LAYER \
        MIN_CLK_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_SINKS_PER_BUFFER \
        HOLD_BUFFERS_PER_FLOP SCAN_SEGMENTS SCAN_LANE_SEGMENTS SCAN_IN_PINS \
-       SCAN_OUT_PINS SCAN_END_LOCKUP SCAN_EXCLUDE PLACE_DENSITY SETUP_MARGIN
+       SCAN_OUT_PINS SCAN_END_LOCKUP SCAN_EXCLUDE SHIFT_PERIOD PLACE_DENSITY PLACE_ARGS SETUP_MARGIN \
+       CLOCK_WIRE_LAYER CLOCK_PORT CLOCK_PORTS MACRO_CLOCK_PIN MACRO_CLOCK_LEVELS BLOCK_NAMES \
+       BLOCK_CLOCK_PIN BLOCK_SLOW_LIB BLOCK_DRIVER_DELAY GATE_CLOCK_PIN \
+       GATE_OUTPUT_PIN SPLIT_ALL_GATES LATE_GATE_PORTS LATE_GATE_CELL LATE_GATE_GROUP_SIZE \
+       LATE_GATE_OFFSET LATE_GATE_DRIVER_DELAY CTS_BUFFERS CTS_ROOT_BUFFER \
+       CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MAX_SKEW TREE_DELAY_STEPS TREE_DELAY_TOLERANCE HOLD_MARGIN \
+       ROUTING_ADJUSTMENT ECO_ROUNDS

@@ -1,0 +1,214 @@
+# ------------------------------------------------------------------
+# clock.tcl   Clock tree and repair at both corners
+# ------------------------------------------------------------------
+
+source $::env(FLOW_DIR)/common/util.tcl
+
+load_stage [stage_file place odb] $::env(CORNERS)
+set_dont_use $::env(DONT_USE)
+
+# ---- macro clock pins -----------------------------------------------
+
+# The tree builder would give the SRAMs and hardened blocks a macro
+# tree of their own. Their clock pins are taken off the root here and
+# joined to the register tree once it stands.
+set block [ord::get_db_block]
+set sram_clocks {}
+foreach inst [macro_instances $::env(MACRO_NAME)] {
+  set iterm [$inst findITerm $::env(MACRO_CLOCK_PIN)]
+  lappend sram_clocks $iterm [$iterm getNet]
+  $iterm disconnect
+}
+set block_clocks {}
+foreach name $::env(BLOCK_NAMES) {
+  foreach inst [macro_instances $name] {
+    set iterm [$inst findITerm $::env(BLOCK_CLOCK_PIN)]
+    lappend block_clocks $iterm [$iterm getNet]
+    $iterm disconnect
+  }
+}
+
+# ---- clock gates -----------------------------------------------------
+
+# The gates come from synthesis in another flavour than the clock
+# buffers, and the two scale apart between corners. A tree balanced at
+# the slow corner then reaches gated registers about 35 ps early at the
+# fast one. The gates take the buffers' flavour.
+foreach inst [clock_gates] {
+  set twin [regsub {_[A-Z]+$} [[$inst getMaster] getName] "_$::env(CLOCK_FLAVOUR)"]
+  $inst swapMaster [[ord::get_db] findMaster $twin]
+}
+
+# ---- split clock gates ------------------------------------------------
+
+# A gate whose enable comes late from a port must be clocked late, and
+# its registers still near the mean arrival, so the branch below it
+# must be short. Such a gate is split into strong copies that each
+# drive a small group of its registers with no buffer between. Where
+# the builder balances gated branches poorly, every gate is split.
+set late_groups {}
+set late_gates {}
+set split_gates [port_enabled_gates $::env(LATE_GATE_PORTS)]
+if {$::env(SPLIT_ALL_GATES)} {
+  set clock_net [[$block findBTerm $::env(CLOCK_PORT)] getNet]
+  set split_gates [lmap gate [clock_gates] {
+    expr {[[$gate findITerm $::env(GATE_CLOCK_PIN)] getNet] eq $clock_net ? $gate : [continue]}
+  }]
+}
+foreach gate $split_gates {
+  $gate swapMaster [[ord::get_db] findMaster $::env(LATE_GATE_CELL)]
+  set copies [split_clock_gate $gate $::env(LATE_GATE_GROUP_SIZE)]
+  lappend late_groups $copies
+  set late_gates [concat $late_gates $copies]
+}
+if {[llength $late_gates]} {
+  global_connect
+  detailed_placement
+  set_cts_config -skip_nets [lmap gate $late_gates {[[$gate findITerm $::env(GATE_OUTPUT_PIN)] getNet] getName}]
+}
+
+# ---- tree -----------------------------------------------------------
+
+set_cts_config -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
+  -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER)
+build_clock_tree $::env(CTS_MAX_SKEW) -apply_ndr none
+
+set root [[$block findBTerm $::env(CLOCK_PORT)] getNet]
+
+# ---- split gates on the tree -----------------------------------------
+
+# The copies of each late gate share a buffer of their own, hung where
+# their registers land just after the mean arrival. The enable then
+# gains the time that the rest of the tree takes, and the port
+# registers stay within the skew that sign-off allows at ports.
+if {[llength $late_groups]} {
+  set ::clock_tree_built 1
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set register_mean [mean_clock_arrival $::env(CLOCK_PORT) slow]
+  set group 0
+  foreach copies $late_groups {
+    set branch 0.0
+    foreach gate $copies {
+      set branch [expr {max($branch, [branch_delay $gate slow])}]
+    }
+    set first  [lindex $copies 0]
+    set target [expr {$register_mean + $::env(LATE_GATE_OFFSET) - $branch - $::env(LATE_GATE_DRIVER_DELAY)}]
+    set source [tree_net_at [nearest_leaf_net [$first findITerm $::env(GATE_CLOCK_PIN)] $root] $root $target slow]
+    set pins {}
+    foreach gate $copies {
+      set clock_pin [$gate findITerm $::env(GATE_CLOCK_PIN)]
+      $clock_pin disconnect
+      $clock_pin connect $source
+      lappend pins [$gate getName]/$::env(GATE_CLOCK_PIN)
+    }
+    insert_buffer -buffer_cell $::env(CTS_ROOT_BUFFER) -load_pins $pins \
+      -buffer_name late_gate_clock$group -net_name late_gate_clock$group
+    puts [format "late gate: %s and %d copies on %s, branch %.1f ps, target %.1f ps" \
+      [$first getName] [expr {[llength $copies] - 1}] [$source getName] $branch $target]
+    incr group
+  }
+}
+
+# ---- SRAM clock pins on the register tree ---------------------------
+
+# Hanging the SRAM above the leaves clocks it early, which eases its
+# 50 ps input hold and lengthens its read path.
+foreach {iterm old_net} $sram_clocks {
+  set leaf [tree_net_above [nearest_leaf_net $iterm $root] $root $::env(MACRO_CLOCK_LEVELS)]
+  $iterm connect $leaf
+  puts "sram clock: [[$iterm getInst] getName] on [$leaf getName]"
+}
+
+# ---- hardened blocks ahead of the registers ------------------------
+
+# A block's registers sit behind its own tree, so its clock pin is
+# joined where the register tree is earlier by that internal latency.
+# A buffer of its own, placed at the source, then drives the wire to
+# the pin, so that the long wire loads no net of the tree.
+set block_arrivals {}
+if {[llength $block_clocks]} {
+  set ::clock_tree_built 1
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set register_mean [mean_clock_arrival $::env(CLOCK_PORT) slow]
+  foreach {iterm old_net} $block_clocks {
+    set inst    [$iterm getInst]
+    set latency [block_clock_latency $::env(BLOCK_SLOW_LIB)]
+    set target  [expr {$register_mean - $latency - $::env(BLOCK_DRIVER_DELAY)}]
+    unset_clock_latency [iterm_pin $iterm]
+    set source  [tree_net_at [nearest_leaf_net $iterm $root] $root $target slow]
+    $iterm connect $source
+    set driver  [net_driver $source]
+    if {$driver eq "NULL"} {
+      set box [[lindex [$source getBTerms] 0] getBBox]
+    } else {
+      set box [[$driver getInst] getBBox]
+    }
+    insert_buffer -buffer_cell $::env(CTS_ROOT_BUFFER) -load_pins [list [$inst getName]/[[$iterm getMTerm] getName]] \
+      -buffer_name [$inst getName]_clock -net_name [$inst getName]_clock \
+      -location [list [microns [$box xMin]] [microns [$box yMin]]]
+    clock_tree_synthesis -clk_nets [list [[$iterm getNet] getName]] -apply_ndr none
+    set arrival [pin_arrival [iterm_pin $iterm] slow]
+    puts [format "block clock: %s on %s, pin at %.1f ps for a target of %.1f ps (registers %.1f, block %.1f)" \
+      [$inst getName] [$source getName] $arrival [expr {$target + $::env(BLOCK_DRIVER_DELAY)}] $register_mean $latency]
+    lappend block_arrivals [expr {$arrival + $latency}]
+  }
+
+  # Where even the root is too late for a block, the register tree is
+  # delayed instead, one buffer at a time ahead of its first level,
+  # until its registers meet the blocks' mean.
+  set block_mean [expr {[tcl::mathop::+ {*}$block_arrivals] / [llength $block_arrivals]}]
+  set block_buffers [lmap {iterm old_net} $block_clocks {string cat [[$iterm getInst] getName] _clock}]
+  for {set step 0} {$step < $::env(TREE_DELAY_STEPS)} {incr step} {
+    set register_mean [mean_clock_arrival $::env(CLOCK_PORT) slow]
+    if {$register_mean >= $block_mean - $::env(TREE_DELAY_TOLERANCE)} {
+      break
+    }
+    set tree_pins {}
+    foreach load [$root getITerms] {
+      set name [[$load getInst] getName]
+      set feeds_block 0
+      foreach prefix $block_buffers {
+        if {[string match ${prefix}* $name]} {
+          set feeds_block 1
+        }
+      }
+      if {[$load isInputSignal] && !$feeds_block} {
+        lappend tree_pins $name/[[$load getMTerm] getName]
+      }
+    }
+    insert_buffer -buffer_cell $::env(CTS_ROOT_BUFFER) -load_pins $tree_pins \
+      -buffer_name tree_delay -net_name tree_delay
+    estimate_parasitics -placement
+  }
+  puts [format "register tree: mean %.1f ps against the blocks' %.1f ps after %d delay buffers" \
+    [mean_clock_arrival $::env(CLOCK_PORT) slow] $block_mean $step]
+}
+
+# ---- constraints on the built tree ------------------------------------
+
+# Port budgets count from the mean arrival at the registers, which
+# exists only now, so the constraints are read again.
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_tree cts.tree
+
+# ---- repair -----------------------------------------------------------
+
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+check_placement
+
+check_endpoints
+check_supplies
+check_macros
+check_placed
+report_stage cts
+report_clock_tree cts
+save_stage cts

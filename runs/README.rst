@@ -1,0 +1,88 @@
+.. ------------------------------------------------------------------
+.. README.rst   Runs of the flow from placement to GDS
+.. ------------------------------------------------------------------
+
+=================================
+Fornacite-ACS runs to GDS
+=================================
+
+1 Layouts
+=========
+
+The lane partition and the top were taken from placement through the
+clock tree, global and detailed routing, a repair round on extracted
+wires, and the GDS merge. Both pictures below show the final layouts
+without their supply straps.
+
+.. image:: acs_lane_final.png
+   :alt: Routed lane partition, 145.6 x 43.2 um
+
+.. image:: acs_top_final.png
+   :alt: Routed top with four lanes and eight banks, 172.4 x 257.0 um
+
+2 Runs
+======
+
+Each run in the table below went from the placed database of its
+level to the stage named. Timing is at the end of that stage: setup
+at SS and hold at FF, on estimated wires at global route and on
+extracted wires after routing. Overflow counts gcell edges short of
+tracks at global route, and markers are the router's checker after
+detailed routing. Cell area leaves out taps, fillers and macros.
+
+=====  =====  ============================================  ==========  =======  ========  =======  ========  =======  ===========
+Run    Level  Change                                        Stage       WNS      TNS (ps)  Hold     Overflow  Markers  Cell area
+                                                                        (ps)               (ps)                        (um2)
+=====  =====  ============================================  ==========  =======  ========  =======  ========  =======  ===========
+L0     lane   router's tree, gates in RVT                   CTS         -70.5    -134.9    n/r      n/r       n/r      n/r
+L1     lane   gates in LVT, SRAM above leaf, late gates     final       +14.1    0         +8.3     0         0        2905.5
+              hung whole
+L2     lane   late gates split, port buffers, M5 at 2.7 um  final       +17.6    0         +7.8     0         0        n/r
+L3     lane   compact gate groups, reset buffered           final       +3.0     0         +6.4     0         0        2826.3
+T0     top    first routed lane views                       global      -227.1   -754.5    +6.7     1,036     n/r      n/r
+                                                            route
+T1     top    seven floorplan tries (``top_routing.rst``)   global      n/r      n/r       n/r      590 to    n/r      n/r
+                                                            route                                   4,054
+T2     top    only the TAP in the south strip,              final       -53.3    -325.9    +8.8     0         0        2222.4
+              lanes hung at the root
+T3     top    register tree delayed to meet the lanes       final       +4.3     0         +10.6    0         0        1999.6
+T4     top    three M8 and M9 straps a bump, M7 at 5.4 um   final       +35.9    0         +7.8     0         0        2127.0
+              gate groups of four
+=====  =====  ============================================  ==========  =======  ========  =======  ========  =======  ===========
+
+Entries marked n/r were not recorded for that run. The timing of T0
+is that after the tree, where ``scan_en`` was still timed at speed
+from its 400 ps input delay. The flow now times its setup at the
+shift period, as the sign-off modes do, and keeps its hold check at
+speed.
+
+3 Records
+=========
+
+The runs that decided something have a record of their own:
+
+* ``lane_clock_tree.rst``: hold at the lane's fast corner and the late
+  egress enable (runs L0 to L3).
+* ``top_routing.rst``: global routing overflow beside lane 3 (runs T0
+  to T2).
+* ``top_clock_tree.rst``: the top's tree balanced against the lanes'
+  internal latency (runs T2 and T3).
+* ``signoff.rst``: the whole sign-off runs, their failing items, and
+  the drop and clock slew fixes of run T4.
+
+4 Sign-off runs
+===============
+
+The sign-off runs are summed up below. Their failing items and
+figures are in ``signoff.rst``.
+
+=====  ===========  =======================  ==========  ====================
+Run    Layouts      Checks                   Wall time   Verdict
+=====  ===========  =======================  ==========  ====================
+S1     L1           whole lane               13 min 54   FAIL
+S2     L2           clocks, electrical, ir,  10 min      FAIL on stale
+                    drc, lvs (lane)                      pending rows only
+S3     L2 and T2    whole lane, whole top    n/r         FAIL (overlapped)
+S4     L3 and T3    ``make signoff``         38 min 43   FAIL (both levels)
+S5     T4           whole top                20 min 33   FAIL, ir and clocks
+=====  ===========  =======================  ==========  ====================
