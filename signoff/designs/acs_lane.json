@@ -27,6 +27,9 @@
     "top": "acs_tb",
     "instance": "dut.u_lane0",
     "files": [
+      "rtl/common/acs_reset_mux.sv",
+      "tb/cells/INVx1_ASAP7_75t_R.v",
+      "tb/cells/AO22x1_ASAP7_75t_R.v",
       "rtl/top/acs_reset_sync.sv",
       "rtl/top/reset_ctrl.sv",
       "rtl/top/bank_sram.sv",
