@@ -13,14 +13,18 @@ The architecture in the Fornacite-ACS specification was checked by
 working concrete cases through it, from the traffic and conflict
 patterns to the floorplan sizes and the reset and test modes. Rows R1
 to R9 were found before design work began, and rows C1 to C5 on a
-second reading. Every fix is in the specification or the interface
-specification.
+second reading. Rows B1 to B5 were found while the design was built,
+by the sign-off checks, a reading of the RTL for test, and the
+floorplan. Every fix is in the RTL and in the specification or the
+interface specification.
 
 A finding is rated high when it gives a wrong action, loses, repeats
 or hangs a header, corrupts a table or misses a target. It is rated
 medium when function is intact but a test, a sign-off step or a
 floorplan margin fails. Bench runs are named by the plusarg that
-selects them, and a run marked planned does not exist yet.
+selects them. Every one of the 12 bench runs passes on the RTL of this
+revision (``bash tests/run_bench.sh``). Sign-off runs (S4, S5) and
+layouts (L3, T4) are named as in the run records.
 
 The findings are listed below.
 
@@ -47,7 +51,8 @@ The findings are listed below.
        their bank entries by order (specification, sections 4.1 and 4.2).
      - ``conflicts``, in which one two-way conflict before clean
        groups costs exactly one cycle and a three-way conflict two.
-       ``workload``, at least 2.4 headers per cycle. Both planned.
+       ``workload``, at least 2.4 headers per cycle, measures 2.447.
+       Both pass.
    * - R2
      - ``out_ready`` is low for one cycle. With a registered
        ``out_ready`` the lanes learn of the refusal a cycle late, the
@@ -60,7 +65,7 @@ The findings are listed below.
        group already moving. The path is budgeted in the specification,
        section 12.
      - ``backpressure``, with holds that start and end at every cycle
-       offset and single-cycle ``out_ready`` pulses. Planned.
+       offset and single-cycle ``out_ready`` pulses. Passes.
    * - R3
      - Conflict-free traffic, ``out_ready`` falls in cycle t. The
        arbiter still granted group G in cycle t, and G was released in
@@ -70,7 +75,7 @@ The findings are listed below.
        ``return_xbar`` in the same cycle. A group whose reads are under
        way waits in the holding registers.
      - ``backpressure``, with the model checking that no header or
-       entry is lost or repeated. Planned.
+       entry is lost or repeated. Passes.
    * - R4
      - A bank write in the cycle in which the arbiter grants a lane
        read of the same bank. A RID access in a held cycle replaces
@@ -84,7 +89,7 @@ The findings are listed below.
        input to the bank grant path.
      - ``config``, with reads and writes of the RID table and of each
        bank at every cycle offset from a held lookup and during
-       back-pressure. Planned.
+       back-pressure. Passes.
    * - R5
      - Secondary bus 0x20, subordinate bus 0x23, RID base 0x2000,
        requester 0x2105. The bus check passes, and the 8-bit index 0x05
@@ -97,7 +102,7 @@ The findings are listed below.
        256 or more blocks with ``CONTEXT_RANGE``.
      - ``checks``, with RID base minus 1, base, base + 255 and
        base + 256, PASID at its limit and one above, and the last
-       context address and one past it. Planned.
+       context address and one past it. Passes.
    * - R6
      - After one BIST run, ``rst_n`` alone cleared the core's copy of a
        start toggle while the TAP kept it at 1, and BIST started during
@@ -111,7 +116,8 @@ The findings are listed below.
        the run.
      - ``resets`` and ``reset_timing``, with each reset alone in every
        cycle of a start and of a done, at the minimum length.
-       ``bist``. Planned.
+       ``bist``. All pass. The crossing check of S5 passes the run-bit
+       synchronizer.
    * - R7
      - The board holds ``trst_n`` low with ``tck`` stopped at power-up.
        A synchronously reset TAP keeps a state such as Shift-DR, and the
@@ -122,8 +128,10 @@ The findings are listed below.
        flops reset asynchronously by ``trst_n``. They stay out of the
        16 chains and are listed in the scan map.
      - ``tap``, with ``trst_n`` asserted while ``tck`` is stopped and
-       then a TMS sequence from Test-Logic-Reset. Scan shift simulation
-       on every chain. Both planned.
+       then a TMS sequence from Test-Logic-Reset, passes. The scan
+       shift simulation passed on all 16 chains of the placed top with
+       a routed lane (``build/own/own_checks.txt``). It has not been
+       repeated on layouts L3 and T4.
    * - R8
      - Eight macros and four 8 um channels need 166 um of a 170 um die,
        leaving 2 um at each edge where 3 um were reserved for port
@@ -133,10 +141,11 @@ The findings are listed below.
      - The die is 176 um wide. A narrower lane or more than eight banks
        puts the banks in two rows. ``NUM_BANKS`` moves from 8 only if
        that brings the placed cell count within 10% of 114,000. ``clk``
-       and ``rst_n`` sit beside the bank strip's logic rows.
-     - Floorplan check script (edges, channels, macro orientation),
-       after the floorplan is recomputed from the first synthesis.
-       Planned.
+       and ``rst_n`` sit beside the bank strip's logic rows. The die
+       width was later set by the bank row (B5), and ``NUM_BANKS``
+       stays 8.
+     - Floorplan check script (edges, channels, macro orientation,
+       aspect ratio) on the placed top. Passes.
    * - R9
      - ``SDFHx1`` is 0.3645 um2 against 0.2916 um2 for ``DFFHQNx1``.
        With at least 3,584 header flops in a lane, the scan swap adds
@@ -146,8 +155,11 @@ The findings are listed below.
      - Lane area is sized from the netlist after scan insertion, with
        every flop at the ``SDFHx1`` size and allowances for the rest
        (specification, section 8.2).
-     - Utilization report of each partition after placement and after
-       routing. Planned.
+     - Layout figures. Lane L3 has a utilization of 58.9% and hold
+       buffers at 5.2% of cell area, as the sign-off command counts them.
+       The project's layout-figures check last ran on an earlier lane
+       layout, where it passed utilization (56.9%) and failed hold
+       buffers (9.67%). It has not been repeated on L3.
    * - C1
      - The receiver waits for ``out_valid`` before raising
        ``out_ready``. ``out_ready`` alone gated the port register and
@@ -159,7 +171,7 @@ The findings are listed below.
        ``hdr_out_ready``). The back hold rises only when a valid group
        is refused.
      - ``backpressure``, with a receiver that waits for ``out_valid``.
-       Planned.
+       Passes.
    * - C2
      - Completions were source-validated by their requester ID, which
        names the destination, and were blocked.
@@ -167,7 +179,7 @@ The findings are listed below.
      - Completions are looked up by completer ID, exempt from source
        validation and from the PASID and bank checks, and routed by
        ``cr``.
-     - ``checks``. Planned.
+     - ``checks``. Passes.
    * - C3
      - Registers behind hold-driven clock gates missed their
        synchronous reset, so a refused group stayed on the east port
@@ -175,7 +187,7 @@ The findings are listed below.
      - high
      - Every hold-driven clock gate is forced open while the core reset
        is asserted.
-     - ``resets``, with ``out_ready`` low during the reset. Planned.
+     - ``resets``, with ``out_ready`` low during the reset. Passes.
    * - C4
      - A run request arrives while taken headers are still in the
        pipeline. BIST took the macros before their table reads, and the
@@ -185,7 +197,7 @@ The findings are listed below.
        every taken group and maintenance slot passes its table reads,
        and only then does the front hold rise and BIST take the macros.
      - ``bist``, with traffic and configuration requests in flight.
-       Planned.
+       Passes.
    * - C5
      - A ``PORT_CFG`` write under traffic. Stages that read the port
        registers at different cycles gave one header a mixture of old
@@ -193,4 +205,50 @@ The findings are listed below.
      - high
      - The write waits until every header taken before it has left the
        east port (Fornacite-ACS interface specification, section 5.7).
-     - ``config``. Planned.
+     - ``config``. Passes.
+   * - B1
+     - ``busy`` of ``mbist_ctrl`` was made by logic and entered the
+       two-stage synchronizer on ``tck``. A glitch at a ``clk`` edge
+       could be captured as a false ``busy``.
+     - medium
+     - ``busy`` leaves ``mbist_ctrl`` from a register (``status_busy``).
+     - Crossing check of sign-off, which found it. Passes in S5.
+   * - B2
+     - The reset bypass for ``scan_mode`` was left to synthesis, which
+       built it with a consensus term. With ``scan_mode`` at 0 the raw
+       ``rst_n`` pin still reached the lanes' ``rst_n`` and
+       ``hdr_in_valid`` pins without the synchronizer.
+     - medium
+     - The bypass is ``acs_reset_mux``, an inverter and an ``AO22x1``
+       of the kit instantiated by name and kept through synthesis.
+     - Crossing check of sign-off, which reported it in S4. Passes in
+       S5.
+   * - B3
+     - In gate-level simulation from a random start state, queue
+       assertions in the lane RTL fired before the top's reset
+       pipeline reached the lanes, so every run of the top failed.
+     - medium
+     - The assertions were removed. The bench's scoreboard checks the
+       order of headers and that none is lost.
+     - Gate-level simulation of sign-off, on the synthesized and final
+       netlists from three random starts and from all ones. Every run
+       passes in S4 (lane) and S5 (top).
+   * - B4
+     - Five TMS ones during a BIST run put the TAP in Test-Logic-Reset
+       with IDCODE selected, but the run bit stayed 1 and the run went
+       on.
+     - medium
+     - Every ``tck`` edge that enters or stays in Test-Logic-Reset
+       clears the run bit, as ``trst_n`` does.
+     - ``bist``, which aborts a run with five TMS ones and waits for
+       the ports to return. Passes.
+   * - B5
+     - The first synthesis gave a lane of 145.6 um. With the die as wide
+       as the lane, the 166.2 um row of eight banks did not fit, and a
+       second row of banks would have added 50 um of height.
+     - medium
+     - The die width is the wider of the lane and the bank row, plus
+       two 3.024 um edges, 172.4 um. The lanes are centred and the
+       banks stay in one row (specification, section 8).
+     - Floorplan check of the placed top, aspect ratio 1.491. Layout T4
+       routes with no overflow and no router marker.

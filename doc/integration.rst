@@ -80,12 +80,11 @@ block.
 5 Floorplan and pins
 ====================
 
-The outline is a rectangle of about 176 x 264 um, 1.5 times taller
-than wide. This size is an estimate until the first synthesis and is
-derived in the Fornacite-ACS specification, section 8. The four lanes
-run the full width, lane 0 at the north, so the header pins of slot
-``i`` lie on the west and east edges within lane ``i``'s span. The pin
-sides are listed below.
+The outline is a rectangle of 172.4 x 257.0 um, 1.49 times taller than
+wide (layout T4). It is derived in the Fornacite-ACS specification,
+section 8. The four lanes are stacked from north to south, lane 0 at
+the north, so the header pins of slot ``i`` lie on the west and east
+edges within lane ``i``'s span. The pin sides are listed below.
 
 =====  ==========================================================
 Edge   Pins
@@ -139,24 +138,47 @@ Fornacite-ACS interface specification, sections 7.2 and 7.3.
 8 Hand-off views
 ================
 
-The Makefile builds the hand-off views of ``acs_top`` from a clean
-checkout with the installed tools. They are listed below, with their
-state in this revision.
+The Makefile builds the hand-off views of both levels from a clean
+checkout with the installed tools. Each target runs the stages before
+it as needed. The views, their targets and their state in this
+revision are listed below.
 
-===============  =============================================  ==================
-View             Content                                        State
-===============  =============================================  ==================
-GDS              merged layout of ``acs_top`` with its lanes    not yet produced
-                 and macros
-LEF              abstract with pins, blockages and supply pins  not yet produced
-Liberty          timing model at the SS and FF corners          not yet produced
-netlist          final Verilog netlist with scan chains         not yet produced
-SPEF             extracted parasitics of the routed block       not yet produced
-SDC              constraints for each mode                      not yet produced
-scan map         scan cells for failure diagnosis               not yet produced
-===============  =============================================  ==================
+=============  ===================  ====================================  ==============================
+View           Target               File                                  State
+=============  ===================  ====================================  ==============================
+GDS            ``make top-gds``     ``build/top/final/acs_top.gds``       produced (layout T4)
+GDS, lane      ``make lane-gds``    ``build/lane/final/acs_lane.gds``     produced (layout L3)
+LEF, lane      ``make lane-views``  ``build/lane/views/acs_lane.lef``     produced (layout L3)
+Liberty, lane  ``make lane-views``  ``build/lane/views/acs_lane_*.lib``   produced for the slow, typical
+                                                                          and fast corners (layout L3)
+LEF, top       ``make top-views``   ``build/top/views/acs_top.lef``       not produced
+Liberty, top   ``make top-views``   ``build/top/views/acs_top_*.lib``     not produced
+netlist        ``make top-final``   ``build/<level>/final/*.v``           produced for both levels
+SPEF           ``make top-final``   ``build/<level>/final/*_<corner>.     produced for both levels at
+                                    spef``                                the slow, typical and fast
+                                                                          corners
+SDC            ``make top-final``   ``build/<level>/final/*.sdc``         produced for both levels, in
+                                                                          the functional mode
+scan map       ``make scan-map``    ``build/scan_map/acs_top_scan_map.    produced from the layout before
+                                    tsv``                                 T4, not yet rebuilt
+=============  ===================  ====================================  ==============================
 
-The TAP instruction table is the Fornacite-ACS interface specification,
+``make lane-final`` writes the lane's netlist, SPEF and SDC in the
+same way. The constraints of the other modes are the mode files in
+``constraints/modes``, read before the constraints of each level. The
+top's abstract and timing model have not been built because nothing
+above the block reads them yet. ``make signoff`` builds every view
+that the top needs (the lane's GDS and views and the top's GDS), but
+not those of the top.
+
+The GDS of the top holds the lane's own GDS, and every SRAM stays an
+empty abstract because the kit ships the macro without a layout. The
+TAP instruction table is the Fornacite-ACS interface specification,
 section 7.2. The SRAM timing is taken from the kit's typical-only
 model with a 10% derate, so every timing figure in these views that
 depends on the macros is an estimate.
+
+The block is not signed off. The last sign-off run of the lane (S4)
+failed on the capture and BIST constraints of ``scan_out``, and that
+of the top (S5) on static IR drop, clock slew at lockup latches and
+port skew. Both are given in the run records.

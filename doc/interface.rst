@@ -112,7 +112,8 @@ time. ``out_valid``, ``out_slot``, ``out_action``, ``out_egress`` and
 ``out_reason`` are held while ``out_valid`` is nonzero and ``out_ready``
 is low. A group appears on the east port whatever the level of
 ``out_ready``, so a receiver may wait for ``out_valid`` before raising
-``out_ready``. Fields of an invalid slot are 0.
+``out_ready``. A group leaves the east port whole, with every valid
+slot in the same cycle. Fields of an invalid slot are 0.
 
 2.2 Latency and rate
 --------------------
@@ -257,6 +258,7 @@ order, and the first that fails blocks the header with its code.
    * Otherwise forward.
 
 A ``dest`` above 8 is taken as a peer port that no egress mask holds.
+A header forwarded to such a ``dest`` leaves with ``out_egress`` 0.
 
 3.2 Completions
 ---------------
@@ -389,13 +391,15 @@ A write's data beat holds the 57 data bits in bits 56:0, and the
 check bits are computed on the way in. A raw write's data beat is the
 whole 64-bit stored word, written without change, so that single and
 double errors can be placed in an entry. A raw write to port
-registers or lane status is handled as a write.
+registers or lane status is handled as a write. A refused write still
+takes its data beat.
 
 5.3 Responses
 -------------
 
 Every request gets exactly one response beat, in request order. A
-request is taken only when the previous response has been taken.
+request is taken only when the previous response has been taken, at
+the earliest in the cycle after it.
 
 =======  ===========  ======================================================
 Bits     Field        Meaning
@@ -407,6 +411,8 @@ Bits     Field        Meaning
 56:0     ``data``     read data, corrected where possible; 0 for writes
                       and refused requests
 =======  ===========  ======================================================
+
+A read with status 2 returns the stored data bits without correction.
 
 5.4 Targets
 -----------
@@ -425,6 +431,7 @@ Target                    Index
 ========================  ==============================================
 
 An index outside these ranges is refused with status 3 and no access.
+A write to ``PORT_ID`` is refused in the same way.
 
 5.5 Port registers
 ------------------
@@ -441,7 +448,8 @@ Bits     Field                 Meaning
 39:36    ``upstream_port``     the switch's upstream port number, 0 to 8
 =======  ====================  ==============================================
 
-``PORT_ID`` reads ``NUM_BANKS`` in bits 3:0 and 0xAC5 in bits 19:8.
+A read of ``PORT_CFG`` returns 0 in bits 56:40. ``PORT_ID`` reads
+``NUM_BANKS`` in bits 3:0 and 0xAC5 in bits 19:8.
 
 5.6 Lane status
 ---------------
@@ -539,7 +547,8 @@ Port           Direction  Width  Function
 
 In functional use ``scan_en`` and ``scan_mode`` are 0 and ``scan_in``
 is ignored. ``scan_out`` is 0 in the RTL and carries the chains after
-scan insertion.
+scan insertion. Outside shift mode, ``scan_out`` of a netlist carries
+the last cell of each chain and is not defined by this interface.
 
 7.2 TAP instructions
 --------------------
@@ -586,6 +595,8 @@ Bits      Field        Meaning
 109:14    ``address``  bits ``14+8*n+7:14+8*n``: first failing address of
                        macro ``n``
 ========  ===========  ====================================================
+
+The address field of a macro that passed reads 0.
 
 8 Lane partition ports
 ======================
@@ -639,7 +650,8 @@ Port                     Direction  Width  Function
 ``scan_in``              in         4      scan chain inputs
 ``scan_out``             out        4      scan chain outputs
 ``scan_en``              in         1      scan shift enable
-``scan_mode``            in         1      test mode
+``scan_mode``            in         1      test mode, not read (the reset
+                                           bypass is at the top)
 =======================  =========  =====  ======================================
 
 The holds are registers at the top. ``front_hold`` is high in a cycle
@@ -654,7 +666,8 @@ directly. ``bank_rsp_valid`` pops the oldest header of the payload
 queue into stage 9, with ``bank_rsp_data`` as its bank entry.
 
 ``maint_data`` is the 64-bit word to store, with its check bits already
-made at the top. A lane acts on a maintenance slot only when
+made at the top. ``maint_rsp_data`` holds the 57 data bits in bits 56:0,
+and bits 63:57 are 0. A lane acts on a maintenance slot only when
 ``maint_target`` is 1 or 3, so the top sends target 0 to the lanes that
 must ignore a status access or a context access. The ``cfg_*`` inputs
 change only while no header is in the pipeline (section 5.7). The lane

@@ -34,16 +34,27 @@ specification, sections 2 to 5.
 
 The design is hardened at two levels. The lane partition is hardened
 once and placed four times, and the top holds everything the lanes
-share. The cell counts below are estimates until the first synthesis.
+share. The plan started from estimated cell counts. The table below
+sets them beside the counts of the first synthesis
+(``build/<level>/synth_counts_first.txt``) and of the final layouts
+(sign-off figure ``placed_cells`` of runs L3 and T4). Synthesis counts
+leave out the macros and the lane instances. Layout counts include
+scan, clock, hold and port buffer cells but no tap or filler cells.
 
-==============  ========  ======================  ===============  ======
-Level           Module    Instances               Estimated cells  Macros
-==============  ========  ======================  ===============  ======
-lane partition  acs_lane  ``u_lane0`` to          24,000 each      1
+==============  ========  ============  ===========  ===============  ============  ======
+Level           Module    Instances     Planned      First synthesis  Final layout  Macros
+==============  ========  ============  ===========  ===============  ============  ======
+lane partition  acs_lane  ``u_lane0``   24,000 each  12,546 each      16,132 each   1
+                          to
                           ``u_lane3``
-top             acs_top   1                       18,000 own       8
-total                                             114,000          12
-==============  ========  ======================  ===============  ======
+top             acs_top   1             18,000 own   7,689 own        17,414 own    8
+total                                   114,000      57,873           81,942        12
+==============  ========  ============  ===========  ===============  ============  ======
+
+The lane's first synthesis holds 5,319 flops and 19 clock gates, and
+the top's 1,381 flops and 4 clock gates. The specification's figure of
+114,000 cells was an estimate. No logic was added to reach it, and the
+planned size is corrected to the measured one (section 11).
 
 1.2 Lane units
 --------------
@@ -346,6 +357,10 @@ result fields are set before ``done`` rises and are held until the next
 run or a core reset, so a capture on the ``tck`` side never sees them
 change.
 
+``busy`` and ``done`` leave ``mbist_ctrl`` from registers on ``clk``.
+A ``busy`` taken from logic can glitch into the synchronizer, which
+the crossing check reported before the register was added.
+
 7 Resets
 ========
 
@@ -356,13 +371,20 @@ every lane and to the top. The core leaves reset 6 cycles after
 cycles before ``in_ready`` and ``cfg_req_ready`` rise. Core registers
 use synchronous resets, because ASAP7 scan flops have no asynchronous
 reset. Only the reset synchronizer and the ``tck`` flops are reset
-asynchronously. In ``scan_mode`` the core reset comes from ``rst_n``
-directly.
+asynchronously.
 
-The core reset reaches the core registers through the reset pipeline,
-so ``in_ready`` and ``cfg_req_ready`` can stay high for up to five
-``clk`` cycles after ``rst_n`` falls. A transfer taken in those cycles
-is cleared with everything else in flight.
+In ``scan_mode`` the core reset comes from ``rst_n`` directly. The
+select is ``acs_reset_mux``, an inverter and an ``AO22x1`` of the kit
+instantiated by name and kept through synthesis. With ``scan_mode`` at
+0 the raw ``rst_n`` pin then has no path into the functional reset
+tree. A mux left to synthesis was built with a consensus term that
+kept such a path, which the crossing check reported.
+
+``in_ready``, ``cfg_req_ready``, ``out_valid`` and ``cfg_rsp_valid``
+are gated by the output of the synchronizer, through a further
+``acs_reset_mux``. They fall as soon as ``rst_n`` is asserted, without
+waiting for the reset pipeline, so no transfer is taken or delivered
+while the logic behind the ports is in reset.
 
 ``trst_n`` resets the TAP alone, asynchronously, also with ``tck``
 stopped. The ``tck`` flops are not scanned.
@@ -388,6 +410,10 @@ Reset       Minimum assertion   Effect when asserted alone
                                 affected.
 ==========  ==================  ===============================================
 
+Test-Logic-Reset clears the run bit on every ``tck`` edge that enters
+or stays in it, so five ``tck`` cycles with ``tap_tms`` high abort a
+run in the same way as ``trst_n``.
+
 The 8 cycles of ``rst_n`` cover the two synchronizer stages and the
 four pipeline stages with margin, let every register clock at least
 once with its reset asserted, and let the run-bit synchronizer settle,
@@ -398,100 +424,118 @@ the asynchronous flops.
 8 Floorplan
 ===========
 
-Every size in this section is an estimate made from the cell counts of
-section 1.1. It is recomputed from the first synthesis, and the
-"first synthesis" rows are filled from that run.
+The plan sized the floorplan from estimated cell counts. The flow now
+derives every size from the synthesized netlists
+(``flow/lane/sizes.tcl`` and ``flow/top/sizes.tcl``), and the figures
+below are those of the final layouts L3 and T4
+(``build/lane/reports/sizes.txt`` and ``build/top/reports/sizes.txt``).
+The plan's figures are kept where they show the starting point.
 
 8.1 Outline
 -----------
 
-The die is a rectangle 1.5 times taller than wide. From north to south
-it holds lane 0, a channel, lane 1, the bank strip, lane 2, a channel,
-lane 3 and the south strip. Each lane runs the full width of the die,
-so headers flow from its west edge to its east edge. Lanes 2 and 3 are
-mirrored about the x axis (``MX``), so the bank request and response
-edge of every lane faces the bank strip. Lanes 0 and 3 reach the bank
-strip over lanes 1 and 2 on M7, which the partitions leave free.
+The die is 172.4 x 257.0 um, 1.49 times taller than wide. From north
+to south it holds lane 0, a channel, lane 1, the bank strip, lane 2, a
+channel, lane 3 and the south strip. Headers flow from the west edge
+of each lane to its east edge. The lanes are centred in the die width,
+which leaves a corridor of 13.4 um beside each lane on the west and
+east. Lanes 2 and 3 are mirrored about the x axis (``MX``), so the
+bank request and response edge of every lane faces the bank strip.
+Lanes 0 and 3 reach the bank strip over lanes 1 and 2 on M7, which the
+partitions leave free.
 
-The regions and their sizes are listed below.
+The regions and their sizes are listed below, with the plan's
+estimate for comparison.
 
-===================  ===========  ==============================================
-Region               Size (um)    Contents
-===================  ===========  ==============================================
-die                  176 x 264    46,460 um2
-lane (each)          170 x 42.12  RID SRAM unrotated, spanning every row, with
-                                  its west edge about 57 um from the lane's
-                                  west edge
-bank strip           176 x 70     eight banks in one row, 14 um of logic rows
-                                  above and below the macros
-south strip          176 x 14     ``cfg_decoder``, ``tap_ctrl``, ``mbist_ctrl``,
-                                  test and configuration pins
-channels             5            between lanes 0 and 1 and between lanes 2
-                                  and 3
-west and east edges  3            port buffers, repeaters, lockup latches
-north edge           1.5          none
-===================  ===========  ==============================================
+===================  ============  ==============  ============================================
+Region               Plan (um)     Built (um)      Contents
+===================  ============  ==============  ============================================
+die                  176 x 264     172.4 x 257.0   44,305 um2
+lane (each)          170 x 42.12   145.6 x 43.2    RID SRAM unrotated, spanning every row
+bank strip           176 x 70      172.4 x 58.32   eight banks in one row
+south strip          176 x 14      172.4 x 14.04   ``tap_ctrl`` and the test and configuration
+                                                   pins
+channels             5             4.86            between lanes 0 and 1 and between lanes 2
+                                                   and 3
+corridors            3             13.4            beside each lane, port buffers, repeaters,
+                                                   lockup latches
+north edge           1.5           1.62            none
+===================  ============  ==============  ============================================
 
-The channels are below the 10 um allowed between partitions.
+Only ``tap_ctrl`` is held in the south strip. ``cfg_decoder`` and
+``mbist_ctrl`` are placed freely, near the banks and lanes that they
+read. Held in the strip, their buses to every bank and lane were drawn
+up the west corridor and overflowed it beside lane 3 (run T1, run
+record *Top routing: overflow beside lane 3*).
 
 8.2 Lane size
 -------------
 
-The lane is 156 rows of 0.27 um tall (42.12 um), just over the
-macro's 42.0 um. The macro spans every row, so no short row runs above
-or below it. Utilization is the standard-cell area over the row area,
-where the row area is the lane core less the macro and a 2 um keep-out
-on its west and east sides. The lane's cell area is counted after scan
-insertion, with every flop at the ``SDFHx1`` size (0.3645 um2) and
-allowances for lockup latches, clock buffers and hold buffers.
+The lane is 156 rows of 0.27 um (42.12 um), just over the macro's
+42.0 um, with a margin of 0.54 um above and below, so it is 43.2 um
+tall. Its width follows from the area. Utilization is the standard-cell
+area over the row area, where the row area is the lane core less the
+macro and its keep-out. The cell area is counted after scan insertion,
+with every flop at the ``SDFHx1`` size (0.3645 um2), and with
+allowances for lockup latches, clock buffers (one ``BUFx4`` for 12
+flops) and hold buffers (one for four flops).
 
-The estimate of the lane's cell area is built up below.
+The cell area of the lane is built up below. The plan's figures come
+from the estimate of section 1.1, and the built figures from the first
+synthesis.
 
-==========================  ==========  ===============  ===========
-Item                        Count       Area each (um2)  Area (um2)
-==========================  ==========  ===============  ===========
-scan flops (``SDFHx1``)     4,000       0.3645           1,458
-other cells                 20,000      0.090 (mean)     1,800
-clock buffers and gates     allowance                    100
-hold buffers                allowance                    170
-lockup latches (``DLLx1``)  8           0.2187           2
-total                       24,000                       3,530
-first synthesis             to be run                    to be run
-==========================  ==========  ===============  ===========
+==========================  =============  =============  ===============
+Item                        Plan (um2)     Built (um2)    Built count
+==========================  =============  =============  ===============
+cells after scan insertion  3,258          2,500.9        5,319 flops
+lockup latches              2              5.0            23 allowed
+clock buffers and gates     100            45.2           allowance
+hold buffers                170            96.9           allowance
+total                       3,530          2,648.1
+==========================  =============  =============  ===============
 
-At 56% utilization the cells need 3,530 / (0.56 x 42.12) = 149.7 um
-of row length, and the macro with its keep-out adds 16.72 + 2 x 2 =
-20.7 um. The lane width of 170.4 um is rounded to 170 um (3,148
-placement sites). The hold-buffer allowance is 4.8% of the cell area,
-inside the 8% target.
+The macro adds 702.2 um2. Tap cells take 0.43% of the row area, so the
+cells and macro need (2,648.1 + 702.2) / (0.56 - 0.0043) = 6,029 um2
+of core. Over 42.12 um that is a core of 143.1 um, and with a margin
+of 1.08 um at each side the lane is 145.6 um wide on the 0.432 um
+width grid. The plan expected 170 um. The hold-buffer allowance is
+3.7% of the cell area, inside the 8% target. The routed lane of run L3
+has a cell area of 2,826 um2 and a utilization of 58.9% as the sign-off
+command counts it (run record *Sign-off runs to GDS*, section 3).
 
 8.3 Bank strip
 --------------
 
 The banks stand in one row, in facing pairs (``FN`` and ``N``) around
-8 um channels that hold their pins, with the backs of neighbouring
-pairs abutted. The row needs 8 x 16.72 + 4 x 8 = 166 um, so it fits any
-lane of 166 um or wider, and it leaves 5.1 um at each edge of a 176 um
-die. A narrower lane, or more than eight banks, puts the banks in two
-rows of half the count, and the outline keeps its 1.5 ratio through
-the height of the bank and south strips. Each 8 um channel carries
-about 280 signal pins of two macros out to the logic rows on M3, M5
-and M7, which offer about 500 vertical tracks in that width.
+8.1 um channels that hold their pins. One row needs
+8 x 16.72 + 4 x 8.1 = 166.2 um, wider than the 145.6 um lane, so the
+bank row and not the lane sets the die width. The pairs are spread
+across the die with equal gaps of 0.864 um, starting at the west
+edge. Each 8.1 um channel carries about 280 signal pins of two macros
+out to the logic rows on M3, M5 and M7.
 
-The top's 18,000 cells, at the lane's mean of 0.147 um2, need about
-2,650 um2. The logic rows of the bank and south strips offer
-7,390 um2, which leaves room at 36% for the crossbar repeaters,
-lockup latches and hold buffers.
+The strip is 42.0 um of macro with an 8.1 um gap for logic rows above
+and below, 58.2 um, rounded up to whole rows as 58.32 um. The top's
+own cells need less. At 56% they and the banks need 12,357 um2, or
+71.7 um of the die width. Less the channels, the north edge and the
+14.04 um south strip, that leaves 46.3 um, so the macros set the
+height of the strip.
 
 8.4 Die size
 ------------
 
-The die width is the lane width plus the two 3 um edges, 176 um. The
-height is the sum of the north edge, four lanes, two channels, the
-bank strip and the south strip, 1.5 + 4 x 42.12 + 2 x 5 + 70 + 14 =
-263.98 um, rounded to 264 um. The aspect ratio is 264 / 176 = 1.50.
-When the lanes grow, they become wider, and the bank and south strips
-grow in height to keep the ratio.
+The die width is the bank row plus two edges of 3.024 um,
+166.16 + 2 x 3.024 = 172.2 um, rounded up on the 0.432 um grid to
+172.4 um. The height is the sum of a 0.27 um core margin at north and
+south, the north edge, four lanes, two channels, the bank strip and
+the south strip:
+
+0.54 + 1.62 + 4 x 43.2 + 2 x 4.86 + 58.32 + 14.04 = 257.0 um
+
+The aspect ratio is 257.0 / 172.4 = 1.49. A lane that grows up to the
+166.2 um of the bank row widens only the corridors. Beyond that, the
+lane sets the die width again. More than eight banks would not fit one
+row of this die and move the banks into two rows.
 
 8.5 Pins and layers
 -------------------
@@ -546,26 +590,37 @@ comes from the activity of the sustained workload on the bench.
 The package offers 16 tester channels, so there are 16 scan chains.
 Chain ``k`` runs from ``scan_in[k]`` through segment ``k`` of the top
 and then through segment ``k mod 4`` of lane ``k / 4`` (integer
-division) to ``scan_out[k]``. The lane's ``clk`` flops are split into
-four segments of equal length and the top's into 16, so the chains
-differ by at most two flops against the 2% target. Flops are replaced
-by ``SDFH`` cells after the floorplan and stitched in placement order
-after global placement.
+division) to ``scan_out[k]``. Flops are replaced by ``SDFHx1``
+cells after the floorplan and stitched after global placement. Within
+each level, cells are grouped by the net on their clock pin, so the
+cells behind one clock gate run together. Cells and groups follow a
+path through columns 10.8 um wide, west to east, up one column and down
+the next. The order is then cut into equal segments, four in the lane
+and 16 at the top.
 
-A lockup latch (``DLLx1``) is placed wherever a chain passes between a
-lane and the top and wherever it passes between branches of the clock
-tree. The reset synchronizer and the ``tck`` flops stay out of the
-chains and are listed in the scan map. Shift runs at 100 MHz, so one
-load takes 10 ns per flop of the longest chain.
+A lockup latch (``DLLx1``) is inserted in a segment wherever two
+consecutive cells sit behind different clock nets. It is clocked by
+the net of the cell before it and placed beside that cell. Every top
+segment also ends with such a latch before it enters its lane segment.
+A lane segment ends at its ``scan_out`` pin without a latch, because
+that pin reaches the top's ``scan_out`` port directly and no top flop
+follows it. The reset synchronizer and the ``tck`` flops stay out of
+the chains and are listed in the scan map.
 
-The expected chain length is given below.
+The chain lengths are given below. The built figures are those of the
+segment files of the current layouts
+(``build/<level>/reports/scan_chains.txt``), which hold 19 lockup
+latches in each lane and 23 at the top.
 
-===============  ===================  =================  ============
-Source           Lane flops a chain   Top flops a chain  Chain length
-===============  ===================  =================  ============
-estimate         about 1,000          to be counted      to be counted
-first synthesis  to be run            to be run          to be run
-===============  ===================  =================  ============
+=========  ===================  =================  ============
+Source     Lane flops a chain   Top flops a chain  Chain length
+=========  ===================  =================  ============
+plan       about 1,000          not counted        not counted
+built      1,329 or 1,330       91 or 92           1,420 to 1,422
+=========  ===================  =================  ============
+
+The chains differ by at most two flops (0.14%), inside the 2% target.
+Shift runs at 100 MHz, so one load takes 14.22 us.
 
 10.2 Scan map
 -------------
@@ -633,7 +688,9 @@ Fewer than eight miss the target. The bench measures the rate
 context addresses, ``out_ready`` high and no configuration traffic. The
 standard deviation of the cycles per group is 0.59, so the run must
 last at least 20,000 groups. The standard error of the rate is then
-0.006 headers per cycle, under a quarter of the margin.
+0.006 headers per cycle, under a quarter of the margin. The
+``workload`` run of the current bench measures 2.447 headers per
+cycle.
 
 The first synthesis counts the cells. ``NUM_BANKS`` is then set,
 between 8 and 12, to the value that brings the placed cell count
@@ -642,6 +699,16 @@ value brings the count within 10% of 114,000, ``NUM_BANKS`` stays at 8,
 which gives the 12 macros required, and the planned size is corrected.
 A value above 8 also widens the context address, the status register
 and the macro numbering of the Fornacite-ACS interface specification.
+
+The first synthesis gave 57,873 cells for the four lanes and the top,
+and the final layouts hold 81,942 with scan, clock, hold and port
+buffer cells (section 1.1). The band within 10% of 114,000 starts at
+102,600. Extra banks add a macro each and widen the crossbars and the
+arbiter, all of which sit in the top. Even a top of twice its placed
+size (17,414 cells more) would leave the design at 99,356 cells, below
+the band, so no value from 8 to 12 reaches it. ``NUM_BANKS`` stays at
+8, the design has 12 macros, and the planned size is corrected to the
+measured one. Other values were not synthesized.
 
 12 Boundary timing
 ==================
@@ -669,6 +736,43 @@ egress enable  ``out_ready`` pin (400 ps input delay), wire    820        44
                clock-gate enable setup in every lane
 =============  ==============================================  =========  ==========
 
+12.1 Lane port budgets
+----------------------
+
+The lane is hardened alone, so each of its ports carries a budget for
+the part of the path that lies outside it. The figures below are the
+external delays of ``constraints/acs_lane.sdc``, which the sign-off
+configuration of the lane repeats. They count from the mean clock
+arrival at the lane's registers. A cycle allows 888.8 - 25 = 863.8 ps.
+
+=================================  =========  ==========  =================================================
+Ports                              Direction  Delay (ps)  Derivation
+=================================  =========  ==========  =================================================
+``hdr_in_*``                       in         430         400 ps outside the block and 30 ps for the top's
+                                                          port buffer and edge wire
+``hdr_out_*``                      out        385         355 ps outside the block and 30 ps as above
+``hdr_out_ready``                  in         690         estimate of 820 ps, 670 at the top and 150 in the
+                                                          lane, with the 44 ps of slack split evenly
+``bank_req_*``                     out        490         estimate of 250 ps, 70 in the lane and 180 at the
+                                                          top, with the 613.8 ps of slack split evenly
+``bank_rsp_*``                     in         650         estimate of 560 ps, 500 at the top and 60 in the
+                                                          lane, with the slack split evenly
+``front_hold``, ``back_hold``      in         405         estimate of 450 ps, 200 at the top and 250 in the
+                                                          lane, with the slack split evenly
+``rst_n``, ``cfg_*``, ``maint_*``  in         500         registered at both ends, over up to 250 um
+and ``bist_*``
+``maint_rsp_*``, ``bist_fail``     out        500         as above
+``scan_*``                         in, out    4,000       shift mode, the tester's 4 ns
+``scan_*`` outside shift           in         400         no timed transfer, kept for the hold check
+``scan_out`` outside shift         out        200         the tester strobes ``scan_out`` only in shift,
+                                                          kept for the hold check
+=================================  =========  ==========  =================================================
+
+Every minimum delay is 0. The rounded splits leave the lane
+173.8 ps for its 150 ps of ``hdr_out_ready`` logic, 373.8 ps for the
+70 ps behind ``bank_req_*``, 213.8 ps for its 60 ps of return logic
+and 458.8 ps for the 250 ps of the hold buffer trees.
+
 13 Risks
 ========
 
@@ -682,6 +786,7 @@ egress enable  ``out_ready`` pin (400 ps input delay), wire    820        44
 #. The rate margin is 1.1%, so configuration traffic in the workload
    run would hide a real shortfall.
 #. The lane's height is set by its SRAM, so any growth of the lane
-   makes it wider, and the bank strip must follow.
+   makes it wider. The bank row is 20.6 um wider than the lane, which
+   absorbs that growth before the die must widen.
 #. The egress enable comes from the ``out_ready`` pin without a
    register and has the least slack of the boundary paths.
