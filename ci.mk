@@ -20,10 +20,10 @@ CI_TOP_NETLIST ?= build/top/synth/acs_top.v
 ci: ci-lane-function ci-top-function ci-flow ci-lane-early ci-top-early
 
 ci-lane-function:
-	$(SIGNOFF) run signoff/acs_lane.toml --only lock,design,bench,mutants -j $(CI_CORES) --out $(CI_OUT)/lane_function
+	$(SIGNOFF) run signoff/acs_lane.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(CI_OUT)/lane_function
 
 ci-top-function:
-	$(SIGNOFF) run signoff/acs_top.toml --only lock,design,bench,mutants -j $(CI_CORES) --out $(CI_OUT)/top_function
+	$(SIGNOFF) run signoff/acs_top.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(CI_OUT)/top_function
 
 ci-lane-early: ci-flow
 	test -f $(CI_LANE_PLACED)
