@@ -117,6 +117,13 @@ their wrappers (``acs_sram_256x64``, ``acs_clock_gate`` and
 used by both levels, because a hardened block takes no parameter
 overrides.
 
+1.4 RTL freeze
+--------------
+
+The RTL is frozen at commit 07135c9, the last change to ``rtl/``. From
+then on every RTL change needs a reason from a report, a review or a
+failing test, and CI also runs coverage (90% of lines and branches).
+
 2 Targets
 =========
 
