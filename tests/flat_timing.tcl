@@ -36,28 +36,6 @@ read_verilog $::env(LANE_NETLIST)
 read_verilog $::env(TOP_NETLIST)
 link_design $::env(TOP_NAME)
 
-read_sdc $::env(MODE_SDC)
-read_sdc $::env(TOP_SDC)
-
-# ================================================================
-# Parasitics
-# ================================================================
-
-set lanes [get_cells -filter "ref_name == $::env(LANE_NAME)" *]
-if {[llength $lanes] == 0} {
-  result link 0 "no instance of $::env(LANE_NAME)" "lanes linked"
-}
-
-foreach corner $corners {
-  set top_spef  $::env(TOP_SPEF_[string toupper $corner])
-  set lane_spef $::env(LANE_SPEF_[string toupper $corner])
-  read_spef -corner $corner $top_spef
-  foreach lane $lanes {
-    read_spef -corner $corner -path [get_full_name $lane] $lane_spef
-  }
-}
-puts "flat $mode parasitics: top $::env(TOP_PARASITICS), lanes $::env(LANE_PARASITICS)"
-
 # ================================================================
 # Clock trees
 # ================================================================
@@ -81,9 +59,39 @@ dict for {net count} $sinks_per_net {
   }
 }
 set trees_built [expr {$widest <= $::env(CLOCK_LEAF_LIMIT)}]
+
+# With the trees built, the port budgets count from the mean clock
+# arrival at the registers, as in sign-off, so the SDC must know it.
+set ::clock_tree_built $trees_built
+
+# ================================================================
+# Constraints
+# ================================================================
+
+read_sdc $::env(MODE_SDC)
+read_sdc $::env(TOP_SDC)
 if {$trees_built} {
   set_propagated_clock [all_clocks]
 }
+
+# ================================================================
+# Parasitics
+# ================================================================
+
+set lanes [get_cells -filter "ref_name == $::env(LANE_NAME)" *]
+if {[llength $lanes] == 0} {
+  result link 0 "no instance of $::env(LANE_NAME)" "lanes linked"
+}
+
+foreach corner $corners {
+  set top_spef  $::env(TOP_SPEF_[string toupper $corner])
+  set lane_spef $::env(LANE_SPEF_[string toupper $corner])
+  read_spef -corner $corner $top_spef
+  foreach lane $lanes {
+    read_spef -corner $corner -path [get_full_name $lane] $lane_spef
+  }
+}
+puts "flat $mode parasitics: top $::env(TOP_PARASITICS), lanes $::env(LANE_PARASITICS)"
 
 # ================================================================
 # Setup and hold
