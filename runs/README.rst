@@ -48,6 +48,11 @@ T2     top    only the TAP in the south strip,              final       -53.3   
 T3     top    register tree delayed to meet the lanes       final       +4.3     0         +10.6    0         0        1999.6
 T4     top    three M8 and M9 straps a bump, M7 at 5.4 um   final       +35.9    0         +7.8     0         0        2127.0
               gate groups of four
+L4     lane   new RTL, a gate copy for the lockup latch,    final       +3.4     0         +8.5     0         0        2884.0
+              a clock buffer ahead of each late gate
+T5     top    new RTL, gate copies at lockup latches, late  final       +6.3     0         +9.6     0         0        2109.2
+              leaves fed higher, M8 every 5 um, M7 pair
+              on the lanes' middle
 =====  =====  ============================================  ==========  =======  ========  =======  ========  =======  ===========
 
 Entries marked n/r were not recorded for that run. The timing of T0
@@ -67,8 +72,9 @@ The runs that decided something have a record of their own:
   to T2).
 * ``top_clock_tree.rst``: the top's tree balanced against the lanes'
   internal latency (runs T2 and T3).
-* ``signoff.rst``: the whole sign-off runs, their failing items, and
-  the drop and clock slew fixes of run T4.
+* ``signoff.rst``: the whole sign-off runs, their failing items, the
+  drop and clock slew fixes of runs T4 and T5, and the late gates of
+  run L4.
 
 4 Sign-off runs
 ===============
@@ -85,4 +91,6 @@ S2     L2           clocks, electrical, ir,  10 min      FAIL on stale
 S3     L2 and T2    whole lane, whole top    n/r         FAIL (overlapped)
 S4     L3 and T3    ``make signoff``         38 min 43   FAIL (both levels)
 S5     T4           whole top                20 min 33   FAIL, ir and clocks
+S6     L4           whole lane               21 min 25   OPEN, port skew
+S7     L4 and T5    whole top                19 min 58   OPEN, levels
 =====  ===========  =======================  ==========  ====================

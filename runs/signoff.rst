@@ -155,3 +155,145 @@ the middle of the lanes, between bumps. A point for each strap under
 a bump's pad, or more straps on M8, are the next steps. The result
 also notes that the workload fails on the final netlist of the top, so
 the drop rests on power that no passing workload has confirmed.
+
+6 Clock slew and port skew at the top (T5)
+==========================================
+
+Each lockup latch that ends a top segment stands at the west edge,
+beside the lane that it feeds, while the registers of its split gate
+lie up to 120 um away. Grouping put such a latch with three of those
+registers, so the copy of the gate at the group's middle drove a long
+wire (``scan_lockup_13_end`` at 14.3, 60.8 um, its copy at 103.6,
+132.8 um). Every lockup latch on a split gate now has a copy of its own
+beside it, clocked from the ungated leaf nearest to it. The top has 12
+such copies and the lane one.
+
+The late port registers were ``u_cfg_decoder.context_select[1]`` and
+``[3]`` on ``clknet_leaf_94_clk``. Its buffer was fed from
+``clknet_leaf_72_clk``, 43 um away, which also drives the clock pins of
+banks 2 and 3. After the tree is built, each ungated leaf whose
+registers come more than 25 ps after the mean is now fed from the net
+on its own path whose arrival brings it nearest the mean. In T5 this
+moved 15 leaves.
+
+The figures before and after are listed below, from S5 and from S7.
+
+=========================  ==============================  ==============
+Figure                     T4 (S5)                         T5 (S7)
+=========================  ==============================  ==============
+Clock slew at TT           85.0 ps, 8 of 1610 pins over    35.5 ps
+Port skew at SS            69.9 ps, 4 of 162 over          42.4 ps
+Setup slack at SS          +19.9 ps                        +14.9 ps
+Hold slack at FF           +8.3 ps                         +9.0 ps
+Clock skew (figure)        127.4 ps                        138.6 ps
+=========================  ==============================  ==============
+
+The moved leaves overshoot. In the tree stage's estimate they land up
+to 69 ps before the mean, and after routing the worst port register
+(``u_group_ctrl.in_ready``) comes 42 ps early, close to the limit.
+
+7 Static drop at the top (T5)
+=============================
+
+The drop of S5 peaked at the lanes. The analysis feeds a lane's
+current in at the middle of each of its M6 pins (x = 86.2 um), and the
+current runs along M6 to the nearest M7 strap, then up to M8. The
+VSS rows of M8 lay between the lanes, while the VDD rows crossed their
+middles, so the ground current also ran about 20 um along M7. The M7
+straps nearest the lanes' middle stood 2.0 um (VSS) and 2.6 um (VDD)
+away.
+
+M8 now alternates the rails every 5 um, apart from the bump rows. One
+M7 pair straddles the lanes' middle, found from the placed lane. The
+feed points follow the bumps of a 50 um pitch a rail, with VDD offset
+from VSS by half a pitch both ways. Each bump has a 16 um pad over the
+three M9 straps of its column and is fed at nine points on them. The
+steps were measured with the analysis of the sign-off run, run alone
+on each layout with the instance power of S5 (113 of 115 mW matched by
+name on the new netlist), so only the whole run's figures count.
+
+===============================================  ========  ========
+Grid and feed points                             VDD       VSS
+===============================================  ========  ========
+T4 grid, one point a bump (S5)                   2.36%     3.40%
+T4 grid, nine points a bump under a 16 um pad    1.54%     3.21%
+M8 alternating every 5 um                        1.33%     2.18%
+M7 pair on the lanes' middle (T5)                1.05%     1.83%
+T5, whole run S7                                 1.33%     1.85%
+===============================================  ========  ========
+
+8 Late gates of the lane (L4)
+=============================
+
+With the new RTL the lane was placed afresh, and both gates behind
+``hdr_out_ready`` came out short of their enable setup on the nearest
+tree net. Moving a gate one tree level later (40 to 50 ps) met its
+enable but put the egress registers far past the mean, and a BUFx4
+ahead of the gate's driver (about 20 ps) did the same. The tries are
+listed below, each a full rebuild of the lane. Slack is the flow's at
+SS unless marked.
+
+=========================================  ===================  ====================
+Late gate setting                          Worst enable slack   Egress port skew, SS
+=========================================  ===================  ====================
+Nearest tree net, 20 ps after the mean     -3.6 ps (status)     n/r
+The same, with the latch's own gate copy   -2.5 ps (status)     n/r
+40 ps after the mean (one level later)     +1.8 ps (sign-off)   56.3 ps, 272 over
+Status at 40 ps, egress at 20 ps           -8.5 ps (egress)     n/r
+A clock buffer ahead of the status gate    -3.8 ps (egress)     n/r
+A clock buffer ahead of each gate (L4)     +3.4 ps              55.0 ps, 272 over
+=========================================  ===================  ====================
+
+The window between the egress enable and the port skew is about 10 ps,
+finer than either step, and the tree stage's estimate of the gates'
+clock pins read up to 50 ps later than the routed layout. L4 keeps the
+buffer ahead of each gate, so that timing is met, and its port skew
+stays open in the list of pending items.
+
+9 Whole runs S6 and S7
+======================
+
+The whole lane run on layout L4 (S6) took 21 min 25 s. Every check
+passed but the clocks, which stay open on the port skew of the egress
+registers at SS in each mode that times the clock at speed. The
+verdict and the failing item are listed below.
+
+.. code-block:: text
+
+   SIGNOFF OPEN acs_lane (not signed off): 26 passed; open: clocks
+   clocks  port_skew/func/SS/clk  0.05498 ns (at most 0.04444),
+           u_egress.hdr_out_slot[15]$_DFF_P_/CLK at 0.2578, mean 0.2028;
+           272 of 1146 port registers over
+           (the same in capture and bist)
+
+The lane's figures of S6 are listed below, beside those of S4.
+
+=======================  ==============  ==============
+Figure                   Lane L3 (S4)    Lane L4 (S6)
+=======================  ==============  ==============
+Setup slack, SS          +2.1 ps         +0.8 ps
+Hold slack, FF           +6.4 ps         +8.1 ps
+Port skew, SS            39.6 ps         55.0 ps
+Clock slew at TT         32.8 ps         30.2 ps
+Static drop              0.25%           0.23%
+Router markers           0               0
+DRC, LVS                 pass, pass      pass, pass
+Cell area                2,826 um2       2,884 um2
+Utilisation              58.9%           59.8%
+Power (workload)         16.63 mW        16.84 mW
+=======================  ==============  ==============
+
+The whole top run on layouts L4 and T5 (S7) took 19 min 58 s. Every
+check passed but levels, which stays open while the lane's own run is
+OPEN. The workload now passes on the final netlist (115.2 mW), so the
+drop rests on power that a passing run gave.
+
+.. code-block:: text
+
+   SIGNOFF OPEN acs_top (not signed off): 28 passed; open: levels
+   levels  acs_lane  build/signoff/acs_lane/report.json says OPEN
+
+Neither level is signed off. The lane's port skew is the one open
+item, and the top follows it. Flat timing across the levels, the
+project's own checks and ``make signoff`` were not run on these
+layouts.

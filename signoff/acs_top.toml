@@ -112,20 +112,48 @@ reason = "IEEE 1149.1 reset of the TAP flops alone, released with tap_tms high s
 mode     = "func"
 workload = "test=workload"
 
-# One feed point a bump, where each rail's M9 and M8 straps cross on
-# the 50 um bump pitch of the grid
+# Bumps stand on a 50 um pitch for each rail, VDD offset from VSS by
+# half a pitch both ways. Each bump has a 16 um square pad over the
+# three M9 straps of its column, and is fed at nine points: on each of
+# the three straps, at its middle and 6 um either side.
+# VDD bumps at x 35.27 + 50i, y 41 + 50j
 sources.VDD = [
-  ["M9",  30.27,  30.27], ["M9",  80.27,  30.27], ["M9", 130.27,  30.27],
-  ["M9",  30.27,  80.27], ["M9",  80.27,  80.27], ["M9", 130.27,  80.27],
-  ["M9",  30.27, 130.27], ["M9",  80.27, 130.27], ["M9", 130.27, 130.27],
-  ["M9",  30.27, 180.27], ["M9",  80.27, 180.27], ["M9", 130.27, 180.27],
-  ["M9",  30.27, 230.27], ["M9",  80.27, 230.27], ["M9", 130.27, 230.27]
+  ["M9",  30.27,  35.00], ["M9",  35.27,  35.00], ["M9",  40.27,  35.00], ["M9",  30.27,  41.00], ["M9",  35.27,  41.00], ["M9",  40.27,  41.00], ["M9",  30.27,  47.00], ["M9",  35.27,  47.00], ["M9",  40.27,  47.00],
+  ["M9",  80.27,  35.00], ["M9",  85.27,  35.00], ["M9",  90.27,  35.00], ["M9",  80.27,  41.00], ["M9",  85.27,  41.00], ["M9",  90.27,  41.00], ["M9",  80.27,  47.00], ["M9",  85.27,  47.00], ["M9",  90.27,  47.00],
+  ["M9", 130.27,  35.00], ["M9", 135.27,  35.00], ["M9", 140.27,  35.00], ["M9", 130.27,  41.00], ["M9", 135.27,  41.00], ["M9", 140.27,  41.00], ["M9", 130.27,  47.00], ["M9", 135.27,  47.00], ["M9", 140.27,  47.00],
+  ["M9",  30.27,  85.00], ["M9",  35.27,  85.00], ["M9",  40.27,  85.00], ["M9",  30.27,  91.00], ["M9",  35.27,  91.00], ["M9",  40.27,  91.00], ["M9",  30.27,  97.00], ["M9",  35.27,  97.00], ["M9",  40.27,  97.00],
+  ["M9",  80.27,  85.00], ["M9",  85.27,  85.00], ["M9",  90.27,  85.00], ["M9",  80.27,  91.00], ["M9",  85.27,  91.00], ["M9",  90.27,  91.00], ["M9",  80.27,  97.00], ["M9",  85.27,  97.00], ["M9",  90.27,  97.00],
+  ["M9", 130.27,  85.00], ["M9", 135.27,  85.00], ["M9", 140.27,  85.00], ["M9", 130.27,  91.00], ["M9", 135.27,  91.00], ["M9", 140.27,  91.00], ["M9", 130.27,  97.00], ["M9", 135.27,  97.00], ["M9", 140.27,  97.00],
+  ["M9",  30.27, 135.00], ["M9",  35.27, 135.00], ["M9",  40.27, 135.00], ["M9",  30.27, 141.00], ["M9",  35.27, 141.00], ["M9",  40.27, 141.00], ["M9",  30.27, 147.00], ["M9",  35.27, 147.00], ["M9",  40.27, 147.00],
+  ["M9",  80.27, 135.00], ["M9",  85.27, 135.00], ["M9",  90.27, 135.00], ["M9",  80.27, 141.00], ["M9",  85.27, 141.00], ["M9",  90.27, 141.00], ["M9",  80.27, 147.00], ["M9",  85.27, 147.00], ["M9",  90.27, 147.00],
+  ["M9", 130.27, 135.00], ["M9", 135.27, 135.00], ["M9", 140.27, 135.00], ["M9", 130.27, 141.00], ["M9", 135.27, 141.00], ["M9", 140.27, 141.00], ["M9", 130.27, 147.00], ["M9", 135.27, 147.00], ["M9", 140.27, 147.00],
+  ["M9",  30.27, 185.00], ["M9",  35.27, 185.00], ["M9",  40.27, 185.00], ["M9",  30.27, 191.00], ["M9",  35.27, 191.00], ["M9",  40.27, 191.00], ["M9",  30.27, 197.00], ["M9",  35.27, 197.00], ["M9",  40.27, 197.00],
+  ["M9",  80.27, 185.00], ["M9",  85.27, 185.00], ["M9",  90.27, 185.00], ["M9",  80.27, 191.00], ["M9",  85.27, 191.00], ["M9",  90.27, 191.00], ["M9",  80.27, 197.00], ["M9",  85.27, 197.00], ["M9",  90.27, 197.00],
+  ["M9", 130.27, 185.00], ["M9", 135.27, 185.00], ["M9", 140.27, 185.00], ["M9", 130.27, 191.00], ["M9", 135.27, 191.00], ["M9", 140.27, 191.00], ["M9", 130.27, 197.00], ["M9", 135.27, 197.00], ["M9", 140.27, 197.00],
+  ["M9",  30.27, 235.00], ["M9",  35.27, 235.00], ["M9",  40.27, 235.00], ["M9",  30.27, 241.00], ["M9",  35.27, 241.00], ["M9",  40.27, 241.00], ["M9",  30.27, 247.00], ["M9",  35.27, 247.00], ["M9",  40.27, 247.00],
+  ["M9",  80.27, 235.00], ["M9",  85.27, 235.00], ["M9",  90.27, 235.00], ["M9",  80.27, 241.00], ["M9",  85.27, 241.00], ["M9",  90.27, 241.00], ["M9",  80.27, 247.00], ["M9",  85.27, 247.00], ["M9",  90.27, 247.00],
+  ["M9", 130.27, 235.00], ["M9", 135.27, 235.00], ["M9", 140.27, 235.00], ["M9", 130.27, 241.00], ["M9", 135.27, 241.00], ["M9", 140.27, 241.00], ["M9", 130.27, 247.00], ["M9", 135.27, 247.00], ["M9", 140.27, 247.00]
 ]
+# VSS bumps at x 10.27 + 50i, y 16 + 50j
 sources.VSS = [
-  ["M9",   5.27,   5.27], ["M9",  55.27,   5.27], ["M9", 105.27,   5.27], ["M9", 155.27,   5.27],
-  ["M9",   5.27,  55.27], ["M9",  55.27,  55.27], ["M9", 105.27,  55.27], ["M9", 155.27,  55.27],
-  ["M9",   5.27, 105.27], ["M9",  55.27, 105.27], ["M9", 105.27, 105.27], ["M9", 155.27, 105.27],
-  ["M9",   5.27, 155.27], ["M9",  55.27, 155.27], ["M9", 105.27, 155.27], ["M9", 155.27, 155.27],
-  ["M9",   5.27, 205.27], ["M9",  55.27, 205.27], ["M9", 105.27, 205.27], ["M9", 155.27, 205.27],
-  ["M9",   5.27, 255.27], ["M9",  55.27, 255.27], ["M9", 105.27, 255.27], ["M9", 155.27, 255.27]
+  ["M9",   5.27,  10.00], ["M9",  10.27,  10.00], ["M9",  15.27,  10.00], ["M9",   5.27,  16.00], ["M9",  10.27,  16.00], ["M9",  15.27,  16.00], ["M9",   5.27,  22.00], ["M9",  10.27,  22.00], ["M9",  15.27,  22.00],
+  ["M9",  55.27,  10.00], ["M9",  60.27,  10.00], ["M9",  65.27,  10.00], ["M9",  55.27,  16.00], ["M9",  60.27,  16.00], ["M9",  65.27,  16.00], ["M9",  55.27,  22.00], ["M9",  60.27,  22.00], ["M9",  65.27,  22.00],
+  ["M9", 105.27,  10.00], ["M9", 110.27,  10.00], ["M9", 115.27,  10.00], ["M9", 105.27,  16.00], ["M9", 110.27,  16.00], ["M9", 115.27,  16.00], ["M9", 105.27,  22.00], ["M9", 110.27,  22.00], ["M9", 115.27,  22.00],
+  ["M9", 155.27,  10.00], ["M9", 160.27,  10.00], ["M9", 165.27,  10.00], ["M9", 155.27,  16.00], ["M9", 160.27,  16.00], ["M9", 165.27,  16.00], ["M9", 155.27,  22.00], ["M9", 160.27,  22.00], ["M9", 165.27,  22.00],
+  ["M9",   5.27,  60.00], ["M9",  10.27,  60.00], ["M9",  15.27,  60.00], ["M9",   5.27,  66.00], ["M9",  10.27,  66.00], ["M9",  15.27,  66.00], ["M9",   5.27,  72.00], ["M9",  10.27,  72.00], ["M9",  15.27,  72.00],
+  ["M9",  55.27,  60.00], ["M9",  60.27,  60.00], ["M9",  65.27,  60.00], ["M9",  55.27,  66.00], ["M9",  60.27,  66.00], ["M9",  65.27,  66.00], ["M9",  55.27,  72.00], ["M9",  60.27,  72.00], ["M9",  65.27,  72.00],
+  ["M9", 105.27,  60.00], ["M9", 110.27,  60.00], ["M9", 115.27,  60.00], ["M9", 105.27,  66.00], ["M9", 110.27,  66.00], ["M9", 115.27,  66.00], ["M9", 105.27,  72.00], ["M9", 110.27,  72.00], ["M9", 115.27,  72.00],
+  ["M9", 155.27,  60.00], ["M9", 160.27,  60.00], ["M9", 165.27,  60.00], ["M9", 155.27,  66.00], ["M9", 160.27,  66.00], ["M9", 165.27,  66.00], ["M9", 155.27,  72.00], ["M9", 160.27,  72.00], ["M9", 165.27,  72.00],
+  ["M9",   5.27, 110.00], ["M9",  10.27, 110.00], ["M9",  15.27, 110.00], ["M9",   5.27, 116.00], ["M9",  10.27, 116.00], ["M9",  15.27, 116.00], ["M9",   5.27, 122.00], ["M9",  10.27, 122.00], ["M9",  15.27, 122.00],
+  ["M9",  55.27, 110.00], ["M9",  60.27, 110.00], ["M9",  65.27, 110.00], ["M9",  55.27, 116.00], ["M9",  60.27, 116.00], ["M9",  65.27, 116.00], ["M9",  55.27, 122.00], ["M9",  60.27, 122.00], ["M9",  65.27, 122.00],
+  ["M9", 105.27, 110.00], ["M9", 110.27, 110.00], ["M9", 115.27, 110.00], ["M9", 105.27, 116.00], ["M9", 110.27, 116.00], ["M9", 115.27, 116.00], ["M9", 105.27, 122.00], ["M9", 110.27, 122.00], ["M9", 115.27, 122.00],
+  ["M9", 155.27, 110.00], ["M9", 160.27, 110.00], ["M9", 165.27, 110.00], ["M9", 155.27, 116.00], ["M9", 160.27, 116.00], ["M9", 165.27, 116.00], ["M9", 155.27, 122.00], ["M9", 160.27, 122.00], ["M9", 165.27, 122.00],
+  ["M9",   5.27, 160.00], ["M9",  10.27, 160.00], ["M9",  15.27, 160.00], ["M9",   5.27, 166.00], ["M9",  10.27, 166.00], ["M9",  15.27, 166.00], ["M9",   5.27, 172.00], ["M9",  10.27, 172.00], ["M9",  15.27, 172.00],
+  ["M9",  55.27, 160.00], ["M9",  60.27, 160.00], ["M9",  65.27, 160.00], ["M9",  55.27, 166.00], ["M9",  60.27, 166.00], ["M9",  65.27, 166.00], ["M9",  55.27, 172.00], ["M9",  60.27, 172.00], ["M9",  65.27, 172.00],
+  ["M9", 105.27, 160.00], ["M9", 110.27, 160.00], ["M9", 115.27, 160.00], ["M9", 105.27, 166.00], ["M9", 110.27, 166.00], ["M9", 115.27, 166.00], ["M9", 105.27, 172.00], ["M9", 110.27, 172.00], ["M9", 115.27, 172.00],
+  ["M9", 155.27, 160.00], ["M9", 160.27, 160.00], ["M9", 165.27, 160.00], ["M9", 155.27, 166.00], ["M9", 160.27, 166.00], ["M9", 165.27, 166.00], ["M9", 155.27, 172.00], ["M9", 160.27, 172.00], ["M9", 165.27, 172.00],
+  ["M9",   5.27, 210.00], ["M9",  10.27, 210.00], ["M9",  15.27, 210.00], ["M9",   5.27, 216.00], ["M9",  10.27, 216.00], ["M9",  15.27, 216.00], ["M9",   5.27, 222.00], ["M9",  10.27, 222.00], ["M9",  15.27, 222.00],
+  ["M9",  55.27, 210.00], ["M9",  60.27, 210.00], ["M9",  65.27, 210.00], ["M9",  55.27, 216.00], ["M9",  60.27, 216.00], ["M9",  65.27, 216.00], ["M9",  55.27, 222.00], ["M9",  60.27, 222.00], ["M9",  65.27, 222.00],
+  ["M9", 105.27, 210.00], ["M9", 110.27, 210.00], ["M9", 115.27, 210.00], ["M9", 105.27, 216.00], ["M9", 110.27, 216.00], ["M9", 115.27, 216.00], ["M9", 105.27, 222.00], ["M9", 110.27, 222.00], ["M9", 115.27, 222.00],
+  ["M9", 155.27, 210.00], ["M9", 160.27, 210.00], ["M9", 165.27, 210.00], ["M9", 155.27, 216.00], ["M9", 160.27, 216.00], ["M9", 165.27, 216.00], ["M9", 155.27, 222.00], ["M9", 160.27, 222.00], ["M9", 165.27, 222.00]
 ]

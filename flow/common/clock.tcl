@@ -48,6 +48,7 @@ foreach inst [clock_gates] {
 # the builder balances gated branches poorly, every gate is split.
 set late_groups {}
 set late_gates {}
+set latch_gates {}
 set split_gates [port_enabled_gates $::env(LATE_GATE_PORTS)]
 if {$::env(SPLIT_ALL_GATES)} {
   set clock_net [[$block findBTerm $::env(CLOCK_PORT)] getNet]
@@ -57,9 +58,10 @@ if {$::env(SPLIT_ALL_GATES)} {
 }
 foreach gate $split_gates {
   $gate swapMaster [[ord::get_db] findMaster $::env(LATE_GATE_CELL)]
-  set copies [split_clock_gate $gate $::env(LATE_GATE_GROUP_SIZE)]
+  lassign [split_clock_gate $gate $::env(LATE_GATE_GROUP_SIZE)] copies latch_copies
   lappend late_groups $copies
-  set late_gates [concat $late_gates $copies]
+  set late_gates [concat $late_gates $copies $latch_copies]
+  set latch_gates [concat $latch_gates $latch_copies]
 }
 if {[llength $late_gates]} {
   global_connect
@@ -105,10 +107,29 @@ if {[llength $late_groups]} {
     }
     insert_buffer -buffer_cell $::env(CTS_ROOT_BUFFER) -load_pins $pins \
       -buffer_name late_gate_clock$group -net_name late_gate_clock$group
-    puts [format "late gate: %s and %d copies on %s, branch %.1f ps, target %.1f ps" \
-      [$first getName] [expr {[llength $copies] - 1}] [$source getName] $branch $target]
+
+    # The nearest tree net can stand far from the target, since levels
+    # lie 40 to 50 ps apart. Small clock buffers ahead of the driver
+    # then give a finer step.
+    set driver [[net_driver [[$first findITerm $::env(GATE_CLOCK_PIN)] getNet]] getInst]
+    for {set step 0} {$step < $::env(LATE_GATE_BUFFERS)} {incr step} {
+      insert_buffer -buffer_cell $::env(CLOCK_BUFFER) -load_pins [list [$driver getName]/A] \
+        -buffer_name late_gate_delay${group}_$step -net_name late_gate_delay${group}_$step
+    }
+    puts [format "late gate: %s and %d copies on %s, branch %.1f ps, target %.1f ps, %d delay buffers" \
+      [$first getName] [expr {[llength $copies] - 1}] [$source getName] $branch $target $step]
     incr group
   }
+}
+
+# ---- lockup latch gates ------------------------------------------------
+
+foreach gate $latch_gates {
+  set clock_pin [$gate findITerm $::env(GATE_CLOCK_PIN)]
+  set leaf [nearest_leaf_net $clock_pin $root]
+  $clock_pin disconnect
+  $clock_pin connect $leaf
+  puts "latch gate: [$gate getName] on [$leaf getName]"
 }
 
 # ---- SRAM clock pins on the register tree ---------------------------
@@ -185,6 +206,60 @@ if {[llength $block_clocks]} {
   }
   puts [format "register tree: mean %.1f ps against the blocks' %.1f ps after %d delay buffers" \
     [mean_clock_arrival $::env(CLOCK_PORT) slow] $block_mean $step]
+}
+
+# ---- late leaves ----------------------------------------------------
+
+# A leaf can hang below a buffer that also drives SRAM clock pins far
+# away, and its registers then come up to 70 ps after the mean, past the
+# port skew that sign-off allows. Such a leaf's buffer is fed again
+# from the net on its own path whose arrival brings it nearest the mean.
+if {$::env(LATE_LEAF_LIMIT) ne ""} {
+  set ::clock_tree_built 1
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set register_mean [mean_clock_arrival $::env(CLOCK_PORT) slow]
+  set leaves [dict create]
+  foreach pin [all_registers -clock_pins -edge_triggered -rise_clock [get_clocks $::env(CLOCK_PORT)]] {
+    set sink [sta::sta_to_db_pin $pin]
+    set net [$sink getNet]
+    if {[[[$sink getInst] getMaster] isBlock] || $net eq "NULL"} {
+      continue
+    }
+    set arrival [pin_arrival $pin slow]
+    if {![dict exists $leaves [$net getName]] || $arrival > [lindex [dict get $leaves [$net getName]] 1]} {
+      dict set leaves [$net getName] [list $net $arrival $pin]
+    }
+  }
+  set moved 0
+  dict for {name entry} $leaves {
+    lassign $entry net arrival pin
+    set late [expr {$arrival - $register_mean}]
+    if {$late <= $::env(LATE_LEAF_LIMIT) || $net eq $root || ![ungated_leaf $net $root]} {
+      continue
+    }
+    set parent [tree_net_above $net $root 1]
+    if {$parent eq $net} {
+      continue
+    }
+    set source [tree_net_at $parent $root [expr {[net_arrival $parent slow] - $late}] slow]
+    if {$source eq $parent} {
+      continue
+    }
+    set input {}
+    foreach iterm [[[net_driver $net] getInst] getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] eq $parent} {
+        set input $iterm
+      }
+    }
+    $input disconnect
+    $input connect $source
+    estimate_parasitics -placement
+    puts [format "late leaf: %s from %s to %s, registers %.1f ps after the mean, now %.1f ps" \
+      $name [$parent getName] [$source getName] $late [expr {[pin_arrival $pin slow] - $register_mean}]]
+    incr moved
+  }
+  puts "late leaves: $moved fed from higher up"
 }
 
 # ---- constraints on the built tree ------------------------------------

@@ -593,16 +593,49 @@ proc nearest_neighbour_order {entries} {
   return $chain
 }
 
+# A copy of a clock gate that shares its inputs and drives a new net.
+proc clock_gate_copy {gate name} {
+  set block [ord::get_db_block]
+  set gated [[$gate findITerm $::env(GATE_OUTPUT_PIN)] getNet]
+  set copy [odb::dbInst_create $block [$gate getMaster] $name]
+  set net  [odb::dbNet_create $block [$gated getName]_[string range $name [string length [$gate getName]_] end]]
+  $net setSigType CLOCK
+  foreach iterm [$gate getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {$pin eq $::env(GATE_OUTPUT_PIN)} {
+      [$copy findITerm $pin] connect $net
+    } elseif {[$iterm getNet] ne "NULL" && [[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+      [$copy findITerm $pin] connect [$iterm getNet]
+    }
+  }
+  return [list $copy $net]
+}
+
 # Splits a clock gate into copies that share its inputs, each driving a
 # compact group of its registers. Each copy is placed at the middle of
-# its group. Returns the copies.
+# its group. Returns the copies of the groups and those of the lockup
+# latches.
 proc split_clock_gate {gate group_size} {
   set block [ord::get_db_block]
   set gated [[$gate findITerm $::env(GATE_OUTPUT_PIN)] getNet]
   set sinks {}
+  set latch_copies {}
   foreach iterm [$gated getITerms] {
     if {[$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
-      lassign [inst_center [$iterm getInst]] x y
+      set inst [$iterm getInst]
+      # A lockup latch closes a segment beside the next partition,
+      # often far from the gate's registers. It gets a copy of its own
+      # at its side, so that no copy drives a long wire.
+      if {[string match $::env(LOCKUP_PATTERN) [$inst getName]]} {
+        lassign [clock_gate_copy $gate [$gate getName]_latch[llength $latch_copies]] copy net
+        $iterm disconnect
+        $iterm connect $net
+        $copy setLocation {*}[$inst getLocation]
+        $copy setPlacementStatus PLACED
+        lappend latch_copies $copy
+        continue
+      }
+      lassign [inst_center $inst] x y
       lappend sinks [list $y $x $iterm]
     }
   }
@@ -616,17 +649,7 @@ proc split_clock_gate {gate group_size} {
       set copy $gate
       set net  $gated
     } else {
-      set copy [odb::dbInst_create $block [$gate getMaster] [$gate getName]_copy$group]
-      set net  [odb::dbNet_create $block [$gated getName]_copy$group]
-      $net setSigType CLOCK
-      foreach iterm [$gate getITerms] {
-        set pin [[$iterm getMTerm] getName]
-        if {$pin eq $::env(GATE_OUTPUT_PIN)} {
-          [$copy findITerm $pin] connect $net
-        } elseif {[$iterm getNet] ne "NULL" && [[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
-          [$copy findITerm $pin] connect [$iterm getNet]
-        }
-      }
+      lassign [clock_gate_copy $gate [$gate getName]_copy$group] copy net
       foreach member $members {
         set iterm [lindex $member 2]
         $iterm disconnect
@@ -643,7 +666,7 @@ proc split_clock_gate {gate group_size} {
     $copy setLocation [expr {int($sum_x / [llength $members])}] [expr {int($sum_y / [llength $members])}]
     $copy setPlacementStatus PLACED
   }
-  return $copies
+  return [list $copies $latch_copies]
 }
 
 # Clock gates whose enable is reached from the given ports.

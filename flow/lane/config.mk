@@ -82,13 +82,19 @@ GATE_CLOCK_PIN         = CLK
 GATE_OUTPUT_PIN        = GCLK
 
 # The egress and status gates take hdr_out_ready, 690 ps into the cycle.
-# Their registers aim 20 ps after the mean, inside the 44 ps of port skew.
+# Their registers aim 20 ps after the mean, inside the 44 ps of port
+# skew. On the nearest tree net each gate in turn missed its enable by
+# 2.5 to 3.8 ps, and one tree level further put 272 egress registers
+# 56 ps after the mean. A clock buffer ahead of each gate's driver meets
+# the enables, and leaves the egress registers 55 ps after the mean.
 SPLIT_ALL_GATES        = 0
 LATE_GATE_PORTS        = hdr_out_ready
 LATE_GATE_CELL         = ICGx4_ASAP7_75t_$(PRIMARY_TAG)
 LATE_GATE_GROUP_SIZE   = 12
 LATE_GATE_OFFSET       = 20
+LATE_GATE_BUFFERS      = 1
 LATE_GATE_DRIVER_DELAY = 35
+LATE_LEAF_LIMIT        =
 TREE_DELAY_STEPS       = 0
 TREE_DELAY_TOLERANCE   = 10
 
@@ -116,5 +122,5 @@ export DESIGN_NAME SYNTH_EFFORT CORE_UTILIZATION CORE_ROWS CORE_MARGIN_X \
        CTS_CLUSTER_DIAMETER CTS_MAX_SKEW CLOCK_PORT CLOCK_PORTS MACRO_CLOCK_LEVELS BLOCK_NAMES BLOCK_CLOCK_PIN \
        BLOCK_SLOW_LIB BLOCK_DRIVER_DELAY GATE_CLOCK_PIN \
        GATE_OUTPUT_PIN SPLIT_ALL_GATES LATE_GATE_PORTS LATE_GATE_CELL \
-       LATE_GATE_GROUP_SIZE LATE_GATE_OFFSET LATE_GATE_DRIVER_DELAY TREE_DELAY_STEPS TREE_DELAY_TOLERANCE HOLD_MARGIN \
+       LATE_GATE_GROUP_SIZE LATE_GATE_OFFSET LATE_GATE_BUFFERS LATE_GATE_DRIVER_DELAY LATE_LEAF_LIMIT TREE_DELAY_STEPS TREE_DELAY_TOLERANCE HOLD_MARGIN \
        ROUTING_ADJUSTMENT ECO_ROUNDS

@@ -10,21 +10,30 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # ---- standard cells and straps ------------------------------------
 
-# M8 and M9 pairs repeat every 50 um, the bump pitch of each rail.
-# M9 is thin, and a strap may be 2 um wide at most, so each bump feeds
-# three straps 5 um apart on both layers, the first under the bump.
-# With one strap of 1.6 um the top's static drop read 4.7% on VDD and
-# 6.0% on VSS.
+# M9 pairs repeat every 50 um, the bump pitch of each rail. M9 is
+# thin, and a strap may be 2 um wide at most, so each bump column
+# feeds three straps 5 um apart under its 16 um pad. With one strap of
+# 1.6 um the top's static drop read 4.7% on VDD and 6.0% on VSS.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
 # M7 pairs every 5.4 um carry each lane's current to its M6 pins. At
-# 10.8 um the drop at the middle of a lane read 3.0% on VDD.
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 5.4  -offset 1.5
+# 10.8 um the drop at the middle of a lane read 3.0% on VDD. The drop
+# analysis feeds a lane's current in at the middle of its M6 pins, so
+# one pair straddles the lanes' middle (VSS to the left). With the
+# nearest straps 2.0 and 2.6 um from it, VSS read 2.18% against 1.83%.
+set lane_middle [microns [lindex [inst_center [lindex [macro_instances $::env(LANE_NAME)] 0]] 0]]
+set core_left   [microns [[[ord::get_db_block] getCoreArea] xMin]]
+set m7_offset   [expr {fmod($lane_middle - $core_left - 0.32, 5.4)}]
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 5.4  -offset $m7_offset
+# M8 alternates the rails every 5 um, so that both reach every lane.
+# With M8 on the 50 um bump rows, the VSS rows fell between the lanes,
+# and the lanes' ground current ran 20 um along M7 (3.4% against 2.4%
+# on VDD).
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 3.0 -pitch 10.0 -offset 5.0
 foreach offset {5.0 10.0 15.0} {
-  add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 23.0 -pitch 50.0 -offset $offset
   add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 23.0 -pitch 50.0 -offset $offset
 }
 add_pdn_connect -grid core -layers {M1 M2}
