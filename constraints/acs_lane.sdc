@@ -50,7 +50,7 @@ set_output_delay {*}$core_clock -max 385 $header_outputs
 set_output_delay {*}$core_clock -min 0   $header_outputs
 
 # Egress enable, from the out_ready pin along the east edge
-set_input_delay  {*}$core_clock -max 690 [get_ports hdr_out_ready]
+set_input_delay  {*}$core_clock -max 630 [get_ports hdr_out_ready]
 set_input_delay  {*}$core_clock -min 0   [get_ports hdr_out_ready]
 
 # Bank request and return, across the bank strip

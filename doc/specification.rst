@@ -758,8 +758,10 @@ Ports                              Direction  Delay (ps)  Derivation
 ``hdr_in_*``                       in         430         400 ps outside the block and 30 ps for the top's
                                                           port buffer and edge wire
 ``hdr_out_*``                      out        385         355 ps outside the block and 30 ps as above
-``hdr_out_ready``                  in         690         estimate of 820 ps, 670 at the top and 150 in the
-                                                          lane, with the 44 ps of slack split evenly
+``hdr_out_ready``                  in         630         the top's part measured on layouts L4 and T5
+                                                          (flat timing at SS): 580 to 590 ps after the
+                                                          lanes' mean clock arrival, with 40 ps kept for
+                                                          the top (see below)
 ``bank_req_*``                     out        490         estimate of 250 ps, 70 in the lane and 180 at the
                                                           top, with the 613.8 ps of slack split evenly
 ``bank_rsp_*``                     in         650         estimate of 560 ps, 500 at the top and 60 in the
@@ -775,8 +777,17 @@ and ``bist_*``
                                                           kept for the hold check
 =================================  =========  ==========  =================================================
 
-Every minimum delay is 0. The rounded splits leave the lane
-173.8 ps for its 150 ps of ``hdr_out_ready`` logic, 373.8 ps for the
+Every minimum delay is 0. The budget of ``hdr_out_ready`` was first
+690 ps, from an estimate of 820 ps with 670 ps at the top. At 690 ps
+the lane's egress and status clock gates met their enable setup only
+on a late branch of the lane's tree, which put 272 egress registers
+55 ps after the mean clock arrival, past the 44.4 ps of port skew
+allowed at ports (lane sign-off run S6). Flat timing of layouts L4 and
+T5 showed the top delivering the pin 580 to 590 ps after the lanes'
+mean arrival, so the budget moved to 630 ps, which keeps 40 ps for the
+top and leaves the lane 233.8 ps. The flat timing check
+(``make flat-timing``) times this path across the hierarchy on every
+layout. The rounded splits leave the lane 373.8 ps for the
 70 ps behind ``bank_req_*``, 213.8 ps for its 60 ps of return logic
 and 458.8 ps for the 250 ps of the hold buffer trees.
 

@@ -40,7 +40,7 @@ load_ff = 5
 # The egress enable comes first, since hdr_out_* would also match it.
 [[timing.port]]
 name     = "hdr_out_ready"
-input_ns = [0.0, 0.690]
+input_ns = [0.0, 0.630]
 
 [[timing.port]]
 name     = "hdr_in_*"
