@@ -80,66 +80,96 @@ set root [[$block findBTerm $::env(CLOCK_PORT)] getNet]
 
 # ---- split gates on the tree -----------------------------------------
 
-# The copies of each late gate share a buffer of their own, hung where
-# their registers land just after the mean arrival. The enable then
-# gains the time that the rest of the tree takes, and the port
-# registers stay within the skew that sign-off allows at ports.
+# The copies of each late gate are taken in groups of neighbours, and
+# each group shares a buffer of its own, hung where the group's
+# registers land nearest LATE_GATE_OFFSET after the mean arrival. The
+# enable then gains the time that the rest of the tree takes, and the
+# port registers stay within the skew that sign-off allows at ports.
+# A single buffer for 25 copies drove 66 fF in 82 ps at the top and put
+# its registers 45 ps after the mean (layout T6), so the buffer's place
+# on the tree is chosen by the registers' measured arrival.
 if {[llength $late_groups]} {
   set ::clock_tree_built 1
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
   set register_mean [mean_clock_arrival $::env(CLOCK_PORT) slow]
+  set target [expr {$register_mean + $::env(LATE_GATE_OFFSET)}]
   set group 0
   foreach copies $late_groups {
-    set branch 0.0
-    foreach gate $copies {
-      set branch [expr {max($branch, [branch_delay $gate slow])}]
-    }
-    set first  [lindex $copies 0]
-    set target [expr {$register_mean + $::env(LATE_GATE_OFFSET) - $branch - $::env(LATE_GATE_DRIVER_DELAY)}]
-    set source [tree_net_at [nearest_leaf_net [$first findITerm $::env(GATE_CLOCK_PIN)] $root] $root $target slow]
-    set pins {}
-    foreach gate $copies {
-      set clock_pin [$gate findITerm $::env(GATE_CLOCK_PIN)]
-      $clock_pin disconnect
-      $clock_pin connect $source
-      lappend pins [$gate getName]/$::env(GATE_CLOCK_PIN)
-    }
-    insert_buffer -buffer_cell $::env(CTS_ROOT_BUFFER) -load_pins $pins \
-      -buffer_name late_gate_clock$group -net_name late_gate_clock$group
+    for {set start 0} {$start < [llength $copies]} {incr start $::env(LATE_GATE_PER_BUFFER)} {
+      set chunk [lrange $copies $start [expr {$start + $::env(LATE_GATE_PER_BUFFER) - 1}]]
+      set first [lindex $chunk 0]
+      set leaf  [nearest_leaf_net [$first findITerm $::env(GATE_CLOCK_PIN)] $root]
+      set pins {}
+      foreach gate $chunk {
+        set clock_pin [$gate findITerm $::env(GATE_CLOCK_PIN)]
+        $clock_pin disconnect
+        $clock_pin connect $leaf
+        lappend pins [$gate getName]/$::env(GATE_CLOCK_PIN)
+      }
+      insert_buffer -buffer_cell $::env(CTS_ROOT_BUFFER) -load_pins $pins \
+        -buffer_name late_gate_clock$group -net_name late_gate_clock$group
+      set buffer [[net_driver [[$first findITerm $::env(GATE_CLOCK_PIN)] getNet]] getInst]
+      set probes [lmap gate $chunk {gate_probe $gate}]
+      lassign [hang_clock_buffer $buffer $leaf $root $probes $target $::env(LATE_GATE_TOLERANCE)] source arrival
 
-    # The nearest tree net can stand far from the target, since levels
-    # lie 40 to 50 ps apart. Small clock buffers ahead of the driver
-    # then give a finer step.
-    set driver [[net_driver [[$first findITerm $::env(GATE_CLOCK_PIN)] getNet]] getInst]
-    for {set step 0} {$step < $::env(LATE_GATE_BUFFERS)} {incr step} {
-      insert_buffer -buffer_cell $::env(CLOCK_BUFFER) -load_pins [list [$driver getName]/A] \
-        -buffer_name late_gate_delay${group}_$step -net_name late_gate_delay${group}_$step
+      # Levels of the tree lie 40 to 50 ps apart. Small clock buffers
+      # ahead of the driver give a finer step where the group is early.
+      set step 0
+      while {$arrival < $target - $::env(LATE_GATE_TOLERANCE) && $step < $::env(LATE_GATE_BUFFERS)} {
+        set driver [[net_driver [[$first findITerm $::env(GATE_CLOCK_PIN)] getNet]] getInst]
+        insert_buffer -buffer_cell $::env(CLOCK_BUFFER) -load_pins [list [$driver getName]/A] \
+          -buffer_name late_gate_delay${group}_$step -net_name late_gate_delay${group}_$step
+        estimate_parasitics -placement
+        set arrival [mean_pin_arrival $probes slow]
+        incr step
+      }
+      puts [format "late gate: %s and %d copies on %s, registers at %.1f ps for a target of %.1f ps, %d delay buffers" \
+        [$first getName] [expr {[llength $chunk] - 1}] [$source getName] $arrival $target $step]
+      incr group
     }
-    puts [format "late gate: %s and %d copies on %s, branch %.1f ps, target %.1f ps, %d delay buffers" \
-      [$first getName] [expr {[llength $copies] - 1}] [$source getName] $branch $target $step]
-    incr group
   }
 }
 
 # ---- lockup latch gates ------------------------------------------------
 
+# A lockup latch's gate copy stands beside the latch, and hangs on the
+# net of the tree near it that brings the latch nearest the registers'
+# mean arrival. On its nearest leaf the gate's own delay put the top's
+# segment-end latches up to 45 ps after the latest register (layout T6).
+if {[llength $latch_gates]} {
+  set ::clock_tree_built 1
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set register_mean [mean_clock_arrival $::env(CLOCK_PORT) slow]
+}
 foreach gate $latch_gates {
   set clock_pin [$gate findITerm $::env(GATE_CLOCK_PIN)]
   set leaf [nearest_leaf_net $clock_pin $root]
+  set probe [gate_probe $gate]
+  set best ""
+  set best_error 0
+  set net $leaf
+  for {set level 0} {$level < $::env(LATCH_GATE_LEVELS) && $net ne $root} {incr level} {
+    $clock_pin disconnect
+    $clock_pin connect $net
+    estimate_parasitics -placement
+    set error [expr {abs([pin_arrival $probe slow] - $register_mean)}]
+    if {$best eq "" || $error < $best_error} {
+      set best $net
+      set best_error $error
+    }
+    set above [tree_net_above $net $root 1]
+    if {$above eq $net} {
+      break
+    }
+    set net $above
+  }
   $clock_pin disconnect
-  $clock_pin connect $leaf
-  puts "latch gate: [$gate getName] on [$leaf getName]"
-}
-
-# ---- SRAM clock pins on the register tree ---------------------------
-
-# Hanging the SRAM above the leaves clocks it early, which eases its
-# 50 ps input hold and lengthens its read path.
-foreach {iterm old_net} $sram_clocks {
-  set leaf [tree_net_above [nearest_leaf_net $iterm $root] $root $::env(MACRO_CLOCK_LEVELS)]
-  $iterm connect $leaf
-  puts "sram clock: [[$iterm getInst] getName] on [$leaf getName]"
+  $clock_pin connect $best
+  estimate_parasitics -placement
+  puts [format "latch gate: %s on %s, latch at %.1f ps against the mean %.1f ps" \
+    [$gate getName] [$best getName] [pin_arrival $probe slow] $register_mean]
 }
 
 # ---- hardened blocks ahead of the registers ------------------------
@@ -177,6 +207,32 @@ if {[llength $block_clocks]} {
     lappend block_arrivals [expr {$arrival + $latency}]
   }
 
+  # Blocks that land earlier than the latest one by more than the
+  # tolerance get small clock buffers ahead of their own buffer, so
+  # that the lanes' registers meet one another across the hierarchy.
+  set latest [lindex $block_arrivals 0]
+  foreach arrival $block_arrivals {
+    set latest [expr {max($latest, $arrival)}]
+  }
+  set balanced {}
+  foreach {iterm old_net} $block_clocks arrival $block_arrivals {
+    set inst [$iterm getInst]
+    set latency [expr {$arrival - [pin_arrival [iterm_pin $iterm] slow]}]
+    set step 0
+    while {$arrival < $latest - $::env(BLOCK_BALANCE_TOLERANCE) && $step < $::env(BLOCK_BALANCE_STEPS)} {
+      set first [[net_driver [$iterm getNet]] getInst]
+      insert_buffer -buffer_cell $::env(CLOCK_BUFFER) -load_pins [list [$first getName]/A] \
+        -buffer_name [$inst getName]_clock_delay$step -net_name [$inst getName]_clock_delay$step
+      estimate_parasitics -placement
+      set arrival [expr {[pin_arrival [iterm_pin $iterm] slow] + $latency}]
+      incr step
+    }
+    puts [format "block balance: %s registers at %.1f ps against the latest %.1f ps, %d delay buffers" \
+      [$inst getName] $arrival $latest $step]
+    lappend balanced $arrival
+  }
+  set block_arrivals $balanced
+
   # Where even the root is too late for a block, the register tree is
   # delayed instead, one buffer at a time ahead of its first level,
   # until its registers meet the blocks' mean.
@@ -208,6 +264,51 @@ if {[llength $block_clocks]} {
     [mean_clock_arrival $::env(CLOCK_PORT) slow] $block_mean $step]
 }
 
+# ---- SRAM clock pins on the register tree ---------------------------
+
+# Each SRAM clock pin gets a buffer of its own, hung on the tree net
+# that brings the pin nearest its target, MACRO_CLOCK_EARLY ahead of
+# the registers' mean: early enough to ease the SRAM's 50 ps input
+# hold, and inside the 100 ps of skew across the hierarchy. It is done
+# once the register tree has its final delay, so that the target is
+# the final mean. The buffer stands beside the pin, which keeps the
+# pin's slew low, and no net of the tree carries the macro's pin: at
+# the top, a leaf that carried three banks' pins clocked them about
+# 90 ps after the mean and its own registers up to 137 ps after it
+# (layout T5). Where the pin still lands early, small clock buffers
+# ahead of it add delay.
+if {[llength $sram_clocks]} {
+  set ::clock_tree_built 1
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set register_mean [mean_clock_arrival $::env(CLOCK_PORT) slow]
+  set target [expr {$register_mean - $::env(MACRO_CLOCK_EARLY)}]
+  set index 0
+  foreach {iterm old_net} $sram_clocks {
+    set inst [$iterm getInst]
+    set leaf [nearest_leaf_net $iterm $root]
+    $iterm connect $leaf
+    insert_buffer -buffer_cell $::env(CTS_ROOT_BUFFER) -load_pins [list [$inst getName]/$::env(MACRO_CLOCK_PIN)] \
+      -buffer_name sram_clock$index -net_name sram_clock$index
+    set buffer [[net_driver [$iterm getNet]] getInst]
+    set box [$iterm getBBox]
+    lassign [hang_clock_buffer $buffer $leaf $root [list [iterm_pin $iterm]] $target \
+      $::env(MACRO_CLOCK_TOLERANCE) [list [$box xMin] [$box yMin]]] source arrival
+    set step 0
+    while {$arrival < $target - $::env(MACRO_CLOCK_TOLERANCE) && $step < $::env(MACRO_CLOCK_STEPS)} {
+      set first [[net_driver [$iterm getNet]] getInst]
+      insert_buffer -buffer_cell $::env(CLOCK_BUFFER) -load_pins [list [$first getName]/A] \
+        -buffer_name sram_clock_delay${index}_$step -net_name sram_clock_delay${index}_$step
+      estimate_parasitics -placement
+      set arrival [pin_arrival [iterm_pin $iterm] slow]
+      incr step
+    }
+    puts [format "sram clock: %s on %s, pin at %.1f ps for a target of %.1f ps (registers %.1f), %d delay buffers" \
+      [$inst getName] [$source getName] $arrival $target $register_mean $step]
+    incr index
+  }
+}
+
 # ---- late leaves ----------------------------------------------------
 
 # A leaf can hang below a buffer that also drives SRAM clock pins far
@@ -220,7 +321,11 @@ if {$::env(LATE_LEAF_LIMIT) ne ""} {
   estimate_parasitics -placement
   set register_mean [mean_clock_arrival $::env(CLOCK_PORT) slow]
   set leaves [dict create]
-  foreach pin [all_registers -clock_pins -edge_triggered -rise_clock [get_clocks $::env(CLOCK_PORT)]] {
+  # Lockup latches count too: a leaf of its own below another leaf put
+  # the top's segment-end latches 40 ps after the latest register.
+  set leaf_pins [concat [all_registers -clock_pins -edge_triggered -rise_clock [get_clocks $::env(CLOCK_PORT)]] \
+    [all_registers -clock_pins -level_sensitive]]
+  foreach pin $leaf_pins {
     set sink [sta::sta_to_db_pin $pin]
     set net [$sink getNet]
     if {[[[$sink getInst] getMaster] isBlock] || $net eq "NULL"} {

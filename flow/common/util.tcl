@@ -691,3 +691,90 @@ proc report_clock_tree {name} {
   report_clock_latency -digits 1 >> $file
   report_clock_latency -include_internal_latency -digits 1 >> $file
 }
+
+# Hangs a clock buffer on the tree net, between the given leaf and the
+# root's first level, that brings the mean arrival at the probe pins
+# nearest the target. The buffer stands at the given location, or else
+# beside the net's driver, so that it drives the wire. Landing
+# early by more than the tolerance counts half, since small buffers
+# ahead can still add delay. Returns the net and the mean arrival.
+proc hang_clock_buffer {buffer leaf root probes target tolerance {location ""}} {
+  set input_pin [$buffer findITerm A]
+  set candidates {}
+  set net $leaf
+  for {set level 0} {$level < 32 && $net ne $root} {incr level} {
+    lappend candidates $net
+    set above [tree_net_above $net $root 1]
+    if {$above eq $net} {
+      break
+    }
+    set net $above
+  }
+  set best ""
+  set best_error 0
+  foreach net $candidates {
+    $input_pin disconnect
+    $input_pin connect $net
+    if {$location ne ""} {
+      lassign $location x y
+    } else {
+      set box [[[net_driver $net] getInst] getBBox]
+      set x [$box xMin]
+      set y [$box yMin]
+    }
+    $buffer setLocation $x $y
+    estimate_parasitics -placement
+    set arrival [mean_pin_arrival $probes slow]
+    set error [expr {$arrival - $target}]
+    if {$error < -$tolerance} {
+      set error [expr {abs($error) * 0.5}]
+    }
+    set error [expr {abs($error)}]
+    if {$best eq "" || $error < $best_error} {
+      set best [list $net $x $y]
+      set best_error $error
+    }
+  }
+  lassign $best source x y
+  $input_pin disconnect
+  $input_pin connect $source
+  $buffer setLocation $x $y
+  estimate_parasitics -placement
+  return [list $source [mean_pin_arrival $probes slow]]
+}
+
+proc mean_pin_arrival {pins corner} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [pin_arrival $pin $corner]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+# A register clock pin below a clock gate, as an STA pin, for probing.
+proc gate_probe {gate} {
+  set net [[$gate findITerm $::env(GATE_OUTPUT_PIN)] getNet]
+  for {set depth 0} {$depth < 16} {incr depth} {
+    set next ""
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set output ""
+      foreach other [[$iterm getInst] getITerms] {
+        if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+          set output [$other getNet]
+        }
+      }
+      if {$output eq "" || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+        return [iterm_pin $iterm]
+      }
+      set next $output
+    }
+    if {$next eq ""} {
+      break
+    }
+    set net $next
+  }
+  fail "no register below [$gate getName]"
+}

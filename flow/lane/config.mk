@@ -73,27 +73,40 @@ CTS_CLUSTER_DIAMETER   = 30
 CTS_MAX_SKEW           = 30
 CLOCK_PORT             = clk
 CLOCK_PORTS            = clk
-MACRO_CLOCK_LEVELS     = 2
+# Each SRAM clock pin has a buffer of its own, and lands
+# MACRO_CLOCK_EARLY ps ahead of the registers' mean arrival, within
+# MACRO_CLOCK_TOLERANCE, with up to MACRO_CLOCK_STEPS small buffers to
+# bring it there.
+MACRO_CLOCK_EARLY      = 30
+MACRO_CLOCK_TOLERANCE  = 10
+MACRO_CLOCK_STEPS      = 3
 BLOCK_NAMES            =
 BLOCK_CLOCK_PIN        = clk
 BLOCK_SLOW_LIB         =
 BLOCK_DRIVER_DELAY     = 0
+BLOCK_BALANCE_TOLERANCE = 10
+BLOCK_BALANCE_STEPS    = 0
 GATE_CLOCK_PIN         = CLK
 GATE_OUTPUT_PIN        = GCLK
 
-# The egress and status gates take hdr_out_ready, 690 ps into the cycle.
-# Their registers aim 20 ps after the mean, inside the 44 ps of port
-# skew. On the nearest tree net each gate in turn missed its enable by
-# 2.5 to 3.8 ps, and one tree level further put 272 egress registers
-# 56 ps after the mean. A clock buffer ahead of each gate's driver meets
-# the enables, and leaves the egress registers 55 ps after the mean.
+# The egress and status gates take hdr_out_ready, 630 ps into the cycle,
+# and are split into copies with no buffer between a copy and its
+# registers. The copies' registers aim at the mean arrival, inside the
+# 44 ps of port skew and the 100 ps of skew across the hierarchy. At
+# 690 ps the gates needed a late branch that put 272 egress registers
+# 55 ps after the mean (layout L4); flat timing of layouts L4 and T5
+# showed the top delivering the pin 580 to 590 ps after the mean, and
+# the budget was moved to 630 ps.
 SPLIT_ALL_GATES        = 0
 LATE_GATE_PORTS        = hdr_out_ready
 LATE_GATE_CELL         = ICGx4_ASAP7_75t_$(PRIMARY_TAG)
 LATE_GATE_GROUP_SIZE   = 12
-LATE_GATE_OFFSET       = 20
-LATE_GATE_BUFFERS      = 1
-LATE_GATE_DRIVER_DELAY = 35
+LATE_GATE_OFFSET       = 0
+LATE_GATE_BUFFERS      = 2
+LATE_GATE_PER_BUFFER   = 6
+LATE_GATE_TOLERANCE    = 10
+# A lockup latch gate may hang up to this many levels above its leaf.
+LATCH_GATE_LEVELS      = 3
 LATE_LEAF_LIMIT        =
 TREE_DELAY_STEPS       = 0
 TREE_DELAY_TOLERANCE   = 10
@@ -119,8 +132,8 @@ export DESIGN_NAME SYNTH_EFFORT CORE_UTILIZATION CORE_ROWS CORE_MARGIN_X \
        CLOCK_SINKS_PER_BUFFER HOLD_BUFFERS_PER_FLOP SCAN_SEGMENTS \
        SCAN_IN_PINS SCAN_OUT_PINS SCAN_END_LOCKUP SCAN_EXCLUDE SHIFT_PERIOD PLACE_DENSITY PLACE_ARGS SETUP_MARGIN \
        CLOCK_WIRE_LAYER MACRO_CLOCK_PIN CTS_BUFFERS CTS_ROOT_BUFFER CTS_CLUSTER_SIZE \
-       CTS_CLUSTER_DIAMETER CTS_MAX_SKEW CLOCK_PORT CLOCK_PORTS MACRO_CLOCK_LEVELS BLOCK_NAMES BLOCK_CLOCK_PIN \
+       CTS_CLUSTER_DIAMETER CTS_MAX_SKEW CLOCK_PORT CLOCK_PORTS MACRO_CLOCK_EARLY MACRO_CLOCK_TOLERANCE MACRO_CLOCK_STEPS BLOCK_BALANCE_TOLERANCE BLOCK_BALANCE_STEPS BLOCK_NAMES BLOCK_CLOCK_PIN \
        BLOCK_SLOW_LIB BLOCK_DRIVER_DELAY GATE_CLOCK_PIN \
        GATE_OUTPUT_PIN SPLIT_ALL_GATES LATE_GATE_PORTS LATE_GATE_CELL \
-       LATE_GATE_GROUP_SIZE LATE_GATE_OFFSET LATE_GATE_BUFFERS LATE_GATE_DRIVER_DELAY LATE_LEAF_LIMIT TREE_DELAY_STEPS TREE_DELAY_TOLERANCE HOLD_MARGIN \
+       LATE_GATE_GROUP_SIZE LATE_GATE_OFFSET LATE_GATE_BUFFERS LATE_GATE_PER_BUFFER LATE_GATE_TOLERANCE LATCH_GATE_LEVELS LATE_LEAF_LIMIT TREE_DELAY_STEPS TREE_DELAY_TOLERANCE HOLD_MARGIN \
        ROUTING_ADJUSTMENT ECO_ROUNDS

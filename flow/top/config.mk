@@ -83,17 +83,29 @@ SETUP_MARGIN           = 0
 
 # The lanes are joined to the register tree ahead of the top's own
 # registers by the latency of their timing views, less the delay of
-# the buffer that drives each lane's clock pin. The banks hang one
-# level above the leaves.
+# the buffer that drives each lane's clock pin. Lanes that come early
+# get small buffers that bring them within 10 ps of the latest lane.
 CLOCK_WIRE_LAYER       = M5
 CLOCK_PORT             = clk
 CLOCK_PORTS            = clk tck
 MACRO_CLOCK_PIN        = clk
-MACRO_CLOCK_LEVELS     = 1
+# Each SRAM clock pin has a buffer of its own, and lands
+# MACRO_CLOCK_EARLY ps ahead of the registers' mean arrival, within
+# MACRO_CLOCK_TOLERANCE, with up to MACRO_CLOCK_STEPS small buffers to
+# bring it there.
+# At the top the pins came out 30 to 50 ps earlier on routed wires than
+# the tree's estimate (layout T6), so the top aims them at the mean.
+MACRO_CLOCK_EARLY      = 0
+MACRO_CLOCK_TOLERANCE  = 10
+MACRO_CLOCK_STEPS      = 3
 BLOCK_NAMES            = $(LANE_NAME)
 BLOCK_CLOCK_PIN        = clk
 BLOCK_SLOW_LIB         = $(EXTRA_LIBS)
 BLOCK_DRIVER_DELAY     = 60
+# Lanes that land earlier than the latest lane by more than the
+# tolerance get small clock buffers ahead of their own.
+BLOCK_BALANCE_TOLERANCE = 10
+BLOCK_BALANCE_STEPS    = 3
 GATE_CLOCK_PIN         = CLK
 GATE_OUTPUT_PIN        = GCLK
 SPLIT_ALL_GATES        = 1
@@ -101,12 +113,15 @@ LATE_GATE_PORTS        =
 LATE_GATE_CELL         = ICGx4_ASAP7_75t_$(PRIMARY_TAG)
 LATE_GATE_GROUP_SIZE   = 4
 LATE_GATE_OFFSET       = 0
-LATE_GATE_BUFFERS      = 0
-LATE_GATE_DRIVER_DELAY = 35
-# Leaves whose registers come more than 25 ps after the mean are fed
+LATE_GATE_BUFFERS      = 2
+LATE_GATE_PER_BUFFER   = 6
+LATE_GATE_TOLERANCE    = 10
+# A lockup latch gate may hang up to this many levels above its leaf.
+LATCH_GATE_LEVELS      = 3
+# Leaves whose registers come more than 20 ps after the mean are fed
 # from higher up, to keep the configuration port registers inside the
 # 44 ps of port skew on routed wires.
-LATE_LEAF_LIMIT        = 25
+LATE_LEAF_LIMIT        = 20
 CTS_BUFFERS            = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 CTS_ROOT_BUFFER        = BUFx12_ASAP7_75t_L
 CTS_CLUSTER_SIZE       = 24
@@ -128,9 +143,9 @@ export DESIGN_NAME SYNTH_EFFORT LANE_NAME LANE_INSTANCE_FORMAT CORE_UTILIZATION 
        MIN_CLK_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_SINKS_PER_BUFFER \
        HOLD_BUFFERS_PER_FLOP SCAN_SEGMENTS SCAN_LANE_SEGMENTS SCAN_IN_PINS \
        SCAN_OUT_PINS SCAN_END_LOCKUP SCAN_EXCLUDE SHIFT_PERIOD PLACE_DENSITY PLACE_ARGS SETUP_MARGIN \
-       CLOCK_WIRE_LAYER CLOCK_PORT CLOCK_PORTS MACRO_CLOCK_PIN MACRO_CLOCK_LEVELS BLOCK_NAMES \
+       CLOCK_WIRE_LAYER CLOCK_PORT CLOCK_PORTS MACRO_CLOCK_PIN MACRO_CLOCK_EARLY MACRO_CLOCK_TOLERANCE MACRO_CLOCK_STEPS BLOCK_BALANCE_TOLERANCE BLOCK_BALANCE_STEPS BLOCK_NAMES \
        BLOCK_CLOCK_PIN BLOCK_SLOW_LIB BLOCK_DRIVER_DELAY GATE_CLOCK_PIN \
        GATE_OUTPUT_PIN SPLIT_ALL_GATES LATE_GATE_PORTS LATE_GATE_CELL LATE_GATE_GROUP_SIZE \
-       LATE_GATE_OFFSET LATE_GATE_BUFFERS LATE_GATE_DRIVER_DELAY LATE_LEAF_LIMIT CTS_BUFFERS CTS_ROOT_BUFFER \
+       LATE_GATE_OFFSET LATE_GATE_BUFFERS LATE_GATE_PER_BUFFER LATE_GATE_TOLERANCE LATCH_GATE_LEVELS LATE_LEAF_LIMIT CTS_BUFFERS CTS_ROOT_BUFFER \
        CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MAX_SKEW TREE_DELAY_STEPS TREE_DELAY_TOLERANCE HOLD_MARGIN \
        ROUTING_ADJUSTMENT ECO_ROUNDS
