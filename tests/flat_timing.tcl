@@ -118,7 +118,8 @@ report_checks -path_delay min -group_path_count 5 -digits 1 > $::env(REPORT_PREF
 # ================================================================
 
 # Skew is read with the derates set to 1, as the spread of clock
-# arrival over every register and macro clock pin of the design.
+# arrival over every register and macro clock pin of the design, for
+# each edge of the clock on its own.
 if {$::env(SKEW_CHECK)} {
   if {!$trees_built} {
     result "skew $::env(SKEW_CLOCK)" 0 "cannot run: no clock tree" \
@@ -133,23 +134,32 @@ if {$::env(SKEW_CHECK)} {
       sta::redirect_string_begin
       report_clock_latency -corner $corner -clock $::env(SKEW_CLOCK) -digits 1
       set text [sta::redirect_string_end]
-      set earliest ""
-      set latest ""
-      foreach {match early late} [regexp -all -inline -line {^\s*([-0-9.]+)\s+([-0-9.]+)\s+latency\s*$} $text] {
-        if {$earliest eq "" || $early < $earliest} {
-          set earliest $early
-        }
-        if {$latest eq "" || $late > $latest} {
-          set latest $late
-        }
-      }
-      if {$earliest eq ""} {
-        result "skew $::env(SKEW_CLOCK) $corner" 0 "no latency reported" "at most $::env(SKEW_LIMIT) ps"
+      # The report has a block for each edge. Each block is judged on
+      # its own: the earliest rise set against the latest fall is no
+      # skew that any register sees.
+      set starts [regexp -all -indices -inline -line {^(?:rise|fall) -> (?:rise|fall)\s*$} $text]
+      if {[llength $starts] == 0} {
+        result "skew $::env(SKEW_CLOCK) $corner" 0 "no edge block in the latency report" "at most $::env(SKEW_LIMIT) ps"
         continue
       }
-      set skew [expr {$latest - $earliest}]
-      result "skew $::env(SKEW_CLOCK) $corner" [expr {$skew <= $::env(SKEW_LIMIT)}] \
-        [format "%.1f ps (latency %.1f to %.1f ps)" $skew $earliest $latest] "at most $::env(SKEW_LIMIT) ps"
+      set bounds {}
+      foreach range $starts {
+        lappend bounds [lindex $range 0]
+      }
+      lappend bounds [string length $text]
+      for {set index 0} {$index < [llength $starts]} {incr index} {
+        set block [string range $text [lindex $bounds $index] [expr {[lindex $bounds [expr {$index + 1}]] - 1}]]
+        regexp {^(rise|fall) -> (rise|fall)} $block -> edge
+        set found [regexp -all -inline -line {^\s*([-0-9.]+)\s+([-0-9.]+)\s+latency\s*$} $block]
+        if {[llength $found] != 3} {
+          result "skew $::env(SKEW_CLOCK) $corner $edge" 0 "no latency line in the $edge block" "at most $::env(SKEW_LIMIT) ps"
+          continue
+        }
+        lassign $found match earliest latest
+        set skew [expr {$latest - $earliest}]
+        result "skew $::env(SKEW_CLOCK) $corner $edge" [expr {$skew <= $::env(SKEW_LIMIT)}] \
+          [format "%.1f ps (latency %.1f to %.1f ps)" $skew $earliest $latest] "at most $::env(SKEW_LIMIT) ps"
+      }
       puts $text
     }
   }

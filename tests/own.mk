@@ -12,7 +12,7 @@ OWN_DIR := build/own
 
 .PHONY: own-checks own-selftest scan-shift scan-shift-lane fourstate fourstate-netlist bist \
         layout-figures flat-timing scan-shift-bad fourstate-bad bist-bad layout-figures-bad \
-        flat-timing-bad
+        flat-timing-bad flat-skew-bad
 
 OWN_CHECKS := scan-shift fourstate fourstate-netlist bist layout-figures flat-timing
 
@@ -24,7 +24,7 @@ own-checks:
 	done; exit $$status
 
 # Every check must fail on its bad input.
-own-selftest: scan-shift-bad fourstate-bad bist-bad layout-figures-bad flat-timing-bad
+own-selftest: scan-shift-bad fourstate-bad bist-bad layout-figures-bad flat-timing-bad flat-skew-bad
 
 # ================================================================
 # Data under check
@@ -249,23 +249,23 @@ $(OWN_DIR)/spef/acs_top_%.spef: build/top/place/acs_top_%.def
 
 FLAT_SPEFS := $(sort $(LANE_SPEF_SS) $(LANE_SPEF_FF) $(TOP_SPEF_SS) $(TOP_SPEF_FF))
 
-flat-timing flat-timing-bad: export TOP_NAME         = acs_top
-flat-timing flat-timing-bad: export LANE_NAME       := $(LANE_NAME)
-flat-timing flat-timing-bad: export TOP_SDC          = constraints/acs_top.sdc
-flat-timing flat-timing-bad: export SS_LIBS         := $(SLOW_LIBS)
-flat-timing flat-timing-bad: export FF_LIBS         := $(FAST_LIBS)
-flat-timing flat-timing-bad: export LANE_NETLIST    := $(LANE_NETLIST)
-flat-timing flat-timing-bad: export TOP_NETLIST     := $(TOP_NETLIST)
-flat-timing flat-timing-bad: export LANE_SPEF_SS    := $(LANE_SPEF_SS)
-flat-timing flat-timing-bad: export LANE_SPEF_FF    := $(LANE_SPEF_FF)
-flat-timing flat-timing-bad: export TOP_SPEF_SS     := $(TOP_SPEF_SS)
-flat-timing flat-timing-bad: export TOP_SPEF_FF     := $(TOP_SPEF_FF)
-flat-timing flat-timing-bad: export LANE_PARASITICS := $(call parasitics,$(LANE_STAGE))
-flat-timing flat-timing-bad: export TOP_PARASITICS  := $(call parasitics,$(TOP_STAGE))
-flat-timing flat-timing-bad: export MACRO_CLOCK_PIN  = clk
-flat-timing flat-timing-bad: export CLOCK_LEAF_LIMIT = 64
-flat-timing flat-timing-bad: export SKEW_CLOCK       = clk
-flat-timing flat-timing-bad: export SKEW_LIMIT       = 100
+flat-timing flat-timing-bad flat-skew-bad: export TOP_NAME         = acs_top
+flat-timing flat-timing-bad flat-skew-bad: export LANE_NAME       := $(LANE_NAME)
+flat-timing flat-timing-bad flat-skew-bad: export TOP_SDC          = constraints/acs_top.sdc
+flat-timing flat-timing-bad flat-skew-bad: export SS_LIBS         := $(SLOW_LIBS)
+flat-timing flat-timing-bad flat-skew-bad: export FF_LIBS         := $(FAST_LIBS)
+flat-timing flat-timing-bad flat-skew-bad: export LANE_NETLIST    := $(LANE_NETLIST)
+flat-timing flat-timing-bad flat-skew-bad: export TOP_NETLIST     := $(TOP_NETLIST)
+flat-timing flat-timing-bad flat-skew-bad: export LANE_SPEF_SS    := $(LANE_SPEF_SS)
+flat-timing flat-timing-bad flat-skew-bad: export LANE_SPEF_FF    := $(LANE_SPEF_FF)
+flat-timing flat-timing-bad flat-skew-bad: export TOP_SPEF_SS     := $(TOP_SPEF_SS)
+flat-timing flat-timing-bad flat-skew-bad: export TOP_SPEF_FF     := $(TOP_SPEF_FF)
+flat-timing flat-timing-bad flat-skew-bad: export LANE_PARASITICS := $(call parasitics,$(LANE_STAGE))
+flat-timing flat-timing-bad flat-skew-bad: export TOP_PARASITICS  := $(call parasitics,$(TOP_STAGE))
+flat-timing flat-timing-bad flat-skew-bad: export MACRO_CLOCK_PIN  = clk
+flat-timing flat-timing-bad flat-skew-bad: export CLOCK_LEAF_LIMIT = 64
+flat-timing flat-timing-bad flat-skew-bad: export SKEW_CLOCK       = clk
+flat-timing flat-timing-bad flat-skew-bad: export SKEW_LIMIT       = 100
 
 # Skew does not depend on the mode, so it is judged in func alone.
 flat-timing: $(FLAT_SPEFS)
@@ -291,3 +291,15 @@ flat-timing-bad: $(FLAT_SPEFS)
 	  grep -Eq 'ss setup +wns -[3-9][0-9]{2}\.' $(TIMING_DIR)/bad.log \
 	    || { echo "flat-timing-bad: setup at 300 ps was not reported as missed by 300 ps or more"; exit 1; }; \
 	  echo "flat-timing-bad: the missed setup was detected"
+
+# The same layout held to a skew of 20 ps must fail at both corners and
+# on both edges, with figures parsed from the report.
+flat-skew-bad: $(FLAT_SPEFS)
+	@mkdir -p $(TIMING_DIR)
+	@MODE=func MODE_SDC=constraints/modes/func.sdc REPORT_PREFIX=$(TIMING_DIR)/skew_bad SKEW_CHECK=1 SKEW_LIMIT=20 \
+	  $(call run_check_layout,tests/flat_timing.tcl,$(TIMING_DIR)/skew_bad.log); \
+	  status=$$?; grep -h 'skew.*FAIL' $(TIMING_DIR)/skew_bad.log; \
+	  if [ $$status -eq 0 ]; then echo "flat-skew-bad: a skew limit of 20 ps passed"; exit 1; fi; \
+	  count=$$(grep -Ec 'skew clk (ss|ff) (rise|fall) +[0-9]+\.[0-9] ps \(latency .*FAIL' $(TIMING_DIR)/skew_bad.log); \
+	  [ "$$count" -eq 4 ] || { echo "flat-skew-bad: $$count of 4 skew figures failed with a parsed figure"; exit 1; }; \
+	  echo "flat-skew-bad: skew over 20 ps was detected at both corners on both edges"
