@@ -235,12 +235,13 @@ if {[llength $block_clocks]} {
 
   # Where even the root is too late for a block, the register tree is
   # delayed instead, one buffer at a time ahead of its first level,
-  # until its registers meet the blocks' mean.
+  # until its registers meet the blocks' mean plus TREE_DELAY_OFFSET
+  # within TREE_DELAY_TOLERANCE, about half a buffer's delay.
   set block_mean [expr {[tcl::mathop::+ {*}$block_arrivals] / [llength $block_arrivals]}]
   set block_buffers [lmap {iterm old_net} $block_clocks {string cat [[$iterm getInst] getName] _clock}]
   for {set step 0} {$step < $::env(TREE_DELAY_STEPS)} {incr step} {
     set register_mean [mean_clock_arrival $::env(CLOCK_PORT) slow]
-    if {$register_mean >= $block_mean - $::env(TREE_DELAY_TOLERANCE)} {
+    if {$register_mean >= $block_mean + $::env(TREE_DELAY_OFFSET) - $::env(TREE_DELAY_TOLERANCE)} {
       break
     }
     set tree_pins {}
@@ -381,7 +382,7 @@ report_clock_tree cts.tree
 
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_hold $::env(HOLD_MARGIN)
 detailed_placement
 check_placement
 

@@ -20,8 +20,8 @@ global_route -congestion_iterations 100 \
 
 estimate_parasitics -global_routing
 repair_design
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_setup_global $::env(SETUP_MARGIN)
+repair_hold $::env(HOLD_MARGIN)
 detailed_placement
 check_placement
 

@@ -128,8 +128,14 @@ CTS_CLUSTER_SIZE       = 24
 CTS_CLUSTER_DIAMETER   = 30
 CTS_MAX_SKEW           = 30
 TREE_DELAY_STEPS       = 8
-TREE_DELAY_TOLERANCE   = 10
-HOLD_MARGIN            = 6
+# On routed wires the top's registers came 8 to 10 ps after the lanes'
+# against the tree's estimate (layouts T6), so the register tree aims
+# 8 ps before the lanes' mean, within half a delay buffer.
+TREE_DELAY_OFFSET      = -8
+TREE_DELAY_TOLERANCE   = 11
+# Hold repair aims 3 ps past each miss, against small differences
+# between the router's extraction and sign-off's.
+HOLD_MARGIN            = 3
 
 # ---- routing --------------------------------------------------------
 
@@ -147,5 +153,5 @@ export DESIGN_NAME SYNTH_EFFORT LANE_NAME LANE_INSTANCE_FORMAT CORE_UTILIZATION 
        BLOCK_CLOCK_PIN BLOCK_SLOW_LIB BLOCK_DRIVER_DELAY GATE_CLOCK_PIN \
        GATE_OUTPUT_PIN SPLIT_ALL_GATES LATE_GATE_PORTS LATE_GATE_CELL LATE_GATE_GROUP_SIZE \
        LATE_GATE_OFFSET LATE_GATE_BUFFERS LATE_GATE_PER_BUFFER LATE_GATE_TOLERANCE LATCH_GATE_LEVELS LATE_LEAF_LIMIT CTS_BUFFERS CTS_ROOT_BUFFER \
-       CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MAX_SKEW TREE_DELAY_STEPS TREE_DELAY_TOLERANCE HOLD_MARGIN \
+       CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MAX_SKEW TREE_DELAY_STEPS TREE_DELAY_OFFSET TREE_DELAY_TOLERANCE HOLD_MARGIN \
        ROUTING_ADJUSTMENT ECO_ROUNDS
