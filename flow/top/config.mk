@@ -133,9 +133,10 @@ TREE_DELAY_STEPS       = 8
 # 8 ps before the lanes' mean, within half a delay buffer.
 TREE_DELAY_OFFSET      = -8
 TREE_DELAY_TOLERANCE   = 11
-# Hold repair aims 3 ps past each miss, against small differences
-# between the router's extraction and sign-off's.
-HOLD_MARGIN            = 3
+# Hold repair aims 6 ps past each miss, against differences between
+# the router's extraction and sign-off's. With 3 ps, sign-off read
+# +1.8 ps at FF.
+HOLD_MARGIN            = 6
 
 # ---- routing --------------------------------------------------------
 
