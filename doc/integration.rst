@@ -178,7 +178,11 @@ section 7.2. The SRAM timing is taken from the kit's typical-only
 model with a 10% derate, so every timing figure in these views that
 depends on the macros is an estimate.
 
-The block is not signed off. The last sign-off run of the lane (S4)
-failed on the capture and BIST constraints of ``scan_out``, and that
-of the top (S5) on static IR drop, clock slew at lockup latches and
-port skew. Both are given in the run records.
+Both levels are signed off. ``make signoff``, run from a clean
+checkout of commit 72756d3, ended in SIGNOFF PASS for ``acs_lane``
+(run S9) and ``acs_top`` (run S10), and the project's own checks
+passed on the same layouts. The lane's hold slack at FF is +2.3 ps and
+the top's +4.7 ps, so a top that adds delay on the lane's clock pin or
+on the paths into its inputs should keep that margin in view. The
+skew across the hierarchy is 90.5 ps at SS against 100 ps, measured
+on the top's own tree with the lanes as built here.

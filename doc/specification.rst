@@ -37,18 +37,19 @@ once and placed four times, and the top holds everything the lanes
 share. The plan started from estimated cell counts. The table below
 sets them beside the counts of the first synthesis
 (``build/<level>/synth_counts_first.txt``) and of the final layouts
-(sign-off figure ``placed_cells`` of runs L3 and T4). Synthesis counts
-leave out the macros and the lane instances. Layout counts include
-scan, clock, hold and port buffer cells but no tap or filler cells.
+(sign-off figure ``placed_cells`` of runs S9 and S10, layouts L6 and
+T6). Synthesis counts leave out the macros and the lane instances.
+Layout counts include scan, clock, hold and port buffer cells but no
+tap or filler cells.
 
 ==============  ========  ============  ===========  ===============  ============  ======
 Level           Module    Instances     Planned      First synthesis  Final layout  Macros
 ==============  ========  ============  ===========  ===============  ============  ======
-lane partition  acs_lane  ``u_lane0``   24,000 each  12,546 each      16,132 each   1
+lane partition  acs_lane  ``u_lane0``   24,000 each  12,546 each      15,845 each   1
                           to
                           ``u_lane3``
-top             acs_top   1             18,000 own   7,689 own        17,414 own    8
-total                                   114,000      57,873           81,942        12
+top             acs_top   1             18,000 own   7,689 own        15,779 own    8
+total                                   114,000      57,873           79,159        12
 ==============  ========  ============  ===========  ===============  ============  ======
 
 The lane's first synthesis holds 5,319 flops and 19 clock gates, and
@@ -367,6 +368,41 @@ change.
 ``busy`` and ``done`` leave ``mbist_ctrl`` from registers on ``clk``.
 A ``busy`` taken from logic can glitch into the synchronizer, which
 the crossing check reported before the register was added.
+
+6.1 Clock distribution
+----------------------
+
+Each lane builds its own tree from its ``clk`` pin. Its SRAM clock pin
+has a buffer of its own and lands 20 to 30 ps ahead of the lane's mean
+register arrival, which eases the SRAM's 50 ps input hold. The clock
+gates behind ``hdr_out_ready`` are split into copies that each drive
+up to twelve registers with no buffer between, and the copies are hung
+where their registers meet the mean.
+
+At the top, every clock gate on ``clk`` is split into copies of four
+registers. The tree is then built, and the steps below place the
+remaining sinks by their measured arrival at SS.
+
+#. Copies of a gate are taken in groups of six neighbours, each group
+   with a buffer of its own, at the tree net that brings its registers
+   nearest the mean.
+#. Each lane's clock pin is joined where the top's registers are early
+   by the lane's internal latency, read from its timing view, and a
+   buffer at that net drives the wire to the lane. Lanes that land
+   early get small buffers until they are within 10 ps of the latest.
+#. The register tree is delayed ahead of its first level until its
+   mean lies 8 ps before the lanes' mean, within half a buffer. On
+   routed wires the top's registers came 8 to 10 ps later than this
+   estimate.
+#. Each bank SRAM gets a buffer beside its clock pin, hung where the
+   pin meets the registers' mean.
+#. Leaves whose registers or lockup latches come more than 20 ps after
+   the mean are fed from higher up.
+
+Skew across the hierarchy is the spread of rising-edge arrival over
+every register and macro clock pin of the flat design, and that of the
+falling edge, each with derates of 1. Both must stay within 100 ps at
+SS and FF. The project's ``flat-timing`` check measures them.
 
 7 Resets
 ========
@@ -708,11 +744,11 @@ A value above 8 also widens the context address, the status register
 and the macro numbering of the Fornacite-ACS interface specification.
 
 The first synthesis gave 57,873 cells for the four lanes and the top,
-and the final layouts hold 81,942 with scan, clock, hold and port
+and the final layouts hold 79,159 with scan, clock, hold and port
 buffer cells (section 1.1). The band within 10% of 114,000 starts at
 102,600. Extra banks add a macro each and widen the crossbars and the
 arbiter, all of which sit in the top. Even a top of twice its placed
-size (17,414 cells more) would leave the design at 99,356 cells, below
+size (15,779 cells more) would leave the design at 94,938 cells, below
 the band, so no value from 8 to 12 reaches it. ``NUM_BANKS`` stays at
 8, the design has 12 macros, and the planned size is corrected to the
 measured one. Other values were not synthesized.

@@ -80,7 +80,34 @@ saturation
 round-robin pointer bit           specification leaves free
 ================================  ============================================
 
-3 Known gaps
+3 Project checks
+================
+
+The project's own checks run on the final netlists and layouts, and
+each has a bad input that it must refuse (``make own-selftest``). They
+are listed below, with the last results of ``make signoff`` (runs S9
+and S10 of the run records).
+
+====================  =======================================  ==========================================
+Check                 Result                                   Bad input, refused
+====================  =======================================  ==========================================
+``scan-shift``        16 chains of 1,420 to 1,422 cells pass   a chain table with wrong lengths
+``fourstate``         no control output unknown after reset    the bench with reset held off
+``bist``              all 12 macros pass, a failing model      a stuck cell reported by macro and address
+                      reported by macro and address
+``layout-figures``    SLVT 2.3%, hold buffers 3.65%, lane      a small layout with planted misses
+                      rows 55.1% full, chains within 0.14%
+``flat-timing``       setup +20.0 ps, hold +6.3 ps, skew       a 300 ps clock, and the same layout held
+                      90.5 ps at SS and 47.3 ps at FF           to 20 ps of skew
+``scan-map``          22,733 cells traced, 0 errors            a map with planted errors
+====================  =======================================  ==========================================
+
+The skew check took the earliest rising edge against the latest
+falling edge until layout T6, which no register sees. It now judges
+each edge on its own. On layouts L4 and T5 the mixed figure was
+191.9 ps, the rising edge alone 191.6 ps and the falling edge 178.4 ps.
+
+4 Known gaps
 ============
 
 The following weaknesses are known and not covered by a test.
@@ -94,3 +121,7 @@ The following weaknesses are known and not covered by a test.
   removed. The scoreboard checks order and loss of every header.
 * The reference model fixes ``NUM_BANKS`` at 8, and every run checks
   ``PORT_ID`` against it.
+* The hold slack at FF is thin at sign-off, +2.3 ps in the lane and
+  +4.7 ps at the top, since hold repair no longer pads ends that meet
+  it. The skew across the hierarchy leaves 9.5 ps to its limit, and
+  the top's tree moves with every change to the lane's views.

@@ -53,9 +53,19 @@ L4     lane   new RTL, a gate copy for the lockup latch,    final       +3.4    
 T5     top    new RTL, gate copies at lockup latches, late  final       +6.3     0         +9.6     0         0        2109.2
               leaves fed higher, M8 every 5 um, M7 pair
               on the lanes' middle
+L5     lane   ``hdr_out_ready`` budget of 630 ps, gates     final       +21.3    0         n/r      n/r       n/r      2825.2
+              at the mean, SRAM on a buffer of its own
+L6     lane   hold repair without padding, setup repair on  final       +22.0    0         +6.3     8         0        2790.4
+              global routes limited to failing paths
+T6     top    SRAM pins, gate groups and lockup gates hung  final       +37.3    0         +6.5     5         0        1989.6
+              by measured arrival, lanes balanced, tree
+              8 ps before the lanes, hold margin of 6 ps
 =====  =====  ============================================  ==========  =======  ========  =======  ========  =======  ===========
 
-Entries marked n/r were not recorded for that run. The timing of T0
+The overflow of L6 and T6 is gcell edges one track over at global
+route, which detailed routing cleared. The tries between T5 and T6 are
+listed in ``clock_balance.rst``. Entries marked n/r were not recorded
+for that run. The timing of T0
 is that after the tree, where ``scan_en`` was still timed at speed
 from its 400 ps input delay. The flow now times its setup at the
 shift period, as the sign-off modes do, and keeps its hold check at
@@ -75,6 +85,8 @@ The runs that decided something have a record of their own:
 * ``signoff.rst``: the whole sign-off runs, their failing items, the
   drop and clock slew fixes of runs T4 and T5, and the late gates of
   run L4.
+* ``clock_balance.rst``: skew across the hierarchy, the lane's port
+  skew and the top's hold padding (runs L5, L6 and T6).
 
 4 Sign-off runs
 ===============
@@ -93,4 +105,8 @@ S4     L3 and T3    ``make signoff``         38 min 43   FAIL (both levels)
 S5     T4           whole top                20 min 33   FAIL, ir and clocks
 S6     L4           whole lane               21 min 25   OPEN, port skew
 S7     L4 and T5    whole top                19 min 58   OPEN, levels
+S8     L5           whole lane               19 min 08   FAIL, record only
+S9     L6           ``make signoff`` from a  38 min 00   PASS
+                    clean checkout, lane     (both)
+S10    L6 and T6    the same run, top                    PASS
 =====  ===========  =======================  ==========  ====================

@@ -293,7 +293,69 @@ drop rests on power that a passing run gave.
    SIGNOFF OPEN acs_top (not signed off): 28 passed; open: levels
    levels  acs_lane  build/signoff/acs_lane/report.json says OPEN
 
-Neither level is signed off. The lane's port skew is the one open
-item, and the top follows it. Flat timing across the levels, the
-project's own checks and ``make signoff`` were not run on these
-layouts.
+Neither level was signed off on these layouts. The lane's port skew
+was the one open item, and the top followed it. The flat check of the
+same layouts measured 192 ps of skew across the hierarchy.
+
+10 Lane, whole run S8 (L5)
+==========================
+
+Layout L5 took the ``hdr_out_ready`` budget of 630 ps, and its gate
+copies hang at the mean (``clock_balance.rst``). The whole run took
+19 min 8 s. Every check passed, the clocks with a port skew of 21.6 ps,
+and only ``record`` failed, because the figures had moved from those
+recorded for L4.
+
+.. code-block:: text
+
+   SIGNOFF FAIL acs_lane (not signed off): 27 passed; failed: record
+   record  cell_area_um2: 2825.2, recorded as 2884 (within 57.7)
+   record  setup_slack_ns: 0.032394, recorded as 0.000764 (within 0.0178)
+
+11 ``make signoff`` from a clean checkout (S9 and S10)
+======================================================
+
+The target was run on a fresh clone of commit 72756d3, with an empty
+build folder, 8 threads for the flow and 4 cores for each sign-off
+run, and ``--record`` so that ``signoff.csv`` took the new figures. It
+rebuilt both levels from synthesis to GDS, ran the lane's and the
+top's whole sign-off in turn, then the project's own checks and the
+scan-cell map, and ended with exit status 0 after 38 min 0 s. The
+rebuilt layouts are the same as those of the working build (the final
+DEFs of both levels have equal checksums). The verdicts are listed
+below.
+
+.. code-block:: text
+
+   SIGNOFF PASS acs_lane: 26 passed; not applicable: lock, frozen, antenna,
+     rebuilt, levels, goals, faults, record
+   SIGNOFF PASS acs_top: 28 passed; not applicable: lock, frozen, antenna,
+     rebuilt, faults, record
+   scan_shift: 16 chains pass
+   flat_timing: func, all figures met  (also shift, capture, bist)
+   scan map check: 22733 rows, 22733 parities traced, 0 errors
+
+The check ``lock`` is not applicable in a clone outside the project's
+working folder, where the locked limits are not present to compare;
+in the working folder it passes (S8). The figures of both levels are
+listed below, beside those of S6 and S7.
+
+=========================  ============  ============  ============  ============
+Figure                     Lane L4 (S6)  Lane L6 (S9)  Top T5 (S7)   Top T6 (S10)
+=========================  ============  ============  ============  ============
+Setup slack, SS            +0.8 ps       +32.8 ps      +14.9 ps      +40.1 ps
+Hold slack, FF             +8.1 ps       +2.3 ps       +9.0 ps       +4.7 ps
+Port skew, SS              55.0 ps       21.6 ps       42.4 ps       34.3 ps
+Clock slew at TT           30.2 ps       31.5 ps       35.5 ps       29.7 ps
+Static drop                0.23%         0.31%         1.85%         1.69%
+Router markers, DRC        0, 0          0, 0          0, 0          0, 0
+Cell area                  2,884 um2     2,790 um2     2,109 um2     1,990 um2
+Placed cells               n/r           15,845        n/r           15,779
+Power (workload)           16.84 mW      16.63 mW      115.2 mW      114.8 mW
+=========================  ============  ============  ============  ============
+
+The lane's hold slack at FF is +2.3 ps at sign-off, against +6.3 ps
+in the router's own timing with its 6 ps margin. No end that meets
+hold is padded any more, so this margin is thin. A lane margin of
+9 ps changed the lane's views and with them the top's tree, and was
+taken back (``clock_balance.rst``).
