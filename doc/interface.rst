@@ -124,10 +124,13 @@ the east port during cycle 12 and is taken at the end of that cycle.
 Headers leave in the order of their groups. Each slot leaves on the
 slot it entered, and every valid slot leaves with an action.
 
-A group whose bank reads hit distinct banks advances every cycle. A
-group in which ``m`` lookups read the same bank at different rows takes
-``m`` cycles in the arbiter and delays later groups by ``m - 1``
-cycles. Lookups of the same bank and the same row share one read.
+A group whose bank reads hit distinct banks advances every cycle. The
+bank load ``m`` of a group is the largest number of different context
+addresses that its headers read from one bank, or 1 when no header of
+the group reads a bank. A group stays ``m`` cycles in the arbiter.
+Headers of one group that read the same context address share one
+read. Section 2.6 gives the order of the reads and the timing of every
+group.
 
 2.3 Slot format
 ---------------
@@ -216,6 +219,50 @@ Code   Name                     Cause
 15     ``LOOPBACK``             ``dest`` is the ingress port and upstream
                                 forwarding is off
 =====  =======================  ===============================================
+
+2.6 Bank arbitration
+--------------------
+
+The top grants at most one read per bank in each cycle. In every cycle
+in which a group waits in the request register and ``back_hold`` is
+low, each bank with pending reads is read for the first pending lane in
+the group's lane order. Every pending lane of that group with the same
+context address is served by the same read. The lane order of a group
+starts at lane ``p`` and continues with lanes ``p + 1``, ``p + 2`` and
+``p + 3``, modulo 4. ``p`` counts, modulo 4, the earlier cycles since
+the end of the core reset in which the request register loaded. The
+register loads in every cycle except those in which the group or
+maintenance slot in it is held for a further read or by ``back_hold``,
+so ``p`` also moves in cycles without a group. The order is not visible
+at the ports, and a test must not depend on it.
+
+All reads of a group are made before the next group enters the request
+register. A losing lane therefore waits only within its own group. Its
+read is made at most ``m - 1`` cycles after the group entered the
+register, which is never more than 3 cycles, not counting cycles with
+``back_hold`` high. The wait does not add up over repeated conflicts,
+even for a lane that loses in every group.
+
+With ``out_ready`` high, and with no configuration request, table
+initialization or BIST run under way, the timing of every group can be
+predicted from the ports. Number the groups in the order in which they
+are taken, and let group ``g`` be taken in cycle ``T(g)`` with bank load
+``m(g)``.
+
+#. ``E(g)`` is the seventh cycle after ``T(g)`` in which ``in_ready`` is
+   high.
+#. The group enters the request register in cycle ``L(g)``, the later of
+   ``E(g)`` and ``L(g-1) + m(g-1)``. For the first group after reset,
+   ``L(g)`` is ``E(g)``.
+#. The group leaves the east port in cycle ``L(g) + m(g) + 4``.
+
+Without conflicts this gives the latency of 12 cycles of section 2.2.
+Consecutive groups leave at least ``m(g)`` cycles apart. When a group
+is taken, at most eight groups are ahead of it in the six lane stages,
+the skid and the request register, and each of them and the group
+itself adds at most 3 cycles. A header therefore leaves at most
+12 + 9 x 3 = 39 cycles after it was taken. Traffic in which every group
+holds four requests for different rows of one bank reaches this bound.
 
 3 Access check
 ==============
@@ -351,6 +398,65 @@ Bits     Field               Meaning
 56:50    reserved            stored only
 =======  ==================  ============================================
 
+4.4 Macro reads
+---------------
+
+A macro read is a cycle in which a macro is enabled with its write
+enable low. Each of the 12 macros is read only in the cases listed
+below. Table initialization, configuration writes, port register and
+lane status accesses, and refused requests read no macro. Every count
+can be made from the top's ports.
+
+The RID macros (macros 0 to 3, one in each lane) are read as follows.
+
+======================================  ======================================
+Event                                   Reads
+======================================  ======================================
+header taken in slot ``i`` of class     one read of lane ``i``'s macro, at
+read, write, atomic or completion,      entry lookup ID minus ``rid_base``
+with a lookup ID from ``rid_base`` to
+``rid_base`` + 255
+slot ``i`` of a taken group with a      none
+header of class other, a lookup ID
+outside that range, or no header
+RID table read on the configuration     one read of each of the four macros,
+link (opcode 1, target 1, index         at index bits 7:0
+below 1024)
+complete March C- run                   1,280 reads of each macro
+======================================  ======================================
+
+A header is read once, in the cycle in which it leaves the lane's
+decode stage, however long a front hold keeps it there. A RID table
+read reads all four replicas, and the response carries the replica
+that index bits 9:8 select.
+
+A request needs a bank read when it passes checks 1 to 9 of section
+3.1. Completions, headers of class other and requests blocked by one of
+those checks need none. The PASID-context banks (macros 4 to 11 for
+banks 0 to 7) are read as follows.
+
+======================================  ======================================
+Event                                   Reads
+======================================  ======================================
+group taken                             for each bank, one read for each
+                                        different context address on that
+                                        bank among the group's headers that
+                                        need a bank read
+context table read on the               one read of bank index modulo
+configuration link (opcode 1, target    ``NUM_BANKS``, at row index divided by
+2, index below ``NUM_BANKS`` x 256)     ``NUM_BANKS``
+complete March C- run                   1,280 reads of each macro
+======================================  ======================================
+
+A group is read once however long it is held. Under ``back_hold`` no
+read is made, and reads already made are kept at the top until the
+group is released.
+
+March C- makes five passes that read all 256 words and five that write
+them, so a complete run reads and writes every macro 1,280 times. The
+table initialization that follows writes each macro 256 times. A run
+that is aborted reads fewer words.
+
 5 Configuration link
 ====================
 
@@ -414,6 +520,19 @@ Bits     Field        Meaning
 
 A read with status 2 returns the stored data bits without correction.
 
+A write or raw write gets its response like a read, with bit 57 set and
+data 0, and with status 0 or, when refused, status 3. This holds for
+every target. Nothing else on the link produces a response. A
+maintenance slot produces nothing on the east port.
+
+A slot without a header (a bit of ``in_valid`` low in a taken group)
+produces no response anywhere. It leaves the east port with its group
+with ``out_valid`` low for that slot and its ``out_slot``,
+``out_action``, ``out_egress`` and ``out_reason`` fields 0. It is not
+counted by the lane status and reads no macro. A group with no valid
+slot is not taken (section 2.1). At the lane's ports a write produces
+no response either (section 8.2).
+
 5.4 Targets
 -----------
 
@@ -426,8 +545,7 @@ Target                    Index
 1 RID table               bits 7:0 entry; bits 9:8 the replica read;
                           a write goes to all four replicas
 2 PASID-context table     bits 10:0 context address
-3 lane status             bits 3:2 lane, bits 1:0 counter (section 5.6);
-                          a write clears every counter of the lane
+3 lane status             bits 3:2 lane, bits 1:0 counter (section 5.6)
 ========================  ==============================================
 
 An index outside these ranges is refused with status 3 and no access.
@@ -456,7 +574,8 @@ A read of ``PORT_CFG`` returns 0 in bits 56:40. ``PORT_ID`` reads
 
 Each lane counts the headers that it has sent with each action, and
 captures the first header it blocked after the last clear. Counters
-are 32 bits wide and stop at their largest value.
+are 32 bits wide and stop at their largest value (0xFFFFFFFF). A core
+reset clears them. The counters are listed below.
 
 =======  ======================================================
 Counter  Content
@@ -467,6 +586,26 @@ Counter  Content
 3        first blocked header: bit 31 captured, bits 19:16 reason,
          bits 15:0 lookup ID
 =======  ======================================================
+
+A read returns the counter in bits 31:0 of the response data, and bits
+56:32 are 0. A write or raw write acts on the counter that index bits
+1:0 select, as given below. Its value is bits 31:0 of the write's data
+beat for both opcodes, and bits 63:32 of the beat are ignored.
+
+===============  ==============================================
+Index bits 1:0   Write
+===============  ==============================================
+0                loads counter 0 with the value
+1                loads counter 1 with the value
+2                loads counter 2 with the value
+3                clears counters 0 to 3, so that the next
+                 blocked header is captured again
+===============  ==============================================
+
+A load leaves the other counters and the captured header unchanged. A
+loaded counter counts on from the loaded value and stops at
+0xFFFFFFFF. Section 5.8 gives the headers that a read counts and those
+that a load or clear acts after.
 
 5.7 Ordering of configuration and headers
 -----------------------------------------
@@ -491,8 +630,40 @@ left the east port, then writes the register, so every header sees one
 consistent set of port register values: the old set if it was taken
 before the command beat, the new set if taken after the response.
 
-Status counters include every header that left the east port before
-the read's command beat was taken, and may include later ones.
+Status reads, loads and clears are ordered against the headers on the
+east port as given in section 5.8.
+
+5.8 Timing of status accesses
+-----------------------------
+
+A status access acts on the counters in a cycle that is found from the
+ports as follows. The rule holds while no core reset, table
+initialization or BIST run is under way or requested.
+
+#. ``c`` is the cycle in which the request's last beat is taken, the
+   command beat of a read or the data beat of a write.
+#. ``p`` is the first cycle from ``c + 5`` on in which ``in_ready`` is
+   high. The request's maintenance slot enters the lanes in cycle
+   ``p - 1``.
+#. ``b`` is the second cycle after ``p`` in which ``in_ready`` is high.
+
+A header is counted in the cycle in which it leaves the east port
+(``out_valid`` and ``out_ready`` high). A read returns the counter with
+every header that left up to cycle ``b - 2`` and none that left later.
+A load or clear takes effect at the end of cycle ``b``. Headers that
+left up to cycle ``b`` are overwritten by it, and those that leave from
+cycle ``b + 1`` on count from the new value. A clear re-arms the
+capture of counter 3 at the same point.
+
+Without holds, ``p`` is ``c + 5`` and ``b`` is ``c + 7``. Bank
+conflicts and back-pressure on the east port move both, because a front
+hold in one cycle keeps ``in_ready`` low in the next.
+
+A read made after the response to a load therefore returns the loaded
+value plus the headers of that action that left from cycle ``b + 1`` of
+the load up to cycle ``b - 2`` of the read, and at most 0xFFFFFFFF.
+When no such header left, it returns exactly the loaded value. A read
+after a clear returns 0 in the same case.
 
 6 Places where requests meet
 ============================
@@ -504,10 +675,13 @@ one address or resource.
 Case                                       Outcome
 =========================================  ==================================
 Two lanes of one group, same bank, rows    the group takes one more cycle
-differ                                     per extra row; round robin over
-                                           lanes picks the order of reads,
-                                           which is not visible
+differ                                     per extra row. The order of the
+                                           reads is free at the ports, and
+                                           the wait is bounded as in
+                                           section 2.6
 Two lanes of one group, same bank and row  one read serves both, no delay
+A status access and headers on the east    counted or overwritten as in
+port                                       section 5.8
 A maintenance slot and a header            ordered as section 5.7
 A configuration read and write of one      served in request order
 entry
@@ -601,6 +775,9 @@ The address field of a macro that passed reads 0.
 8 Lane partition ports
 ======================
 
+8.1 Ports
+---------
+
 ``acs_lane`` is hardened once and placed four times. Its ports are
 given below. Every input but the holds and ``hdr_out_ready`` is
 registered at the lane's edge, and every output comes from a register.
@@ -665,11 +842,59 @@ east port, the same for all four lanes, and enables the port register
 directly. ``bank_rsp_valid`` pops the oldest header of the payload
 queue into stage 9, with ``bank_rsp_data`` as its bank entry.
 
-``maint_data`` is the 64-bit word to store, with its check bits already
-made at the top. ``maint_rsp_data`` holds the 57 data bits in bits 56:0,
-and bits 63:57 are 0. A lane acts on a maintenance slot only when
-``maint_target`` is 1 or 3, so the top sends target 0 to the lanes that
-must ignore a status access or a context access. The ``cfg_*`` inputs
-change only while no header is in the pipeline (section 5.7). The lane
-registers ``rst_n`` once more at its edge, so the lanes leave reset one
-cycle after the top's own registers, which is not visible at the ports.
+``maint_data`` is the 64-bit word to store, with its check bits made at
+the top for a write and as sent for a raw write. ``maint_rsp_data``
+holds the 57 data bits in bits 56:0, and bits 63:57 are 0. A lane acts
+on a maintenance slot only when ``maint_target`` is 1 or 3, so the top
+sends target 0 to the lanes that must ignore a status access or a
+context access. The ``cfg_*`` inputs change only while no header is in
+the pipeline (section 5.7). The lane registers ``rst_n`` once more at
+its edge, so the lanes leave reset one cycle after the top's own
+registers, which is not visible at the ports.
+
+8.2 Maintenance slots at the lane
+---------------------------------
+
+A maintenance slot enters the lane in a cycle with ``maint_valid`` high
+and ``hdr_in_valid`` low, and moves through stages 1 to 6 with the
+front hold like a header. The lane acts on it as listed below, in the
+cycle in which the slot leaves stage 2.
+
+========================  ==========================================  ===================
+``maint_target``,         Action                                      Response
+``maint_op``
+========================  ==========================================  ===================
+1, read                   reads the RID macro at ``maint_index``      ``maint_rsp_valid``
+1, write or raw write     writes ``maint_data`` to the RID macro at   none
+                          ``maint_index``
+3, read                   samples the counter that ``maint_index``    ``maint_rsp_valid``,
+                          bits 1:0 select                             status 0
+3, write                  loads counter 0, 1 or 2 with data bits      none
+                          31:0 of the code word in ``maint_data``,
+                          or clears all four when ``maint_index``
+                          bits 1:0 are 3
+3, raw write              as a write, with ``maint_data`` bits 31:0   none
+                          as the value
+0 or 2, any               none                                        none
+========================  ==========================================  ===================
+
+``maint_rsp_valid`` is high for one cycle, the cycle after the slot
+leaves stage 4. ``maint_rsp_data`` and ``maint_rsp_status`` are valid
+only in that cycle. No other slot and no header raises it.
+
+A lane whose ``hdr_in_valid`` is low in a group launches no bank
+request (``bank_req_valid`` low), gets no ``bank_rsp_valid`` when the
+group is released, and holds ``hdr_out_valid`` low with every field 0
+in its port register when the group leaves.
+
+The lane counts a header at the end of a cycle in which
+``hdr_out_valid`` and ``hdr_out_ready`` are both high. Let ``t`` be the
+cycle in which a status slot leaves stage 2, the first cycle without
+``front_hold`` after it entered that stage. A read samples the
+counters with the headers counted up to cycle ``t - 1``. A load or
+clear takes effect at the end of cycle ``t + 1``, and a header counted
+in cycle ``t + 1`` is overwritten. Seen from the top's ports, ``t + 1``
+is cycle ``b`` of section 5.8. A read that leaves stage 2 in cycle
+``t + 1``, directly behind a write, sees a clear but not a load. The
+top keeps maintenance slots at least two stages apart, so it never
+sends that case.

@@ -201,7 +201,13 @@ leaves with an action, in group order and on the slot it entered, and
 nothing is dropped.
 
 A group whose largest bank load is ``m`` stays ``m`` cycles in the
-request register, and later groups are delayed by ``m - 1`` cycles.
+request register, and the groups behind it wait for it in the skid and
+the lanes. The round-robin order starts at a lane pointer that moves
+with every load of the request register. All reads of a group are made
+before the next group is loaded, so a losing lane waits at most three
+cycles while the back hold is low, and never across groups. The exact timing of each group, as seen
+at the ports, is given in the Fornacite-ACS interface specification,
+section 2.6.
 
 4.2 Front hold
 --------------
@@ -254,11 +260,14 @@ Every configuration read or write of a table rides a maintenance slot.
 ``group_ctrl`` inserts the slot as an empty group by holding
 ``in_ready`` low for one cycle, and the slot then moves with the holds
 like any group. The four RID wrappers act on it at stage 3, so a RID
-write reaches all four replicas in the same cycle. ``bank_arbiter``
-acts on it at stage 8, where it meets no lane request. A lookup and a
-configuration access therefore never meet on one macro. The order seen
-at the ports is given in the Fornacite-ACS interface specification,
-section 5.7.
+write reaches all four replicas in the same cycle. A RID read also
+reads all four replicas, and the top returns the one that the index
+selects. A status write loads one counter or clears the counters of
+one lane (Fornacite-ACS interface specification, section 5.6).
+``bank_arbiter`` acts on it at stage 8, where it meets no lane
+request. A lookup and a configuration access therefore never meet on
+one macro. The order seen at the ports is given in the Fornacite-ACS
+interface specification, section 5.7.
 
 A ``PORT_CFG`` write does not use a maintenance slot, because the port
 registers are read by every stage from 3 to 11. The top holds
