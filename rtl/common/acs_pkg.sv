@@ -157,7 +157,7 @@ package acs_pkg;
     logic                 rid_read;
     logic                 rid_write;
     logic                 status_read;
-    logic                 status_clear;
+    logic                 status_write;
     logic [7:0]           index;
     logic [WORD_BITS-1:0] data;
   } maint_command_t;
@@ -191,6 +191,23 @@ package acs_pkg;
     end
     word[0] = ^word[WORD_BITS-1:1];
     return word;
+  endfunction
+
+  // ---- SEC-DED (64,57) data bits -------------------------------------
+
+  // The data bits of a code word as stored, without correction
+  function automatic logic [DATA_BITS-1:0] secded_data(input logic [WORD_BITS-1:0] word);
+    logic [DATA_BITS-1:0] data;
+    int unsigned          next;
+    data = '0;
+    next = 0;
+    for (int unsigned pos = 3; pos < WORD_BITS; pos++) begin
+      if ((pos & (pos - 1)) != 0) begin
+        data[next] = word[pos];
+        next++;
+      end
+    end
+    return data;
   endfunction
 
 endpackage

@@ -31,6 +31,9 @@ module lane_decode
   logic [ID_BITS-1:0] lookup_id;
   maint_command_t     command;
   logic               maint_write;
+  logic               status_target;
+  logic [31:0]        code_data;
+  logic [31:0]        status_value;
   logic               stage_clk;
 
   // ---- header class --------------------------------------------------
@@ -69,16 +72,24 @@ module lane_decode
   assign fields.pasid         = fields.pasid_present ? in_slot[SLOT_PASID_LSB +: PASID_BITS] : '0;
   assign fields.execute       = fields.pasid_present && in_slot[SLOT_ER];
 
+  // ---- counter load value --------------------------------------------
+
+  // A write arrives as a code word and a raw write as sent, so a counter
+  // load takes the data bits of the one and the low bits of the other.
+  assign code_data    = 32'(secded_data(in_request.data));
+  assign status_value = (in_request.op == MOP_RAW_WRITE) ? in_request.data[31:0] : code_data;
+
   // ---- maintenance command -------------------------------------------
 
-  assign maint_write = (in_request.op == MOP_WRITE) || (in_request.op == MOP_RAW_WRITE);
+  assign maint_write   = (in_request.op == MOP_WRITE) || (in_request.op == MOP_RAW_WRITE);
+  assign status_target = in_request.target == TGT_STATUS;
 
   assign command.rid_read     = (in_request.target == TGT_RID) && (in_request.op == MOP_READ);
   assign command.rid_write    = (in_request.target == TGT_RID) && maint_write;
-  assign command.status_read  = (in_request.target == TGT_STATUS) && (in_request.op == MOP_READ);
-  assign command.status_clear = (in_request.target == TGT_STATUS) && maint_write;
+  assign command.status_read  = status_target && (in_request.op == MOP_READ);
+  assign command.status_write = status_target && maint_write;
   assign command.index        = in_request.index;
-  assign command.data         = in_request.data;
+  assign command.data         = {in_request.data[WORD_BITS-1:32], status_target ? status_value : in_request.data[31:0]};
 
   // ---- decode register -----------------------------------------------
 
