@@ -106,6 +106,8 @@ module cfg_decoder
   logic                       lane_valid;
   logic [DATA_BITS-1:0]       lane_data;
   logic [1:0]                 lane_status;
+  logic                       read_answered;
+  logic                       slot_granted;
 
   // ---- link input ------------------------------------------------------
 
@@ -191,11 +193,28 @@ module cfg_decoder
     end
   end
 
+  // A lane answers a read at its stage 5, before the request's own slot
+  // reaches the arbiter, so its data are held until the slot is granted.
   always_ff @(posedge clk) begin
     bank_data   <= decoded_data;
     bank_status <= decoded_uncorrectable ? STS_ERROR : decoded_corrected ? STS_CORRECTED : STS_DONE;
-    lane_data   <= lane_rsp_data[lane_select][DATA_BITS-1:0];
-    lane_status <= lane_rsp_status[lane_select];
+    if (lane_rsp_valid[lane_select] & (state == WAIT)) begin
+      lane_data   <= lane_rsp_data[lane_select][DATA_BITS-1:0];
+      lane_status <= lane_rsp_status[lane_select];
+    end
+  end
+
+  // A request ends only once its own slot has left the arbiter. Had it
+  // ended on the lane's answer, the next request's context select would
+  // meet that slot's grant and act on the bank there.
+  always_ff @(posedge clk) begin
+    if (!rst_n || state != WAIT) begin
+      read_answered <= 1'b0;
+      slot_granted  <= 1'b0;
+    end else begin
+      read_answered <= read_answered | (to_context ? bank_valid : lane_valid);
+      slot_granted  <= slot_granted | maint_done;
+    end
   end
 
   // ---- sequence --------------------------------------------------------
@@ -233,7 +252,8 @@ module cfg_decoder
         end
       end
       WAIT: begin
-        if (is_write ? maint_done : to_context ? bank_valid : lane_valid) begin
+        if ((slot_granted | maint_done) &
+            (is_write | read_answered | (to_context ? bank_valid : lane_valid))) begin
           state_next = RESPOND;
         end
       end
