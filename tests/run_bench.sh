@@ -6,7 +6,8 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-build=build/tb/verilator
+# BENCH_BUILD moves the build and logs out of the project's folder
+build=${BENCH_BUILD:-build/tb/verilator}
 mkdir -p "$build"
 tests/bench_files.sh > "$build/files.f"
 
