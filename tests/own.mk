@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# own.mk   Scan, BIST, four-state, layout and flat timing checks
+# own.mk   Scan, BIST, four-state, assertion, layout and timing checks
 # ------------------------------------------------------------------
 
 FLOW_HOME ?= /opt/orfs/flow
@@ -12,7 +12,7 @@ OWN_DIR := build/own
 
 .PHONY: own-checks own-selftest scan-shift scan-shift-lane fourstate fourstate-netlist bist \
         layout-figures flat-timing scan-shift-bad fourstate-bad bist-bad layout-figures-bad \
-        flat-timing-bad flat-skew-bad
+        flat-timing-bad flat-skew-bad lane-assertions-bad
 
 OWN_CHECKS := scan-shift fourstate fourstate-netlist bist layout-figures flat-timing
 
@@ -24,7 +24,8 @@ own-checks:
 	done; exit $$status
 
 # Every check must fail on its bad input.
-own-selftest: scan-shift-bad fourstate-bad bist-bad layout-figures-bad flat-timing-bad flat-skew-bad
+own-selftest: scan-shift-bad fourstate-bad bist-bad layout-figures-bad flat-timing-bad flat-skew-bad \
+              lane-assertions-bad
 
 # ================================================================
 # Data under check
@@ -161,6 +162,44 @@ fourstate-bad: $(CELL_MODEL_DIR)/models.f
 	  status=$$?; grep -h 'FAIL' $(ACCESS_DIR)/xcheck_bad.log; \
 	  if [ $$status -eq 0 ]; then echo "fourstate-bad: unknown outputs passed"; exit 1; fi; \
 	  echo "fourstate-bad: unknown outputs were detected"
+
+# ================================================================
+# Lane assertions
+# ================================================================
+
+ASSERT_DIR     := $(OWN_DIR)/assertions
+ASSERT_CASES   := tests/cases/lane_assertion_cases.txt
+BENCH_SOURCES  := rtl tb model design.json signoff/acs_top.toml \
+                  tests/bench_files.sh tests/bench_runs.sh tests/run_bench.sh
+
+# Each case patches its own copy of the sources and builds the bench
+# there. The run must fail, and the named assertion must be the one and
+# only assertion that fired.
+lane-assertions-bad:
+	@rm -rf $(ASSERT_DIR) && mkdir -p $(ASSERT_DIR)
+	@labels=$$(awk '!/^#/ && NF == 3 { print $$3 }' $(ASSERT_CASES)); \
+	status=0; \
+	while read -r patch run assertion; do \
+	  case "$$patch" in ''|'#'*) continue ;; esac; \
+	  copy=$(ASSERT_DIR)/$${patch%.patch}; \
+	  mkdir -p $$copy && cp -r --parents $(BENCH_SOURCES) $$copy; \
+	  if ! patch -s -p1 -d $$copy < tests/cases/$$patch > $$copy/patch.log 2>&1; then \
+	    echo "lane-assertions-bad: $$patch does not apply, so the case cannot run"; status=1; continue; \
+	  fi; \
+	  if (cd $$copy && bash tests/run_bench.sh +test=$$run < /dev/null > bench.log 2>&1); then \
+	    echo "lane-assertions-bad: $$patch passed run $$run"; status=1; continue; \
+	  fi; \
+	  log=$$copy/build/tb/verilator/test=$$run.log; \
+	  fired=$$(for label in $$labels; do grep -q "[.]$$label: " $$log 2>/dev/null && echo $$label; done); \
+	  if [ "$$fired" != "$$assertion" ]; then \
+	    echo "lane-assertions-bad: $$patch in run $$run fired '$$(echo $$fired)' instead of $$assertion"; \
+	    grep -h -m 2 'BENCH\|%Error' $$copy/bench.log $$log 2>/dev/null; \
+	    status=1; continue; \
+	  fi; \
+	  echo "lane-assertions-bad: $$patch in run $$run: $$(grep -m 1 "[.]$$assertion: " $$log)"; \
+	done < $(ASSERT_CASES); \
+	if [ $$status -eq 0 ]; then echo "lane-assertions-bad: every patch was stopped by its own assertion"; fi; \
+	exit $$status
 
 # ================================================================
 # Memory BIST through the TAP

@@ -79,4 +79,46 @@ module lane_ingress
     out_request <= skid_full ? skid_request : in_request;
   end
 
+  // ---- skid checks ---------------------------------------------------
+
+  // reset_run and checks_on serve the assertions alone. The checks are
+  // armed by a reset held for its minimum of 8 cycles and disarmed by
+  // scan shift, which fills the top's registers with test data. Random or
+  // shifted values in the top's reset synchronizer and pipeline can assert
+  // the lane's reset for up to 7 cycles (two synchronizer stages, four
+  // pipeline stages and reset_chain) without resetting the top. The flags
+  // are two-state with an initial value, so that a random or all-ones
+  // start of a simulation cannot arm the checks.
+  localparam int RESET_CYCLES = 8;
+
+  bit [3:0] reset_run = '0;
+  bit       checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset && !scan_en) begin
+      if (reset_run != 4'(RESET_CYCLES)) begin
+        reset_run <= reset_run + 1'b1;
+      end
+    end else begin
+      reset_run <= '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (scan_en) begin
+      checks_on <= 1'b0;
+    end else if (reset && (reset_run == 4'(RESET_CYCLES - 1))) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_on && !reset && !scan_en) begin
+      skid_overrun: assert (!(front_hold && skid_full && (in_valid || in_maint)))
+        else $error("ingress input while front_hold holds a full skid");
+      slot_clash: assert (!(in_valid && in_maint))
+        else $error("header and maintenance slot in the same cycle");
+    end
+  end
+
 endmodule

@@ -86,7 +86,6 @@ module lane_payload
     assign entry_fields[entry] = fields;
   end
 
-
   // ---- response register ---------------------------------------------
 
   acs_clock_gate u_stage9_gate (
@@ -139,6 +138,61 @@ module lane_payload
     out_fields        <= stage9_fields;
     out_entry         <= bank_data;
     out_uncorrectable <= bank_uncorrectable;
+  end
+
+  // ---- queue checks --------------------------------------------------
+
+  // count, reset_run and checks_on serve the assertions alone. The checks
+  // are armed by a reset held for its minimum of 8 cycles and disarmed by
+  // scan shift, which fills the top's registers with test data. Random or
+  // shifted values in the top's reset synchronizer and pipeline can assert
+  // the lane's reset for up to 7 cycles (two synchronizer stages, four
+  // pipeline stages and reset_chain) without resetting the top. The flags
+  // are two-state with an initial value, so that a random or all-ones
+  // start of a simulation cannot arm the checks.
+  localparam int RESET_CYCLES = 8;
+
+  logic [POINTER_BITS:0] count;
+  bit [3:0]              reset_run = '0;
+  bit                    checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset && !scan_en) begin
+      if (reset_run != 4'(RESET_CYCLES)) begin
+        reset_run <= reset_run + 1'b1;
+      end
+    end else begin
+      reset_run <= '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (scan_en) begin
+      checks_on <= 1'b0;
+    end else if (reset && (reset_run == 4'(RESET_CYCLES - 1))) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      count <= '0;
+    end else if (push && !pop) begin
+      count <= count + 1'b1;
+    end else if (pop && !push) begin
+      count <= count - 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_on && !reset && !scan_en) begin
+      push_full: assert (!(push && !pop && (count == (POINTER_BITS+1)'(DEPTH))))
+        else $error("push onto a full payload queue");
+      pop_empty: assert (!(pop && (count == '0)))
+        else $error("pop from an empty payload queue");
+      pop_held: assert (!(pop && back_hold))
+        else $error("pop from the payload queue under back_hold");
+    end
   end
 
 endmodule
