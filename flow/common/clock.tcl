@@ -111,17 +111,18 @@ if {[llength $late_groups]} {
         -buffer_name late_gate_clock$group -net_name late_gate_clock$group
       set buffer [[net_driver [[$first findITerm $::env(GATE_CLOCK_PIN)] getNet]] getInst]
       set probes [lmap gate $chunk {gate_probe $gate}]
-      lassign [hang_clock_buffer $buffer $leaf $root $probes $target $::env(LATE_GATE_TOLERANCE)] source arrival
+      set leaves [nearest_leaf_nets [$first findITerm $::env(GATE_CLOCK_PIN)] $root $::env(HANG_LEAVES)]
+      lassign [hang_clock_buffer $buffer $leaves $root $probes $target $::env(LATE_GATE_TOLERANCE)] source arrival
 
       # Levels of the tree lie 40 to 50 ps apart. Small clock buffers
       # ahead of the driver give a finer step where the group is early.
       set step 0
       while {$arrival < $target - $::env(LATE_GATE_TOLERANCE) && $step < $::env(LATE_GATE_BUFFERS)} {
         set driver [[net_driver [[$first findITerm $::env(GATE_CLOCK_PIN)] getNet]] getInst]
-        insert_buffer -buffer_cell $::env(CLOCK_BUFFER) -load_pins [list [$driver getName]/A] \
-          -buffer_name late_gate_delay${group}_$step -net_name late_gate_delay${group}_$step
-        estimate_parasitics -placement
-        set arrival [mean_pin_arrival $probes slow]
+        lassign [add_clock_delay $driver late_gate_delay${group}_$step {mean_pin_arrival $probes slow} $target] added arrival
+        if {!$added} {
+          break
+        }
         incr step
       }
       puts [format "late gate: %s and %d copies on %s, registers at %.1f ps for a target of %.1f ps, %d delay buffers" \
@@ -129,47 +130,6 @@ if {[llength $late_groups]} {
       incr group
     }
   }
-}
-
-# ---- lockup latch gates ------------------------------------------------
-
-# A lockup latch's gate copy stands beside the latch, and hangs on the
-# net of the tree near it that brings the latch nearest the registers'
-# mean arrival. On its nearest leaf the gate's own delay put the top's
-# segment-end latches up to 45 ps after the latest register (layout T6).
-if {[llength $latch_gates]} {
-  set ::clock_tree_built 1
-  set_propagated_clock [all_clocks]
-  estimate_parasitics -placement
-  set register_mean [mean_clock_arrival $::env(CLOCK_PORT) slow]
-}
-foreach gate $latch_gates {
-  set clock_pin [$gate findITerm $::env(GATE_CLOCK_PIN)]
-  set leaf [nearest_leaf_net $clock_pin $root]
-  set probe [gate_probe $gate]
-  set best ""
-  set best_error 0
-  set net $leaf
-  for {set level 0} {$level < $::env(LATCH_GATE_LEVELS) && $net ne $root} {incr level} {
-    $clock_pin disconnect
-    $clock_pin connect $net
-    estimate_parasitics -placement
-    set error [expr {abs([pin_arrival $probe slow] - $register_mean)}]
-    if {$best eq "" || $error < $best_error} {
-      set best $net
-      set best_error $error
-    }
-    set above [tree_net_above $net $root 1]
-    if {$above eq $net} {
-      break
-    }
-    set net $above
-  }
-  $clock_pin disconnect
-  $clock_pin connect $best
-  estimate_parasitics -placement
-  puts [format "latch gate: %s on %s, latch at %.1f ps against the mean %.1f ps" \
-    [$gate getName] [$best getName] [pin_arrival $probe slow] $register_mean]
 }
 
 # ---- hardened blocks ahead of the registers ------------------------
@@ -186,10 +146,11 @@ if {[llength $block_clocks]} {
   set register_mean [mean_clock_arrival $::env(CLOCK_PORT) slow]
   foreach {iterm old_net} $block_clocks {
     set inst    [$iterm getInst]
-    set latency [block_clock_latency $::env(BLOCK_SLOW_LIB)]
+    set latency [block_clock_latency $::env(BLOCK_SLOW_LIB) 0]
     set target  [expr {$register_mean - $latency - $::env(BLOCK_DRIVER_DELAY)}]
     unset_clock_latency [iterm_pin $iterm]
     set source  [tree_net_at [nearest_leaf_net $iterm $root] $root $target slow]
+    hang_count $source
     $iterm connect $source
     set driver  [net_driver $source]
     if {$driver eq "NULL"} {
@@ -201,7 +162,9 @@ if {[llength $block_clocks]} {
       -buffer_name [$inst getName]_clock -net_name [$inst getName]_clock \
       -location [list [microns [$box xMin]] [microns [$box yMin]]]
     clock_tree_synthesis -clk_nets [list [[$iterm getNet] getName]] -apply_ndr none
-    set arrival [pin_arrival [iterm_pin $iterm] slow]
+    set pin     [iterm_pin $iterm]
+    set arrival [pin_arrival $pin slow]
+    set latency [block_clock_latency $::env(BLOCK_SLOW_LIB) [get_property $pin slew_max]]
     puts [format "block clock: %s on %s, pin at %.1f ps for a target of %.1f ps (registers %.1f, block %.1f)" \
       [$inst getName] [$source getName] $arrival [expr {$target + $::env(BLOCK_DRIVER_DELAY)}] $register_mean $latency]
     lappend block_arrivals [expr {$arrival + $latency}]
@@ -217,14 +180,15 @@ if {[llength $block_clocks]} {
   set balanced {}
   foreach {iterm old_net} $block_clocks arrival $block_arrivals {
     set inst [$iterm getInst]
-    set latency [expr {$arrival - [pin_arrival [iterm_pin $iterm] slow]}]
+    set pin  [iterm_pin $iterm]
     set step 0
     while {$arrival < $latest - $::env(BLOCK_BALANCE_TOLERANCE) && $step < $::env(BLOCK_BALANCE_STEPS)} {
       set first [[net_driver [$iterm getNet]] getInst]
-      insert_buffer -buffer_cell $::env(CLOCK_BUFFER) -load_pins [list [$first getName]/A] \
-        -buffer_name [$inst getName]_clock_delay$step -net_name [$inst getName]_clock_delay$step
-      estimate_parasitics -placement
-      set arrival [expr {[pin_arrival [iterm_pin $iterm] slow] + $latency}]
+      lassign [add_clock_delay $first [$inst getName]_clock_delay$step \
+        {expr {[pin_arrival $pin slow] + [block_clock_latency $::env(BLOCK_SLOW_LIB) [get_property $pin slew_max]]}} $latest] added arrival
+      if {!$added} {
+        break
+      }
       incr step
     }
     puts [format "block balance: %s registers at %.1f ps against the latest %.1f ps, %d delay buffers" \
@@ -232,16 +196,69 @@ if {[llength $block_clocks]} {
     lappend balanced $arrival
   }
   set block_arrivals $balanced
+}
 
+# ---- SRAM clock pins on the register tree ---------------------------
+
+# Each SRAM clock pin gets a buffer of its own, hung on the tree net
+# that brings the pin nearest its target, MACRO_CLOCK_EARLY ahead of
+# the registers' mean: early enough to ease the SRAM's 50 ps input
+# hold, and inside the 100 ps of skew across the hierarchy. It is done
+# before the register tree's delay, so that the delay is judged with
+# the buffers' load in place: done after it, the load moved the
+# registers' mean by 15 ps (layout T6). The buffer stands beside the
+# pin, which keeps the pin's slew low, and no net of the tree carries
+# the macro's pin: at
+# the top, a leaf that carried three banks' pins clocked them about
+# 90 ps after the mean and its own registers up to 137 ps after it
+# (layout T5). Where the pin still lands early, small clock buffers
+# ahead of it add delay.
+if {[llength $sram_clocks]} {
+  set ::clock_tree_built 1
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set register_mean [mean_clock_arrival $::env(CLOCK_PORT) slow]
+  set target [expr {$register_mean - $::env(MACRO_CLOCK_EARLY)}]
+  set index 0
+  foreach {iterm old_net} $sram_clocks {
+    set inst [$iterm getInst]
+    set leaf [nearest_leaf_net $iterm $root]
+    $iterm connect $leaf
+    insert_buffer -buffer_cell $::env(CTS_ROOT_BUFFER) -load_pins [list [$inst getName]/$::env(MACRO_CLOCK_PIN)] \
+      -buffer_name sram_clock$index -net_name sram_clock$index
+    set buffer [[net_driver [$iterm getNet]] getInst]
+    set box [$iterm getBBox]
+    lassign [hang_clock_buffer $buffer [nearest_leaf_nets $iterm $root $::env(HANG_LEAVES)] $root [list [iterm_pin $iterm]] $target \
+      $::env(MACRO_CLOCK_TOLERANCE) [list [$box xMin] [$box yMin]]] source arrival
+    set step 0
+    while {$arrival < $target - $::env(MACRO_CLOCK_TOLERANCE) && $step < $::env(MACRO_CLOCK_STEPS)} {
+      set first [[net_driver [$iterm getNet]] getInst]
+      lassign [add_clock_delay $first sram_clock_delay${index}_$step {pin_arrival [iterm_pin $iterm] slow} $target] added arrival
+      if {!$added} {
+        break
+      }
+      incr step
+    }
+    puts [format "sram clock: %s on %s, pin at %.1f ps for a target of %.1f ps (registers %.1f), %d delay buffers" \
+      [$inst getName] [$source getName] $arrival $target $register_mean $step]
+    incr index
+  }
+}
+
+# ---- register tree against the blocks -----------------------------
+
+if {[llength $block_clocks]} {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
   # Where even the root is too late for a block, the register tree is
   # delayed instead, one buffer at a time ahead of its first level,
-  # until its registers meet the blocks' mean plus TREE_DELAY_OFFSET
-  # within TREE_DELAY_TOLERANCE, about half a buffer's delay.
+  # until its registers meet the blocks' mean within
+  # TREE_DELAY_TOLERANCE, about half a buffer's delay.
   set block_mean [expr {[tcl::mathop::+ {*}$block_arrivals] / [llength $block_arrivals]}]
   set block_buffers [lmap {iterm old_net} $block_clocks {string cat [[$iterm getInst] getName] _clock}]
   for {set step 0} {$step < $::env(TREE_DELAY_STEPS)} {incr step} {
     set register_mean [mean_clock_arrival $::env(CLOCK_PORT) slow]
-    if {$register_mean >= $block_mean + $::env(TREE_DELAY_OFFSET) - $::env(TREE_DELAY_TOLERANCE)} {
+    if {$register_mean >= $block_mean - $::env(TREE_DELAY_TOLERANCE)} {
       break
     }
     set tree_pins {}
@@ -265,49 +282,132 @@ if {[llength $block_clocks]} {
     [mean_clock_arrival $::env(CLOCK_PORT) slow] $block_mean $step]
 }
 
-# ---- SRAM clock pins on the register tree ---------------------------
+# ---- blocks against the register tree --------------------------------
 
-# Each SRAM clock pin gets a buffer of its own, hung on the tree net
-# that brings the pin nearest its target, MACRO_CLOCK_EARLY ahead of
-# the registers' mean: early enough to ease the SRAM's 50 ps input
-# hold, and inside the 100 ps of skew across the hierarchy. It is done
-# once the register tree has its final delay, so that the target is
-# the final mean. The buffer stands beside the pin, which keeps the
-# pin's slew low, and no net of the tree carries the macro's pin: at
-# the top, a leaf that carried three banks' pins clocked them about
-# 90 ps after the mean and its own registers up to 137 ps after it
-# (layout T5). Where the pin still lands early, small clock buffers
-# ahead of it add delay.
+# The register tree's delay comes in steps of half a buffer, and the
+# SRAM buffers load the nets that feed the blocks. The buffer that
+# drives each block's pin is then sized to bring the block nearest the
+# later of the registers' mean and the latest block. A delay buffer
+# here moved a lane by 15 ps, three times the tolerance, and left
+# one lane 12 ps early (layout tries on the new netlist).
+if {[llength $block_clocks]} {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set register_mean [mean_clock_arrival $::env(CLOCK_PORT) slow]
+  set arrivals {}
+  foreach {iterm old_net} $block_clocks {
+    set pin [iterm_pin $iterm]
+    lappend arrivals [expr {[pin_arrival $pin slow] + [block_clock_latency $::env(BLOCK_SLOW_LIB) [get_property $pin slew_max]]}]
+  }
+  set target [tcl::mathfunc::max $register_mean {*}$arrivals]
+  foreach {iterm old_net} $block_clocks {
+    set pin    [iterm_pin $iterm]
+    set driver [[net_driver [$iterm getNet]] getInst]
+    set best   ""
+    foreach cell $::env(BLOCK_DRIVER_CELLS) {
+      $driver swapMaster [[ord::get_db] findMaster $cell]
+      estimate_parasitics -placement
+      set arrival [expr {[pin_arrival $pin slow] + [block_clock_latency $::env(BLOCK_SLOW_LIB) [get_property $pin slew_max]]}]
+      if {$best eq "" || abs($arrival - $target) < abs([lindex $best 1] - $target)} {
+        set best [list $cell $arrival]
+      }
+    }
+    $driver swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+    estimate_parasitics -placement
+    puts [format "block trim: %s registers at %.1f ps against %.1f ps, driver %s" \
+      [[$iterm getInst] getName] [lindex $best 1] $target [lindex $best 0]]
+  }
+}
+
+# ---- SRAM clock pins again --------------------------------------------
+
+# The blocks and the register tree's delay came after the SRAM pins were
+# hung, and loaded the nets above them. A pin that now lands later than
+# its target by more than the tolerance is hung again, unless delay
+# buffers already stand ahead of it.
 if {[llength $sram_clocks]} {
-  set ::clock_tree_built 1
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
   set register_mean [mean_clock_arrival $::env(CLOCK_PORT) slow]
   set target [expr {$register_mean - $::env(MACRO_CLOCK_EARLY)}]
   set index 0
   foreach {iterm old_net} $sram_clocks {
-    set inst [$iterm getInst]
-    set leaf [nearest_leaf_net $iterm $root]
-    $iterm connect $leaf
-    insert_buffer -buffer_cell $::env(CTS_ROOT_BUFFER) -load_pins [list [$inst getName]/$::env(MACRO_CLOCK_PIN)] \
-      -buffer_name sram_clock$index -net_name sram_clock$index
-    set buffer [[net_driver [$iterm getNet]] getInst]
+    set pin     [iterm_pin $iterm]
+    set arrival [pin_arrival $pin slow]
+    set buffer  [[net_driver [$iterm getNet]] getInst]
+    set feed    [net_driver [[$buffer findITerm A] getNet]]
+    incr index
+    if {$arrival <= $target + $::env(MACRO_CLOCK_TOLERANCE) ||
+        ($feed ne "NULL" && [string match sram_clock_delay* [[$feed getInst] getName]])} {
+      continue
+    }
     set box [$iterm getBBox]
-    lassign [hang_clock_buffer $buffer $leaf $root [list [iterm_pin $iterm]] $target \
-      $::env(MACRO_CLOCK_TOLERANCE) [list [$box xMin] [$box yMin]]] source arrival
+    lassign [hang_clock_buffer $buffer [nearest_leaf_nets $iterm $root $::env(HANG_LEAVES)] $root [list $pin] $target \
+      $::env(MACRO_CLOCK_TOLERANCE) [list [$box xMin] [$box yMin]]] source now
     set step 0
-    while {$arrival < $target - $::env(MACRO_CLOCK_TOLERANCE) && $step < $::env(MACRO_CLOCK_STEPS)} {
-      set first [[net_driver [$iterm getNet]] getInst]
-      insert_buffer -buffer_cell $::env(CLOCK_BUFFER) -load_pins [list [$first getName]/A] \
-        -buffer_name sram_clock_delay${index}_$step -net_name sram_clock_delay${index}_$step
-      estimate_parasitics -placement
-      set arrival [pin_arrival [iterm_pin $iterm] slow]
+    while {$now < $target - $::env(MACRO_CLOCK_TOLERANCE) && $step < $::env(MACRO_CLOCK_STEPS)} {
+      lassign [add_clock_delay [[net_driver [$iterm getNet]] getInst] sram_clock_again${index}_$step \
+        {pin_arrival $pin slow} $target] added now
+      if {!$added} {
+        break
+      }
       incr step
     }
-    puts [format "sram clock: %s on %s, pin at %.1f ps for a target of %.1f ps (registers %.1f), %d delay buffers" \
-      [$inst getName] [$source getName] $arrival $target $register_mean $step]
-    incr index
+    puts [format "sram clock again: %s on %s, pin at %.1f ps, was %.1f ps, for a target of %.1f ps, %d delay buffers" \
+      [[$iterm getInst] getName] [$source getName] $now $arrival $target $step]
   }
+}
+
+# ---- lockup latch gates ------------------------------------------------
+
+# A lockup latch's gate copy stands beside the latch, and hangs on the
+# net of the tree near it that brings the latch nearest the registers'
+# mean arrival. On its nearest leaf the gate's own delay put the top's
+# segment-end latches up to 45 ps after the latest register (layout T6).
+# It comes after the register tree's delay and the other loads, which
+# moved latches hung before them by up to 26 ps.
+if {[llength $latch_gates]} {
+  set ::clock_tree_built 1
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set register_mean [mean_clock_arrival $::env(CLOCK_PORT) slow]
+}
+foreach gate $latch_gates {
+  set clock_pin [$gate findITerm $::env(GATE_CLOCK_PIN)]
+  set leaf [nearest_leaf_net $clock_pin $root]
+  set probe [gate_probe $gate]
+  set best ""
+  set best_error 0
+  set net $leaf
+  for {set level 0} {$level < $::env(LATCH_GATE_LEVELS) && $net ne $root} {incr level} {
+    if {![hang_room $net] && $net ne $leaf} {
+      set above [tree_net_above $net $root 1]
+      if {$above eq $net} {
+        break
+      }
+      set net $above
+      continue
+    }
+    $clock_pin disconnect
+    $clock_pin connect $net
+    estimate_parasitics -placement
+    set error [expr {abs([pin_arrival $probe slow] - $register_mean)}]
+    if {$best eq "" || $error < $best_error} {
+      set best $net
+      set best_error $error
+    }
+    set above [tree_net_above $net $root 1]
+    if {$above eq $net} {
+      break
+    }
+    set net $above
+  }
+  $clock_pin disconnect
+  $clock_pin connect $best
+  hang_count $best
+  estimate_parasitics -placement
+  puts [format "latch gate: %s on %s, latch at %.1f ps against the mean %.1f ps" \
+    [$gate getName] [$best getName] [pin_arrival $probe slow] $register_mean]
 }
 
 # ---- late leaves ----------------------------------------------------
@@ -360,12 +460,28 @@ if {$::env(LATE_LEAF_LIMIT) ne ""} {
     }
     $input disconnect
     $input connect $source
+    hang_count $source
     estimate_parasitics -placement
     puts [format "late leaf: %s from %s to %s, registers %.1f ps after the mean, now %.1f ps" \
       $name [$parent getName] [$source getName] $late [expr {[pin_arrival $pin slow] - $register_mean}]]
     incr moved
   }
   puts "late leaves: $moved fed from higher up"
+}
+
+# ---- arrivals on the built tree -----------------------------------------
+
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+puts [format "clock arrivals: registers %.1f ps" [mean_clock_arrival $::env(CLOCK_PORT) slow]]
+foreach {iterm old_net} $sram_clocks {
+  puts [format "clock arrivals: %s %.1f ps" [[$iterm getInst] getName] [pin_arrival [iterm_pin $iterm] slow]]
+}
+foreach {iterm old_net} $block_clocks {
+  set pin [iterm_pin $iterm]
+  puts [format "clock arrivals: %s registers %.1f ps" [[$iterm getInst] getName] \
+    [expr {[pin_arrival $pin slow] + [block_clock_latency $::env(BLOCK_SLOW_LIB) [get_property $pin slew_max]]}]]
 }
 
 # ---- constraints on the built tree ------------------------------------

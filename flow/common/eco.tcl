@@ -11,9 +11,78 @@ set_dont_use $::env(DONT_USE)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
+# Extraction alone annotates no timing, so its wires are written and
+# read back for each corner.
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 extract_parasitics -ext_model_file $rules
+write_spef $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_route.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_route.spef
+}
+
+# Port budgets count from the register nearest the mean clock arrival,
+# which the constraints pick when they are read. Read before the wires,
+# they picked one 6 ps later at FF than sign-off's, and hold repair fell
+# short by as much at the configuration inputs (layout tries).
+read_constraints
+set_propagated_clock [all_clocks]
 report_stage route ""
+
+# ---- blocks against the register tree, on extracted wires ----------------
+
+# The long wires that feed the lanes' clock pins came out 5 to 12 ps
+# faster extracted than estimated at the clock tree, while the top's own
+# tree moved by 1 ps (layout tries on the new netlist). The buffers that
+# feed each lane are set to the flavours, of those in
+# BLOCK_TRIM_FLAVOURS, that bring its registers nearest the top's
+# registers. A flavour has the footprint and pins of the cell it
+# replaces, so no wire changes.
+if {$::env(BLOCK_NAMES) ne "" && $::env(BLOCK_TRIM_FLAVOURS) ne ""} {
+  set register_mean [mean_clock_arrival $::env(CLOCK_PORT) slow]
+  set root [[[ord::get_db_block] findBTerm $::env(CLOCK_PORT)] getNet]
+  foreach name $::env(BLOCK_NAMES) {
+    foreach inst [macro_instances $name] {
+      set iterm [$inst findITerm $::env(BLOCK_CLOCK_PIN)]
+      set pin   [iterm_pin $iterm]
+      set chain {}
+      set net   [$iterm getNet]
+      while {[llength $chain] < 3 && $net ne $root} {
+        set driver [net_driver $net]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+          break
+        }
+        lappend chain [$driver getInst]
+        set net [[[$driver getInst] findITerm A] getNet]
+      }
+      set choices {{}}
+      foreach buffer $chain {
+        set next {}
+        foreach choice $choices {
+          foreach flavour $::env(BLOCK_TRIM_FLAVOURS) {
+            lappend next [concat $choice [list $flavour]]
+          }
+        }
+        set choices $next
+      }
+      set originals [lmap buffer $chain {[$buffer getMaster] getName}]
+      set best ""
+      foreach choice $choices {
+        foreach buffer $chain original $originals flavour $choice {
+          $buffer swapMaster [[ord::get_db] findMaster [regsub {_[A-Z]+$} $original _$flavour]]
+        }
+        set arrival [expr {[pin_arrival $pin slow] + [block_clock_latency $::env(BLOCK_SLOW_LIB) [get_property $pin slew_max]]}]
+        if {$best eq "" || abs($arrival - $register_mean) < abs([lindex $best 1] - $register_mean)} {
+          set best [list $choice $arrival]
+        }
+      }
+      foreach buffer $chain original $originals flavour [lindex $best 0] {
+        $buffer swapMaster [[ord::get_db] findMaster [regsub {_[A-Z]+$} $original _$flavour]]
+      }
+      puts [format "block trim: %s registers at %.1f ps against %.1f ps, flavours %s" \
+        [$inst getName] [lindex $best 1] $register_mean [lindex $best 0]]
+    }
+  }
+}
 
 # ---- repair ---------------------------------------------------------
 

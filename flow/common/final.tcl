@@ -31,6 +31,8 @@ foreach corner $::env(SPEF_CORNERS) {
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $final_dir/${name}_$corner.spef
 }
+read_constraints
+set_propagated_clock [all_clocks]
 
 # ---- reports --------------------------------------------------------
 

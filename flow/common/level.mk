@@ -48,7 +48,7 @@ endef
 
 LEVEL_SETTINGS := flow/common/platform.mk flow/$(LEVEL)/config.mk
 PNR_INPUTS      = $(LEVEL_SETTINGS) flow/common/util.tcl $(PNR_COMMANDS) $(SDC_FILE) $(EXTRA_LEFS) $(EXTRA_LIBS) \
-                  $(EXTRA_TYPICAL_LIBS) $(EXTRA_FAST_LIBS) $(EXTRA_RC_TCL)
+                  $(EXTRA_TYPICAL_LIBS) $(EXTRA_FAST_LIBS) $(EXTRA_LATENCIES) $(EXTRA_RC_TCL)
 
 $(eval $(call content_hash,synth,$(SYNTH_SOURCES) $(SDC_FILE) tools/synth.tcl $(LEVEL_SETTINGS)))
 $(eval $(call content_hash,floorplan,$(NETLIST) $(PNR_INPUTS) flow/common/floorplan.tcl $(wildcard flow/$(LEVEL)/sizes.tcl flow/$(LEVEL)/macros.tcl flow/$(LEVEL)/pins.tcl flow/$(LEVEL)/pdn.tcl)))
@@ -138,6 +138,10 @@ VIEW_DIR       := $(BUILD_DIR)/views
 VIEW_CORNERS   := slow typical fast
 
 views: $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN_NAME)_$(corner).lib)
+
+# Each corner's session writes its Liberty and the registers' mean
+# clock latency beside it.
+$(VIEW_DIR)/$(DESIGN_NAME)_%.latency: $(VIEW_DIR)/$(DESIGN_NAME)_%.lib ;
 
 $(VIEW_DIR)/$(DESIGN_NAME)_%.lib: $(FINAL_PREFIX).def flow/common/write_views.tcl | $(LOG_DIR)
 	mkdir -p $(VIEW_DIR)

@@ -19,6 +19,11 @@ global_route -congestion_iterations 100 \
   -congestion_report_file $::env(REPORTS_DIR)/grt.congestion.rpt
 
 estimate_parasitics -global_routing
+
+# The port budgets' reference register is picked again on the routes.
+read_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
 repair_design
 repair_setup_global $::env(SETUP_MARGIN)
 repair_hold $::env(HOLD_MARGIN)

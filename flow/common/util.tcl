@@ -98,7 +98,7 @@ proc read_constraints {} {
   # its internal latency, as the tree will clock it. Otherwise the
   # block's arcs read that latency late and repairs chase it.
   if {$::env(BLOCK_NAMES) ne ""} {
-    set latency [block_clock_latency $::env(BLOCK_SLOW_LIB)]
+    set latency [block_clock_latency $::env(BLOCK_SLOW_LIB) 0]
     foreach name $::env(BLOCK_NAMES) {
       foreach inst [macro_instances $name] {
         set pin [get_pins [$inst getName]/$::env(BLOCK_CLOCK_PIN)]
@@ -426,13 +426,13 @@ proc ungated_leaf {net root} {
   return 0
 }
 
-# The ungated leaf net of the register tree whose driver stands nearest
-# to the given pin. Leaves into SRAMs and hardened blocks do not count.
-proc nearest_leaf_net {iterm root} {
+# The ungated leaf nets of the register tree whose drivers stand nearest
+# to the given pin, nearest first, COUNT of them. Leaves into SRAMs and
+# hardened blocks do not count.
+proc nearest_leaf_nets {iterm root count} {
   lassign [inst_center [$iterm getInst]] x y
   set seen [dict create]
-  set best "NULL"
-  set best_distance 0
+  set found {}
   foreach pin [all_registers -clock_pins -edge_triggered] {
     set sink [sta::sta_to_db_pin $pin]
     if {[[[$sink getInst] getMaster] isBlock]} {
@@ -448,16 +448,16 @@ proc nearest_leaf_net {iterm root} {
       continue
     }
     lassign [inst_center [$driver getInst]] driver_x driver_y
-    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-    if {$best eq "NULL" || $distance < $best_distance} {
-      set best $net
-      set best_distance $distance
-    }
+    lappend found [list [expr {abs($driver_x - $x) + abs($driver_y - $y)}] $net]
   }
-  if {$best eq "NULL"} {
+  if {![llength $found]} {
     fail "no ungated leaf of the clock tree for [[$iterm getInst] getName]"
   }
-  return $best
+  return [lmap entry [lrange [lsort -integer -index 0 $found] 0 [expr {$count - 1}]] {lindex $entry 1}]
+}
+
+proc nearest_leaf_net {iterm root} {
+  return [lindex [nearest_leaf_nets $iterm $root 1] 0]
 }
 
 # The tree net that feeds the given net through the given number of
@@ -482,13 +482,15 @@ proc tree_net_above {net root levels} {
   return $net
 }
 
-# Late arrival of the clock at a pin, in ps, at one corner.
+# Arrival of the clock at a pin, in ps, at one corner, midway between
+# early and late as the registers' mean arrival is taken. The late
+# arrival alone, set against that mean, hung every branch 8 ps early.
 proc pin_arrival {pin corner} {
   with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
   if {![regexp {\(clk \^\) r\s+([-0-9.]+):([-0-9.]+)} $text -> early late]} {
     fail "no clock arrival at [get_full_name $pin]"
   }
-  return $late
+  return [expr {($early + $late) / 2.0}]
 }
 
 proc iterm_pin {iterm} {
@@ -533,17 +535,96 @@ proc branch_delay {gate corner} {
   fail "no register below [$gate getName]"
 }
 
-# Mean of the earliest and latest internal clock latency that a block's
-# timing view gives at its clock pin, at the smallest input slew.
-proc block_clock_latency {liberty} {
+# A block's clock latency at its clock pin for a given input slew: the
+# mean arrival at its registers, midway between early and late, that
+# its views stage measured from an ideal input, moved along the slope
+# of the latest clock tree path of its timing view. The midpoint of the
+# earliest and latest path (its SRAM, clocked early on purpose, and its
+# latest register) put the lane 10 ps early (layouts L6 and T6).
+proc block_clock_latency {liberty slew} {
   set file [open $liberty]
   set text [read $file]
   close $file
-  set pattern {timing_type : %s_clock_tree_path;\s*cell_rise\([^)]*\) \{\s*values\("([-0-9.]+)}
-  if {![regexp [format $pattern min] $text -> early] || ![regexp [format $pattern max] $text -> late]} {
+  if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\(([^)]*)\) \{\s*values\("([^"]+)"} $text -> template values]} {
     fail "no clock tree latency in $liberty"
   }
-  return [expr {($early + $late) / 2.0}]
+  set start [string first "lu_table_template($template)" $text]
+  if {$start < 0 || ![regexp -start $start {index_1\("([^"]+)"} $text -> index]} {
+    fail "no slew index for $template in $liberty"
+  }
+  set values [split $values ,]
+  set index  [split $index ,]
+  set delay  [lindex $values end]
+  for {set point 1} {$point < [llength $index]} {incr point} {
+    set low  [lindex $index [expr {$point - 1}]]
+    set high [lindex $index $point]
+    if {$slew <= $high} {
+      set share [expr {max(0.0, double($slew - $low) / ($high - $low))}]
+      set delay [expr {[lindex $values [expr {$point - 1}]] + $share * ([lindex $values $point] - [lindex $values [expr {$point - 1}]])}]
+      break
+    }
+  }
+  set measured [file rootname $liberty].latency
+  if {![file exists $measured]} {
+    fail "no measured clock latency $measured beside $liberty"
+  }
+  set file [open $measured]
+  set mean [string trim [read $file]]
+  close $file
+  return [expr {$mean + $delay - [lindex $values 0]}]
+}
+
+# A delay buffer ahead of a branch's first cell, named NAME, sized from
+# CLOCK_DELAY_CELLS to bring MEASURE (a script run in the caller) nearest
+# TARGET. One fixed buffer overshot by up to 14 ps (layout T6 tries).
+# Where no size beats the branch without it, the buffer is taken out
+# again. Returns whether it stays, and the arrival.
+proc add_clock_delay {first name measure target} {
+  set before [uplevel 1 $measure]
+  insert_buffer -buffer_cell $::env(CLOCK_BUFFER) -load_pins [list [$first getName]/A] \
+    -buffer_name $name -net_name $name
+  set buffer [[net_driver [[$first findITerm A] getNet]] getInst]
+  set best ""
+  foreach cell $::env(CLOCK_DELAY_CELLS) {
+    $buffer swapMaster [[ord::get_db] findMaster $cell]
+    estimate_parasitics -placement
+    set arrival [uplevel 1 $measure]
+    if {$best eq "" || abs($arrival - $target) < abs([lindex $best 1] - $target)} {
+      set best [list $cell $arrival]
+    }
+  }
+  lassign $best cell arrival
+  if {abs($arrival - $target) >= abs($before - $target)} {
+    set input  [[$buffer findITerm A] getNet]
+    set output [[$buffer findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getInst] ne $buffer} {
+        $iterm disconnect
+        $iterm connect $input
+      }
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+    estimate_parasitics -placement
+    return [list 0 $before]
+  }
+  $buffer swapMaster [[ord::get_db] findMaster $cell]
+  estimate_parasitics -placement
+  return [list 1 [uplevel 1 $measure]]
+}
+
+# Loads that the steps after the tree builder hang on each tree net.
+# One mid-level net that took 46 of them drove its wire in 92 ps at a
+# slew of 143 ps (layout T6), so each net takes at most HANG_LIMIT.
+set ::hung_loads [dict create]
+
+proc hang_room {net} {
+  set name [$net getName]
+  return [expr {![dict exists $::hung_loads $name] || [dict get $::hung_loads $name] < $::env(HANG_LIMIT)}]
+}
+
+proc hang_count {net} {
+  dict incr ::hung_loads [$net getName]
 }
 
 # The tree net between the root and the given leaf whose arrival comes
@@ -558,6 +639,9 @@ proc tree_net_at {leaf root target corner} {
       set above $root
     }
     set net $above
+    if {![hang_room $net]} {
+      continue
+    }
     set error [expr {abs([net_arrival $net $corner] - $target)}]
     if {$error < $best_error} {
       set best $net
@@ -692,27 +776,33 @@ proc report_clock_tree {name} {
   report_clock_latency -include_internal_latency -digits 1 >> $file
 }
 
-# Hangs a clock buffer on the tree net, between the given leaf and the
-# root's first level, that brings the mean arrival at the probe pins
-# nearest the target. The buffer stands at the given location, or else
-# beside the net's driver, so that it drives the wire. Landing
-# early by more than the tolerance counts half, since small buffers
-# ahead can still add delay. Returns the net and the mean arrival.
-proc hang_clock_buffer {buffer leaf root probes target tolerance {location ""}} {
+# Hangs a clock buffer on a tree net above the given leaves, between
+# them and the root's first level. Of the nets that bring the mean
+# arrival at the probe pins no later than the target and its
+# tolerance, the latest is taken, since delay buffers ahead can still
+# add what is missing and nothing can take a late branch back. Where
+# every net is late, the earliest is taken. Weighing early landings
+# half put two bank SRAMs 45 ps late (layout tries). The buffer stands
+# at the given location, or else beside the net's driver, so that it
+# drives the wire. Returns the net and the mean arrival.
+proc hang_clock_buffer {buffer leaves root probes target tolerance {location ""}} {
   set input_pin [$buffer findITerm A]
-  set candidates {}
-  set net $leaf
-  for {set level 0} {$level < 32 && $net ne $root} {incr level} {
-    lappend candidates $net
-    set above [tree_net_above $net $root 1]
-    if {$above eq $net} {
-      break
+  set open_nets {}
+  foreach leaf $leaves {
+    set net $leaf
+    for {set level 0} {$level < 32 && $net ne $root} {incr level} {
+      if {([hang_room $net] || $net eq [lindex $leaves 0]) && $net ni $open_nets} {
+        lappend open_nets $net
+      }
+      set above [tree_net_above $net $root 1]
+      if {$above eq $net} {
+        break
+      }
+      set net $above
     }
-    set net $above
   }
   set best ""
-  set best_error 0
-  foreach net $candidates {
+  foreach net $open_nets {
     $input_pin disconnect
     $input_pin connect $net
     if {$location ne ""} {
@@ -725,17 +815,16 @@ proc hang_clock_buffer {buffer leaf root probes target tolerance {location ""}} 
     $buffer setLocation $x $y
     estimate_parasitics -placement
     set arrival [mean_pin_arrival $probes slow]
-    set error [expr {$arrival - $target}]
-    if {$error < -$tolerance} {
-      set error [expr {abs($error) * 0.5}]
-    }
-    set error [expr {abs($error)}]
-    if {$best eq "" || $error < $best_error} {
+    set in_time [expr {$arrival <= $target + $tolerance}]
+    if {$best eq "" || ($in_time && (!$best_in_time || $arrival > $best_arrival)) ||
+        (!$in_time && !$best_in_time && $arrival < $best_arrival)} {
       set best [list $net $x $y]
-      set best_error $error
+      set best_arrival $arrival
+      set best_in_time $in_time
     }
   }
   lassign $best source x y
+  hang_count $source
   $input_pin disconnect
   $input_pin connect $source
   $buffer setLocation $x $y

@@ -22,3 +22,9 @@ if {$::env(VIEW_LEF)} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$name.lef
 }
 write_timing_model -library_name ${name}_$corner $::env(VIEW_DIR)/${name}_$corner.lib
+
+# The level above balances its tree against the registers' mean clock
+# arrival, which the view's earliest and latest paths do not give.
+set file [open $::env(VIEW_DIR)/${name}_$corner.latency w]
+puts $file [format "%.2f" [mean_clock_arrival $::env(CLOCK_PORT)]]
+close $file

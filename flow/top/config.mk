@@ -20,6 +20,7 @@ EXTRA_LEFS             = $(LANE_VIEWS)/$(LANE_NAME).lef
 EXTRA_LIBS             = $(LANE_VIEWS)/$(LANE_NAME)_slow.lib
 EXTRA_TYPICAL_LIBS     = $(LANE_VIEWS)/$(LANE_NAME)_typical.lib
 EXTRA_FAST_LIBS        = $(LANE_VIEWS)/$(LANE_NAME)_fast.lib
+EXTRA_LATENCIES        = $(LANE_VIEWS)/$(LANE_NAME)_slow.latency
 EXTRA_GDS              = build/lane/final/$(LANE_NAME).gds
 EXTRA_RC_TCL           = flow/top/rc.tcl
 LANE_INSTANCE_FORMAT   = u_lane%d
@@ -82,7 +83,7 @@ SETUP_MARGIN           = 0
 # ---- clock tree ---------------------------------------------------
 
 # The lanes are joined to the register tree ahead of the top's own
-# registers by the latency of their timing views, less the delay of
+# registers by the latency that their views give, less the delay of
 # the buffer that drives each lane's clock pin. Lanes that come early
 # get small buffers that bring them within 10 ps of the latest lane.
 CLOCK_WIRE_LAYER       = M5
@@ -92,9 +93,9 @@ MACRO_CLOCK_PIN        = clk
 # Each SRAM clock pin has a buffer of its own, and lands
 # MACRO_CLOCK_EARLY ps ahead of the registers' mean arrival, within
 # MACRO_CLOCK_TOLERANCE, with up to MACRO_CLOCK_STEPS small buffers to
-# bring it there.
-# At the top the pins came out 30 to 50 ps earlier on routed wires than
-# the tree's estimate (layout T6), so the top aims them at the mean.
+# bring it there. The banks aim at the mean, since the lanes' SRAMs,
+# 30 ps early, already set the earliest pin of the skew across the
+# hierarchy.
 MACRO_CLOCK_EARLY      = 0
 MACRO_CLOCK_TOLERANCE  = 10
 MACRO_CLOCK_STEPS      = 3
@@ -106,6 +107,11 @@ BLOCK_DRIVER_DELAY     = 60
 # tolerance get small clock buffers ahead of their own.
 BLOCK_BALANCE_TOLERANCE = 10
 BLOCK_BALANCE_STEPS    = 3
+# Sizes tried for the buffer that drives a lane's clock pin, once the
+# register tree has its delay
+BLOCK_DRIVER_CELLS     = $(foreach size,4 5 6f 8 10 12 16f,BUFx$(size)_ASAP7_75t_L)
+# Flavours tried for the buffers that feed a lane, on extracted wires
+BLOCK_TRIM_FLAVOURS    = SL L R
 GATE_CLOCK_PIN         = CLK
 GATE_OUTPUT_PIN        = GCLK
 SPLIT_ALL_GATES        = 1
@@ -128,15 +134,17 @@ CTS_CLUSTER_SIZE       = 24
 CTS_CLUSTER_DIAMETER   = 30
 CTS_MAX_SKEW           = 30
 TREE_DELAY_STEPS       = 8
-# On routed wires the top's registers came 8 to 10 ps after the lanes'
-# against the tree's estimate (layouts T6), so the register tree aims
-# 8 ps before the lanes' mean, within half a delay buffer.
-TREE_DELAY_OFFSET      = -8
+# The register tree aims at the lanes' mean, within half a delay buffer.
 TREE_DELAY_TOLERANCE   = 11
-# Hold repair aims 6 ps past each miss, against differences between
-# the router's extraction and sign-off's. With 3 ps, sign-off read
-# +1.8 ps at FF.
-HOLD_MARGIN            = 6
+# Each tree net takes at most six loads from the steps after the tree
+# builder, which choose among the nets above the four nearest leaves.
+HANG_LIMIT             = 6
+HANG_LEAVES            = 4
+# Hold repair aims 8 ps past each miss, against differences between
+# the router's extraction and sign-off's and the budgets' reference
+# register, which sign-off picks on its own wires. With 6, sign-off
+# read -1.7 ps at the configuration inputs (layout tries).
+HOLD_MARGIN            = 8
 
 # ---- routing --------------------------------------------------------
 
@@ -150,9 +158,9 @@ export DESIGN_NAME SYNTH_EFFORT LANE_NAME LANE_INSTANCE_FORMAT CORE_UTILIZATION 
        MIN_CLK_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_SINKS_PER_BUFFER \
        HOLD_BUFFERS_PER_FLOP SCAN_SEGMENTS SCAN_LANE_SEGMENTS SCAN_IN_PINS \
        SCAN_OUT_PINS SCAN_END_LOCKUP SCAN_EXCLUDE SHIFT_PERIOD PLACE_DENSITY PLACE_ARGS SETUP_MARGIN \
-       CLOCK_WIRE_LAYER CLOCK_PORT CLOCK_PORTS MACRO_CLOCK_PIN MACRO_CLOCK_EARLY MACRO_CLOCK_TOLERANCE MACRO_CLOCK_STEPS BLOCK_BALANCE_TOLERANCE BLOCK_BALANCE_STEPS BLOCK_NAMES \
+       CLOCK_WIRE_LAYER CLOCK_PORT CLOCK_PORTS MACRO_CLOCK_PIN MACRO_CLOCK_EARLY MACRO_CLOCK_TOLERANCE MACRO_CLOCK_STEPS BLOCK_BALANCE_TOLERANCE BLOCK_BALANCE_STEPS BLOCK_DRIVER_CELLS BLOCK_TRIM_FLAVOURS BLOCK_NAMES \
        BLOCK_CLOCK_PIN BLOCK_SLOW_LIB BLOCK_DRIVER_DELAY GATE_CLOCK_PIN \
        GATE_OUTPUT_PIN SPLIT_ALL_GATES LATE_GATE_PORTS LATE_GATE_CELL LATE_GATE_GROUP_SIZE \
        LATE_GATE_OFFSET LATE_GATE_BUFFERS LATE_GATE_PER_BUFFER LATE_GATE_TOLERANCE LATCH_GATE_LEVELS LATE_LEAF_LIMIT CTS_BUFFERS CTS_ROOT_BUFFER \
-       CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MAX_SKEW TREE_DELAY_STEPS TREE_DELAY_OFFSET TREE_DELAY_TOLERANCE HOLD_MARGIN \
+       CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MAX_SKEW TREE_DELAY_STEPS TREE_DELAY_TOLERANCE HANG_LIMIT HANG_LEAVES HOLD_MARGIN \
        ROUTING_ADJUSTMENT ECO_ROUNDS
