@@ -8,7 +8,7 @@ LEVELS  := lane top
 
 LEVEL_TARGETS := $(foreach level,$(LEVELS),$(addprefix $(level)-,$(STAGES)))
 
-.PHONY: all $(LEVEL_TARGETS) ci-flow check-selftest signoff clean-lane clean-top FORCE
+.PHONY: all $(LEVEL_TARGETS) ci-flow check-selftest signoff release clean-lane clean-top FORCE
 
 all: lane-place top-place
 
@@ -67,6 +67,16 @@ signoff: lane-gds lane-views top-gds
 	$(MAKE) own-checks || touch $(SIGNOFF_OUT)/failed
 	$(MAKE) scan-map || touch $(SIGNOFF_OUT)/failed
 	test ! -f $(SIGNOFF_OUT)/failed
+
+# The release bars, on the layouts that the target above has built.
+# Each level writes to a folder of its own, and both always run.
+release:
+	mkdir -p $(SIGNOFF_OUT) && rm -f $(SIGNOFF_OUT)/release_failed
+	$(SIGNOFF) run signoff/acs_lane.toml --release -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/acs_lane_release \
+	  || touch $(SIGNOFF_OUT)/release_failed
+	$(SIGNOFF) run signoff/acs_top.toml --release -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/acs_top_release \
+	  || touch $(SIGNOFF_OUT)/release_failed
+	test ! -f $(SIGNOFF_OUT)/release_failed
 
 # ---- cleaning ---------------------------------------------------------------
 

@@ -13,7 +13,7 @@ The architecture in the Fornacite-ACS specification was checked by
 working concrete cases through it, from the traffic and conflict
 patterns to the floorplan sizes and the reset and test modes. Rows R1
 to R9 were found before design work began, and rows C1 to C5 on a
-second reading. Rows B1 to B5 were found while the design was built,
+second reading. Rows B1 to B6 were found while the design was built,
 by the sign-off checks, a reading of the RTL for test, and the
 floorplan. Every fix is in the RTL and in the specification or the
 interface specification.
@@ -228,11 +228,15 @@ The findings are listed below.
        assertions in the lane RTL fired before the top's reset
        pipeline reached the lanes, so every run of the top failed.
      - medium
-     - The assertions were removed. The bench's scoreboard checks the
-       order of headers and that none is lost.
+     - The assertions arm only after eight cycles of reset and are off
+       while ``scan_en`` is high. An enable that armed on the first
+       cycle of reset still fired on the final netlists, where the
+       bench's scan probe shifts data into the top's reset pipelines
+       and pulses the lanes' reset for up to seven cycles.
      - Gate-level simulation of sign-off, on the synthesized and final
        netlists from three random starts and from all ones. Every run
-       passes in S4 (lane) and S5 (top).
+       passes with the assertions in. ``lane-assertions-bad`` shows
+       each assertion fire on a design patched to break it.
    * - B4
      - Five TMS ones during a BIST run put the TAP in Test-Logic-Reset
        with IDCODE selected, but the run bit stayed 1 and the run went
@@ -252,3 +256,16 @@ The findings are listed below.
        banks stay in one row (specification, section 8).
      - Floorplan check of the placed top, aspect ratio 1.491. Layout T4
        routes with no overflow and no router marker.
+   * - B6
+     - A configuration request ended when the lane answered a RID or
+       status read, before its own maintenance slot reached the
+       arbiter. With that slot held by east-port back-pressure, the
+       next request's context select met the old slot's grant, so a
+       context write took effect before its command beat and a header
+       taken earlier saw the new entry.
+     - high
+     - A request ends only once its own slot has left the arbiter, and
+       the lane's answer is held until then.
+     - ``config``, which holds 64 such reads in the arbiter and follows
+       each with a context access and headers around its command
+       beat. It fails on the previous decoder and passes.

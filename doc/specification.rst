@@ -37,19 +37,19 @@ once and placed four times, and the top holds everything the lanes
 share. The plan started from estimated cell counts. The table below
 sets them beside the counts of the first synthesis
 (``build/<level>/synth_counts_first.txt``) and of the final layouts
-(sign-off figure ``placed_cells`` of runs S9 and S10, layouts L6 and
-T6). Synthesis counts leave out the macros and the lane instances.
+(sign-off figure ``placed_cells`` of runs S11 and S12, layouts L7 and
+T7). Synthesis counts leave out the macros and the lane instances.
 Layout counts include scan, clock, hold and port buffer cells but no
 tap or filler cells.
 
 ==============  ========  ============  ===========  ===============  ============  ======
 Level           Module    Instances     Planned      First synthesis  Final layout  Macros
 ==============  ========  ============  ===========  ===============  ============  ======
-lane partition  acs_lane  ``u_lane0``   24,000 each  12,546 each      15,845 each   1
+lane partition  acs_lane  ``u_lane0``   24,000 each  12,546 each      15,940 each   1
                           to
                           ``u_lane3``
-top             acs_top   1             18,000 own   7,689 own        15,779 own    8
-total                                   114,000      57,873           79,159        12
+top             acs_top   1             18,000 own   7,689 own        16,297 own    8
+total                                   114,000      57,873           80,057        12
 ==============  ========  ============  ===========  ===============  ============  ======
 
 The lane's first synthesis holds 5,319 flops and 19 clock gates, and
@@ -390,23 +390,43 @@ where their registers meet the mean.
 
 At the top, every clock gate on ``clk`` is split into copies of four
 registers. The tree is then built, and the steps below place the
-remaining sinks by their measured arrival at SS.
+remaining sinks by their arrival at SS, taken midway between early and
+late as the registers' mean is. A sink's buffer hangs on the latest
+tree net above its nearest leaves that does not bring it late, and
+delay buffers sized to the gap bring it to its target. No tree net
+takes more than six such loads.
 
 #. Copies of a gate are taken in groups of six neighbours, each group
-   with a buffer of its own, at the tree net that brings its registers
-   nearest the mean.
+   with a buffer of its own, hung where its registers meet the mean.
 #. Each lane's clock pin is joined where the top's registers are early
-   by the lane's internal latency, read from its timing view, and a
-   buffer at that net drives the wire to the lane. Lanes that land
-   early get small buffers until they are within 10 ps of the latest.
-#. The register tree is delayed ahead of its first level until its
-   mean lies 8 ps before the lanes' mean, within half a buffer. On
-   routed wires the top's registers came 8 to 10 ps later than this
-   estimate.
+   by the lane's latency, and a buffer at that net drives the wire to
+   the lane. Lanes that land early get delay buffers until they are
+   within 10 ps of the latest.
 #. Each bank SRAM gets a buffer beside its clock pin, hung where the
    pin meets the registers' mean.
-#. Leaves whose registers or lockup latches come more than 20 ps after
+#. The register tree is delayed ahead of its first level until its
+   mean meets the lanes' mean, within half a buffer. The buffer that
+   drives each lane's pin is then sized to bring the lane nearest the
+   later of the two, and SRAM pins that now land late are hung again.
+#. Lockup latch gates are hung where their latches meet the mean, and
+   leaves whose registers or lockup latches come more than 20 ps after
    the mean are fed from higher up.
+
+A lane's latency is the mean arrival at its registers, midway between
+early and late, that the lane's views stage measures at each corner
+from an ideal clock edge and writes beside the timing view
+(``acs_lane_<corner>.latency``). The top moves it along the slope of
+the view's latest clock tree path to the slew at the lane's pin. The
+midpoint of the view's earliest and latest paths is no substitute:
+the earliest is the lane's SRAM, clocked early on purpose, and the
+midpoint put the lanes 10 ps before their registers' mean.
+
+The long wires to the lanes' pins come out faster once extracted than
+the tree stage estimates, by 5 to 12 ps, while the top's own tree
+moves by about 1 ps. After routing, each buffer that feeds a lane is
+set to the flavour (SLVT, LVT or RVT) that brings the lane's registers
+nearest the top's on the extracted wires. A flavour keeps the
+footprint and pins, so no wire changes.
 
 Skew across the hierarchy is the spread of rising-edge arrival over
 every register and macro clock pin of the flat design, and that of the
@@ -753,14 +773,44 @@ A value above 8 also widens the context address, the status register
 and the macro numbering of the Fornacite-ACS interface specification.
 
 The first synthesis gave 57,873 cells for the four lanes and the top,
-and the final layouts hold 79,159 with scan, clock, hold and port
+and the final layouts hold 80,057 with scan, clock, hold and port
 buffer cells (section 1.1). The band within 10% of 114,000 starts at
 102,600. Extra banks add a macro each and widen the crossbars and the
-arbiter, all of which sit in the top. Even a top of twice its placed
-size (15,779 cells more) would leave the design at 94,938 cells, below
-the band, so no value from 8 to 12 reaches it. ``NUM_BANKS`` stays at
-8, the design has 12 macros, and the planned size is corrected to the
-measured one. Other values were not synthesized.
+arbiter, all of which sit in the top.
+
+To measure that growth, the design was synthesized once with 12 banks,
+with the project's synthesis script and settings and nothing else
+changed. The bank count is a package constant, and ``BANK_BITS`` (3)
+and ``CTX_ADDR_BITS`` (11) do not follow it, so the three were set to
+12, 4 and 12 together. The comparison was made on the RTL before the
+lane's status counters gained their load path. The table below
+compares the two counts from the same command line.
+
+=============  ==============  ==============
+Level          8 banks         12 banks
+=============  ==============  ==============
+Top            7,580 cells     9,897 cells
+Lane           12,607 cells    12,597 cells
+Design         58,008 cells    60,285 cells
+Macros         12              16
+=============  ==============  ==============
+
+Twelve banks add 3.9% to the synthesized design. At the ratio of
+placed to synthesized cells of the final layouts, that is about 82,500
+placed cells, still far below the band. The modulo-12 bank decode also
+becomes the top's worst synthesized path (20.9 ps short), right ahead
+of the bank grant.
+
+The outline rules out more banks as well. The 16.72 um macros stand in
+pairs with an 8.1 um channel between pairs, so ten banks in one row
+are 207.7 um wide and twelve 249.2 um, against the 144.7 um of a lane.
+The die would then be 213.8 or 255.3 um wide at the same height, a
+height-to-width ratio of 1.20 or 1.01 against about 1.5, and 55,000 or
+65,600 um2 against the 45,000 um2 goal. A second bank row adds about
+50 um of height and gives a ratio near 2. ``NUM_BANKS`` therefore stays
+at 8, which gives the 12 macros and eight banks of section 1.1 and the
+outline of section 8, and the planned size is corrected to the
+measured one.
 
 12 Boundary timing
 ==================

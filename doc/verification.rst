@@ -9,15 +9,16 @@ Fornacite-ACS verification summary
 The top-level testbench (``tb/acs_tb.sv``) drives ``acs_top`` at its
 ports and checks every output against the reference model
 (``model/acs_model.sv``). The lane is tested where it stands, as
-``dut.u_lane0`` to ``dut.u_lane3``. The bench was written from the
-interface specification by an engineer who did not write the RTL.
+``dut.u_lane0`` to ``dut.u_lane3``. The bench and the model follow the
+interface specification, not the RTL.
 
 1 Runs
 ======
 
 The bench has the twelve runs below. All pass on the RTL with
-``bash tests/run_bench.sh`` (12 passed, 0 failed, about 4 s of
-simulation).
+``bash tests/run_bench.sh`` (12 passed, 0 failed, about 6 s of
+simulation). ``BENCH_BUILD`` moves the build and the logs to another
+folder.
 
 =================  ===========================================================
 Run                Content
@@ -26,11 +27,18 @@ Run                Content
                    ``FIGURE headers_per_cycle`` (2.447)
 ``latency``        no conflicts and no back-pressure, prints
                    ``FIGURE latency_cycles`` (12)
-``conflicts``      two-, three- and four-way bank conflicts and shared rows
+``conflicts``      two-, three- and four-way bank conflicts and shared rows,
+                   40 groups of four rows of one bank, which must reach the
+                   bound of 39 cycles, and groups in which the same lanes
+                   meet on one bank again and again
 ``backpressure``   ``out_ready`` windows at every offset, single-cycle pulses,
                    a receiver that waits for ``out_valid``
-``config``         table and port register accesses at every offset from a
-                   held lookup, status counters
+``config``         counters loaded near 0xFFFFFFFF and counted past it, reads
+                   right after loads and clears, 64 RID or status reads held
+                   in the arbiter by back-pressure and followed at once by a
+                   context write or read, table and port register accesses
+                   at every offset from a held lookup, status accesses under
+                   traffic
 ``checks``         every reason code and routing outcome, range edges,
                    completions outside the table
 ``ecc``            single and double errors in both tables
@@ -43,63 +51,152 @@ Run                Content
 ``bist_fault``     one SRAM model made to fail, reported by macro and address
 =================  ===========================================================
 
+1.1 Checks in every run
+-----------------------
+
+Every run also makes the checks below against the reference model. The
+rules are those of the Fornacite-ACS interface specification, in the
+sections given.
+
+=================  ===========================================================
+Check              Rule
+=================  ===========================================================
+headers            action, egress, reason and slot of every header, in group
+                   order and without loss. A slot without a header leaves
+                   with ``out_valid`` low and every field 0 (sections 2 and
+                   5.3).
+responses          every response beat. A write gets bit 57 and data 0, a
+                   write to ``PORT_ID`` is refused with status 3, and no beat
+                   comes without a request (section 5.3).
+lane status        a status read returns exactly the counter of sections 5.6
+                   and 5.8. The bench finds the cycles ``c``, ``p`` and ``b``
+                   of each access from ``in_ready``.
+macro reads        the reads of each of the 12 macros against section 4.4, at
+                   the end of every run, after each held read case in
+                   ``config`` and after each BIST run in ``bist``.
+group timing       the exit in cycle ``L(g) + m(g) + 4`` and within 39 cycles
+                   (section 2.6), for every group that is taken and leaves
+                   while ``out_ready`` is high and no configuration request
+                   is under way. It is not judged in ``bist``,
+                   ``bist_fault`` and ``reset_timing``.
+=================  ===========================================================
+
+1.2 Macro read counts
+---------------------
+
+The SRAM model (``tb/fakeram_256x64.sv``), which sign-off also uses for
+the macros, counts every cycle in which its macro is enabled with the
+write enable low. It adds the count to a variable of the bench package
+``acs_fault_pkg`` and names no module of the bench. Each model takes
+its macro number from its own hierarchical name: ``u_lane0`` to
+``u_lane3`` give macros 0 to 3, and the number beside ``bank`` in one
+path element gives macro 4 plus that bank. The same rule reads the
+escaped names of the netlists (``\gen_bank[5].u_bank.u_ram.u_macro``).
+A run fails when the 12 numbers are not each found exactly once.
+
+The bench clears the counts in every cycle in which the core is in
+reset, so reads made from a random or all-ones start state are not
+counted. Counts are compared only when nothing is in flight. A group
+taken in the ordering window of a RID or ``PORT_CFG`` write may see
+either table, so its reads count as a range. A complete March C- run
+adds 1,280 reads to every macro, and an aborted run adds the same
+smaller number to all 12.
+
 2 Mutant survivors
 ==================
 
-The sign-off mutant check passes its bars on both levels. The
-survivors of its default draw were each traced through the RTL and
-simulated against the unmutated design over 40,000-cycle random runs.
-None changes a port value that the interface specification defines,
-so no test was added for them. They are listed below with the reason.
+The sign-off mutant check passes its bars on both levels at the default
+draw, also at the release bars, which count the design's own bench
+alone (runs S13 and S14 of the run records). Its results are given
+below.
+
+==========  ====================  ====================  =========
+Level       All modules           Control logic         Set aside
+            (26 of 30 needed)     (14 of 20 needed)
+==========  ====================  ====================  =========
+acs_top     29 of 30              20 of 20              1
+acs_lane    28 of 30, and 1       19 of 20              1
+            proved equivalent
+==========  ====================  ====================  =========
+
+Each survivor was traced through the RTL against the interface
+specification. The four below change nothing that the specification
+defines at the top's ports, and all twelve runs pass with each of them,
+as the mutant check itself shows. The check set aside two more by its
+own rule and drew others in their place: the state compare at
+``cfg_decoder.sv:335`` in the logic of the beat counter, and the test
+enable of a clock gate in the lane.
 
 ================================  ============================================
-Mutant                            Why no port shows it
+Mutant                            Why no test catches it
 ================================  ============================================
-``lane_payload.sv:75`` reset      payload entries are read only after a push
-term of the entry gate enable     has written them
-``lane_rid_table.sv:128``         fills the spare entry for a slot with no
-``out_maint`` stuck at 1          lookup, which nothing reads
-``lane_rid_table.sv:108``         an extra RID read for a maintenance slot
-``command[74]`` stuck at 1        that carries no header
-``lane_rid_check.sv:53``          extra SRAM reads and a request address
-``lookup_read`` stuck at 1        that the arbiter ignores; only
-                                  ``cfg_rsp_data`` changes while
-                                  ``cfg_rsp_valid`` is low
-``lane_decode.sv:78`` read        an extra read response for a write, which
-opcode compare stuck at 1         the top ignores
-``lane_status.sv:107`` status     counts headers that left after the command
-load enable stuck at 1            beat, which the specification allows
-``lane_rid_table.sv:127``         a power-saving SRAM enable; only
-``!front_hold`` stuck at 1        ``cfg_rsp_data`` changes while
-                                  ``cfg_rsp_valid`` is low
-``lane_status.sv:75`` counter     needs 2^32 forwarded headers
-saturation
-``lane_decode.sv:76``             an unused RID read and a response that the
-``command[75]`` stuck at 1        top does not select
-``bank_arbiter.sv:160``           changes the round-robin order, which the
-round-robin pointer bit           specification leaves free
+``bank_arbiter.sv:160``,          starts the round-robin order at another
+bit 1 of the round-robin pointer  lane. Section 2.6 fixes the pointer but
+                                  states that the order is not visible at the
+                                  ports. A group is released whole, so its
+                                  exit cycle and its reads do not change, and
+                                  ``conflicts`` judges the exit of every group
+``lane_payload.sv:75``, reset     loads an entry of the payload queue during
+term of an entry's gate enable    reset. The entries have no reset and are
+                                  read only after a push has written them
+``lane_rid_table.sv:128``,        marks a slot without a lookup as read in the
+``out_maint`` stuck at 1 in       read tracking. The macro enable does not
+``table_read``                    change, so the reads do not either. The
+                                  spare entry takes a word that only that
+                                  slot carries, and nothing uses it
+``lane_decode.sv:89``, read       makes a status write also sample the
+opcode compare of a status        counter and raise ``maint_rsp_valid``.
+command stuck at 1 (control       Section 8.2 forbids that response at the
+logic)                            lane's ports, but the top ignores a lane's
+                                  answer to a write, and the response on the
+                                  link (section 5.3) does not change. The
+                                  bench sees only the top's ports
 ================================  ============================================
+
+Five survivors of the earlier draw are now pinned by the specification
+(sections 4.4, 5.6 and 5.8), and the draw no longer holds them. Each was
+applied by hand to the RTL and the twelve runs repeated, with the
+results below.
+
+=================================================  ====================
+Change                                             Runs that fail
+=================================================  ====================
+``lane_rid_check.sv:53``, ``lookup_read`` stuck    12 of 12, on reads
+at 1
+``lane_rid_table.sv:127``, ``front_hold`` term of  9 of 12, on reads
+the RID macro enable removed
+``lane_rid_table.sv:108``, RID access for every    10 of 12, on reads
+maintenance slot
+``lane_decode.sv:87``, RID read command stuck at   10 of 12, on reads
+1
+``lane_status.sv:120``, ``:130`` and ``:140``,     ``config``, on the
+saturation compare of each counter removed         first counter read
+                                                   past the top
+=================================================  ====================
 
 3 Project checks
 ================
 
 The project's own checks run on the final netlists and layouts, and
 each has a bad input that it must refuse (``make own-selftest``). They
-are listed below, with the last results of ``make signoff`` (runs S9
-and S10 of the run records).
+are listed below, with the results of ``make signoff`` on layouts L7
+and T7 (runs S11 and S12 of the run records) and of ``make
+own-selftest`` on the same build.
 
 ====================  =======================================  ==========================================
 Check                 Result                                   Bad input, refused
 ====================  =======================================  ==========================================
-``scan-shift``        16 chains of 1,420 to 1,422 cells pass   a chain table with wrong lengths
+``scan-shift``        16 chains of 1,429 to 1,431 cells pass   a chain table with wrong lengths
 ``fourstate``         no control output unknown after reset    the bench with reset held off
 ``bist``              all 12 macros pass, a failing model      a stuck cell reported by macro and address
                       reported by macro and address
-``layout-figures``    SLVT 2.3%, hold buffers 3.65%, lane      a small layout with planted misses
+``layout-figures``    SLVT 3.5%, hold buffers 3.42%, lane      a small layout with planted misses
                       rows 55.1% full, chains within 0.14%
-``flat-timing``       setup +20.0 ps, hold +6.3 ps, skew       a 300 ps clock, and the same layout held
-                      90.5 ps at SS and 47.3 ps at FF           to 20 ps of skew
-``scan-map``          22,733 cells traced, 0 errors            a map with planted errors
+``flat-timing``       setup +20.4 ps, hold +8.5 ps, skew       a 300 ps clock, and the same layout held
+                      75.0 ps rise and 86.5 ps fall at SS      to 20 ps of skew
+``scan-map``          22,875 cells traced, 0 errors            a map with planted errors
+lane assertions       quiet in every run of sign-off's         five patched designs, each stopped by its
+                      ``bench`` and ``gatesim`` (S11, S12)     own assertion (``lane-assertions-bad``)
 ====================  =======================================  ==========================================
 
 The skew check took the earliest rising edge against the latest
@@ -112,16 +209,31 @@ each edge on its own. On layouts L4 and T5 the mixed figure was
 
 The following weaknesses are known and not covered by a test.
 
-* ``cfg_rsp_data`` is not defined while ``cfg_rsp_valid`` is low, so
-  two of the survivors above can change it unseen. Defining it (held or
-  0) would need an RTL change after the freeze.
-* The lane's payload queue and ingress skid carry no overflow
-  assertion. The assertions that stood there fired from random start
-  states in the netlist simulations before reset had acted, and were
-  removed. The scoreboard checks order and loss of every header.
+* ``cfg_rsp_data`` is not defined while ``cfg_rsp_valid`` is low, and
+  the bench does not judge it then.
+* The lane's queue and skid assertions arm only after eight cycles of
+  reset and are off while ``scan_en`` is high, so a run whose reset is
+  shorter than eight cycles goes unchecked by them. A reset that the
+  scan chains shift into the top's reset pipelines lasts at most seven
+  cycles at the lane, and the assertions must not fire on it.
+* A RID table read reads all four replicas, although the response
+  takes one of them (interface specification, section 4.4). The three
+  other reads cost power during configuration reads only.
 * The reference model fixes ``NUM_BANKS`` at 8, and every run checks
   ``PORT_ID`` against it.
-* The hold slack at FF is thin at sign-off, +2.3 ps in the lane and
-  +4.7 ps at the top, since hold repair no longer pads ends that meet
-  it. The skew across the hierarchy leaves 9.5 ps to its limit, and
-  the top's tree moves with every change to the lane's views.
+* The group timing of the interface specification, section 2.6, is
+  judged only while ``out_ready`` is high and no configuration request
+  is under way. Groups under random back-pressure or configuration
+  traffic are checked for content and order alone.
+* Macro reads are compared only when nothing is in flight. A group in
+  the ordering window of a RID or ``PORT_CFG`` write counts as a range,
+  and an aborted BIST run is held only to the same count on every
+  macro, at most 1,280.
+* The lane's maintenance response (interface specification, section
+  8.2) is not seen at the top's ports, so a lane that answers a write
+  passes the bench (survivor ``lane_decode.sv:89``). Only a bench at
+  the lane's ports can catch it.
+* The skew across the hierarchy leaves 13.5 ps to its limit on the
+  falling edge at SS (86.5 ps), and 25.0 ps on the rising edge. The
+  clock stage's discrete choices still move it by up to 20 ps between
+  tries (``runs/clock_balance.rst``, section 8).

@@ -60,11 +60,17 @@ L6     lane   hold repair without padding, setup repair on  final       +22.0   
 T6     top    SRAM pins, gate groups and lockup gates hung  final       +37.3    0         +6.5     5         0        1989.6
               by measured arrival, lanes balanced, tree
               8 ps before the lanes, hold margin of 6 ps
+L7     lane   status counter load, late gates on the        final       +14.5    0         +9.1     80        0        2830.4
+              latest net not late, hold margin of 9 ps
+T7     top    configuration decoder fix, lane latency from  final       +42.2    0         +8.5     52        0        2027.0
+              the views' mean, no tree offset, lanes set
+              by flavour on extracted wires, hold margin
+              of 8 ps
 =====  =====  ============================================  ==========  =======  ========  =======  ========  =======  ===========
 
-The overflow of L6 and T6 is gcell edges one track over at global
-route, which detailed routing cleared. The tries between T5 and T6 are
-listed in ``clock_balance.rst``. Entries marked n/r were not recorded
+The overflow of L6, T6, L7 and T7 is gcell edges one track over at
+global route, which detailed routing cleared. The tries between T5 and
+T6, and between T6 and T7, are listed in ``clock_balance.rst``. Entries marked n/r were not recorded
 for that run. The timing of T0
 is that after the tree, where ``scan_en`` was still timed at speed
 from its 400 ps input delay. The flow now times its setup at the
@@ -86,7 +92,10 @@ The runs that decided something have a record of their own:
   drop and clock slew fixes of runs T4 and T5, and the late gates of
   run L4.
 * ``clock_balance.rst``: skew across the hierarchy, the lane's port
-  skew and the top's hold padding (runs L5, L6 and T6).
+  skew and the top's hold padding (runs L5, L6 and T6), and the lanes'
+  latency from their views with the tries to L7 and T7.
+* ``release.rst``: the release bars on L6, L7 and T7, and the mutant
+  survivors that they held.
 
 4 Sign-off runs
 ===============
@@ -109,4 +118,12 @@ S8     L5           whole lane               19 min 08   FAIL, record only
 S9     L6           ``make signoff`` from a  38 min 00   PASS
                     clean checkout, lane     (both)
 S10    L6 and T6    the same run, top                    PASS
+R0     L6           whole lane, release      12 min 39   PASS
+                    bars
+S11    L7           ``make signoff`` from a  23 min 29   PASS
+                    clean checkout, lane     (both)
+S12    L7 and T7    the same run, top                    PASS
+S13    L7           whole lane, release      11 min 07   PASS
+                    bars
+S14    L7 and T7    whole top, release bars  12 min 32    PASS
 =====  ===========  =======================  ==========  ====================

@@ -130,3 +130,106 @@ meets hold is padded. The skew of 90.5 ps leaves 9.5 ps to the limit,
 and the tries above show that small changes to the lane move it by
 more than that, so any change to either level must be followed by
 ``make flat-timing``.
+
+6 Cause of the sensitivity
+==========================
+
+The top's tree moved by up to 40 ps for small changes to the lane
+(section 2). Every clock pin of the flat design was dumped at SS for
+layouts L6 and T6, with the arrival at each lane's clock pin, and set
+against the clock stage's log of the top. Six causes were found.
+
+* The clock stage took a lane's latency as the midpoint of its view's
+  earliest and latest clock tree paths at zero input slew, 186.6 ps.
+  The earliest path is the lane's SRAM, clocked 30 ps early on
+  purpose, and the latest is one group of configuration registers.
+  The lane's registers had a mean latency of 197.0 ps from the pin,
+  at the pin's slew of 27 ps. Both ends are single pins that move
+  with any change to the lane, while the mean of 5,319 registers
+  does not.
+* Lane pins were timed at their late arrival, and the top's registers
+  at the mean of early and late, as ``mean_clock_arrival`` takes it.
+  The difference is about 8 ps at SS, so the two errors partly
+  cancelled.
+* The SRAM pins were hung after the register tree's delay, and their
+  buffers loaded the tree's nets. The top's register mean moved from
+  306.2 to 321.0 ps after the tree stage had judged it.
+* One mid-level net, ``clknet_2_1__f_clk``, took 46 hung loads (late
+  leaves, gate-copy buffers, SRAM buffers and latch gates). Routed, it
+  had a slew of 143 ps and a delay of 92 ps, and the bank arbiter's
+  registers below it came 38 ps after the top's mean.
+* The long wires to the lanes' pins came out 5 to 12 ps faster once
+  extracted than the tree stage's estimate, while the top's own tree
+  buffers moved by 1 ps on average.
+* The port budgets count from the register nearest the mean clock
+  arrival, which the constraints pick when they are read. The route
+  and ECO stages read them before any wire was annotated, and picked
+  a register 6 ps later at FF than the one sign-off picks on its
+  extracted wires, so hold repair at the configuration inputs fell
+  short by as much.
+
+7 Fixes
+=======
+
+The lane's views stage now writes, beside each corner's timing view,
+the mean clock arrival at its registers from an ideal edge
+(``acs_lane_<corner>.latency``, 183.3 ps at SS on layout L7). The top
+moves it along the slope of the view's latest clock tree path to the
+slew at each lane's pin, so the balance follows from the views and
+the register tree aims at the lanes' mean with no offset. Every
+arrival in the clock stage is taken midway between early and late.
+
+The SRAM pins are hung before the register tree's delay, and hung
+again where they then land late. A buffer hangs on the latest net
+above its four nearest leaves that does not bring it late, with delay
+buffers sized from BUFx2 to BUFx8 to close the gap, and a delay
+buffer that brings no sink nearer is taken out again. No tree net
+takes more than six hung loads. Lockup latch gates are hung last. The
+buffer that drives each lane's pin is sized at the tree stage, and
+after routing the buffers that feed each lane take the flavour (SLVT,
+LVT or RVT) that brings the lane nearest the top's registers on
+extracted wires, which changes no wire. The route and ECO stages read
+the constraints again once their wires are annotated. The lane's hold
+margin went from 6 to 9 ps and the top's from 6 to 8 ps.
+
+8 Tries
+=======
+
+Each try rebuilt both levels. Tries a to d ran on the netlist of L6
+and T6, the others on the netlist with the lane's counter load and
+the configuration decoder's fix. Skew is the flat check at SS, rise
+and fall. Sign-off figures come from ``--only slack`` runs.
+
+====  ==============================================  =============  =============  ===========================
+Try   Change                                          Skew, SS       Flat setup,    Sign-off hold, FF,
+                                                      (ps)           hold (ps)      lane, top (ps)
+====  ==============================================  =============  =============  ===========================
+a     latency from the views' mean, midway            89.2, 105.5    -6.6, +4.4     n/r
+      arrivals, SRAMs before the tree's delay, four
+      loads a net, lane hold margin 9
+b     a, delay buffers sized to the gap               108.6, 123.7   +35.0, +6.8    n/r
+c     b, nets above four leaves, six loads a net      74.6, 88.7     +20.5, +6.4    n/r
+d     c, SRAMs hung again, latch gates last           64.4, 74.3     +7.3, +6.8     +7.5, +5.5
+e     d on the new netlist                            86.4, 97.2     +11.4, +2.1    n/r
+f     e, lanes trimmed by delay buffers               75.9, 85.0     -46.6, -5.6    n/r
+g     e, lanes trimmed by sizing their driver         78.3, 88.4     +19.4, +0.4    n/r
+h     g, lanes set by flavour on extracted wires      67.0, 76.0     +25.9, +3.6    +7.6, -1.7
+i     h, top hold margin 10                           64.3, 73.8     +29.4, -0.8    n/r, +3.8
+j     i, three corners in the flow                    n/r            n/r            n/r, +3.5 (top setup -0.8)
+k     i, top hold margin 12                           63.0, 72.4     -33.9, +8.6    n/r, +4.3
+l     h, late leaves from 10 ps, top margin 8         65.2, 74.8     +34.1, +3.7    n/r, -0.3
+m     h, budgets' reference picked on the wires,      93.6, 101.1    +21.7, +6.8    +8.2, +7.5
+      top margin 8
+n     m, each buffer on the latest net not late       75.0, 86.5     +20.4, +8.5    +7.7, +8.0
+o     n, full nets tried where all others are late    83.3, 74.4     +20.7, +4.6    n/r
+====  ==============================================  =============  =============  ===========================
+
+Try n is layouts L7 and T7. Tries f, j, k and o were taken back. A
+lane SRAM aimed 25 ps early gave the same layouts as n, and 20 ps early
+97.9 and 108.4 ps of skew. Lane hold margins of 7 and 8 ps gave lane
+hold of +5.4 and +6.5 ps at sign-off and no more setup than 9 ps
+(+12.9 and +14.2 against +13.3 ps), and a late-gate offset of 6 ps in
+the lane put its setup at +5.9 ps. They were taken back too. One more
+try set the lanes' flavours on wires that had been extracted but not
+annotated, since extraction alone annotates no timing, and its
+figures are not listed.

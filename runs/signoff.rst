@@ -359,3 +359,53 @@ in the router's own timing with its 6 ps margin. No end that meets
 hold is padded any more, so this margin is thin. A lane margin of
 9 ps changed the lane's views and with them the top's tree, and was
 taken back (``clock_balance.rst``).
+
+12 ``make signoff`` on layouts L7 and T7 (S11 and S12)
+======================================================
+
+Layouts L7 and T7 carry the status counters' load path, the
+configuration decoder's fix and the clock stage of
+``clock_balance.rst``, sections 6 and 7. The target was run on a fresh
+clone of commit 8b0262c with an empty build folder and 8 threads. The
+first call also asked for ``--release`` with ``--record``, which
+sign-off refuses in one run, so both runs stopped at once with
+SIGNOFF ERROR after the build (3 min 29 s) and the own checks had
+passed. The second call, with ``--record`` and 8 cores for each run,
+found the builds current and ran the lane's and the top's whole
+sign-off, the own checks and the scan-cell map again, and ended with
+exit status 0 after 23 min 29 s.
+
+.. code-block:: text
+
+   SIGNOFF PASS acs_lane: 27 passed; not applicable: lock, frozen, antenna,
+     rebuilt, levels, faults, record
+   SIGNOFF PASS acs_top: 28 passed; not applicable: lock, frozen, antenna,
+     rebuilt, faults, record
+   scan_shift: 16 chains pass
+   flat_timing: func, all figures met  (also shift, capture, bist)
+   scan map check: 22875 rows, 22875 parities traced, 0 errors
+
+The figures of both levels are listed below, beside those of S9 and
+S10.
+
+=========================  ==============  ==============  ==============  ==============
+Figure                     Lane L6 (S9)    Lane L7 (S11)   Top T6 (S10)    Top T7 (S12)
+=========================  ==============  ==============  ==============  ==============
+Setup slack, SS            +32.8 ps        +13.3 ps        +40.1 ps        +67.6 ps
+Hold slack, FF             +2.3 ps         +7.7 ps         +4.7 ps         +8.0 ps
+Port skew, SS              21.6 ps         23.8 ps         34.3 ps         29.0 ps
+Clock slew at TT           31.5 ps         56.1 ps         29.7 ps         35.2 ps
+Static drop                0.31%           0.39%           1.69%           1.71%
+Router markers, DRC        0, 0            0, 0            0, 0            0, 0
+Cell area                  2,790 um2       2,830 um2       1,990 um2       2,027 um2
+Die area                   6,251.9 um2     6,326.6 um2     44,305.5 um2    44,305.5 um2
+Placed cells               15,845          15,940          15,779          16,297
+Power (workload)           16.63 mW        16.82 mW        114.8 mW        115.6 mW
+=========================  ==============  ==============  ==============  ==============
+
+The lane's worst setup paths run from ``hdr_out_ready`` to the enables
+of the egress and status clock gates, at +13.3 ps. The lane's clock
+slew of 56.1 ps is at ``u_egress.hdr_out_slot[119]``, and its drop of
+0.39% on VSS at the buffer beside its SRAM's clock pin. The lane's die
+grew with its cells, from 6,251.9 to 6,326.6 um2, against the goal of
+6,380 um2.
