@@ -35,10 +35,14 @@ report_stage route ""
 # tree moved by 1 ps (layout tries on the new netlist). The buffers that
 # feed each lane are set to the flavours, of those in
 # BLOCK_TRIM_FLAVOURS, that bring its registers nearest the top's
-# registers. A flavour has the footprint and pins of the cell it
+# registers, as the mean of the rising and the falling edge. The top's
+# deeper tree comes later on the falling edge than the lanes, and the
+# rising edge alone left 13.5 ps of the falling edge's skew limit
+# (layout T7). A flavour has the footprint and pins of the cell it
 # replaces, so no wire changes.
 if {$::env(BLOCK_NAMES) ne "" && $::env(BLOCK_TRIM_FLAVOURS) ne ""} {
   set register_mean [mean_clock_arrival $::env(CLOCK_PORT) slow]
+  set register_fall [mean_fall_arrival slow]
   set root [[[ord::get_db_block] findBTerm $::env(CLOCK_PORT)] getNet]
   foreach name $::env(BLOCK_NAMES) {
     foreach inst [macro_instances $name] {
@@ -70,16 +74,19 @@ if {$::env(BLOCK_NAMES) ne "" && $::env(BLOCK_TRIM_FLAVOURS) ne ""} {
         foreach buffer $chain original $originals flavour $choice {
           $buffer swapMaster [[ord::get_db] findMaster [regsub {_[A-Z]+$} $original _$flavour]]
         }
-        set arrival [expr {[pin_arrival $pin slow] + [block_clock_latency $::env(BLOCK_SLOW_LIB) [get_property $pin slew_max]]}]
-        if {$best eq "" || abs($arrival - $register_mean) < abs([lindex $best 1] - $register_mean)} {
-          set best [list $choice $arrival]
+        set slew    [get_property $pin slew_max]
+        set arrival [expr {[pin_arrival $pin slow] + [block_clock_latency $::env(BLOCK_SLOW_LIB) $slew]}]
+        set fall    [expr {[pin_fall_arrival $pin slow] + [block_clock_latency $::env(BLOCK_SLOW_LIB) $slew fall]}]
+        set offset  [expr {($arrival - $register_mean + $fall - $register_fall) / 2.0}]
+        if {$best eq "" || abs($offset) < abs([lindex $best 2])} {
+          set best [list $choice $arrival $offset $fall]
         }
       }
       foreach buffer $chain original $originals flavour [lindex $best 0] {
         $buffer swapMaster [[ord::get_db] findMaster [regsub {_[A-Z]+$} $original _$flavour]]
       }
-      puts [format "block trim: %s registers at %.1f ps against %.1f ps, flavours %s" \
-        [$inst getName] [lindex $best 1] $register_mean [lindex $best 0]]
+      puts [format "block trim: %s registers at %.1f and %.1f ps against %.1f and %.1f ps, flavours %s" \
+        [$inst getName] [lindex $best 1] [lindex $best 3] $register_mean $register_fall [lindex $best 0]]
     }
   }
 }

@@ -493,6 +493,34 @@ proc pin_arrival {pin corner} {
   return [expr {($early + $late) / 2.0}]
 }
 
+# Arrival of the clock's falling edge at a pin, in ps after that edge,
+# midway between early and late. An empty corner names none.
+proc pin_fall_arrival {pin corner} {
+  set scene [expr {$corner eq "" ? {} : [list -scene $corner]}]
+  with_output_to_variable text [list report_arrival {*}$scene -digits 3 $pin]
+  if {![regexp {\(clk v\) r\s+\S+\s+f\s+([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    fail "no falling clock arrival at [get_full_name $pin]"
+  }
+  set half [expr {[get_property [get_clocks $::env(CLOCK_PORT)] period] / 2.0}]
+  return [expr {($early + $late) / 2.0 - $half}]
+}
+
+# Mean falling-edge arrival at the registers that the mean arrival
+# counts: rising-edge registers, neither macros nor clock gates.
+proc mean_fall_arrival {corner} {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -rise_clock [get_clocks $::env(CLOCK_PORT)] -edge_triggered -clock_pins] {
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    if {[[$inst getMaster] isBlock] || [string match $::env(CLOCK_GATE_PATTERN) [[$inst getMaster] getName]]} {
+      continue
+    }
+    set sum [expr {$sum + [pin_fall_arrival $pin $corner]}]
+    incr count
+  }
+  return [expr {$sum / $count}]
+}
+
 proc iterm_pin {iterm} {
   return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
 }
@@ -541,11 +569,13 @@ proc branch_delay {gate corner} {
 # of the latest clock tree path of its timing view. The midpoint of the
 # earliest and latest path (its SRAM, clocked early on purpose, and its
 # latest register) put the lane 10 ps early (layouts L6 and T6).
-proc block_clock_latency {liberty slew} {
+proc block_clock_latency {liberty slew {edge rise}} {
   set file [open $liberty]
   set text [read $file]
   close $file
-  if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\(([^)]*)\) \{\s*values\("([^"]+)"} $text -> template values]} {
+  set table [expr {$edge eq "rise" ? "cell_rise" : "cell_fall"}]
+  set start [string first "timing_type : max_clock_tree_path;" $text]
+  if {$start < 0 || ![regexp -start $start [format {%s\(([^)]*)\) \{\s*values\("([^"]+)"} $table] $text -> template values]} {
     fail "no clock tree latency in $liberty"
   }
   set start [string first "lu_table_template($template)" $text]
@@ -569,7 +599,7 @@ proc block_clock_latency {liberty slew} {
     fail "no measured clock latency $measured beside $liberty"
   }
   set file [open $measured]
-  set mean [string trim [read $file]]
+  set mean [lindex [read $file] [expr {$edge eq "rise" ? 0 : 1}]]
   close $file
   return [expr {$mean + $delay - [lindex $values 0]}]
 }

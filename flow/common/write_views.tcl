@@ -24,7 +24,8 @@ if {$::env(VIEW_LEF)} {
 write_timing_model -library_name ${name}_$corner $::env(VIEW_DIR)/${name}_$corner.lib
 
 # The level above balances its tree against the registers' mean clock
-# arrival, which the view's earliest and latest paths do not give.
+# arrival, of the rising and of the falling edge, which the view's
+# earliest and latest paths do not give.
 set file [open $::env(VIEW_DIR)/${name}_$corner.latency w]
-puts $file [format "%.2f" [mean_clock_arrival $::env(CLOCK_PORT)]]
+puts $file [format "%.2f %.2f" [mean_clock_arrival $::env(CLOCK_PORT)] [mean_fall_arrival ""]]
 close $file
