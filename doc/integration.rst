@@ -146,7 +146,7 @@ revision are listed below.
 =============  ===================  ====================================  ==============================
 View           Target               File                                  State
 =============  ===================  ====================================  ==============================
-GDS            ``make top-gds``     ``build/top/final/acs_top.gds``       produced (layout T7)
+GDS            ``make top-gds``     ``build/top/final/acs_top.gds``       produced (layout T8)
 GDS, lane      ``make lane-gds``    ``build/lane/final/acs_lane.gds``     produced (layout L7)
 LEF, lane      ``make lane-views``  ``build/lane/views/acs_lane.lef``     produced (layout L7)
 Liberty, lane  ``make lane-views``  ``build/lane/views/acs_lane_*.lib``   produced for the slow, typical
@@ -161,16 +161,17 @@ SPEF           ``make top-final``   ``build/<level>/final/*_<corner>.     produc
                                                                           corners
 SDC            ``make top-final``   ``build/<level>/final/*.sdc``         produced for both levels, in
                                                                           the functional mode
-scan map       ``make scan-map``    ``build/scan_map/acs_top_scan_map.    produced (layouts L7 and T7)
+scan map       ``make scan-map``    ``build/scan_map/acs_top_scan_map.    produced (layouts L7 and T8)
                                     tsv``
 =============  ===================  ====================================  ==============================
 
-The lane's latency file holds one number, the mean arrival of ``clk``
-at the lane's registers in ps, midway between early and late, from an
-ideal edge at its pin. The Liberty view gives only the earliest and
-latest clock tree paths. A level above balances its tree against the
-mean and moves it along the slope of the latest path to its own slew
-at the pin (Fornacite-ACS specification, section 6.1).
+The lane's latency file holds two numbers, the mean arrival of the
+rising and of the falling edge of ``clk`` at the lane's registers in
+ps, midway between early and late, from an ideal edge at its pin. The
+Liberty view gives only the earliest and latest clock tree paths. A
+level above balances its tree against the means and moves them along
+the slope of the latest path to its own slew at the pin (Fornacite-ACS
+specification, section 6.1).
 
 ``make lane-final`` writes the lane's netlist, SPEF and SDC in the
 same way. The constraints of the other modes are the mode files in
@@ -188,11 +189,11 @@ model with a 10% derate, so every timing figure in these views that
 depends on the macros is an estimate.
 
 Both levels are signed off. ``make signoff``, run from a clean
-checkout of commit 8b0262c, ended in SIGNOFF PASS for ``acs_lane``
-(run S11) and ``acs_top`` (run S12), and the project's own checks
+checkout of commit ae007fd, ended in SIGNOFF PASS for ``acs_lane``
+(run S15) and ``acs_top`` (run S16), and the project's own checks
 passed on the same layouts. The lane's hold slack at FF is +7.7 ps and
 the top's +8.0 ps, so a top that adds delay on the lane's clock pin or
 on the paths into its inputs should keep that margin in view. The
-skew across the hierarchy is 75.0 ps on the rising edge and 86.5 ps on
+skew across the hierarchy is 73.8 ps on the rising edge and 84.6 ps on
 the falling edge at SS, against 100 ps, measured on the top's own tree
 with the lanes as built here.

@@ -37,8 +37,8 @@ once and placed four times, and the top holds everything the lanes
 share. The plan started from estimated cell counts. The table below
 sets them beside the counts of the first synthesis
 (``build/<level>/synth_counts_first.txt``) and of the final layouts
-(sign-off figure ``placed_cells`` of runs S11 and S12, layouts L7 and
-T7). Synthesis counts leave out the macros and the lane instances.
+(sign-off figure ``placed_cells`` of runs S15 and S16, layouts L7 and
+T8). Synthesis counts leave out the macros and the lane instances.
 Layout counts include scan, clock, hold and port buffer cells but no
 tap or filler cells.
 
@@ -414,9 +414,10 @@ takes more than six such loads.
 
 A lane's latency is the mean arrival at its registers, midway between
 early and late, that the lane's views stage measures at each corner
-from an ideal clock edge and writes beside the timing view
-(``acs_lane_<corner>.latency``). The top moves it along the slope of
-the view's latest clock tree path to the slew at the lane's pin. The
+from an ideal clock edge, for the rising and for the falling edge, and
+writes beside the timing view (``acs_lane_<corner>.latency``). The top
+moves it along the slope of the view's latest clock tree path to the
+slew at the lane's pin. The
 midpoint of the view's earliest and latest paths is no substitute:
 the earliest is the lane's SRAM, clocked early on purpose, and the
 midpoint put the lanes 10 ps before their registers' mean.
@@ -425,8 +426,10 @@ The long wires to the lanes' pins come out faster once extracted than
 the tree stage estimates, by 5 to 12 ps, while the top's own tree
 moves by about 1 ps. After routing, each buffer that feeds a lane is
 set to the flavour (SLVT, LVT or RVT) that brings the lane's registers
-nearest the top's on the extracted wires. A flavour keeps the
-footprint and pins, so no wire changes.
+nearest the top's on the extracted wires, as the mean of the rising
+and the falling edge. The top's deeper tree comes about 23 ps later on
+the falling edge than on the rising one, and a lane about 10 ps. A
+flavour keeps the footprint and pins, so no wire changes.
 
 Skew across the hierarchy is the spread of rising-edge arrival over
 every register and macro clock pin of the flat design, and that of the

@@ -107,7 +107,7 @@ smaller number to all 12.
 
 The sign-off mutant check passes its bars on both levels at the default
 draw, also at the release bars, which count the design's own bench
-alone (runs S13 and S14 of the run records). Its results are given
+alone (runs S13, S14, S17 and S18 of the run records). Its results are given
 below.
 
 ==========  ====================  ====================  =========
@@ -180,8 +180,9 @@ saturation compare of each counter removed         first counter read
 The project's own checks run on the final netlists and layouts, and
 each has a bad input that it must refuse (``make own-selftest``). They
 are listed below, with the results of ``make signoff`` on layouts L7
-and T7 (runs S11 and S12 of the run records) and of ``make
-own-selftest`` on the same build.
+and T8 (runs S15 and S16 of the run records) and of ``make
+own-selftest`` on layouts L7 and T7, which differ only in the
+flavours of the buffers that feed the lanes.
 
 ====================  =======================================  ==========================================
 Check                 Result                                   Bad input, refused
@@ -192,11 +193,11 @@ Check                 Result                                   Bad input, refuse
                       reported by macro and address
 ``layout-figures``    SLVT 3.5%, hold buffers 3.42%, lane      a small layout with planted misses
                       rows 55.1% full, chains within 0.14%
-``flat-timing``       setup +20.4 ps, hold +8.5 ps, skew       a 300 ps clock, and the same layout held
-                      75.0 ps rise and 86.5 ps fall at SS      to 20 ps of skew
+``flat-timing``       setup +18.2 ps, hold +8.5 ps, skew       a 300 ps clock, and the same layout held
+                      73.8 ps rise and 84.6 ps fall at SS      to 20 ps of skew
 ``scan-map``          22,875 cells traced, 0 errors            a map with planted errors
 lane assertions       quiet in every run of sign-off's         five patched designs, each stopped by its
-                      ``bench`` and ``gatesim`` (S11, S12)     own assertion (``lane-assertions-bad``)
+                      ``bench`` and ``gatesim`` (S15, S16)     own assertion (``lane-assertions-bad``)
 ====================  =======================================  ==========================================
 
 The skew check took the earliest rising edge against the latest
@@ -233,7 +234,7 @@ The following weaknesses are known and not covered by a test.
   8.2) is not seen at the top's ports, so a lane that answers a write
   passes the bench (survivor ``lane_decode.sv:89``). Only a bench at
   the lane's ports can catch it.
-* The skew across the hierarchy leaves 13.5 ps to its limit on the
-  falling edge at SS (86.5 ps), and 25.0 ps on the rising edge. The
-  clock stage's discrete choices still move it by up to 20 ps between
+* The skew across the hierarchy leaves 15.4 ps to its limit on the
+  falling edge at SS (84.6 ps), and 26.2 ps on the rising edge. The
+  clock stage's discrete choices still moved it by up to 20 ps between
   tries (``runs/clock_balance.rst``, section 8).

@@ -66,6 +66,8 @@ T7     top    configuration decoder fix, lane latency from  final       +42.2   
               the views' mean, no tree offset, lanes set
               by flavour on extracted wires, hold margin
               of 8 ps
+T8     top    T7 with the lanes' feed buffers set against   final       +42.2    0         +8.5     52        0        2027.0
+              the mean of both clock edges
 =====  =====  ============================================  ==========  =======  ========  =======  ========  =======  ===========
 
 The overflow of L6, T6, L7 and T7 is gcell edges one track over at
@@ -93,7 +95,7 @@ The runs that decided something have a record of their own:
   run L4.
 * ``clock_balance.rst``: skew across the hierarchy, the lane's port
   skew and the top's hold padding (runs L5, L6 and T6), and the lanes'
-  latency from their views with the tries to L7 and T7.
+  latency from their views with the tries to L7, T7 and T8.
 * ``release.rst``: the release bars on L6, L7 and T7, and the mutant
   survivors that they held.
 
@@ -125,5 +127,10 @@ S11    L7           ``make signoff`` from a  23 min 29   PASS
 S12    L7 and T7    the same run, top                    PASS
 S13    L7           whole lane, release      11 min 07   PASS
                     bars
-S14    L7 and T7    whole top, release bars  12 min 32    PASS
+S14    L7 and T7    whole top, release bars  12 min 32   PASS
+S15    L7           ``make signoff`` from a  24 min 13   PASS
+                    clean checkout, lane     (both)
+S16    L7 and T8    the same run, top                    PASS
+S17    L7           ``make release``, lane   10 min 43   PASS
+S18    L7 and T8    the same run, top        11 min 10   PASS
 =====  ===========  =======================  ==========  ====================

@@ -173,7 +173,8 @@ against the clock stage's log of the top. Six causes were found.
 
 The lane's views stage now writes, beside each corner's timing view,
 the mean clock arrival at its registers from an ideal edge
-(``acs_lane_<corner>.latency``, 183.3 ps at SS on layout L7). The top
+(``acs_lane_<corner>.latency``, 183.3 ps at SS on layout L7, and
+193.6 ps for the falling edge). The top
 moves it along the slope of the view's latest clock tree path to the
 slew at each lane's pin, so the balance follows from the views and
 the register tree aims at the lanes' mean with no offset. Every
@@ -188,7 +189,8 @@ takes more than six hung loads. Lockup latch gates are hung last. The
 buffer that drives each lane's pin is sized at the tree stage, and
 after routing the buffers that feed each lane take the flavour (SLVT,
 LVT or RVT) that brings the lane nearest the top's registers on
-extracted wires, which changes no wire. The route and ECO stages read
+extracted wires, as the mean of the rising and the falling edge,
+which changes no wire. The route and ECO stages read
 the constraints again once their wires are annotated. The lane's hold
 margin went from 6 to 9 ps and the top's from 6 to 8 ps.
 
@@ -222,9 +224,15 @@ m     h, budgets' reference picked on the wires,      93.6, 101.1    +21.7, +6.8
       top margin 8
 n     m, each buffer on the latest net not late       75.0, 86.5     +20.4, +8.5    +7.7, +8.0
 o     n, full nets tried where all others are late    83.3, 74.4     +20.7, +4.6    n/r
+p     n, lanes set against the mean of both edges     73.8, 84.6     +18.2, +8.5    +7.7, +8.0 (S15, S16)
 ====  ==============================================  =============  =============  ===========================
 
-Try n is layouts L7 and T7. Tries f, j, k and o were taken back. A
+Try n is layouts L7 and T7, signed off in S11 and S12. Try p changes
+only the flavours of the lanes' feed buffers on T7, and is layout T8:
+the top's tree comes 23 ps later on the falling edge than on the
+rising one and the lanes 10 ps, so lanes set by the rising edge alone
+left 13.5 ps of the falling edge's skew limit. Tries f, j, k and o
+were taken back. A
 lane SRAM aimed 25 ps early gave the same layouts as n, and 20 ps early
 97.9 and 108.4 ps of skew. Lane hold margins of 7 and 8 ps gave lane
 hold of +5.4 and +6.5 ps at sign-off and no more setup than 9 ps

@@ -1,5 +1,5 @@
 .. ------------------------------------------------------------------
-.. release.rst   Release bars on layouts L6 and L7 to T7
+.. release.rst   Release bars on layouts L6, L7, T7 and T8
 .. ------------------------------------------------------------------
 
 ==============================
@@ -22,7 +22,10 @@ Run     Layout      Configuration                          Wall time   Verdict
 R0      L6          ``acs_lane.toml``, commit 72756d3,     12 min 39   PASS
                     with this revision's locked limits
 S13     L7          ``acs_lane.toml``, commit 8b0262c      11 min 07   PASS
-S14     L7 and T7   ``acs_top.toml``, commit 8b0262c       12 min 32    PASS
+S14     L7 and T7   ``acs_top.toml``, commit 8b0262c       12 min 32   PASS
+S17     L7          ``make release``, commit ae007fd,      10 min 43   PASS
+                    lane
+S18     L7 and T8   the same run, top                      11 min 10   PASS
 ======  ==========  =====================================  ==========  ==============
 
 R0 was run on the signed-off layout L6 before any change, to find what
@@ -90,7 +93,9 @@ Survivors                9                3                1
 The survivors of S13 and S14 and the reason for each are listed in
 ``doc/verification.rst``, section 2. The release runs read the same
 layouts as S11 and S12, and their other figures equal those runs'.
-The top's run of T6 was not taken at the release bars.
+The top's run of T6 was not taken at the release bars. S17 and S18
+repeated the release bars on layouts L7 and T8 (``signoff.rst``,
+section 13), with the same mutant figures and survivors as S13 and S14.
 
 .. code-block:: text
 
@@ -98,3 +103,7 @@ The top's run of T6 was not taken at the release bars.
      rebuilt, levels, faults                                          (S13)
    SIGNOFF PASS acs_top: 29 passed; not applicable: lock, frozen, antenna,
      rebuilt, faults                                                  (S14)
+   SIGNOFF PASS acs_lane: 28 passed; not applicable: lock, frozen, antenna,
+     rebuilt, levels, faults                                          (S17)
+   SIGNOFF PASS acs_top: 29 passed; not applicable: lock, frozen, antenna,
+     rebuilt, faults                                                  (S18)

@@ -23,7 +23,7 @@ acs_top,exceptions,15
 acs_top,hold_slack_ns,0.008015
 acs_top,max_delays_ns,18.8888
 acs_top,period_ns,0.8888
-acs_top,power_mw,115.598
+acs_top,power_mw,115.603
 acs_top,setup_slack_ns,0.06757
 acs_top,synth_cells,7645
 acs_top,timed_endpoints,29357

@@ -409,3 +409,31 @@ slew of 56.1 ps is at ``u_egress.hdr_out_slot[119]``, and its drop of
 0.39% on VSS at the buffer beside its SRAM's clock pin. The lane's die
 grew with its cells, from 6,251.9 to 6,326.6 um2, against the goal of
 6,380 um2.
+
+13 ``make signoff`` on layouts L7 and T8 (S15 and S16)
+======================================================
+
+Layout T8 differs from T7 only in the flavours of the buffers that
+feed the lanes' clock pins, now set against the mean of the rising
+and the falling edge (``clock_balance.rst``, try p). The target was
+run on a fresh clone of commit ae007fd with an empty build folder, 8
+threads and 8 cores for each sign-off run, with ``--record``, and
+ended with exit status 0 after 24 min 13 s. ``make release`` followed
+on the same build (``release.rst``).
+
+.. code-block:: text
+
+   SIGNOFF PASS acs_lane: 27 passed; not applicable: lock, frozen, antenna,
+     rebuilt, levels, faults, record
+   SIGNOFF PASS acs_top: 28 passed; not applicable: lock, frozen, antenna,
+     rebuilt, faults, record
+   scan_shift: 16 chains pass
+   flat_timing: func, all figures met  (also shift, capture, bist)
+   flat func  skew clk ss rise  73.8 ps (latency 267.3 to 341.1 ps)
+   flat func  skew clk ss fall  84.6 ps (latency 278.8 to 363.4 ps)
+   scan map check: 22875 rows, 22875 parities traced, 0 errors
+
+The lane's layout and figures are those of S11. The top's sign-off
+figures equal those of S12 but for its power, 115.6 mW, and its port
+skew, 29.0 ps, which moved in the last digit. Flat timing gave setup
++18.2 ps against +20.4 ps on T7, and hold +8.5 ps as before.
