@@ -12,9 +12,9 @@ OWN_DIR := build/own
 
 .PHONY: own-checks own-selftest scan-shift scan-shift-lane fourstate fourstate-netlist bist \
         layout-figures flat-timing scan-shift-bad fourstate-bad bist-bad layout-figures-bad \
-        flat-timing-bad flat-skew-bad lane-assertions-bad
+        flat-timing-bad flat-skew-bad lane-assertions-bad model-timing model-timing-bad
 
-OWN_CHECKS := scan-shift fourstate fourstate-netlist bist layout-figures flat-timing
+OWN_CHECKS := scan-shift fourstate fourstate-netlist bist tap-table layout-figures flat-timing
 
 # Every check runs, and the target fails if any of them missed.
 own-checks:
@@ -25,7 +25,7 @@ own-checks:
 
 # Every check must fail on its bad input.
 own-selftest: scan-shift-bad fourstate-bad bist-bad layout-figures-bad flat-timing-bad flat-skew-bad \
-              lane-assertions-bad
+              lane-assertions-bad model-timing-bad tap-table-bad
 
 # ================================================================
 # Data under check
@@ -342,3 +342,54 @@ flat-skew-bad: $(FLAT_SPEFS)
 	  count=$$(grep -Ec 'skew clk (ss|ff) (rise|fall) +[0-9]+\.[0-9] ps \(latency .*FAIL' $(TIMING_DIR)/skew_bad.log); \
 	  [ "$$count" -eq 4 ] || { echo "flat-skew-bad: $$count of 4 skew figures failed with a parsed figure"; exit 1; }; \
 	  echo "flat-skew-bad: skew over 20 ps was detected at both corners on both edges"
+
+# ================================================================
+# Top's timing model against the routed top
+# ================================================================
+
+MODEL_DIR     := $(OWN_DIR)/model
+MODEL_CORNERS := slow typical fast
+TOP_VIEWS     ?= build/top/views
+TOP_HANDOFF_SDC ?= build/top/sdc/acs_top_func.sdc
+MODEL_REPORT  ?= $(MODEL_DIR)/acs_top_model_timing.txt
+
+corner_cell_libs = $(if $(filter slow,$(1)),$(SLOW_LIBS),$(if $(filter fast,$(1)),$(FAST_LIBS),$(TYPICAL_LIBS)))
+
+model-timing model-timing-bad: export TOP_NAME              = acs_top
+model-timing model-timing-bad: export TOP_NETLIST          := build/top/final/acs_top.v
+model-timing model-timing-bad: export HANDOFF_SDC          := $(TOP_HANDOFF_SDC)
+model-timing model-timing-bad: export MODEL_OPTIMISM_LIMIT  = 1.0
+model-timing model-timing-bad: export MODEL_PESSIMISM_LIMIT = 10.0
+model-timing model-timing-bad: export MODEL_CLOCK_PORTS     = clk tck
+model-timing model-timing-bad: export MODEL_REPORTED_PORTS  = rst_n trst_n
+
+# $(1) corner of the routed top, $(2) corner of the model, $(3) report
+define model_timing_corner
+ROUTED_LIBS="$(call corner_cell_libs,$(1)) $(MACRO_LIB) $(LANE_VIEWS)/$(LANE_NAME)_$(1).lib" \
+  TOP_SPEF=build/top/final/acs_top_$(1).spef MODEL_SIDE=routed REPORT_FILE=$(MODEL_DIR)/routed_$(1).tsv \
+  CLOCK_OFFSET=$$(cut -d ' ' -f 1 $(TOP_VIEWS)/acs_top_$(1).latency) \
+  $(call run_check_layout,tests/model_timing.tcl,$(MODEL_DIR)/routed_$(1).log) || status=1; \
+TOP_MODEL=$(TOP_VIEWS)/acs_top_$(2).lib MODEL_SIDE=model REPORT_FILE=$(MODEL_DIR)/model_$(2)_for_$(1).tsv \
+  CLOCK_OFFSET=$$(cut -d ' ' -f 1 $(TOP_VIEWS)/acs_top_$(1).latency) \
+  $(call run_check_layout,tests/model_timing.tcl,$(MODEL_DIR)/model_$(2)_for_$(1).log) || status=1; \
+tclsh tests/model_timing_compare.tcl $(1) $(MODEL_DIR)/routed_$(1).tsv $(MODEL_DIR)/model_$(2)_for_$(1).tsv $(3) || status=1;
+endef
+
+# The model's arcs are nominal, so each side takes the block's OCV
+# derate, as the level above does for every cell.
+model-timing:
+	@for file in build/top/final/acs_top.v $(TOP_HANDOFF_SDC) \
+	  $(foreach corner,$(MODEL_CORNERS),$(TOP_VIEWS)/acs_top_$(corner).lib $(TOP_VIEWS)/acs_top_$(corner).latency \
+	    build/top/final/acs_top_$(corner).spef $(LANE_VIEWS)/$(LANE_NAME)_$(corner).lib); do \
+	  $(call need_file,$$file,model-timing); done
+	@rm -rf $(MODEL_DIR) && mkdir -p $(MODEL_DIR)
+	@echo "# acs_top Liberty model against the routed acs_top, port slacks in the functional mode" > $(MODEL_REPORT)
+	@status=0; $(foreach corner,$(MODEL_CORNERS),$(call model_timing_corner,$(corner),$(corner),$(MODEL_REPORT))) exit $$status
+
+# The fast model held against the slow routed top must fail.
+model-timing-bad: model-timing
+	@status=0; $(call model_timing_corner,slow,fast,$(MODEL_DIR)/bad.txt) \
+	  if [ $$status -eq 0 ]; then echo "model-timing-bad: the fast model passed against the slow top"; exit 1; fi; \
+	  echo "model-timing-bad: the fast model was refused against the slow top"
+
+include tests/tap_table.mk

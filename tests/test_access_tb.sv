@@ -1,5 +1,5 @@
 // ------------------------------------------------------------------
-// test_access_tb.sv   Four-state reset and memory BIST runs of acs_top
+// test_access_tb.sv   Four-state, memory BIST and TAP runs of acs_top
 // ------------------------------------------------------------------
 
 `timescale 1ns/1ps
@@ -285,6 +285,184 @@ module test_access_tb;
   endtask
 
   // ================================================================
+  // TAP instruction table
+  // ================================================================
+
+  localparam int TABLE_BOUND = 128;
+
+  string table_codes    [$];
+  string table_lengths  [$];
+  string table_captures [$];
+
+  function automatic string hex_text(logic [TABLE_BOUND-1:0] value, int bits);
+    string digits;
+    digits = "";
+    for (int digit = (bits + 3) / 4 - 1; digit >= 0; digit--) digits = {digits, $sformatf("%h", value[4*digit +: 4])};
+    return {"0x", digits.toupper()};
+  endfunction
+
+  // Zeros are shifted until the register is flushed, which unloads the
+  // captured value. A single one follows, and the shifts it takes to
+  // reach tap_tdo give the length. The register holds zeros again at
+  // Update, so the MBIST run bit stays 0.
+  task automatic tap_measure(bit instruction, output int length, output logic [TABLE_BOUND-1:0] captured);
+    logic tdo;
+    length = -1;
+    tap_clock(1'b1, 1'b0, tdo);
+    if (instruction) tap_clock(1'b1, 1'b0, tdo);
+    tap_clock(1'b0, 1'b0, tdo);
+    tap_clock(1'b0, 1'b0, tdo);
+
+    for (int i = 0; i < TABLE_BOUND; i++) begin
+      tap_clock(1'b0, 1'b0, tdo);
+      captured[i] = tdo;
+    end
+
+    for (int shift = 0; shift <= TABLE_BOUND; shift++) begin
+      tap_clock(1'b0, shift == 0, tdo);
+      if (tdo !== 1'b0) begin
+        if (tdo === 1'b1 && shift > 0) length = shift;
+        break;
+      end
+    end
+
+    tap_clock(1'b1, 1'b0, tdo);
+    if (tdo !== 1'b0) length = -1;
+    tap_clock(1'b1, 1'b0, tdo);
+    tap_clock(1'b0, 1'b0, tdo);
+
+    for (int i = 0; i < TABLE_BOUND; i++) if (i >= length) captured[i] = 1'b0;
+  endtask
+
+  task automatic table_row(string code, bit instruction);
+    int                     length;
+    logic [TABLE_BOUND-1:0] captured;
+    tap_measure(instruction, length, captured);
+    table_codes.push_back(code);
+    table_lengths.push_back(length > 0 ? $sformatf("%0d", length) : "-");
+    table_captures.push_back(length > 0 ? hex_text(captured, length) : "-");
+    $display("tap_table %6s %4s  %s", code, table_lengths[$], table_captures[$]);
+    if (length <= 0) fail($sformatf("%s: no single marker bit reached tap_tdo within %0d shifts", code, TABLE_BOUND));
+  endtask
+
+  function automatic bit parse_hex(string text, output logic [TABLE_BOUND-1:0] value);
+    value = '0;
+    if (text.len() < 3 || text.substr(0, 1).tolower() != "0x") return 0;
+    return $sscanf(text.substr(2, text.len() - 1), "%h", value) == 1 && !$isunknown(value);
+  endfunction
+
+  task automatic write_table(string path, string top_netlist, string lane_netlist);
+    int file;
+    file = $fopen(path, "w");
+    if (file == 0) begin
+      fail($sformatf("cannot write %s", path));
+      return;
+    end
+    $fdisplay(file, "# TAP instructions of acs_top, measured by simulation after trst_n and the core reset");
+    $fdisplay(file, "# top netlist\t%s", top_netlist);
+    $fdisplay(file, "# lane netlist\t%s", lane_netlist);
+    $fdisplay(file, "# Row ir is the instruction register. Row trst_n is the data register selected by trst_n");
+    $fdisplay(file, "# with BYPASS loaded. Captures are hex, bit 0 being the first bit out of tap_tdo.");
+    $fdisplay(file, "# code\tdr_bits\tcapture");
+    foreach (table_codes[row]) $fdisplay(file, "%s\t%s\t%s", table_codes[row], table_lengths[row], table_captures[row]);
+    $fclose(file);
+  endtask
+
+  // Every differing field is reported on its own with $error.
+  task automatic compare_table(string path);
+    int                     file;
+    string                  line;
+    string                  code;
+    string                  length;
+    string                  capture;
+    string                  expected_length [string];
+    string                  expected_capture [string];
+    logic [TABLE_BOUND-1:0] measured_value;
+    logic [TABLE_BOUND-1:0] expected_value;
+
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      fail($sformatf("cannot read the expected table %s", path));
+      return;
+    end
+    while ($fgets(line, file)) begin
+      int fields;
+      fields = $sscanf(line, "%s %s %s", code, length, capture);
+      if (fields < 1 || code.substr(0, 0) == "#") continue;
+      code = code.tolower();
+      if (fields != 3 || expected_length.exists(code) || !parse_hex(capture, expected_value))
+        fail($sformatf("%s: malformed or repeated row: %s", path, line));
+      else begin
+        expected_length[code]  = length;
+        expected_capture[code] = capture;
+      end
+    end
+    $fclose(file);
+    if (expected_length.num() == 0) fail($sformatf("%s holds no rows", path));
+
+    foreach (table_codes[row]) begin
+      code = table_codes[row].tolower();
+      if (!expected_length.exists(code)) begin
+        errors++;
+        $error("tap_table: FAIL code %s has no expected row", table_codes[row]);
+        continue;
+      end
+      if (table_lengths[row] != expected_length[code]) begin
+        errors++;
+        $error("tap_table: FAIL code %s dr_bits %s, expected %s", table_codes[row], table_lengths[row],
+               expected_length[code]);
+      end
+      void'(parse_hex(expected_capture[code], expected_value));
+      if (!parse_hex(table_captures[row], measured_value) || measured_value !== expected_value) begin
+        errors++;
+        $error("tap_table: FAIL code %s capture %s, expected %s", table_codes[row], table_captures[row],
+               expected_capture[code]);
+      end
+      expected_length.delete(code);
+    end
+    foreach (expected_length[code]) begin
+      errors++;
+      $error("tap_table: FAIL expected row %s was not measured", code);
+    end
+  endtask
+
+  // Instruction register first, then every code, then a TAP reset with
+  // BYPASS loaded, which must bring back IDCODE.
+  task automatic run_tap_table();
+    string                  table_path;
+    string                  expected_path;
+    string                  top_netlist;
+    string                  lane_netlist;
+    int                     trst_row;
+    int                     idcode_row;
+    logic [STATUS_BITS-1:0] ignored;
+
+    if (!$value$plusargs("top_netlist=%s", top_netlist)) top_netlist = "-";
+    if (!$value$plusargs("lane_netlist=%s", lane_netlist)) lane_netlist = "-";
+
+    table_row("ir", 1'b1);
+
+    for (int code = 0; code < 16; code++) begin
+      tap_scan(1'b1, 4, STATUS_BITS'(code), ignored);
+      table_row(hex_text(TABLE_BOUND'(code), 4), 1'b0);
+    end
+
+    tap_reset();
+    table_row("trst_n", 1'b0);
+
+    trst_row = table_codes.size() - 1;
+    foreach (table_codes[row]) if (table_codes[row] == "0x1") idcode_row = row;
+    if (table_lengths[trst_row] != table_lengths[idcode_row] || table_captures[trst_row] != table_captures[idcode_row])
+      fail($sformatf("after trst_n the data register has %s bits capturing %s, IDCODE has %s bits capturing %s",
+                     table_lengths[trst_row], table_captures[trst_row], table_lengths[idcode_row],
+                     table_captures[idcode_row]));
+
+    if ($value$plusargs("table=%s", table_path)) write_table(table_path, top_netlist, lane_netlist);
+    if ($value$plusargs("expected=%s", expected_path)) compare_table(expected_path);
+    else fail("no expected table given (+expected=PATH)");
+  endtask
+
+  // ================================================================
   // Runs
   // ================================================================
 
@@ -295,6 +473,7 @@ module test_access_tb;
     int                     faulty_macro;
     int                     faulty_address;
     logic [STATUS_BITS-1:0] status;
+    int                     watchdog_us;
 
     if (!$value$plusargs("run=%s", run)) run = "xcheck";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
@@ -312,10 +491,12 @@ module test_access_tb;
     cfg_req_data  = '0;
     cfg_rsp_ready = 1'b1;
 
+    // The table run shifts about 2,800 tck cycles, 56 us at 50 MHz.
+    watchdog_us = run == "tap_table" ? 100 : 40;
     fork
       begin
-        #(40000.0);
-        fail("watchdog: run stopped after 40 us");
+        repeat (watchdog_us) #(1000.0);
+        fail($sformatf("watchdog: run stopped after %0d us", watchdog_us));
         void'(report_unknowns());
         $error("test_access: run %s FAILED with %0d errors", run, errors);
         $finish;
@@ -351,6 +532,7 @@ module test_access_tb;
         judge_march(status, faulty_macro, faulty_address);
         if (acs_fault_pkg::fault_hits[faulty_macro] == 0) fail("the faulty cell was never read");
       end
+      "tap_table": run_tap_table();
       default: fail($sformatf("unknown run %s", run));
     endcase
 

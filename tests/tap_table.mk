@@ -1,0 +1,45 @@
+# ------------------------------------------------------------------
+# tap_table.mk   TAP instruction table from the final netlists
+# ------------------------------------------------------------------
+
+.PHONY: tap-table tap-table-bad
+
+TAP_DIR          := $(OWN_DIR)/access
+TAP_TABLE        := $(TAP_DIR)/tap_instructions.tsv
+TAP_EXPECTED     := tests/cases/tap_instructions.txt
+TAP_EXPECTED_BAD := tests/cases/tap_instructions_bad.txt
+
+# $(1) expected table, $(2) table written, $(3) log
+define run_tap_table
+$(call run_check_sim,$(TAP_DIR)/tap_table.f,test_access_tb,+run=tap_table +expected=$(1) +table=$(2) +top_netlist=$(TOP_NETLIST) +lane_netlist=$(LANE_NETLIST),$(3))
+endef
+
+# Every code is loaded and its data register measured on the netlists.
+# A row that differs from the expected table fails the run.
+tap-table: $(CELL_MODEL_DIR)/models.f
+	@$(call need_file,$(TOP_NETLIST),tap-table)
+	@$(call need_file,$(LANE_NETLIST),tap-table)
+	@$(call file_list,$(TAP_DIR)/tap_table.f,tb/acs_fault_pkg.sv $(RAM_MODEL) $(LANE_NETLIST) $(TOP_NETLIST) tests/test_access_tb.sv)
+	@echo "tap-table: $(TOP_NETLIST) with $(LANE_NETLIST)"
+	@rm -f $(TAP_TABLE)
+	@$(call run_tap_table,$(TAP_EXPECTED),$(TAP_TABLE),$(TAP_DIR)/tap_table.log); \
+	  status=$$?; grep -h -i -e '^tap_table' -e '^test_access' -e error $(TAP_DIR)/tap_table.log; \
+	  test -s $(TAP_TABLE) || { echo "tap-table: $(TAP_TABLE) was not written"; status=1; }; \
+	  exit $$status
+
+# The wrong length of code 0x9 and the wrong IDCODE of code 0x1 must be
+# reported, and nothing else.
+tap-table-bad: $(CELL_MODEL_DIR)/models.f
+	@$(call need_file,$(TOP_NETLIST),tap-table-bad)
+	@$(call need_file,$(LANE_NETLIST),tap-table-bad)
+	@$(call file_list,$(TAP_DIR)/tap_table.f,tb/acs_fault_pkg.sv $(RAM_MODEL) $(LANE_NETLIST) $(TOP_NETLIST) tests/test_access_tb.sv)
+	@$(call run_tap_table,$(TAP_EXPECTED_BAD),$(TAP_DIR)/tap_instructions_bad.tsv,$(TAP_DIR)/tap_table_bad.log); \
+	  status=$$?; grep -h 'tap_table: FAIL' $(TAP_DIR)/tap_table_bad.log; \
+	  if [ $$status -eq 0 ]; then echo "tap-table-bad: the wrong table passed"; exit 1; fi; \
+	  grep -q 'tap_table: FAIL code 0x9 dr_bits 110, expected 111$$' $(TAP_DIR)/tap_table_bad.log \
+	    || { echo "tap-table-bad: the length of code 0x9 was not reported"; exit 1; }; \
+	  grep -q 'tap_table: FAIL code 0x1 capture 0x0AC50001, expected 0x0AC50003$$' $(TAP_DIR)/tap_table_bad.log \
+	    || { echo "tap-table-bad: the IDCODE of code 0x1 was not reported"; exit 1; }; \
+	  count=$$(grep -c 'tap_table: FAIL' $(TAP_DIR)/tap_table_bad.log); \
+	  [ "$$count" -eq 2 ] || { echo "tap-table-bad: $$count rows reported instead of 2"; exit 1; }; \
+	  echo "tap-table-bad: both wrong rows were detected"
