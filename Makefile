@@ -3,7 +3,7 @@
 # ------------------------------------------------------------------
 
 THREADS ?= 4
-STAGES  := synth floorplan scan global place cts route eco final gds views image timing check equiv
+STAGES  := synth floorplan scan global place cts route eco final gds views sdc image timing check equiv
 LEVELS  := lane top
 
 LEVEL_TARGETS := $(foreach level,$(LEVELS),$(addprefix $(level)-,$(STAGES)))
@@ -46,6 +46,7 @@ check-selftest:
 include ci.mk
 include tests/own.mk
 include flow/scan_map.mk
+include flow/handoff.mk
 
 # ---- sign-off -----------------------------------------------------------------
 
@@ -53,12 +54,13 @@ SIGNOFF_CORES ?= 4
 SIGNOFF_OUT   ?= build/signoff
 SIGNOFF_FLAGS ?=
 
-# Every level is rebuilt to GDS and judged in turn, the lane first,
-# since the top's run reads the lane's verdict. Both runs and the
-# project's own checks always run, and the target fails if any failed.
+# Every level is rebuilt to GDS and its views, and judged in turn, the
+# lane first, since the top's run reads the lane's verdict. Both runs
+# and the project's own checks always run, and the target fails if any
+# failed.
 # Only the lines of the own checks name the sub-make, so that a dry run
 # (make -n) starts no sign-off run.
-signoff: lane-gds lane-views top-gds
+signoff: lane-gds lane-views top-gds top-views
 	mkdir -p $(SIGNOFF_OUT) && rm -f $(SIGNOFF_OUT)/failed
 	$(SIGNOFF) run signoff/acs_lane.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/acs_lane \
 	  || touch $(SIGNOFF_OUT)/failed

@@ -116,3 +116,19 @@ reason = "the reset bypass that scan_mode selects sits at the top, and the lane 
 [power]
 mode     = "func"
 workload = "test=workload"
+
+# ---- committed views ----------------------------------------------
+
+# The abstract, the timing models and the clock latency files in
+# views/ are the ones that the routed layout gives.
+[[rebuilt]]
+committed = "views/acs_lane/acs_lane.lef"
+built     = "build/lane/views/acs_lane.lef"
+
+[[rebuilt]]
+committed = "views/acs_lane/acs_lane_*.lib"
+built     = "build/lane/views/acs_lane_*.lib"
+
+[[rebuilt]]
+committed = "views/acs_lane/acs_lane_*.latency"
+built     = "build/lane/views/acs_lane_*.latency"

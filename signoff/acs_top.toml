@@ -157,3 +157,19 @@ sources.VSS = [
   ["M9", 105.27, 210.00], ["M9", 110.27, 210.00], ["M9", 115.27, 210.00], ["M9", 105.27, 216.00], ["M9", 110.27, 216.00], ["M9", 115.27, 216.00], ["M9", 105.27, 222.00], ["M9", 110.27, 222.00], ["M9", 115.27, 222.00],
   ["M9", 155.27, 210.00], ["M9", 160.27, 210.00], ["M9", 165.27, 210.00], ["M9", 155.27, 216.00], ["M9", 160.27, 216.00], ["M9", 165.27, 216.00], ["M9", 155.27, 222.00], ["M9", 160.27, 222.00], ["M9", 165.27, 222.00]
 ]
+
+# ---- committed views ----------------------------------------------
+
+# The abstract, the timing models and the clock latency files in
+# views/ are the ones that the routed layout gives.
+[[rebuilt]]
+committed = "views/acs_top/acs_top.lef"
+built     = "build/top/views/acs_top.lef"
+
+[[rebuilt]]
+committed = "views/acs_top/acs_top_*.lib"
+built     = "build/top/views/acs_top_*.lib"
+
+[[rebuilt]]
+committed = "views/acs_top/acs_top_*.latency"
+built     = "build/top/views/acs_top_*.latency"

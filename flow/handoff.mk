@@ -1,0 +1,65 @@
+# ------------------------------------------------------------------
+# handoff.mk   Hand-off views of both levels
+# ------------------------------------------------------------------
+
+HANDOFF_DIR     := build/handoff
+HANDOFF_CORNERS := slow typical fast
+HANDOFF_MODES   := func shift capture bist
+COMMITTED_VIEWS := views
+
+.PHONY: handoff handoff-copy views-update
+
+# ---- views of one level -----------------------------------------------
+
+# $(1) level, $(2) design
+define level_sources
+build/$(1)/final/$(2).gds \
+build/$(1)/views/$(2).lef \
+build/$(1)/final/$(2).v \
+$(foreach corner,$(HANDOFF_CORNERS),build/$(1)/views/$(2)_$(corner).lib \
+  build/$(1)/views/$(2)_$(corner).latency build/$(1)/final/$(2)_$(corner).spef) \
+$(foreach mode,$(HANDOFF_MODES),build/$(1)/sdc/$(2)_$(mode).sdc)
+endef
+
+TEST_SOURCES := build/scan_map/acs_top_scan_map.tsv build/scan_map/acs_top_unscanned.tsv \
+                build/scan_map/acs_top_scan_chains.tsv build/own/access/tap_instructions.tsv
+TEST_VIEWS   := $(HANDOFF_DIR)/test/acs_top_scan_map.tsv $(HANDOFF_DIR)/test/acs_top_unscanned.tsv \
+                $(HANDOFF_DIR)/test/acs_top_scan_chains.tsv $(HANDOFF_DIR)/test/acs_top_tap_instructions.tsv
+
+# ---- every view ---------------------------------------------------------
+
+# Each level is built to its views and resolved constraints, then the
+# test files and the model comparison are made from the same layouts.
+# Every step runs even when an earlier one failed, and the target
+# fails if any did.
+handoff: lane-gds lane-views lane-sdc top-gds top-views top-sdc
+	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
+	status=0; \
+	for step in scan-map scan-chain-table tap-table model-timing handoff-copy; do \
+	  $(MAKE) --no-print-directory $$step || { echo "handoff: $$step failed"; status=1; }; \
+	done; \
+	test $$status -eq 0 && tclsh flow/common/handoff_manifest.tcl $(HANDOFF_DIR) \
+	  && echo "handoff: every view is in $(HANDOFF_DIR), listed in $(HANDOFF_DIR)/MANIFEST.tsv"
+
+handoff-copy:
+	@for file in $(call level_sources,lane,acs_lane) $(call level_sources,top,acs_top) $(TEST_SOURCES) \
+	  build/own/model/acs_top_model_timing.txt; do \
+	  test -f $$file || { echo "handoff: $$file is missing"; exit 1; }; done
+	mkdir -p $(HANDOFF_DIR)/acs_lane $(HANDOFF_DIR)/acs_top $(HANDOFF_DIR)/test
+	cp $(call level_sources,lane,acs_lane) $(HANDOFF_DIR)/acs_lane/
+	cp $(call level_sources,top,acs_top) $(HANDOFF_DIR)/acs_top/
+	cp build/scan_map/acs_top_scan_map.tsv build/scan_map/acs_top_unscanned.tsv \
+	   build/scan_map/acs_top_scan_chains.tsv $(HANDOFF_DIR)/test/
+	cp build/own/access/tap_instructions.tsv $(HANDOFF_DIR)/test/acs_top_tap_instructions.tsv
+	cp build/own/model/acs_top_model_timing.txt $(HANDOFF_DIR)/
+
+# ---- committed abstracts and timing models --------------------------------
+
+# The copies in views/ are renewed from the built views after a layout
+# changes, and sign-off's rebuilt check holds them to the layouts.
+views-update: lane-views top-views
+	mkdir -p $(COMMITTED_VIEWS)/acs_lane $(COMMITTED_VIEWS)/acs_top
+	cp build/lane/views/acs_lane.lef build/lane/views/acs_lane_*.lib build/lane/views/acs_lane_*.latency \
+	   $(COMMITTED_VIEWS)/acs_lane/
+	cp build/top/views/acs_top.lef build/top/views/acs_top_*.lib build/top/views/acs_top_*.latency \
+	   $(COMMITTED_VIEWS)/acs_top/
