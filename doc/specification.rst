@@ -684,18 +684,18 @@ the chains and are listed in the scan map.
 
 The chain lengths are given below. The built figures are those of the
 segment files of the current layouts
-(``build/<level>/reports/scan_chains.txt``), which hold 19 lockup
-latches in each lane and 23 at the top.
+(``build/<level>/reports/scan_chains.txt``) of the released layouts,
+which hold 23 lockup latches in each lane and 23 at the top.
 
 =========  ===================  =================  ============
 Source     Lane flops a chain   Top flops a chain  Chain length
 =========  ===================  =================  ============
 plan       about 1,000          not counted        not counted
-built      1,329 or 1,330       91 or 92           1,420 to 1,422
+built      1,338 or 1,339       91 or 92           1,429 to 1,431
 =========  ===================  =================  ============
 
 The chains differ by at most two flops (0.14%), inside the 2% target.
-Shift runs at 100 MHz, so one load takes 14.22 us.
+Shift runs at 100 MHz, so one load takes 14.31 us.
 
 10.2 Scan map
 -------------

@@ -125,31 +125,33 @@ the port, the storing cell included. Lockup latches do not invert.
 4.2 Lengths
 -----------
 
-The lengths below are those of the final (routed) stage of both
-levels. The chains are stitched at global placement, and no later
-stage changes their order or length. Each lane instance carries the
-same four segments.
+The lengths below are taken from the scan map of the released layouts
+of both levels. The chains are stitched at global placement, and no
+later stage changes their order or length. Each lane instance carries
+the same four segments, and ``make scan-chain-table`` gives the same
+figures chain by chain (section 5.6).
 
 =========  =========  ===========  ============  ==========  ============
 Chains     Top        Top lockup   Lane segment  Lane cells  Chain length
            cells      latches
 =========  =========  ===========  ============  ==========  ============
-0          92         1            0             1,330       1,422
-4, 8       91         1            0             1,330       1,421
-12         91         2            0             1,330       1,421
-1          91         2            1             1,330       1,421
-5, 9       91         1            1             1,330       1,421
-13         91         3            1             1,330       1,421
-2, 6, 10   91         1            2             1,330       1,421
-14         91         2            2             1,330       1,421
-3, 7       91         1            3             1,329       1,420
-11, 15     91         2            3             1,329       1,420
+0          92         1            0             1,339       1,431
+4, 8       91         1            0             1,339       1,430
+12         91         2            0             1,339       1,430
+1          92         2            1             1,339       1,431
+5, 9       91         1            1             1,339       1,430
+13         91         3            1             1,339       1,430
+2          92         1            2             1,338       1,430
+6, 10      91         1            2             1,338       1,429
+14         91         2            2             1,338       1,429
+3, 7       91         1            3             1,338       1,429
+11, 15     91         2            3             1,338       1,429
 =========  =========  ===========  ============  ==========  ============
 
-The lane segments hold 6, 4, 5 and 4 lockup latches in segments 0 to
-3. The chains hold 22,733 scan cells in all (1,457 at the top and
-5,319 in each lane), and differ in length by at most 2 cells, or
-0.14%. One load or unload takes 1,422 shift cycles, 14.22 us at
+The lane segments hold 10, 4, 5 and 4 lockup latches in segments 0 to
+3. The chains hold 22,875 scan cells in all (1,459 at the top and
+5,354 in each lane), and differ in length by at most 2 cells, or
+0.14%. One load or unload takes 1,431 shift cycles, 14.31 us at
 100 MHz.
 
 4.3 Cells outside the chains
@@ -166,7 +168,7 @@ Cells                                  Count  Reason
                                               asynchronously from ``trst_n``
 ``u_tap_ctrl.u_done_sync`` and         4      synchronizers on ``tck``, without
 ``u_tap_ctrl.u_busy_sync``                    reset
-lockup latches                         99     on the chains, with no shift position
+lockup latches                         115    on the chains, with no shift position
 =====================================  =====  ========================================
 
 5 Scan map
@@ -176,19 +178,22 @@ lockup latches                         99     on the chains, with no shift posit
 ---------
 
 ``make scan-map`` writes the map from the netlists and DEF files of the
-latest stage of both levels and checks it. The files below are written
+latest stage of both levels and checks it. ``make scan-chain-table``
+then writes the chain table from the map. The files below are written
 to ``build/scan_map/`` and are handed over with the netlists.
 
-==========================  ================================================
-File                        Content
-==========================  ================================================
-``acs_top_scan_map.tsv``    one row for every scan cell of the 16 chains
-``acs_top_unscanned.tsv``   every other sequential cell, with its reason
-==========================  ================================================
+===========================  ================================================
+File                         Content
+===========================  ================================================
+``acs_top_scan_map.tsv``     one row for every scan cell of the 16 chains
+``acs_top_unscanned.tsv``    every other sequential cell, with its reason
+``acs_top_scan_chains.tsv``  one row for every chain, for the tester
+===========================  ================================================
 
-Both files are tab-separated. Lines that begin with ``#`` name the
-netlists and layouts read, the chain lengths and the cut of the fan-in
-lists. The next line holds the column names.
+All three files are tab-separated. Lines that begin with ``#`` name the
+files read, the netlists and layouts behind them, and for the map the
+chain lengths and the cut of the fan-in lists. The next line holds the
+column names.
 
 5.2 Map columns
 ---------------
@@ -222,9 +227,10 @@ trace stops at flops, latches, clock gates, SRAM macros and input
 ports of ``acs_top``. Its sources are listed by instance name, and
 ports as ``port:NAME`` (for example ``port:in_slot[760]``). Tie cells
 add no source. A list longer than 64 sources is cut after 64 and ends
-with ``+N more``. In the final stage 179 cells have such a cut list,
-most of them the output registers of ``lane_access_check``, and 116
-cells have an empty cone because synthesis tied their D pin.
+with ``+N more``. In the map of the released layouts 178 cells have
+such a cut list, most of them the output registers of
+``lane_access_check``, and 116 cells have an empty cone because
+synthesis tied their D pin.
 
 Register bits follow the flattened bit order of packed arrays, so
 ``u_mbist_ctrl.status_address`` bit 53 is address bit 5 of macro 6.
@@ -245,13 +251,94 @@ listed with their chain and the two positions that they sit between.
 
 After a capture, the cell at position 0 drives ``scan_out`` before the
 first shift, and shift ``c`` of the unload brings position ``c`` to
-the port. A tester bit that differs from the expected value at
-position ``c`` of chain ``k`` names the map row with that chain and
-position. Its fan-in cone gives the candidate locations that the
-method of *Diagnosis of Multiple Arbitrary Faults with Mask and
-Reinforcement Effect* traces back from each failing observation point.
-The parity column turns the level seen at the port back into the value
-captured by the cell.
+the port. A tester bit that differs from the expected value on
+``scan_out[k]`` in unload cycle ``c`` (cycle 0 being the strobe before
+the first shift) therefore names the map row with chain ``k`` and
+position ``c``. The parity column turns the level seen at the port
+back into the value captured by the cell. The fault lies in that cell,
+in the logic of its fan-in cone, or on one of the cone's sources.
+
+``make scan-diagnose FAILS="K:C ..."`` takes one ``K:C`` word for each
+failing bit, with ``K`` the ``scan_out`` bit and ``C`` the unload
+cycle. It prints the map row and the fan-in list of each failure. A
+failure that names no scan cell (a bit outside 0 to 15, or a cycle at
+or beyond the length of its chain) is refused with a non-zero exit and
+a message that begins ``no scan cell at``, and nothing else is printed.
+``make scan-diagnose-bad`` runs the command on each line of
+``tests/cases/scan_diagnose_bad.txt`` and fails unless every line is
+refused with that message.
+
+Several failing cells are combined as in *Diagnosis of Multiple
+Arbitrary Faults with Mask and Reinforcement Effect*. The method traces
+back from all failing observation points of a pattern together
+(section "Proposed diagnosis methodology overview", slide 6), and
+chooses first the candidate locations that appear in the most failures
+(section "Candidate location choosing and ranking", slide 13). One
+fault can mask or reinforce the effect of another (section
+"Multiple-fault mask and reinforcement effect", slide 4), so a location
+that explains only some of the failing cells stays a candidate. The
+command applies this to the sources of the cones. Each source is
+counted by the number of failing cells whose cone holds it. Sources
+shared by two or more cones are listed first, ranked by that count,
+and the sources unique to each cone follow with their counts. A source
+that lies in every cone can explain all failures on its own. The
+command traces cones and simulates no fault, so it does not score
+fault tuples as the method does, and its lists are candidates to be
+narrowed by fault simulation or physical analysis. When a fan-in list
+was cut at 64 sources, the command says so and reports the
+combination as incomplete, because the sources past the cut are
+missing from both lists.
+
+As an example, a pattern that fails on ``scan_out[5]`` in unload cycle
+1373 is traced as follows.
+
+::
+
+   make scan-diagnose FAILS="5:1373"
+
+   failure 1: scan_out[5] cycle 1373
+     chain 5 position 1373 parity 0
+     instance   u_cfg_decoder.target[0]$_SDFFE_PP0P_
+     register   u_cfg_decoder.target bit 0
+     partition  acs_top at 22.005 115.695 um
+     fan-in     9 sources
+
+The cell is bit 0 of the ``target`` field of ``cfg_decoder``. Its cone
+holds the field's own flop, ``beat_data[56]``, ``beat_valid``, the
+three ``state`` flops, stage 19 of the reset pipeline and the ports
+``rst_n`` and ``scan_mode``.
+
+If the same pattern also fails on ``scan_out[4]`` in cycle 1347, which
+holds bit 2 of the same field, the two cones are combined.
+
+::
+
+   make scan-diagnose FAILS="5:1373 4:1347"
+
+   combined cones of 2 failures
+     shared by two or more cones: 7 sources, 7 of them in every cone
+       2   port:rst_n                            failures 1,2      input port of the top
+       2   port:scan_mode                        failures 1,2      input port of the top
+       2   u_cfg_decoder.beat_valid$_SDFF_PP0_   failures 1,2      chain 5 position 1422, acs_top at 20.709 123.255
+       2   u_cfg_decoder.state[0]$_SDFF_PP0_     failures 1,2      chain 5 position 1414, acs_top at 23.031 120.285
+       ...
+     unique to failure 1: 2 sources
+       1   u_cfg_decoder.beat_data[56]$_DFF_P_   chain 2 position 1397, acs_top at 9.909 39.825
+       1   u_cfg_decoder.target[0]$_SDFFE_PP0P_  chain 5 position 1373, acs_top at 22.005 115.695
+     unique to failure 2: 2 sources
+       1   u_cfg_decoder.beat_data[58]$_DFF_P_   chain 3 position 1375, acs_top at 9.261 85.455
+       1   u_cfg_decoder.target[2]$_SDFFE_PP0P_  chain 4 position 1347, acs_top at 20.601 122.445
+   diagnosis: 7 sources in every cone, so one fault among them can explain every failure
+
+The seven shared sources feed the field's load enable (``state`` at
+``IDLE`` with ``beat_valid``) and its synchronous reset, which comes
+from the reset pipeline or, with ``scan_mode`` at 1, from ``rst_n``.
+One fault in that logic explains both failures and is ranked first. A
+fault on the data path of one bit (``beat_data[56]`` or
+``beat_data[58]``) explains only its own failure, so the pair would
+need two such faults. The failing cells and the shared ``state`` and
+``beat_valid`` flops lie within x 20.6 to 23.3 um and y 115.7 to
+123.3 um of the top, which is the first area to inspect.
 
 5.5 Consistency check
 ---------------------
@@ -274,3 +361,33 @@ rule below holds.
 ``tests/cases/scan_map_errors.txt`` in a copy of the map, and fails
 unless the check reports the missing position, the repeated position
 and the wrong parity.
+
+5.6 Chain table
+---------------
+
+``make scan-chain-table`` writes ``acs_top_scan_chains.tsv`` from an
+existing map and the file of unscanned cells, and fails with a message
+when either is missing. It also fails when a chain's rows do not cover
+its length, or when the chain's top and lane cells interleave. The
+table has the columns below.
+
+==================  =========================================================
+Column              Content
+==================  =========================================================
+``chain``           0 to 15
+``scan_in``         scan input port of the chain
+``scan_out``        scan output port of the chain
+``length``          scan cells, equal to the shift cycles of one load or
+                    unload
+``lane_partition``  lane instance that holds the lane segment, ``u_lane0``
+                    to ``u_lane3``
+``top_cells``       scan cells in the top segment
+``lane_cells``      scan cells in the lane segment
+``lockup_latches``  lockup latches of the chain, at the top and in the lane
+``parity_first``    map parity of position 0, the cell next to ``scan_out``
+``parity_last``     map parity of position length - 1, the cell next to
+                    ``scan_in``
+==================  =========================================================
+
+In the released map every chain has a ``parity_first`` of 1, and
+``parity_last`` is 1 on the chains of odd length and 0 on the others.

@@ -8,7 +8,7 @@ ifndef PLATFORM_DIR
 include flow/common/platform.mk
 endif
 
-.PHONY: scan-map scan-map-check scan-map-bad
+.PHONY: scan-map scan-map-check scan-map-bad scan-chain-table scan-diagnose scan-diagnose-bad
 
 # ---- inputs at the latest stage ---------------------------------------
 
@@ -81,3 +81,42 @@ scan-map-bad: scan-map
 	@for message in "lacks positions" "appears twice" "parity"; do \
 	  grep -q "$$message" $(SCAN_MAP_DIR)/bad_check.log || { echo "scan-map-bad: no report of $$message"; exit 1; }; done
 	@echo "scan-map-bad: every error of the case file was detected"
+
+# ---- chain table for the tester ---------------------------------------
+
+SCAN_CHAIN_TABLE ?= $(SCAN_MAP_DIR)/acs_top_scan_chains.tsv
+
+scan-chain-table:
+	@for file in $(SCAN_MAP) $(SCAN_MAP_UNSCANNED); do \
+	  test -f $$file || { echo "scan-chain-table: $$file is missing, run make scan-map first"; exit 1; }; done
+	$(SCAN_MAP_TOOL) chains --map $(SCAN_MAP) --unscanned $(SCAN_MAP_UNSCANNED) --table $(SCAN_CHAIN_TABLE)
+
+# ---- diagnosis of tester failures -------------------------------------
+
+# FAILS holds one K:C word per failing bit, K the scan_out bit and C
+# the unload shift cycle.
+FAILS ?=
+
+scan-diagnose:
+	@test -n "$(FAILS)" || { echo "scan-diagnose: give the failures as FAILS=\"K:C K:C\""; exit 1; }
+	@for file in $(SCAN_MAP) $(SCAN_MAP_UNSCANNED); do \
+	  test -f $$file || { echo "scan-diagnose: $$file is missing, run make scan-map first"; exit 1; }; done
+	$(SCAN_MAP_TOOL) diagnose --map $(SCAN_MAP) --unscanned $(SCAN_MAP_UNSCANNED) $(addprefix --fail ,$(FAILS))
+
+# Each line of the case file is one call with failures that the map
+# cannot hold. Every call must fail and name the missing scan cell.
+SCAN_DIAGNOSE_BAD := tests/cases/scan_diagnose_bad.txt
+SCAN_DIAGNOSE_LOG := $(SCAN_MAP_DIR)/bad_diagnose.log
+
+scan-diagnose-bad:
+	@test -f $(SCAN_MAP) || { echo "scan-diagnose-bad: $(SCAN_MAP) is missing, run make scan-map first"; exit 1; }
+	@test -n "$$(sed -e 's/#.*//' -e '/^ *$$/d' $(SCAN_DIAGNOSE_BAD))" || \
+	  { echo "scan-diagnose-bad: $(SCAN_DIAGNOSE_BAD) holds no case"; exit 1; }
+	@sed -e 's/#.*//' -e '/^ *$$/d' $(SCAN_DIAGNOSE_BAD) | while read failures; do \
+	  if $(SCAN_MAP_TOOL) diagnose --map $(SCAN_MAP) $$(printf -- '--fail %s ' $$failures) \
+	    > $(SCAN_DIAGNOSE_LOG) 2>&1; then \
+	    cat $(SCAN_DIAGNOSE_LOG); echo "scan-diagnose-bad: $$failures was accepted"; exit 1; fi; \
+	  grep -q "no scan cell at" $(SCAN_DIAGNOSE_LOG) || \
+	    { cat $(SCAN_DIAGNOSE_LOG); echo "scan-diagnose-bad: $$failures was refused without naming the cell"; exit 1; }; \
+	  echo "$$failures: $$(cat $(SCAN_DIAGNOSE_LOG))"; done
+	@echo "scan-diagnose-bad: every failure of the case file was refused"

@@ -787,32 +787,282 @@ def check_map(arguments):
 
 
 # ================================================================
+# Chain table
+# ================================================================
+
+def read_header(path):
+    lines = []
+    with open(path) as file:
+        for line in file:
+            if not line.startswith("#"):
+                break
+            lines.append(line.rstrip("\n"))
+    return lines
+
+
+def header_lengths(header):
+    for line in header:
+        if line.startswith("# chain lengths "):
+            return [int(word) for word in line.split()[3:]]
+    raise ValueError("the map header gives no chain lengths")
+
+
+def write_chain_table(arguments):
+    header = read_header(arguments.map)
+    lengths = header_lengths(header)
+    by_chain = defaultdict(dict)
+    for row in read_map(arguments.map):
+        by_chain[int(row["chain"])][int(row["position"])] = row
+
+    latches = defaultdict(int)
+    for row in read_map(arguments.unscanned):
+        match = re.match(r"lockup latch of chain (\d+),", row["reason"])
+        if match:
+            latches[int(match.group(1))] += 1
+
+    # ---- one row per chain --------------------------------------------
+    errors = []
+    table = []
+    for chain, length in enumerate(lengths):
+        positions = by_chain.get(chain, {})
+        if sorted(positions) != list(range(length)):
+            errors.append(f"chain {chain} has {len(positions)} map rows for a length of {length}")
+            continue
+        partitions = [positions[position]["partition"] for position in range(length)]
+        lanes = sorted(set(partitions) - {arguments.top_name})
+        top_cells = partitions.count(arguments.top_name)
+        lane_cells = length - top_cells
+        if len(lanes) != 1:
+            errors.append(f"chain {chain} passes through {len(lanes)} lane partitions")
+            continue
+        # The lane segment is unloaded first, so no top cell may sit
+        # among its positions.
+        if arguments.top_name in partitions[:lane_cells]:
+            errors.append(f"chain {chain} mixes top and lane cells")
+            continue
+        table.append([chain, arguments.scan_in.format(chain), arguments.scan_out.format(chain), length,
+                      lanes[0], top_cells, lane_cells, latches[chain],
+                      positions[0]["parity"], positions[length - 1]["parity"]])
+    extra = sorted(set(by_chain) - set(range(len(lengths))))
+    if extra:
+        errors.append(f"the map has rows for chains {extra} beyond the header's {len(lengths)}")
+    for message in errors:
+        print(f"scan chain table: {message}", file=sys.stderr)
+    if errors:
+        return 1
+
+    # ---- file ----------------------------------------------------------
+    with open(arguments.table, "w") as file:
+        file.write(f"# scan chains of {arguments.top_name}\n")
+        file.write(f"# map {arguments.map}\n")
+        file.write(f"# unscanned {arguments.unscanned}\n")
+        for line in header:
+            if line.startswith(("# netlists ", "# layouts ")):
+                file.write(line + "\n")
+        file.write("# length counts shift cycles of one load or unload; parity_first and parity_last "
+                   "are the map's parity at positions 0 and length - 1\n")
+        file.write("\t".join(["chain", "scan_in", "scan_out", "length", "lane_partition", "top_cells",
+                              "lane_cells", "lockup_latches", "parity_first", "parity_last"]) + "\n")
+        for row in table:
+            file.write("\t".join(str(value) for value in row) + "\n")
+    shortest, longest = min(lengths), max(lengths)
+    print(f"scan chain table: {len(table)} chains, {sum(lengths)} cells, lengths {shortest} to {longest} "
+          f"({100.0 * (longest - shortest) / longest:.2f}% spread), {sum(latches.values())} lockup latches")
+    return 0
+
+
+# ================================================================
+# Diagnosis
+# ================================================================
+
+FAILURE = re.compile(r"^(\d+):(\d+)$")
+
+
+class Refusal(Exception):
+    pass
+
+
+def parse_failures(texts, lengths):
+    failures = []
+    repeated = []
+    for text in texts:
+        match = FAILURE.match(text)
+        if not match:
+            raise Refusal(f"failure '{text}' is not of the form K:C (scan_out bit, unload cycle)")
+        bit, cycle = int(match.group(1)), int(match.group(2))
+        if bit >= len(lengths):
+            raise Refusal(f"no scan cell at scan_out[{bit}] cycle {cycle}: "
+                          f"the map has scan_out[0] to scan_out[{len(lengths) - 1}]")
+        if cycle >= lengths[bit]:
+            raise Refusal(f"no scan cell at scan_out[{bit}] cycle {cycle}: "
+                          f"chain {bit} holds {lengths[bit]} cells, cycles 0 to {lengths[bit] - 1}")
+        if (bit, cycle) in failures:
+            repeated.append(text)
+            continue
+        failures.append((bit, cycle))
+    for text in repeated:
+        print(f"failure {text} is given twice and counted once")
+    return failures
+
+
+def split_cone(row):
+    """Listed sources of a map row, and the count cut from the list."""
+    names = [] if row["fanin"] == "-" else row["fanin"].split(",")
+    if names and names[-1].startswith("+"):
+        names.pop()
+    return names, int(row["fanin_count"]) - len(names)
+
+
+def sources(count):
+    return f"{count} source" if count == 1 else f"{count} sources"
+
+
+def source_place(name, cells, others):
+    if name.startswith("port:"):
+        return "input port of the top"
+    if name in cells:
+        row = cells[name]
+        return f"chain {row['chain']} position {row['position']}, {row['partition']} at {row['x_um']} {row['y_um']}"
+    if name in others:
+        row = others[name]
+        return f"no scan position, {row['partition']} at {row['x_um']} {row['y_um']}"
+    return "no scan position (clock gate or SRAM macro)"
+
+
+def diagnose(arguments):
+    header = read_header(arguments.map)
+    try:
+        failures = parse_failures(arguments.fail, header_lengths(header))
+    except Refusal as refusal:
+        print(f"scan diagnose: {refusal}", file=sys.stderr)
+        return 1
+
+    rows = read_map(arguments.map)
+    by_position = {(int(row["chain"]), int(row["position"])): row for row in rows}
+    cells = {row["instance"]: row for row in rows}
+    others = {}
+    if arguments.unscanned:
+        others = {row["instance"]: row for row in read_map(arguments.unscanned)}
+
+    # ---- each failure --------------------------------------------------
+    cones = []
+    cut_failures = []
+    for number, (bit, cycle) in enumerate(failures, 1):
+        row = by_position.get((bit, cycle))
+        if row is None:
+            print(f"scan diagnose: no scan cell at scan_out[{bit}] cycle {cycle}: "
+                  f"the map has no row for chain {bit} position {cycle}", file=sys.stderr)
+            return 1
+        names, cut = split_cone(row)
+        cones.append(set(names))
+        print(f"failure {number}: scan_out[{bit}] cycle {cycle}")
+        print(f"  chain {row['chain']} position {row['position']} parity {row['parity']}")
+        print(f"  instance   {row['instance']}")
+        print(f"  register   {row['register']} bit {row['bit']}")
+        print(f"  partition  {row['partition']} at {row['x_um']} {row['y_um']} um")
+        if not names and not cut:
+            print("  fan-in     none (D pin tied), so only the cell itself and its scan path remain")
+        else:
+            print(f"  fan-in     {sources(int(row['fanin_count']))}")
+            for name in names:
+                print(f"    {name}")
+        if cut:
+            print(f"  fan-in list cut at the cone limit: {cut} of {row['fanin_count']} sources are not in the map")
+            cut_failures.append(number)
+        print()
+
+    if len(failures) < 2:
+        return 0
+
+    # ---- combined cones ----------------------------------------------
+    # A source is ranked by the number of failing cells whose cone holds
+    # it. Sources in only one cone stay candidates, because a second
+    # fault can mask or reinforce the first at the other cells.
+    explained = defaultdict(list)
+    for number, cone in enumerate(cones, 1):
+        for name in cone:
+            explained[name].append(number)
+    shared = sorted((name for name in explained if len(explained[name]) > 1),
+                    key=lambda name: (-len(explained[name]), name))
+    in_every = [name for name in shared if len(explained[name]) == len(cones)]
+    width = max(len(name) for name in explained)
+    print(f"combined cones of {len(failures)} failures")
+    print(f"  shared by two or more cones: {sources(len(shared))}, {len(in_every)} of them in every cone")
+    for name in shared:
+        numbers = ",".join(str(number) for number in explained[name])
+        print(f"    {len(explained[name]):<3} {name:<{width}}  failures {numbers:<8} {source_place(name, cells, others)}")
+    for number, cone in enumerate(cones, 1):
+        unique = sorted(name for name in cone if explained[name] == [number])
+        print(f"  unique to failure {number}: {sources(len(unique))}")
+        for name in unique:
+            print(f"    {1:<3} {name:<{width}}  {source_place(name, cells, others)}")
+
+    if in_every:
+        print(f"diagnosis: {sources(len(in_every))} in every cone, so one fault among them can explain every failure")
+    elif cut_failures:
+        print("diagnosis: no listed source lies in every cone, but the cut lists can hide one")
+    else:
+        print("diagnosis: no source lies in every cone, so the failures need two or more fault locations")
+    if cut_failures:
+        listed = ", ".join(str(number) for number in cut_failures)
+        subject = f"failure {listed} has a fan-in list" if len(cut_failures) == 1 else \
+            f"failures {listed} have fan-in lists"
+        print(f"diagnosis: incomplete, {subject} cut at the cone limit, "
+              "so sources past the cut are missing from the shared and unique lists")
+    return 0
+
+
+# ================================================================
 # Command line
 # ================================================================
 
 def main():
     parser = argparse.ArgumentParser(description="Scan-cell map of the top with its lanes.")
-    parser.add_argument("command", choices=["write", "check"])
-    parser.add_argument("--top-netlist", required=True)
-    parser.add_argument("--lane-netlist", required=True)
-    parser.add_argument("--top-def")
-    parser.add_argument("--lane-def")
-    parser.add_argument("--lef", action="append", default=[])
-    parser.add_argument("--top-name", default="acs_top")
-    parser.add_argument("--lane-name", default="acs_lane")
-    parser.add_argument("--lane-pattern", default="u_lane{}")
-    parser.add_argument("--scan-in", default="scan_in[{}]")
-    parser.add_argument("--scan-out", default="scan_out[{}]")
-    parser.add_argument("--chains", type=int, default=16)
-    parser.add_argument("--cone-limit", type=int, default=64)
-    parser.add_argument("--map", required=True)
-    parser.add_argument("--unscanned", required=True)
-    parser.add_argument("--top-chains")
-    parser.add_argument("--lane-chains")
+    commands = parser.add_subparsers(dest="command", required=True)
+
+    # ---- map and check --------------------------------------------------
+    for name in ("write", "check"):
+        command = commands.add_parser(name)
+        command.add_argument("--top-netlist", required=True)
+        command.add_argument("--lane-netlist", required=True)
+        command.add_argument("--top-def")
+        command.add_argument("--lane-def")
+        command.add_argument("--lef", action="append", default=[])
+        command.add_argument("--top-name", default="acs_top")
+        command.add_argument("--lane-name", default="acs_lane")
+        command.add_argument("--lane-pattern", default="u_lane{}")
+        command.add_argument("--scan-in", default="scan_in[{}]")
+        command.add_argument("--scan-out", default="scan_out[{}]")
+        command.add_argument("--chains", type=int, default=16)
+        command.add_argument("--cone-limit", type=int, default=64)
+        command.add_argument("--map", required=True)
+        command.add_argument("--unscanned", required=True)
+        command.add_argument("--top-chains")
+        command.add_argument("--lane-chains")
+
+    # ---- chain table ----------------------------------------------------
+    command = commands.add_parser("chains")
+    command.add_argument("--map", required=True)
+    command.add_argument("--unscanned", required=True)
+    command.add_argument("--table", required=True)
+    command.add_argument("--top-name", default="acs_top")
+    command.add_argument("--scan-in", default="scan_in[{}]")
+    command.add_argument("--scan-out", default="scan_out[{}]")
+
+    # ---- diagnosis ------------------------------------------------------
+    command = commands.add_parser("diagnose")
+    command.add_argument("--map", required=True)
+    command.add_argument("--unscanned")
+    command.add_argument("--fail", action="append", required=True, metavar="K:C")
+
     arguments = parser.parse_args()
     if arguments.command == "write":
         return write_map(arguments)
-    return check_map(arguments)
+    if arguments.command == "check":
+        return check_map(arguments)
+    if arguments.command == "chains":
+        return write_chain_table(arguments)
+    return diagnose(arguments)
 
 
 # Cones are traced by recursion, which needs more stack than the
