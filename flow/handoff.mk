@@ -28,14 +28,14 @@ TEST_VIEWS   := $(HANDOFF_DIR)/test/acs_top_scan_map.tsv $(HANDOFF_DIR)/test/acs
 
 # ---- every view ---------------------------------------------------------
 
-# Each level is built to its views and resolved constraints, then the
-# test files and the model comparison are made from the same layouts.
-# Every step runs even when an earlier one failed, and the target
-# fails if any did.
+# Each level is built to its views and resolved constraints. The test
+# files, the model comparison and the read of each constraint file on
+# its own then come from the same layouts. Every step runs even when an
+# earlier one failed, and the target fails if any did.
 handoff: lane-gds lane-views lane-sdc top-gds top-views top-sdc
 	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
 	status=0; \
-	for step in scan-map scan-chain-table tap-table model-timing handoff-copy; do \
+	for step in scan-map scan-chain-table tap-table model-timing handoff-sdc-read handoff-copy; do \
 	  $(MAKE) --no-print-directory $$step || { echo "handoff: $$step failed"; status=1; }; \
 	done; \
 	test $$status -eq 0 && tclsh flow/common/handoff_manifest.tcl $(HANDOFF_DIR) \

@@ -12,7 +12,8 @@ OWN_DIR := build/own
 
 .PHONY: own-checks own-selftest scan-shift scan-shift-lane fourstate fourstate-netlist bist \
         layout-figures flat-timing scan-shift-bad fourstate-bad bist-bad layout-figures-bad \
-        flat-timing-bad flat-skew-bad lane-assertions-bad model-timing model-timing-bad
+        flat-timing-bad flat-skew-bad lane-assertions-bad model-timing model-timing-bad \
+        handoff-sdc-read handoff-sdc-read-bad
 
 OWN_CHECKS := scan-shift fourstate fourstate-netlist bist tap-table layout-figures flat-timing
 
@@ -25,7 +26,7 @@ own-checks:
 
 # Every check must fail on its bad input.
 own-selftest: scan-shift-bad fourstate-bad bist-bad layout-figures-bad flat-timing-bad flat-skew-bad \
-              lane-assertions-bad model-timing-bad tap-table-bad
+              lane-assertions-bad model-timing-bad tap-table-bad scan-diagnose-bad handoff-sdc-read-bad
 
 # ================================================================
 # Data under check
@@ -391,5 +392,55 @@ model-timing-bad: model-timing
 	@status=0; $(call model_timing_corner,slow,fast,$(MODEL_DIR)/bad.txt) \
 	  if [ $$status -eq 0 ]; then echo "model-timing-bad: the fast model passed against the slow top"; exit 1; fi; \
 	  echo "model-timing-bad: the fast model was refused against the slow top"
+
+# ================================================================
+# Hand-off constraints read on their own
+# ================================================================
+
+SDC_READ_DIR   := $(OWN_DIR)/sdc_read
+SDC_READ_MODES := func shift capture bist
+
+# $(1) level, $(2) corner libraries, $(3) SDC, $(4) log
+define sdc_read
+READ_DESIGN=acs_$(1) READ_SDC=$(3) \
+  READ_LIBS="$(2) $(MACRO_LIB) $(if $(filter top,$(1)),$(LANE_VIEWS)/$(LANE_NAME)_$(if $(findstring FF,$(2)),fast,slow).lib)" \
+  READ_NETLISTS=build/$(1)/final/acs_$(1).v \
+  $(call run_check_layout,tests/handoff_sdc_read.tcl,$(4))
+endef
+
+# Each mode of each level is read at the slow corner, and the
+# functional mode at the fast one too, in a session that sources
+# nothing of the project's.
+handoff-sdc-read:
+	@mkdir -p $(SDC_READ_DIR)
+	@status=0; \
+	for level in lane top; do \
+	  for mode in $(SDC_READ_MODES); do \
+	    sdc=build/$$level/sdc/acs_$${level}_$$mode.sdc; \
+	    test -f $$sdc || { echo "handoff-sdc-read: $$sdc is missing, so the check cannot run"; status=1; continue; }; \
+	    if [ $$level = lane ]; then \
+	      $(call sdc_read,lane,$(SLOW_LIBS),$$sdc,$(SDC_READ_DIR)/lane_$$mode.log) || status=1; \
+	    else \
+	      $(call sdc_read,top,$(SLOW_LIBS),$$sdc,$(SDC_READ_DIR)/top_$$mode.log) || status=1; \
+	    fi; \
+	    grep -h '^handoff_sdc_read' $(SDC_READ_DIR)/$${level}_$$mode.log; \
+	  done; \
+	done; \
+	$(call sdc_read,lane,$(FAST_LIBS),build/lane/sdc/acs_lane_func.sdc,$(SDC_READ_DIR)/lane_func_fast.log) || status=1; \
+	grep -h '^handoff_sdc_read' $(SDC_READ_DIR)/lane_func_fast.log; \
+	$(call sdc_read,top,$(FAST_LIBS),build/top/sdc/acs_top_func.sdc,$(SDC_READ_DIR)/top_func_fast.log) || status=1; \
+	grep -h '^handoff_sdc_read' $(SDC_READ_DIR)/top_func_fast.log; \
+	exit $$status
+
+# The top's functional constraints with the helper's procedure left in
+# must fail.
+handoff-sdc-read-bad:
+	@mkdir -p $(SDC_READ_DIR)
+	@test -f build/top/sdc/acs_top_func.sdc || { echo "handoff-sdc-read-bad: no top SDC to spoil"; exit 1; }
+	@cat build/top/sdc/acs_top_func.sdc tests/cases/handoff_sdc_unresolved.sdc > $(SDC_READ_DIR)/bad.sdc
+	@if $(call sdc_read,top,$(SLOW_LIBS),$(SDC_READ_DIR)/bad.sdc,$(SDC_READ_DIR)/bad.log); then \
+	  echo "handoff-sdc-read-bad: constraints that call the helper's procedure were read"; exit 1; fi; \
+	grep -h '^handoff_sdc_read' $(SDC_READ_DIR)/bad.log; \
+	echo "handoff-sdc-read-bad: the unresolved constraints were refused"
 
 include tests/tap_table.mk
