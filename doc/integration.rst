@@ -10,190 +10,561 @@ Fornacite-ACS integration notes
 =======
 
 Fornacite-ACS is the requester-ID and PASID access-check stage of one
-x16 port, so a 144-lane switch places nine copies. Each copy is
-delivered as one hardened block, ``acs_top``, which contains four
-placed instances of the hardened lane partition ``acs_lane``. Its
-function, ports and formats are given in the Fornacite-ACS
-specification and the Fornacite-ACS interface specification.
+x16 port, and a 144-lane switch places nine copies. Each copy is
+delivered as one hardened block, ``acs_top``, built in ASAP7 for
+1.125 GHz (888.8 ps) at the SS corner. Its function, ports and formats
+are given in the Fornacite-ACS specification and the Fornacite-ACS
+interface specification. These notes describe release 1.0.
 
-2 Instantiation
-===============
+``acs_top`` holds the eight PASID-context banks, the crossbars,
+configuration, BIST and the TAP, and four placed instances of the
+hardened lane partition ``acs_lane``. The two levels are listed below.
 
-``acs_top`` is instantiated without parameter overrides. The bank count
-``NUM_BANKS`` is set in the package ``acs_pkg`` (8 at present), and the
-hardened views are valid only for the value they were built with. The
-package must be compiled before the modules that import it. Every copy
-returns the same ``PORT_ID`` and IDCODE, and the port's own number is
-written into ``PORT_CFG`` after reset.
+========  ======================  ==================  ========================
+Module    Instances               Size (um)           SRAM macros
+========  ======================  ==================  ========================
+acs_top   1                       172.368 x 257.04    8 banks
+acs_lane  ``u_lane0`` to          146.448 x 43.2      1 RID table in each
+          ``u_lane3``
+========  ======================  ==================  ========================
 
-3 Clocks and resets
-===================
+``acs_top`` is instantiated without parameter overrides. The bank
+count ``NUM_BANKS`` is set to 8 in the package ``acs_pkg``, which must
+be compiled before the modules that import it. The hardened views are
+valid only for the RTL, package and kit that they were built with.
+All copies return the same ``PORT_ID`` and IDCODE, and the port's own
+number is written into ``PORT_CFG`` after reset.
 
-The block has two clocks and two resets, all on its own pins. The
-requirements on each are listed below.
-
-==========  =====================  ===========================================
-Pin         Edge                   Requirement
-==========  =====================  ===========================================
-``clk``     west, beside the bank  888.8 ps in functional, capture and BIST
-            strip                  use, 10 ns in scan shift
-``rst_n``   west, beside the bank  asserted asynchronously, at least 8
-            strip                  ``clk`` cycles long with ``clk`` running
-``tck``     south                  20 ns, asynchronous to ``clk``
-``trst_n``  south                  asserted asynchronously, at least 20 ns
-                                   long, also with ``tck`` stopped
-==========  =====================  ===========================================
-
-After ``rst_n`` rises, ``in_ready`` and ``cfg_req_ready`` rise 262 to
-270 ``clk`` cycles later, once the tables have been cleared. The
-switch should keep ``tap_tms`` high while ``trst_n`` is released, so
-the TAP stays in Test-Logic-Reset whatever the timing of the release
-against ``tck``. What each reset does alone is given in the
-Fornacite-ACS specification, section 7.
-
-4 Port timing
+2 Signal pins
 =============
 
-Port budgets are counted from the mean arrival of ``clk`` (or ``tck``
-for the TAP) at the block's registers, so the switch must include the
-block's clock insertion delay from its Liberty view. Every port is
-timed with a ``BUFx4`` driver and a 5 fF load. The budgets are given
-below.
+The outline is 172.368 x 257.04 um, 1.49 times taller than wide.
+Coordinates in this section and the next are in um from the block's
+south-west corner, as read from the abstract ``acs_top.lef`` of layout
+T8. The lanes run from x 12.960 to 159.408, and the regions along the
+west and east edges are listed below, from north to south.
 
-======================  ======  ===========  ============  =====================
-Ports                   Edge    Input delay  Output delay  Modes
-======================  ======  ===========  ============  =====================
-``in_*``                west    400 ps       355 ps        every mode
-``out_*``               east    400 ps       355 ps        every mode
-``cfg_*``               south   480 ps       480 ps        every mode
-``scan_*``              south   4 ns         4 ns          shift
-``tap_*``               south   8 ns         8 ns          every mode, on
-                                                           ``tck``
-======================  ======  ===========  ============  =====================
+=============  ===================  ===========
+Region         y (um)               Orientation
+=============  ===================  ===========
+lane 0         211.968 to 255.168   N
+channel        207.120 to 211.968
+lane 1         163.920 to 207.120   N
+bank strip     105.576 to 163.920
+lane 2         62.376 to 105.576    FS
+channel        57.528 to 62.376
+lane 3         14.328 to 57.528     FS
+south strip    0 to 14.328
+=============  ===================  ===========
 
-The link's return signals take the figures of their own edge, so
-``in_ready`` has the 355 ps output delay and ``out_ready`` the 400 ps
-input delay. ``out_ready`` drives the load enable of the east port
-registers without a register, and it is the tightest input of the
-block.
+Each signal pin is a shape of 0.024 x 0.084 um at the block edge, on
+M4 on the west and east edges and on M5 on the south edge. The north
+edge has no pins. The table below gives each group of ports with its
+layer and the span that its pins occupy along the edge, which is y on
+the west and east edges and x on the south edge.
 
-5 Floorplan and pins
+=====  ===========================================  =====  ===================  ============
+Edge   Ports                                        Layer  Span (um)            Region
+=====  ===========================================  =====  ===================  ============
+west   ``in_valid[0]``, ``in_slot[255:0]``          M4     212.064 to 253.992   lane 0
+west   ``in_valid[1]``, ``in_slot[511:256]``        M4     163.968 to 205.896   lane 1
+west   ``in_ready``                                 M4     130.704 to 130.728   bank strip
+west   ``rst_n``                                    M4     118.464 to 118.488   bank strip
+west   ``clk``                                      M4     105.648 to 105.672   bank strip
+west   ``in_valid[2]``, ``in_slot[767:512]``        M4     63.600 to 104.664    lane 2
+west   ``in_valid[3]``, ``in_slot[1023:768]``       M4     15.504 to 57.432     lane 3
+east   ``out_valid[0]``, ``out_slot[255:0]``,       M4     212.064 to 253.992   lane 0
+       ``out_action[1:0]``, ``out_egress[8:0]``,
+       ``out_reason[3:0]``
+east   ``out_valid[1]``, ``out_slot[511:256]``,     M4     164.832 to 205.896   lane 1
+       ``out_action[3:2]``, ``out_egress[17:9]``,
+       ``out_reason[7:4]``
+east   ``out_ready``                                M4     123.936 to 123.960   bank strip
+east   ``out_valid[2]``, ``out_slot[767:512]``,     M4     63.600 to 105.240    lane 2
+       ``out_action[5:4]``, ``out_egress[26:18]``,
+       ``out_reason[11:8]``
+east   ``out_valid[3]``, ``out_slot[1023:768]``,    M4     15.504 to 57.432     lane 3
+       ``out_action[7:6]``, ``out_egress[35:27]``,
+       ``out_reason[15:12]``
+south  ``scan_in[0]``, ``scan_in[10]``              M5     1.104 to 1.272
+south  ``trst_n``                                   M5     1.536 to 1.560
+south  ``tck``                                      M5     1.680 to 1.704
+south  ``cfg_req_valid``, ``cfg_req_data[63:0]``,   M5     1.824 to 12.936
+       ``cfg_req_ready``, ``cfg_rsp_valid``,
+       ``cfg_rsp_ready``
+south  ``tap_tdi``, ``tap_tms``, ``tap_tdo``        M5     1.968 to 9.768
+south  ``cfg_rsp_data[63:0]``                       M5     4.848 to 162.408
+south  ``scan_out[15:0]``                           M5     13.776 to 19.128
+south  ``scan_mode``                                M5     20.256 to 20.280
+south  ``scan_en``                                  M5     63.600 to 63.624
+south  ``scan_in[9:1]``, ``scan_in[15:11]``         M5     167.280 to 171.192
+north  none
+=====  ===========================================  =====  ===================  ============
+
+The header pins of slot ``i`` lie within lane ``i``'s span on both
+edges, and ``clk``, ``rst_n`` and the link's two ready signals enter
+beside the bank strip. The south pins are not grouped by port, and
+their spans overlap. Of ``cfg_rsp_data``, 41 bits lie between x 4.848
+and 20.136, and the other 23 are spread east to x 162.408. The block
+has 1,031 pins on the west edge, 1,089 on the east edge and 171 on the
+south edge.
+
+Signals inside the block use M2 to M7, and those inside the lanes M2
+to M6. M8 and M9 carry only power. The abstract obstructs all layers
+from M1 to M9 over the whole outline, and the switch must not route
+signals over the block.
+
+3 Supplies and bumps
 ====================
 
-The outline is a rectangle of 172.4 x 257.0 um, 1.49 times taller than
-wide (layout T4). It is derived in the Fornacite-ACS specification,
-section 8. The four lanes are stacked from north to south, lane 0 at
-the north, so the header pins of slot ``i`` lie on the west and east
-edges within lane ``i``'s span. The pin sides are listed below.
+``VDD`` and ``VSS`` are pins on M9 only. Each is a set of straps 2 um
+wide that run the full height of the block, from y 0.261 to 256.779.
+The straps of a rail stand in groups of three, 5 um apart, with one
+group every 50 um, and each VDD group lies midway between two VSS
+groups. The groups are listed below from the west edge.
 
-=====  ==========================================================
-Edge   Pins
-=====  ==========================================================
-west   ``in_valid``, ``in_slot``, ``in_ready``, ``clk``, ``rst_n``
-east   ``out_valid``, ``out_slot``, ``out_action``, ``out_egress``,
-       ``out_reason``, ``out_ready``
-south  ``cfg_*``, ``scan_*``, ``tap_*``, ``tck``, ``trst_n``
-north  none
-=====  ==========================================================
+=====  ==============  ==================================================
+Rail   Group centre    Straps, x (um)
+       x (um)
+=====  ==============  ==================================================
+VSS    10.27           4.27 to 6.27, 9.27 to 11.27, 14.27 to 16.27
+VDD    35.27           29.27 to 31.27, 34.27 to 36.27, 39.27 to 41.27
+VSS    60.27           54.27 to 56.27, 59.27 to 61.27, 64.27 to 66.27
+VDD    85.27           79.27 to 81.27, 84.27 to 86.27, 89.27 to 91.27
+VSS    110.27          104.27 to 106.27, 109.27 to 111.27, 114.27 to 116.27
+VDD    135.27          129.27 to 131.27, 134.27 to 136.27, 139.27 to 141.27
+VSS    160.27          154.27 to 156.27, 159.27 to 161.27, 164.27 to 166.27
+=====  ==============  ==================================================
 
-Signals inside the block use M2 to M7. M8 and M9 hold the block's
-power straps, so the switch must not route signals over the block.
+The grid is built for bumps on a 50 um pitch for each rail, with VDD
+offset from VSS by half a pitch in both directions. Each bump has a
+16 um square pad centred on the middle strap of its group, which
+covers all three straps. Below M9, the M8 straps alternate the rails
+every 5 um to bring both rails to each lane, and M7 straps carry the
+current down to the lanes' supply pins on M6. The bump positions that
+the grid and the drop analysis assume are listed below.
 
-6 Power
-=======
+=====  ============================  ===========================  =====
+Rail   Bump columns, x (um)          Bump rows, y (um)            Bumps
+=====  ============================  ===========================  =====
+VDD    35.27, 85.27, 135.27          41, 91, 141, 191, 241        15
+VSS    10.27, 60.27, 110.27, 160.27  16, 66, 116, 166, 216        20
+=====  ============================  ===========================  =====
 
-The supplies are ``VDD`` and ``VSS``. They are fed from bumps on a
-50 um pitch over the block into the M9 and M8 straps. The block's
-static IR-drop limit is 3% per rail at 1.25 times the sustained-workload
-power, divided between the top and the lanes, and it counts from the
-bumps. The drop in the package and bumps is outside it. Each of the 12
-SRAM macros draws 2.0 mW while active.
+Sign-off feeds each bump at nine points, on each of its three straps at
+the middle of the pad and 6 um to either side. The drop figures of
+section 4 hold only for this pattern, and the pattern has not been
+checked against the switch's package. At the sustained workload the
+block draws 115.6 mW (layout T8), with each of the 12 SRAM macros
+counted at 2.0 mW and all banks reading.
 
-7 Test access
+4 Static IR drop
+================
+
+The specification limits the static drop to 3% per rail at 1.25 times
+the sustained-workload power, counted from the bumps. Static drop
+scales with current, and the limit is therefore 3% / 1.25 = 2.4% at
+the workload power, which is the power that sign-off analyses. The
+drops of the two levels add, because a lane's current reaches the
+bumps through the top's grid. The 2.4% is shared as 0.4% in the lane
+and 2.0% at the top.
+
+Measured at the workload power, the drop is 0.39% in the lane (run
+S19) and 1.71% at the top (run S20). The top's figure includes the
+lanes' currents, which the analysis feeds into the top's grid at the
+lanes' M6 pins. The worse rail is VSS at both levels, and the analysis
+takes a 0.70 V supply.
+
+The two shares together take the whole limit. The level above (the
+package, the bumps and anything between a bump and the block's M9)
+therefore has only what the block leaves under its shares. That share
+is the limit less the block's own drop scaled to 1.25 times the power,
+as derived below.
+
+==========================  =================  ==========================
+Item                        At workload power  At 1.25 times that power
+==========================  =================  ==========================
+Lane drop (S19)             0.39%              0.4875%
+Top drop (S20)              1.71%              2.1375%
+Block                       2.10%              2.6250%
+Limit                       2.40%              3.0000%
+Left for the level above    0.30%              0.3750%
+==========================  =================  ==========================
+
+At 0.70 V, the 0.375% left for the level above is 2.6 mV on each rail.
+It is derived from the worse rail of each level, and VDD has somewhat
+more.
+
+5 Clocks, modes and resets
+==========================
+
+5.1 Clocks
+----------
+
+The block has two clocks on its own pins. They are asynchronous to
+each other and are listed below.
+
+=======  ============================  ===================================
+Pin      Edge                          Period
+=======  ============================  ===================================
+``clk``  west, beside the bank strip   888.8 ps in func, capture and bist,
+                                       10 ns in shift
+``tck``  south                         20 ns in all modes
+=======  ============================  ===================================
+
+Both clocks are constrained with 25 ps of setup and 8 ps of hold
+uncertainty. The only crossings between them are inside the block,
+between the TAP and the BIST controller.
+
+5.2 Clock insertion delay
+-------------------------
+
+Port budgets count from the mean arrival of ``clk`` at the block's
+registers, and the switch must add the block's clock insertion delay
+to them. The latency file of each corner gives that mean in ps, for the
+rising and the falling edge, from an ideal edge at the ``clk`` pin and
+midway between early and late. The values of release 1.0 are listed
+below.
+
+=================  ===============================  =========  =========
+Corner             File                             Rise (ps)  Fall (ps)
+=================  ===============================  =========  =========
+SS, 0.63 V, 100 C  ``acs_top_slow.latency``         272.63     298.73
+TT, 0.70 V, 25 C   ``acs_top_typical.latency``      202.66     215.18
+FF, 0.77 V, 0 C    ``acs_top_fast.latency``         162.82     169.15
+=================  ===============================  =========  =========
+
+The Liberty view gives only the earliest and the latest clock tree
+path. A level above that balances its tree against the block should
+use the means and move them along the slope of the view's latest path
+to its own slew at the ``clk`` pin, as the top does for its lanes
+(Fornacite-ACS specification, section 6.1).
+
+5.3 Modes
+---------
+
+Each mode is set by case analysis on the two test pins. The modes and
+every case setting of the mode constraints are listed below.
+
+=======  ========  =======  ===========  =============  ===========================
+Mode     ``clk``   ``tck``  ``scan_en``  ``scan_mode``  Use
+=======  ========  =======  ===========  =============  ===========================
+func     888.8 ps  20 ns    0            0              traffic and configuration
+shift    10 ns     20 ns    free         1              scan load and unload
+capture  888.8 ps  20 ns    0            1              at-speed capture
+bist     888.8 ps  20 ns    0            0              March C- started by the TAP
+=======  ========  =======  ===========  =============  ===========================
+
+Shift leaves ``scan_en`` free, and both the shift and the capture
+paths are timed at its period.
+
+5.4 Port budgets
+----------------
+
+The budgets count from the mean clock arrival at the block's
+registers, of ``clk`` or, for the TAP pins, of ``tck``. Inputs are
+driven by a ``BUFx4_ASAP7_75t_R`` and outputs loaded with 5 fF. All
+minimum delays are 0. An input must therefore not change before the
+mean clock arrival, and an output changes no earlier than that
+arrival. The maximum delays are listed below.
+
+=====================================  =========  =======  ========  =====================
+Ports                                  Direction  Clock    Delay     Modes
+=====================================  =========  =======  ========  =====================
+``in_valid``, ``in_slot``,             in         ``clk``  400 ps    all modes
+``out_ready``
+``in_ready``, ``out_valid``,           out        ``clk``  355 ps    all modes
+``out_slot``, ``out_action``,
+``out_egress``, ``out_reason``
+``cfg_req_valid``, ``cfg_req_data``,   in         ``clk``  480 ps    all modes
+``cfg_rsp_ready``
+``cfg_req_ready``, ``cfg_rsp_valid``,  out        ``clk``  480 ps    all modes
+``cfg_rsp_data``
+``scan_in``, ``scan_en``               in         ``clk``  4 ns      shift
+``scan_in``, ``scan_en``               in         ``clk``  400 ps    func, capture, bist
+``scan_out``                           out        ``clk``  4 ns      shift
+``scan_out``                           out        ``clk``  200 ps    func, capture, bist
+``scan_mode``                          in         ``clk``  0 ps      held constant
+``tap_tms``, ``tap_tdi``               in         ``tck``  8 ns      all modes
+``tap_tdo``                            out        ``tck``  8 ns      all modes
+=====================================  =========  =======  ========  =====================
+
+The link's return signals take the figures of their own edge.
+``in_ready`` has the 355 ps output delay and ``out_ready`` the 400 ps
+input delay. ``out_ready`` enables the clock gates of the east port
+registers in each lane without a register, and it is the tightest
+input of the block. At SS the mean arrival comes 272.63 ps after a
+rising edge at the ``clk`` pin, and an ``in_slot`` bit may thus reach
+its pin up to 672.6 ps after that edge.
+
+5.5 Resets
+----------
+
+The two resets are active low and are listed below.
+
+==========  ===========================  ==================  ==================================
+Pin         Assertion                    Minimum length      Constraint
+==========  ===========================  ==================  ==================================
+``rst_n``   asynchronous, released       8 ``clk`` cycles    no input delay, at most one
+            through the block's own      with ``clk``        ``clk`` period to each endpoint,
+            synchronizer                 running             removal not checked
+``trst_n``  asynchronous, also with      20 ns               at most 8 ns to each endpoint,
+            ``tck`` stopped                                  removal not checked
+==========  ===========================  ==================  ==================================
+
+The core leaves reset 6 ``clk`` cycles after ``rst_n`` rises, and
+``table_init`` then clears all 12 macros in 256 cycles.
+``in_ready`` and ``cfg_req_ready`` rise 262 to 270 cycles after
+``rst_n`` rises. ``in_ready``, ``cfg_req_ready``, ``out_valid`` and
+``cfg_rsp_valid`` fall as soon as ``rst_n`` is asserted. No transfer
+takes place while it is low, and a sender must hold whatever it offers
+meanwhile. In ``scan_mode`` the core reset comes from ``rst_n``
+directly, without the synchronizer.
+
+The switch should keep ``tap_tms`` high while ``trst_n`` is released,
+to keep the TAP in Test-Logic-Reset whatever the timing of the release
+against ``tck``. Five ``tck`` cycles with ``tap_tms`` high reset the
+TAP in the same way as ``trst_n``. At power-up both resets must be
+applied, and they may be released in either order, because a BIST run
+starts only on a rise of the run bit that the core sees after its own
+reset has ended. What each reset does alone is given in the
+Fornacite-ACS specification, section 7.
+
+6 Test access
 =============
 
-The scan pins are ``scan_in[15:0]``, ``scan_out[15:0]``, ``scan_en``
-and ``scan_mode``, one pair for each of the 16 tester channels. Shift
-runs at 100 MHz with ``scan_mode`` high, which also takes the core
-reset straight from ``rst_n``. In functional use ``scan_en`` and
-``scan_mode`` must be tied low. The scan map, delivered with the
-netlist, gives for every scan cell its chain, position, parity,
-instance, RTL register, partition, location and fan-in cone.
+6.1 Scan chains
+---------------
 
-The TAP pins are ``tap_tms``, ``tap_tdi`` and ``tap_tdo``, timed on
-``tck``. The nine TAPs of a switch can be chained from ``tap_tdo`` to
-the next ``tap_tdi``. A memory test is run as follows:
+The block has 16 scan chains, one for each tester channel of the
+package. Chain ``k`` runs from ``scan_in[k]`` through segment ``k`` of
+the top and segment ``k mod 4`` of lane ``k / 4`` to ``scan_out[k]``.
+Shift runs at 100 MHz with ``scan_en`` and ``scan_mode`` at 1.
+``scan_en`` also opens all clock gates, and ``scan_mode`` takes the
+core reset from ``rst_n`` directly. In functional use both must be tied
+low, and ``scan_in`` is then ignored.
+
+The chain lengths of layouts L7 and T8 are listed below.
+
+================================  =====================
+Chains                            Length (scan cells)
+================================  =====================
+0, 1                              1,431
+2, 4, 5, 8, 9, 12, 13             1,430
+3, 6, 7, 10, 11, 14, 15           1,429
+================================  =====================
+
+The chains hold 22,875 scan cells (1,459 at the top and 5,354 in each
+lane) and differ by at most 2 cells, or 0.14%. One load takes 1,431
+shift cycles, 14.31 us at 100 MHz. A lockup latch (``DLLx1``) sits
+wherever a chain passes between a lane and the top or between branches
+of the clock tree, 23 at the top and 23 in each lane. The latches have
+no shift position. The scan flops have only an inverted output, and a
+chain may invert between cells. The reset synchronizer (2 flops) and
+the 128 flops on ``tck`` are not scanned.
+
+6.2 TAP
+-------
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register that
+captures ``0b0001``. ``trst_n`` and Test-Logic-Reset select
+``IDCODE``, and any code not listed below selects ``BYPASS``. Data
+registers shift least significant bit first. The nine TAPs of a switch
+can be chained from ``tap_tdo`` to the next ``tap_tdi``. The
+instructions of the Fornacite-ACS interface specification, section
+7.2, are listed below.
+
+=====  ==================  =======  =========================================
+Code   Instruction         DR bits  Data register
+=====  ==================  =======  =========================================
+0x1    ``IDCODE``          32       0x0AC50001, read only
+0x8    ``MBIST_CTRL``      1        run bit, a rise starts March C- and a
+                                    fall aborts it
+0x9    ``MBIST_STATUS``    110      BIST results, read only
+0xF    ``BYPASS``          1        bypass
+=====  ==================  =======  =========================================
+
+The table handed over, ``acs_top_tap_instructions.tsv``, is not copied
+from the specification. It is rebuilt by simulation of the final
+netlist. The layout of ``MBIST_STATUS`` is given in the Fornacite-ACS
+interface specification, section 7.3.
+
+6.3 Memory BIST
+---------------
+
+A memory test of all 12 macros is run through the TAP as follows.
 
 #. Stop traffic and configuration, because the tables are cleared.
-#. Shift 1 into ``MBIST_CTRL``.
-#. Wait at least 2,560 ``clk`` cycles plus the run's latency, or poll
-   ``busy`` in ``MBIST_STATUS``.
-#. Read ``MBIST_STATUS``, then shift 0 into ``MBIST_CTRL``.
+#. Load ``MBIST_CTRL``, shift in 1 and pass Update-DR.
+#. Load ``MBIST_STATUS`` and read it until ``busy`` is 0 and ``done``
+   is 1. The march takes 2,560 ``clk`` cycles (2.28 us) plus its
+   latency, and ``table_init`` then takes 256 cycles.
+#. Read ``fail`` and ``address`` from the same capture. Macros 0 to 3
+   are the RID tables of lanes 0 to 3, and macros 4 to 11 are banks 0
+   to 7.
+#. Load ``MBIST_CTRL`` and shift in 0, so that the next 1 makes a new
+   rise.
 #. Write the tables and ``PORT_CFG`` again once ``cfg_req_ready`` is
    high.
 
-The instruction codes and the status layout are given in the
-Fornacite-ACS interface specification, sections 7.2 and 7.3.
+6.4 Scan map
+------------
 
-8 Hand-off views
+The scan map and the tables that a tester needs are handed over in
+``test/`` (section 7) and are listed below.
+
+================================  ==============================================
+File                              Content
+================================  ==============================================
+``acs_top_scan_map.tsv``          one row for each scan cell, with its chain,
+                                  position from ``scan_out``, parity, instance,
+                                  RTL register and bit, partition, placed
+                                  location and fan-in cone
+``acs_top_unscanned.tsv``         every other sequential cell with its reason,
+                                  and each lockup latch with its chain and the
+                                  positions that it sits between
+``acs_top_scan_chains.tsv``       one row for each chain, with its pins and
+                                  length
+``acs_top_tap_instructions.tsv``  the TAP instructions as simulated on the final
+                                  netlist
+================================  ==============================================
+
+How a failing tester bit is traced back to candidate locations is
+described in the Fornacite-ACS test access description, section 5.4.
+
+7 Hand-off views
 ================
 
-The Makefile builds the hand-off views of both levels from a clean
-checkout with the installed tools. Each target runs the stages before
-it as needed. The views, their targets and their state in this
-revision are listed below.
+7.1 Files
+---------
 
-=============  ===================  ====================================  ==============================
-View           Target               File                                  State
-=============  ===================  ====================================  ==============================
-GDS            ``make top-gds``     ``build/top/final/acs_top.gds``       produced (layout T8)
-GDS, lane      ``make lane-gds``    ``build/lane/final/acs_lane.gds``     produced (layout L7)
-LEF, lane      ``make lane-views``  ``build/lane/views/acs_lane.lef``     produced (layout L7)
-Liberty, lane  ``make lane-views``  ``build/lane/views/acs_lane_*.lib``   produced for the slow, typical
-                                                                          and fast corners (layout L7)
-latency, lane  ``make lane-views``  ``build/lane/views/acs_lane_*.        produced for the slow, typical
-                                    latency``                             and fast corners (layout L7)
-LEF, top       ``make top-views``   ``build/top/views/acs_top.lef``       not produced
-Liberty, top   ``make top-views``   ``build/top/views/acs_top_*.lib``     not produced
-netlist        ``make top-final``   ``build/<level>/final/*.v``           produced for both levels
-SPEF           ``make top-final``   ``build/<level>/final/*_<corner>.     produced for both levels at
-                                    spef``                                the slow, typical and fast
-                                                                          corners
-SDC            ``make top-final``   ``build/<level>/final/*.sdc``         produced for both levels, in
-                                                                          the functional mode
-scan map       ``make scan-map``    ``build/scan_map/acs_top_scan_map.    produced (layouts L7 and T8)
-                                    tsv``
-=============  ===================  ====================================  ==============================
+``make handoff`` builds the views of both levels into
+``build/handoff``. All views are built from release 1.0, on layouts L7
+(``acs_lane``) and T8 (``acs_top``), whose release run is S19 for
+``acs_lane`` and S20 for ``acs_top``. The views of each level are
+listed below with the names of ``acs_top/``, and ``acs_lane/`` holds
+the same set for the lane.
 
-The lane's latency file holds two numbers, the mean arrival of the
-rising and of the falling edge of ``clk`` at the lane's registers in
-ps, midway between early and late, from an ideal edge at its pin. The
-Liberty view gives only the earliest and latest clock tree paths. A
-level above balances its tree against the means and moves them along
-the slope of the latest path to its own slew at the pin (Fornacite-ACS
-specification, section 6.1).
+=============  ==============================  ===================  ====================================
+View           File                            Target               Content
+=============  ==============================  ===================  ====================================
+GDS            ``acs_top.gds``                 ``make top-gds``     layout with the lanes' GDS merged in
+abstract       ``acs_top.lef``                 ``make top-views``   pins and supply straps of sections 2
+                                                                    and 3, with all layers obstructed
+timing model   ``acs_top_<corner>.lib``        ``make top-views``   Liberty view of one corner
+clock latency  ``acs_top_<corner>.latency``    ``make top-views``   mean register arrival of each clock
+                                                                    edge (section 5.2)
+netlist        ``acs_top.v``                   ``make top-final``   final netlist of the routed layout
+parasitics     ``acs_top_<corner>.spef``       ``make top-final``   extracted from the routed layout
+constraints    ``acs_top_<mode>.sdc``          ``make top-sdc``     one file for each mode, with all
+                                                                    values resolved
+=============  ==============================  ===================  ====================================
 
-``make lane-final`` writes the lane's netlist, SPEF and SDC in the
-same way. The constraints of the other modes are the mode files in
-``constraints/modes``, read before the constraints of each level. The
-top's abstract and timing model have not been built because nothing
-above the block reads them yet. ``make signoff`` builds every view
-that the top needs (the lane's GDS and views and the top's GDS), but
-not those of the top.
+Each target builds what it needs before it, and the lane's targets
+begin with ``lane-``. All views of the table are in the state of
+release 1.0.
 
-The GDS of the top holds the lane's own GDS, and every SRAM stays an
-empty abstract because the kit ships the macro without a layout. The
-TAP instruction table is the Fornacite-ACS interface specification,
-section 7.2. The SRAM timing is taken from the kit's typical-only
-model with a 10% derate, so every timing figure in these views that
-depends on the macros is an estimate.
+The corners are ``slow``, ``typical`` and ``fast`` (SS, TT and FF),
+and the modes ``func``, ``shift``, ``capture`` and ``bist``.
 
-Both levels are signed off. ``make signoff``, run from a clean
-checkout of commit ae007fd, ended in SIGNOFF PASS for ``acs_lane``
-(run S15) and ``acs_top`` (run S16), and the project's own checks
-passed on the same layouts. The lane's hold slack at FF is +7.7 ps and
-the top's +8.0 ps, so a top that adds delay on the lane's clock pin or
-on the paths into its inputs should keep that margin in view. The
-skew across the hierarchy is 73.8 ps on the rising edge and 84.6 ps on
-the falling edge at SS, against 100 ps, measured on the top's own tree
-with the lanes as built here.
+``build/handoff`` also holds the files below.
+
+==================================  ==============================================
+File                                Content
+==================================  ==============================================
+``MANIFEST.tsv``                    each file with its level, layout, commit and
+                                    SHA-256
+``test/``                           the scan map, the unscanned cells, the chain
+                                    table and the TAP instructions (section 6.4)
+``acs_top_model_timing.txt``        the top's Liberty model timed against the
+                                    routed top at its ports, at each corner
+                                    (section 7.3)
+==================================  ==============================================
+
+Copies of the abstracts and timing models of both levels are committed
+in ``views/acs_top`` and ``views/acs_lane`` and marked as generated.
+Sign-off's rebuilt check holds them equal to the views that the
+layouts give. Netlists, GDS and SPEF are never committed.
+
+7.2 Constraints
+---------------
+
+The hand-off constraints of each mode are written from the mode
+settings and the level's own constraints with all values resolved.
+Each port budget names its reference register, the register whose
+clock arrival stands for the mean at both the slow and the fast
+corner, and the driving cell is named without its library. The files
+therefore read on their own, without the procedures that the
+project's constraints source from the sign-off command.
+``make handoff-sdc-read`` reads each file with the final netlist
+alone, at SS and for the functional mode also at FF, and fails on any
+warning. The constraints of scan insertion that the flow adds for
+itself (the multicycle paths on ``scan_en``) are not part of them.
+
+7.3 Model against the routed top
+--------------------------------
+
+The Liberty model stands in for the block in the timing of the level
+above, and any difference between the model and the routed top becomes
+an error of that timing. ``make model-timing`` times every port of
+both in the functional mode at each corner, the routed top with its
+extracted parasitics and the lanes' own models, and writes
+``acs_top_model_timing.txt``. Both sides take the port budgets of
+section 5.4 from the ideal ``clk`` edge plus the mean insertion delay
+of section 5.2, since the model has no register to refer to, and both
+leave the port drivers out, as the model was written without them.
+
+The model's delay arcs are nominal for their corner, while its setup
+and hold arcs already hold the block's 5% on-chip variation. The level
+above must therefore apply its own derate of 0.95 early and 1.05 late
+to the model's delay arcs, as it does to every cell, and the
+comparison does so. Without that derate, clock-to-output read up to
+39 ps optimistic at SS. The differences with it, model slack less
+routed slack, are listed below in ps for the data ports. A negative
+figure means that the model is pessimistic.
+
+======  =================  =================  ================  =================
+Corner  Setup at inputs    Hold at inputs     Outputs, late     Outputs, early
+======  =================  =================  ================  =================
+SS      -5.3 to 0.0        -8.1 to 0.0        -0.8 to -0.1      -1.3 to 0.0
+TT      -4.1 to 0.0        -5.4 to 0.0        -0.7 to 0.0       -0.5 to 0.0
+FF      -3.5 to 0.0        -4.3 to 0.0        -0.5 to +0.1      -0.4 to 0.0
+======  =================  =================  ================  =================
+
+The largest pessimism is at ``cfg_req_valid`` at every corner. The
+check fails where the model is more than 1.0 ps optimistic or more
+than 10.0 ps pessimistic at any data port. The two asynchronous resets
+are reported but not held to these bounds, because their constraints
+(a maximum delay that ignores the clock latency) cannot act on a
+model's recovery arc, which already holds that latency. The model
+reads ``rst_n`` 707 to 861 ps tighter than the routed top (slack
+-106.5 ps at SS against +754.0 ps), and ``trst_n`` 32 to 52 ps looser
+(+7,867 ps against +7,815 ps at SS). The level above must therefore
+time both resets from its own reset constraints, and not from the
+model's arcs.
+
+8 Basis of the figures
+======================
+
+Both layouts were signed off by ``make signoff`` from a clean checkout
+(runs S15 and S16), and the release bars passed on them (runs S17 and
+S18). The figures of these notes rest on the following.
+
+* The kit gives the SRAM (``fakeram_256x64``) a typical-only timing
+  view, which is used at all corners with a 10% derate each way. Any
+  timing or power figure that depends on the macros, the block's
+  timing model included, is therefore an estimate.
+* The kit ships the SRAM without a layout. Its GDS is an empty
+  abstract, and the merged GDS of ``acs_top`` has no SRAM layout.
+* The top's worst hold slack at FF is +8.0 ps and the lane's +7.7 ps,
+  with the minimum delays of section 5.4 at the ports. Inputs that
+  change earlier than those delays allow are not covered.
+* The skew across the hierarchy is 73.8 ps on the rising edge and
+  84.6 ps on the falling edge at SS, and 44.3 and 47.9 ps at FF,
+  against 100 ps. It was measured on the top's own tree with the lanes
+  as built.
+* The drop figures rest on the workload power and the bump pattern of
+  section 3.
+* The pins and supply straps of sections 2 and 3 were read from the
+  abstract of layout T8. The bump pattern has not been checked against
+  the switch's package.
