@@ -14,7 +14,8 @@ x16 port, and a 144-lane switch places nine copies. Each copy is
 delivered as one hardened block, ``acs_top``, built in ASAP7 for
 1.125 GHz (888.8 ps) at the SS corner. Its function, ports and formats
 are given in the Fornacite-ACS specification and the Fornacite-ACS
-interface specification. These notes describe release 1.0.
+interface specification. These notes describe release 1.0, commit
+0889e39.
 
 ``acs_top`` holds the eight PASID-context banks, the crossbars,
 configuration, BIST and the TAP, and four placed instances of the
@@ -546,9 +547,10 @@ model's arcs.
 8 Basis of the figures
 ======================
 
-Both layouts were signed off by ``make signoff`` from a clean checkout
-(runs S15 and S16), and the release bars passed on them (runs S17 and
-S18). The figures of these notes rest on the following.
+Both layouts were signed off by ``make signoff``, run from a clean
+checkout of release 1.0 with the release bars (runs S19 and S20), and
+``make handoff`` built the views from the same build. The figures of
+these notes rest on the following.
 
 * The kit gives the SRAM (``fakeram_256x64``) a typical-only timing
   view, which is used at all corners with a 10% derate each way. Any

@@ -179,10 +179,9 @@ saturation compare of each counter removed         first counter read
 
 The project's own checks run on the final netlists and layouts, and
 each has a bad input that it must refuse (``make own-selftest``). They
-are listed below, with the results of ``make signoff`` on layouts L7
-and T8 (runs S15 and S16 of the run records) and of ``make
-own-selftest`` on layouts L7 and T7, which differ only in the
-flavours of the buffers that feed the lanes.
+are listed below, with the results of release 1.0: ``make signoff``
+and ``make handoff`` on layouts L7 and T8 (runs S19 and S20 of the run
+records), and ``make own-selftest`` on the same layouts.
 
 ====================  =======================================  ==========================================
 Check                 Result                                   Bad input, refused
@@ -191,14 +190,29 @@ Check                 Result                                   Bad input, refuse
 ``fourstate``         no control output unknown after reset    the bench with reset held off
 ``bist``              all 12 macros pass, a failing model      a stuck cell reported by macro and address
                       reported by macro and address
+``tap-table``         IR of 4 bits, 16 codes measured, the     a table with a wrong length and a wrong
+                      table of the interface specification     IDCODE
 ``layout-figures``    SLVT 3.5%, hold buffers 3.42%, lane      a small layout with planted misses
                       rows 55.1% full, chains within 0.14%
 ``flat-timing``       setup +18.2 ps, hold +8.5 ps, skew       a 300 ps clock, and the same layout held
                       73.8 ps rise and 84.6 ps fall at SS      to 20 ps of skew
 ``scan-map``          22,875 cells traced, 0 errors            a map with planted errors
+``scan-diagnose``     failures traced to cells and cones       failures that name no scan cell
+``model-timing``      model within +0.1 and -8.1 ps of the     the fast model against the slow top
+                      routed top at every data port
+``handoff-sdc-read``  each mode's SDC of both levels reads on   a budget left on the helper's procedure
+                      its own
 lane assertions       quiet in every run of sign-off's         five patched designs, each stopped by its
-                      ``bench`` and ``gatesim`` (S15, S16)     own assertion (``lane-assertions-bad``)
+                      ``bench`` and ``gatesim`` (S19, S20)     own assertion (``lane-assertions-bad``)
 ====================  =======================================  ==========================================
+
+The first six and the lane assertions run in ``make signoff``, and
+``scan-map`` follows them there. ``model-timing`` and
+``handoff-sdc-read`` run in ``make handoff``. ``scan-diagnose`` is run
+by hand on tester failures, and only its bad input is run by
+``make own-selftest``. The model and the
+two asynchronous resets are discussed in the Fornacite-ACS
+integration notes, section 7.3.
 
 The skew check took the earliest rising edge against the latest
 falling edge until layout T6, which no register sees. It now judges

@@ -15,7 +15,7 @@ wires, and the GDS merge. Both pictures below show the final layouts
 without their supply straps.
 
 .. image:: acs_lane_final.png
-   :alt: Routed lane partition, 145.6 x 43.2 um
+   :alt: Routed lane partition, 146.4 x 43.2 um
 
 .. image:: acs_top_final.png
    :alt: Routed top with four lanes and eight banks, 172.4 x 257.0 um
@@ -69,6 +69,10 @@ T7     top    configuration decoder fix, lane latency from  final       +42.2   
 T8     top    T7 with the lanes' feed buffers set against   final       +42.2    0         +8.5     52        0        2027.0
               the mean of both clock edges
 =====  =====  ============================================  ==========  =======  ========  =======  ========  =======  ===========
+
+Release 1.0 (commit 0889e39) rebuilt layouts L7 and T8 from a clean
+checkout, byte for byte in their DEF, netlist and SPEF files
+(``signoff.rst``, section 14, and ``handoff.rst``).
 
 The overflow of L6, T6, L7 and T7 is gcell edges one track over at
 global route, which detailed routing cleared. The tries between T5 and

@@ -107,3 +107,7 @@ section 13), with the same mutant figures and survivors as S13 and S14.
      rebuilt, levels, faults                                          (S17)
    SIGNOFF PASS acs_top: 29 passed; not applicable: lock, frozen, antenna,
      rebuilt, faults                                                  (S18)
+   SIGNOFF PASS acs_lane: 29 passed; not applicable: lock, frozen, antenna,
+     levels, faults                                                   (S19)
+   SIGNOFF PASS acs_top: 30 passed; not applicable: lock, frozen, antenna,
+     faults                                                           (S20)

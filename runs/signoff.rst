@@ -437,3 +437,40 @@ The lane's layout and figures are those of S11. The top's sign-off
 figures equal those of S12 but for its power, 115.6 mW, and its port
 skew, 29.0 ps, which moved in the last digit. Flat timing gave setup
 +18.2 ps against +20.4 ps on T7, and hold +8.5 ps as before.
+
+14 Release 1.0 (S19 and S20)
+============================
+
+Release 1.0 is commit 0889e39. The target was run on a fresh clone of
+that commit with an empty build folder, 8 threads and 8 cores for each
+sign-off run, and ``SIGNOFF_FLAGS=--release``, so that both whole runs
+applied the release bars. It ended with exit status 0 after 23 min
+4 s, and ``make handoff`` followed on the same build (``handoff.rst``).
+
+.. code-block:: text
+
+   SIGNOFF PASS acs_lane: 29 passed; not applicable: lock, frozen, antenna,
+     levels, faults
+   SIGNOFF PASS acs_top: 30 passed; not applicable: lock, frozen, antenna,
+     faults
+   PASS  rebuilt      7 of 7 items passed                (each level)
+   PASS  mutants      2 of 2 items passed                (each level)
+   PASS  record       16 of 16 items passed              (acs_lane)
+   PASS  record       17 of 17 items passed              (acs_top)
+   scan_shift: 16 chains pass
+   test_access: run bist passed
+   test_access: run bist_fault passed
+   test_access: run tap_table passed
+   flat func  skew clk ss rise  73.8 ps (latency 267.3 to 341.1 ps)
+   flat func  skew clk ss fall  84.6 ps (latency 278.8 to 363.4 ps)
+   scan map check: 22875 rows, 22875 parities traced, 0 errors
+
+The final DEF, netlist and SPEF files of both levels are byte for byte
+those of S15 and S16, and every figure of those runs was measured
+again unchanged (setup +13.3 and +67.6 ps, hold +7.7 and +8.0 ps,
+drop 0.39% and 1.71%, power 16.82 and 115.6 mW). The mutant figures
+are those of S13 and S14 (lane 28 of 30 and 19 of 20, top 29 of 30
+and 20 of 20). The new ``rebuilt`` check passed on both levels, and
+the TAP table was checked on the final netlists for the first time.
+The lock check reads N/A in a clone outside the project's own folder;
+``signoff lock`` passed in the checkout.

@@ -1,0 +1,106 @@
+.. ------------------------------------------------------------------
+.. handoff.rst   Release 1.0 hand-off build
+.. ------------------------------------------------------------------
+
+==============================
+Release 1.0 hand-off build
+==============================
+
+1 Run
+=====
+
+Release 1.0 is commit 0889e39. A fresh clone of that commit, with an
+empty build folder, ran ``make signoff THREADS=8 SIGNOFF_CORES=8
+SIGNOFF_FLAGS=--release`` and then ``make handoff THREADS=8`` on the
+same build. The sign-off runs are S19 (``acs_lane``) and S20
+(``acs_top``) of ``signoff.rst``, section 14. ``make signoff`` took
+23 min 4 s and ``make handoff`` 31 s, and both ended with exit status
+0.
+
+The layouts are L7 and T8. Their final DEF, netlist and SPEF files are
+byte for byte those of the clean build of commit ae007fd (S15 and
+S16), so every sign-off figure of those runs stands. The manifest
+names them by the first 12 digits of their DEF's SHA-256, as below.
+
+=========  ======  =====================
+Level      Layout  DEF digest
+=========  ======  =====================
+acs_lane   L7      ``79dbb152a4e6``
+acs_top    T8      ``4192f29fdf2d``
+=========  ======  =====================
+
+2 Views
+=======
+
+``make handoff`` wrote 37 files to ``build/handoff`` and
+listed each in ``MANIFEST.tsv`` with level, layout, commit and
+SHA-256. Its steps and results are listed below.
+
+=====================  ======================================================
+Step                   Result
+=====================  ======================================================
+views                  abstracts and timing models of both levels at three
+                       corners, each corner in a session of its own
+sdc                    four modes of both levels, every value resolved
+scan map               22,875 cells, 0 errors
+chain table            16 chains, 1,429 to 1,431 cells, 115 lockup latches
+TAP table              IR of 4 bits, all 16 codes as in the interface
+                       specification
+model timing           every data port within +0.1 and -8.1 ps at the three
+                       corners
+SDC read on its own    10 reads, no warning
+=====================  ======================================================
+
+Sign-off's ``rebuilt`` check held the committed copies in ``views/``
+to the built ones in both runs (7 of 7 items on each level).
+
+3 Model against the routed top
+==============================
+
+The top's Liberty model was timed against the routed top at every
+port, both sides with the port budgets taken from the ideal clock
+edge plus the mean insertion delay. Its first try left the OCV derate
+off the model's side, as for a cell whose arcs already hold it, and
+the outputs then read 10 to 39 ps optimistic at SS.
+
+.. code-block:: text
+
+   output max 1172 min 10.1748 tap_tdo max 39.247 scan_out[6]
+   output min 1172 min 9.55762 tap_tdo max 36.4891 scan_out[6]
+
+The inputs read the same in both tries, from -8.1 to +0.0 ps, so the
+derate does not act on the model's setup and hold arcs, which already
+hold the block's derates, while its delay arcs are nominal. The
+comparison now derates the model's side as the level above would, and
+the integration notes, section 7.3, tell the level above to do the
+same. The result of the release build is below.
+
+.. code-block:: text
+
+   slow     input hold     1113 ports  model - routed   -8.1 ps (cfg_req_valid) to   +0.0 ps (in_slot[150])  pass
+   slow     input setup    1113 ports  model - routed   -5.3 ps (cfg_req_valid) to   +0.0 ps (cfg_req_data[13])  pass
+   slow     output hold    1172 ports  model - routed   -1.3 ps (in_ready) to   -0.0 ps (cfg_rsp_data[54])  pass
+   slow     output setup   1172 ports  model - routed   -0.8 ps (cfg_rsp_data[12]) to   -0.1 ps (scan_out[5])  pass
+   typical  input hold     1113 ports  model - routed   -5.4 ps (cfg_req_valid) to   +0.0 ps (in_slot[503])  pass
+   typical  input setup    1113 ports  model - routed   -4.1 ps (cfg_req_valid) to   +0.0 ps (in_slot[612])  pass
+   typical  output hold    1172 ports  model - routed   -0.5 ps (out_valid[3]) to   -0.0 ps (cfg_rsp_data[47])  pass
+   typical  output setup   1172 ports  model - routed   -0.7 ps (out_valid[3]) to   -0.0 ps (tap_tdo)  pass
+   fast     input hold     1113 ports  model - routed   -4.3 ps (cfg_req_valid) to   +0.0 ps (in_slot[203])  pass
+   fast     input setup    1113 ports  model - routed   -3.5 ps (cfg_req_valid) to   +0.0 ps (in_slot[965])  pass
+   fast     output hold    1172 ports  model - routed   -0.4 ps (out_valid[3]) to   -0.0 ps (cfg_rsp_data[12])  pass
+   fast     output setup   1172 ports  model - routed   -0.5 ps (in_ready) to   +0.1 ps (tap_tdo)  pass
+   reported only: rst_n  setup routed 754.0 model -106.5 difference -860.5  (slow)
+   reported only: trst_n setup routed 7815.0 model 7867.1 difference +52.1  (slow)
+
+The two asynchronous resets are reported and not judged. Their
+constraints, a maximum delay that ignores the clock latency, cannot
+act on the model's recovery arcs, which hold that latency already.
+
+4 What was not run
+==================
+
+The views were not read into a level above, since none exists in the
+project. The pin spans of the integration notes were read from the
+abstract by a script that is not part of the repository, and
+``make handoff`` does not compare the abstract's pins with the top's
+DEF. No test patterns are delivered, since the project has no ATPG.
