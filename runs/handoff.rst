@@ -17,6 +17,11 @@ same build. The sign-off runs are S19 (``acs_lane``) and S20
 23 min 4 s and ``make handoff`` 31 s, and both ended with exit status
 0.
 
+A second fresh clone, of the commit that records this run, ran
+``make handoff THREADS=8`` alone with an empty build folder. It built
+both levels and every view in 2 min 54 s, ended with exit status 0,
+and gave the same DEF digests.
+
 The layouts are L7 and T8. Their final DEF, netlist and SPEF files are
 byte for byte those of the clean build of commit ae007fd (S15 and
 S16), so every sign-off figure of those runs stands. The manifest
