@@ -30,6 +30,11 @@ export STAGE_REPORT_HOOK
 PNR_COMMANDS := tools/pnr_commands.tcl
 export PNR_COMMANDS
 
+# Commands of the ECO stages on a routed layout, kept apart so that
+# the stages of release 1.0 keep their inputs.
+ECO_COMMANDS := tools/eco_commands.tcl
+export ECO_COMMANDS
+
 # $(1) script, $(2) log
 define run_pnr
 	$(PNR_TOOL) -threads $(THREADS) -exit $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
