@@ -29,6 +29,22 @@ build/lane/synth/acs_lane.v build/top/synth/acs_top.v: FORCE
 build/lane/place/acs_lane_global.def: FORCE
 	$(MAKE) -f flow/common/level.mk LEVEL=lane THREADS=$(THREADS) global
 
+# ---- spare-cell ECO ----------------------------------------------------
+
+# Release 1.1 adds spare cells to the routed layouts of release 1.0,
+# which the stages above still build. Each level's ECO writes its
+# layout, GDS, views and constraints under build/spare, and the top's
+# ECO reads the lane's from there.
+SPARE_STAGES := spare final gds views sdc
+
+.PHONY: lane-spare top-spare
+
+lane-spare: lane-final
+	$(MAKE) -f flow/eco/spare.mk LEVEL=lane THREADS=$(THREADS) $(SPARE_STAGES)
+
+top-spare: top-final lane-spare
+	$(MAKE) -f flow/eco/spare.mk LEVEL=top THREADS=$(THREADS) $(SPARE_STAGES)
+
 # ---- continuous integration ---------------------------------------------
 
 # The lane through stitched global placement, its netlist proved
