@@ -20,14 +20,14 @@ CI_TOP_NETLIST ?= build/top/synth/acs_top.v
 ci: ci-lane-function ci-top-function ci-flow ci-lane-early ci-top-early
 
 ci-lane-function:
-	$(SIGNOFF) run signoff/acs_lane.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(CI_OUT)/lane_function
+	$(SIGNOFF) run signoff/acs_lane_spare.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(CI_OUT)/lane_function
 
 ci-top-function:
-	$(SIGNOFF) run signoff/acs_top.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(CI_OUT)/top_function
+	$(SIGNOFF) run signoff/acs_top_spare.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(CI_OUT)/top_function
 
 ci-lane-early: ci-flow
 	test -f $(CI_LANE_PLACED)
-	$(SIGNOFF) run signoff/acs_lane.toml --early $(CI_LANE_PLACED) -j $(CI_CORES) --out $(CI_OUT)/lane_early
+	$(SIGNOFF) run signoff/acs_lane_spare.toml --early $(CI_LANE_PLACED) -j $(CI_CORES) --out $(CI_OUT)/lane_early
 
 ci-top-early: $(CI_TOP_NETLIST)
-	$(SIGNOFF) run signoff/acs_top.toml --early $(CI_TOP_NETLIST) -j $(CI_CORES) --out $(CI_OUT)/top_early
+	$(SIGNOFF) run signoff/acs_top_spare.toml --early $(CI_TOP_NETLIST) -j $(CI_CORES) --out $(CI_OUT)/top_early
