@@ -70,17 +70,18 @@ SIGNOFF_CORES ?= 4
 SIGNOFF_OUT   ?= build/signoff
 SIGNOFF_FLAGS ?=
 
-# Every level is rebuilt to GDS and its views, and judged in turn, the
+# Release 1.1: every level is rebuilt to its release 1.0 layout, the
+# spare-cell ECO runs on it, and the ECO layouts are judged in turn, the
 # lane first, since the top's run reads the lane's verdict. Both runs
 # and the project's own checks always run, and the target fails if any
 # failed.
 # Only the lines of the own checks name the sub-make, so that a dry run
 # (make -n) starts no sign-off run.
-signoff: lane-gds lane-views top-gds top-views
+signoff: top-spare
 	mkdir -p $(SIGNOFF_OUT) && rm -f $(SIGNOFF_OUT)/failed
-	$(SIGNOFF) run signoff/acs_lane.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/acs_lane \
+	$(SIGNOFF) run signoff/acs_lane_spare.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/acs_lane_spare \
 	  || touch $(SIGNOFF_OUT)/failed
-	$(SIGNOFF) run signoff/acs_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/acs_top \
+	$(SIGNOFF) run signoff/acs_top_spare.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/acs_top_spare \
 	  || touch $(SIGNOFF_OUT)/failed
 	$(MAKE) own-checks || touch $(SIGNOFF_OUT)/failed
 	$(MAKE) scan-map || touch $(SIGNOFF_OUT)/failed
@@ -90,9 +91,9 @@ signoff: lane-gds lane-views top-gds top-views
 # Each level writes to a folder of its own, and both always run.
 release:
 	mkdir -p $(SIGNOFF_OUT) && rm -f $(SIGNOFF_OUT)/release_failed
-	$(SIGNOFF) run signoff/acs_lane.toml --release -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/acs_lane_release \
+	$(SIGNOFF) run signoff/acs_lane_spare.toml --release -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/acs_lane_spare_release \
 	  || touch $(SIGNOFF_OUT)/release_failed
-	$(SIGNOFF) run signoff/acs_top.toml --release -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/acs_top_release \
+	$(SIGNOFF) run signoff/acs_top_spare.toml --release -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/acs_top_spare_release \
 	  || touch $(SIGNOFF_OUT)/release_failed
 	test ! -f $(SIGNOFF_OUT)/release_failed
 

@@ -3,6 +3,7 @@
 # ------------------------------------------------------------------
 
 HANDOFF_DIR     := build/handoff
+LAYOUT_ROOT     ?= build/spare
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES   := func shift capture bist
 COMMITTED_VIEWS := views
@@ -11,15 +12,21 @@ COMMITTED_VIEWS := views
 
 # ---- views of one level -----------------------------------------------
 
+# The views are those of the spare-cell ECO's layouts (release 1.1).
 # $(1) level, $(2) design
 define level_sources
-build/$(1)/final/$(2).gds \
-build/$(1)/views/$(2).lef \
-build/$(1)/final/$(2).v \
-$(foreach corner,$(HANDOFF_CORNERS),build/$(1)/views/$(2)_$(corner).lib \
-  build/$(1)/views/$(2)_$(corner).latency build/$(1)/final/$(2)_$(corner).spef) \
-$(foreach mode,$(HANDOFF_MODES),build/$(1)/sdc/$(2)_$(mode).sdc)
+$(LAYOUT_ROOT)/$(1)/final/$(2).gds \
+$(LAYOUT_ROOT)/$(1)/views/$(2).lef \
+$(LAYOUT_ROOT)/$(1)/final/$(2).v \
+$(foreach corner,$(HANDOFF_CORNERS),$(LAYOUT_ROOT)/$(1)/views/$(2)_$(corner).lib \
+  $(LAYOUT_ROOT)/$(1)/views/$(2)_$(corner).latency $(LAYOUT_ROOT)/$(1)/final/$(2)_$(corner).spef) \
+$(foreach mode,$(HANDOFF_MODES),$(LAYOUT_ROOT)/$(1)/sdc/$(2)_$(mode).sdc)
 endef
+
+# Spare cells of both levels, one row each, with the lane's in the
+# lane's own coordinates.
+SPARE_MAPS := $(LAYOUT_ROOT)/lane/reports/acs_lane_spare_map.tsv $(LAYOUT_ROOT)/top/reports/acs_top_spare_map.tsv
+SPARE_VIEW := $(HANDOFF_DIR)/acs_top_spare_cells.tsv
 
 TEST_SOURCES := build/scan_map/acs_top_scan_map.tsv build/scan_map/acs_top_unscanned.tsv \
                 build/scan_map/acs_top_scan_chains.tsv build/own/access/tap_instructions.tsv
@@ -32,7 +39,7 @@ TEST_VIEWS   := $(HANDOFF_DIR)/test/acs_top_scan_map.tsv $(HANDOFF_DIR)/test/acs
 # files, the model comparison and the read of each constraint file on
 # its own then come from the same layouts. Every step runs even when an
 # earlier one failed, and the target fails if any did.
-handoff: lane-gds lane-views lane-sdc top-gds top-views top-sdc
+handoff: top-spare
 	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
 	status=0; \
 	for step in scan-map scan-chain-table tap-table model-timing handoff-sdc-read handoff-copy; do \
@@ -43,7 +50,7 @@ handoff: lane-gds lane-views lane-sdc top-gds top-views top-sdc
 
 handoff-copy:
 	@for file in $(call level_sources,lane,acs_lane) $(call level_sources,top,acs_top) $(TEST_SOURCES) \
-	  build/own/model/acs_top_model_timing.txt; do \
+	  build/own/model/acs_top_model_timing.txt $(SPARE_MAPS); do \
 	  test -f $$file || { echo "handoff: $$file is missing"; exit 1; }; done
 	mkdir -p $(HANDOFF_DIR)/acs_lane $(HANDOFF_DIR)/acs_top $(HANDOFF_DIR)/test
 	cp $(call level_sources,lane,acs_lane) $(HANDOFF_DIR)/acs_lane/
@@ -52,14 +59,16 @@ handoff-copy:
 	   build/scan_map/acs_top_scan_chains.tsv $(HANDOFF_DIR)/test/
 	cp build/own/access/tap_instructions.tsv $(HANDOFF_DIR)/test/acs_top_tap_instructions.tsv
 	cp build/own/model/acs_top_model_timing.txt $(HANDOFF_DIR)/
+	{ echo "# spare cells of acs_top and acs_lane; a lane's rows hold in each lane, in the lane's coordinates"; \
+	  head -1 $(word 1,$(SPARE_MAPS)); tail -q -n +2 $(SPARE_MAPS); } > $(SPARE_VIEW)
 
 # ---- committed abstracts and timing models --------------------------------
 
 # The copies in views/ are renewed from the built views after a layout
-# changes, and sign-off's rebuilt check holds them to the layouts.
-views-update: lane-views top-views
+# changes, and sign-off's rebuilt check holds them to the layouts. The
+# spare-cell ECO keeps both abstracts and the lane's clock arrival, and
+# the rebuilt check holds those to the copies of release 1.0.
+views-update: top-spare
 	mkdir -p $(COMMITTED_VIEWS)/acs_lane $(COMMITTED_VIEWS)/acs_top
-	cp build/lane/views/acs_lane.lef build/lane/views/acs_lane_*.lib build/lane/views/acs_lane_*.latency \
-	   $(COMMITTED_VIEWS)/acs_lane/
-	cp build/top/views/acs_top.lef build/top/views/acs_top_*.lib build/top/views/acs_top_*.latency \
-	   $(COMMITTED_VIEWS)/acs_top/
+	cp $(LAYOUT_ROOT)/lane/views/acs_lane_*.lib $(COMMITTED_VIEWS)/acs_lane/
+	cp $(LAYOUT_ROOT)/top/views/acs_top_*.lib $(LAYOUT_ROOT)/top/views/acs_top_*.latency $(COMMITTED_VIEWS)/acs_top/

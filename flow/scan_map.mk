@@ -13,13 +13,15 @@ endif
 # ---- inputs at the latest stage ---------------------------------------
 
 # A level is read at its final layout once that exists, and otherwise
-# at the last placement stage written. Chains exist from global
-# placement on.
+# at the last placement stage written. The final layouts are the spare-
+# cell ECO's under LAYOUT_ROOT. Chains exist from global placement on,
+# and the ECO leaves them as they are.
 SCAN_MAP_STAGE_ORDER := eco route cts place global
+LAYOUT_ROOT          ?= build/spare
 
-scan_map_stage = $(if $(wildcard build/$(1)/final/acs_$(1).def),final,$(firstword \
+scan_map_stage = $(if $(wildcard $(LAYOUT_ROOT)/$(1)/final/acs_$(1).def),final,$(firstword \
                  $(foreach stage,$(SCAN_MAP_STAGE_ORDER),$(if $(wildcard build/$(1)/place/acs_$(1)_$(stage).def),$(stage))) global))
-scan_map_file   = $(if $(filter final,$(2)),build/$(1)/final/acs_$(1)$(3),build/$(1)/place/acs_$(1)_$(2)$(3))
+scan_map_file   = $(if $(filter final,$(2)),$(LAYOUT_ROOT)/$(1)/final/acs_$(1)$(3),build/$(1)/place/acs_$(1)_$(2)$(3))
 
 SCAN_MAP_TOP_STAGE    ?= $(call scan_map_stage,top)
 SCAN_MAP_LANE_STAGE   ?= $(call scan_map_stage,lane)
@@ -27,7 +29,7 @@ SCAN_MAP_TOP_NETLIST  ?= $(call scan_map_file,top,$(SCAN_MAP_TOP_STAGE),.v)
 SCAN_MAP_TOP_DEF      ?= $(call scan_map_file,top,$(SCAN_MAP_TOP_STAGE),.def)
 SCAN_MAP_LANE_NETLIST ?= $(call scan_map_file,lane,$(SCAN_MAP_LANE_STAGE),.v)
 SCAN_MAP_LANE_DEF     ?= $(call scan_map_file,lane,$(SCAN_MAP_LANE_STAGE),.def)
-SCAN_MAP_LANE_LEF     ?= build/lane/views/acs_lane.lef
+SCAN_MAP_LANE_LEF     ?= $(LAYOUT_ROOT)/lane/views/acs_lane.lef
 SCAN_MAP_TOP_CHAINS   ?= build/top/reports/scan_chains.txt
 SCAN_MAP_LANE_CHAINS  ?= build/lane/reports/scan_chains.txt
 SCAN_MAP_CONE_LIMIT   ?= 64

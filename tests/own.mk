@@ -32,13 +32,16 @@ own-selftest: scan-shift-bad fourstate-bad bist-bad layout-figures-bad flat-timi
 # Data under check
 # ================================================================
 
-# A level is checked on its final layout once that exists, and on its
-# placed layout before.
-LANE_STAGE   ?= $(if $(wildcard build/lane/final/acs_lane.def),final,place)
-TOP_STAGE    ?= $(if $(wildcard build/top/final/acs_top.def),final,place)
+# The final layouts are those of the spare-cell ECO (release 1.1) under
+# build/spare. LAYOUT_ROOT=build takes release 1.0's layouts, which the
+# ECO starts from. A level is checked on its final layout once that
+# exists, and on its placed layout before.
+LAYOUT_ROOT  ?= build/spare
+LANE_STAGE   ?= $(if $(wildcard $(LAYOUT_ROOT)/lane/final/acs_lane.def),final,place)
+TOP_STAGE    ?= $(if $(wildcard $(LAYOUT_ROOT)/top/final/acs_top.def),final,place)
 
 # $(1) level, $(2) stage, $(3) suffix
-stage_path    = $(if $(filter final,$(2)),build/$(1)/final/acs_$(1)$(3),build/$(1)/place/acs_$(1)_$(2)$(3))
+stage_path    = $(if $(filter final,$(2)),$(LAYOUT_ROOT)/$(1)/final/acs_$(1)$(3),build/$(1)/place/acs_$(1)_$(2)$(3))
 
 LANE_NETLIST ?= $(call stage_path,lane,$(LANE_STAGE),.v)
 TOP_NETLIST  ?= $(call stage_path,top,$(TOP_STAGE),.v)
@@ -49,14 +52,14 @@ LANE_CHAINS  ?= build/lane/reports/scan_chains.txt
 TOP_CHAINS   ?= build/top/reports/scan_chains.txt
 
 LANE_NAME    := acs_lane
-LANE_VIEWS   ?= build/lane/views
+LANE_VIEWS   ?= $(LAYOUT_ROOT)/lane/views
 LANE_LEF     ?= $(LANE_VIEWS)/$(LANE_NAME).lef
 LANE_LIB     ?= $(LANE_VIEWS)/$(LANE_NAME)_slow.lib
 
 # Routed levels bring extracted parasitics for each corner. A placed
 # level gets a wire estimate from its placement, used at both corners.
 # $(1) level, $(2) stage, $(3) corner
-spef_path     = $(if $(filter final,$(2)),build/$(1)/final/acs_$(1)_$(3).spef,$(OWN_DIR)/spef/acs_$(1)_$(2).spef)
+spef_path     = $(if $(filter final,$(2)),$(LAYOUT_ROOT)/$(1)/final/acs_$(1)_$(3).spef,$(OWN_DIR)/spef/acs_$(1)_$(2).spef)
 parasitics    = $(if $(filter final,$(1)),extracted from the routed layout,estimated from the placement)
 
 LANE_SPEF_SS ?= $(call spef_path,lane,$(LANE_STAGE),slow)
@@ -350,14 +353,14 @@ flat-skew-bad: $(FLAT_SPEFS)
 
 MODEL_DIR     := $(OWN_DIR)/model
 MODEL_CORNERS := slow typical fast
-TOP_VIEWS     ?= build/top/views
-TOP_HANDOFF_SDC ?= build/top/sdc/acs_top_func.sdc
+TOP_VIEWS     ?= $(LAYOUT_ROOT)/top/views
+TOP_HANDOFF_SDC ?= $(LAYOUT_ROOT)/top/sdc/acs_top_func.sdc
 MODEL_REPORT  ?= $(MODEL_DIR)/acs_top_model_timing.txt
 
 corner_cell_libs = $(if $(filter slow,$(1)),$(SLOW_LIBS),$(if $(filter fast,$(1)),$(FAST_LIBS),$(TYPICAL_LIBS)))
 
 model-timing model-timing-bad: export TOP_NAME              = acs_top
-model-timing model-timing-bad: export TOP_NETLIST          := build/top/final/acs_top.v
+model-timing model-timing-bad: export TOP_NETLIST          := $(LAYOUT_ROOT)/top/final/acs_top.v
 model-timing model-timing-bad: export HANDOFF_SDC          := $(TOP_HANDOFF_SDC)
 model-timing model-timing-bad: export MODEL_OPTIMISM_LIMIT  = 1.0
 model-timing model-timing-bad: export MODEL_PESSIMISM_LIMIT = 10.0
@@ -367,7 +370,7 @@ model-timing model-timing-bad: export MODEL_REPORTED_PORTS  = rst_n trst_n
 # $(1) corner of the routed top, $(2) corner of the model, $(3) report
 define model_timing_corner
 ROUTED_LIBS="$(call corner_cell_libs,$(1)) $(MACRO_LIB) $(LANE_VIEWS)/$(LANE_NAME)_$(1).lib" \
-  TOP_SPEF=build/top/final/acs_top_$(1).spef MODEL_SIDE=routed REPORT_FILE=$(MODEL_DIR)/routed_$(1).tsv \
+  TOP_SPEF=$(LAYOUT_ROOT)/top/final/acs_top_$(1).spef MODEL_SIDE=routed REPORT_FILE=$(MODEL_DIR)/routed_$(1).tsv \
   CLOCK_OFFSET=$$(cut -d ' ' -f 1 $(TOP_VIEWS)/acs_top_$(1).latency) \
   $(call run_check_layout,tests/model_timing.tcl,$(MODEL_DIR)/routed_$(1).log) || status=1; \
 TOP_MODEL=$(TOP_VIEWS)/acs_top_$(2).lib MODEL_SIDE=model REPORT_FILE=$(MODEL_DIR)/model_$(2)_for_$(1).tsv \
@@ -379,9 +382,9 @@ endef
 # The model's arcs are nominal, so each side takes the block's OCV
 # derate, as the level above does for every cell.
 model-timing:
-	@for file in build/top/final/acs_top.v $(TOP_HANDOFF_SDC) \
+	@for file in $(LAYOUT_ROOT)/top/final/acs_top.v $(TOP_HANDOFF_SDC) \
 	  $(foreach corner,$(MODEL_CORNERS),$(TOP_VIEWS)/acs_top_$(corner).lib $(TOP_VIEWS)/acs_top_$(corner).latency \
-	    build/top/final/acs_top_$(corner).spef $(LANE_VIEWS)/$(LANE_NAME)_$(corner).lib); do \
+	    $(LAYOUT_ROOT)/top/final/acs_top_$(corner).spef $(LANE_VIEWS)/$(LANE_NAME)_$(corner).lib); do \
 	  $(call need_file,$$file,model-timing); done
 	@rm -rf $(MODEL_DIR) && mkdir -p $(MODEL_DIR)
 	@echo "# acs_top Liberty model against the routed acs_top, port slacks in the functional mode" > $(MODEL_REPORT)
@@ -404,7 +407,7 @@ SDC_READ_MODES := func shift capture bist
 define sdc_read
 READ_DESIGN=acs_$(1) READ_SDC=$(3) \
   READ_LIBS="$(2) $(MACRO_LIB) $(if $(filter top,$(1)),$(LANE_VIEWS)/$(LANE_NAME)_$(if $(findstring FF,$(2)),fast,slow).lib)" \
-  READ_NETLISTS=build/$(1)/final/acs_$(1).v \
+  READ_NETLISTS=$(LAYOUT_ROOT)/$(1)/final/acs_$(1).v \
   $(call run_check_layout,tests/handoff_sdc_read.tcl,$(4))
 endef
 
@@ -416,7 +419,7 @@ handoff-sdc-read:
 	@status=0; \
 	for level in lane top; do \
 	  for mode in $(SDC_READ_MODES); do \
-	    sdc=build/$$level/sdc/acs_$${level}_$$mode.sdc; \
+	    sdc=$(LAYOUT_ROOT)/$$level/sdc/acs_$${level}_$$mode.sdc; \
 	    test -f $$sdc || { echo "handoff-sdc-read: $$sdc is missing, so the check cannot run"; status=1; continue; }; \
 	    if [ $$level = lane ]; then \
 	      $(call sdc_read,lane,$(SLOW_LIBS),$$sdc,$(SDC_READ_DIR)/lane_$$mode.log) || status=1; \
@@ -426,9 +429,9 @@ handoff-sdc-read:
 	    grep -h '^handoff_sdc_read' $(SDC_READ_DIR)/$${level}_$$mode.log; \
 	  done; \
 	done; \
-	$(call sdc_read,lane,$(FAST_LIBS),build/lane/sdc/acs_lane_func.sdc,$(SDC_READ_DIR)/lane_func_fast.log) || status=1; \
+	$(call sdc_read,lane,$(FAST_LIBS),$(LAYOUT_ROOT)/lane/sdc/acs_lane_func.sdc,$(SDC_READ_DIR)/lane_func_fast.log) || status=1; \
 	grep -h '^handoff_sdc_read' $(SDC_READ_DIR)/lane_func_fast.log; \
-	$(call sdc_read,top,$(FAST_LIBS),build/top/sdc/acs_top_func.sdc,$(SDC_READ_DIR)/top_func_fast.log) || status=1; \
+	$(call sdc_read,top,$(FAST_LIBS),$(LAYOUT_ROOT)/top/sdc/acs_top_func.sdc,$(SDC_READ_DIR)/top_func_fast.log) || status=1; \
 	grep -h '^handoff_sdc_read' $(SDC_READ_DIR)/top_func_fast.log; \
 	exit $$status
 
@@ -436,8 +439,8 @@ handoff-sdc-read:
 # must fail.
 handoff-sdc-read-bad:
 	@mkdir -p $(SDC_READ_DIR)
-	@test -f build/top/sdc/acs_top_func.sdc || { echo "handoff-sdc-read-bad: no top SDC to spoil"; exit 1; }
-	@cat build/top/sdc/acs_top_func.sdc tests/cases/handoff_sdc_unresolved.sdc > $(SDC_READ_DIR)/bad.sdc
+	@test -f $(LAYOUT_ROOT)/top/sdc/acs_top_func.sdc || { echo "handoff-sdc-read-bad: no top SDC to spoil"; exit 1; }
+	@cat $(LAYOUT_ROOT)/top/sdc/acs_top_func.sdc tests/cases/handoff_sdc_unresolved.sdc > $(SDC_READ_DIR)/bad.sdc
 	@if $(call sdc_read,top,$(SLOW_LIBS),$(SDC_READ_DIR)/bad.sdc,$(SDC_READ_DIR)/bad.log); then \
 	  echo "handoff-sdc-read-bad: constraints that call the helper's procedure were read"; exit 1; fi; \
 	grep -h '^handoff_sdc_read' $(SDC_READ_DIR)/bad.log; \

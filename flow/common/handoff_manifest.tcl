@@ -2,7 +2,7 @@
 # handoff_manifest.tcl   File list of the hand-off folder
 # ------------------------------------------------------------------
 
-lassign $argv folder
+lassign $argv folder layout_root
 
 proc digest {path} {
   lindex [exec sha256sum $path] 0
@@ -12,8 +12,8 @@ proc digest {path} {
 
 # A layout is named by the digest of its final DEF, which the run
 # records give beside the layout's name.
-set lane_layout "acs_lane.def:[string range [digest build/lane/final/acs_lane.def] 0 11]"
-set top_layout  "acs_top.def:[string range [digest build/top/final/acs_top.def] 0 11]"
+set lane_layout "acs_lane.def:[string range [digest $layout_root/lane/final/acs_lane.def] 0 11]"
+set top_layout  "acs_top.def:[string range [digest $layout_root/top/final/acs_top.def] 0 11]"
 
 set commit [exec git rev-parse --short=12 HEAD]
 if {[exec git status --porcelain --untracked-files=no] ne ""} {

@@ -443,6 +443,8 @@ def clock_root(level, instance):
         if driver[0] == PORT:
             return driver[1]
         master = level.master(driver[1])
+        if TIE_PATTERN.match(master):
+            return "tie"
         pins = level.input_pins(driver[1])
         if GATE_PATTERN.match(master):
             net = level.net(driver[1], "CLK")
@@ -586,7 +588,9 @@ def write_map(arguments):
             else:
                 root = clock_root(level, name)
                 asynchronous = "ASR" in instance.master
-                if root == "tck":
+                if root == "tie":
+                    reason = "spare flop, clock tied low, in no chain until a fix stitches it"
+                elif root == "tck":
                     reason = "TAP flop on tck"
                 elif asynchronous:
                     reason = f"asynchronous reset on {root}, reset synchronizer"
