@@ -269,3 +269,87 @@ The findings are listed below.
      - ``config``, which holds 64 such reads in the arbiter and follows
        each with a context access and headers around its command
        beat. It fails on the previous decoder and passes.
+
+2 Spare cells of release 1.1
+============================
+
+The plan for release 1.1, spare cells added as an ECO on the routed
+layouts of release 1.0 (specification, section 14), was checked
+against the requirements and the released layouts L7 and T8 in the
+same way. Its findings are listed below. Layouts L8 and T9 and the
+sign-off runs are named as in the run records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 35 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - S1
+     - The route stage fills every empty site with fill and decap
+       cells, so the released rows have no free site. Each cluster
+       pushes out fill, and each spare flop is a new register. A frozen
+       table that forbids removed cells and a changed clock tree fails
+       at every cluster.
+     - high
+     - Fill is removed only under each cluster and placed again around
+       it. The spare flops, whose clocks are tied, are the only entries
+       under ``except``. The frozen check does not count fill.
+     - ``frozen`` passes on L8 and T9 with the spare flops as the only
+       entries (runs S21 and S22).
+   * - S2
+     - An incremental detailed route of the ties also reroutes the
+       neighbouring nets and clock trunks. With lane hold at +7.7 ps,
+       lane clock slew at 56.1 of 60 ps and flat skew at 84.6 of
+       100 ps, a few picoseconds on a lane clock net break a margin
+       that the frozen table then forbids repairing.
+     - high
+     - Only the tie nets are routed. Every other net is held as fixed
+       shapes for the route, the ties keep to M2 and M3, and the spares
+       keep 0.3 um from clock wires on M1 to M4.
+     - ``nets_rerouted`` equals the tie nets (16 and 21) in S21 and
+       S22, and ``make flat-timing`` on L8 and T9 gives the figures of
+       release 1.0.
+   * - S3
+     - Every top stage hashes the lane's views. If the lane's ECO renews
+       them in place, ``make`` rebuilds the top from its floorplan with
+       a new tree, and the top's ECO no longer starts from T8. Written
+       elsewhere, nothing shows that the lane's clock arrival is
+       unchanged.
+     - high
+     - The lane's ECO writes its views and GDS under ``build/spare``,
+       which only the top's ECO and its sign-off read. The ``rebuilt``
+       check holds the ECO lane's latency files equal to release 1.0's.
+     - ``rebuilt`` passes in S21 with the latency files and the
+       abstract of release 1.0, and the top's stages of release 1.0 are
+       not run again by ``make top-spare``.
+   * - S4
+     - Every ``clk`` register is a synchronously reset scan flop. A fix
+       that adds state in a lane with a spare flop that has an
+       asynchronous reset adds an unscanned core register, missed by
+       capture and absent from the scan map's cones.
+     - high
+     - Each core cluster holds a spare ``SDFHx1``, the core's own scan
+       cell, with its scan enable and scan input tied, so that a fix can
+       stitch it into the nearest chain. A flop with asynchronous reset
+       stands only in the TAP's cluster.
+     - The scan map lists all 85 spare flops as unscanned with their
+       tied clock, and its check passes.
+   * - S5
+     - In layout T8 only the TAP controller is held in the south strip.
+       Clusters placed by the plan's early floorplan would lie up to
+       90 um from the MBIST controller, too far for a fix at 888.8 ps,
+       and the edge regions, which hold the port buffers and the
+       ``out_ready`` fan-out, would get none.
+     - medium
+     - The top's clusters aim at the placed registers of each unit, and
+       four and three stand in the west and east edge regions, within
+       1.33% of the cell area.
+     - The spare stage's reach report of T9 (integration notes,
+       section 8.2). The MBIST controller's registers lie within 38.3 um
+       of a cluster, 6.4 um on average.
+
+No finding was rejected.

@@ -544,7 +544,138 @@ reads ``rst_n`` 707 to 861 ps tighter than the routed top (slack
 time both resets from its own reset constraints, and not from the
 model's arcs.
 
-8 Basis of the figures
+8 Spare cells
+=============
+
+8.1 Clusters
+------------
+
+Release 1.1 adds spare cells to both levels, so that a later fix of the
+logic can be made in the metal and via layers alone. The spares were
+placed as an ECO on the routed layouts of release 1.0, and no other
+cell of either level moved or changed. They stand in clusters, and each
+cluster holds the cells listed below.
+
+======================  =====  =========================================
+Cell                    Count  Inputs
+======================  =====  =========================================
+``NAND2x1`` (RVT)       2      tied low
+``NOR2x1`` (RVT)        1      tied low
+``AOI22x1`` (RVT)       1      tied low
+``OAI22x1`` (RVT)       1      tied low
+``INVx1`` (RVT)         2      tied low
+``BUFx2`` (RVT)         1      tied low
+``XOR2x2`` (RVT)        1      tied low
+``SDFHx1`` (LVT)        1      clock, data, scan enable and scan input
+                               tied low
+``TIELOx1`` (LVT)       1      drives every tied input of the cluster
+``TIEHIx1`` (LVT)       1      open, a constant 1 for a fix
+======================  =====  =========================================
+
+A cluster is 12 cells and 1.33 um2. The cluster beside the TAP also
+holds a ``DFFASRHQNx1`` with its reset and set tied high by the
+cluster's ``TIEHIx1`` and its clock and data tied low, for a fix on
+``tck``. No other cluster holds a flop with asynchronous reset, because
+every ``clk`` register of the core is a synchronously reset scan flop.
+Every output is open, and every spare is marked dont_touch. A cluster
+that found no free span near its target is split over up to six
+neighbouring rows within about 3 um of it.
+
+The clusters of each level are listed below. The lane's spares stand in
+each of the four lanes.
+
+========  ========  =====  =========  ===========  ======================
+Level     Clusters  Cells  Area, um2  Cell area    Tie nets
+========  ========  =====  =========  ===========  ======================
+acs_lane  16        192    21.23      0.75%        16
+acs_top   20        241    26.91      1.33%        21
+========  ========  =====  =========  ===========  ======================
+
+The share is that of the level's own standard-cell area without fill,
+decap and tap cells, against the limit of 1.4%. The lane's cells now
+fill 55.5% of its rows, against 55.1% in release 1.0 and the limit of
+56%, and its die and outline are those of release 1.0.
+
+8.2 Places
+----------
+
+In the lane, the clusters stand on a grid of two rows and eight
+columns. The columns are shared between the core west and east of the
+SRAM by width, two and six, and each cluster aims at the centre of its
+cell of the grid. Every register of the lane lies within 14.7 um of a
+cluster's centre (20.7 um along the axes), and 7.1 um on average.
+
+At the top, the clusters stand beside the placed registers of each
+unit and in the west and east edge regions, which hold the port buffers
+and the ``out_ready`` fan-out. A unit's registers are cut into as many
+groups as it has clusters, along the longer side of their extent, and
+each cluster aims at the median of its group. The request crossbar's
+address multiplexers belong to the bank arbiter. The distance from each
+unit's cells to the nearest cluster is listed below.
+
+==================  =========  ========  ========  ===================
+Unit or region      Clusters   Cells     Mean, um  Farthest, um
+==================  =========  ========  ========  ===================
+configuration       3          457       9.2       23.7
+decoder
+MBIST controller    2          310       6.4       38.3
+group control       1          17        6.5       30.0
+return crossbar     3          441       23.5      68.3
+bank arbiter and    3          224       12.3      27.0
+request crossbar
+TAP                 1          145       4.0       7.7
+west edge region    4          3,776     11.9      79.4
+east edge region    3          1,207     19.2      46.3
+==================  =========  ========  ========  ===================
+
+The return crossbar, the west region and the east region spread over
+most of the die's height, so some of their cells are far from a
+cluster. The cells of a unit are its named registers, and those of an
+edge region every cell west or east of the lanes.
+
+The spares stand only on sites that held fill or decap cells. Their
+pins on M1 and M2 clear the wires above by 0.036 um, each input pin has
+room for a via from M2, and every spare keeps 0.3 um from the clock
+wires on M1 to M4. The ties were routed on M2 and M3 alone, with every
+other net held in place. The ECO therefore changed the wires of no net
+of release 1.0, and the lane's clock arrival (section 5.2) and the
+abstracts of both levels are those of release 1.0.
+
+The spare-cell map, ``acs_top_spare_cells.tsv`` in the hand-off,
+gives each spare's instance, cell, level, cluster and location. The
+lane's rows are in the lane's own coordinates.
+
+8.3 A metal-only fix
+--------------------
+
+A fix uses the spares nearest to the logic that it changes. It cuts the
+tie wires of the inputs that it needs and of the outputs' loads, routes
+the new connections, and leaves every cell where it is. The base layers
+and every cell's own layout stay as they are, so only the routing
+layers and their vias change: V1 and M2 to M6 in the lane, and V1 and
+M2 to M7 at the top.
+
+A fix that adds state uses the cluster's ``SDFHx1``. Its clock is cut
+from the tie net and joined to the leaf clock net that feeds the scan
+cells nearest to it, and its scan enable to ``scan_en``. It then joins
+the chain of the scan cell whose clock net it shares: the spare's scan
+input takes that cell's output, and the cell that followed it takes the
+spare's ``QN``. The chain grows by one cell, 0.07%, which keeps the
+lengths within 2%. The spare flop has only an inverted output, like
+every scan flop of the core, so the parity of the cells behind it in
+the chain turns over. A spare stitched next to a cell on another
+clock branch would need a lockup latch, which no cluster holds, so it
+is stitched beside a cell of its own branch.
+
+After a fix the level above receives the GDS, netlist, parasitics,
+timing models and latency files of the changed level again, and the
+scan map, the chain table and the TAP table of section 6.4. The
+abstract is unchanged, since pins and supplies do not move, so the
+level above keeps its floorplan. A fix in the lane changes all four
+lanes, and the top's views are then written again from the new lane
+views.
+
+9 Basis of the figures
 ======================
 
 Both layouts were signed off by ``make signoff``, run from a clean

@@ -626,6 +626,27 @@ TAP pins and ``tck`` and ``trst_n`` are on the south edge.
 The partitions route M2 to M6 and the top routes up to M7. M8 and M9
 carry only power. The macros block M1 to M4.
 
+8.6 Spare cells
+---------------
+
+From release 1.1 both levels hold spare cells for fixes in the metal
+and via layers alone. A cluster holds two ``NAND2x1``, a ``NOR2x1``,
+an ``AOI22x1``, an ``OAI22x1``, two ``INVx1``, a ``BUFx2``, an
+``XOR2x2``, the core's scan flop ``SDFHx1`` and a tie-low and a
+tie-high cell, 12 cells and 1.33 um2. The cluster beside the TAP adds a
+``DFFASRHQNx1`` for a fix on ``tck``. The spares are limited to 1.4%
+of each level's cell area, which keeps the lane's rows under 56%:
+16 clusters in the lane (0.75%) and 20 at the top (1.33%).
+
+The lane's clusters stand on a grid of two rows and eight columns
+beside the SRAM, two columns west of it and six east of it. The grid's
+cells are 21.1 um tall, 18.7 um wide in the west and 14.3 um wide in
+the east, so that no register lies more than about 20 um from a
+cluster. The top's
+clusters stand beside the placed registers of each unit and in the
+west and east edge regions. Their places and uses are given in the
+integration notes, section 8.
+
 9 Power grid and IR drop
 ========================
 

@@ -1,0 +1,84 @@
+# ------------------------------------------------------------------
+# drc_windows.py   Windows that the DRC runs drew, by grid cell
+# ------------------------------------------------------------------
+
+import argparse
+import collections
+import glob
+import math
+import os
+import sys
+
+import klayout.db as db
+
+
+# The deck runs on windows of about 10 um, an even division of the die.
+# Each window's file holds the layout cut to its window and a margin,
+# while a few layers (the die's outline) stand whole. The largest layer
+# extent that is no wider than a window and its margins gives the
+# window's centre, since a window over the SRAM, which has no layout,
+# holds some layers on one side only.
+def window_centre(path, pitch_x, pitch_y):
+    layout = db.Layout()
+    layout.read(path)
+    top = layout.top_cell()
+    best = None
+    for index in layout.layer_indexes():
+        region = db.Region(top.begin_shapes_rec(index))
+        if region.is_empty():
+            continue
+        box = region.bbox()
+        width = box.width() * layout.dbu
+        height = box.height() * layout.dbu
+        if width > 1.6 * pitch_x or height > 1.6 * pitch_y:
+            continue
+        if best is None or width * height > best[0]:
+            best = (width * height, box.center().x * layout.dbu, box.center().y * layout.dbu)
+    return None if best is None else best[1:]
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--width", type=float, required=True)
+    parser.add_argument("--height", type=float, required=True)
+    parser.add_argument("--window", type=float, default=10.0)
+    parser.add_argument("--table", required=True)
+    parser.add_argument("runs", nargs="+")
+    arguments = parser.parse_args()
+
+    columns = math.ceil(arguments.width / arguments.window - 1e-9)
+    rows = math.ceil(arguments.height / arguments.window - 1e-9)
+    pitch_x = arguments.width / columns
+    pitch_y = arguments.height / rows
+
+    drawn = collections.defaultdict(list)
+    for run in arguments.runs:
+        files = sorted(glob.glob(os.path.join(run, "drc", "window*.gds")))
+        if not files:
+            print(f"drc windows: {run} holds no window", file=sys.stderr)
+            return 1
+        for path in files:
+            centre = window_centre(path, pitch_x, pitch_y)
+            if centre is None:
+                print(f"drc windows: {path} holds no shape", file=sys.stderr)
+                return 1
+            column = min(columns - 1, int(centre[0] / pitch_x))
+            row = min(rows - 1, int(centre[1] / pitch_y))
+            drawn[(column, row)].append(os.path.basename(run.rstrip("/")))
+        print(f"drc windows: {run}, {len(files)} windows")
+
+    with open(arguments.table, "w") as file:
+        file.write(f"# windows of {columns} x {rows} on a die of {arguments.width} x {arguments.height} um, "
+                   "written by flow/common/drc_windows.py from the runs' window files\n")
+        file.write("column\trow\tx_um\ty_um\truns\n")
+        for row in range(rows):
+            for column in range(columns):
+                runs = drawn.get((column, row), [])
+                file.write(f"{column}\t{row}\t{column * pitch_x:.2f}\t{row * pitch_y:.2f}\t{','.join(runs) or '-'}\n")
+    covered = len(drawn)
+    print(f"drc windows: {covered} of {columns * rows} windows drawn")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
