@@ -127,6 +127,17 @@ reason = "the reset bypass that scan_mode selects sits at the top, and the lane 
 mode     = "func"
 workload = "test=workload"
 
+# ---- lane-level bench ---------------------------------------------
+
+# A bench at the lane's own ports, written from the interface
+# specification's lane sections, sees what the top's ports hide, such
+# as a maintenance response to a status write. Sign-off counts it for
+# coverage and mutants, and not at a release.
+[[extra_bench]]
+top      = "lane_tb"
+files    = ["tb/acs_fault_pkg.sv", "tb/lane_tb.sv"]
+plusargs = ["+test=traffic", "+test=status", "+test=holds", "+test=reset"]
+
 # ---- planted faults -----------------------------------------------
 
 # Failing cases of the design review record whose fault lies in the
