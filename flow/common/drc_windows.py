@@ -14,27 +14,26 @@ import klayout.db as db
 
 # The deck runs on windows of about 10 um, an even division of the die.
 # Each window's file holds the layout cut to its window and a margin,
-# while a few layers (the die's outline) stand whole. The largest layer
-# extent that is no wider than a window and its margins gives the
-# window's centre, since a window over the SRAM, which has no layout,
-# holds some layers on one side only.
+# while a few layers (the die's outline) stand whole. The union of the
+# layer extents that are no wider than a window and its margins gives
+# the window's centre. A single layer may hold shapes on one side only,
+# as over the SRAM, which has no layout.
 def window_centre(path, pitch_x, pitch_y):
     layout = db.Layout()
     layout.read(path)
     top = layout.top_cell()
-    best = None
+    union = None
     for index in layout.layer_indexes():
         region = db.Region(top.begin_shapes_rec(index))
         if region.is_empty():
             continue
         box = region.bbox()
-        width = box.width() * layout.dbu
-        height = box.height() * layout.dbu
-        if width > 1.6 * pitch_x or height > 1.6 * pitch_y:
+        if box.width() * layout.dbu > 1.6 * pitch_x or box.height() * layout.dbu > 1.6 * pitch_y:
             continue
-        if best is None or width * height > best[0]:
-            best = (width * height, box.center().x * layout.dbu, box.center().y * layout.dbu)
-    return None if best is None else best[1:]
+        union = box if union is None else union + box
+    if union is None:
+        return None
+    return (union.center().x * layout.dbu, union.center().y * layout.dbu)
 
 
 def main():
