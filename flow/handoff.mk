@@ -45,7 +45,7 @@ handoff: top-spare
 	for step in scan-map scan-chain-table tap-table model-timing handoff-sdc-read handoff-copy; do \
 	  $(MAKE) --no-print-directory $$step || { echo "handoff: $$step failed"; status=1; }; \
 	done; \
-	test $$status -eq 0 && tclsh flow/common/handoff_manifest.tcl $(HANDOFF_DIR) \
+	test $$status -eq 0 && tclsh flow/common/handoff_manifest.tcl $(HANDOFF_DIR) $(LAYOUT_ROOT) \
 	  && echo "handoff: every view is in $(HANDOFF_DIR), listed in $(HANDOFF_DIR)/MANIFEST.tsv"
 
 handoff-copy:

@@ -3,6 +3,10 @@
 # ------------------------------------------------------------------
 
 lassign $argv folder layout_root
+if {$layout_root eq ""} {
+  puts "handoff_manifest: no layout folder given"
+  exit 1
+}
 
 proc digest {path} {
   lindex [exec sha256sum $path] 0
