@@ -97,6 +97,23 @@ release:
 	  || touch $(SIGNOFF_OUT)/release_failed
 	test ! -f $(SIGNOFF_OUT)/release_failed
 
+# ---- DRC coverage -------------------------------------------------------------
+
+# Sign-off's DRC deck runs on a draw of windows. Further draws of the
+# ECO layouts come from
+#   signoff run signoff/acs_LEVEL_spare.toml --only drc --seed N --out $(DRC_SEED_DIR)/acs_LEVEL_seedN
+# and this target lists the windows that the finished runs drew, with
+# the release run's own draw, in runs/.
+DRC_SEED_DIR ?= $(SIGNOFF_OUT)/drc
+DRC_WINDOWS  := $${PYTHON_EXE:-python3} flow/common/drc_windows.py
+drc_runs      = $(SIGNOFF_OUT)/acs_$(1)_spare $(patsubst %/report.json,%,$(sort $(wildcard $(DRC_SEED_DIR)/acs_$(1)_seed*/report.json)))
+
+.PHONY: drc-coverage
+
+drc-coverage:
+	$(DRC_WINDOWS) --def build/spare/lane/final/acs_lane.def --table runs/drc_coverage_lane.tsv $(call drc_runs,lane)
+	$(DRC_WINDOWS) --def build/spare/top/final/acs_top.def --table runs/drc_coverage_top.tsv $(call drc_runs,top)
+
 # ---- cleaning ---------------------------------------------------------------
 
 clean-lane clean-top:

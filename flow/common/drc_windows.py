@@ -5,6 +5,7 @@
 import argparse
 import collections
 import glob
+import json
 import math
 import os
 import sys
@@ -36,22 +37,44 @@ def window_centre(path, pitch_x, pitch_y):
     return (union.center().x * layout.dbu, union.center().y * layout.dbu)
 
 
+def die_size(path):
+    units = 1000.0
+    with open(path) as file:
+        for line in file:
+            words = line.split()
+            if words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
+                units = float(words[3])
+            elif words[:1] == ["DIEAREA"]:
+                numbers = [int(word) for word in words if word.lstrip("-").isdigit()]
+                return (numbers[2] - numbers[0]) / units, (numbers[3] - numbers[1]) / units
+    raise ValueError(f"{path} gives no die area")
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--width", type=float, required=True)
-    parser.add_argument("--height", type=float, required=True)
+    parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--window", type=float, default=10.0)
     parser.add_argument("--table", required=True)
     parser.add_argument("runs", nargs="+")
     arguments = parser.parse_args()
 
-    columns = math.ceil(arguments.width / arguments.window - 1e-9)
-    rows = math.ceil(arguments.height / arguments.window - 1e-9)
-    pitch_x = arguments.width / columns
-    pitch_y = arguments.height / rows
+    width, height = die_size(arguments.def_file)
+    columns = math.ceil(width / arguments.window - 1e-9)
+    rows = math.ceil(height / arguments.window - 1e-9)
+    pitch_x = width / columns
+    pitch_y = height / rows
 
     drawn = collections.defaultdict(list)
     for run in arguments.runs:
+        report = os.path.join(run, "report.json")
+        if not os.path.exists(report):
+            print(f"drc windows: {run} has not finished", file=sys.stderr)
+            return 1
+        with open(report) as file:
+            status = json.load(file)["checks"].get("drc", {}).get("status")
+        if status != "pass":
+            print(f"drc windows: the drc check of {run} reads {status}", file=sys.stderr)
+            return 1
         files = sorted(glob.glob(os.path.join(run, "drc", "window*.gds")))
         if not files:
             print(f"drc windows: {run} holds no window", file=sys.stderr)
@@ -67,7 +90,7 @@ def main():
         print(f"drc windows: {run}, {len(files)} windows")
 
     with open(arguments.table, "w") as file:
-        file.write(f"# windows of {columns} x {rows} on a die of {arguments.width} x {arguments.height} um, "
+        file.write(f"# windows of {columns} x {rows} on a die of {width} x {height} um, "
                    "written by flow/common/drc_windows.py from the runs' window files\n")
         file.write("column\trow\tx_um\ty_um\truns\n")
         for row in range(rows):
