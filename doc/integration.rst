@@ -14,8 +14,9 @@ x16 port, and a 144-lane switch places nine copies. Each copy is
 delivered as one hardened block, ``acs_top``, built in ASAP7 for
 1.125 GHz (888.8 ps) at the SS corner. Its function, ports and formats
 are given in the Fornacite-ACS specification and the Fornacite-ACS
-interface specification. These notes describe release 1.0, commit
-0889e39.
+interface specification. These notes describe release 1.1, commit
+2a2ae6d, which adds spare cells (section 8) to release 1.0, commit
+0889e39, and changes nothing else.
 
 ``acs_top`` holds the eight PASID-context banks, the crossbars,
 configuration, BIST and the TAP, and four placed instances of the
@@ -42,7 +43,7 @@ number is written into ``PORT_CFG`` after reset.
 The outline is 172.368 x 257.04 um, 1.49 times taller than wide.
 Coordinates in this section and the next are in um from the block's
 south-west corner, as read from the abstract ``acs_top.lef`` of layout
-T8. The lanes run from x 12.960 to 159.408, and the regions along the
+T8, which the spare-cell ECO's layout T9 keeps unchanged. The lanes run from x 12.960 to 159.408, and the regions along the
 west and east edges are listed below, from north to south.
 
 =============  ===================  ===========
@@ -156,7 +157,7 @@ Sign-off feeds each bump at nine points, on each of its three straps at
 the middle of the pad and 6 um to either side. The drop figures of
 section 4 hold only for this pattern, and the pattern has not been
 checked against the switch's package. At the sustained workload the
-block draws 115.6 mW (layout T8), with each of the 12 SRAM macros
+block draws 115.6 mW (layouts T8 and T9), with each of the 12 SRAM macros
 counted at 2.0 mW and all banks reading.
 
 4 Static IR drop
@@ -170,8 +171,8 @@ drops of the two levels add, because a lane's current reaches the
 bumps through the top's grid. The 2.4% is shared as 0.4% in the lane
 and 2.0% at the top.
 
-Measured at the workload power, the drop is 0.39% in the lane (run
-S19) and 1.71% at the top (run S20). The top's figure includes the
+Measured at the workload power, the drop is 0.39% in the lane (runs
+S19 and S27) and 1.71% at the top (runs S20 and S28). The top's figure includes the
 lanes' currents, which the analysis feeds into the top's grid at the
 lanes' M6 pins. The worse rail is VSS at both levels, and the analysis
 takes a 0.70 V supply.
@@ -185,8 +186,8 @@ as derived below.
 ==========================  =================  ==========================
 Item                        At workload power  At 1.25 times that power
 ==========================  =================  ==========================
-Lane drop (S19)             0.39%              0.4875%
-Top drop (S20)              1.71%              2.1375%
+Lane drop (S27)             0.39%              0.4875%
+Top drop (S28)              1.71%              2.1375%
 Block                       2.10%              2.6250%
 Limit                       2.40%              3.0000%
 Left for the level above    0.30%              0.3750%
@@ -224,14 +225,15 @@ Port budgets count from the mean arrival of ``clk`` at the block's
 registers, and the switch must add the block's clock insertion delay
 to them. The latency file of each corner gives that mean in ps, for the
 rising and the falling edge, from an ideal edge at the ``clk`` pin and
-midway between early and late. The values of release 1.0 are listed
-below.
+midway between early and late. The values of release 1.1 are listed
+below. The top's moved by at most 0.01 ps from release 1.0's with the
+spare cells, and the lane's did not move.
 
 =================  ===============================  =========  =========
 Corner             File                             Rise (ps)  Fall (ps)
 =================  ===============================  =========  =========
-SS, 0.63 V, 100 C  ``acs_top_slow.latency``         272.63     298.73
-TT, 0.70 V, 25 C   ``acs_top_typical.latency``      202.66     215.18
+SS, 0.63 V, 100 C  ``acs_top_slow.latency``         272.63     298.74
+TT, 0.70 V, 25 C   ``acs_top_typical.latency``      202.67     215.19
 FF, 0.77 V, 0 C    ``acs_top_fast.latency``         162.82     169.15
 =================  ===============================  =========  =========
 
@@ -345,7 +347,8 @@ Shift runs at 100 MHz with ``scan_en`` and ``scan_mode`` at 1.
 core reset from ``rst_n`` directly. In functional use both must be tied
 low, and ``scan_in`` is then ignored.
 
-The chain lengths of layouts L7 and T8 are listed below.
+The chain lengths of layouts L7 and T8, which the ECO layouts L8 and
+T9 keep, are listed below.
 
 ================================  =====================
 Chains                            Length (scan cells)
@@ -361,8 +364,9 @@ shift cycles, 14.31 us at 100 MHz. A lockup latch (``DLLx1``) sits
 wherever a chain passes between a lane and the top or between branches
 of the clock tree, 23 at the top and 23 in each lane. The latches have
 no shift position. The scan flops have only an inverted output, and a
-chain may invert between cells. The reset synchronizer (2 flops) and
-the 128 flops on ``tck`` are not scanned.
+chain may invert between cells. The reset synchronizer (2 flops), the
+128 flops on ``tck`` and the 85 spare flops (section 8) are not
+scanned.
 
 6.2 TAP
 -------
@@ -440,30 +444,33 @@ described in the Fornacite-ACS test access description, section 5.4.
 ---------
 
 ``make handoff`` builds the views of both levels into
-``build/handoff``. All views are built from release 1.0, on layouts L7
-(``acs_lane``) and T8 (``acs_top``), whose release run is S19 for
-``acs_lane`` and S20 for ``acs_top``. The views of each level are
-listed below with the names of ``acs_top/``, and ``acs_lane/`` holds
-the same set for the lane.
+``build/handoff``. All views are built from release 1.1, on the
+spare-cell ECO's layouts L8 (``acs_lane``) and T9 (``acs_top``), whose
+release run is S27 for ``acs_lane`` and S28 for ``acs_top``. The views
+of each level are listed below with the names of ``acs_top/``, and
+``acs_lane/`` holds the same set for the lane.
 
 =============  ==============================  ===================  ====================================
 View           File                            Target               Content
 =============  ==============================  ===================  ====================================
-GDS            ``acs_top.gds``                 ``make top-gds``     layout with the lanes' GDS merged in
-abstract       ``acs_top.lef``                 ``make top-views``   pins and supply straps of sections 2
+GDS            ``acs_top.gds``                 ``make top-spare``   layout with the lanes' GDS merged in
+abstract       ``acs_top.lef``                 ``make top-spare``   pins and supply straps of sections 2
                                                                     and 3, with all layers obstructed
-timing model   ``acs_top_<corner>.lib``        ``make top-views``   Liberty view of one corner
-clock latency  ``acs_top_<corner>.latency``    ``make top-views``   mean register arrival of each clock
+timing model   ``acs_top_<corner>.lib``        ``make top-spare``   Liberty view of one corner
+clock latency  ``acs_top_<corner>.latency``    ``make top-spare``   mean register arrival of each clock
                                                                     edge (section 5.2)
-netlist        ``acs_top.v``                   ``make top-final``   final netlist of the routed layout
-parasitics     ``acs_top_<corner>.spef``       ``make top-final``   extracted from the routed layout
-constraints    ``acs_top_<mode>.sdc``          ``make top-sdc``     one file for each mode, with all
+netlist        ``acs_top.v``                   ``make top-spare``   final netlist of the routed layout
+parasitics     ``acs_top_<corner>.spef``       ``make top-spare``   extracted from the routed layout
+constraints    ``acs_top_<mode>.sdc``          ``make top-spare``   one file for each mode, with all
                                                                     values resolved
 =============  ==============================  ===================  ====================================
 
-Each target builds what it needs before it, and the lane's targets
-begin with ``lane-``. All views of the table are in the state of
-release 1.0.
+Each target builds what it needs before it, release 1.0's layouts and
+the lane's ECO included, and the lane's target is ``make lane-spare``.
+All views of the table are in the state of release 1.1. The abstracts
+of both levels and the lane's latency files are those of release 1.0,
+unchanged by the ECO, so the level above keeps its floorplan and its
+tree.
 
 The corners are ``slow``, ``typical`` and ``fast`` (SS, TT and FF),
 and the modes ``func``, ``shift``, ``capture`` and ``bist``.
@@ -480,6 +487,8 @@ File                                Content
 ``acs_top_model_timing.txt``        the top's Liberty model timed against the
                                     routed top at its ports, at each corner
                                     (section 7.3)
+``acs_top_spare_cells.tsv``         the spare-cell map of both levels
+                                    (section 8)
 ==================================  ==============================================
 
 Copies of the abstracts and timing models of both levels are committed
@@ -527,7 +536,7 @@ figure means that the model is pessimistic.
 ======  =================  =================  ================  =================
 Corner  Setup at inputs    Hold at inputs     Outputs, late     Outputs, early
 ======  =================  =================  ================  =================
-SS      -5.3 to 0.0        -8.1 to 0.0        -0.8 to -0.1      -1.3 to 0.0
+SS      -5.3 to 0.0        -8.0 to 0.0        -0.8 to -0.1      -1.3 to 0.0
 TT      -4.1 to 0.0        -5.4 to 0.0        -0.7 to 0.0       -0.5 to 0.0
 FF      -3.5 to 0.0        -4.3 to 0.0        -0.5 to +0.1      -0.4 to 0.0
 ======  =================  =================  ================  =================
@@ -679,9 +688,10 @@ views.
 ======================
 
 Both layouts were signed off by ``make signoff``, run from a clean
-checkout of release 1.0 with the release bars (runs S19 and S20), and
-``make handoff`` built the views from the same build. The figures of
-these notes rest on the following.
+checkout of release 1.1 with the release bars (runs S27 and S28), and
+``make handoff`` built the views from the same build. Every timing,
+drop and power figure of these notes equals release 1.0's (runs S19
+and S20). The figures rest on the following.
 
 * The kit gives the SRAM (``fakeram_256x64``) a typical-only timing
   view, which is used at all corners with a 10% derate each way. Any
@@ -699,5 +709,5 @@ these notes rest on the following.
 * The drop figures rest on the workload power and the bump pattern of
   section 3.
 * The pins and supply straps of sections 2 and 3 were read from the
-  abstract of layout T8. The bump pattern has not been checked against
+  abstract of layout T8, which T9 keeps byte for byte. The bump pattern has not been checked against
   the switch's package.

@@ -174,14 +174,51 @@ saturation compare of each counter removed         first counter read
                                                    past the top
 =================================================  ====================
 
+1.3 Lane bench
+--------------
+
+The lane's own bench (``tb/lane_tb.sv``) drives ``acs_lane`` at its
+ports, with a small model of the top written from the interface
+specification (sections 2.6 and 8.1) in place of the banks,
+crossbars and holds. It is an extra bench of the lane's configuration
+of release 1.1, so sign-off counts it for coverage and mutants, though
+not at a release, and does not run it in ``bench`` or ``gatesim``. Its
+four runs are listed below. All pass on the RTL for seeds 1 to 100,
+and on the synthesized and routed netlists from three random starts
+and from all ones, run by hand.
+
+==============  ==============================================================
+Run             Content
+==============  ==============================================================
+``traffic``     every header class, action, egress mask and reason code, the
+                PASID and privilege rewrite, single and double errors in both
+                tables, bank request timing, RID reads, two ``PORT_CFG``
+                settings (sections 2.3 to 2.5, 3, 4, 5.5, 8.1 and 8.2)
+``status``      counter reads, loads, clears and saturation, the sampling
+                rule of reads and loads inside a dense header stream, and no
+                response to a status write (sections 5.6, 5.8 and 8.2)
+``holds``       random conflicts and back-pressure, order and content of
+                every header, exit four cycles after release, status timing
+                under front holds, RID writes in mid-traffic (sections 2.1,
+                2.6, 5.7 and 8.2)
+``reset``       outputs idle in reset, slots offered in reset and in the
+                first cycle after it dropped, an access in the next cycle,
+                BIST result timing, three resets in mid-traffic (sections
+                1.2 and 8.1)
+==============  ==============================================================
+
+The bench found the lane on its specification. With it, the lane's
+mutant check catches 28 of 30 and 20 of 20 outside the release bars.
+The two survivors over all modules are those of section 2.
+
 3 Project checks
 ================
 
 The project's own checks run on the final netlists and layouts, and
 each has a bad input that it must refuse (``make own-selftest``). They
-are listed below, with the results of release 1.0: ``make signoff``
-and ``make handoff`` on layouts L7 and T8 (runs S19 and S20 of the run
-records), and ``make own-selftest`` on the same layouts.
+are listed below, with the results of release 1.1: ``make signoff``
+and ``make handoff`` on the ECO layouts L8 and T9 (runs S27 and S28 of
+the run records), and ``make own-selftest`` on the same layouts.
 
 ====================  =======================================  ==========================================
 Check                 Result                                   Bad input, refused
@@ -192,18 +229,19 @@ Check                 Result                                   Bad input, refuse
                       reported by macro and address
 ``tap-table``         IR of 4 bits, 16 codes measured, the     a table with a wrong length and a wrong
                       table of the interface specification     IDCODE
-``layout-figures``    SLVT 3.5%, hold buffers 3.42%, lane      a small layout with planted misses
-                      rows 55.1% full, chains within 0.14%
+``layout-figures``    SLVT 3.4%, hold buffers 3.39%, lane      a small layout with planted misses
+                      rows 55.5% full, chains within 0.14%
 ``flat-timing``       setup +18.2 ps, hold +8.5 ps, skew       a 300 ps clock, and the same layout held
                       73.8 ps rise and 84.6 ps fall at SS      to 20 ps of skew
-``scan-map``          22,875 cells traced, 0 errors            a map with planted errors
+``scan-map``          22,875 cells traced, 0 errors, the 85    a map with planted errors
+                      spare flops listed as unscanned
 ``scan-diagnose``     failures traced to cells and cones       failures that name no scan cell
-``model-timing``      model within +0.1 and -8.1 ps of the     the fast model against the slow top
+``model-timing``      model within +0.1 and -8.0 ps of the     the fast model against the slow top
                       routed top at every data port
 ``handoff-sdc-read``  each mode's SDC of both levels reads on   a budget left on the helper's procedure
                       its own
 lane assertions       quiet in every run of sign-off's         five patched designs, each stopped by its
-                      ``bench`` and ``gatesim`` (S19, S20)     own assertion (``lane-assertions-bad``)
+                      ``bench`` and ``gatesim`` (S27, S28)     own assertion (``lane-assertions-bad``)
 ====================  =======================================  ==========================================
 
 The first six and the lane assertions run in ``make signoff``, and
@@ -218,6 +256,40 @@ The skew check took the earliest rising edge against the latest
 falling edge until layout T6, which no register sees. It now judges
 each edge on its own. On layouts L4 and T5 the mixed figure was
 191.9 ps, the rising edge alone 191.6 ps and the falling edge 178.4 ps.
+
+3.1 Planted faults
+------------------
+
+Sign-off's ``faults`` check plants each failing case of the design
+review record that a patch to the RTL can bring back, in a copy of the
+project, and requires that the named bench run fail on it and pass
+without it. The patches are in ``tests/faults/``. The entries of both
+levels' configurations of release 1.1 are listed below. Each passed in
+runs S21 and S22, and none is slow enough to be left to the release
+bars.
+
+=====  ========  ==================================================  ==================
+Row    Level     Fault planted                                       Caught by
+=====  ========  ==================================================  ==================
+R1     acs_top   front hold registered from "conflict or full        ``conflicts``
+                 skid"
+R2     acs_lane  east port register loads on the registered back     ``backpressure``
+                 hold instead of ``hdr_out_ready``
+R3     acs_top   back hold removed from the grant, the release and   ``backpressure``
+                 the maintenance slot
+R4     acs_lane  RID macro read and write in a held cycle            ``config``
+R5     acs_lane  RID index without its upper bound, so it wraps      ``checks``
+R6     acs_top   BIST start without the wait for ``table_init``,     ``reset_timing``
+                 and the run edge forgotten by a core reset
+R7     acs_top   TAP state reset only at a ``tck`` edge              ``tap``
+B4     acs_top   Test-Logic-Reset no longer clears the run bit       ``bist``
+B6     acs_top   a configuration request ends on the lane's answer   ``config``
+=====  ========  ==================================================  ==================
+
+The bank half of R4 (a fifth requester at the banks) and the context
+half of R5 are not planted, because no small patch brings them back.
+R8, R9 and B5 are floorplan faults, and B1, B2 and B3 are caught only
+on a synthesized or routed netlist, so none of them is planted.
 
 4 Known gaps
 ============
@@ -246,9 +318,60 @@ The following weaknesses are known and not covered by a test.
   macro, at most 1,280.
 * The lane's maintenance response (interface specification, section
   8.2) is not seen at the top's ports, so a lane that answers a write
-  passes the bench (survivor ``lane_decode.sv:89``). Only a bench at
-  the lane's ports can catch it.
+  passes the top's bench (survivor ``lane_decode.sv:89``). The lane's
+  own bench (section 1.3) catches it, but sign-off counts an extra
+  bench only outside the release bars, so the release runs still list
+  it as a survivor.
 * The skew across the hierarchy leaves 15.4 ps to its limit on the
   falling edge at SS (84.6 ps), and 26.2 ps on the rising edge. The
   clock stage's discrete choices still moved it by up to 20 ps between
   tries (``runs/clock_balance.rst``, section 8).
+
+5 What sign-off leaves out
+==========================
+
+Sign-off judges part of each layout and rests part of each proof on
+simulation. What it left out on the layouts of release 1.1, as its own
+notes state, is listed below.
+
+=================  ===========================================================
+Check              Not judged
+=================  ===========================================================
+``drc``            The deck runs on 36 of the lane's 75 windows of about 10 um
+                   and on 94 of the top's 468 in a run, drawn by a seed.
+                   Markers in rules that stock blocks also break are
+                   counted and not judged: 20,341 in 11 rules in the lane
+                   and 112,779 in 16 rules at the top in S21 and S22, and
+                   up to 12 rules in the lane's other draws.
+``rtl``            111 of the lane's 16,544 and 60 of the top's 8,367 compare
+                   points rest on 20,000 random cycles, not on a
+                   proof: the payload queue's output entries in the lane, and
+                   the configuration decoder's bank data at the top.
+``lvs``            The kit has no LVS deck. The GDS's metal and vias are
+                   traced to the cells' pins, and no device is extracted.
+                   The SRAM is a black box taken as its LEF pins.
+``frozen``         Fill and decap cells are not counted, so the fill that
+                   the ECO removed and placed again is not compared.
+``mutants``        At the release bars the lane's own bench is not counted.
+=================  ===========================================================
+
+The DRC deck was run again on the ECO layouts with further seeds
+(``signoff run CONFIG --only drc --seed N``, each with a folder of its
+own), and ``make drc-coverage`` lists the windows that the finished
+runs drew in ``runs/drc_coverage_lane.tsv`` and
+``runs/drc_coverage_top.tsv``. Every run passed. The coverage reached
+is listed below.
+
+========  =======  ==========================  ===============  ==========
+Level     Windows  Runs                        Windows drawn    Not drawn
+========  =======  ==========================  ===============  ==========
+acs_lane  75       release draw and 16 seeds   71 (95%)         4
+acs_top   468      release draw and 7 seeds    246 (53%)        222
+========  =======  ==========================  ===============  ==========
+
+The draws overlap: 35 of the top's windows were drawn by each of its
+first four runs, so each further seed adds fewer new windows. The four
+lane windows not drawn lie over the SRAM, whose layout the kit lacks,
+and their neighbours were drawn. A top run with 4 cores takes 10 to
+12 minutes, and the runs went on only as far as the session allowed,
+so the top's other windows are not checked by the deck.

@@ -68,11 +68,16 @@ T7     top    configuration decoder fix, lane latency from  final       +42.2   
               of 8 ps
 T8     top    T7 with the lanes' feed buffers set against   final       +42.2    0         +8.5     52        0        2027.0
               the mean of both clock edges
+L8     lane   L7 with 16 spare clusters, ties routed alone  final       +14.5    0         +9.1     n/a       0        2851.6
+T9     top    T8 with 20 spare clusters on L8's views       final       +42.2    0         +8.5     n/a       0        2053.9
 =====  =====  ============================================  ==========  =======  ========  =======  ========  =======  ===========
 
 Release 1.0 (commit 0889e39) rebuilt layouts L7 and T8 from a clean
 checkout, byte for byte in their DEF, netlist and SPEF files
-(``signoff.rst``, section 14, and ``handoff.rst``).
+(``signoff.rst``, section 14, and ``handoff.rst``). L8 and T9 are the
+spare-cell ECO of release 1.1 on L7 and T8 (``spare_eco.rst``). Their
+ties were routed without a global route of the rest, so overflow does
+not apply, and their cell area holds the spares.
 
 The overflow of L6, T6, L7 and T7 is gcell edges one track over at
 global route, which detailed routing cleared. The tries between T5 and
@@ -102,6 +107,8 @@ The runs that decided something have a record of their own:
   latency from their views with the tries to L7, T7 and T8.
 * ``release.rst``: the release bars on L6, L7 and T7, and the mutant
   survivors that they held.
+* ``spare_eco.rst``: the spare-cell ECO of release 1.1, its tries and
+  its figures against release 1.0 (layouts L8 and T9).
 
 4 Sign-off runs
 ===============
@@ -137,4 +144,26 @@ S15    L7           ``make signoff`` from a  24 min 13   PASS
 S16    L7 and T8    the same run, top                    PASS
 S17    L7           ``make release``, lane   10 min 43   PASS
 S18    L7 and T8    the same run, top        11 min 10   PASS
+S19    L7           ``make signoff`` from a  23 min 04   PASS
+                    clean checkout with the  (both)
+                    release bars, lane
+S20    L7 and T8    the same run, top                    PASS
+S21    L8           whole lane, ECO          n/r         FAIL, record only
+                    configuration
+S22    L8 and T9    whole top, ECO           n/r         FAIL, levels and
+                    configuration                        record
+S23    L8           whole lane, record       n/r         PASS
+S24    L8 and T9    whole top, record        n/r         PASS
+M1     L8           lane, mutants alone,     n/r         PASS, 20 of 20 in
+                    with the lane's bench                control logic
+S25    L8           ``make signoff`` from a  25 min 41   PASS
+                    clean checkout of        (both)
+                    92dffac, release bars,
+                    lane
+S26    L8 and T9    the same run, top                    PASS
+S27    L8           ``make signoff`` from a  26 min 29   PASS
+                    clean checkout of        (both)
+                    2a2ae6d, release bars,
+                    lane
+S28    L8 and T9    the same run, top                    PASS
 =====  ===========  =======================  ==========  ====================

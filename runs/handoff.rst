@@ -109,3 +109,41 @@ project. The pin spans of the integration notes were read from the
 abstract by a script that is not part of the repository, and
 ``make handoff`` does not compare the abstract's pins with the top's
 DEF. No test patterns are delivered, since the project has no ATPG.
+
+5 Release 1.1
+=============
+
+Release 1.1 is commit 2a2ae6d. On a fresh clone of it with an empty
+build folder, ``make signoff THREADS=8 SIGNOFF_CORES=8
+SIGNOFF_FLAGS=--release`` ended with exit status 0 after 26 min 29 s
+(runs S27 and S28 of ``signoff.rst``), and ``make handoff THREADS=8``
+followed in 19 s, also with exit status 0. The views now come from the
+spare-cell ECO's layouts, whose DEF digests are listed below.
+
+=========  ======  =====================
+Level      Layout  DEF digest
+=========  ======  =====================
+acs_lane   L8      ``4c5ebd261636``
+acs_top    T9      ``1a53347f9fea``
+=========  ======  =====================
+
+``make handoff`` wrote 38 files, the 37 of release 1.0 and the
+spare-cell map ``acs_top_spare_cells.tsv`` (433 spare cells, 192 of
+the lane and 241 of the top). The abstracts of both levels and the
+lane's latency files are byte for byte those of release 1.0. The steps
+gave the results below.
+
+=====================  ======================================================
+Step                   Result
+=====================  ======================================================
+scan map               22,875 cells, 0 errors, 85 spare flops unscanned
+chain table            16 chains, 1,429 to 1,431 cells, 115 lockup latches
+TAP table              as in release 1.0
+model timing           every data port within +0.1 and -8.0 ps at the three
+                       corners (-8.1 ps in release 1.0, at ``cfg_req_valid``)
+SDC read on its own    10 reads, no warning
+=====================  ======================================================
+
+The first release run, on commit 92dffac (S25 and S26), passed in the
+same way, but its ``make handoff`` stopped at the manifest, which was
+given no layout folder. Commit 2a2ae6d mended that alone.

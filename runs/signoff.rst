@@ -474,3 +474,78 @@ and 20 of 20). The new ``rebuilt`` check passed on both levels, and
 the TAP table was checked on the final netlists for the first time.
 The lock check reads N/A in a clone outside the project's own folder;
 ``signoff lock`` passed in the checkout.
+
+15 Spare-cell ECO on layouts L8 and T9 (S21 to S24)
+===================================================
+
+Layouts L8 and T9 are layouts L7 and T8 with the spare cells of
+release 1.1 (``spare_eco.rst``). They were judged by the ECO's own
+configurations, ``signoff/acs_lane_spare.toml`` and
+``signoff/acs_top_spare.toml``, with 8 cores. S21 and S22 failed only
+on ``record``, which had no row for the new configurations, and the
+top's ``levels`` failed on the lane's verdict. S23 and S24 ran the same
+configurations with ``--record`` and passed.
+
+.. code-block:: text
+
+   SIGNOFF FAIL acs_lane_spare (not signed off): 31 passed; failed: record;
+     not applicable: antenna, levels                                   (S21)
+   SIGNOFF FAIL acs_top_spare (not signed off): 31 passed; failed: levels,
+     record; not applicable: antenna                                   (S22)
+   SIGNOFF PASS acs_lane_spare: 31 passed; not applicable: antenna, levels,
+     record                                                            (S23)
+   SIGNOFF PASS acs_top_spare: 32 passed; not applicable: antenna, record
+                                                                       (S24)
+   PASS  frozen       6 of 6 items passed                (each level)
+   figures: nets_rerouted=16 (acs_lane_spare), 21 (acs_top_spare)
+   PASS  faults       3 of 3 items passed                (acs_lane_spare)
+   PASS  faults       6 of 6 items passed                (acs_top_spare)
+        note: not a full proof: 111 of 16544 compare points rest on 20000
+          random cycles                                  (rtl, acs_lane_spare)
+        note: not a full proof: 60 of 8367 compare points rest on 20000
+          random cycles                                  (rtl, acs_top_spare)
+
+Every timing, drop, slew and power figure equals that of release 1.0
+(S19 and S20), as listed in ``spare_eco.rst``, section 3. The lane's
+extra bench was added after S23, so S21 to S24 count the design's own
+bench alone in ``coverage`` and ``mutants``.
+
+16 Release 1.1 (S25 to S28)
+===========================
+
+``make signoff`` with ``SIGNOFF_FLAGS=--release`` now builds release
+1.0's layouts, runs the spare-cell ECO on them and judges the ECO
+layouts with the ECO's configurations. It was first run on a fresh
+clone of commit 92dffac with an empty build folder, 8 threads and 8
+cores for each sign-off run (S25 and S26). Both levels passed with the
+release bars, and the target ended with exit status 0 after 25 min
+41 s, but ``make handoff`` then stopped at its manifest, which was
+given no layout folder. Commit 2a2ae6d mended only that, and is
+release 1.1. The same target on a fresh clone of it gave S27 and S28.
+
+.. code-block:: text
+
+   SIGNOFF PASS acs_lane_spare: 31 passed; not applicable: lock, antenna,
+     levels                                                      (S25, S27)
+   SIGNOFF PASS acs_top_spare: 32 passed; not applicable: lock, antenna
+                                                                 (S26, S28)
+   PASS  frozen       6 of 6 items passed                (each level)
+   PASS  faults       3 of 3 items passed                (acs_lane_spare)
+   PASS  faults       6 of 6 items passed                (acs_top_spare)
+   PASS  mutants      2 of 2 items passed                (each level)
+        note: survivor 91 (control): rtl/lane/lane_decode.sv:89: 'in_request.op
+          == MOP_READ' stuck at 1, in the logic of u_decode.command
+   PASS  record       16 of 16 items passed              (acs_lane_spare)
+
+Both clean builds gave layouts L7 and T8 with the DEF digests of
+release 1.0 (``79dbb152a4e6`` and ``4192f29fdf2d``), and the ECO
+layouts L8 and T9 with ``4c5ebd261636`` and ``1a53347f9fea``, those of
+S21 to S24. Every figure is therefore that of S21 and S22, and every
+margin that of release 1.0.
+
+At the release bars the lane's mutant check counts the top's bench
+alone, and lists the survivor at ``lane_decode.sv:89`` (19 of 20 in
+control logic). Outside them, with the lane's own bench, a run of the
+mutant check alone caught it (20 of 20, run M1 on the build of S23).
+The lock check reads N/A in a clone outside the project's folder;
+``signoff lock`` passed in the checkout.
