@@ -35,10 +35,26 @@ T9        20        241    26.91      1.33%  195         368       21
 ========  ========  =====  =========  =====  ==========  ========  ========
 
 The fill put back outnumbers the fill taken out because the ends of a
-span around a cluster take smaller fill cells. In the lane, every
-register lies within 14.7 um of a cluster (20.7 um along the axes,
-7.1 um on average). The distances of the top's units are listed in the
-integration notes, section 8.2.
+span around a cluster take smaller fill cells. The distances from the
+placed cells to the nearest cluster centre, measured on L8 and T9 by
+the stage (``build/spare/*/reports/*_spare_reach.tsv``), are listed
+below. For the top's units the cells are their named registers, and
+for the edge regions every cell west or east of the lanes.
+
+==========================  =====  ========  ============  ============
+Cells                       Count  Mean, um  Farthest, um  Along the
+                                                           axes, um
+==========================  =====  ========  ============  ============
+lane registers (L8)         5,377  7.1       14.7          20.7
+configuration decoder       457    9.2       23.7          33.1
+MBIST controller            310    6.4       38.3          48.3
+group control               17     6.5       30.0          41.4
+return crossbar             441    23.5      68.3          85.7
+bank arbiter                224    12.3      27.0          30.2
+TAP                         145    4.0       7.7           10.0
+west edge region            3,776  11.9      79.4          80.5
+east edge region            1,207  19.2      46.3          55.9
+==========================  =====  ========  ============  ============
 
 2 Tries
 =======

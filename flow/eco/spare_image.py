@@ -2,10 +2,9 @@
 # spare_image.py   Layout picture with the spare clusters marked
 # ------------------------------------------------------------------
 
-# Run as: klayout -zz -rd def_file=D -rd lef_files="L ..." -rd out_file=P
-#         -rd width=W -r flow/eco/spare_image.py
-# Cells are drawn as outlines from the DEF and the LEF sizes: logic in
-# grey, fill and taps left out, macros in green and spares in red.
+# Cells are drawn as boxes from the DEF and the LEF sizes, since the
+# spares would not show among the wires of the layout itself. Fill and
+# taps are left out.
 
 import re
 
