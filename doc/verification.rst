@@ -365,13 +365,15 @@ is listed below.
 ========  =======  ==========================  ===============  ==========
 Level     Windows  Runs                        Windows drawn    Not drawn
 ========  =======  ==========================  ===============  ==========
-acs_lane  75       release draw and 16 seeds   71 (95%)         4
-acs_top   468      release draw and 7 seeds    246 (53%)        222
+acs_lane  75       release draw and 30 seeds   75 (100%)        0
+acs_top   468      release draw and 51 seeds   436 (93%)        32
 ========  =======  ==========================  ===============  ==========
 
-The draws overlap: 35 of the top's windows were drawn by each of its
-first four runs, so each further seed adds fewer new windows. The four
-lane windows not drawn lie over the SRAM, whose layout the kit lacks,
-and their neighbours were drawn. A top run with 4 cores takes 10 to
-12 minutes, and the runs went on only as far as the session allowed,
-so the top's other windows are not checked by the deck.
+The draw is weighted, not even. Of the top's windows, 42 were drawn in
+40 or more of the 52 runs and 67 in only one, so each further seed
+added fewer new windows: 41 for the first seed, and two on average for
+each of the last ten. The lane's
+windows over its SRAM, whose layout the kit lacks, came last. A top
+run with 4 cores takes 10 to 12 minutes, and the runs went on only as
+far as the session allowed. The 32 top windows not drawn are scattered
+over the die, and the deck has not checked them.

@@ -166,4 +166,7 @@ S27    L8           ``make signoff`` from a  26 min 29   PASS
                     2a2ae6d, release bars,
                     lane
 S28    L8 and T9    the same run, top                    PASS
+D      L8 and T9    drc alone, 30 lane and   5 to 12     PASS, each
+                    51 top seeds, ``make     min a run
+                    drc-coverage``
 =====  ===========  =======================  ==========  ====================
