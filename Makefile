@@ -45,6 +45,23 @@ lane-spare: lane-final
 top-spare: top-final lane-spare
 	$(MAKE) -f flow/eco/spare.mk LEVEL=top THREADS=$(THREADS) $(SPARE_STAGES)
 
+# ---- release 1.2: metal-only functional ECO ------------------------------
+
+# Release 1.2 changes function on the spare cells of release 1.1, in
+# metal and via layers only. Its RTL and bench changes are a patch in
+# eco/, applied to a copy under build/release_1_2/src and synthesized
+# there, and its layouts, views and constraints go under build/metal.
+include flow/eco/release.mk
+include flow/eco/gds_xor.mk
+
+.PHONY: lane-metal top-metal
+
+lane-metal: lane-spare release-synth
+	$(MAKE) -f flow/eco/metal.mk LEVEL=lane THREADS=$(THREADS) nets fix final gds views latency sdc
+
+top-metal: top-spare lane-metal
+	$(MAKE) -f flow/eco/metal.mk LEVEL=top THREADS=$(THREADS) nets fix final gds views sdc
+
 # ---- continuous integration ---------------------------------------------
 
 # The lane through stitched global placement, its netlist proved
@@ -70,30 +87,34 @@ SIGNOFF_CORES ?= 4
 SIGNOFF_OUT   ?= build/signoff
 SIGNOFF_FLAGS ?=
 
-# Release 1.1: every level is rebuilt to its release 1.0 layout, the
-# spare-cell ECO runs on it, and the ECO layouts are judged in turn, the
-# lane first, since the top's run reads the lane's verdict. Both runs
-# and the project's own checks always run, and the target fails if any
-# failed.
+# Release 1.2: every level is rebuilt to its release 1.0 layout, the
+# spare-cell ECO of release 1.1 runs on it, and the metal-only ECO of
+# release 1.2 on that. The release 1.2 layouts are judged in turn, the
+# lane first, since the top's run reads the lane's verdict, and the
+# project's own checks run on them with the patched sources. Every run
+# and check always runs, and the target fails if any failed.
 # Only the lines of the own checks name the sub-make, so that a dry run
 # (make -n) starts no sign-off run.
-signoff: top-spare
+RELEASE_CHECKS := LAYOUT_ROOT=build/metal SOURCE_ROOT=$(RELEASE_SRC)/
+
+signoff: top-metal
 	mkdir -p $(SIGNOFF_OUT) && rm -f $(SIGNOFF_OUT)/failed
-	$(SIGNOFF) run signoff/acs_lane_spare.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/acs_lane_spare \
+	$(SIGNOFF) run signoff/acs_lane_metal.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/acs_lane_metal \
 	  || touch $(SIGNOFF_OUT)/failed
-	$(SIGNOFF) run signoff/acs_top_spare.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/acs_top_spare \
+	$(SIGNOFF) run signoff/acs_top_metal.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/acs_top_metal \
 	  || touch $(SIGNOFF_OUT)/failed
-	$(MAKE) own-checks || touch $(SIGNOFF_OUT)/failed
-	$(MAKE) scan-map || touch $(SIGNOFF_OUT)/failed
+	$(MAKE) own-checks $(RELEASE_CHECKS) || touch $(SIGNOFF_OUT)/failed
+	$(MAKE) scan-map $(RELEASE_CHECKS) || touch $(SIGNOFF_OUT)/failed
+	$(MAKE) gds-xor-lane gds-xor-top || touch $(SIGNOFF_OUT)/failed
 	test ! -f $(SIGNOFF_OUT)/failed
 
 # The release bars, on the layouts that the target above has built.
 # Each level writes to a folder of its own, and both always run.
 release:
 	mkdir -p $(SIGNOFF_OUT) && rm -f $(SIGNOFF_OUT)/release_failed
-	$(SIGNOFF) run signoff/acs_lane_spare.toml --release -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/acs_lane_spare_release \
+	$(SIGNOFF) run signoff/acs_lane_metal.toml --release -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/acs_lane_metal_release \
 	  || touch $(SIGNOFF_OUT)/release_failed
-	$(SIGNOFF) run signoff/acs_top_spare.toml --release -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/acs_top_spare_release \
+	$(SIGNOFF) run signoff/acs_top_metal.toml --release -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/acs_top_metal_release \
 	  || touch $(SIGNOFF_OUT)/release_failed
 	test ! -f $(SIGNOFF_OUT)/release_failed
 
@@ -113,6 +134,23 @@ drc_runs      = $(SIGNOFF_OUT)/acs_$(1)_spare $(patsubst %/report.json,%,$(sort 
 drc-coverage:
 	$(DRC_WINDOWS) --def build/spare/lane/final/acs_lane.def --table runs/drc_coverage_lane.tsv $(call drc_runs,lane)
 	$(DRC_WINDOWS) --def build/spare/top/final/acs_top.def --table runs/drc_coverage_top.tsv $(call drc_runs,top)
+
+# Release 1.2: the windows that hold a changed wire, in the lane and,
+# with the lane's changes at each of its instances, at the top, must
+# each be drawn by the release run or a seeded run of the 1.2 layouts,
+#   signoff run signoff/acs_LEVEL_metal.toml --only drc --seed N --out $(DRC_SEED_DIR)/acs_LEVEL_metal_seedN
+metal_drc_runs = $(SIGNOFF_OUT)/acs_$(1)_metal $(patsubst %/report.json,%,$(sort $(wildcard $(DRC_SEED_DIR)/acs_$(1)_metal_seed*/report.json)))
+
+.PHONY: drc-coverage-metal
+
+drc-coverage-metal:
+	status=0; \
+	$(DRC_WINDOWS) --def build/metal/lane/final/acs_lane.def --changed build/metal/lane/reports/acs_lane_fix_nets.tsv \
+	  --table runs/drc_coverage_lane_metal.tsv $(call metal_drc_runs,lane) || status=1; \
+	$(DRC_WINDOWS) --def build/metal/top/final/acs_top.def --changed build/metal/top/reports/acs_top_fix_nets.tsv \
+	  --block build/metal/lane/final/acs_lane.def:build/metal/lane/reports/acs_lane_fix_nets.tsv:acs_lane \
+	  --table runs/drc_coverage_top_metal.tsv $(call metal_drc_runs,top) || status=1; \
+	exit $$status
 
 # ---- cleaning ---------------------------------------------------------------
 

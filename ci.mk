@@ -19,11 +19,12 @@ CI_TOP_NETLIST ?= build/top/synth/acs_top.v
 
 ci: ci-lane-function ci-top-function ci-flow ci-lane-early ci-top-early
 
-ci-lane-function:
-	$(SIGNOFF) run signoff/acs_lane_spare.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(CI_OUT)/lane_function
+# Function is judged on release 1.2, whose sources are the patched copy.
+ci-lane-function: release-synth
+	$(SIGNOFF) run signoff/acs_lane_metal.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(CI_OUT)/lane_function
 
-ci-top-function:
-	$(SIGNOFF) run signoff/acs_top_spare.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(CI_OUT)/top_function
+ci-top-function: release-synth
+	$(SIGNOFF) run signoff/acs_top_metal.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(CI_OUT)/top_function
 
 ci-lane-early: ci-flow
 	test -f $(CI_LANE_PLACED)

@@ -3,7 +3,7 @@
 # ------------------------------------------------------------------
 
 HANDOFF_DIR     := build/handoff
-LAYOUT_ROOT     ?= build/spare
+LAYOUT_ROOT     ?= build/metal
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES   := func shift capture bist
 COMMITTED_VIEWS := views
@@ -12,7 +12,7 @@ COMMITTED_VIEWS := views
 
 # ---- views of one level -----------------------------------------------
 
-# The views are those of the spare-cell ECO's layouts (release 1.1).
+# The views are those of release 1.2's layouts.
 # $(1) level, $(2) design
 define level_sources
 $(LAYOUT_ROOT)/$(1)/final/$(2).gds \
@@ -24,7 +24,7 @@ $(foreach mode,$(HANDOFF_MODES),$(LAYOUT_ROOT)/$(1)/sdc/$(2)_$(mode).sdc)
 endef
 
 # Spare cells of both levels, one row each, with the lane's in the
-# lane's own coordinates.
+# lane's own coordinates, and the use of each in release 1.2.
 SPARE_MAPS := $(LAYOUT_ROOT)/lane/reports/acs_lane_spare_map.tsv $(LAYOUT_ROOT)/top/reports/acs_top_spare_map.tsv
 SPARE_VIEW := $(HANDOFF_DIR)/acs_top_spare_cells.tsv
 
@@ -39,7 +39,7 @@ TEST_VIEWS   := $(HANDOFF_DIR)/test/acs_top_scan_map.tsv $(HANDOFF_DIR)/test/acs
 # files, the model comparison and the read of each constraint file on
 # its own then come from the same layouts. Every step runs even when an
 # earlier one failed, and the target fails if any did.
-handoff: top-spare
+handoff: top-metal
 	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
 	status=0; \
 	for step in scan-map scan-chain-table tap-table model-timing handoff-sdc-read handoff-copy; do \
@@ -66,9 +66,10 @@ handoff-copy:
 
 # The copies in views/ are renewed from the built views after a layout
 # changes, and sign-off's rebuilt check holds them to the layouts. The
-# spare-cell ECO keeps both abstracts and the lane's clock arrival, and
-# the rebuilt check holds those to the copies of release 1.0.
-views-update: top-spare
+# ECOs keep both abstracts, and the rebuilt check holds them to the
+# copies of release 1.0. The lane's latency files are renewed only with
+# a written reason, by hand.
+views-update: top-metal
 	mkdir -p $(COMMITTED_VIEWS)/acs_lane $(COMMITTED_VIEWS)/acs_top
 	cp $(LAYOUT_ROOT)/lane/views/acs_lane_*.lib $(COMMITTED_VIEWS)/acs_lane/
 	cp $(LAYOUT_ROOT)/top/views/acs_top_*.lib $(LAYOUT_ROOT)/top/views/acs_top_*.latency $(COMMITTED_VIEWS)/acs_top/

@@ -13,11 +13,11 @@ endif
 # ---- inputs at the latest stage ---------------------------------------
 
 # A level is read at its final layout once that exists, and otherwise
-# at the last placement stage written. The final layouts are the spare-
-# cell ECO's under LAYOUT_ROOT. Chains exist from global placement on,
+# at the last placement stage written. The final layouts are release
+# 1.2's under LAYOUT_ROOT. Chains exist from global placement on,
 # and the ECO leaves them as they are.
 SCAN_MAP_STAGE_ORDER := eco route cts place global
-LAYOUT_ROOT          ?= build/spare
+LAYOUT_ROOT          ?= build/metal
 
 scan_map_stage = $(if $(wildcard $(LAYOUT_ROOT)/$(1)/final/acs_$(1).def),final,$(firstword \
                  $(foreach stage,$(SCAN_MAP_STAGE_ORDER),$(if $(wildcard build/$(1)/place/acs_$(1)_$(stage).def),$(stage))) global))

@@ -13,6 +13,20 @@ acs_lane,setup_slack_ns,0.013343
 acs_lane,synth_cells,12757
 acs_lane,timed_endpoints,50146
 acs_lane,wire_length_um,99951.5
+acs_lane_metal,bench_headers_per_cycle,2.447
+acs_lane_metal,bench_latency_cycles,12
+acs_lane_metal,cell_area_um2,2851.6
+acs_lane_metal,core_area_um2,6077.41
+acs_lane_metal,die_area_um2,6326.55
+acs_lane_metal,excepted_endpoints,0
+acs_lane_metal,exceptions,7
+acs_lane_metal,hold_slack_ns,0.007698
+acs_lane_metal,period_ns,0.8888
+acs_lane_metal,power_mw,16.8181
+acs_lane_metal,setup_slack_ns,0.013991
+acs_lane_metal,synth_cells,12758
+acs_lane_metal,timed_endpoints,50146
+acs_lane_metal,wire_length_um,100584
 acs_lane_spare,bench_headers_per_cycle,2.447
 acs_lane_spare,bench_latency_cycles,12
 acs_lane_spare,cell_area_um2,2851.6

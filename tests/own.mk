@@ -32,11 +32,14 @@ own-selftest: scan-shift-bad fourstate-bad bist-bad layout-figures-bad flat-timi
 # Data under check
 # ================================================================
 
-# The final layouts are those of the spare-cell ECO (release 1.1) under
-# build/spare. LAYOUT_ROOT=build takes release 1.0's layouts, which the
-# ECO starts from. A level is checked on its final layout once that
-# exists, and on its placed layout before.
-LAYOUT_ROOT  ?= build/spare
+# The final layouts are those of release 1.2 under build/metal, whose
+# function comes from the patched copy of the sources under SOURCE_ROOT.
+# LAYOUT_ROOT=build/spare with SOURCE_ROOT= (empty, the tree) takes
+# release 1.1's layouts, and LAYOUT_ROOT=build release 1.0's. A level
+# is checked on its final layout once that exists, and on its placed
+# layout before.
+LAYOUT_ROOT  ?= build/metal
+SOURCE_ROOT  ?= build/release_1_2/src/
 LANE_STAGE   ?= $(if $(wildcard $(LAYOUT_ROOT)/lane/final/acs_lane.def),final,place)
 TOP_STAGE    ?= $(if $(wildcard $(LAYOUT_ROOT)/top/final/acs_top.def),final,place)
 
@@ -88,9 +91,9 @@ $(CELL_MODEL_DIR)/models.f: $(KIT_MODELS) tests/own.mk
 	  done; \
 	done
 
-RTL_FILES := rtl/common/acs_pkg.sv $(filter-out rtl/common/acs_pkg.sv,$(sort $(wildcard rtl/common/*.sv))) \
-             $(sort $(wildcard rtl/lane/*.sv)) $(sort $(wildcard rtl/top/*.sv))
-RAM_MODEL ?= tb/fakeram_256x64.sv
+RTL_FILES := $(addprefix $(SOURCE_ROOT),rtl/common/acs_pkg.sv $(filter-out rtl/common/acs_pkg.sv,$(sort $(wildcard rtl/common/*.sv))) \
+             $(sort $(wildcard rtl/lane/*.sv)) $(sort $(wildcard rtl/top/*.sv)))
+RAM_MODEL ?= $(SOURCE_ROOT)tb/fakeram_256x64.sv
 
 # $(1) list file, $(2) sources after the cell models
 define file_list
@@ -114,7 +117,7 @@ scan-shift: $(CELL_MODEL_DIR)/models.f
 	@$(call need_file,$(LANE_NETLIST),scan-shift)
 	@mkdir -p $(SCAN_DIR)
 	tclsh tests/scan_chain_table.tcl $(SCAN_DIR)/top_chains.txt $(LANE_CHAINS) $(TOP_CHAINS) $(SCAN_LANE_SEGMENTS)
-	@$(call file_list,$(SCAN_DIR)/top.f,tb/acs_fault_pkg.sv $(RAM_MODEL) $(LANE_NETLIST) $(TOP_NETLIST) tests/scan_shift_tb.sv)
+	@$(call file_list,$(SCAN_DIR)/top.f,$(SOURCE_ROOT)tb/acs_fault_pkg.sv $(RAM_MODEL) $(LANE_NETLIST) $(TOP_NETLIST) $(SOURCE_ROOT)tests/scan_shift_tb.sv)
 	@echo "scan-shift: $(TOP_NETLIST) with $(LANE_NETLIST)"
 	@$(call run_check_sim,$(SCAN_DIR)/top.f,scan_shift_tb,+chains=$(SCAN_DIR)/top_chains.txt,$(SCAN_DIR)/top.log); \
 	  status=$$?; grep -h -i -e '^scan' -e error $(SCAN_DIR)/top.log; exit $$status
@@ -123,7 +126,7 @@ scan-shift-lane: $(CELL_MODEL_DIR)/models.f
 	@$(call need_file,$(LANE_NETLIST),scan-shift-lane)
 	@mkdir -p $(SCAN_DIR)
 	tclsh tests/scan_chain_table.tcl $(SCAN_DIR)/lane_chains.txt $(LANE_CHAINS)
-	@$(call file_list,$(SCAN_DIR)/lane.f,tb/acs_fault_pkg.sv $(RAM_MODEL) $(LANE_NETLIST) tests/scan_shift_tb.sv)
+	@$(call file_list,$(SCAN_DIR)/lane.f,$(SOURCE_ROOT)tb/acs_fault_pkg.sv $(RAM_MODEL) $(LANE_NETLIST) $(SOURCE_ROOT)tests/scan_shift_tb.sv)
 	@echo "scan-shift-lane: $(LANE_NETLIST)"
 	@$(call run_check_sim,$(SCAN_DIR)/lane.f,scan_shift_tb,-DSCAN_LANE +chains=$(SCAN_DIR)/lane_chains.txt,$(SCAN_DIR)/lane.log); \
 	  status=$$?; grep -h -i -e '^scan' -e error $(SCAN_DIR)/lane.log; exit $$status
@@ -154,15 +157,15 @@ fourstate:
 fourstate-netlist: $(CELL_MODEL_DIR)/models.f
 	@$(call need_file,$(TOP_NETLIST),fourstate-netlist)
 	@$(call need_file,$(LANE_NETLIST),fourstate-netlist)
-	@$(call file_list,$(ACCESS_DIR)/netlist.f,tb/acs_fault_pkg.sv $(RAM_MODEL) $(LANE_NETLIST) $(TOP_NETLIST) tests/test_access_tb.sv)
+	@$(call file_list,$(ACCESS_DIR)/netlist.f,$(SOURCE_ROOT)tb/acs_fault_pkg.sv $(RAM_MODEL) $(LANE_NETLIST) $(TOP_NETLIST) $(SOURCE_ROOT)tests/test_access_tb.sv)
 	@echo "fourstate-netlist: $(TOP_NETLIST) with $(LANE_NETLIST)"
 	@$(call run_check_sim,$(ACCESS_DIR)/netlist.f,test_access_tb,+run=xcheck,$(ACCESS_DIR)/xcheck.log); \
 	  status=$$?; grep -h -i -e '^xcheck' -e '^test_access' -e error $(ACCESS_DIR)/xcheck.log; exit $$status
 
 # Without a reset the outputs stay unknown, which must be reported.
 fourstate-bad: $(CELL_MODEL_DIR)/models.f
-	@$(call file_list,$(ACCESS_DIR)/rtl.f,tb/acs_fault_pkg.sv $(RAM_MODEL) $(RTL_FILES) tests/test_access_tb.sv)
-	@$(call run_check_sim,$(ACCESS_DIR)/rtl.f,test_access_tb,+run=xcheck -f tests/cases/xcheck_no_reset.args,$(ACCESS_DIR)/xcheck_bad.log); \
+	@$(call file_list,$(ACCESS_DIR)/rtl.f,$(SOURCE_ROOT)tb/acs_fault_pkg.sv $(RAM_MODEL) $(RTL_FILES) $(SOURCE_ROOT)tests/test_access_tb.sv)
+	@$(call run_check_sim,$(ACCESS_DIR)/rtl.f,test_access_tb,+run=xcheck -f $(SOURCE_ROOT)tests/cases/xcheck_no_reset.args,$(ACCESS_DIR)/xcheck_bad.log); \
 	  status=$$?; grep -h 'FAIL' $(ACCESS_DIR)/xcheck_bad.log; \
 	  if [ $$status -eq 0 ]; then echo "fourstate-bad: unknown outputs passed"; exit 1; fi; \
 	  echo "fourstate-bad: unknown outputs were detected"
@@ -214,7 +217,7 @@ BIST_SEED ?= 1
 bist: $(CELL_MODEL_DIR)/models.f
 	@$(call need_file,$(TOP_NETLIST),bist)
 	@$(call need_file,$(LANE_NETLIST),bist)
-	@$(call file_list,$(ACCESS_DIR)/netlist.f,tb/acs_fault_pkg.sv $(RAM_MODEL) $(LANE_NETLIST) $(TOP_NETLIST) tests/test_access_tb.sv)
+	@$(call file_list,$(ACCESS_DIR)/netlist.f,$(SOURCE_ROOT)tb/acs_fault_pkg.sv $(RAM_MODEL) $(LANE_NETLIST) $(TOP_NETLIST) $(SOURCE_ROOT)tests/test_access_tb.sv)
 	@echo "bist: $(TOP_NETLIST) with $(LANE_NETLIST)"
 	@status=0; \
 	for run in bist bist_fault; do \
@@ -225,7 +228,7 @@ bist: $(CELL_MODEL_DIR)/models.f
 
 # A macro model with a stuck cell must be reported by name and address.
 bist-bad: $(CELL_MODEL_DIR)/models.f
-	@$(call file_list,$(ACCESS_DIR)/stuck.f,tb/acs_fault_pkg.sv tests/cases/fakeram_256x64_stuck.sv $(LANE_NETLIST) $(TOP_NETLIST) tests/test_access_tb.sv)
+	@$(call file_list,$(ACCESS_DIR)/stuck.f,$(SOURCE_ROOT)tb/acs_fault_pkg.sv $(SOURCE_ROOT)tests/cases/fakeram_256x64_stuck.sv $(LANE_NETLIST) $(TOP_NETLIST) $(SOURCE_ROOT)tests/test_access_tb.sv)
 	@$(call run_check_sim,$(ACCESS_DIR)/stuck.f,test_access_tb,+run=bist,$(ACCESS_DIR)/bist_bad.log); \
 	  status=$$?; grep -h 'FAIL' $(ACCESS_DIR)/bist_bad.log; \
 	  if [ $$status -eq 0 ]; then echo "bist-bad: the stuck cell passed"; exit 1; fi; \

@@ -6,8 +6,8 @@
 
 TAP_DIR          := $(OWN_DIR)/access
 TAP_TABLE        := $(TAP_DIR)/tap_instructions.tsv
-TAP_EXPECTED     := tests/cases/tap_instructions.txt
-TAP_EXPECTED_BAD := tests/cases/tap_instructions_bad.txt
+TAP_EXPECTED     := $(SOURCE_ROOT)tests/cases/tap_instructions.txt
+TAP_EXPECTED_BAD := $(SOURCE_ROOT)tests/cases/tap_instructions_bad.txt
 
 # $(1) expected table, $(2) table written, $(3) log
 define run_tap_table
@@ -19,7 +19,7 @@ endef
 tap-table: $(CELL_MODEL_DIR)/models.f
 	@$(call need_file,$(TOP_NETLIST),tap-table)
 	@$(call need_file,$(LANE_NETLIST),tap-table)
-	@$(call file_list,$(TAP_DIR)/tap_table.f,tb/acs_fault_pkg.sv $(RAM_MODEL) $(LANE_NETLIST) $(TOP_NETLIST) tests/test_access_tb.sv)
+	@$(call file_list,$(TAP_DIR)/tap_table.f,$(SOURCE_ROOT)tb/acs_fault_pkg.sv $(RAM_MODEL) $(LANE_NETLIST) $(TOP_NETLIST) $(SOURCE_ROOT)tests/test_access_tb.sv)
 	@echo "tap-table: $(TOP_NETLIST) with $(LANE_NETLIST)"
 	@rm -f $(TAP_TABLE)
 	@$(call run_tap_table,$(TAP_EXPECTED),$(TAP_TABLE),$(TAP_DIR)/tap_table.log); \
@@ -28,17 +28,21 @@ tap-table: $(CELL_MODEL_DIR)/models.f
 	  exit $$status
 
 # The wrong length of code 0x9 and the wrong IDCODE of code 0x1 must be
-# reported, and nothing else.
+# reported, and nothing else. The IDCODEs are those of code 0x1 in the
+# two tables.
+TAP_IDCODE     = $(shell awk '$$1 == "0x1" {print $$3}' $(TAP_EXPECTED))
+TAP_IDCODE_BAD = $(shell awk '$$1 == "0x1" {print $$3}' $(TAP_EXPECTED_BAD))
+
 tap-table-bad: $(CELL_MODEL_DIR)/models.f
 	@$(call need_file,$(TOP_NETLIST),tap-table-bad)
 	@$(call need_file,$(LANE_NETLIST),tap-table-bad)
-	@$(call file_list,$(TAP_DIR)/tap_table.f,tb/acs_fault_pkg.sv $(RAM_MODEL) $(LANE_NETLIST) $(TOP_NETLIST) tests/test_access_tb.sv)
+	@$(call file_list,$(TAP_DIR)/tap_table.f,$(SOURCE_ROOT)tb/acs_fault_pkg.sv $(RAM_MODEL) $(LANE_NETLIST) $(TOP_NETLIST) $(SOURCE_ROOT)tests/test_access_tb.sv)
 	@$(call run_tap_table,$(TAP_EXPECTED_BAD),$(TAP_DIR)/tap_instructions_bad.tsv,$(TAP_DIR)/tap_table_bad.log); \
 	  status=$$?; grep -h 'tap_table: FAIL' $(TAP_DIR)/tap_table_bad.log; \
 	  if [ $$status -eq 0 ]; then echo "tap-table-bad: the wrong table passed"; exit 1; fi; \
 	  grep -q 'tap_table: FAIL code 0x9 dr_bits 110, expected 111$$' $(TAP_DIR)/tap_table_bad.log \
 	    || { echo "tap-table-bad: the length of code 0x9 was not reported"; exit 1; }; \
-	  grep -q 'tap_table: FAIL code 0x1 capture 0x0AC50001, expected 0x0AC50003$$' $(TAP_DIR)/tap_table_bad.log \
+	  grep -q "tap_table: FAIL code 0x1 capture $(TAP_IDCODE), expected $(TAP_IDCODE_BAD)$$" $(TAP_DIR)/tap_table_bad.log \
 	    || { echo "tap-table-bad: the IDCODE of code 0x1 was not reported"; exit 1; }; \
 	  count=$$(grep -c 'tap_table: FAIL' $(TAP_DIR)/tap_table_bad.log); \
 	  [ "$$count" -eq 2 ] || { echo "tap-table-bad: $$count rows reported instead of 2"; exit 1; }; \

@@ -29,6 +29,17 @@ logic = layout.layer(1, 0)
 macros = layout.layer(2, 0)
 spares = layout.layer(3, 0)
 outline = layout.layer(4, 0)
+taken = layout.layer(5, 0)
+
+# Spares that a later release uses, from its gate table, are drawn
+# apart from the others.
+gate_table = globals().get("used", "")
+used = set()
+if gate_table:
+    with open(gate_table) as file:
+        next(file)
+        for line in file:
+            used.add(line.split("\t")[2])
 
 units = 1000.0
 placement = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s.*\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)")
@@ -55,7 +66,9 @@ with open(def_file) as file:
             if orient in ("E", "W", "FE", "FW"):
                 cell_width, cell_height = cell_height, cell_width
             box = db.Box(int(x), int(y), int(x) + int(cell_width * units), int(y) + int(cell_height * units))
-            if name.startswith("spare_"):
+            if name in used:
+                top.shapes(taken).insert(box.enlarged(int(1.2 * units), int(1.2 * units)))
+            elif name.startswith("spare_"):
                 top.shapes(spares).insert(box.enlarged(int(0.4 * units), int(0.4 * units)))
             elif master.startswith(("fakeram", "acs_lane")):
                 top.shapes(macros).insert(box)
@@ -71,7 +84,8 @@ view.set_config("grid-visible", "false")
 view.load_layout(picture, False)
 view.clear_layers()
 for number, fill, frame, pattern in ((1, 0x606060, 0x808080, 1), (2, 0x305030, 0x60c060, 1),
-                                     (4, 0x000000, 0xffffff, 1), (3, 0xff2020, 0xff4040, 0)):
+                                     (4, 0x000000, 0xffffff, 1), (3, 0xff2020, 0xff4040, 0),
+                                     (5, 0x20c0ff, 0x40e0ff, 0)):
     node = lay.LayerPropertiesNode()
     node.source = f"{number}/0"
     node.fill_color = fill
