@@ -56,6 +56,21 @@ acs_top,setup_slack_ns,0.06757
 acs_top,synth_cells,7645
 acs_top,timed_endpoints,29357
 acs_top,wire_length_um,247817
+acs_top_metal,bench_headers_per_cycle,2.447
+acs_top_metal,bench_latency_cycles,12
+acs_top_metal,cell_area_um2,2053.88
+acs_top_metal,core_area_um2,44073.9
+acs_top_metal,die_area_um2,44305.5
+acs_top_metal,excepted_endpoints,4856
+acs_top_metal,exceptions,15
+acs_top_metal,hold_slack_ns,0.008015
+acs_top_metal,max_delays_ns,18.8888
+acs_top_metal,period_ns,0.8888
+acs_top_metal,power_mw,115.614
+acs_top_metal,setup_slack_ns,0.067582
+acs_top_metal,synth_cells,7899
+acs_top_metal,timed_endpoints,29357
+acs_top_metal,wire_length_um,248129
 acs_top_spare,bench_headers_per_cycle,2.447
 acs_top_spare,bench_latency_cycles,12
 acs_top_spare,cell_area_um2,2053.88
