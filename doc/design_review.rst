@@ -353,3 +353,69 @@ sign-off runs are named as in the run records.
        of a cluster, 6.4 um on average.
 
 No finding was rejected.
+
+3 Functional ECO of release 1.2
+===============================
+
+The plan for release 1.2, completions to the ingress port and the
+IDCODE version as a metal-only ECO on layouts L8 and T9 (specification,
+section 14), was checked in the same way. Its findings are listed
+below, with layouts L9 and T10 and the sign-off runs as named in the
+run records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 35 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - C1
+     - In the spare-cell ECO, 0.13 fF of coupling from a tie on M4
+       beside a clock trunk raised the lane's mean clock arrival by
+       0.006 ps, and the SS falling-edge latency file is 0.0006 ps from
+       its next rounding step. A changed net that runs a few microns
+       one track from a trunk changes the file, ``rebuilt`` fails and
+       the level above receives new latency files.
+     - medium
+     - Changed wires keep 0.3 um from clock wires on every layer, by
+       blockages over the clock wires during their route, and take the
+       lowest layers on which they route clean (M2 to M4 in the lane,
+       M2 and M3 at the top). The stage compares the latency files of
+       every corner with release 1.1's.
+     - The stage's comparison: TT and FF equal, SS one rounding step
+       higher on both edges (mean arrival +0.0062 ps), from coupling
+       below the extractor's threshold spread over many clock nets.
+       The SS file was renewed with that reason, as the plan allows.
+       ``rebuilt`` passes, and ``make flat-timing`` on L9 and T10 gives
+       release 1.1's figures. The check against release 1.1 itself
+       failed.
+   * - C2
+     - Release 1.1 routed only tie nets, and left room for a via only
+       above the spares' input pins. A fix that drives a net from a
+       spare whose output lies under a held M2 wire stops without pin
+       access, or moves a held net into ``nets_rerouted``.
+     - medium
+     - The stage connects every open spare output to a probe net, runs
+       the router's pin access, and counts a pin as reachable only where
+       an access point's via lands clear of other nets' wires. Only
+       spares whose used pins and output are reachable are taken,
+       nearest first.
+     - The stage's access report lists 52 of the lane's 144 spare gates
+       and 60 of the top's 180 with a pin that can't be reached. The
+       route left no marker and no wiring fault, and ``nets_rerouted``
+       of ``frozen`` is the changed nets alone (run S30).
+   * - C3
+     - Every spare input is tied low. A NAND2 used as an inverter, or an
+       OAI22 with an unused pair, then drives a constant, and ``equiv``
+       fails.
+     - low
+     - Each use of a spare kind sets its unused inputs to their
+       non-controlling value, and the spare map records every tie pin
+       that moves.
+     - ``equiv`` passes on both levels against the resynthesized patched
+       RTL (runs S30 and S31).
+
+No finding was rejected.

@@ -14,9 +14,12 @@ x16 port, and a 144-lane switch places nine copies. Each copy is
 delivered as one hardened block, ``acs_top``, built in ASAP7 for
 1.125 GHz (888.8 ps) at the SS corner. Its function, ports and formats
 are given in the Fornacite-ACS specification and the Fornacite-ACS
-interface specification. These notes describe release 1.1, commit
-2a2ae6d, which adds spare cells (section 8) to release 1.0, commit
-0889e39, and changes nothing else.
+interface specification. These notes describe release 1.2, which
+changes the function in two points with the spare cells, in the metal
+and via layers alone, on the routed layouts of release 1.1 (section
+8.4). Release 1.1, commit 2a2ae6d, added the spare cells (section 8) to
+release 1.0, commit 0889e39, and changed nothing else. The README names
+the release 1.2 commit.
 
 ``acs_top`` holds the eight PASID-context banks, the crossbars,
 configuration, BIST and the TAP, and four placed instances of the
@@ -43,8 +46,9 @@ number is written into ``PORT_CFG`` after reset.
 The outline is 172.368 x 257.04 um, 1.49 times taller than wide.
 Coordinates in this section and the next are in um from the block's
 south-west corner, as read from the abstract ``acs_top.lef`` of layout
-T8, which the spare-cell ECO's layout T9 keeps unchanged. The lanes run from x 12.960 to 159.408, and the regions along the
-west and east edges are listed below, from north to south.
+T8, which the ECO layouts T9 and T10 keep unchanged. The lanes run from
+x 12.960 to 159.408, and the regions along the west and east edges are
+listed below, from north to south.
 
 =============  ===================  ===========
 Region         y (um)               Orientation
@@ -172,7 +176,8 @@ bumps through the top's grid. The 2.4% is shared as 0.4% in the lane
 and 2.0% at the top.
 
 Measured at the workload power, the drop is 0.39% in the lane (runs
-S19 and S27) and 1.71% at the top (runs S20 and S28). The top's figure includes the
+S19, S27 and S32) and 1.71% at the top (runs S20, S28 and S33). The
+top's figure includes the
 lanes' currents, which the analysis feeds into the top's grid at the
 lanes' M6 pins. The worse rail is VSS at both levels, and the analysis
 takes a 0.70 V supply.
@@ -186,8 +191,8 @@ as derived below.
 ==========================  =================  ==========================
 Item                        At workload power  At 1.25 times that power
 ==========================  =================  ==========================
-Lane drop (S27)             0.39%              0.4875%
-Top drop (S28)              1.71%              2.1375%
+Lane drop (S32)             0.39%              0.4875%
+Top drop (S33)              1.71%              2.1375%
 Block                       2.10%              2.6250%
 Limit                       2.40%              3.0000%
 Left for the level above    0.30%              0.3750%
@@ -225,9 +230,10 @@ Port budgets count from the mean arrival of ``clk`` at the block's
 registers, and the switch must add the block's clock insertion delay
 to them. The latency file of each corner gives that mean in ps, for the
 rising and the falling edge, from an ideal edge at the ``clk`` pin and
-midway between early and late. The values of release 1.1 are listed
-below. The top's moved by at most 0.01 ps from release 1.0's with the
-spare cells, and the lane's did not move.
+midway between early and late. The top's values are listed below.
+They moved by at most 0.01 ps from release 1.0's with the spare cells
+and are unchanged in release 1.2. The lane's SS file rose by one
+rounding step of 0.01 ps in release 1.2 (section 7.1).
 
 =================  ===============================  =========  =========
 Corner             File                             Rise (ps)  Fall (ps)
@@ -347,8 +353,8 @@ Shift runs at 100 MHz with ``scan_en`` and ``scan_mode`` at 1.
 core reset from ``rst_n`` directly. In functional use both must be tied
 low, and ``scan_in`` is then ignored.
 
-The chain lengths of layouts L7 and T8, which the ECO layouts L8 and
-T9 keep, are listed below.
+The chain lengths of layouts L7 and T8, which the ECO layouts L8, T9,
+L9 and T10 keep, are listed below.
 
 ================================  =====================
 Chains                            Length (scan cells)
@@ -382,17 +388,19 @@ instructions of the Fornacite-ACS interface specification, section
 =====  ==================  =======  =========================================
 Code   Instruction         DR bits  Data register
 =====  ==================  =======  =========================================
-0x1    ``IDCODE``          32       0x0AC50001, read only
+0x1    ``IDCODE``          32       0x1AC50001, read only
 0x8    ``MBIST_CTRL``      1        run bit, a rise starts March C- and a
                                     fall aborts it
 0x9    ``MBIST_STATUS``    110      BIST results, read only
 0xF    ``BYPASS``          1        bypass
 =====  ==================  =======  =========================================
 
-The table handed over, ``acs_top_tap_instructions.tsv``, is not copied
-from the specification. It is rebuilt by simulation of the final
-netlist. The layout of ``MBIST_STATUS`` is given in the Fornacite-ACS
-interface specification, section 7.3.
+The IDCODE carries version 1 in bits 31:28 from release 1.2, and parts
+of releases 1.0 and 1.1 read 0x0AC50001. The table handed over,
+``acs_top_tap_instructions.tsv``, is not copied from the specification.
+It is rebuilt by simulation of the final netlist. The layout of
+``MBIST_STATUS`` is given in the Fornacite-ACS interface specification,
+section 7.3.
 
 6.3 Memory BIST
 ---------------
@@ -444,33 +452,47 @@ described in the Fornacite-ACS test access description, section 5.4.
 ---------
 
 ``make handoff`` builds the views of both levels into
-``build/handoff``. All views are built from release 1.1, on the
-spare-cell ECO's layouts L8 (``acs_lane``) and T9 (``acs_top``), whose
-release run is S27 for ``acs_lane`` and S28 for ``acs_top``. The views
-of each level are listed below with the names of ``acs_top/``, and
+``build/handoff``. All views are taken from ``build/metal``, where the
+functional ECO of release 1.2 writes layouts L9 (``acs_lane``) and T10
+(``acs_top``), whose release runs are S32 (lane) and S33 (top). The views of each
+level are listed below with the names of ``acs_top/``, and
 ``acs_lane/`` holds the same set for the lane.
 
 =============  ==============================  ===================  ====================================
 View           File                            Target               Content
 =============  ==============================  ===================  ====================================
-GDS            ``acs_top.gds``                 ``make top-spare``   layout with the lanes' GDS merged in
-abstract       ``acs_top.lef``                 ``make top-spare``   pins and supply straps of sections 2
+GDS            ``acs_top.gds``                 ``make top-metal``   layout with the lanes' GDS merged in
+abstract       ``acs_top.lef``                 ``make top-metal``   pins and supply straps of sections 2
                                                                     and 3, with all layers obstructed
-timing model   ``acs_top_<corner>.lib``        ``make top-spare``   Liberty view of one corner
-clock latency  ``acs_top_<corner>.latency``    ``make top-spare``   mean register arrival of each clock
+timing model   ``acs_top_<corner>.lib``        ``make top-metal``   Liberty view of one corner
+clock latency  ``acs_top_<corner>.latency``    ``make top-metal``   mean register arrival of each clock
                                                                     edge (section 5.2)
-netlist        ``acs_top.v``                   ``make top-spare``   final netlist of the routed layout
-parasitics     ``acs_top_<corner>.spef``       ``make top-spare``   extracted from the routed layout
-constraints    ``acs_top_<mode>.sdc``          ``make top-spare``   one file for each mode, with all
+netlist        ``acs_top.v``                   ``make top-metal``   final netlist of the routed layout
+parasitics     ``acs_top_<corner>.spef``       ``make top-metal``   extracted from the routed layout
+constraints    ``acs_top_<mode>.sdc``          ``make top-metal``   one file for each mode, with all
                                                                     values resolved
 =============  ==============================  ===================  ====================================
 
-Each target builds what it needs before it, release 1.0's layouts and
-the lane's ECO included, and the lane's target is ``make lane-spare``.
-All views of the table are in the state of release 1.1. The abstracts
-of both levels and the lane's latency files are those of release 1.0,
-unchanged by the ECO, so the level above keeps its floorplan and its
-tree.
+Each target builds what it needs before it, the layouts of releases
+1.0 and 1.1 and the synthesis of the release 1.2 sources
+(``make release-synth``) included, and the lane's target is
+``make lane-metal``. All views of the table are in the state of release
+1.2. The abstracts of both levels are byte for byte those of release
+1.0, so the level above keeps its floorplan. The top's latency files
+and the lane's TT and FF files equal release 1.1's.
+
+The lane's SS latency file was renewed, because both of its values rose
+by one rounding step of 0.01 ps, from 183.28 and 193.64 ps to 183.29
+and 193.65 ps. The mean register arrival at SS rose by 0.0062 ps on the
+rising edge, and the values of release 1.1 stood 0.0027 ps and
+0.0006 ps below their next step. The rise comes from the coupling of
+the changed wires to many clock nets, each part below the extractor's
+coupling threshold and therefore counted to ground. Wider clearances,
+blockages under the clock trunks and a route on M2 and M3 alone gave
++0.0044 to +0.0051 ps, still past the step. Flat timing on layouts L9
+and T10 gives release 1.1's figures, so the level above keeps its tree.
+The timing models of both levels were written again, and the lane's
+slow model moved by up to 5 ps, on ``hdr_out_slot[54]``.
 
 The corners are ``slow``, ``typical`` and ``fast`` (SS, TT and FF),
 and the modes ``func``, ``shift``, ``capture`` and ``bist``.
@@ -487,14 +509,15 @@ File                                Content
 ``acs_top_model_timing.txt``        the top's Liberty model timed against the
                                     routed top at its ports, at each corner
                                     (section 7.3)
-``acs_top_spare_cells.tsv``         the spare-cell map of both levels
-                                    (section 8)
+``acs_top_spare_cells.tsv``         the spare-cell map of both levels,
+                                    with the use and tie pins of each
+                                    spare (section 8)
 ==================================  ==============================================
 
-Copies of the abstracts and timing models of both levels are committed
-in ``views/acs_top`` and ``views/acs_lane`` and marked as generated.
-Sign-off's rebuilt check holds them equal to the views that the
-layouts give. Netlists, GDS and SPEF are never committed.
+Copies of the abstracts, timing models and latency files of both
+levels are committed in ``views/acs_top`` and ``views/acs_lane`` and
+marked as generated. Sign-off's rebuilt check holds them equal to the
+views that the layouts give. Netlists, GDS and SPEF are never committed.
 
 7.2 Constraints
 ---------------
@@ -548,7 +571,7 @@ are reported but not held to these bounds, because their constraints
 (a maximum delay that ignores the clock latency) cannot act on a
 model's recovery arc, which already holds that latency. The model
 reads ``rst_n`` 707 to 861 ps tighter than the routed top (slack
--106.5 ps at SS against +754.0 ps), and ``trst_n`` 32 to 52 ps looser
+-106.7 ps at SS against +753.8 ps), and ``trst_n`` 32 to 52 ps looser
 (+7,867 ps against +7,815 ps at SS). The level above must therefore
 time both resets from its own reset constraints, and not from the
 model's arcs.
@@ -648,21 +671,49 @@ room for a via from M2, and every spare keeps 0.3 um from the clock
 wires on M1 to M4. The ties were routed on M2 and M3 alone, with every
 other net held in place. The ECO therefore changed the wires of no net
 of release 1.0, and the lane's clock arrival (section 5.2) and the
-abstracts of both levels are those of release 1.0.
+abstracts of both levels stayed those of release 1.0 in release 1.1.
 
 The spare-cell map, ``acs_top_spare_cells.tsv`` in the hand-off,
-gives each spare's instance, cell, level, cluster and location. The
-lane's rows are in the lane's own coordinates.
+gives each spare's instance, cell, level, cluster and location, and
+from release 1.2 also its use in a fix and the tie pins that the fix
+moved (columns ``use`` and ``tie_pins``). The lane's rows are in the
+lane's own coordinates.
 
 8.3 A metal-only fix
 --------------------
 
-A fix uses the spares nearest to the logic that it changes. It cuts the
-tie wires of the inputs that it needs and of the outputs' loads, routes
-the new connections, and leaves every cell where it is. The base layers
-and every cell's own layout stay as they are, so only the routing
-layers and their vias change: V1 and M2 to M6 in the lane, and V1 and
-M2 to M7 at the top.
+A fix finds the nets that it changes by their function and builds its
+gates from the spares nearest to them. A spare is taken only if the
+router's pin access reaches its output and every input that it uses
+from an access point whose via lands at least 0.026 um from other
+nets' wires on the layer above. The scarcest kind of gate is placed
+first, and a less usual spare kind counts as 2 um farther away. The
+fix cuts the tie wires of the inputs that it uses and of the outputs'
+loads, and leaves every cell where it is. The base layers and every
+cell's own layout stay as they are, so only the routing layers and
+their vias change: V1 and M2 to M6 in the lane, and V1 and M2 to M7 at
+the top.
+
+A spare used as a smaller gate keeps its unused inputs at their
+non-controlling value, as listed below. The tie pins that change are
+recorded in the spare map.
+
+==============  ============  ==================================
+Spare           Used as       Unused inputs
+==============  ============  ==================================
+``AOI22x1``     NAND2         ``B1`` and ``B2`` on ``TIELOx1``
+``OAI22x1``     OAI21         ``B2`` on ``TIELOx1``
+``NOR2x1``      inverter      ``B`` on ``TIELOx1``
+``NAND2x1``     inverter      ``B`` on ``TIEHIx1``
+==============  ============  ==================================
+
+Only the changed nets are routed, on the lowest layers on which they
+route clean, and every other net is held as fixed shapes. Blockages
+keep the changed wires 0.3 um from every clock wire on M2 to M7 near
+the change. Via pads on clock pins that are shorter than 0.1 um on M2
+and M3 are taken as 0.1 um long, and next to a changed net's own pin
+the blockage stops 0.05 um short of the pin, so that the pin stays
+reachable.
 
 A fix that adds state uses the cluster's ``SDFHx1``. Its clock is cut
 from the tie net and joined to the leaf clock net that feeds the scan
@@ -677,21 +728,89 @@ clock branch would need a lockup latch, which no cluster holds, so it
 is stitched beside a cell of its own branch.
 
 After a fix the level above receives the GDS, netlist, parasitics,
-timing models and latency files of the changed level again, and the
+timing models and any changed latency file of the level again, and the
 scan map, the chain table and the TAP table of section 6.4. The
 abstract is unchanged, since pins and supplies do not move, so the
 level above keeps its floorplan. A fix in the lane changes all four
 lanes, and the top's views are then written again from the new lane
 views.
 
+8.4 Release 1.2
+---------------
+
+Release 1.2 is a fix of this kind on layouts L8 and T9, and gives
+layouts L9 and T10. In the lane, a completion to ``own_port`` is now
+redirected when ``uf`` is 1 and blocked with ``LOOPBACK`` when it is 0.
+At the top, the IDCODE gains version 1 (section 6.2). The spares that
+the fix takes are listed below by level and cluster. The lane's spares
+are taken in each of the four lanes.
+
+========  ==============================  =====  ===============================
+Level     Clusters                        Gates  Spares used
+========  ==============================  =====  ===============================
+acs_lane  ``grid_0_3``, ``grid_0_4``,     12     2 ``INVx1``, 2 ``NOR2x1``,
+          ``grid_0_5``, ``grid_0_6``             3 ``NAND2x1``, 3 ``AOI22x1``,
+                                                 2 ``OAI22x1``
+acs_top   ``west_0``                      2      1 ``INVx1``, 1 ``AOI22x1``
+========  ==============================  =====  ===============================
+
+The lane's gates join the ``dest`` compare with ``own_port`` one gate
+ahead of the decision, and set the reason to 15 for a blocked loop.
+Each stands 5.2 to 26.0 um from the mean of its inputs and loads. The
+top's two gates stand in the cluster nearest bit 28 of the TAP's data
+register, 8.5 and 3.4 um from the mean of their inputs and loads. The
+spare map marks each spare taken in its ``use`` column.
+
+The fix changes 30 nets in the lane and 5 at the top. The lane's
+changed nets are routed on M2 to M4 and the top's on M2 and M3, and
+each changed wire ends at least 0.319 um (lane) and 0.324 um (top)
+from the nearest clock wire that it is held from. The GDS of both
+levels differs from release 1.1's on M2 to M6 and V1 to V5 alone.
+These are the masks that the revision cuts again, and no base layer
+changes.
+
+``make handoff`` writes every file of section 7.1 again. Of the views,
+the GDS, netlists, parasitics and timing models of both levels and the
+lane's SS latency file are new, and the level above must take them
+again. The abstracts are unchanged, so the level above needs no new
+floorplan. The TAP table handed over holds the new IDCODE, and the
+spare map has the columns of section 8.2.
+
+The differences at the ports from releases 1.0 and 1.1 are listed
+below for a completion that passes checks 1 to 3 and whose ``dest`` is
+``own_port`` but not ``upstream_port`` (Fornacite-ACS interface
+specification, section 3.2).
+
+=========  =========  ======================  ======================
+``uf``     ``cr``     Releases 1.0 and 1.1    Release 1.2
+=========  =========  ======================  ======================
+0          0          forward                 block, ``LOOPBACK``
+0          1          redirect                block, ``LOOPBACK``
+1          0          forward                 redirect
+1          1          redirect                redirect
+=========  =========  ======================  ======================
+
+A completion blocked with ``LOOPBACK`` counts in status counter 2, and
+counter 3 captures it when it is the first header blocked after the
+last clear. The IDCODE of section 6.2 is the only other difference, and
+nothing else at the ports changes.
+
 9 Basis of the figures
 ======================
 
-Both layouts were signed off by ``make signoff``, run from a clean
-checkout of release 1.1 with the release bars (runs S27 and S28), and
-``make handoff`` built the views from the same build. Every timing,
-drop and power figure of these notes equals release 1.0's (runs S19
-and S20). The figures rest on the following.
+``make signoff`` rebuilds releases 1.0 and 1.1, then builds release
+1.2 and judges its layouts L9 and T10. The figures of release 1.2 in
+these notes are the lane's latency files (sections 5.2 and 7.1), the
+chain lengths (section 6.1), the IDCODE (section 6.2), the fix itself
+(section 8.4), the lane's worst slack and the flat timing. The lane's
+worst setup slack is +14.0 ps in sign-off run S32, against +13.3 ps in
+release 1.1, and its hold slack did not change. Flat timing on L9 and
+T10 (``make flat-timing``) equals release 1.1's. The supply current and
+drop of sections 3 and 4 and the top's slack were measured again on L9
+and T10 (runs S32 and S33) and equal release 1.1's (runs S27 and S28),
+which equal release 1.0's (runs S19 and S20). The model comparison of
+section 7.3 was made again by ``make handoff`` on the build of S32 and
+S33. The figures rest on the following.
 
 * The kit gives the SRAM (``fakeram_256x64``) a typical-only timing
   view, which is used at all corners with a 10% derate each way. Any
@@ -699,15 +818,15 @@ and S20). The figures rest on the following.
   timing model included, is therefore an estimate.
 * The kit ships the SRAM without a layout. Its GDS is an empty
   abstract, and the merged GDS of ``acs_top`` has no SRAM layout.
-* The top's worst hold slack at FF is +8.0 ps and the lane's +7.7 ps,
-  with the minimum delays of section 5.4 at the ports. Inputs that
-  change earlier than those delays allow are not covered.
+* The top's worst hold slack at FF is +8.0 ps (S33) and the lane's
+  +7.7 ps (S32), with the minimum delays of section 5.4 at the ports.
+  Inputs that change earlier than those delays allow are not covered.
 * The skew across the hierarchy is 73.8 ps on the rising edge and
   84.6 ps on the falling edge at SS, and 44.3 and 47.9 ps at FF,
   against 100 ps. It was measured on the top's own tree with the lanes
-  as built.
+  as built, on layouts L9 and T10 as on T9.
 * The drop figures rest on the workload power and the bump pattern of
   section 3.
 * The pins and supply straps of sections 2 and 3 were read from the
-  abstract of layout T8, which T9 keeps byte for byte. The bump pattern has not been checked against
-  the switch's package.
+  abstract of layout T8, which T9 and T10 keep byte for byte. The bump
+  pattern has not been checked against the switch's package.

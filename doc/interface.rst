@@ -14,6 +14,13 @@ that is visible at the ports of ``acs_top`` and of the lane partition
 ``acs_lane``. Bit 0 is the least significant bit everywhere, and all
 numbers are hexadecimal where they carry the prefix ``0x``.
 
+This document describes release 1.2. Releases 1.0 and 1.1 differ in
+two points. They route a completion that passes checks 1 to 3 by
+``cr`` alone unless ``dest`` equals ``upstream_port``, so a completion
+to ``own_port`` with ``cr`` 0 leaves by the port it came in on
+(section 3.2). Their IDCODE reads 0x0AC50001, with 0 in the version
+field (bits 31:28).
+
 1 Clocks and resets
 ===================
 
@@ -194,7 +201,8 @@ Value   Action
 ======  ==========
 
 The reason code is 0 for forward and redirect. A blocked header carries
-the code of the first failing check in the order of section 3.1.
+the code of the first failing check in the order of section 3.1, or of
+section 3.2 for a completion.
 
 =====  =======================  ===============================================
 Code   Name                     Cause
@@ -217,7 +225,8 @@ Code   Name                     Cause
 13     ``PERMISSION``           read, write or execute not permitted
 14     ``EGRESS``               egress control: ``dest`` not in the egress mask
 15     ``LOOPBACK``             ``dest`` is the ingress port and upstream
-                                forwarding is off
+                                forwarding is off, for a request or a
+                                completion
 =====  =======================  ===============================================
 
 2.6 Bank arbitration
@@ -313,9 +322,18 @@ A header forwarded to such a ``dest`` leaves with ``out_egress`` 0.
 A completion is routed by its requester ID, which names its
 destination, so it is looked up by ``completer_id``. Source validation,
 address type, PASID and bank checks do not apply, and no bank is read.
-Checks 1 to 3 of section 3.1 are made with the completer ID. Routing
-is then: ``dest`` equal to ``upstream_port`` forwards; a completion to
-any other port is redirected if ``cr`` is 1 and forwarded otherwise.
+Checks 1 to 3 of section 3.1 are made with the completer ID, and the
+first that fails blocks the completion with its code. A completion
+that passes them is routed as follows, in this order.
+
+#. ``dest`` equals ``upstream_port``: forward.
+#. ``dest`` equals ``own_port``: redirect if ``uf`` is 1, else block
+   with ``LOOPBACK``.
+#. ``cr`` is 1: redirect.
+#. Otherwise forward.
+
+When ``own_port`` equals ``upstream_port``, the first rule applies, as
+it does for requests.
 
 3.3 Other headers
 -----------------
@@ -587,6 +605,11 @@ Counter  Content
          bits 15:0 lookup ID
 =======  ======================================================
 
+Completions count like requests. A completion blocked by checks 1 to 3
+or with ``LOOPBACK`` counts in counter 2. When it is the first header
+blocked after the last clear, counter 3 captures it with its reason and
+with ``completer_id`` as the lookup ID.
+
 A read returns the counter in bits 31:0 of the response data, and bits
 56:32 are 0. A write or raw write acts on the counter that index bits
 1:0 select, as given below. Its value is bits 31:0 of the write's data
@@ -734,7 +757,7 @@ selects BYPASS.
 =====  =================  =======  ===========================================
 Code   Instruction        DR bits  Data register
 =====  =================  =======  ===========================================
-0x1    ``IDCODE``         32       0x0AC50001 (read only)
+0x1    ``IDCODE``         32       0x1AC50001 (read only)
 0x8    ``MBIST_CTRL``     1        run bit; a rise starts March C-, a fall
                                    aborts it
 0x9    ``MBIST_STATUS``   110      results (read only, section 7.3)

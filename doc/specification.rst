@@ -29,6 +29,14 @@ egress, and rewrites the header. Ports, field formats, the order of the
 checks and the reason codes are given in the Fornacite-ACS interface
 specification, sections 2 to 5.
 
+Release 1.2 changes the function in two points, both made in the metal
+and via layers with the spare cells of section 8.6. A completion
+addressed to ``own_port`` is redirected or blocked by the ``uf``
+control (section 5), and the IDCODE version field is 1 (section 10.4).
+Releases 1.0 and 1.1 route such a completion by ``cr`` alone, so with
+``cr`` 0 it leaves by the port it came in on, and their IDCODE reads
+0x0AC50001.
+
 1.1 Levels
 ----------
 
@@ -334,8 +342,11 @@ wraps into another requester's entry.
 
 Completions are looked up by their completer ID, because their
 requester ID names the destination. They are exempt from source
-validation and from the PASID and bank checks, and are routed by the
-``cr`` control (Fornacite-ACS interface specification, section 3.2).
+validation and from the PASID and bank checks. A completion to
+``upstream_port`` is forwarded. One to ``own_port`` is redirected when
+``uf`` is 1 and blocked with ``LOOPBACK`` otherwise, so it never leaves
+by the port it came in on. Any other completion is routed by the ``cr``
+control (Fornacite-ACS interface specification, section 3.2).
 
 6 Clocks and modes
 ==================
@@ -760,6 +771,8 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register. Its
 instructions (``IDCODE``, ``MBIST_CTRL``, ``MBIST_STATUS`` and
 ``BYPASS``) and the layout of the status register are given in the
 Fornacite-ACS interface specification, sections 7.2 and 7.3.
+``IDCODE`` reads 0x1AC50001. Its version field (bits 31:28) is 1, so a
+tester can tell a release 1.2 part from an earlier one.
 
 11 Bank count and rate
 ======================

@@ -41,12 +41,16 @@ serial input enters at the last bit of the selected length.
 =====  ================  ========  ==============================  ==============================  ===========================
 Code   Instruction       DR bits   Function                        Capture-DR                      Update-DR
 =====  ================  ========  ==============================  ==============================  ===========================
-0x1    ``IDCODE``        32        device identification           loads 0x0AC50001                no effect
+0x1    ``IDCODE``        32        device identification           loads 0x1AC50001                no effect
 0x8    ``MBIST_CTRL``    1         BIST run bit                    loads the current run bit       loads the run bit from the
                                                                                                    shifted value
 0x9    ``MBIST_STATUS``  110       BIST results (section 3)        loads the status vector         no effect
 0xF    ``BYPASS``        1         one-bit path from TDI to TDO    loads 0                         no effect
 =====  ================  ========  ==============================  ==============================  ===========================
+
+Bits 31:28 of ``IDCODE`` hold the version, which is 1 from release 1.2.
+Parts of releases 1.0 and 1.1 load 0x0AC50001, so the version field
+tells a release 1.2 part from an earlier one.
 
 A rise of the run bit starts a BIST run and a fall aborts it. The run
 bit is cleared by ``trst_n`` and by the Test-Logic-Reset state, however

@@ -12,10 +12,17 @@ ports and checks every output against the reference model
 ``dut.u_lane0`` to ``dut.u_lane3``. The bench and the model follow the
 interface specification, not the RTL.
 
+The tree keeps the RTL, model and benches of release 1.0. Release 1.2
+changes them with one patch in ``eco/``, which ``make release-sources``
+applies to a copy under ``build/release_1_2/src``. The patch covers the
+lane's access check, the package, the model, both benches and the TAP
+instruction tables, and every bench result of release 1.2 below comes
+from that copy.
+
 1 Runs
 ======
 
-The bench has the twelve runs below. All pass on the RTL with
+The bench has the twelve runs below. All pass on the tree's RTL with
 ``bash tests/run_bench.sh`` (12 passed, 0 failed, about 6 s of
 simulation). ``BENCH_BUILD`` moves the build and the logs to another
 folder.
@@ -40,12 +47,14 @@ Run                Content
                    at every offset from a held lookup, status accesses under
                    traffic
 ``checks``         every reason code and routing outcome, range edges,
-                   completions outside the table
+                   completions outside the table, and from release 1.2 the
+                   directed completions of section 1.4
 ``ecc``            single and double errors in both tables
 ``resets``         each reset alone in mid-traffic, reset with a refused group
 ``reset_timing``   minimum reset lengths, alone and together, at each cycle of
                    the clock crossings
-``tap``            TAP reset with ``tck`` stopped, IDCODE, BYPASS, IR capture
+``tap``            TAP reset with ``tck`` stopped, IDCODE (0x1AC50001 from
+                   release 1.2), BYPASS, IR capture
 ``bist``           March C- on all 12 macros, BIST with headers in flight,
                    abort by five TMS ones
 ``bist_fault``     one SRAM model made to fail, reported by macro and address
@@ -101,6 +110,73 @@ taken in the ordering window of a RID or ``PORT_CFG`` write may see
 either table, so its reads count as a range. A complete March C- run
 adds 1,280 reads to every macro, and an aborted run adds the same
 smaller number to all 12.
+
+1.3 Lane bench
+--------------
+
+The lane's own bench (``tb/lane_tb.sv``) drives ``acs_lane`` at its
+ports, with a small model of the top written from the interface
+specification (sections 2.6 and 8.1) in place of the banks,
+crossbars and holds. It is an extra bench of the lane's configuration
+of releases 1.1 and 1.2, so sign-off counts it for coverage and
+mutants, though not at a release, and does not run it in ``bench`` or
+``gatesim``. Its four runs are listed below. On release 1.1's lane, all
+pass on the RTL for seeds 1 to 100, and on the synthesized and routed
+netlists from three random starts and from all ones, run by hand.
+
+==============  ==============================================================
+Run             Content
+==============  ==============================================================
+``traffic``     every header class, action, egress mask and reason code, the
+                PASID and privilege rewrite, single and double errors in both
+                tables, bank request timing, RID reads, two ``PORT_CFG``
+                settings (sections 2.3 to 2.5, 3, 4, 5.5, 8.1 and 8.2). Release
+                1.2 adds 42 directed completions at three port settings,
+                with all four status counters checked (sections 3.2 and
+                5.6)
+``status``      counter reads, loads, clears and saturation, the sampling
+                rule of reads and loads inside a dense header stream, and no
+                response to a status write (sections 5.6, 5.8 and 8.2)
+``holds``       random conflicts and back-pressure, order and content of
+                every header, exit four cycles after release, status timing
+                under front holds, RID writes in mid-traffic (sections 2.1,
+                2.6, 5.7 and 8.2)
+``reset``       outputs idle in reset, slots offered in reset and in the
+                first cycle after it dropped, an access in the next cycle,
+                BIST result timing, three resets in mid-traffic (sections
+                1.2 and 8.1)
+==============  ==============================================================
+
+The bench found release 1.1's lane on its specification. With it, the
+lane's mutant check catches 28 of 30 and 20 of 20 outside the release
+bars. The two survivors over all modules are those of section 2. For
+the patched lane bench, no seed sweep and no netlist run is recorded.
+
+1.4 Release 1.2 cases
+---------------------
+
+Release 1.2 adds 132 directed completions to each ``checks`` run. They
+are judged by the model of release 1.2, which follows the completion
+rule of the interface specification, section 3.2, and they cover the
+cases below.
+
+=====================================  =====================================
+Case                                   Settings
+=====================================  =====================================
+``uf`` and ``cr``                      all four settings, 00, 01, 10 and 11
+``dest``                               ``own_port``, ``upstream_port`` and
+                                       neither of them
+``own_port`` equal to                  the ``upstream_port`` rule applies
+``upstream_port``                      first
+status counters                        counters 2 and 3, with the capture of
+                                       a completion blocked with
+                                       ``LOOPBACK``
+RID checks                             a completion that fails checks 1 to 3
+                                       is blocked by them first
+=====================================  =====================================
+
+The ``tap`` run reads the IDCODE 0x1AC50001. The lane bench's own
+completion cases are part of its ``traffic`` run (section 1.3).
 
 2 Mutant survivors
 ==================
@@ -174,42 +250,19 @@ saturation compare of each counter removed         first counter read
                                                    past the top
 =================================================  ====================
 
-1.3 Lane bench
---------------
+The mutant check was also run on the lane of release 1.2, with the
+patch applied and the design's own bench alone. Its scores are listed
+below.
 
-The lane's own bench (``tb/lane_tb.sv``) drives ``acs_lane`` at its
-ports, with a small model of the top written from the interface
-specification (sections 2.6 and 8.1) in place of the banks,
-crossbars and holds. It is an extra bench of the lane's configuration
-of release 1.1, so sign-off counts it for coverage and mutants, though
-not at a release, and does not run it in ``bench`` or ``gatesim``. Its
-four runs are listed below. All pass on the RTL for seeds 1 to 100,
-and on the synthesized and routed netlists from three random starts
-and from all ones, run by hand.
+========================  ===========  =============  ==========================
+Level                     All modules  Control logic  Survivors
+========================  ===========  =============  ==========================
+acs_lane, release 1.2     93.3%        95.0%          ``lane_payload.sv:75``,
+                                                      ``lane_rid_table.sv:128``
+========================  ===========  =============  ==========================
 
-==============  ==============================================================
-Run             Content
-==============  ==============================================================
-``traffic``     every header class, action, egress mask and reason code, the
-                PASID and privilege rewrite, single and double errors in both
-                tables, bank request timing, RID reads, two ``PORT_CFG``
-                settings (sections 2.3 to 2.5, 3, 4, 5.5, 8.1 and 8.2)
-``status``      counter reads, loads, clears and saturation, the sampling
-                rule of reads and loads inside a dense header stream, and no
-                response to a status write (sections 5.6, 5.8 and 8.2)
-``holds``       random conflicts and back-pressure, order and content of
-                every header, exit four cycles after release, status timing
-                under front holds, RID writes in mid-traffic (sections 2.1,
-                2.6, 5.7 and 8.2)
-``reset``       outputs idle in reset, slots offered in reset and in the
-                first cycle after it dropped, an access in the next cycle,
-                BIST result timing, three resets in mid-traffic (sections
-                1.2 and 8.1)
-==============  ==============================================================
-
-The bench found the lane on its specification. With it, the lane's
-mutant check catches 28 of 30 and 20 of 20 outside the release bars.
-The two survivors over all modules are those of section 2.
+Both also survive in release 1.1 and are explained in the first table
+of this section. Neither lies in the logic that release 1.2 adds.
 
 3 Project checks
 ================
@@ -257,6 +310,32 @@ falling edge until layout T6, which no register sees. It now judges
 each edge on its own. On layouts L4 and T5 the mixed figure was
 191.9 ps, the rising edge alone 191.6 ps and the falling edge 178.4 ps.
 
+For release 1.2, ``make signoff`` runs the same checks on layouts L9
+and T10, with ``LAYOUT_ROOT=build/metal`` and
+``SOURCE_ROOT=build/release_1_2/src/``, and then the scan map and the
+GDS XOR of both levels (section 3.2). The results are listed below.
+``make handoff`` on the same build ran ``scan-map``,
+``model-timing`` and ``handoff-sdc-read`` again, and ``make
+own-selftest`` on L9 and T10 saw every check refuse its bad input, the
+TAP table's now with the IDCODE 0x1AC50001 against 0x1AC50003.
+
+====================  ==============================================================
+Check                 Result on L9 and T10
+====================  ==============================================================
+``scan-shift``        16 chains of 1,429 to 1,431 cells pass
+``fourstate``         12 bench runs, no control output unknown after reset
+``bist``              all 12 macros pass, a failing macro reported by name and
+                      address
+``tap-table``         the table with IDCODE 0x1AC50001 passes
+``layout-figures``    every figure met
+``scan-map``          22,875 cells traced, 0 errors, the 85 spare flops unscanned
+``model-timing``      model within +0.1 and -8.0 ps of the routed top at every
+                      data port
+``flat-timing``       setup +18.2 ps, hold +8.5 ps, skew 73.8 ps rise and 84.6 ps
+                      fall at SS and 44.3 and 47.9 ps at FF, all equal to release
+                      1.1's
+====================  ==============================================================
+
 3.1 Planted faults
 ------------------
 
@@ -290,6 +369,98 @@ The bank half of R4 (a fifth requester at the banks) and the context
 half of R5 are not planted, because no small patch brings them back.
 R8, R9 and B5 are floorplan faults, and B1, B2 and B3 are caught only
 on a synthesized or routed netlist, so none of them is planted.
+
+The configurations of release 1.2 keep these nine entries and add the
+two below, which bring back the function of releases 1.0 and 1.1 in
+the patched copy. Every entry now builds that copy first
+(``build = "make release-sources"``), so each patch applies to the
+sources of release 1.2.
+
+=============================  ========  ====================================  ==========
+Patch                          Level     Fault planted                         Caught by
+=============================  ========  ====================================  ==========
+``old_completion_rule.patch``  acs_lane  completion to ``own_port`` routed by  ``checks``
+                                         ``cr`` alone, never blocked with
+                                         ``LOOPBACK``
+``old_idcode.patch``           acs_top   IDCODE 0x0AC50001                     ``tap``
+=============================  ========  ====================================  ==========
+
+The lane's ``faults`` check passes 4 of 4 in release 1.2.
+
+3.2 GDS XOR against release 1.1
+-------------------------------
+
+``make gds-xor-lane gds-xor-top`` compares the GDS of each release 1.2
+level with release 1.1's, layer by layer. Both levels differ only on
+M2 to M6 and V1 to V5, the masks that the revision cuts again, and on
+no base layer. The lane's differing polygons are listed below.
+
+=====  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===
+Level  M2   V1   V2   M3   V3   M4   V4   M5   V5   M6
+=====  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===
+lane   455  132  828  398  26   14   2    2    2    1
+=====  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===
+
+The shapes on M4 to M6 are the old wires of existing nets that were
+routed again. The top holds the lane's differences in each of its four
+lanes. To show that the XOR sees a change of the base layers,
+``make gds-xor-bad LEVEL=lane`` and ``LEVEL=top`` move one cell of the
+release 1.2 GDS, and the comparison must then fail. It fails on 14 base
+layers, as required.
+
+3.3 Clock latency against release 1.1
+-------------------------------------
+
+The ECO stage compares the lane's latency files at each corner with
+those of release 1.1. The values are listed below in ps, rising edge
+first.
+
+======  ===============  ===============  ========================
+Corner  Release 1.1      Release 1.2      Result
+======  ===============  ===============  ========================
+TT      136.47 / 142.42  136.47 / 142.42  equal
+FF      109.72 / 113.71  109.72 / 113.71  equal
+SS      183.28 / 193.64  183.29 / 193.65  failed, one step higher
+======  ===============  ===============  ========================
+
+The SS comparison failed by one rounding step (0.01 ps) on both edges.
+The mean register arrival at SS rose by 0.0062 ps on the rising edge,
+and the values of release 1.1 stood 0.0027 and 0.0006 ps below their
+next step. The rise comes from the changed wires' coupling to many
+clock nets, each part below the extractor's coupling threshold and
+therefore counted to ground. It is spread over the leaves of several
+clock gates, with at most +0.085 ps on 24 registers. Wider clearances,
+blockages under the clock trunks and a route on M2 and M3 alone gave
++0.0044 to +0.0051 ps, still past the step. The lane's SS latency file
+was therefore renewed in ``views/`` with this reason, and the TT and
+FF files are unchanged. Flat timing on L9 and T10 gives the figures of
+release 1.1 (section 3).
+
+3.4 Timing of the changed nets
+------------------------------
+
+``make -f flow/eco/metal.mk LEVEL=lane fix-timing`` reports the worst
+path through each changed net at SS for setup and at FF for hold
+(``acs_lane_fix_timing_slow.tsv`` and ``acs_lane_fix_timing_fast.tsv``
+under ``build/metal/lane/reports``). The lane's worst figures are
+listed below. Only the lane's reports are summarized here.
+
+============  ======  ==========  ==========================================
+Check         Corner  Slack (ps)  Worst path
+============  ======  ==========  ==========================================
+setup         SS      +65.5       through the new gates, from the ``dest``
+                                  compare with ``own_port`` to the
+                                  reason-zero loads
+hold          FF      +51.6       through the new gates
+hold          FF      +23.5       on an existing net, the scan path from
+                                  ``out_fields[0]`` to ``out_fields[28]``
+============  ======  ==========  ==========================================
+
+The lane's worst slack in release run S32 is +14.0 ps for setup and
++7.7 ps for hold, against +13.3 and +7.7 ps in release 1.1. A first
+version of the change joined the ``dest`` compare three gates ahead of
+the decision and missed flat setup by 237 ps. It was rebuilt with the
+compare one gate ahead of the decision before any release.
 
 4 Known gaps
 ============
@@ -377,3 +548,31 @@ windows over its SRAM, whose layout the kit lacks, came last. A top
 run with 4 cores takes 10 to 12 minutes, and the runs went on only as
 far as the session allowed. The 32 top windows not drawn are scattered
 over the die, and the deck has not checked them.
+
+5.1 Release 1.2
+---------------
+
+On both levels of release 1.2, sign-off's ``equiv`` compares the
+netlist of layouts L9 and T10 with the patched RTL, synthesized again,
+and passes in the release runs S32 and S33. Their ``frozen`` checks
+hold ``base_layers``, ``clock_tree``, ``pins`` and ``outline`` to those
+of layouts L8 and T9 with no exception, and pass with
+``nets_rerouted`` 30 in the lane and 5 at the top, the changed nets.
+
+The DRC deck runs on a seeded draw of windows, so a release run need
+not draw the windows that the fix changed. The windows that hold a
+changed wire are counted below. At the top, the lane's changed wires
+are counted in each of the four lanes.
+
+========  =======  ===========================
+Level     Windows  Windows with a changed wire
+========  =======  ===========================
+acs_lane  75       14
+acs_top   468      45
+========  =======  ===========================
+
+The coverage of these windows is drawn by seeded DRC runs on the
+release 1.2 layouts. For the windows drawn and the runs that drew
+them, see ``runs/drc_coverage_lane_metal.tsv`` and
+``runs/drc_coverage_top_metal.tsv``. A changed window that no run has
+drawn has not been checked by the deck.

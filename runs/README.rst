@@ -70,14 +70,19 @@ T8     top    T7 with the lanes' feed buffers set against   final       +42.2   
               the mean of both clock edges
 L8     lane   L7 with 16 spare clusters, ties routed alone  final       +14.5    0         +9.1     n/a       0        2851.6
 T9     top    T8 with 20 spare clusters on L8's views       final       +42.2    0         +8.5     n/a       0        2053.9
+L9     lane   L8 with release 1.2's change on 12 spares     final       +14.5    0         +9.1     n/a       0        2851.6
+T10    top    T9 with release 1.2's change on 2 spares,     final       +42.2    0         +8.5     n/a       0        2053.9
+              on L9's views
 =====  =====  ============================================  ==========  =======  ========  =======  ========  =======  ===========
 
 Release 1.0 (commit 0889e39) rebuilt layouts L7 and T8 from a clean
 checkout, byte for byte in their DEF, netlist and SPEF files
 (``signoff.rst``, section 14, and ``handoff.rst``). L8 and T9 are the
-spare-cell ECO of release 1.1 on L7 and T8 (``spare_eco.rst``). Their
-ties were routed without a global route of the rest, so overflow does
-not apply, and their cell area holds the spares.
+spare-cell ECO of release 1.1 on L7 and T8 (``spare_eco.rst``), and
+L9 and T10 the metal-only ECO of release 1.2 on L8 and T9
+(``metal_eco.rst``). Their new nets were routed without a global route
+of the rest, so overflow does not apply, and their cell area holds the
+spares.
 
 The overflow of L6, T6, L7 and T7 is gcell edges one track over at
 global route, which detailed routing cleared. The tries between T5 and
@@ -109,6 +114,9 @@ The runs that decided something have a record of their own:
   survivors that they held.
 * ``spare_eco.rst``: the spare-cell ECO of release 1.1, its tries and
   its figures against release 1.0 (layouts L8 and T9).
+* ``metal_eco.rst``: the metal-only ECO of release 1.2, its tries, the
+  lane's latency files and its figures against release 1.1 (layouts L9
+  and T10).
 
 4 Sign-off runs
 ===============
@@ -169,4 +177,19 @@ S28    L8 and T9    the same run, top                    PASS
 D      L8 and T9    drc alone, 30 lane and   5 to 12     PASS, each
                     51 top seeds, ``make     min a run
                     drc-coverage``
+S29    L9           whole lane, release 1.2  n/r         FAIL, rebuilt and
+                    configuration                        record
+S30    L9           whole lane, record       n/r         PASS
+S31    L9 and T10   whole top, record        n/r         FAIL, faults (disk
+                                                         full); 7 of 7 in a
+                                                         run of their own
+S32    L9           ``make signoff`` from a  28 min 20   PASS
+                    clean checkout of        (both)
+                    73e7341, release bars,
+                    lane
+S33    L9 and T10   the same run, top                    PASS
+D2     L9 and T10   drc alone, seeds chosen  5 to 15     PASS, each
+                    for the changed wires,   min a run
+                    ``make
+                    drc-coverage-metal``
 =====  ===========  =======================  ==========  ====================

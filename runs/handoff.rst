@@ -147,3 +147,39 @@ SDC read on its own    10 reads, no warning
 The first release run, on commit 92dffac (S25 and S26), passed in the
 same way, but its ``make handoff`` stopped at the manifest, which was
 given no layout folder. Commit 2a2ae6d mended that alone.
+
+6 Release 1.2
+=============
+
+Release 1.2 is commit 73e7341. On a fresh clone of it with an empty
+build folder, ``make signoff THREADS=8 SIGNOFF_CORES=8
+SIGNOFF_FLAGS=--release`` ended with exit status 0 after 28 min 20 s
+(runs S32 and S33 of ``signoff.rst``), and ``make handoff THREADS=8``
+followed in 15 s, also with exit status 0. The views now come from the
+metal-only ECO's layouts, whose DEF digests are listed below.
+
+=========  ======  =====================
+Level      Layout  DEF digest
+=========  ======  =====================
+acs_lane   L9      ``4e02658fd48c``
+acs_top    T10     ``2aae48d35aa6``
+=========  ======  =====================
+
+``make handoff`` wrote the 38 files of release 1.1. The spare-cell map
+gains two columns, the use of each spare in release 1.2 (14 of them)
+and the tie pins that moved. The abstracts of both levels are byte for
+byte those of release 1.0, and the lane's TT and FF latency files
+those of release 1.1. The lane's SS latency file and the timing models
+of both levels are new (``metal_eco.rst``, section 2). The steps gave
+the results below.
+
+=====================  ======================================================
+Step                   Result
+=====================  ======================================================
+scan map               22,875 cells, 0 errors, 85 spare flops unscanned
+chain table            16 chains, 1,429 to 1,431 cells, 115 lockup latches
+TAP table              as in release 1.1, with IDCODE 0x1AC50001
+model timing           every data port within +0.1 and -8.0 ps at the three
+                       corners, as in release 1.1
+SDC read on its own    10 reads, no warning
+=====================  ======================================================

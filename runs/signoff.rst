@@ -549,3 +549,71 @@ control logic). Outside them, with the lane's own bench, a run of the
 mutant check alone caught it (20 of 20, run M1 on the build of S23).
 The lock check reads N/A in a clone outside the project's folder;
 ``signoff lock`` passed in the checkout.
+
+17 Release 1.2 (S29 to S33)
+===========================
+
+The 1.2 configurations (``signoff/acs_lane_metal.toml`` and
+``signoff/acs_top_metal.toml``) judge layouts L9 and T10 against the
+patched sources, with ``frozen`` holding ``base_layers``,
+``clock_tree``, ``pins`` and ``outline`` of L8 and T9. The first lane
+run (S29) failed only ``rebuilt``, on the lane's timing models, which
+had not yet been renewed in ``views/``, and ``record``, which had no
+row. After ``make views-update`` the lane (S30) and the top (S31) ran
+with ``--record``. The top's ``faults`` failed in S31 because the disk
+filled while the project was copied. With space freed it passed 7 of 7
+in a run of its own.
+
+``make signoff`` with ``SIGNOFF_FLAGS=--release`` on a fresh clone of
+commit 73e7341, beside the lock folder, with an empty build folder, 8
+threads and 8 cores for each sign-off run, rebuilt L7, T8, L8, T9, L9
+and T10 and passed on both levels (S32 and S33), with every own check
+and the GDS XOR of both levels, in 28 min 20 s. ``make handoff``
+followed in 15 s.
+
+.. code-block:: text
+
+   SIGNOFF PASS acs_lane_metal: 32 passed; not applicable: antenna, levels  (S32)
+   SIGNOFF PASS acs_top_metal: 33 passed; not applicable: antenna           (S33)
+   PASS  frozen       4 of 4 items passed                (each level)
+        nets_rerouted 30 (lane) and 5 (top), the changed nets
+   PASS  equiv        6 of 6 items passed                (each level)
+   PASS  rebuilt      7 of 7 items passed                (each level)
+   PASS  faults       4 of 4 items passed                (acs_lane_metal)
+   PASS  faults       7 of 7 items passed                (acs_top_metal)
+   PASS  record       16 of 16 items passed              (acs_lane_metal)
+   gds_xor: PASS: only routing and via layers differ (M2 drawing, V1 drawing,
+     V2 drawing, M3 drawing, V3 drawing, M4 drawing, V4 drawing, M5 drawing,
+     V5 drawing, M6 drawing)                             (each level)
+
+The clean build gave the DEF digests below, the first four those of
+releases 1.0 and 1.1, and the last two those of the working build.
+
+======  ==============
+Layout  DEF digest
+======  ==============
+L7      79dbb152a4e6
+T8      4192f29fdf2d
+L8      4c5ebd261636
+T9      1a53347f9fea
+L9      4e02658fd48c
+T10     2aae48d35aa6
+======  ==============
+
+The figures of S32 and S33 against release 1.1's (S27 and S28) are
+listed below. Only the lane's setup slack moved.
+
+=================================  ==============  ==============
+Figure                             1.1             1.2
+=================================  ==============  ==============
+lane setup / hold, ps              +13.3 / +7.7    +14.0 / +7.7
+top setup / hold, ps               +67.6 / +8.0    +67.6 / +8.0
+lane clock slew, ps                56.1            56.0
+lane / top static drop             0.39% / 1.71%   0.39% / 1.71%
+lane / top power, mW               16.82 / 115.6   16.82 / 115.6
+=================================  ==============  ==============
+
+The mutant draws of S32 and S33 placed no mutant in the changed logic.
+They list three survivors in the lane, ``lane_payload.sv:75`` and
+``lane_rid_table.sv:128`` among all mutants and ``lane_decode.sv:89``
+in control logic, and one at the top, ``bank_arbiter.sv:160``.
