@@ -18,8 +18,8 @@ interface specification. These notes describe release 1.2, which
 changes the function in two points with the spare cells, in the metal
 and via layers alone, on the routed layouts of release 1.1 (section
 8.4). Release 1.1, commit 2a2ae6d, added the spare cells (section 8) to
-release 1.0, commit 0889e39, and changed nothing else. The README names
-the release 1.2 commit.
+release 1.0, commit 0889e39, and changed nothing else. Release 1.2 is
+commit 73e7341.
 
 ``acs_top`` holds the eight PASID-context banks, the crossbars,
 configuration, BIST and the TAP, and four placed instances of the
