@@ -250,19 +250,39 @@ saturation compare of each counter removed         first counter read
                                                    past the top
 =================================================  ====================
 
-The mutant check was also run on the lane of release 1.2, with the
-patch applied and the design's own bench alone. Its scores are listed
-below.
+The mutant check was also run on release 1.2, with the patch applied
+and the design's own bench alone. The release runs S32 and S33 gave
+the scores and survivors below.
 
 ========================  ===========  =============  ==========================
 Level                     All modules  Control logic  Survivors
 ========================  ===========  =============  ==========================
 acs_lane, release 1.2     93.3%        95.0%          ``lane_payload.sv:75``,
-                                                      ``lane_rid_table.sv:128``
+                                                      ``lane_rid_table.sv:128``,
+                                                      ``lane_decode.sv:89``
+acs_top, release 1.2      n/r          n/r            ``bank_arbiter.sv:160``
 ========================  ===========  =============  ==========================
 
-Both also survive in release 1.1 and are explained in the first table
-of this section. Neither lies in the logic that release 1.2 adds.
+Each survivor is explained in the first table of this section. None
+lies in the logic that release 1.2 adds, and the draws of S32 and S33
+placed no mutant in it. Four further draws of the lane's mutant check
+(``--seed`` 2 to 5) placed none there either. The rule's conditions and
+outcomes were therefore mutated by hand with
+``tests/completion_mutants.sh``, which edits a copy of the patched
+sources, first sees run ``checks`` pass on the rule as it stands, and
+then runs it on each mutant. All seven were caught, as listed below.
+
+============================================  ====================
+Mutant of the completion rule                 Result
+============================================  ====================
+``dest`` equal to ``upstream_port`` never     caught by ``checks``
+``dest`` equal to ``own_port`` never          caught by ``checks``
+``dest`` equal to ``own_port`` always         caught by ``checks``
+``uf`` read as 1                              caught by ``checks``
+``uf`` read as 0                              caught by ``checks``
+``LOOPBACK`` reason lost (reason 0)           caught by ``checks``
+``cr`` read as 0                              caught by ``checks``
+============================================  ====================
 
 3 Project checks
 ================
