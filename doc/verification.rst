@@ -584,15 +584,24 @@ not draw the windows that the fix changed. The windows that hold a
 changed wire are counted below. At the top, the lane's changed wires
 are counted in each of the four lanes.
 
-========  =======  ===========================
-Level     Windows  Windows with a changed wire
-========  =======  ===========================
-acs_lane  75       14
-acs_top   468      45
-========  =======  ===========================
+========  =======  ===========================  ===========
+Level     Windows  Windows with a changed wire  Drawn
+========  =======  ===========================  ===========
+acs_lane  75       14                           14
+acs_top   468      45                           39
+========  =======  ===========================  ===========
 
-The coverage of these windows is drawn by seeded DRC runs on the
-release 1.2 layouts. For the windows drawn and the runs that drew
-them, see ``runs/drc_coverage_lane_metal.tsv`` and
-``runs/drc_coverage_top_metal.tsv``. A changed window that no run has
-drawn has not been checked by the deck.
+Besides the draw of the release run, seeds were chosen from the
+windows that the same seeds drew on release 1.1's layouts: 8 and 9 in
+the lane, and 5, 15, 27, 33, 108, 151, 101, 9, 7, 6, 35, 30, 3, 18, 109
+and 104 at the top, each run with ``--only drc`` and an output folder
+of its own. Every run passed. ``make drc-coverage-metal`` lists the
+windows and the runs that drew them in
+``runs/drc_coverage_lane_metal.tsv`` and
+``runs/drc_coverage_top_metal.tsv``. The six top windows not drawn
+(10,4, 10,18, 11,8, 11,23, 13,9 and 13,17) lie over the lanes, where
+the only changed wires are the lane's own, and no run of release 1.1
+drew them either in 51 seeds. The lane's wires in them are checked in
+the lane's own windows, all 14 of which were drawn, but the deck has
+not checked these six windows of the top, so the target still reports
+them and fails.

@@ -143,6 +143,15 @@ fail on 14 base layers.
 =============
 
 The check of the lane's latency files against release 1.1 failed at
-SS, as section 2 says. The DRC windows that hold a changed wire are
-drawn by seeded runs, listed in ``drc_coverage_lane_metal.tsv`` and
-``drc_coverage_top_metal.tsv``.
+SS, as section 2 says. Of the DRC windows that hold a changed wire, the
+release draw and seeded runs (D2: seeds 8 and 9 in the lane, 16 seeds
+at the top) drew all 14 of the lane's and 39 of the top's 45, and
+every run passed (``drc_coverage_lane_metal.tsv`` and
+``drc_coverage_top_metal.tsv``). The six top windows not drawn lie
+over the lanes, and no seed of release 1.1 drew them either.
+
+.. code-block:: text
+
+   drc windows: 14 of 14 windows with a changed wire drawn
+   drc windows: 39 of 45 windows with a changed wire drawn
+   drc windows: not drawn: 10,4 10,18 11,8 11,23 13,9 13,17
