@@ -113,12 +113,58 @@ flat skew at FF, rise/fall, ps  44.3/47.9   44.3/47.9
 lane power, mW                  16.82       16.82
 ==============================  ==========  ==========
 
-The worst path through each changed net is listed in
-``build/metal/*/reports/*_fix_timing_{slow,fast}.tsv``
-(``make -f flow/eco/metal.mk LEVEL=lane fix-timing``). In the lane the
-new gates have at least +65.5 ps of setup at SS and +51.6 ps of hold at
-FF. The existing nets that gained a load keep at least +23.5 ps of
-hold, on a scan path from ``out_fields[0]``.
+The worst setup path at SS and hold path at FF through each changed
+net, on the extracted layouts in the functional mode, are listed below
+from ``make -f flow/eco/metal.mk LEVEL=lane fix-timing`` (and
+``LEVEL=top``), whose tables in ``build/metal/*/reports`` also name
+each path's ends. Tie nets hold no timed path, and the four nets
+without a load carry none. In the lane the new gates have at least
++65.5 ps of setup and +51.6 ps of hold, and the worst setup path runs
+from ``u_payload.out_slot[225]`` (``dest``) to
+``u_access_check.out_slot[142]``. The existing nets that gained a load
+keep at least +23.5 ps of hold, on the scan path from ``out_fields[0]``
+to ``out_fields[28]``, whose wire was routed again with the rest.
+
+=======  ==========================  ===========  ==========
+Level    Net                         Setup at     Hold at
+                                     SS, ps       FF, ps
+=======  ==========================  ===========  ==========
+lane     ``eco12_forward``           +228.0       +137.7
+lane     ``eco12_returning``         +228.0       +123.0
+lane     ``eco12_other_n``           +65.5        +123.0
+lane     ``eco12_none_n``            +65.5        +117.6
+lane     ``eco12_none_set``          +65.5        +117.6
+lane     ``eco12_loop_n``            +67.1        +126.6
+lane     ``eco12_reason0``           +98.2        +51.6
+lane     ``eco12_reason1``           +82.9        +58.8
+lane     ``eco12_reason2``           +71.2        +67.0
+lane     ``eco12_reason3``           +67.1        +68.9
+lane     ``eco12_redirect``          +79.3        +125.9
+lane     ``eco12_redirect_n``        +79.3        +125.9
+lane     ``spare_grid_0_4_tie_low``  tie          tie
+lane     ``_03565_``                 +228.0       +39.8
+lane     ``_03571_``                 +261.8       +31.6
+lane     ``net130``                  +65.5        +100.5
+lane     ``spare_grid_0_5_tie_low``  tie          tie
+lane     ``_07060_``                 +79.3        +116.7
+lane     ``_07089_``                 +255.4       +117.6
+lane     ``_03544_``                 +279.8       +23.5
+lane     ``_10179_``                 no load      no load
+lane     ``_03545_``                 +269.8       +29.9
+lane     ``_10183_``                 no load      no load
+lane     ``spare_grid_0_6_tie_low``  tie          tie
+lane     ``_03546_``                 +255.4       +35.2
+lane     ``_10186_``                 no load      no load
+lane     ``spare_grid_0_3_tie_low``  tie          tie
+lane     ``_03547_``                 +276.7       +30.3
+lane     ``_10188_``                 no load      no load
+lane     ``_03566_``                 +298.3       +26.2
+top      ``eco12_data28_n``          +620.0       +60.2
+top      ``eco12_data28``            +620.0       +60.2
+top      ``spare_west_0_tie_low``    tie          tie
+top      ``_07716_``                 +620.0       +60.2
+top      ``_07690_``                 +19527.8     +69.0
+=======  ==========================  ===========  ==========
 
 4 Masks
 =======
