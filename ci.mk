@@ -15,20 +15,22 @@ CI_TOP_NETLIST ?= build/top/synth/acs_top.v
 
 # ---- targets ------------------------------------------------------
 
-.PHONY: ci ci-lane-function ci-top-function ci-lane-early ci-top-early
+.PHONY: ci ci-lane-function ci-top-function ci-early
 
-ci: ci-lane-function ci-top-function ci-flow ci-lane-early ci-top-early
+ci: ci-lane-function ci-top-function ci-flow ci-early
 
-# Function is judged on release 1.2, whose sources are the patched copy.
-ci-lane-function: release-synth
-	$(SIGNOFF) run signoff/acs_lane_metal.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(CI_OUT)/lane_function
+# The bench, model and RTL are the same at both grades, so function is
+# judged once, at the 1.25 GHz grade.
+ci-lane-function:
+	$(SIGNOFF) run signoff/acs_lane_1250.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(CI_OUT)/lane_function
 
-ci-top-function: release-synth
-	$(SIGNOFF) run signoff/acs_top_metal.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(CI_OUT)/top_function
+ci-top-function:
+	$(SIGNOFF) run signoff/acs_top_1250.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(CI_OUT)/top_function
 
-ci-lane-early: ci-flow
+# Constraints of both levels at both grades
+ci-early: ci-flow $(CI_TOP_NETLIST)
 	test -f $(CI_LANE_PLACED)
-	$(SIGNOFF) run signoff/acs_lane_spare.toml --early $(CI_LANE_PLACED) -j $(CI_CORES) --out $(CI_OUT)/lane_early
-
-ci-top-early: $(CI_TOP_NETLIST)
-	$(SIGNOFF) run signoff/acs_top_spare.toml --early $(CI_TOP_NETLIST) -j $(CI_CORES) --out $(CI_OUT)/top_early
+	$(SIGNOFF) run signoff/acs_lane_1250.toml --early $(CI_LANE_PLACED) -j $(CI_CORES) --out $(CI_OUT)/lane_1250_early
+	$(SIGNOFF) run signoff/acs_lane.toml --early $(CI_LANE_PLACED) -j $(CI_CORES) --out $(CI_OUT)/lane_early
+	$(SIGNOFF) run signoff/acs_top_1250.toml --early $(CI_TOP_NETLIST) -j $(CI_CORES) --out $(CI_OUT)/top_1250_early
+	$(SIGNOFF) run signoff/acs_top.toml --early $(CI_TOP_NETLIST) -j $(CI_CORES) --out $(CI_OUT)/top_early

@@ -71,7 +71,7 @@
   "platform": "asap7",
   "flow": {
     "config": "flow/top/config.mk",
-    "sdc": ["constraints/modes/func.sdc", "constraints/acs_top.sdc"]
+    "sdc": ["constraints/grades/1125.sdc", "constraints/modes/func.sdc", "constraints/acs_top.sdc"]
   },
   "goal": {"figure": "bench_headers_per_cycle", "claimed": null},
   "lineage": {"kind": "own", "documents": []}

@@ -2,9 +2,12 @@
 # acs_top.sdc   Top level constraints for every mode
 # ------------------------------------------------------------------
 
-# Times in ps, loads in fF. A mode file may set these first.
-if {![info exists ::clk_period]}     { set ::clk_period     888.8 }
-if {![info exists ::scan_in_delay]}  { set ::scan_in_delay  400 }
+# Times in ps, loads in fF. A grade and a mode file may set these
+# first. Without them the flow closes the 1.25 GHz grade with both
+# test inputs free.
+if {![info exists ::core_period]}    { set ::core_period    800.0 }
+if {![info exists ::clk_period]}     { set ::clk_period     $::core_period }
+if {![info exists ::scan_in_delay]}  { set ::scan_in_delay  200 }
 if {![info exists ::scan_out_delay]} { set ::scan_out_delay 200 }
 if {![info exists ::port_drivers]}   { set ::port_drivers   1 }
 

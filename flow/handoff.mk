@@ -3,7 +3,7 @@
 # ------------------------------------------------------------------
 
 HANDOFF_DIR     := build/handoff
-LAYOUT_ROOT     ?= build/metal
+LAYOUT_ROOT     ?= build
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES   := func shift capture bist
 COMMITTED_VIEWS := views

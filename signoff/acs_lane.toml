@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# acs_lane.toml   Lane partition sign-off configuration
+# acs_lane.toml   Lane sign-off, 1.125 GHz grade
 # ------------------------------------------------------------------
 
 include = "signoff/acs_lane.limits.toml"
@@ -14,19 +14,19 @@ gds   = "build/lane/final/acs_lane.gds"
 
 [[mode]]
 name = "func"
-sdc  = ["constraints/modes/func.sdc", "constraints/acs_lane.sdc"]
+sdc  = ["constraints/grades/1125.sdc", "constraints/modes/func.sdc", "constraints/acs_lane.sdc"]
 
 [[mode]]
 name = "shift"
-sdc  = ["constraints/modes/shift.sdc", "constraints/acs_lane.sdc"]
+sdc  = ["constraints/grades/1125.sdc", "constraints/modes/shift.sdc", "constraints/acs_lane.sdc"]
 
 [[mode]]
 name = "capture"
-sdc  = ["constraints/modes/capture.sdc", "constraints/acs_lane.sdc"]
+sdc  = ["constraints/grades/1125.sdc", "constraints/modes/capture.sdc", "constraints/acs_lane.sdc"]
 
 [[mode]]
 name = "bist"
-sdc  = ["constraints/modes/bist.sdc", "constraints/acs_lane.sdc"]
+sdc  = ["constraints/grades/1125.sdc", "constraints/modes/bist.sdc", "constraints/acs_lane.sdc"]
 
 # ---- port budgets -------------------------------------------------
 
@@ -37,33 +37,51 @@ name    = "*"
 driver  = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
-# The egress enable comes first, since hdr_out_* would also match it.
+# Budgets of the 1.25 GHz grade, derived from the top's measured share
+# (specification, section 12.1), at both grades. The more specific
+# names come first, since a later "*" entry would also match them.
 [[timing.port]]
 name     = "hdr_out_ready"
-input_ns = [0.0, 0.630]
+input_ns = [0.0, 0.540]
 
 [[timing.port]]
-name     = "hdr_in_*"
-input_ns = [0.0, 0.430]
+name     = "hdr_in_valid"
+input_ns = [0.0, 0.505]
+
+[[timing.port]]
+name     = "hdr_in_slot*"
+input_ns = [0.0, 0.460]
+
+[[timing.port]]
+name      = "hdr_out_valid"
+output_ns = [0.0, 0.500]
 
 [[timing.port]]
 name      = "hdr_out_*"
-output_ns = [0.0, 0.385]
+output_ns = [0.0, 0.470]
 
 [[timing.port]]
 name      = "bank_req_*"
-output_ns = [0.0, 0.490]
+output_ns = [0.0, 0.555]
 
 [[timing.port]]
 name     = "bank_rsp_*"
-input_ns = [0.0, 0.650]
+input_ns = [0.0, 0.600]
 
 [[timing.port]]
 name     = ["front_hold", "back_hold"]
 input_ns = [0.0, 0.405]
 
 [[timing.port]]
-name      = ["rst_n", "cfg_*", "maint_*", "bist_*"]
+name      = "maint_rsp_*"
+output_ns = [0.0, 0.560]
+
+[[timing.port]]
+name     = "maint_*"
+input_ns = [0.0, 0.520]
+
+[[timing.port]]
+name      = ["rst_n", "cfg_*", "bist_*"]
 input_ns  = [0.0, 0.500]
 output_ns = [0.0, 0.500]
 
@@ -78,7 +96,7 @@ output_ns = [0.0, 4.0]
 [[timing.port]]
 name      = "scan_*"
 modes     = ["func", "capture", "bist"]
-input_ns  = [0.0, 0.400]
+input_ns  = [0.0, 0.200]
 output_ns = [0.0, 0.200]
 
 # ---- macros -------------------------------------------------------
@@ -116,6 +134,39 @@ reason = "the reset bypass that scan_mode selects sits at the top, and the lane 
 [power]
 mode     = "func"
 workload = "test=workload"
+
+# ---- lane-level bench ---------------------------------------------
+
+# A bench at the lane's own ports, written from the interface
+# specification's lane sections, sees what the top's ports hide, such
+# as a maintenance response to a status write. Sign-off counts it for
+# coverage and mutants, and not at a release.
+[[extra_bench]]
+top      = "lane_tb"
+files    = ["tb/acs_fault_pkg.sv", "tb/lane_tb.sv"]
+plusargs = ["+test=traffic", "+test=status", "+test=holds", "+test=reset"]
+
+# ---- planted faults -----------------------------------------------
+
+# Failing cases of the design review record whose fault lies in the
+# lane's RTL. The bench holds the lane as dut.u_lane0, so its own runs
+# catch them.
+[[fault]]
+patch = "tests/faults/egress_registered_ready.patch"
+fails = "bench:run/test=backpressure"
+
+[[fault]]
+patch = "tests/faults/rid_access_in_held_cycle.patch"
+fails = "bench:run/test=config"
+
+[[fault]]
+patch = "tests/faults/rid_index_wraps.patch"
+fails = "bench:run/test=checks"
+
+# The completion rule of releases 1.0 and 1.1
+[[fault]]
+patch = "tests/faults/old_completion_rule.patch"
+fails = "bench:run/test=checks"
 
 # ---- committed views ----------------------------------------------
 

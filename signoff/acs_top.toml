@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# acs_top.toml   Top level sign-off configuration
+# acs_top.toml   Top level sign-off, 1.125 GHz grade
 # ------------------------------------------------------------------
 
 include = "signoff/acs_top.limits.toml"
@@ -18,31 +18,30 @@ gds   = "build/top/final/acs_top.gds"
 
 [[mode]]
 name = "func"
-sdc  = ["constraints/modes/func.sdc", "constraints/acs_top.sdc"]
+sdc  = ["constraints/grades/1125.sdc", "constraints/modes/func.sdc", "constraints/acs_top.sdc"]
 
 [[mode]]
 name = "shift"
-sdc  = ["constraints/modes/shift.sdc", "constraints/acs_top.sdc"]
+sdc  = ["constraints/grades/1125.sdc", "constraints/modes/shift.sdc", "constraints/acs_top.sdc"]
 
 [[mode]]
 name = "capture"
-sdc  = ["constraints/modes/capture.sdc", "constraints/acs_top.sdc"]
+sdc  = ["constraints/grades/1125.sdc", "constraints/modes/capture.sdc", "constraints/acs_top.sdc"]
 
 [[mode]]
 name = "bist"
-sdc  = ["constraints/modes/bist.sdc", "constraints/acs_top.sdc"]
+sdc  = ["constraints/grades/1125.sdc", "constraints/modes/bist.sdc", "constraints/acs_top.sdc"]
 
 # ---- scan pins outside shift --------------------------------------
 
 # Outside shift the tester holds scan_in and strobes scan_out only
 # while shifting. The pins are still timed, so that they keep a hold
-# check at speed: scan_in at the header link's input figure, and
-# scan_out at 200 ps, since the chain ends of the northern lane cross
-# the die to the south pins.
+# check at speed, at 200 ps each way, since the chain ends of the
+# northern lane cross the die to the south pins.
 [[timing.port]]
 name      = "scan_*"
 modes     = ["func", "capture", "bist"]
-input_ns  = [0.0, 0.400]
+input_ns  = [0.0, 0.200]
 output_ns = [0.0, 0.200]
 
 # ---- macros -------------------------------------------------------
@@ -56,6 +55,8 @@ name = "acs_lane"
 lef  = "$lane_views/acs_lane.lef"
 gds  = "build/lane/final/acs_lane.gds"
 lib  = { slow = "$lane_views/acs_lane_slow.lib", typical = "$lane_views/acs_lane_typical.lib", fast = "$lane_views/acs_lane_fast.lib" }
+# The lane's own run at this grade
+report = "build/signoff/acs_lane/report.json"
 
 # ---- scan ---------------------------------------------------------
 
@@ -157,6 +158,39 @@ sources.VSS = [
   ["M9", 105.27, 210.00], ["M9", 110.27, 210.00], ["M9", 115.27, 210.00], ["M9", 105.27, 216.00], ["M9", 110.27, 216.00], ["M9", 115.27, 216.00], ["M9", 105.27, 222.00], ["M9", 110.27, 222.00], ["M9", 115.27, 222.00],
   ["M9", 155.27, 210.00], ["M9", 160.27, 210.00], ["M9", 165.27, 210.00], ["M9", 155.27, 216.00], ["M9", 160.27, 216.00], ["M9", 165.27, 216.00], ["M9", 155.27, 222.00], ["M9", 160.27, 222.00], ["M9", 165.27, 222.00]
 ]
+
+# ---- planted faults -----------------------------------------------
+
+# Failing cases of the design review record whose fault lies in the
+# top's RTL.
+[[fault]]
+patch = "tests/faults/front_hold_second_cycle.patch"
+fails = "bench:run/test=conflicts"
+
+[[fault]]
+patch = "tests/faults/grant_under_back_hold.patch"
+fails = "bench:run/test=backpressure"
+
+[[fault]]
+patch = "tests/faults/bist_start_across_reset.patch"
+fails = "bench:run/test=reset_timing"
+
+[[fault]]
+patch = "tests/faults/tap_reset_needs_tck.patch"
+fails = "bench:run/test=tap"
+
+[[fault]]
+patch = "tests/faults/run_bit_kept_in_reset_state.patch"
+fails = "bench:run/test=bist"
+
+[[fault]]
+patch = "tests/faults/request_ends_on_lane_answer.patch"
+fails = "bench:run/test=config"
+
+# The IDCODE of release 1.2
+[[fault]]
+patch = "tests/faults/old_idcode.patch"
+fails = "bench:run/test=tap"
 
 # ---- committed views ----------------------------------------------
 

@@ -517,6 +517,7 @@ module lane_tb;
     // Completions
     if (completion) begin
       if (dest == upstream_port) return forward(item, dest);
+      if (dest == own_port) return rid.uf ? redirect(item) : block(item, RSN_LOOPBACK);
       return rid.cr ? redirect(item) : forward(item, dest);
     end
 
@@ -760,6 +761,39 @@ module lane_tb;
   int timed_exits            = 0;
 
   // ================================================================
+  // Directed completions
+  // ================================================================
+
+  // Each directed completion carries the outcome that the routing rule
+  // gives, which the east port must show whatever the model says.
+  typedef struct {
+    logic [255:0] slot;
+    logic [1:0]   action;
+    logic [3:0]   reason;
+    logic [8:0]   egress;
+  } completion_case_t;
+
+  completion_case_t completion_cases [$];
+  int               completion_cases_checked = 0;
+  int               completion_counts [3];
+  logic [15:0]      completion_first_block;
+
+  function automatic void check_completion_case(logic [255:0] slot);
+    foreach (completion_cases[n]) begin
+      completion_case_t expected;
+      if (completion_cases[n].slot != slot) continue;
+      expected = completion_cases[n];
+      if (hdr_out_action !== expected.action || hdr_out_reason !== expected.reason || hdr_out_egress !== expected.egress)
+        fail($sformatf("completion to port %0d from ID 0x%04h left with action %0d reason %0d egress 0x%03h, the rule gives %0d %0d 0x%03h",
+                       slot[SLOT_DEST_LSB +: 4], slot[SLOT_COMPLETER_LSB +: ID_BITS], hdr_out_action,
+                       hdr_out_reason, hdr_out_egress, expected.action, expected.reason, expected.egress));
+      completion_cases.delete(n);
+      completion_cases_checked++;
+      return;
+    end
+  endfunction
+
+  // ================================================================
   // Cycle step
   // ================================================================
 
@@ -985,6 +1019,7 @@ module lane_tb;
 
     if (!expected.seen) begin
       exits[0].seen = 1'b1;
+      if (expected.completion) check_completion_case(expected.slot);
       if (exact_timing && cycle != expected.taken + LATENCY)
         fail($sformatf("header taken in cycle %0d left in cycle %0d, expected %0d",
                        expected.taken, cycle, expected.taken + LATENCY));
@@ -1335,6 +1370,104 @@ module lane_tb;
     end
   endfunction
 
+  // Entries 0 to 3 of the completion set have uf = k[1] and cr = k[0],
+  // entry 4 is not valid and entry 5 is uncorrectable. None of them is
+  // in the pool, so random headers never read them.
+  int completion_entries [6];
+
+  function automatic void offer_completion_entries();
+    for (int k = 0; k < 6; k++) begin
+      int         index;
+      bit         used;
+      rid_entry_t entry;
+      do begin
+        index = below(256);
+        used  = in_pool(index);
+        for (int j = 0; j < k; j++) if (completion_entries[j] == index) used = 1'b1;
+      end while (used);
+      completion_entries[k] = index;
+      entry       = random_rid_entry();
+      entry.valid = k != 4;
+      entry.uf    = k[1] || k == 5;
+      entry.cr    = k[0];
+      offer_rid_write(index, k == 5 ? flip_bits(encode(entry), 2) : encode(entry));
+    end
+  endfunction
+
+  function automatic void offer_completion(logic [15:0] completer_id, logic [3:0] dest, logic [1:0] action,
+                                           logic [3:0] reason);
+    header_t          header;
+    offer_t           offer;
+    completion_case_t entry;
+    header              = random_header();
+    header.header_type  = chance(50) ? TYPE_COMPLETION : TYPE_COMPLETION_DATA;
+    header.completer_id = completer_id;
+    header.dest         = dest;
+    offer               = '{default: '0};
+    offer.slot          = build_slot(header);
+    offers.push_back(offer);
+
+    entry.slot   = offer.slot;
+    entry.action = action;
+    entry.reason = reason;
+    case (action)
+      ACT_FORWARD:  entry.egress = port_mask(dest);
+      ACT_REDIRECT: entry.egress = port_mask(upstream_port);
+      default:      entry.egress = '0;
+    endcase
+    completion_cases.push_back(entry);
+    if (action == ACT_BLOCK && completion_counts[2] == 0) completion_first_block = completer_id;
+    completion_counts[action - 1]++;
+  endfunction
+
+  // Every entry of the completion set to the upstream port, the lane's
+  // own port and one other port. The counters are cleared with nothing
+  // in flight and read once the completions have left, so they count
+  // these alone, and counter 3 holds the LOOPBACK block sent first.
+  localparam logic [1:0] TO_OWN   [4] = '{ACT_BLOCK, ACT_BLOCK, ACT_REDIRECT, ACT_REDIRECT};
+  localparam logic [1:0] TO_OTHER [4] = '{ACT_FORWARD, ACT_REDIRECT, ACT_FORWARD, ACT_REDIRECT};
+
+  task automatic run_completion_table(logic [3:0] other_port);
+    bit          own_distinct;
+    logic [31:0] capture;
+
+    own_distinct = own_port != upstream_port;
+    drain();
+    offer_status_clear();
+    completion_counts      = '{default: 0};
+    completion_first_block = '0;
+
+    if (own_distinct) offer_completion(rid_base + 16'(completion_entries[0]), own_port, ACT_BLOCK, RSN_LOOPBACK);
+    for (int k = 0; k < 4; k++) begin
+      logic [15:0] id;
+      id = rid_base + 16'(completion_entries[k]);
+      offer_completion(id, upstream_port, ACT_FORWARD, RSN_NONE);
+      if (own_distinct) offer_completion(id, own_port, TO_OWN[k], TO_OWN[k] == ACT_BLOCK ? RSN_LOOPBACK : RSN_NONE);
+      offer_completion(id, other_port, TO_OTHER[k], RSN_NONE);
+    end
+
+    // RID checks come before the routing
+    if (own_distinct) begin
+      offer_completion(rid_base + 16'(completion_entries[4]), own_port, ACT_BLOCK, RSN_RID_INVALID);
+      offer_completion(rid_base + 16'(completion_entries[5]), own_port, ACT_BLOCK, RSN_RID_ECC);
+      offer_completion(rid_base - 16'd1, own_port, ACT_BLOCK, RSN_RID_RANGE);
+      offer_completion(rid_base + 16'd256, own_port, ACT_BLOCK, RSN_RID_RANGE);
+    end
+    drain();
+    offer_counter_reads();
+    drain();
+
+    // The reads were held to the model's counters, and these to the rule.
+    capture = completion_counts[2] > 0 ? {1'b1, 11'd0, RSN_LOOPBACK, completion_first_block} : '0;
+    for (int n = 0; n < 3; n++)
+      if (counter[n] != 32'(completion_counts[n]))
+        fail($sformatf("counter %0d after the completions with port %0d own and port %0d upstream is %0d, the rule gives %0d",
+                       n, own_port, upstream_port, counter[n], completion_counts[n]));
+    if (counter[3] != capture)
+      fail($sformatf("counter 3 after the completions with port %0d own and port %0d upstream is 0x%08h, the rule gives 0x%08h",
+                     own_port, upstream_port, counter[3], capture));
+  endtask
+
   // ================================================================
   // Runs
   // ================================================================
@@ -1347,12 +1480,14 @@ module lane_tb;
     out_ready_percent = 100;
     gap_percent       = 25;
     start_lane();
+    offer_completion_entries();
     foreach (rid_pool[n]) offer_maint(MOP_READ, TGT_RID, 8'(rid_pool[n]), random64());
     offer_counter_reads();
     offer_routing_headers();
     offer_random_headers(200);
     offer_counter_reads();
     drain();
+    run_completion_table(4'd5);
 
     // Second port setting, with the bus range below the RID window's
     // upper bus and port 8 upstream
@@ -1361,6 +1496,13 @@ module lane_tb;
     offer_random_headers(200);
     offer_counter_reads();
     drain();
+    run_completion_table(4'd12);
+
+    // Port 6 as its own upstream port
+    set_port_config(16'h2A80, 8'h29, 8'h2A, 4'd6, 4'd6);
+    run_completion_table(4'd2);
+    if (completion_cases.size() != 0) fail($sformatf("%0d directed completions never left", completion_cases.size()));
+    note($sformatf("%0d directed completions held to the routing rule", completion_cases_checked));
 
     for (int code = 1; code < 16; code++)
       if (reason_seen[code] == 0) fail($sformatf("reason %0d never produced", code));

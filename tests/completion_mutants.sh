@@ -1,18 +1,15 @@
 #!/usr/bin/env bash
 # ------------------------------------------------------------------
-# completion_mutants.sh   Hand mutants of release 1.2's completion rule
+# completion_mutants.sh   Hand mutants of the completion rule
 # ------------------------------------------------------------------
 
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-# The patched sources of release 1.2 (make release-sources), copied so
-# that each mutant edits the copy alone.
-source=build/release_1_2/src
+# The sources are copied, so that each mutant edits the copy alone.
 work=build/own/completion_mutants
-test -f $source/patched || { echo "completion_mutants: run make release-sources first"; exit 1; }
 rm -rf $work && mkdir -p $work/signoff
-cp -r $source/rtl $source/model $source/tb $source/tests $work/
+cp -r rtl model tb tests $work/
 cp design.json $work/
 cp signoff/acs_top.toml $work/signoff/
 target=$work/rtl/lane/lane_access_check.sv

@@ -68,6 +68,7 @@ set ::clock_tree_built $trees_built
 # Constraints
 # ================================================================
 
+read_sdc $::env(GRADE_SDC)
 read_sdc $::env(MODE_SDC)
 read_sdc $::env(TOP_SDC)
 if {$trees_built} {
@@ -93,6 +94,11 @@ foreach corner $corners {
 }
 puts "flat $mode parasitics: top $::env(TOP_PARASITICS), lanes $::env(LANE_PARASITICS)"
 
+# Other scripts read the linked design from here on.
+if {[info exists ::env(FLAT_SETUP_ONLY)]} {
+  return
+}
+
 # ================================================================
 # Setup and hold
 # ================================================================
@@ -112,6 +118,12 @@ if {!$trees_built} {
 }
 report_checks -path_delay max -group_path_count 5 -digits 1 > $::env(REPORT_PREFIX).setup.rpt
 report_checks -path_delay min -group_path_count 5 -digits 1 > $::env(REPORT_PREFIX).hold.rpt
+
+# Every endpoint within 50 ps of failing, one line each, for the run records
+report_checks -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 50 -format end -digits 1 \
+  > $::env(REPORT_PREFIX).setup_ends.rpt
+report_checks -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 20 -format end -digits 1 \
+  > $::env(REPORT_PREFIX).hold_ends.rpt
 
 # ================================================================
 # Skew of the core clock

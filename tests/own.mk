@@ -15,7 +15,7 @@ OWN_DIR := build/own
         flat-timing-bad flat-skew-bad lane-assertions-bad model-timing model-timing-bad \
         handoff-sdc-read handoff-sdc-read-bad
 
-OWN_CHECKS := scan-shift fourstate fourstate-netlist bist tap-table layout-figures flat-timing
+OWN_CHECKS := scan-shift fourstate fourstate-netlist bist tap-table layout-figures flat-timing abstract-check
 
 # Every check runs, and the target fails if any of them missed.
 own-checks:
@@ -26,20 +26,20 @@ own-checks:
 
 # Every check must fail on its bad input.
 own-selftest: scan-shift-bad fourstate-bad bist-bad layout-figures-bad flat-timing-bad flat-skew-bad \
-              lane-assertions-bad model-timing-bad tap-table-bad scan-diagnose-bad handoff-sdc-read-bad
+              lane-assertions-bad model-timing-bad tap-table-bad scan-diagnose-bad handoff-sdc-read-bad \
+              abstract-check-bad
 
 # ================================================================
 # Data under check
 # ================================================================
 
-# The final layouts are those of release 1.2 under build/metal, whose
-# function comes from the patched copy of the sources under SOURCE_ROOT.
-# LAYOUT_ROOT=build/spare with SOURCE_ROOT= (empty, the tree) takes
-# release 1.1's layouts, and LAYOUT_ROOT=build release 1.0's. A level
-# is checked on its final layout once that exists, and on its placed
-# layout before.
-LAYOUT_ROOT  ?= build/metal
-SOURCE_ROOT  ?= build/release_1_2/src/
+# A level is checked on its final layout once that exists, and on its
+# placed layout before. Timing checks take the grade named by GRADE.
+LAYOUT_ROOT  ?= build
+SOURCE_ROOT  ?=
+GRADE        ?= 1250
+GRADE_SDC    := constraints/grades/$(GRADE).sdc
+export GRADE_SDC
 LANE_STAGE   ?= $(if $(wildcard $(LAYOUT_ROOT)/lane/final/acs_lane.def),final,place)
 TOP_STAGE    ?= $(if $(wildcard $(LAYOUT_ROOT)/top/final/acs_top.def),final,place)
 
@@ -295,23 +295,23 @@ $(OWN_DIR)/spef/acs_top_%.spef: build/top/place/acs_top_%.def
 
 FLAT_SPEFS := $(sort $(LANE_SPEF_SS) $(LANE_SPEF_FF) $(TOP_SPEF_SS) $(TOP_SPEF_FF))
 
-flat-timing flat-timing-bad flat-skew-bad: export TOP_NAME         = acs_top
-flat-timing flat-timing-bad flat-skew-bad: export LANE_NAME       := $(LANE_NAME)
-flat-timing flat-timing-bad flat-skew-bad: export TOP_SDC          = constraints/acs_top.sdc
-flat-timing flat-timing-bad flat-skew-bad: export SS_LIBS         := $(SLOW_LIBS)
-flat-timing flat-timing-bad flat-skew-bad: export FF_LIBS         := $(FAST_LIBS)
-flat-timing flat-timing-bad flat-skew-bad: export LANE_NETLIST    := $(LANE_NETLIST)
-flat-timing flat-timing-bad flat-skew-bad: export TOP_NETLIST     := $(TOP_NETLIST)
-flat-timing flat-timing-bad flat-skew-bad: export LANE_SPEF_SS    := $(LANE_SPEF_SS)
-flat-timing flat-timing-bad flat-skew-bad: export LANE_SPEF_FF    := $(LANE_SPEF_FF)
-flat-timing flat-timing-bad flat-skew-bad: export TOP_SPEF_SS     := $(TOP_SPEF_SS)
-flat-timing flat-timing-bad flat-skew-bad: export TOP_SPEF_FF     := $(TOP_SPEF_FF)
-flat-timing flat-timing-bad flat-skew-bad: export LANE_PARASITICS := $(call parasitics,$(LANE_STAGE))
-flat-timing flat-timing-bad flat-skew-bad: export TOP_PARASITICS  := $(call parasitics,$(TOP_STAGE))
-flat-timing flat-timing-bad flat-skew-bad: export MACRO_CLOCK_PIN  = clk
-flat-timing flat-timing-bad flat-skew-bad: export CLOCK_LEAF_LIMIT = 64
-flat-timing flat-timing-bad flat-skew-bad: export SKEW_CLOCK       = clk
-flat-timing flat-timing-bad flat-skew-bad: export SKEW_LIMIT       = 100
+flat-timing flat-timing-bad flat-skew-bad lane-budgets: export TOP_NAME         = acs_top
+flat-timing flat-timing-bad flat-skew-bad lane-budgets: export LANE_NAME       := $(LANE_NAME)
+flat-timing flat-timing-bad flat-skew-bad lane-budgets: export TOP_SDC          = constraints/acs_top.sdc
+flat-timing flat-timing-bad flat-skew-bad lane-budgets: export SS_LIBS         := $(SLOW_LIBS)
+flat-timing flat-timing-bad flat-skew-bad lane-budgets: export FF_LIBS         := $(FAST_LIBS)
+flat-timing flat-timing-bad flat-skew-bad lane-budgets: export LANE_NETLIST    := $(LANE_NETLIST)
+flat-timing flat-timing-bad flat-skew-bad lane-budgets: export TOP_NETLIST     := $(TOP_NETLIST)
+flat-timing flat-timing-bad flat-skew-bad lane-budgets: export LANE_SPEF_SS    := $(LANE_SPEF_SS)
+flat-timing flat-timing-bad flat-skew-bad lane-budgets: export LANE_SPEF_FF    := $(LANE_SPEF_FF)
+flat-timing flat-timing-bad flat-skew-bad lane-budgets: export TOP_SPEF_SS     := $(TOP_SPEF_SS)
+flat-timing flat-timing-bad flat-skew-bad lane-budgets: export TOP_SPEF_FF     := $(TOP_SPEF_FF)
+flat-timing flat-timing-bad flat-skew-bad lane-budgets: export LANE_PARASITICS := $(call parasitics,$(LANE_STAGE))
+flat-timing flat-timing-bad flat-skew-bad lane-budgets: export TOP_PARASITICS  := $(call parasitics,$(TOP_STAGE))
+flat-timing flat-timing-bad flat-skew-bad lane-budgets: export MACRO_CLOCK_PIN  = clk
+flat-timing flat-timing-bad flat-skew-bad lane-budgets: export CLOCK_LEAF_LIMIT = 64
+flat-timing flat-timing-bad flat-skew-bad lane-budgets: export SKEW_CLOCK       = clk
+flat-timing flat-timing-bad flat-skew-bad lane-budgets: export SKEW_LIMIT       = 100
 
 # Skew does not depend on the mode, so it is judged in func alone.
 flat-timing: $(FLAT_SPEFS)
@@ -450,3 +450,19 @@ handoff-sdc-read-bad:
 	echo "handoff-sdc-read-bad: the unresolved constraints were refused"
 
 include tests/tap_table.mk
+
+
+# ================================================================
+# Lane port budgets from the top
+# ================================================================
+
+# The top's measured share of each lane port, flat at SS, from which
+# the lane's budgets in constraints/acs_lane.sdc are derived.
+BUDGET_DIR := $(OWN_DIR)/budgets
+
+lane-budgets: $(FLAT_SPEFS)
+	@mkdir -p $(BUDGET_DIR)
+	@MODE=func MODE_SDC=constraints/modes/func.sdc REPORT_PREFIX=$(BUDGET_DIR)/lane_budgets SKEW_CHECK=0 \
+	  $(call run_check_layout,tests/lane_budgets.tcl,$(BUDGET_DIR)/lane_budgets.log) \
+	  || { tail -20 $(BUDGET_DIR)/lane_budgets.log; exit 1; }
+	@grep -h "^lane budgets" $(BUDGET_DIR)/lane_budgets.log

@@ -2,10 +2,11 @@
 # capture.sdc   At-speed capture mode settings for both levels
 # ------------------------------------------------------------------
 
-# The tester strobes scan_out only while shifting, so at speed the
-# scan outputs are held to a short figure, not to the pins' 4 ns.
-set ::clk_period     888.8
-set ::scan_in_delay  400
+# The tester drives scan_in and strobes scan_out only while shifting,
+# so at speed both scan pins are held to a short figure, not to the
+# pins' 4 ns, and keep their hold checks.
+set ::clk_period     $::core_period
+set ::scan_in_delay  200
 set ::scan_out_delay 200
 
 # The capture pulse takes functional data, with the tester holding test mode

@@ -16,6 +16,7 @@ foreach corner {slow fast} {
   read_spef -corner $corner $::env(FINAL_DIR)/${name}_$corner.spef
 }
 
+read_sdc $::env(GRADE_SDC)
 read_sdc $::env(MODE_SDC)
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]

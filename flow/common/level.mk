@@ -5,6 +5,10 @@
 FLOW_HOME      ?= /opt/orfs/flow
 THREADS        ?= 4
 LEVEL          ?= lane
+# The layouts close the 1.25 GHz grade. Timing and hand-off constraints
+# are written for the grade named here.
+GRADE          ?= 1250
+GRADE_SDC      := constraints/grades/$(GRADE).sdc
 
 include flow/common/platform.mk
 include flow/$(LEVEL)/config.mk
@@ -27,7 +31,7 @@ FINAL_DIR      := $(BUILD_DIR)/final
 CORNERS        ?= slow fast
 SPEF_CORNERS   := slow typical fast
 
-export FLOW_HOME FLOW_DIR LEVEL RESULTS_DIR REPORTS_DIR FINAL_DIR NETLIST SDC_FILE SDC_HELPER_DIR \
+export FLOW_HOME FLOW_DIR LEVEL GRADE_SDC RESULTS_DIR REPORTS_DIR FINAL_DIR NETLIST SDC_FILE SDC_HELPER_DIR \
        EXTRA_LEFS EXTRA_LIBS EXTRA_TYPICAL_LIBS EXTRA_FAST_LIBS EXTRA_RC_TCL CORNERS SPEF_CORNERS
 
 .PHONY: synth floorplan scan global place cts route eco final gds image timing check selftest views sdc equiv FORCE
@@ -51,7 +55,7 @@ PNR_INPUTS      = $(LEVEL_SETTINGS) flow/common/util.tcl $(PNR_COMMANDS) $(SDC_F
                   $(EXTRA_TYPICAL_LIBS) $(EXTRA_FAST_LIBS) $(EXTRA_LATENCIES) $(EXTRA_RC_TCL)
 
 $(eval $(call content_hash,synth,$(SYNTH_SOURCES) $(SDC_FILE) tools/synth.tcl $(LEVEL_SETTINGS)))
-$(eval $(call content_hash,floorplan,$(NETLIST) $(PNR_INPUTS) flow/common/floorplan.tcl $(wildcard flow/$(LEVEL)/sizes.tcl flow/$(LEVEL)/macros.tcl flow/$(LEVEL)/pins.tcl flow/$(LEVEL)/pdn.tcl)))
+$(eval $(call content_hash,floorplan,$(NETLIST) $(PNR_INPUTS) $(PIN_REFERENCE_LEF) flow/common/floorplan.tcl $(wildcard flow/$(LEVEL)/sizes.tcl flow/$(LEVEL)/macros.tcl flow/$(LEVEL)/pins.tcl flow/$(LEVEL)/pdn.tcl)))
 $(eval $(call content_hash,scan,$(STAGE_PREFIX)_floorplan.odb $(PNR_INPUTS) flow/common/scan_swap.tcl))
 $(eval $(call content_hash,global,$(STAGE_PREFIX)_scan.odb $(PNR_INPUTS) flow/common/global_place.tcl flow/common/scan_stitch.tcl flow/$(LEVEL)/scan_ports.tcl))
 $(eval $(call content_hash,place,$(STAGE_PREFIX)_global.odb $(PNR_INPUTS) flow/common/detail_place.tcl))

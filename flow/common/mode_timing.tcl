@@ -6,6 +6,7 @@ source $::env(FLOW_DIR)/common/util.tcl
 
 read_libraries
 read_db [stage_file $::env(TIMING_STAGE) odb]
+read_sdc $::env(GRADE_SDC)
 read_sdc $::env(MODE_SDC)
 read_constraints
 estimate_parasitics -placement

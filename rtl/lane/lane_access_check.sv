@@ -94,7 +94,16 @@ module lane_access_check
       action = ACT_BLOCK;
       reason = in_fields.reason;
     end else if (in_fields.completion) begin
-      if (!dest_upstream && in_fields.completion_redirect) begin
+      if (dest_upstream) begin
+        action = ACT_FORWARD;
+      end else if (dest_own) begin
+        if (in_fields.upstream_forward) begin
+          action = ACT_REDIRECT;
+        end else begin
+          action = ACT_BLOCK;
+          reason = RSN_LOOPBACK;
+        end
+      end else if (in_fields.completion_redirect) begin
         action = ACT_REDIRECT;
       end
     end else if (request) begin

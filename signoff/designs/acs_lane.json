@@ -70,7 +70,7 @@
   "platform": "asap7",
   "flow": {
     "config": "flow/lane/config.mk",
-    "sdc": ["constraints/modes/func.sdc", "constraints/acs_lane.sdc"]
+    "sdc": ["constraints/grades/1125.sdc", "constraints/modes/func.sdc", "constraints/acs_lane.sdc"]
   },
   "goal": {"figure": "bench_headers_per_cycle", "claimed": null},
   "lineage": {"kind": "own", "documents": []}

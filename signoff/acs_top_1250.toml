@@ -1,73 +1,62 @@
 # ------------------------------------------------------------------
-# acs_top_metal.toml   Top sign-off of release 1.2
+# acs_top_1250.toml   Top level sign-off, 1.25 GHz grade
 # ------------------------------------------------------------------
 
-include = "signoff/acs_top.limits.toml"
-design  = "signoff/designs/acs_top_metal.json"
+include = "signoff/acs_top_1250.limits.toml"
+design  = "signoff/designs/acs_top_1250.json"
 
-# The lane's abstract and timing views, one Liberty file a corner, from
-# the lane's release 1.2 ECO
+# The lane's abstract and timing views, one Liberty file a corner
 [vars]
-lane_views = "build/metal/lane/views"
+lane_views = "build/lane/views"
 
 [files]
-synth = "build/release_1_2/top/synth/acs_top.v"
-def   = "build/metal/top/final/acs_top.def"
-gds   = "build/metal/top/final/acs_top.gds"
-
-# ---- frozen release 1.1 layout ------------------------------------
-
-# Release 1.2 changes function in metal and via layers only, on the
-# routed top of release 1.1 (layout T9) and its spare cells. The
-# sources are release 1.0's with the patch in eco/, applied to a copy
-# under build/release_1_2/src, and files.synth is that copy's netlist
-# from release 1.0's synthesis script.
-[frozen]
-start = "build/spare/top/final/acs_top.def"
-keep  = ["base_layers", "clock_tree", "pins", "outline"]
+synth = "build/top/synth/acs_top.v"
+def   = "build/top/final/acs_top.def"
+gds   = "build/top/final/acs_top.gds"
 
 # ---- modes --------------------------------------------------------
 
 [[mode]]
 name = "func"
-sdc  = ["constraints/modes/func.sdc", "constraints/acs_top.sdc"]
+sdc  = ["constraints/grades/1250.sdc", "constraints/modes/func.sdc", "constraints/acs_top.sdc"]
 
 [[mode]]
 name = "shift"
-sdc  = ["constraints/modes/shift.sdc", "constraints/acs_top.sdc"]
+sdc  = ["constraints/grades/1250.sdc", "constraints/modes/shift.sdc", "constraints/acs_top.sdc"]
 
 [[mode]]
 name = "capture"
-sdc  = ["constraints/modes/capture.sdc", "constraints/acs_top.sdc"]
+sdc  = ["constraints/grades/1250.sdc", "constraints/modes/capture.sdc", "constraints/acs_top.sdc"]
 
 [[mode]]
 name = "bist"
-sdc  = ["constraints/modes/bist.sdc", "constraints/acs_top.sdc"]
+sdc  = ["constraints/grades/1250.sdc", "constraints/modes/bist.sdc", "constraints/acs_top.sdc"]
 
 # ---- scan pins outside shift --------------------------------------
 
 # Outside shift the tester holds scan_in and strobes scan_out only
 # while shifting. The pins are still timed, so that they keep a hold
-# check at speed: scan_in at the header link's input figure, and
-# scan_out at 200 ps, since the chain ends of the northern lane cross
-# the die to the south pins.
+# check at speed, at 200 ps each way, since the chain ends of the
+# northern lane cross the die to the south pins.
 [[timing.port]]
 name      = "scan_*"
 modes     = ["func", "capture", "bist"]
-input_ns  = [0.0, 0.400]
+input_ns  = [0.0, 0.200]
 output_ns = [0.0, 0.200]
 
 # ---- macros -------------------------------------------------------
 
 [[macro]]
 name  = "fakeram_256x64"
-model = ["build/release_1_2/src/tb/fakeram_256x64.sv"]
+model = ["tb/fakeram_256x64.sv"]
 
 [[macro]]
 name = "acs_lane"
 lef  = "$lane_views/acs_lane.lef"
-gds  = "build/metal/lane/final/acs_lane.gds"
+gds  = "build/lane/final/acs_lane.gds"
 lib  = { slow = "$lane_views/acs_lane_slow.lib", typical = "$lane_views/acs_lane_typical.lib", fast = "$lane_views/acs_lane_fast.lib" }
+# The lane's own run at this grade
+report = "build/signoff/acs_lane_1250/report.json"
 
 # ---- scan ---------------------------------------------------------
 
@@ -173,39 +162,32 @@ sources.VSS = [
 # ---- planted faults -----------------------------------------------
 
 # Failing cases of the design review record whose fault lies in the
-# top's RTL. Each patches the tree's RTL, and the copy is made again
-# with release 1.2's patch on top.
+# top's RTL.
 [[fault]]
 patch = "tests/faults/front_hold_second_cycle.patch"
-build = "make release-sources"
 fails = "bench:run/test=conflicts"
 
 [[fault]]
 patch = "tests/faults/grant_under_back_hold.patch"
-build = "make release-sources"
 fails = "bench:run/test=backpressure"
 
 [[fault]]
 patch = "tests/faults/bist_start_across_reset.patch"
-build = "make release-sources"
 fails = "bench:run/test=reset_timing"
 
 [[fault]]
 patch = "tests/faults/tap_reset_needs_tck.patch"
-build = "make release-sources"
 fails = "bench:run/test=tap"
 
 [[fault]]
 patch = "tests/faults/run_bit_kept_in_reset_state.patch"
-build = "make release-sources"
 fails = "bench:run/test=bist"
 
 [[fault]]
 patch = "tests/faults/request_ends_on_lane_answer.patch"
-build = "make release-sources"
 fails = "bench:run/test=config"
 
-# The IDCODE of releases 1.0 and 1.1, planted in the copy.
+# The IDCODE of release 1.2
 [[fault]]
 patch = "tests/faults/old_idcode.patch"
 fails = "bench:run/test=tap"
@@ -216,12 +198,12 @@ fails = "bench:run/test=tap"
 # views/ are the ones that the routed layout gives.
 [[rebuilt]]
 committed = "views/acs_top/acs_top.lef"
-built     = "build/metal/top/views/acs_top.lef"
+built     = "build/top/views/acs_top.lef"
 
 [[rebuilt]]
 committed = "views/acs_top/acs_top_*.lib"
-built     = "build/metal/top/views/acs_top_*.lib"
+built     = "build/top/views/acs_top_*.lib"
 
 [[rebuilt]]
 committed = "views/acs_top/acs_top_*.latency"
-built     = "build/metal/top/views/acs_top_*.latency"
+built     = "build/top/views/acs_top_*.latency"

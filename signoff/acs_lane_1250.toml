@@ -1,43 +1,32 @@
 # ------------------------------------------------------------------
-# acs_lane_metal.toml   Lane sign-off of release 1.2
+# acs_lane_1250.toml   Lane sign-off, 1.25 GHz grade
 # ------------------------------------------------------------------
 
-include = "signoff/acs_lane.limits.toml"
-design  = "signoff/designs/acs_lane_metal.json"
+include = "signoff/acs_lane_1250.limits.toml"
+design  = "signoff/designs/acs_lane_1250.json"
 
 [files]
-synth = "build/release_1_2/lane/synth/acs_lane.v"
-def   = "build/metal/lane/final/acs_lane.def"
-gds   = "build/metal/lane/final/acs_lane.gds"
-
-# ---- frozen release 1.1 layout ------------------------------------
-
-# Release 1.2 changes function in metal and via layers only, on the
-# routed lane of release 1.1 (layout L8) and its spare cells. The
-# sources are release 1.0's with the patch in eco/, applied to a copy
-# under build/release_1_2/src, and files.synth is that copy's netlist
-# from release 1.0's synthesis script.
-[frozen]
-start = "build/spare/lane/final/acs_lane.def"
-keep  = ["base_layers", "clock_tree", "pins", "outline"]
+synth = "build/lane/synth/acs_lane.v"
+def   = "build/lane/final/acs_lane.def"
+gds   = "build/lane/final/acs_lane.gds"
 
 # ---- modes --------------------------------------------------------
 
 [[mode]]
 name = "func"
-sdc  = ["constraints/modes/func.sdc", "constraints/acs_lane.sdc"]
+sdc  = ["constraints/grades/1250.sdc", "constraints/modes/func.sdc", "constraints/acs_lane.sdc"]
 
 [[mode]]
 name = "shift"
-sdc  = ["constraints/modes/shift.sdc", "constraints/acs_lane.sdc"]
+sdc  = ["constraints/grades/1250.sdc", "constraints/modes/shift.sdc", "constraints/acs_lane.sdc"]
 
 [[mode]]
 name = "capture"
-sdc  = ["constraints/modes/capture.sdc", "constraints/acs_lane.sdc"]
+sdc  = ["constraints/grades/1250.sdc", "constraints/modes/capture.sdc", "constraints/acs_lane.sdc"]
 
 [[mode]]
 name = "bist"
-sdc  = ["constraints/modes/bist.sdc", "constraints/acs_lane.sdc"]
+sdc  = ["constraints/grades/1250.sdc", "constraints/modes/bist.sdc", "constraints/acs_lane.sdc"]
 
 # ---- port budgets -------------------------------------------------
 
@@ -48,33 +37,51 @@ name    = "*"
 driver  = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
-# The egress enable comes first, since hdr_out_* would also match it.
+# Budgets of the 1.25 GHz grade, derived from the top's measured share
+# (specification, section 12.1), at both grades. The more specific
+# names come first, since a later "*" entry would also match them.
 [[timing.port]]
 name     = "hdr_out_ready"
-input_ns = [0.0, 0.630]
+input_ns = [0.0, 0.540]
 
 [[timing.port]]
-name     = "hdr_in_*"
-input_ns = [0.0, 0.430]
+name     = "hdr_in_valid"
+input_ns = [0.0, 0.505]
+
+[[timing.port]]
+name     = "hdr_in_slot*"
+input_ns = [0.0, 0.460]
+
+[[timing.port]]
+name      = "hdr_out_valid"
+output_ns = [0.0, 0.500]
 
 [[timing.port]]
 name      = "hdr_out_*"
-output_ns = [0.0, 0.385]
+output_ns = [0.0, 0.470]
 
 [[timing.port]]
 name      = "bank_req_*"
-output_ns = [0.0, 0.490]
+output_ns = [0.0, 0.555]
 
 [[timing.port]]
 name     = "bank_rsp_*"
-input_ns = [0.0, 0.650]
+input_ns = [0.0, 0.600]
 
 [[timing.port]]
 name     = ["front_hold", "back_hold"]
 input_ns = [0.0, 0.405]
 
 [[timing.port]]
-name      = ["rst_n", "cfg_*", "maint_*", "bist_*"]
+name      = "maint_rsp_*"
+output_ns = [0.0, 0.560]
+
+[[timing.port]]
+name     = "maint_*"
+input_ns = [0.0, 0.520]
+
+[[timing.port]]
+name      = ["rst_n", "cfg_*", "bist_*"]
 input_ns  = [0.0, 0.500]
 output_ns = [0.0, 0.500]
 
@@ -89,14 +96,14 @@ output_ns = [0.0, 4.0]
 [[timing.port]]
 name      = "scan_*"
 modes     = ["func", "capture", "bist"]
-input_ns  = [0.0, 0.400]
+input_ns  = [0.0, 0.200]
 output_ns = [0.0, 0.200]
 
 # ---- macros -------------------------------------------------------
 
 [[macro]]
 name  = "fakeram_256x64"
-model = ["build/release_1_2/src/tb/fakeram_256x64.sv"]
+model = ["tb/fakeram_256x64.sv"]
 
 # ---- scan ---------------------------------------------------------
 
@@ -136,48 +143,43 @@ workload = "test=workload"
 # coverage and mutants, and not at a release.
 [[extra_bench]]
 top      = "lane_tb"
-files    = ["build/release_1_2/src/tb/acs_fault_pkg.sv", "build/release_1_2/src/tb/lane_tb.sv"]
+files    = ["tb/acs_fault_pkg.sv", "tb/lane_tb.sv"]
 plusargs = ["+test=traffic", "+test=status", "+test=holds", "+test=reset"]
 
 # ---- planted faults -----------------------------------------------
 
 # Failing cases of the design review record whose fault lies in the
 # lane's RTL. The bench holds the lane as dut.u_lane0, so its own runs
-# catch them. Each patches the tree's RTL, and the copy is made again
-# with release 1.2's patch on top.
+# catch them.
 [[fault]]
 patch = "tests/faults/egress_registered_ready.patch"
-build = "make release-sources"
 fails = "bench:run/test=backpressure"
 
 [[fault]]
 patch = "tests/faults/rid_access_in_held_cycle.patch"
-build = "make release-sources"
 fails = "bench:run/test=config"
 
 [[fault]]
 patch = "tests/faults/rid_index_wraps.patch"
-build = "make release-sources"
 fails = "bench:run/test=checks"
 
-# The completion rule of releases 1.0 and 1.1, planted in the copy.
+# The completion rule of releases 1.0 and 1.1
 [[fault]]
 patch = "tests/faults/old_completion_rule.patch"
 fails = "bench:run/test=checks"
 
 # ---- committed views ----------------------------------------------
 
-# The abstract is release 1.0's. The timing models are renewed from
-# the layout of release 1.2, and so are the latency files (see the
-# integration notes, section 8).
+# The abstract, the timing models and the clock latency files in
+# views/ are the ones that the routed layout gives.
 [[rebuilt]]
 committed = "views/acs_lane/acs_lane.lef"
-built     = "build/metal/lane/views/acs_lane.lef"
-
-[[rebuilt]]
-committed = "views/acs_lane/acs_lane_*.latency"
-built     = "build/metal/lane/views/acs_lane_*.latency"
+built     = "build/lane/views/acs_lane.lef"
 
 [[rebuilt]]
 committed = "views/acs_lane/acs_lane_*.lib"
-built     = "build/metal/lane/views/acs_lane_*.lib"
+built     = "build/lane/views/acs_lane_*.lib"
+
+[[rebuilt]]
+committed = "views/acs_lane/acs_lane_*.latency"
+built     = "build/lane/views/acs_lane_*.latency"

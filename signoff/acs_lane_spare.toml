@@ -1,172 +1,0 @@
-# ------------------------------------------------------------------
-# acs_lane_spare.toml   Lane sign-off after the spare-cell ECO
-# ------------------------------------------------------------------
-
-include = "signoff/acs_lane.limits.toml"
-design  = "signoff/designs/acs_lane.json"
-
-[files]
-synth = "build/lane/synth/acs_lane.v"
-def   = "build/spare/lane/final/acs_lane.def"
-gds   = "build/spare/lane/final/acs_lane.gds"
-
-# ---- frozen release 1.0 layout ------------------------------------
-
-# The ECO starts from the routed lane of release 1.0 (layout L7), which
-# the stages before it still build.
-[frozen]
-start  = "build/lane/final/acs_lane.def"
-keep   = ["placement", "clock_tree", "pins", "outline", "logic"]
-except = ["spare_*_sdfhx1"]
-reason = "the spare scan flops, new registers whose clock input is tied low, so that they reach no clock tree and no logic. The frozen check does not count fill, so the fill taken out under the clusters and placed again around them needs no entry"
-
-# ---- modes --------------------------------------------------------
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/modes/func.sdc", "constraints/acs_lane.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/modes/shift.sdc", "constraints/acs_lane.sdc"]
-
-[[mode]]
-name = "capture"
-sdc  = ["constraints/modes/capture.sdc", "constraints/acs_lane.sdc"]
-
-[[mode]]
-name = "bist"
-sdc  = ["constraints/modes/bist.sdc", "constraints/acs_lane.sdc"]
-
-# ---- port budgets -------------------------------------------------
-
-# Figures count from the mean clock arrival at the lane's registers.
-
-[[timing.port]]
-name    = "*"
-driver  = "BUFx4_ASAP7_75t_R"
-load_ff = 5
-
-# The egress enable comes first, since hdr_out_* would also match it.
-[[timing.port]]
-name     = "hdr_out_ready"
-input_ns = [0.0, 0.630]
-
-[[timing.port]]
-name     = "hdr_in_*"
-input_ns = [0.0, 0.430]
-
-[[timing.port]]
-name      = "hdr_out_*"
-output_ns = [0.0, 0.385]
-
-[[timing.port]]
-name      = "bank_req_*"
-output_ns = [0.0, 0.490]
-
-[[timing.port]]
-name     = "bank_rsp_*"
-input_ns = [0.0, 0.650]
-
-[[timing.port]]
-name     = ["front_hold", "back_hold"]
-input_ns = [0.0, 0.405]
-
-[[timing.port]]
-name      = ["rst_n", "cfg_*", "maint_*", "bist_*"]
-input_ns  = [0.0, 0.500]
-output_ns = [0.0, 0.500]
-
-[[timing.port]]
-name      = "scan_*"
-modes     = ["shift"]
-input_ns  = [0.0, 4.0]
-output_ns = [0.0, 4.0]
-
-# Outside shift the scan pins carry no timed transfer. They take the
-# top's figures, so that they keep a hold check at speed.
-[[timing.port]]
-name      = "scan_*"
-modes     = ["func", "capture", "bist"]
-input_ns  = [0.0, 0.400]
-output_ns = [0.0, 0.200]
-
-# ---- macros -------------------------------------------------------
-
-[[macro]]
-name  = "fakeram_256x64"
-model = ["tb/fakeram_256x64.sv"]
-
-# ---- scan ---------------------------------------------------------
-
-[[inserted]]
-hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after global placement"
-
-[[allow]]
-what   = "latch"
-names  = ["*lockup*"]
-reason = "lockup latches where a chain passes between clock branches or out to the top"
-
-[[allow]]
-what   = "constant_output"
-names  = ["maint_rsp_data[57]", "maint_rsp_data[58]", "maint_rsp_data[59]", "maint_rsp_data[60]",
-          "maint_rsp_data[61]", "maint_rsp_data[62]", "maint_rsp_data[63]"]
-reason = "a maintenance read returns the 57 corrected data bits, and the bits above them read 0"
-
-[[allow]]
-what   = "unread_input"
-names  = ["scan_mode"]
-reason = "the reset bypass that scan_mode selects sits at the top, and the lane keeps the pin of the interface"
-
-# ---- power --------------------------------------------------------
-
-[power]
-mode     = "func"
-workload = "test=workload"
-
-# ---- lane-level bench ---------------------------------------------
-
-# A bench at the lane's own ports, written from the interface
-# specification's lane sections, sees what the top's ports hide, such
-# as a maintenance response to a status write. Sign-off counts it for
-# coverage and mutants, and not at a release.
-[[extra_bench]]
-top      = "lane_tb"
-files    = ["tb/acs_fault_pkg.sv", "tb/lane_tb.sv"]
-plusargs = ["+test=traffic", "+test=status", "+test=holds", "+test=reset"]
-
-# ---- planted faults -----------------------------------------------
-
-# Failing cases of the design review record whose fault lies in the
-# lane's RTL. The bench holds the lane as dut.u_lane0, so its own runs
-# catch them.
-[[fault]]
-patch = "tests/faults/egress_registered_ready.patch"
-fails = "bench:run/test=backpressure"
-
-[[fault]]
-patch = "tests/faults/rid_access_in_held_cycle.patch"
-fails = "bench:run/test=config"
-
-[[fault]]
-patch = "tests/faults/rid_index_wraps.patch"
-fails = "bench:run/test=checks"
-
-# ---- committed views ----------------------------------------------
-
-# The ECO leaves the lane's abstract and its clock arrival as they were
-# in release 1.0. The timing models are renewed from the ECO layout.
-[[rebuilt]]
-committed = "views/acs_lane/acs_lane.lef"
-built     = "build/spare/lane/views/acs_lane.lef"
-
-[[rebuilt]]
-committed = "views/acs_lane/acs_lane_*.latency"
-built     = "build/spare/lane/views/acs_lane_*.latency"
-
-[[rebuilt]]
-committed = "views/acs_lane/acs_lane_*.lib"
-built     = "build/spare/lane/views/acs_lane_*.lib"
