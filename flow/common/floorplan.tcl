@@ -25,9 +25,11 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 
 source $::env(FLOW_DIR)/$::env(LEVEL)/macros.tcl
 source $::env(FLOW_DIR)/$::env(LEVEL)/pins.tcl
-place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V) \
-  -corner_avoidance $::env(PIN_CORNER_AVOIDANCE) \
-  -min_distance $::env(PIN_MIN_TRACKS) -min_distance_in_tracks
+if {![info exists ::pins_placed]} {
+  place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V) \
+    -corner_avoidance $::env(PIN_CORNER_AVOIDANCE) \
+    -min_distance $::env(PIN_MIN_TRACKS) -min_distance_in_tracks
+}
 
 # ---- taps and grid --------------------------------------------------
 

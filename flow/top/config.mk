@@ -40,17 +40,18 @@ BANK_ROW_GAP           = 8.1
 # their buses filled the corridors beside lane 3 (global route 1,500
 # gcell edges over, against none when they float).
 SOUTH_MODULES          = u_tap_ctrl
+# The configuration link's port registers and the registers that load
+# from its ready inputs also stand in the strip, beside their pins,
+# since at 800 ps only 295 ps of the cycle is left inside the block.
+SOUTH_CELLS            = u_cfg_decoder.ready* u_cfg_decoder.response_valid* u_cfg_decoder.response\[* \
+                         u_cfg_decoder.beat_data\[* u_cfg_decoder.beat_valid* u_cfg_decoder.expect_data*
 MACRO_PIN_PITCH        = 0.048
 MACRO_HALO_X           = 1.08
 MACRO_HALO_Y           = 0.54
 LANE_HALO              = 0.54
 TAP_DISTANCE           = 25
-IO_PLACER_H            = M4
-IO_PLACER_V            = M5
-PIN_CORNER_AVOIDANCE   = 1.08
-# Pins stand three tracks apart, so that the level above reaches each
-# one without crowding its neighbours.
-PIN_MIN_TRACKS         = 3
+# Pins keep release 1.2's positions, read from its abstract.
+PIN_REFERENCE_LEF      = tests/cases/acs_top_release_1_2.lef
 MIN_ROUTING_LAYER      = M2
 MIN_CLK_ROUTING_LAYER  = M4
 MAX_ROUTING_LAYER      = M7
@@ -153,8 +154,8 @@ ECO_ROUNDS             = 3
 
 export DESIGN_NAME SYNTH_EFFORT LANE_NAME LANE_INSTANCE_FORMAT CORE_UTILIZATION \
        WIDTH_GRID EDGE_X NORTH_EDGE LANE_CHANNEL SOUTH_STRIP_MIN BANK_CHANNEL \
-       BANK_ROW_GAP SOUTH_MODULES MACRO_PIN_PITCH MACRO_HALO_X MACRO_HALO_Y LANE_HALO TAP_DISTANCE \
-       IO_PLACER_H IO_PLACER_V PIN_CORNER_AVOIDANCE PIN_MIN_TRACKS MIN_ROUTING_LAYER \
+       BANK_ROW_GAP SOUTH_MODULES SOUTH_CELLS MACRO_PIN_PITCH MACRO_HALO_X MACRO_HALO_Y LANE_HALO TAP_DISTANCE \
+       PIN_REFERENCE_LEF MIN_ROUTING_LAYER \
        MIN_CLK_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_SINKS_PER_BUFFER \
        HOLD_BUFFERS_PER_FLOP SCAN_SEGMENTS SCAN_LANE_SEGMENTS SCAN_IN_PINS \
        SCAN_OUT_PINS SCAN_END_LOCKUP SCAN_EXCLUDE SHIFT_PERIOD PLACE_DENSITY PLACE_ARGS SETUP_MARGIN \

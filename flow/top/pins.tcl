@@ -1,55 +1,47 @@
 # ------------------------------------------------------------------
-# pins.tcl   Top pins by edge and by lane span
+# pins.tcl   Top pins at release 1.2's positions
 # ------------------------------------------------------------------
 
-proc port_names {patterns} {
-  set names {}
-  foreach pattern $patterns {
-    foreach port [get_ports -quiet $pattern] {
-      lappend names [get_full_name $port]
-    }
+# The block drops into release 1.2's place in the switch, so every
+# signal pin takes the layer and shape that release 1.2's abstract
+# gives it. Release 1.2 placed them by edge and by lane span: slot i of
+# the header link within the rows of lane i, west in and east out, the
+# link's ready signals, clk and rst_n beside the bank strip, and the
+# configuration, scan and test pins on the south edge.
+
+set reference [open $::env(PIN_REFERENCE_LEF)]
+set pin    ""
+set layer  ""
+set shapes [dict create]
+while {[gets $reference line] >= 0} {
+  if {[regexp {^\s*PIN\s+(\S+)} $line -> name]} {
+    set pin $name
+    set layer ""
+  } elseif {[regexp {^\s*USE\s+(POWER|GROUND)} $line]} {
+    set pin ""
+  } elseif {$pin ne "" && [regexp {^\s*LAYER\s+(\S+)} $line -> name]} {
+    set layer $name
+  } elseif {$pin ne "" && $layer ne "" && [regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> x1 y1 x2 y2]} {
+    dict set shapes $pin [list $layer $x1 $y1 $x2 $y2]
+    set pin ""
   }
-  return $names
 }
+close $reference
 
-proc bit_range {bus low high} {
-  set names {}
-  for {set bit $low} {$bit <= $high} {incr bit} {
-    lappend names "$bus\[$bit\]"
+set placed 0
+foreach port [get_ports *] {
+  set name [get_full_name $port]
+  if {![dict exists $shapes $name]} {
+    fail "pin $name has no shape in [file tail $::env(PIN_REFERENCE_LEF)]"
   }
-  return $names
+  lassign [dict get $shapes $name] layer x1 y1 x2 y2
+  place_pin -pin_name $name -layer $layer \
+    -location [list [expr {($x1 + $x2) / 2.0}] [expr {($y1 + $y2) / 2.0}]] \
+    -pin_size [list [expr {$x2 - $x1}] [expr {$y2 - $y1}]] -placed_status
+  incr placed
 }
-
-proc span {y height} {
-  return [format "%.3f-%.3f" $y [expr {$y + $height}]]
+if {$placed != [dict size $shapes]} {
+  fail "[dict size $shapes] pins in the reference abstract, $placed ports in the netlist"
 }
-
-# ---- header link, one span per lane -------------------------------
-
-# Slot i of every bus enters on the west and leaves on the east within
-# the rows of lane i.
-set lane_rows [list $lane0_y $lane1_y $lane2_y $lane3_y]
-for {set lane 0} {$lane < $lane_count} {incr lane} {
-  set rows [span [lindex $lane_rows $lane] $lane_height]
-  set west [concat [bit_range in_valid $lane $lane] \
-                   [bit_range in_slot [expr {256 * $lane}] [expr {256 * $lane + 255}]]]
-  set east [concat [bit_range out_valid $lane $lane] \
-                   [bit_range out_slot [expr {256 * $lane}] [expr {256 * $lane + 255}]] \
-                   [bit_range out_action [expr {2 * $lane}] [expr {2 * $lane + 1}]] \
-                   [bit_range out_egress [expr {9 * $lane}] [expr {9 * $lane + 8}]] \
-                   [bit_range out_reason [expr {4 * $lane}] [expr {4 * $lane + 3}]]]
-  set_io_pin_constraint -pin_names $west -region left:$rows
-  set_io_pin_constraint -pin_names $east -region right:$rows
-}
-
-# ---- bank strip ---------------------------------------------------
-
-# The link's ready signals and the clock and reset enter beside the
-# bank strip's logic rows, where group_ctrl and the reset pipeline sit.
-set strip [span $bank_bottom $bank_strip]
-set_io_pin_constraint -pin_names [port_names {in_ready clk rst_n}] -region left:$strip
-set_io_pin_constraint -pin_names [port_names {out_ready}] -region right:$strip
-
-# ---- south strip --------------------------------------------------
-
-set_io_pin_constraint -pin_names [port_names {cfg_* scan_* tap_* tck trst_n}] -region bottom:*
+puts "pins: $placed placed at the reference abstract's positions"
+set ::pins_placed 1
