@@ -2,9 +2,12 @@
 # acs_lane.sdc   Lane partition constraints for every mode
 # ------------------------------------------------------------------
 
-# Times in ps, loads in fF. A mode file may set these first.
-if {![info exists ::clk_period]}     { set ::clk_period     888.8 }
-if {![info exists ::scan_in_delay]}  { set ::scan_in_delay  400 }
+# Times in ps, loads in fF. A grade and a mode file may set these
+# first. Without them the flow closes the 1.25 GHz grade with both
+# test inputs free.
+if {![info exists ::core_period]}    { set ::core_period    800.0 }
+if {![info exists ::clk_period]}     { set ::clk_period     $::core_period }
+if {![info exists ::scan_in_delay]}  { set ::scan_in_delay  200 }
 if {![info exists ::scan_out_delay]} { set ::scan_out_delay 200 }
 if {![info exists ::port_drivers]}   { set ::port_drivers   1 }
 
@@ -39,43 +42,54 @@ set_load 5 [all_outputs]
 source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk]
 
-# Header in, from the west pins through a top port buffer
-set header_inputs [get_ports {hdr_in_valid hdr_in_slot[*]}]
-set_input_delay  {*}$core_clock -max 430 $header_inputs
-set_input_delay  {*}$core_clock -min 0   $header_inputs
+# Header in, from the west pins through a top port buffer. The valid
+# bits pass the top's port enable as well.
+set_input_delay  {*}$core_clock -max 505 [get_ports hdr_in_valid]
+set_input_delay  {*}$core_clock -min 0   [get_ports hdr_in_valid]
+set_input_delay  {*}$core_clock -max 460 [get_ports {hdr_in_slot[*]}]
+set_input_delay  {*}$core_clock -min 0   [get_ports {hdr_in_slot[*]}]
 
-# Header out, to the east pins through a top port buffer
-set header_outputs [get_ports {hdr_out_valid hdr_out_slot[*] hdr_out_action[*] hdr_out_egress[*] hdr_out_reason[*]}]
-set_output_delay {*}$core_clock -max 385 $header_outputs
+# Header out, to the east pins through a top port buffer. The valid
+# bits also return through the top's empty-port term to every lane's
+# egress enable, so they leave earlier.
+set header_outputs [get_ports {hdr_out_slot[*] hdr_out_action[*] hdr_out_egress[*] hdr_out_reason[*]}]
+set_output_delay {*}$core_clock -max 470 $header_outputs
 set_output_delay {*}$core_clock -min 0   $header_outputs
+set_output_delay {*}$core_clock -max 500 [get_ports hdr_out_valid]
+set_output_delay {*}$core_clock -min 0   [get_ports hdr_out_valid]
 
 # Egress enable, from the out_ready pin along the east edge
-set_input_delay  {*}$core_clock -max 630 [get_ports hdr_out_ready]
+set_input_delay  {*}$core_clock -max 540 [get_ports hdr_out_ready]
 set_input_delay  {*}$core_clock -min 0   [get_ports hdr_out_ready]
 
 # Bank request and return, across the bank strip
 set request_outputs [get_ports {bank_req_valid bank_req_read bank_req_addr[*] bank_req_maint}]
 set return_inputs   [get_ports {bank_rsp_valid bank_rsp_data[*]}]
-set_output_delay {*}$core_clock -max 490 $request_outputs
+set_output_delay {*}$core_clock -max 555 $request_outputs
 set_output_delay {*}$core_clock -min 0   $request_outputs
-set_input_delay  {*}$core_clock -max 650 $return_inputs
+set_input_delay  {*}$core_clock -max 600 $return_inputs
 set_input_delay  {*}$core_clock -min 0   $return_inputs
 
 # Front and back holds
 set_input_delay  {*}$core_clock -max 405 [get_ports {front_hold back_hold}]
 set_input_delay  {*}$core_clock -min 0   [get_ports {front_hold back_hold}]
 
-# Reset, port registers, maintenance and BIST, registered at both ends
-set control_inputs  [get_ports {rst_n maint_valid maint_op[*] maint_target[*] maint_index[*] maint_data[*]}]
-set config_inputs   [get_ports {cfg_rid_base[*] cfg_secondary_bus[*] cfg_subordinate_bus[*] cfg_own_port[*] cfg_upstream_port[*]}]
+# Reset, port registers, maintenance and BIST, registered at both ends.
+# The maintenance port crosses the top from the configuration decoder.
+set maint_inputs    [get_ports {maint_valid maint_op[*] maint_target[*] maint_index[*] maint_data[*]}]
+set maint_outputs   [get_ports {maint_rsp_valid maint_rsp_data[*] maint_rsp_status[*]}]
+set config_inputs   [get_ports {rst_n cfg_rid_base[*] cfg_secondary_bus[*] cfg_subordinate_bus[*] cfg_own_port[*] cfg_upstream_port[*]}]
 set bist_inputs     [get_ports {bist_en bist_we bist_addr[*] bist_data}]
-set control_outputs [get_ports {maint_rsp_valid maint_rsp_data[*] maint_rsp_status[*] bist_fail}]
-foreach inputs [list $control_inputs $config_inputs $bist_inputs] {
+set_input_delay  {*}$core_clock -max 520 $maint_inputs
+set_input_delay  {*}$core_clock -min 0   $maint_inputs
+set_output_delay {*}$core_clock -max 560 $maint_outputs
+set_output_delay {*}$core_clock -min 0   $maint_outputs
+foreach inputs [list $config_inputs $bist_inputs] {
     set_input_delay {*}$core_clock -max 500 $inputs
     set_input_delay {*}$core_clock -min 0   $inputs
 }
-set_output_delay {*}$core_clock -max 500 $control_outputs
-set_output_delay {*}$core_clock -min 0   $control_outputs
+set_output_delay {*}$core_clock -max 500 [get_ports bist_fail]
+set_output_delay {*}$core_clock -min 0   [get_ports bist_fail]
 
 # Scan
 set scan_inputs  [get_ports {scan_in[*] scan_en scan_mode}]

@@ -7,8 +7,8 @@ design  = "signoff/designs/acs_lane.json"
 
 [files]
 synth = "build/lane/synth/acs_lane.v"
-def   = "build/lane/final/acs_lane.def"
-gds   = "build/lane/final/acs_lane.gds"
+def   = "build/spare/lane/final/acs_lane.def"
+gds   = "build/spare/lane/final/acs_lane.gds"
 
 # ---- modes --------------------------------------------------------
 
@@ -174,12 +174,12 @@ fails = "bench:run/test=checks"
 # views/ are the ones that the routed layout gives.
 [[rebuilt]]
 committed = "views/acs_lane/acs_lane.lef"
-built     = "build/lane/views/acs_lane.lef"
+built     = "build/spare/lane/views/acs_lane.lef"
 
 [[rebuilt]]
 committed = "views/acs_lane/acs_lane_*.lib"
-built     = "build/lane/views/acs_lane_*.lib"
+built     = "build/spare/lane/views/acs_lane_*.lib"
 
 [[rebuilt]]
 committed = "views/acs_lane/acs_lane_*.latency"
-built     = "build/lane/views/acs_lane_*.latency"
+built     = "build/spare/lane/views/acs_lane_*.latency"

@@ -7,12 +7,12 @@ design  = "design.json"
 
 # The lane's abstract and timing views, one Liberty file a corner
 [vars]
-lane_views = "build/lane/views"
+lane_views = "build/spare/lane/views"
 
 [files]
 synth = "build/top/synth/acs_top.v"
-def   = "build/top/final/acs_top.def"
-gds   = "build/top/final/acs_top.gds"
+def   = "build/spare/top/final/acs_top.def"
+gds   = "build/spare/top/final/acs_top.gds"
 
 # ---- modes --------------------------------------------------------
 
@@ -53,7 +53,7 @@ model = ["tb/fakeram_256x64.sv"]
 [[macro]]
 name = "acs_lane"
 lef  = "$lane_views/acs_lane.lef"
-gds  = "build/lane/final/acs_lane.gds"
+gds  = "build/spare/lane/final/acs_lane.gds"
 lib  = { slow = "$lane_views/acs_lane_slow.lib", typical = "$lane_views/acs_lane_typical.lib", fast = "$lane_views/acs_lane_fast.lib" }
 # The lane's own run at this grade
 report = "build/signoff/acs_lane/report.json"
@@ -198,12 +198,12 @@ fails = "bench:run/test=tap"
 # views/ are the ones that the routed layout gives.
 [[rebuilt]]
 committed = "views/acs_top/acs_top.lef"
-built     = "build/top/views/acs_top.lef"
+built     = "build/spare/top/views/acs_top.lef"
 
 [[rebuilt]]
 committed = "views/acs_top/acs_top_*.lib"
-built     = "build/top/views/acs_top_*.lib"
+built     = "build/spare/top/views/acs_top_*.lib"
 
 [[rebuilt]]
 committed = "views/acs_top/acs_top_*.latency"
-built     = "build/top/views/acs_top_*.latency"
+built     = "build/spare/top/views/acs_top_*.latency"

@@ -33,9 +33,10 @@ own-selftest: scan-shift-bad fourstate-bad bist-bad layout-figures-bad flat-timi
 # Data under check
 # ================================================================
 
-# A level is checked on its final layout once that exists, and on its
-# placed layout before. Timing checks take the grade named by GRADE.
-LAYOUT_ROOT  ?= build
+# A level is checked on its final layout, after the spare-cell stage,
+# once that exists, and on its placed layout before. Timing checks take
+# the grade named by GRADE.
+LAYOUT_ROOT  ?= build/spare
 SOURCE_ROOT  ?=
 GRADE        ?= 1250
 GRADE_SDC    := constraints/grades/$(GRADE).sdc
@@ -357,7 +358,7 @@ flat-skew-bad: $(FLAT_SPEFS)
 MODEL_DIR     := $(OWN_DIR)/model
 MODEL_CORNERS := slow typical fast
 TOP_VIEWS     ?= $(LAYOUT_ROOT)/top/views
-TOP_HANDOFF_SDC ?= $(LAYOUT_ROOT)/top/sdc/acs_top_func.sdc
+TOP_HANDOFF_SDC ?= $(LAYOUT_ROOT)/top/sdc/acs_top_$(GRADE)_func.sdc
 MODEL_REPORT  ?= $(MODEL_DIR)/acs_top_model_timing.txt
 
 corner_cell_libs = $(if $(filter slow,$(1)),$(SLOW_LIBS),$(if $(filter fast,$(1)),$(FAST_LIBS),$(TYPICAL_LIBS)))
@@ -405,6 +406,7 @@ model-timing-bad: model-timing
 
 SDC_READ_DIR   := $(OWN_DIR)/sdc_read
 SDC_READ_MODES := func shift capture bist
+SDC_READ_GRADES := 1250 1125
 
 # $(1) level, $(2) corner libraries, $(3) SDC, $(4) log
 define sdc_read
@@ -414,36 +416,39 @@ READ_DESIGN=acs_$(1) READ_SDC=$(3) \
   $(call run_check_layout,tests/handoff_sdc_read.tcl,$(4))
 endef
 
-# Each mode of each level is read at the slow corner, and the
-# functional mode at the fast one too, in a session that sources
+# Each mode of each level and grade is read at the slow corner, and
+# the functional mode at the fast one too, in a session that sources
 # nothing of the project's.
 handoff-sdc-read:
 	@mkdir -p $(SDC_READ_DIR)
 	@status=0; \
-	for level in lane top; do \
-	  for mode in $(SDC_READ_MODES); do \
-	    sdc=$(LAYOUT_ROOT)/$$level/sdc/acs_$${level}_$$mode.sdc; \
-	    test -f $$sdc || { echo "handoff-sdc-read: $$sdc is missing, so the check cannot run"; status=1; continue; }; \
-	    if [ $$level = lane ]; then \
-	      $(call sdc_read,lane,$(SLOW_LIBS),$$sdc,$(SDC_READ_DIR)/lane_$$mode.log) || status=1; \
-	    else \
-	      $(call sdc_read,top,$(SLOW_LIBS),$$sdc,$(SDC_READ_DIR)/top_$$mode.log) || status=1; \
-	    fi; \
-	    grep -h '^handoff_sdc_read' $(SDC_READ_DIR)/$${level}_$$mode.log; \
+	for grade in $(SDC_READ_GRADES); do \
+	  for level in lane top; do \
+	    for mode in $(SDC_READ_MODES); do \
+	      sdc=$(LAYOUT_ROOT)/$$level/sdc/acs_$${level}_$${grade}_$$mode.sdc; \
+	      log=$(SDC_READ_DIR)/$${level}_$${grade}_$$mode.log; \
+	      test -f $$sdc || { echo "handoff-sdc-read: $$sdc is missing, so the check cannot run"; status=1; continue; }; \
+	      if [ $$level = lane ]; then \
+	        $(call sdc_read,lane,$(SLOW_LIBS),$$sdc,$$log) || status=1; \
+	      else \
+	        $(call sdc_read,top,$(SLOW_LIBS),$$sdc,$$log) || status=1; \
+	      fi; \
+	      grep -h '^handoff_sdc_read' $$log; \
+	    done; \
 	  done; \
+	  $(call sdc_read,lane,$(FAST_LIBS),$(LAYOUT_ROOT)/lane/sdc/acs_lane_$${grade}_func.sdc,$(SDC_READ_DIR)/lane_$${grade}_func_fast.log) || status=1; \
+	  grep -h '^handoff_sdc_read' $(SDC_READ_DIR)/lane_$${grade}_func_fast.log; \
+	  $(call sdc_read,top,$(FAST_LIBS),$(LAYOUT_ROOT)/top/sdc/acs_top_$${grade}_func.sdc,$(SDC_READ_DIR)/top_$${grade}_func_fast.log) || status=1; \
+	  grep -h '^handoff_sdc_read' $(SDC_READ_DIR)/top_$${grade}_func_fast.log; \
 	done; \
-	$(call sdc_read,lane,$(FAST_LIBS),$(LAYOUT_ROOT)/lane/sdc/acs_lane_func.sdc,$(SDC_READ_DIR)/lane_func_fast.log) || status=1; \
-	grep -h '^handoff_sdc_read' $(SDC_READ_DIR)/lane_func_fast.log; \
-	$(call sdc_read,top,$(FAST_LIBS),$(LAYOUT_ROOT)/top/sdc/acs_top_func.sdc,$(SDC_READ_DIR)/top_func_fast.log) || status=1; \
-	grep -h '^handoff_sdc_read' $(SDC_READ_DIR)/top_func_fast.log; \
 	exit $$status
 
 # The top's functional constraints with the helper's procedure left in
 # must fail.
 handoff-sdc-read-bad:
 	@mkdir -p $(SDC_READ_DIR)
-	@test -f $(LAYOUT_ROOT)/top/sdc/acs_top_func.sdc || { echo "handoff-sdc-read-bad: no top SDC to spoil"; exit 1; }
-	@cat $(LAYOUT_ROOT)/top/sdc/acs_top_func.sdc tests/cases/handoff_sdc_unresolved.sdc > $(SDC_READ_DIR)/bad.sdc
+	@test -f $(TOP_HANDOFF_SDC) || { echo "handoff-sdc-read-bad: no top SDC to spoil"; exit 1; }
+	@cat $(TOP_HANDOFF_SDC) tests/cases/handoff_sdc_unresolved.sdc > $(SDC_READ_DIR)/bad.sdc
 	@if $(call sdc_read,top,$(SLOW_LIBS),$(SDC_READ_DIR)/bad.sdc,$(SDC_READ_DIR)/bad.log); then \
 	  echo "handoff-sdc-read-bad: constraints that call the helper's procedure were read"; exit 1; fi; \
 	grep -h '^handoff_sdc_read' $(SDC_READ_DIR)/bad.log; \
