@@ -40,11 +40,12 @@ BANK_ROW_GAP           = 8.1
 # their buses filled the corridors beside lane 3 (global route 1,500
 # gcell edges over, against none when they float).
 SOUTH_MODULES          = u_tap_ctrl
-# The configuration link's port registers and the registers that load
-# from its ready inputs also stand in the strip, beside their pins,
-# since at 800 ps only 295 ps of the cycle is left inside the block.
-SOUTH_CELLS            = u_cfg_decoder.ready* u_cfg_decoder.response_valid* u_cfg_decoder.response\[* \
-                         u_cfg_decoder.beat_data\[* u_cfg_decoder.beat_valid* u_cfg_decoder.expect_data*
+# The registers that load from the configuration link's valid and
+# ready inputs also stand in the strip, beside those pins, since at
+# 800 ps the link leaves 295 ps of the cycle inside the block. The
+# link's data registers are moved to their own pins after placement.
+SOUTH_CELLS            = u_cfg_decoder.ready* u_cfg_decoder.response_valid* u_cfg_decoder.beat_valid* \
+                         u_cfg_decoder.expect_data*
 MACRO_PIN_PITCH        = 0.048
 MACRO_HALO_X           = 1.08
 MACRO_HALO_Y           = 0.54
@@ -78,8 +79,12 @@ EQUIV_CLOCKS           = clk tck
 # ---- placement -----------------------------------------------------
 
 PLACE_DENSITY          = 0.62
+# Registers of the configuration link stand beside their pins.
+PIN_SIDE_PORTS         = cfg_*
 PLACE_ARGS             = -routability_driven
-SETUP_MARGIN           = 0
+# Setup repair aims 10 ps past each miss, against differences between
+# the router's extraction and sign-off's.
+SETUP_MARGIN           = 10
 
 # ---- clock tree ---------------------------------------------------
 
@@ -158,7 +163,7 @@ export DESIGN_NAME SYNTH_EFFORT LANE_NAME LANE_INSTANCE_FORMAT CORE_UTILIZATION 
        PIN_REFERENCE_LEF MIN_ROUTING_LAYER \
        MIN_CLK_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_SINKS_PER_BUFFER \
        HOLD_BUFFERS_PER_FLOP SCAN_SEGMENTS SCAN_LANE_SEGMENTS SCAN_IN_PINS \
-       SCAN_OUT_PINS SCAN_END_LOCKUP SCAN_EXCLUDE SHIFT_PERIOD PLACE_DENSITY PLACE_ARGS SETUP_MARGIN \
+       SCAN_OUT_PINS SCAN_END_LOCKUP SCAN_EXCLUDE SHIFT_PERIOD PLACE_DENSITY PIN_SIDE_PORTS PLACE_ARGS SETUP_MARGIN \
        CLOCK_WIRE_LAYER CLOCK_PORT CLOCK_PORTS MACRO_CLOCK_PIN MACRO_CLOCK_EARLY MACRO_CLOCK_TOLERANCE MACRO_CLOCK_STEPS BLOCK_BALANCE_TOLERANCE BLOCK_BALANCE_STEPS BLOCK_DRIVER_CELLS BLOCK_TRIM_FLAVOURS BLOCK_NAMES \
        BLOCK_CLOCK_PIN BLOCK_SLOW_LIB BLOCK_DRIVER_DELAY GATE_CLOCK_PIN \
        GATE_OUTPUT_PIN SPLIT_ALL_GATES LATE_GATE_PORTS LATE_GATE_CELL LATE_GATE_GROUP_SIZE \

@@ -51,4 +51,9 @@ foreach inst [$block getInsts] {
       $group addInst $inst
     }
   }
+  foreach pattern $::env(SOUTH_CELLS) {
+    if {[string match $pattern [$inst getName]]} {
+      $group addInst $inst
+    }
+  }
 }

@@ -70,6 +70,8 @@ module cfg_decoder
   state_t                     state_next;
   logic                       ready;
   logic                       ready_next;
+  logic                       idle_after_cycle;
+  logic                       response_taken;
   logic                       request_taken;
   logic                       write_command;
   logic                       expect_data;
@@ -132,14 +134,19 @@ module cfg_decoder
   end
 
   // ready stays up for the data beat of a write and rises again once
-  // the response has been taken.
+  // the response has been taken. The link's inputs meet the registered
+  // terms only at the last gates, because at 800 ps the link leaves
+  // 295 ps of the cycle inside the block.
+  assign idle_after_cycle = ((state == IDLE) & ~beat_valid) | (state > RESPOND);
+  assign response_taken   = (state == RESPOND) & cfg_rsp_ready;
+
   always_comb begin
     if (request_taken) begin
       ready_next = ~expect_data & write_command;
     end else if (expect_data) begin
       ready_next = ready;
     end else begin
-      ready_next = (state_next == IDLE) & ~beat_valid & accept_enable;
+      ready_next = (idle_after_cycle | response_taken) & ~beat_valid & accept_enable;
     end
   end
 
