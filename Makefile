@@ -29,12 +29,14 @@ build/lane/synth/acs_lane.v build/top/synth/acs_top.v: FORCE
 build/lane/place/acs_lane_global.def: FORCE
 	$(MAKE) -f flow/common/level.mk LEVEL=lane THREADS=$(THREADS) global
 
-# ---- spare-cell ECO ----------------------------------------------------
+# ---- spare cells ----------------------------------------------------------
 
-# Release 1.1 adds spare cells to the routed layouts of release 1.0,
-# which the stages above still build. Each level's ECO writes its
-# layout, GDS, views and constraints under build/spare, and the top's
-# ECO reads the lane's from there.
+# Spare cells are the last stage, on each level's routed layout, as the
+# spare-cell ECO of release 1.1 added them. Each level writes its
+# layout, GDS, views and constraints of both grades under build/spare,
+# which sign-off, the own checks and the hand-off read. The top's
+# stages read the lane's views before the stage, and its spare stage
+# the lane's after it.
 SPARE_STAGES := spare final gds views sdc
 
 .PHONY: lane-spare top-spare
@@ -78,7 +80,7 @@ SIGNOFF_RUNS  := acs_lane_1250 acs_top_1250 acs_lane acs_top
 # always runs, and the target fails if any failed. Only the lines of
 # the own checks name the sub-make, so that a dry run (make -n) starts
 # no sign-off run.
-signoff: top-gds top-views
+signoff: top-spare
 	mkdir -p $(SIGNOFF_OUT) && rm -f $(SIGNOFF_OUT)/failed
 	for run in $(SIGNOFF_RUNS); do \
 	  $(SIGNOFF) run signoff/$$run.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$$run \

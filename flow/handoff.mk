@@ -3,16 +3,18 @@
 # ------------------------------------------------------------------
 
 HANDOFF_DIR     := build/handoff
-LAYOUT_ROOT     ?= build
+LAYOUT_ROOT     ?= build/spare
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES   := func shift capture bist
+HANDOFF_GRADES  := 1250 1125
 COMMITTED_VIEWS := views
 
 .PHONY: handoff handoff-copy views-update
 
 # ---- views of one level -----------------------------------------------
 
-# The views are those of release 1.2's layouts.
+# The views are those of the layouts after the spare-cell stage, with
+# resolved constraints of each grade and mode.
 # $(1) level, $(2) design
 define level_sources
 $(LAYOUT_ROOT)/$(1)/final/$(2).gds \
@@ -20,11 +22,11 @@ $(LAYOUT_ROOT)/$(1)/views/$(2).lef \
 $(LAYOUT_ROOT)/$(1)/final/$(2).v \
 $(foreach corner,$(HANDOFF_CORNERS),$(LAYOUT_ROOT)/$(1)/views/$(2)_$(corner).lib \
   $(LAYOUT_ROOT)/$(1)/views/$(2)_$(corner).latency $(LAYOUT_ROOT)/$(1)/final/$(2)_$(corner).spef) \
-$(foreach mode,$(HANDOFF_MODES),$(LAYOUT_ROOT)/$(1)/sdc/$(2)_$(mode).sdc)
+$(foreach grade,$(HANDOFF_GRADES),$(foreach mode,$(HANDOFF_MODES),$(LAYOUT_ROOT)/$(1)/sdc/$(2)_$(grade)_$(mode).sdc))
 endef
 
 # Spare cells of both levels, one row each, with the lane's in the
-# lane's own coordinates, and the use of each in release 1.2.
+# lane's own coordinates.
 SPARE_MAPS := $(LAYOUT_ROOT)/lane/reports/acs_lane_spare_map.tsv $(LAYOUT_ROOT)/top/reports/acs_top_spare_map.tsv
 SPARE_VIEW := $(HANDOFF_DIR)/acs_top_spare_cells.tsv
 
@@ -39,7 +41,7 @@ TEST_VIEWS   := $(HANDOFF_DIR)/test/acs_top_scan_map.tsv $(HANDOFF_DIR)/test/acs
 # files, the model comparison and the read of each constraint file on
 # its own then come from the same layouts. Every step runs even when an
 # earlier one failed, and the target fails if any did.
-handoff: top-metal
+handoff: top-spare
 	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
 	status=0; \
 	for step in scan-map scan-chain-table tap-table model-timing handoff-sdc-read handoff-copy; do \
@@ -65,11 +67,10 @@ handoff-copy:
 # ---- committed abstracts and timing models --------------------------------
 
 # The copies in views/ are renewed from the built views after a layout
-# changes, and sign-off's rebuilt check holds them to the layouts. The
-# ECOs keep both abstracts, and the rebuilt check holds them to the
-# copies of release 1.0. The lane's latency files are renewed only with
-# a written reason, by hand.
-views-update: top-metal
+# changes, and sign-off's rebuilt check holds them to the layouts.
+views-update: top-spare
 	mkdir -p $(COMMITTED_VIEWS)/acs_lane $(COMMITTED_VIEWS)/acs_top
-	cp $(LAYOUT_ROOT)/lane/views/acs_lane_*.lib $(COMMITTED_VIEWS)/acs_lane/
-	cp $(LAYOUT_ROOT)/top/views/acs_top_*.lib $(LAYOUT_ROOT)/top/views/acs_top_*.latency $(COMMITTED_VIEWS)/acs_top/
+	cp $(LAYOUT_ROOT)/lane/views/acs_lane.lef $(LAYOUT_ROOT)/lane/views/acs_lane_*.lib \
+	   $(LAYOUT_ROOT)/lane/views/acs_lane_*.latency $(COMMITTED_VIEWS)/acs_lane/
+	cp $(LAYOUT_ROOT)/top/views/acs_top.lef $(LAYOUT_ROOT)/top/views/acs_top_*.lib \
+	   $(LAYOUT_ROOT)/top/views/acs_top_*.latency $(COMMITTED_VIEWS)/acs_top/

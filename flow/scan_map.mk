@@ -17,7 +17,7 @@ endif
 # 1.2's under LAYOUT_ROOT. Chains exist from global placement on,
 # and the ECO leaves them as they are.
 SCAN_MAP_STAGE_ORDER := eco route cts place global
-LAYOUT_ROOT          ?= build
+LAYOUT_ROOT          ?= build/spare
 
 scan_map_stage = $(if $(wildcard $(LAYOUT_ROOT)/$(1)/final/acs_$(1).def),final,$(firstword \
                  $(foreach stage,$(SCAN_MAP_STAGE_ORDER),$(if $(wildcard build/$(1)/place/acs_$(1)_$(stage).def),$(stage))) global))

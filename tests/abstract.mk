@@ -7,7 +7,7 @@
 ABSTRACT_REFERENCE  := tests/cases/acs_top_release_1_2.lef
 ABSTRACT_MOVED      := tests/cases/acs_top_moved_pin.lef
 ABSTRACT_MOVED_PIN  := cfg_req_data[0]
-ABSTRACT_CANDIDATE  ?= build/top/views/acs_top.lef
+ABSTRACT_CANDIDATE  ?= $(or $(LAYOUT_ROOT),build/spare)/top/views/acs_top.lef
 
 # $(1) candidate abstract
 define run_abstract_check

@@ -21,8 +21,9 @@ foreach pin [all_registers -clock_pins] {
   if {[lsearch -exact $lane_names [lindex [split $name /] 0]] < 0} {
     continue
   }
+  # Spare flops have a tied clock and no arrival.
   set arrival [get_property $pin arrival_max_rise]
-  if {$arrival eq "" || $arrival eq "INF"} {
+  if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
     continue
   }
   set total [expr {$total + $arrival}]

@@ -576,19 +576,20 @@ foreach entry $removed {
 }
 close $file
 
-# ---- ties routed alone -------------------------------------------------------
+# ---- ties routed --------------------------------------------------------------
 
-# Only the tie nets are new, and every other net must keep its wires.
-# The detailed router loads wires in place but moves them to make way
-# for new ones, and it ignores the plain wires of a special net. So for
-# the route each other net is made special, with a copy of its wires as
-# special wires, which the router takes as fixed shapes. The copies are
-# removed afterwards. Sign-off's frozen check counts the nets whose
-# wires changed.
+# Where SPARE_HOLD_NETS is 1, only the tie nets are new, and every other
+# net keeps its wires. The detailed router loads wires in place but
+# moves them to make way for new ones, and it ignores the plain wires of
+# a special net. So for the route each other net is made special, with
+# a copy of its wires as special wires, which the router takes as fixed
+# shapes. The copies are removed afterwards. Where it is 0, the ties
+# are routed with the others free to make way, and the stages after
+# this one time the layout again.
 set held {}
 set copies {}
 foreach net [$block getNets] {
-  if {[$net isSpecial] || [lsearch -exact $tie_nets [$net getName]] >= 0} {
+  if {!$::env(SPARE_HOLD_NETS) || [$net isSpecial] || [lsearch -exact $tie_nets [$net getName]] >= 0} {
     continue
   }
   $net setSpecial
@@ -613,11 +614,16 @@ foreach net [$block getNets] {
   }
 }
 
-# The ties keep to the two lowest routing layers, below the clock
-# trunks, so that no clock wire gains coupling from them.
-lassign [split $::env(SPARE_TIE_LAYERS) -] tie_bottom tie_top
-set_routing_layers -signal $::env(SPARE_TIE_LAYERS) \
-  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+# Held ties keep to the lowest routing layers, below the clock trunks,
+# so that no clock wire gains coupling from them.
+if {$::env(SPARE_HOLD_NETS)} {
+  lassign [split $::env(SPARE_TIE_LAYERS) -] tie_bottom tie_top
+  set_routing_layers -signal $::env(SPARE_TIE_LAYERS) \
+    -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+} else {
+  set tie_bottom $::env(MIN_ROUTING_LAYER)
+  set tie_top    $::env(MAX_ROUTING_LAYER)
+}
 global_route -start_incremental
 global_route -end_incremental
 route_added_nets $tie_bottom $tie_top

@@ -22,3 +22,11 @@ SPARE_UNITS    = u_cfg_decoder:3 u_mbist_ctrl:2 u_group_ctrl:1 u_return_xbar:3 u
 SPARE_TAP_UNIT = u_tap_ctrl
 
 export SPARE_UNITS SPARE_TAP_UNIT
+
+# ---- ties --------------------------------------------------------------
+
+# The corridors beside lane 3 are full on the lowest layers at 800 ps,
+# and ties routed alone there left router markers. The top's ties are
+# routed with the other nets free to make way, and the top is timed
+# again on the routed result.
+SPARE_HOLD_NETS      = 0

@@ -154,7 +154,12 @@ HOLD_MARGIN            = 8
 
 # ---- routing --------------------------------------------------------
 
-ROUTING_ADJUSTMENT     = 0.2
+# The corridor beside lane 3 from the south strip carries the
+# configuration link up the die. With 10 ps of setup margin, global
+# routing at an adjustment of 0.2 left it 76 tracks short (1,200 nets
+# across 1,124 tracks at 0 to 13.1 um, 14.8 to 24.5 um), and at 0.1 it
+# routed with no marker.
+ROUTING_ADJUSTMENT     = 0.1
 ECO_ROUNDS             = 3
 
 export DESIGN_NAME SYNTH_EFFORT LANE_NAME LANE_INSTANCE_FORMAT CORE_UTILIZATION \
