@@ -68,9 +68,18 @@ set ::clock_tree_built $trees_built
 # Constraints
 # ================================================================
 
-read_sdc $::env(GRADE_SDC)
-read_sdc $::env(MODE_SDC)
-read_sdc $::env(TOP_SDC)
+# On final layouts the top's resolved constraints are read, so that the
+# top's port budgets count from the reference register that the top
+# level itself picks, among its own registers, as in its sign-off.
+# Counted from the mean of every register, the lanes' included, they
+# moved by the gap between the lanes' mean and the top's.
+if {[info exists ::env(RESOLVED_SDC)] && $::env(RESOLVED_SDC) ne ""} {
+  read_sdc $::env(RESOLVED_SDC)
+} else {
+  read_sdc $::env(GRADE_SDC)
+  read_sdc $::env(MODE_SDC)
+  read_sdc $::env(TOP_SDC)
+}
 if {$trees_built} {
   set_propagated_clock [all_clocks]
 }

@@ -323,6 +323,7 @@ flat-timing: $(FLAT_SPEFS)
 	@status=0; \
 	for mode in $(FLAT_MODES); do \
 	  MODE=$$mode MODE_SDC=constraints/modes/$$mode.sdc REPORT_PREFIX=$(TIMING_DIR)/$$mode \
+	  RESOLVED_SDC=$(if $(filter final,$(TOP_STAGE)),$(LAYOUT_ROOT)/top/sdc/acs_top_$(GRADE)_$$mode.sdc) \
 	  SKEW_CHECK=$$([ $$mode = func ] && echo 1 || echo 0) \
 	    $(call run_check_layout,tests/flat_timing.tcl,$(TIMING_DIR)/$$mode.log) || status=1; \
 	  grep -h -i -e '^flat' -e error $(TIMING_DIR)/$$mode.log; \
