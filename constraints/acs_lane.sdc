@@ -44,30 +44,30 @@ set core_clock [at_mean_arrival clk]
 
 # Header in, from the west pins through a top port buffer. The valid
 # bits pass the top's port enable as well.
-set_input_delay  {*}$core_clock -max 505 [get_ports hdr_in_valid]
+set_input_delay  {*}$core_clock -max 545 [get_ports hdr_in_valid]
 set_input_delay  {*}$core_clock -min 0   [get_ports hdr_in_valid]
-set_input_delay  {*}$core_clock -max 460 [get_ports {hdr_in_slot[*]}]
+set_input_delay  {*}$core_clock -max 505 [get_ports {hdr_in_slot[*]}]
 set_input_delay  {*}$core_clock -min 0   [get_ports {hdr_in_slot[*]}]
 
 # Header out, to the east pins through a top port buffer. The valid
 # bits also return through the top's empty-port term to every lane's
 # egress enable, so they leave earlier.
 set header_outputs [get_ports {hdr_out_slot[*] hdr_out_action[*] hdr_out_egress[*] hdr_out_reason[*]}]
-set_output_delay {*}$core_clock -max 470 $header_outputs
+set_output_delay {*}$core_clock -max 515 $header_outputs
 set_output_delay {*}$core_clock -min 0   $header_outputs
-set_output_delay {*}$core_clock -max 500 [get_ports hdr_out_valid]
+set_output_delay {*}$core_clock -max 545 [get_ports hdr_out_valid]
 set_output_delay {*}$core_clock -min 0   [get_ports hdr_out_valid]
 
 # Egress enable, from the out_ready pin along the east edge
-set_input_delay  {*}$core_clock -max 540 [get_ports hdr_out_ready]
+set_input_delay  {*}$core_clock -max 530 [get_ports hdr_out_ready]
 set_input_delay  {*}$core_clock -min 0   [get_ports hdr_out_ready]
 
 # Bank request and return, across the bank strip
 set request_outputs [get_ports {bank_req_valid bank_req_read bank_req_addr[*] bank_req_maint}]
 set return_inputs   [get_ports {bank_rsp_valid bank_rsp_data[*]}]
-set_output_delay {*}$core_clock -max 555 $request_outputs
+set_output_delay {*}$core_clock -max 590 $request_outputs
 set_output_delay {*}$core_clock -min 0   $request_outputs
-set_input_delay  {*}$core_clock -max 600 $return_inputs
+set_input_delay  {*}$core_clock -max 580 $return_inputs
 set_input_delay  {*}$core_clock -min 0   $return_inputs
 
 # Front and back holds

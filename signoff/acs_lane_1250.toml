@@ -42,31 +42,31 @@ load_ff = 5
 # names come first, since a later "*" entry would also match them.
 [[timing.port]]
 name     = "hdr_out_ready"
-input_ns = [0.0, 0.540]
+input_ns = [0.0, 0.530]
 
 [[timing.port]]
 name     = "hdr_in_valid"
-input_ns = [0.0, 0.505]
+input_ns = [0.0, 0.545]
 
 [[timing.port]]
 name     = "hdr_in_slot*"
-input_ns = [0.0, 0.460]
+input_ns = [0.0, 0.505]
 
 [[timing.port]]
 name      = "hdr_out_valid"
-output_ns = [0.0, 0.500]
+output_ns = [0.0, 0.545]
 
 [[timing.port]]
 name      = "hdr_out_*"
-output_ns = [0.0, 0.470]
+output_ns = [0.0, 0.515]
 
 [[timing.port]]
 name      = "bank_req_*"
-output_ns = [0.0, 0.555]
+output_ns = [0.0, 0.590]
 
 [[timing.port]]
 name     = "bank_rsp_*"
-input_ns = [0.0, 0.600]
+input_ns = [0.0, 0.580]
 
 [[timing.port]]
 name     = ["front_hold", "back_hold"]

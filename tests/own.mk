@@ -15,7 +15,8 @@ OWN_DIR := build/own
         flat-timing-bad flat-skew-bad lane-assertions-bad model-timing model-timing-bad \
         handoff-sdc-read handoff-sdc-read-bad
 
-OWN_CHECKS := scan-shift fourstate fourstate-netlist bist tap-table layout-figures flat-timing abstract-check
+OWN_CHECKS := scan-shift fourstate fourstate-netlist bist tap-table layout-figures flat-timing abstract-check \
+              decoder-equiv
 
 # Every check runs, and the target fails if any of them missed.
 own-checks:
@@ -27,7 +28,7 @@ own-checks:
 # Every check must fail on its bad input.
 own-selftest: scan-shift-bad fourstate-bad bist-bad layout-figures-bad flat-timing-bad flat-skew-bad \
               lane-assertions-bad model-timing-bad tap-table-bad scan-diagnose-bad handoff-sdc-read-bad \
-              abstract-check-bad
+              abstract-check-bad decoder-equiv-bad
 
 # ================================================================
 # Data under check
@@ -472,3 +473,24 @@ lane-budgets: $(FLAT_SPEFS)
 	  $(call run_check_layout,tests/lane_budgets.tcl,$(BUDGET_DIR)/lane_budgets.log) \
 	  || { tail -20 $(BUDGET_DIR)/lane_budgets.log; exit 1; }
 	@grep -h "^lane budgets" $(BUDGET_DIR)/lane_budgets.log
+
+# ================================================================
+# Configuration decoder against release 1.2's
+# ================================================================
+
+# The decoder's ready and context-select logic was rewritten for the
+# 1.25 GHz grade, and must equal release 1.2's register for register.
+.PHONY: decoder-equiv decoder-equiv-bad
+
+decoder-equiv:
+	@bash tests/decoder_equiv.sh
+
+# One term of the ready logic changed must fail the proof.
+decoder-equiv-bad:
+	@mkdir -p $(OWN_DIR)
+	@sed 's/(state > RESPOND)/(state == RESPOND)/' rtl/top/cfg_decoder.sv > $(OWN_DIR)/cfg_decoder_bad.sv
+	@cmp -s rtl/top/cfg_decoder.sv $(OWN_DIR)/cfg_decoder_bad.sv \
+	  && { echo "decoder-equiv-bad: the bad decoder could not be made"; exit 1; } || true
+	@if bash tests/decoder_equiv.sh $(OWN_DIR)/cfg_decoder_bad.sv; then \
+	  echo "decoder-equiv-bad: a changed ready term passed"; exit 1; fi
+	@echo "decoder-equiv-bad: the changed ready term was refused"

@@ -469,6 +469,56 @@ if {$::env(LATE_LEAF_LIMIT) ne ""} {
   puts "late leaves: $moved fed from higher up"
 }
 
+# ---- early leaves --------------------------------------------------------
+
+# A leaf whose earliest register comes more than EARLY_LEAF_LIMIT before
+# the mean takes delay buffers ahead of its driver, up to
+# EARLY_LEAF_STEPS, aimed at the mean less half the limit. Registers on
+# port paths must stay within the port skew, and a leaf beside the root
+# can come 40 ps early once the register tree's delay stands ahead of
+# the others.
+if {[info exists ::env(EARLY_LEAF_LIMIT)] && $::env(EARLY_LEAF_LIMIT) ne ""} {
+  set ::clock_tree_built 1
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set register_mean [mean_clock_arrival $::env(CLOCK_PORT) slow]
+  set target [expr {$register_mean - $::env(EARLY_LEAF_LIMIT) / 2.0}]
+  set leaves [dict create]
+  foreach pin [all_registers -clock_pins -edge_triggered -rise_clock [get_clocks $::env(CLOCK_PORT)]] {
+    set sink [sta::sta_to_db_pin $pin]
+    set net [$sink getNet]
+    if {[[[$sink getInst] getMaster] isBlock] || $net eq "NULL"} {
+      continue
+    }
+    set arrival [pin_arrival $pin slow]
+    if {![dict exists $leaves [$net getName]] || $arrival < [lindex [dict get $leaves [$net getName]] 1]} {
+      dict set leaves [$net getName] [list $net $arrival $pin]
+    }
+  }
+  set delayed 0
+  dict for {name entry} $leaves {
+    lassign $entry net arrival pin
+    if {$register_mean - $arrival <= $::env(EARLY_LEAF_LIMIT) || $net eq $root || ![ungated_leaf $net $root]} {
+      continue
+    }
+    set driver [[net_driver $net] getInst]
+    set now $arrival
+    set step 0
+    while {$now < $target && $step < $::env(EARLY_LEAF_STEPS)} {
+      lassign [add_clock_delay $driver early_leaf${delayed}_$step {pin_arrival $pin slow} $target] added now
+      if {!$added} {
+        break
+      }
+      set driver [[net_driver [[$driver findITerm A] getNet]] getInst]
+      incr step
+    }
+    puts [format "early leaf: %s, registers %.1f ps before the mean, now %.1f ps, %d delay buffers" \
+      $name [expr {$register_mean - $arrival}] [expr {$register_mean - $now}] $step]
+    incr delayed
+  }
+  puts "early leaves: $delayed delayed"
+}
+
 # ---- arrivals on the built tree -----------------------------------------
 
 set ::clock_tree_built 1

@@ -40,12 +40,14 @@ BANK_ROW_GAP           = 8.1
 # their buses filled the corridors beside lane 3 (global route 1,500
 # gcell edges over, against none when they float).
 SOUTH_MODULES          = u_tap_ctrl
-# The registers that load from the configuration link's valid and
-# ready inputs also stand in the strip, beside those pins, since at
-# 800 ps the link leaves 295 ps of the cycle inside the block. The
-# link's data registers are moved to their own pins after placement.
+# The decoder's control registers, which load from the configuration
+# link's valid and ready inputs, also stand in the strip, beside those
+# pins, since at 800 ps the link leaves 295 ps of the cycle inside the
+# block. The link's data registers are moved to their own pins after
+# placement, and the wide read data stay with the banks and lanes.
 SOUTH_CELLS            = u_cfg_decoder.ready* u_cfg_decoder.response_valid* u_cfg_decoder.beat_valid* \
-                         u_cfg_decoder.expect_data*
+                         u_cfg_decoder.expect_data* u_cfg_decoder.state* u_cfg_decoder.context_select* \
+                         u_cfg_decoder.read_answered* u_cfg_decoder.slot_granted*
 MACRO_PIN_PITCH        = 0.048
 MACRO_HALO_X           = 1.08
 MACRO_HALO_Y           = 0.54
@@ -104,7 +106,9 @@ MACRO_CLOCK_PIN        = clk
 # hierarchy.
 MACRO_CLOCK_EARLY      = 0
 MACRO_CLOCK_TOLERANCE  = 10
-MACRO_CLOCK_STEPS      = 3
+# Three were not enough when a bank pin was hung again higher up the
+# tree: six of the eight landed 27 to 62 ps before the mean.
+MACRO_CLOCK_STEPS      = 6
 BLOCK_NAMES            = $(LANE_NAME)
 BLOCK_CLOCK_PIN        = clk
 BLOCK_SLOW_LIB         = $(EXTRA_LIBS)
@@ -134,6 +138,12 @@ LATCH_GATE_LEVELS      = 3
 # from higher up, to keep the configuration port registers inside the
 # 44 ps of port skew on routed wires.
 LATE_LEAF_LIMIT        = 20
+# Leaves whose registers come more than 10 ps before the mean take up
+# to three delay buffers. The configuration decoder's registers beside
+# the banks and the south pins came 40 to 52 ps before the flat mean,
+# which cost their paths from the link's ready input the same.
+EARLY_LEAF_LIMIT       = 10
+EARLY_LEAF_STEPS       = 3
 CTS_BUFFERS            = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 CTS_ROOT_BUFFER        = BUFx12_ASAP7_75t_L
 CTS_CLUSTER_SIZE       = 24
@@ -172,6 +182,6 @@ export DESIGN_NAME SYNTH_EFFORT LANE_NAME LANE_INSTANCE_FORMAT CORE_UTILIZATION 
        CLOCK_WIRE_LAYER CLOCK_PORT CLOCK_PORTS MACRO_CLOCK_PIN MACRO_CLOCK_EARLY MACRO_CLOCK_TOLERANCE MACRO_CLOCK_STEPS BLOCK_BALANCE_TOLERANCE BLOCK_BALANCE_STEPS BLOCK_DRIVER_CELLS BLOCK_TRIM_FLAVOURS BLOCK_NAMES \
        BLOCK_CLOCK_PIN BLOCK_SLOW_LIB BLOCK_DRIVER_DELAY GATE_CLOCK_PIN \
        GATE_OUTPUT_PIN SPLIT_ALL_GATES LATE_GATE_PORTS LATE_GATE_CELL LATE_GATE_GROUP_SIZE \
-       LATE_GATE_OFFSET LATE_GATE_BUFFERS LATE_GATE_PER_BUFFER LATE_GATE_TOLERANCE LATCH_GATE_LEVELS LATE_LEAF_LIMIT CTS_BUFFERS CTS_ROOT_BUFFER \
+       LATE_GATE_OFFSET LATE_GATE_BUFFERS LATE_GATE_PER_BUFFER LATE_GATE_TOLERANCE LATCH_GATE_LEVELS LATE_LEAF_LIMIT EARLY_LEAF_LIMIT EARLY_LEAF_STEPS CTS_BUFFERS CTS_ROOT_BUFFER \
        CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MAX_SKEW TREE_DELAY_STEPS TREE_DELAY_TOLERANCE HANG_LIMIT HANG_LEAVES HOLD_MARGIN \
        ROUTING_ADJUSTMENT ECO_ROUNDS

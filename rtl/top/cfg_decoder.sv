@@ -72,6 +72,8 @@ module cfg_decoder
   logic                       ready_next;
   logic                       idle_after_cycle;
   logic                       response_taken;
+  logic                       wait_done;
+  logic                       waits_next;
   logic                       request_taken;
   logic                       write_command;
   logic                       expect_data;
@@ -226,6 +228,11 @@ module cfg_decoder
 
   // ---- sequence --------------------------------------------------------
 
+  // The context selects load on registered terms alone, since only a
+  // response on the link leaves RESPOND, and RESPOND never leads to WAIT.
+  assign wait_done  = (slot_granted | maint_done) & (is_write | read_answered | (to_context ? bank_valid : lane_valid));
+  assign waits_next = ((state == SLOT) & maint_inserted) | ((state == WAIT) & ~wait_done);
+
   always_comb begin
     state_next = state;
     case (state)
@@ -259,8 +266,7 @@ module cfg_decoder
         end
       end
       WAIT: begin
-        if ((slot_granted | maint_done) &
-            (is_write | read_answered | (to_context ? bank_valid : lane_valid))) begin
+        if (wait_done) begin
           state_next = RESPOND;
         end
       end
@@ -331,7 +337,7 @@ module cfg_decoder
         port_cfg <= beat[PORT_CFG_BITS-1:0];
       end
       for (int k = 0; k < NUM_BANKS; k++) begin
-        context_select[k] <= (state_next == WAIT) & to_context & ((index % BANK_COUNT) == 12'(k));
+        context_select[k] <= waits_next & to_context & ((index % BANK_COUNT) == 12'(k));
       end
     end
   end
