@@ -6,7 +6,8 @@
 
 module test_access_tb;
 
-  localparam real CLK_PERIOD  = 0.8888;
+  // The core clock of the 1.25 GHz grade, at which BIST runs
+  localparam real CLK_PERIOD  = 0.8;
   localparam real TCK_HALF    = 10.0;
   localparam int  STATUS_BITS = 110;
   localparam int  MACROS      = 12;
