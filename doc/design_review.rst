@@ -274,9 +274,9 @@ The findings are listed below.
 ============================
 
 The plan for release 1.1, spare cells added as an ECO on the routed
-layouts of release 1.0 (specification, section 14), was checked
-against the requirements and the released layouts L7 and T8 in the
-same way. Its findings are listed below. Layouts L8 and T9 and the
+layouts of release 1.0 (specification, section 8.6, and integration
+notes, section 8), was checked against the requirements and the
+released layouts L7 and T8 in the same way. Its findings are listed below. Layouts L8 and T9 and the
 sign-off runs are named as in the run records.
 
 .. list-table::
@@ -358,10 +358,12 @@ No finding was rejected.
 ===============================
 
 The plan for release 1.2, completions to the ingress port and the
-IDCODE version as a metal-only ECO on layouts L8 and T9 (specification,
-section 14), was checked in the same way. Its findings are listed
-below, with layouts L9 and T10 and the sign-off runs as named in the
-run records.
+IDCODE version as a metal-only ECO on layouts L8 and T9 (integration
+notes, section 8.4), was checked in the same way. Its findings are
+listed below, with layouts L9 and T10 and the sign-off runs as named
+in the run records. The ECO stage and the configurations that covered
+them left the tree after release 1.2, which is rebuilt from its
+commit.
 
 .. list-table::
    :header-rows: 1
@@ -380,10 +382,10 @@ run records.
        one track from a trunk changes the file, ``rebuilt`` fails and
        the level above receives new latency files.
      - medium
-     - Changed wires keep 0.3 um from clock wires on every layer, by
-       blockages over the clock wires during their route, and take the
-       lowest layers on which they route clean (M2 to M4 in the lane,
-       M2 and M3 at the top). The stage compares the latency files of
+     - Changed wires kept 0.3 um from clock wires on every layer, by
+       blockages over the clock wires during their route, and took the
+       lowest layers on which they routed clean (M2 to M4 in the lane,
+       M2 and M3 at the top). The stage compared the latency files of
        every corner with release 1.1's.
      - The stage's comparison: TT and FF equal, SS one rounding step
        higher on both edges (mean arrival +0.0062 ps), from coupling
@@ -398,11 +400,11 @@ run records.
        spare whose output lies under a held M2 wire stops without pin
        access, or moves a held net into ``nets_rerouted``.
      - medium
-     - The stage connects every open spare output to a probe net, runs
-       the router's pin access, and counts a pin as reachable only where
-       an access point's via lands clear of other nets' wires. Only
-       spares whose used pins and output are reachable are taken,
-       nearest first.
+     - The stage connected every open spare output to a probe net, ran
+       the router's pin access, and counted a pin as reachable only
+       where an access point's via landed clear of other nets' wires.
+       Only spares whose used pins and output were reachable were
+       taken, nearest first.
      - The stage's access report lists 52 of the lane's 144 spare gates
        and 60 of the top's 180 with a pin that can't be reached. The
        route left no marker and no wiring fault, and ``nets_rerouted``
@@ -412,10 +414,146 @@ run records.
        OAI22 with an unused pair, then drives a constant, and ``equiv``
        fails.
      - low
-     - Each use of a spare kind sets its unused inputs to their
-       non-controlling value, and the spare map records every tie pin
-       that moves.
+     - Each use of a spare kind set its unused inputs to their
+       non-controlling value, and the spare map recorded every tie pin
+       that moved.
      - ``equiv`` passes on both levels against the resynthesized patched
        RTL (runs S30 and S31).
 
 No finding was rejected.
+
+4 Release 2.0 at 1.25 GHz
+=========================
+
+The plan for release 2.0, a new implementation of both levels for the
+1.25 GHz grade in the outline, pins and supply pins of release 1.2
+(specification, sections 1 and 6), and the files locked for it were
+checked in the same way. Rows G1 to G5 were found before the trial at
+800 ps, and row G6 during closure. The trial layouts are L10 and T11
+(release 1.2's RTL and lane budgets at 800 ps, pins left to the pin
+placer), and the final layouts L13 and T22. Flat timing figures are at
+SS, from ``make flat-timing``. The findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 35 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - G1
+     - At 888.8 ps the path from the ``out_ready`` pin to the lanes'
+       egress and status clock-gate enables used 445.6 ps of the
+       463.8 ps inside the block (flat slack +18.2 ps). At 800 ps it
+       has 375 ps, 70.6 ps short, and the top's own share is 180 to
+       190 ps with the pins where they are. The egress enables fail as
+       well as the counters' enables, so registering only the counters'
+       copy of ``out_ready`` leaves failing endpoints on the pin.
+       Hanging the egress gates late broke the port skew before (lane
+       run S6).
+     - high
+     - Nothing in the RTL. The two-entry output buffer of the plan was
+       not built, because the trial met the path. ``out_ready`` still
+       enables the lanes' egress and status clock gates directly, as
+       in release 1.2. The lane's ``hdr_out_ready`` budget was derived
+       again at 530 ps from the top's measured share (specification,
+       section 12.1), and the path stays in flat timing on every
+       layout.
+     - Flat timing of the trial: +38.3 ps on this path. The top
+       delivered the pin to the lanes 137 ps after the 400 ps input
+       delay, against the 180 to 190 ps that the finding assumed. The
+       lane alone missed by 60.1 ps only against its 630 ps budget of
+       release 1.2. On L13 and T22 the top's share is 514.2 ps, the
+       lane has +41.2 ps at 530 ps, and flat setup is +3.0 ps or more
+       on every path.
+   * - G2
+     - The lane of layout L9 holds 2,851.6 um2 of cells, 55.5% of its
+       rows, so 56% leaves about 26 um2. Constraint and clock changes
+       alone moved the lane's cells by 94 um2 between L4 and L6, and
+       the counters' load path added 40 um2. Closing at 800 ps in the
+       same rows overruns 56%.
+     - medium
+     - An area ledger from the trial on sets the cells of each change
+       against the room left. Setup is closed by threshold-voltage
+       swaps before sizing or buffering. The lane may grow in width by
+       whole sites within the die and its 6,380 um2 goal, with its
+       rows at 56%.
+     - The area ledger of the release 2.0 run record. Lane L13 holds
+       2,865.2 um2 of cells, 55.7% of its 5,190 um2 of rows
+       (``layout-figures``), in a die of 6,326.6 um2, as in release
+       1.2. No widening was needed.
+   * - G3
+     - ``cfg_rsp_valid`` is the core's valid gated by ``port_enable``,
+       so it falls as soon as ``rst_n`` is asserted (specification,
+       section 7). With no logic at all between register and pin, it
+       would stay high through the synchronizer and the reset
+       pipeline, and a receiver that raises ``cfg_rsp_ready`` in those
+       cycles would take a response from a block in reset.
+     - medium
+     - The reset gate stays between the configuration link's registers
+       and their pins, and ``port_enable`` is timed to the south pins
+       within the link's 295 ps. The request side (``cfg_req_valid``,
+       ``cfg_req_data``) has the same budget and is placed the same
+       way.
+     - Every register that takes or drives a ``cfg_*`` port is moved
+       to its pin after global placement, and the decoder's control
+       registers stand in the south strip (specification, section
+       8.1). The ready register takes ``cfg_rsp_ready`` only at its
+       last gates, and the context selects load on registered terms.
+       ``make decoder-equiv`` proves the decoder equal to release
+       1.2's, and the hand mutants of the ready logic are listed in
+       the verification summary, section 2.2. On L13 and T22
+       ``port_enable`` still gates ``cfg_req_ready`` and
+       ``cfg_rsp_valid``, which have +3.0 and +3.4 ps flat and +11 ps
+       in the top's sign-off. The locked bench's ``resets`` and
+       ``reset_timing`` pass.
+   * - G4
+     - Release 1.2 rebuilt from commit 73e7341 beside the lock of
+       release 2.0: its bench and model differ from the locked ones,
+       since its changes stand in a patch there, and the two limits
+       files of the 1.25 GHz grade are missing, so its ``lock`` check
+       fails. Commits 0889e39 and 2a2ae6d fail the same way.
+     - medium
+     - An earlier release is rebuilt and judged in a folder whose lock
+       holds only the two limits files of the 1.125 GHz grade.
+     - The README's section on rebuilding earlier releases.
+   * - G5
+     - Release 1.2 raised the IDCODE version so that a tester tells
+       the releases apart. With 0x1AC50001 kept, a release 1.2 part
+       fitted where the 1.25 GHz grade belongs passes board
+       identification and then misses timing at 800 ps.
+     - medium
+     - The IDCODE version is 2 (0x2AC50001) in the RTL and in the
+       locked model. It is the one change of release 2.0 seen at the
+       ports.
+     - ``tap``, which passes on the RTL. The planted fault
+       ``old_idcode.patch`` restores version 1 (0x1AC50001), and the
+       top's ``faults`` check of release 2.0 sees ``tap`` fail on it.
+       The TAP table check (``tap-table``) passes on the final netlist
+       with 0x2AC50001.
+   * - G6
+     - The lane's port budgets of release 1.2 did not fit the top at
+       800 ps. At 630 ps on ``hdr_out_ready``, 650 ps on
+       ``bank_rsp_*``, 430 ps on ``hdr_in_*`` and 385 ps on
+       ``hdr_out_*``, the lane alone missed by 60.1 ps on
+       ``hdr_out_ready`` and by 25.7 ps on ``bank_rsp_*``, while the
+       top delivered those pins far earlier than the budgets assumed.
+     - medium
+     - Each budget was set between the top's share, measured flat on
+       the linked levels (``make lane-budgets``), and what the lane
+       needs, in two rounds (specification, section 12.1).
+     - The lane's sign-off meets every budget (setup +17.8 ps), and
+       flat timing of L13 and T22 meets every path (+3.0 ps).
+
+No finding was rejected. Two lesser remarks were taken into the plan.
+Each top configuration reads the lane's run of its own grade, so that
+the checks between the levels and the lanes' power come from the same
+grade. The top's grid is also checked against its share at the power
+of the 1.25 GHz grade.
+
+One weakness stays open. The top's share of ``bist_fail`` is 539.6 ps,
+39.6 ps over the lane's 500 ps budget. The lane's own path is 87.4 ps
+inside the budget, and flat timing meets the path. The budget was not
+moved, because moving it rebuilds both levels from synthesis.

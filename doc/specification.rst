@@ -15,8 +15,9 @@ Up to four flit-mode headers arrive per cycle as one group. Each header
 is decoded, checked against the port's requester-ID (RID) context table
 and a PASID-context table, marked forward, redirect or block, and has
 its OHC-A PASID and privilege fields rewritten when it goes upstream.
-The block is built in ASAP7 for 1.125 GHz (888.8 ps) at the SS corner
-(0.63 V, 100 C).
+The block is built in ASAP7 for 1.25 GHz (800 ps) at the SS corner
+(0.63 V, 100 C). The same layouts are also signed off at 1.125 GHz
+(888.8 ps), so one part serves both speed grades (section 6).
 
 Slot ``i`` of a group is handled by lane ``i`` from entry to exit. The
 lane decodes its header, checks the requester's bus range, and reads
@@ -29,13 +30,29 @@ egress, and rewrites the header. Ports, field formats, the order of the
 checks and the reason codes are given in the Fornacite-ACS interface
 specification, sections 2 to 5.
 
-Release 1.2 changes the function in two points, both made in the metal
-and via layers with the spare cells of section 8.6. A completion
-addressed to ``own_port`` is redirected or blocked by the ``uf``
-control (section 5), and the IDCODE version field is 1 (section 10.4).
-Releases 1.0 and 1.1 route such a completion by ``cr`` alone, so with
-``cr`` 0 it leaves by the port it came in on, and their IDCODE reads
-0x0AC50001.
+This document describes release 2.0, a new implementation of both
+levels in every mask. It has the function of release 1.2 and keeps its
+outline, pins and supply pins, so that it takes release 1.2's place in
+the switch. The one change seen at the ports is the IDCODE version
+(section 10.4). The earlier releases were built for 1.125 GHz alone.
+Release 1.1 added the spare cells of section 8.6 to the routed layouts
+of release 1.0. Release 1.2 changed the function in two points, in the
+metal and via layers alone, with those spare cells. A completion
+addressed to ``own_port`` became redirected or blocked by the ``uf``
+control (section 5), and the IDCODE version went from 0 to 1. Releases
+1.0 and 1.1 routed such a completion by ``cr`` alone, so with ``cr`` 0
+it left by the port it came in on. The releases are listed below.
+
+=======  =======  ========  ====================================  ==========
+Release  Commit   Layouts   Change                                IDCODE
+=======  =======  ========  ====================================  ==========
+1.0      0889e39  L7, T8    first implementation, 1.125 GHz       0x0AC50001
+1.1      2a2ae6d  L8, T9    spare cells, placed as an ECO         0x0AC50001
+1.2      73e7341  L9, T10   completions to ``own_port`` and the   0x1AC50001
+                            IDCODE version, in metal only
+2.0                         new implementation in every mask,     0x2AC50001
+                            1.25 GHz grade
+=======  =======  ========  ====================================  ==========
 
 1.1 Levels
 ----------
@@ -44,14 +61,14 @@ The design is hardened at two levels. The lane partition is hardened
 once and placed four times, and the top holds everything the lanes
 share. The plan started from estimated cell counts. The table below
 sets them beside the counts of the first synthesis
-(``build/<level>/synth_counts_first.txt``) and of the final layouts
-(sign-off figure ``placed_cells`` of runs S15 and S16, layouts L7 and
-T8). Synthesis counts leave out the macros and the lane instances.
-Layout counts include scan, clock, hold and port buffer cells but no
-tap or filler cells.
+(``build/<level>/synth_counts_first.txt``) and of the layouts of
+release 1.0 (sign-off figure ``placed_cells`` of runs S15 and S16,
+layouts L7 and T8). Synthesis counts leave out the macros and the lane
+instances. Layout counts include scan, clock, hold and port buffer
+cells but no tap or filler cells.
 
 ==============  ========  ============  ===========  ===============  ============  ======
-Level           Module    Instances     Planned      First synthesis  Final layout  Macros
+Level           Module    Instances     Planned      First synthesis  Release 1.0   Macros
 ==============  ========  ============  ===========  ===============  ============  ======
 lane partition  acs_lane  ``u_lane0``   24,000 each  12,546 each      15,940 each   1
                           to
@@ -129,15 +146,17 @@ overrides.
 1.4 RTL freeze
 --------------
 
-The RTL is frozen at commit 07135c9, the last change to ``rtl/``. From
-then on every RTL change needs a reason from a report, a review or a
-failing test, and CI also runs coverage (90% of lines and branches).
+The RTL of release 1.0 was frozen at commit 07135c9. From then on every
+RTL change needs a reason from a report, a review or a failing test,
+and CI also runs coverage (90% of lines and branches). Release 2.0
+starts from the RTL of release 1.2 with the IDCODE at version 2.
 
 2 Targets
 =========
 
 The design is signed off against the targets below at the SS and FF
-corners, in every mode.
+corners, in every mode. Both speed grades are held to them on the same
+layouts (section 6).
 
 ===================================  =====================================
 Target                               Limit
@@ -244,6 +263,14 @@ drives the clock-gate enables of the four port registers directly,
 without a register. A refused group therefore stays on the port, and an
 empty port always takes the next group, so a receiver that waits for
 ``out_valid`` before raising ``out_ready`` cannot hang the link.
+
+The same signal enables the clock gates of the lanes' status counters.
+Release 2.0 keeps both at 800 ps. A two-entry output buffer at the
+east pins, which would have taken ``out_ready`` into registers alone,
+was planned for the 1.25 GHz grade (Fornacite-ACS design review, row
+G1) and not built, because the trial at 800 ps met the path in flat
+timing. The path is timed across the hierarchy on every layout
+(section 12).
 
 ``back_hold`` is the register of "a valid group on the east port was
 refused". It reaches stages 9 to 11 of every lane, the grants of
@@ -352,18 +379,39 @@ control (Fornacite-ACS interface specification, section 3.2).
 ==================
 
 The core clock ``clk`` and the test clock ``tck`` are asynchronous to
-each other. The periods in each mode are given below.
+each other. The design has two speed grades on the same layouts, which
+differ only in the period of ``clk`` in the at-speed modes. The
+periods in each mode are given below.
 
-=======  ========  =======  ===========  ===============  ===========================
-Mode     ``clk``   ``tck``  ``scan_en``  ``scan_mode``    Use
-=======  ========  =======  ===========  ===============  ===========================
-func     888.8 ps  20 ns    0            0                traffic and configuration
-shift    10 ns     20 ns    free         1                scan load and unload
-capture  888.8 ps  20 ns    0            1                at-speed capture
-bist     888.8 ps  20 ns    0            0                March C- started by the TAP
-=======  ========  =======  ===========  ===============  ===========================
+=======  ===========  ===========  =======  ===========  =============  ===========================
+Mode     ``clk``,     ``clk``,     ``tck``  ``scan_en``  ``scan_mode``  Use
+         1.25 GHz     1.125 GHz
+=======  ===========  ===========  =======  ===========  =============  ===========================
+func     800 ps       888.8 ps     20 ns    0            0              traffic and configuration
+shift    10 ns        10 ns        20 ns    free         1              scan load and unload
+capture  800 ps       888.8 ps     20 ns    0            1              at-speed capture
+bist     800 ps       888.8 ps     20 ns    0            0              March C- started by the TAP
+=======  ===========  ===========  =======  ===========  =============  ===========================
 
-Setup uncertainty is 25 ps and hold uncertainty 8 ps on both clocks.
+Setup uncertainty is 25 ps and hold uncertainty 8 ps on both clocks, at
+both grades.
+
+Each grade has one setting of the core period, which is read ahead of
+the mode settings and the level's constraints:
+``constraints/grades/1250.sdc`` (800.0 ps) and
+``constraints/grades/1125.sdc`` (888.8 ps). Without a grade setting the
+level's constraints take 800 ps, which is the period that the flow
+closes. Each level has a sign-off configuration for each grade, with
+the limits of that grade, as listed below.
+
+=========  ===========================  ======================
+Level      1.25 GHz grade               1.125 GHz grade
+=========  ===========================  ======================
+acs_lane   ``signoff/acs_lane_1250``    ``signoff/acs_lane``
+acs_top    ``signoff/acs_top_1250``     ``signoff/acs_top``
+=========  ===========================  ======================
+
+Each top configuration reads the lane's run of its own grade.
 
 The only crossings are between ``tap_ctrl`` and ``mbist_ctrl``, and
 they carry levels, never toggles. They are listed below.
@@ -414,14 +462,24 @@ takes more than six such loads.
    the lane. Lanes that land early get delay buffers until they are
    within 10 ps of the latest.
 #. Each bank SRAM gets a buffer beside its clock pin, hung where the
-   pin meets the registers' mean.
+   pin meets the registers' mean, and up to six delay buffers bring it
+   within 10 ps of the mean.
 #. The register tree is delayed ahead of its first level until its
    mean meets the lanes' mean, within half a buffer. The buffer that
    drives each lane's pin is then sized to bring the lane nearest the
-   later of the two, and SRAM pins that now land late are hung again.
+   later of the two, and SRAM pins that now land late are hung again
+   higher in the tree and take their delay buffers again. With at most
+   three, six of the eight banks landed 27 to 62 ps before the mean,
+   which is why step 3 allows six.
 #. Lockup latch gates are hung where their latches meet the mean, and
    leaves whose registers or lockup latches come more than 20 ps after
    the mean are fed from higher up.
+#. A leaf whose earliest register comes more than 10 ps before the
+   mean takes up to three delay buffers ahead of its driver, aimed at
+   5 ps before the mean. A leaf beside the root comes early once the
+   register tree's delay stands ahead of the others, and an early
+   register at the end of a port path leaves that path less of its
+   budget.
 
 A lane's latency is the mean arrival at its registers, midway between
 early and late, that the lane's views stage measures at each corner
@@ -442,10 +500,41 @@ and the falling edge. The top's deeper tree comes about 23 ps later on
 the falling edge than on the rising one, and a lane about 10 ps. A
 flavour keeps the footprint and pins, so no wire changes.
 
+After the tree, setup repair on both levels aims 10 ps past each miss
+(``SETUP_MARGIN``), to cover differences between the router's
+extraction and sign-off's.
+
 Skew across the hierarchy is the spread of rising-edge arrival over
 every register and macro clock pin of the flat design, and that of the
 falling edge, each with derates of 1. Both must stay within 100 ps at
 SS and FF. The project's ``flat-timing`` check measures them.
+
+6.2 Port delays by grade
+------------------------
+
+The top's external delays are the same in absolute time at both
+grades, because the clock-to-output and the wires of the neighbouring
+blocks do not shrink with this block's clock. The time left inside the
+block for a functional port is the period less the external delay and
+the 25 ps setup uncertainty, as derived below.
+
+===============================================  =========  ========  ==========  ============
+Ports                                            Direction  External  Inside at   Inside at
+                                                            (ps)      800 ps      888.8 ps
+===============================================  =========  ========  ==========  ============
+``in_valid``, ``in_slot``, ``out_ready``         in         400       375         463.8
+``in_ready``, ``out_valid``, ``out_slot``,       out        355       420         508.8
+``out_action``, ``out_egress``, ``out_reason``
+``cfg_req_valid``, ``cfg_req_data``,             in         480       295         383.8
+``cfg_rsp_ready``
+``cfg_req_ready``, ``cfg_rsp_valid``,            out        480       295         383.8
+``cfg_rsp_data``
+===============================================  =========  ========  ==========  ============
+
+The scan pins keep 4 ns in shift and the TAP pins 8 ns against ``tck``
+at both grades. The full list of port budgets, with the scan pins
+outside shift, is given in the Fornacite-ACS integration notes,
+section 5.4.
 
 7 Resets
 ========
@@ -513,9 +602,17 @@ the asynchronous flops.
 The plan sized the floorplan from estimated cell counts. The flow now
 derives every size from the synthesized netlists
 (``flow/lane/sizes.tcl`` and ``flow/top/sizes.tcl``), and the figures
-below are those of the final layouts L3 and T4
+below are those of layouts L3 and T4
 (``build/lane/reports/sizes.txt`` and ``build/top/reports/sizes.txt``).
 The plan's figures are kept where they show the starting point.
+
+Release 2.0 keeps the outline of release 1.2, its pin positions and
+layers and its supply pins, so that it drops into release 1.2's place.
+The lane may grow in width by whole sites within the die, with its rows
+at 56% and its area at most 6,380 um2. It did not need to. The lane of
+release 2.0 is 146.448 x 43.2 um (6,326.6 um2), as in release 1.2, and
+its 2,865.2 um2 of cells fill 55.7% of its 5,190 um2 of rows. The bank
+strip is 58.32 um and the south strip 14.04 um tall, as before.
 
 8.1 Outline
 -----------
@@ -548,11 +645,31 @@ corridors            3             13.4            beside each lane, port buffer
 north edge           1.5           1.62            none
 ===================  ============  ==============  ============================================
 
-Only ``tap_ctrl`` is held in the south strip. ``cfg_decoder`` and
-``mbist_ctrl`` are placed freely, near the banks and lanes that they
-read. Held in the strip, their buses to every bank and lane were drawn
-up the west corridor and overflowed it beside lane 3 (run T1, run
-record *Top routing: overflow beside lane 3*).
+Up to release 1.2 only ``tap_ctrl`` was held in the south strip.
+``cfg_decoder`` and ``mbist_ctrl`` are placed freely, near the banks
+and lanes that they read. Held in the strip as whole units, their buses
+to every bank and lane were drawn up the west corridor and overflowed
+it beside lane 3 (run T1, run record *Top routing: overflow beside
+lane 3*).
+
+At 800 ps the configuration link leaves 295 ps inside the block
+(section 6.2). In the trial, with the decoder placed freely and the
+pins of release 1.2, ``cfg_req_ready`` missed by 11.9 ps in flat
+timing. Release 2.0 therefore places the link's port registers at
+their pins. After global placement every register that takes a
+``cfg_*`` input or drives a ``cfg_*`` output, with the gates between,
+is moved to its pin and joins the south strip's group. Such a register
+is found for 130 of the 132 ``cfg_*`` ports. The decoder's control registers
+(``ready``, ``response_valid``, ``beat_valid``, ``expect_data``,
+``state``, ``context_select``, ``read_answered`` and ``slot_granted``)
+are also held in the strip, and the rest of ``cfg_decoder`` is placed
+freely as before.
+
+``port_enable``, the output of the reset synchronizer through the
+test-mode mux, still drives the reset gates of ``cfg_req_ready`` and
+``cfg_rsp_valid`` at the south pins (section 7). On the final layouts
+those outputs have +3.0 and +3.4 ps in flat timing at SS and +11 ps in
+the top's sign-off.
 
 8.2 Lane size
 -------------
@@ -626,6 +743,19 @@ row of this die and move the banks into two rows.
 8.5 Pins and layers
 -------------------
 
+Every signal pin of the top is placed at the position, layer and shape
+that release 1.2's abstract gives it. The floorplan reads that
+abstract (``tests/cases/acs_top_release_1_2.lef``), so the block drops
+into release 1.2's place. In the trial, where the pin placer placed
+them, 2,232 of the 2,291 pins had moved. ``make abstract-check``
+compares the top's abstract with release 1.2's (outline, every pin and
+the supply pins) and passes on the final layout. ``make
+abstract-check-bad`` sees it fail on one pin moved by one track
+(``cfg_req_data[0]``, 0.048 um). The span of each port group, as read
+from that abstract, is given in the Fornacite-ACS integration notes,
+section 2. The rules below are those by which release 1.0 placed the
+pins.
+
 The header pins of slot ``i`` lie on the west and east edges within
 lane ``i``'s span. The east edge of one lane carries 272 pins (valid,
 slot, action, egress and reason). A span of 42.12 um gives 292 sites
@@ -637,26 +767,41 @@ TAP pins and ``tck`` and ``trst_n`` are on the south edge.
 The partitions route M2 to M6 and the top routes up to M7. M8 and M9
 carry only power. The macros block M1 to M4.
 
+The corridor beside lane 3 carries the configuration link from the
+south strip up the die. With the 10 ps setup margin of section 6.1,
+global routing at the top's layer adjustment of 0.2 left that
+corridor 76 tracks short, so the top routes with an adjustment of 0.1.
+The lane keeps 0.2.
+
 8.6 Spare cells
 ---------------
 
 From release 1.1 both levels hold spare cells for fixes in the metal
-and via layers alone. A cluster holds two ``NAND2x1``, a ``NOR2x1``,
-an ``AOI22x1``, an ``OAI22x1``, two ``INVx1``, a ``BUFx2``, an
-``XOR2x2``, the core's scan flop ``SDFHx1`` and a tie-low and a
-tie-high cell, 12 cells and 1.33 um2. The cluster beside the TAP adds a
-``DFFASRHQNx1`` for a fix on ``tck``. The spares are limited to 1.4%
-of each level's cell area, which keeps the lane's rows under 56%:
-16 clusters in the lane (0.75%) and 20 at the top (1.33%).
+and via layers alone. Release 1.1 placed them as an ECO on the routed
+layouts of release 1.0. Release 2.0 places the same clusters by the
+same rules as the last stage of its own flow. A cluster holds two
+``NAND2x1``, a ``NOR2x1``, an ``AOI22x1``, an ``OAI22x1``, two
+``INVx1``, a ``BUFx2``, an ``XOR2x2``, the core's scan flop ``SDFHx1``
+and a tie-low and a tie-high cell, 12 cells and 1.33 um2. The cluster
+beside the TAP adds a ``DFFASRHQNx1`` for a fix on ``tck``. The spares are limited to 1.4%
+of each level's cell area, which keeps the lane's rows under 56%.
+Release 1.1 placed 16 clusters in the lane (0.75%) and 20 at the top
+(1.33%). Release 2.0 places 16 in the lane (192 cells, 21.2 um2, 0.75%)
+and 20 at the top (241 cells, 26.9 um2, 1.25%).
 
 The lane's clusters stand on a grid of two rows and eight columns
 beside the SRAM, two columns west of it and six east of it. The grid's
 cells are 21.1 um tall, 18.7 um wide in the west and 14.3 um wide in
 the east, so that no register lies more than about 20 um from a
-cluster. The top's
-clusters stand beside the placed registers of each unit and in the
-west and east edge regions. Their places and uses are given in the
-integration notes, section 8.
+cluster. The top's clusters stand beside the placed registers of each
+unit and in the west and east edge regions. Their places and uses are
+given in the integration notes, section 8.
+
+The lane's tie nets are routed with every other net held, so that the
+lane's clock arrival stays that of the views the top was built on. At
+the top the tie nets are routed with the other nets free to make way,
+because routed alone in the full corridors beside lane 3 they left
+router markers.
 
 9 Power grid and IR drop
 ========================
@@ -684,9 +829,13 @@ top    2.0%                        the whole current of the die through
 sum    2.4%
 =====  ==========================  ======================================
 
-Each SRAM is counted at 2.0 mW while active, and the analysis has every
-bank reading, which gives 24 mW for the 12 macros. The logic power
-comes from the activity of the sustained workload on the bench.
+Each SRAM is counted at 2.0 mW while active at 1.125 GHz, and at
+2.23 mW at 1.25 GHz, scaled with the clock and rounded up. The
+analysis has every bank reading, so the 12 macros take 24 mW and
+26.8 mW. The logic power comes from the activity of the sustained
+workload on the bench, at the grade's clock. The shares are the same at both grades,
+so the 1.25 GHz grade, whose power is higher, sets the grid of each
+level.
 
 10 Test
 =======
@@ -714,20 +863,23 @@ that pin reaches the top's ``scan_out`` port directly and no top flop
 follows it. The reset synchronizer and the ``tck`` flops stay out of
 the chains and are listed in the scan map.
 
-The chain lengths are given below. The built figures are those of the
-segment files of the current layouts
-(``build/<level>/reports/scan_chains.txt``) of the released layouts,
-which hold 23 lockup latches in each lane and 23 at the top.
+The chain lengths are given below. The figures of release 1.2 are
+those of the segment files (``build/<level>/reports/scan_chains.txt``)
+of its layouts, which kept the chains of release 1.0 and hold 23
+lockup latches in each lane and 23 at the top. Release 2.0 stitches
+its chains again on its own placement.
 
-=========  ===================  =================  ============
-Source     Lane flops a chain   Top flops a chain  Chain length
-=========  ===================  =================  ============
-plan       about 1,000          not counted        not counted
-built      1,338 or 1,339       91 or 92           1,429 to 1,431
-=========  ===================  =================  ============
+===========  ===================  =================  ==============
+Source       Lane flops a chain   Top flops a chain  Chain length
+===========  ===================  =================  ==============
+plan         about 1,000          not counted        not counted
+release 1.2  1,338 or 1,339       91 or 92           1,429 to 1,431
+===========  ===================  =================  ==============
 
-The chains differ by at most two flops (0.14%), inside the 2% target.
-Shift runs at 100 MHz, so one load takes 14.31 us.
+In release 1.2 the chains differ by at most two flops (0.14%), inside
+the 2% target. The chains of release 2.0 also hold 1,429 to 1,431
+cells each, as the scan shift check on the final layouts shows. Shift runs at 100 MHz at both grades, so one load of
+1,431 cycles takes 14.31 us.
 
 10.2 Scan map
 -------------
@@ -757,12 +909,13 @@ fan-in            scan cells and ports in the cell's fan-in cone
 
 ``mbist_ctrl`` runs March C- on all 12 macros in parallel at the
 functional clock. March C- makes 10 operations on each word, so a run
-takes 2,560 cycles (2.28 us) plus its latency. For each macro it
-reports pass or fail and the first failing address. Macros 0 to 3 are
-the RID tables of lanes 0 to 3 and macros 4 to 11 are banks 0 to 7. The
-final netlist is simulated with every macro passing, and again with
-one macro model made to fail, which must be reported by its macro
-number and first failing address.
+takes 2,560 cycles (2.05 us at 1.25 GHz, 2.28 us at 1.125 GHz) plus
+its latency. For each macro it reports pass or fail and the first
+failing address. Macros 0 to 3 are the RID tables of lanes 0 to 3 and
+macros 4 to 11 are banks 0 to 7. The final netlist is simulated at
+1.25 GHz with every macro passing, and again with one macro
+model made to fail, which must be reported by its macro number and
+first failing address.
 
 10.4 TAP
 --------
@@ -771,8 +924,10 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register. Its
 instructions (``IDCODE``, ``MBIST_CTRL``, ``MBIST_STATUS`` and
 ``BYPASS``) and the layout of the status register are given in the
 Fornacite-ACS interface specification, sections 7.2 and 7.3.
-``IDCODE`` reads 0x1AC50001. Its version field (bits 31:28) is 1, so a
-tester can tell a release 1.2 part from an earlier one.
+``IDCODE`` reads 0x2AC50001. Its version field (bits 31:28) is 2, so a
+tester can tell a release 2.0 part, new in every mask, from a release
+1.2 part (0x1AC50001), which would miss timing at 800 ps, and from a
+part of release 1.0 or 1.1 (0x0AC50001).
 
 11 Bank count and rate
 ======================
@@ -810,9 +965,9 @@ A value above 8 also widens the context address, the status register
 and the macro numbering of the Fornacite-ACS interface specification.
 
 The first synthesis gave 57,873 cells for the four lanes and the top,
-and the final layouts hold 80,057 with scan, clock, hold and port
-buffer cells (section 1.1). The band within 10% of 114,000 starts at
-102,600. Extra banks add a macro each and widen the crossbars and the
+and the layouts of release 1.0 hold 80,057 with scan, clock, hold and
+port buffer cells (section 1.1). The band within 10% of 114,000 starts
+at 102,600. Extra banks add a macro each and widen the crossbars and the
 arbiter, all of which sit in the top.
 
 To measure that growth, the design was synthesized once with 12 banks,
@@ -833,8 +988,8 @@ Macros         12              16
 =============  ==============  ==============
 
 Twelve banks add 3.9% to the synthesized design. At the ratio of
-placed to synthesized cells of the final layouts, that is about 82,500
-placed cells, still far below the band. The modulo-12 bank decode also
+placed to synthesized cells of release 1.0's layouts, that is about
+82,500 placed cells, still far below the band. The modulo-12 bank decode also
 becomes the top's worst synthesized path (20.9 ps short), right ahead
 of the bank grant.
 
@@ -852,76 +1007,99 @@ measured one.
 12 Boundary timing
 ==================
 
-The tightest paths cross partitions or the width of the top. The
-estimates below are for SS with 25 ps uncertainty and 5% OCV, before
-placement, and are replaced by placed figures. The budget of each path
-is the period less the uncertainty, 863.8 ps.
+The tightest paths cross partitions or the width of the top. At the
+1.25 GHz grade a cycle allows the period less the setup uncertainty,
+800 - 25 = 775 ps, and at the 1.125 GHz grade 863.8 ps. Every path is
+timed across the hierarchy by ``make flat-timing`` on the linked
+levels, with extracted parasitics, at SS for setup and FF for hold.
 
-=============  ==============================================  =========  ==========
-Path           From and to                                     Estimate   Slack (ps)
-                                                               (ps)
-=============  ==============================================  =========  ==========
-bank grant     request register, compare, round robin,         520        344
-               address and maintenance mux, wire of up to
-               90 um, SRAM setup
-bank return    SRAM clock-to-output with 10% derate, return    560        304
-               mux, wire over a lane, lane input
-front hold     top register, wire over a lane, buffer tree     450        414
-               across 170 um, clock-gate enable setup
-bank request   lane register to the top's request register,    250        614
-               over a lane
-egress enable  ``out_ready`` pin (400 ps input delay), wire    820        44
-               along the east edge of up to 130 um,
-               clock-gate enable setup in every lane
-=============  ==============================================  =========  ==========
+A trial took release 1.2's RTL through the flow of both levels at
+800 ps, with release 1.2's lane budgets and the top's pins left to the
+pin placer (layouts L10 and T11). Its flat figures for the boundary
+paths and the tightest lane stage are given below.
+
+=================  ============================================  ==========
+Path               From and to                                   Flat slack
+                                                                 (ps)
+=================  ============================================  ==========
+egress enable      ``out_ready`` pin to the lanes' egress clock  +38.3
+                   gate enables
+bank grant         request register to the bank SRAM address     +39.7
+bank return        bank SRAM to the lane's stage 9 registers     +42.7
+lane stage 5       RID SRAM read through SEC-DED correction      +9.5
+configuration      ``ready`` register to ``cfg_req_ready``       -11.9
+=================  ============================================  ==========
+
+The worst path of the trial was ``cfg_req_ready``, and the
+configuration link's registers now stand at their pins (section 8.1).
+No logic was moved between pipeline stages. On the final layouts L13
+and T22 every path meets in flat timing at 800 ps, with setup +3.0 ps
+or more at SS (``cfg_req_ready`` +3.0 ps and ``cfg_rsp_valid``
++3.4 ps) and hold +8.1 ps at FF. At 888.8 ps flat setup is +86.9 ps.
 
 12.1 Lane port budgets
 ----------------------
 
 The lane is hardened alone, so each of its ports carries a budget for
-the part of the path that lies outside it. The figures below are the
-external delays of ``constraints/acs_lane.sdc``, which the sign-off
-configuration of the lane repeats. They count from the mean clock
-arrival at the lane's registers. A cycle allows 888.8 - 25 = 863.8 ps.
+the part of the path that lies outside it. The budgets are the
+external delays of ``constraints/acs_lane.sdc``, the same at both
+grades, and the lane's sign-off configurations repeat them. They
+count from the mean clock arrival at the lane's registers, and every
+minimum delay is 0.
 
-=================================  =========  ==========  =================================================
-Ports                              Direction  Delay (ps)  Derivation
-=================================  =========  ==========  =================================================
-``hdr_in_*``                       in         430         400 ps outside the block and 30 ps for the top's
-                                                          port buffer and edge wire
-``hdr_out_*``                      out        385         355 ps outside the block and 30 ps as above
-``hdr_out_ready``                  in         630         the top's part measured on layouts L4 and T5
-                                                          (flat timing at SS): 580 to 590 ps after the
-                                                          lanes' mean clock arrival, with 40 ps kept for
-                                                          the top (see below)
-``bank_req_*``                     out        490         estimate of 250 ps, 70 in the lane and 180 at the
-                                                          top, with the 613.8 ps of slack split evenly
-``bank_rsp_*``                     in         650         estimate of 560 ps, 500 at the top and 60 in the
-                                                          lane, with the slack split evenly
-``front_hold``, ``back_hold``      in         405         estimate of 450 ps, 200 at the top and 250 in the
-                                                          lane, with the slack split evenly
-``rst_n``, ``cfg_*``, ``maint_*``  in         500         registered at both ends, over up to 250 um
-and ``bist_*``
-``maint_rsp_*``, ``bist_fail``     out        500         as above
-``scan_*``                         in, out    4,000       shift mode, the tester's 4 ns
-``scan_*`` outside shift           in         400         no timed transfer, kept for the hold check
-``scan_out`` outside shift         out        200         the tester strobes ``scan_out`` only in shift,
-                                                          kept for the hold check
-=================================  =========  ==========  =================================================
+``make lane-budgets`` (``tests/lane_budgets.tcl``) times the linked
+levels flat at SS and gives the top's share of each port group. For an
+input it is the latest arrival at the lane pin, and for an output the
+time that the top needs after the lane pin, both counted from the
+lanes' mean clock arrival (344.8 ps on the final layouts). The
+budgets, the top's share on the final layouts and the lane's own slack
+at that budget (lane alone, routed, SS) are listed below.
 
-Every minimum delay is 0. The budget of ``hdr_out_ready`` was first
-690 ps, from an estimate of 820 ps with 670 ps at the top. At 690 ps
-the lane's egress and status clock gates met their enable setup only
-on a late branch of the lane's tree, which put 272 egress registers
-55 ps after the mean clock arrival, past the 44.4 ps of port skew
-allowed at ports (lane sign-off run S6). Flat timing of layouts L4 and
-T5 showed the top delivering the pin 580 to 590 ps after the lanes'
-mean arrival, so the budget moved to 630 ps, which keeps 40 ps for the
-top and leaves the lane 233.8 ps. The flat timing check
-(``make flat-timing``) times this path across the hierarchy on every
-layout. The rounded splits leave the lane 373.8 ps for the
-70 ps behind ``bank_req_*``, 213.8 ps for its 60 ps of return logic
-and 458.8 ps for the 250 ps of the hold buffer trees.
+=================================  =========  ===========  =================  =================
+Ports                              Direction  Budget (ps)  Top's share (ps)   Lane slack (ps)
+=================================  =========  ===========  =================  =================
+``hdr_in_valid``                   in         545          483.9              +49.0
+``hdr_in_slot``                    in         505          494.6              +42.3
+``hdr_out_ready``                  in         530          514.2              +41.2
+``bank_rsp_data``                  in         580          538.9              +21.4
+``bank_rsp_valid``                 in         580          325.2              +15.6
+``front_hold``                     in         405          191.0              +39.3
+``back_hold``                      in         405          291.8              +58.6
+``maint_*``                        in         520          433.9              +30.0
+``rst_n``                          in         500          299.9              +111.4
+``cfg_*``                          in         500          474.9              +91.0
+``bist_*``                         in         500          433.2              +86.6
+``hdr_out_valid``                  out        545          476.8              +58.7
+``hdr_out_slot``                   out        515          500.8              +37.0
+``hdr_out_action``                 out        515          445.4              +70.2
+``hdr_out_egress``                 out        515          444.9              +73.4
+``hdr_out_reason``                 out        515          444.0              +35.8
+``bank_req_*``                     out        590          532.4              +19.9
+``maint_rsp_*``                    out        560          510.2              +36.2
+``bist_fail``                      out        500          539.6              +87.4
+=================================  =========  ===========  =================  =================
+
+The valid bits of ``hdr_out_*`` also return through the top's
+empty-port term to the egress enable of every lane, so they carry a
+budget of their own. The scan ports take 200 ps at speed, in and out,
+because the tester drives and strobes them only while shifting. In
+shift mode they take 4,000 ps.
+
+Each budget was set between the top's share and what the lane needs,
+which is its budget plus its slack. A trial at release 1.2's budgets
+gave the first shares, and the budgets were set again in two rounds.
+The share of ``bist_fail`` is 39.6 ps over its budget. The lane's own
+path is 87.4 ps inside it and flat timing meets the path, so the
+budget stayed at 500 ps, since moving it rebuilds both levels from
+synthesis.
+
+Release 1.2's budgets were derived for 888.8 ps, from estimates split
+between the levels and, for ``hdr_out_ready``, from flat timing of
+layouts L4 and T5. They were 630 ps for ``hdr_out_ready``, 650 ps for
+``bank_rsp_*``, 430 ps for ``hdr_in_*`` and 385 ps for ``hdr_out_*``.
+At 800 ps the lane alone missed them by 60.1 ps on ``hdr_out_ready``
+and by 25.7 ps on ``bank_rsp_*``, while the top delivered those pins
+far earlier (Fornacite-ACS design review, row G6).
 
 13 Risks
 ========
@@ -939,4 +1117,9 @@ and 458.8 ps for the 250 ps of the hold buffer trees.
    makes it wider. The bank row is 20.6 um wider than the lane, which
    absorbs that growth before the die must widen.
 #. The egress enable comes from the ``out_ready`` pin without a
-   register and has the least slack of the boundary paths.
+   register. At 800 ps it has 375 ps inside the block, against
+   463.8 ps at 888.8 ps (section 6.2), and the lane's budget rests on
+   the top's measured share (section 12.1).
+#. The top's share of ``bist_fail`` is 39.6 ps over the lane's budget
+   (section 12.1). Flat timing meets the path, and any change to the
+   top's BIST wiring must be checked there.

@@ -41,16 +41,19 @@ serial input enters at the last bit of the selected length.
 =====  ================  ========  ==============================  ==============================  ===========================
 Code   Instruction       DR bits   Function                        Capture-DR                      Update-DR
 =====  ================  ========  ==============================  ==============================  ===========================
-0x1    ``IDCODE``        32        device identification           loads 0x1AC50001                no effect
+0x1    ``IDCODE``        32        device identification           loads 0x2AC50001                no effect
 0x8    ``MBIST_CTRL``    1         BIST run bit                    loads the current run bit       loads the run bit from the
                                                                                                    shifted value
 0x9    ``MBIST_STATUS``  110       BIST results (section 3)        loads the status vector         no effect
 0xF    ``BYPASS``        1         one-bit path from TDI to TDO    loads 0                         no effect
 =====  ================  ========  ==============================  ==============================  ===========================
 
-Bits 31:28 of ``IDCODE`` hold the version, which is 1 from release 1.2.
-Parts of releases 1.0 and 1.1 load 0x0AC50001, so the version field
-tells a release 1.2 part from an earlier one.
+Bits 31:28 of ``IDCODE`` hold the version, which is 2 in release 2.0.
+Parts of release 1.2 load 0x1AC50001 and parts of releases 1.0 and 1.1
+load 0x0AC50001, so the version field tells a release 2.0 part, which
+meets the 1.25 GHz grade, from an earlier one. The TAP table of the
+hand-off is measured by simulation of the final netlist, and on
+release 2.0's netlist it gives the table above with 0x2AC50001.
 
 A rise of the run bit starts a BIST run and a fall aborts it. The run
 bit is cleared by ``trst_n`` and by the Test-Logic-Reset state, however
@@ -66,8 +69,9 @@ A run is started and read back through the TAP as follows.
 
 #. Load ``MBIST_CTRL``, shift in 1 and pass Update-DR.
 #. Load ``MBIST_STATUS`` and read it until ``busy`` is 0 and ``done``
-   is 1. The march takes 2,560 ``clk`` cycles (2.28 us at 888.8 ps)
-   plus its latency, and ``table_init`` then needs 256 more cycles.
+   is 1. The march takes 2,560 ``clk`` cycles (2.05 us at 800 ps,
+   2.28 us at 888.8 ps) plus its latency, and ``table_init`` then needs
+   256 more cycles.
 #. Read ``fail`` and ``address`` from the same capture.
 #. Load ``MBIST_CTRL`` and shift in 0, so that the next 1 makes a new
    rise.
@@ -76,6 +80,11 @@ The core starts a run only on a rise of the run bit that it sees after
 its own reset has ended and after ``table_init`` has finished. Every
 table entry is lost, and ``table_init`` writes all 12 macros to zero
 after each run, aborted or not.
+
+The BIST was simulated on the final netlists of release 2.0 with
+``clk`` at 1.25 GHz. Every macro passed, and a macro model made to fail
+was reported by name and first failing address (macro 1, the RID
+table of lane 1, address 0x59).
 
 3.2 Status register
 -------------------
@@ -129,11 +138,15 @@ the port, the storing cell included. Lockup latches do not invert.
 4.2 Lengths
 -----------
 
-The lengths below are taken from the scan map of the released layouts
-of both levels. The chains are stitched at global placement, and no
-later stage changes their order or length. Each lane instance carries
-the same four segments, and ``make scan-chain-table`` gives the same
-figures chain by chain (section 5.6).
+The lengths below are taken from the scan map of release 1.0's layouts
+of both levels, whose chains releases 1.1 and 1.2 kept. The chains are
+stitched at global placement, and no later stage changes their order
+or length. Each lane instance carries the same four segments, and
+``make scan-chain-table`` gives the same figures chain by chain
+(section 5.6). Release 2.0 stitches the chains again on its own
+placement. Its 16 chains hold 1,429 to 1,431 cells each, and the scan
+shift simulation passes through all of them on the final layouts. The
+chain table of its hand-off gives them chain by chain.
 
 =========  =========  ===========  ============  ==========  ============
 Chains     Top        Top lockup   Lane segment  Lane cells  Chain length
@@ -175,6 +188,10 @@ Cells                                  Count  Reason
 lockup latches                         115    on the chains, with no shift position
 =====================================  =====  ========================================
 
+The counts are those of release 1.0. From release 1.1 the spare flops
+of the spare-cell clusters (85 in releases 1.1 and 1.2) are also left
+out of the chains, with their tied clock as the reason.
+
 5 Scan map
 ==========
 
@@ -182,7 +199,8 @@ lockup latches                         115    on the chains, with no shift posit
 ---------
 
 ``make scan-map`` writes the map from the netlists and DEF files of the
-latest stage of both levels and checks it. ``make scan-chain-table``
+latest stage of both levels and checks it. In release 2.0 that is the
+spare-cell stage, whose layouts are handed over (``build/spare``). ``make scan-chain-table``
 then writes the chain table from the map. The files below are written
 to ``build/scan_map/`` and are handed over with the netlists.
 
@@ -231,7 +249,7 @@ trace stops at flops, latches, clock gates, SRAM macros and input
 ports of ``acs_top``. Its sources are listed by instance name, and
 ports as ``port:NAME`` (for example ``port:in_slot[760]``). Tie cells
 add no source. A list longer than 64 sources is cut after 64 and ends
-with ``+N more``. In the map of the released layouts 178 cells have
+with ``+N more``. In the map of release 1.0's layouts 178 cells have
 such a cut list, most of them the output registers of
 ``lane_access_check``, and 116 cells have an empty cone because
 synthesis tied their D pin.
@@ -393,5 +411,6 @@ Column              Content
                     ``scan_in``
 ==================  =========================================================
 
-In the released map every chain has a ``parity_first`` of 1, and
-``parity_last`` is 1 on the chains of odd length and 0 on the others.
+In the map of release 1.0's layouts every chain has a ``parity_first``
+of 1, and ``parity_last`` is 1 on the chains of odd length and 0 on the
+others.

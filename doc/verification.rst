@@ -12,20 +12,36 @@ ports and checks every output against the reference model
 ``dut.u_lane0`` to ``dut.u_lane3``. The bench and the model follow the
 interface specification, not the RTL.
 
-The tree keeps the RTL, model and benches of release 1.0. Release 1.2
-changes them with one patch in ``eco/``, which ``make release-sources``
-applies to a copy under ``build/release_1_2/src``. The patch covers the
-lane's access check, the package, the model, both benches and the TAP
-instruction tables, and every bench result of release 1.2 below comes
-from that copy.
+The RTL, model and benches in the tree are those of release 1.2, with
+the IDCODE at version 2 (0x2AC50001) for release 2.0. The RTL has one
+further change of release 2.0, in the ready and context-select logic
+of ``cfg_decoder``, which is proved equal to release 1.2's (section
+3.5) and seen at no port. Release 1.2 kept
+its changes as a patch applied to a copy of release 1.0's sources, and
+its bench results below come from that copy. The top-level bench, its
+reference model, the SRAM model and the cell models
+(``tb/acs_tb.sv``, ``tb/acs_tb_pkg.sv``, ``tb/acs_fault_pkg.sv``,
+``tb/fakeram_256x64.sv``, ``tb/cells/`` and ``model/acs_model.sv``) are
+locked, so the bench that judged release 1.2 judges release 2.0 and
+the project cannot change it. The lane bench (section 1.3) is not
+locked, since the lane's own ports may change. Open items of both
+levels and both grades are listed in ``tb/pending``.
+
+The RTL, model and bench are the same at both grades, so CI judges
+function once, with sign-off's ``lock``, ``design``, ``bench``,
+``coverage`` and ``mutants`` checks on the 1.25 GHz configurations of
+both levels (``signoff/acs_lane_1250.toml`` and
+``signoff/acs_top_1250.toml``).
 
 1 Runs
 ======
 
 The bench has the twelve runs below. All pass on the tree's RTL with
-``bash tests/run_bench.sh`` (12 passed, 0 failed, about 6 s of
+``bash tests/run_bench.sh`` (12 passed, 0 failed, about 5 s of
 simulation). ``BENCH_BUILD`` moves the build and the logs to another
-folder.
+folder. In the whole sign-off runs of release 2.0 (section 3), the
+``bench`` and ``gatesim`` checks of both 1.25 GHz configurations
+passed on the RTL and on the netlists.
 
 =================  ===========================================================
 Run                Content
@@ -53,8 +69,8 @@ Run                Content
 ``resets``         each reset alone in mid-traffic, reset with a refused group
 ``reset_timing``   minimum reset lengths, alone and together, at each cycle of
                    the clock crossings
-``tap``            TAP reset with ``tck`` stopped, IDCODE (0x1AC50001 from
-                   release 1.2), BYPASS, IR capture
+``tap``            TAP reset with ``tck`` stopped, IDCODE (0x2AC50001),
+                   BYPASS, IR capture
 ``bist``           March C- on all 12 macros, BIST with headers in flight,
                    abort by five TMS ones
 ``bist_fault``     one SRAM model made to fail, reported by macro and address
@@ -117,12 +133,14 @@ smaller number to all 12.
 The lane's own bench (``tb/lane_tb.sv``) drives ``acs_lane`` at its
 ports, with a small model of the top written from the interface
 specification (sections 2.6 and 8.1) in place of the banks,
-crossbars and holds. It is an extra bench of the lane's configuration
-of releases 1.1 and 1.2, so sign-off counts it for coverage and
+crossbars and holds. It stays in release 2.0 as an extra bench of both
+lane configurations (``signoff/acs_lane_1250.toml`` and
+``signoff/acs_lane.toml``), so sign-off counts it for coverage and
 mutants, though not at a release, and does not run it in ``bench`` or
-``gatesim``. Its four runs are listed below. On release 1.1's lane, all
-pass on the RTL for seeds 1 to 100, and on the synthesized and routed
-netlists from three random starts and from all ones, run by hand.
+``gatesim``. Its four runs are listed below. On release 1.1's lane,
+all passed on the RTL for seeds 1 to 100, and on the synthesized and
+routed netlists from three random starts and from all ones, run by
+hand.
 
 ==============  ==============================================================
 Run             Content
@@ -148,17 +166,18 @@ Run             Content
 ==============  ==============================================================
 
 The bench found release 1.1's lane on its specification. With it, the
-lane's mutant check catches 28 of 30 and 20 of 20 outside the release
+lane's mutant check caught 28 of 30 and 20 of 20 outside the release
 bars. The two survivors over all modules are those of section 2. For
-the patched lane bench, no seed sweep and no netlist run is recorded.
+the lane bench of release 1.2, which is the one in the tree, no seed
+sweep and no netlist run is recorded.
 
 1.4 Release 1.2 cases
 ---------------------
 
-Release 1.2 adds 132 directed completions to each ``checks`` run. They
-are judged by the model of release 1.2, which follows the completion
-rule of the interface specification, section 3.2, and they cover the
-cases below.
+Release 1.2 added 132 directed completions to each ``checks`` run, and
+the locked bench keeps them. They are judged by the model, which
+follows the completion rule of the interface specification, section
+3.2, and they cover the cases below.
 
 =====================================  =====================================
 Case                                   Settings
@@ -175,16 +194,17 @@ RID checks                             a completion that fails checks 1 to 3
                                        is blocked by them first
 =====================================  =====================================
 
-The ``tap`` run reads the IDCODE 0x1AC50001. The lane bench's own
-completion cases are part of its ``traffic`` run (section 1.3).
+The ``tap`` run read the IDCODE 0x1AC50001 in release 1.2 and reads
+0x2AC50001 in release 2.0. The lane bench's own completion cases are
+part of its ``traffic`` run (section 1.3).
 
 2 Mutant survivors
 ==================
 
-The sign-off mutant check passes its bars on both levels at the default
-draw, also at the release bars, which count the design's own bench
-alone (runs S13, S14, S17 and S18 of the run records). Its results are given
-below.
+On release 1.0 the sign-off mutant check passed its bars on both
+levels at the default draw, also at the release bars, which count the
+design's own bench alone (runs S13, S14, S17 and S18 of the run
+records). Its results are given below.
 
 ==========  ====================  ====================  =========
 Level       All modules           Control logic         Set aside
@@ -268,9 +288,10 @@ lies in the logic that release 1.2 adds, and the draws of S32 and S33
 placed no mutant in it. Four further draws of the lane's mutant check
 (``--seed`` 2 to 5) placed none there either. The rule's conditions and
 outcomes were therefore mutated by hand with
-``tests/completion_mutants.sh``, which edits a copy of the patched
-sources, first sees run ``checks`` pass on the rule as it stands, and
-then runs it on each mutant. All seven were caught, as listed below.
+``tests/completion_mutants.sh``, which edited a copy of the patched
+sources of release 1.2, first saw run ``checks`` pass on the rule as
+it stood, and then ran it on each mutant. All seven were caught, as
+listed below.
 
 ============================================  ====================
 Mutant of the completion rule                 Result
@@ -283,6 +304,65 @@ Mutant of the completion rule                 Result
 ``LOOPBACK`` reason lost (reason 0)           caught by ``checks``
 ``cr`` read as 0                              caught by ``checks``
 ============================================  ====================
+
+2.1 Release 2.0
+---------------
+
+The whole sign-off runs of the 1.25 GHz configurations on the final
+layouts L13 and T22 (section 3) drew the mutants again on the RTL of
+release 2.0. Their scores and survivors are listed below.
+
+==========  ===========  =============  ==============================
+Level       All modules  Control logic  Survivors
+==========  ===========  =============  ==============================
+acs_lane    93.3%        100%           ``rtl/lane/lane_payload.sv:75``,
+                                        ``rtl/lane/lane_rid_table.sv:128``
+acs_top     96.7%        100%           ``rtl/top/bank_arbiter.sv:160``
+==========  ===========  =============  ==============================
+
+The three survivors are those explained in the first table of this
+section, unchanged from the earlier releases. The lane's control score
+counts the lane's own bench, which sign-off counts only outside the
+release bars. The logic that release 2.0 changed in ``cfg_decoder`` is
+mutated by hand (section 2.2).
+
+2.2 Hand mutants of the ready logic
+-----------------------------------
+
+In release 2.0 the ready register of ``cfg_decoder`` takes
+``cfg_rsp_ready`` only at its last gates (terms ``idle_after_cycle``
+and ``response_taken``). ``tests/ready_mutants.sh`` edits a copy of
+the sources, first sees the configuration runs (``config``,
+``checks``, ``resets``, ``reset_timing`` and ``bist``) pass on the
+decoder as it stands, and then runs each of six mutants of the new
+logic. Its results are listed below.
+
+======================  =========================================  ==========================
+Mutant                  Change                                     Result
+======================  =========================================  ==========================
+``respond_as_idle``     ``state > RESPOND`` read as                caught by ``config``
+                        ``state == RESPOND``
+``rsp_ready_inverted``  ``response_taken`` on ``cfg_rsp_ready``    caught by ``config``
+                        low
+``enable_dropped``      ``accept_enable`` removed from the ready   caught by ``resets`` and
+                        term                                       ``bist``
+``beat_term_dropped``   ``~beat_valid`` removed from the last      miss, no output changes
+                        term
+``idle_ignores_beat``   ``~beat_valid`` removed from the ``IDLE``  miss, no output changes
+                        term
+``taken_stuck_0``       ``response_taken`` stuck at 0              miss, allowed by the
+                                                                   interface specification
+======================  =========================================  ==========================
+
+The script lists the three misses and exits with an error. The two
+``~beat_valid`` terms cover each other. A beat is in flight only in
+``IDLE`` or ``DATA``, and in ``DATA`` neither term of the last branch
+is set, so the next state of the ready register is the same with
+either term removed. A proof on a copy of the decoder shows this. With
+``response_taken`` stuck at 0, ``cfg_req_ready`` rises one cycle later
+after a response, from ``IDLE``. The interface specification, section
+5.3, takes a request only "at the earliest" in the cycle after the
+previous response, so no bench run can fail on that delay.
 
 3 Project checks
 ================
@@ -311,7 +391,7 @@ Check                 Result                                   Bad input, refuse
 ``scan-diagnose``     failures traced to cells and cones       failures that name no scan cell
 ``model-timing``      model within +0.1 and -8.0 ps of the     the fast model against the slow top
                       routed top at every data port
-``handoff-sdc-read``  each mode's SDC of both levels reads on   a budget left on the helper's procedure
+``handoff-sdc-read``  each mode's SDC of both levels reads on   a budget left on the sign-off procedure
                       its own
 lane assertions       quiet in every run of sign-off's         five patched designs, each stopped by its
                       ``bench`` and ``gatesim`` (S27, S28)     own assertion (``lane-assertions-bad``)
@@ -330,14 +410,13 @@ falling edge until layout T6, which no register sees. It now judges
 each edge on its own. On layouts L4 and T5 the mixed figure was
 191.9 ps, the rising edge alone 191.6 ps and the falling edge 178.4 ps.
 
-For release 1.2, ``make signoff`` runs the same checks on layouts L9
-and T10, with ``LAYOUT_ROOT=build/metal`` and
-``SOURCE_ROOT=build/release_1_2/src/``, and then the scan map and the
-GDS XOR of both levels (section 3.2). The results are listed below.
-``make handoff`` on the same build ran ``scan-map``,
-``model-timing`` and ``handoff-sdc-read`` again, and ``make
-own-selftest`` on L9 and T10 saw every check refuse its bad input, the
-TAP table's now with the IDCODE 0x1AC50001 against 0x1AC50003.
+For release 1.2, ``make signoff`` ran the same checks on layouts L9
+and T10 with the patched sources, and then the scan map and the GDS
+XOR of both levels (section 3.2). The results are listed below.
+``make handoff`` on the same build ran ``scan-map``, ``model-timing``
+and ``handoff-sdc-read`` again, and ``make own-selftest`` on L9 and T10
+saw every check refuse its bad input, the TAP table's giving the
+IDCODE 0x1AC50003 where 0x1AC50001 was expected.
 
 ====================  ==============================================================
 Check                 Result on L9 and T10
@@ -356,16 +435,78 @@ Check                 Result on L9 and T10
                       1.1's
 ====================  ==============================================================
 
+In release 2.0, ``make signoff`` runs the own checks on the layouts
+of the spare-cell stage (``build/spare``) at the 1.25 GHz grade
+(``GRADE=1250``), then flat timing again at the 1.125 GHz grade
+(``GRADE=1125``), and then the scan map. Release 2.0 adds two checks.
+``abstract-check`` compares the top's abstract with release 1.2's
+(outline, every pin's position, layer and shape, and the supply pins),
+and ``decoder-equiv`` proves the configuration decoder equal to
+release 1.2's (section 3.5). The bad input of ``tap-table`` now gives
+code 0x1 the IDCODE of release 1.2 (0x1AC50001) and code 0x9 111 bits,
+and the check must report both rows and no other.
+
+The own checks were run on the final layouts L13 and T22 at 800 ps,
+and flat timing also at 888.8 ps, with the results below. Every one
+passed.
+
+====================  ==============================================================
+Check                 Result on L13 and T22
+====================  ==============================================================
+``scan-shift``        16 chains of 1,429 to 1,431 cells pass
+``fourstate``         no control output unknown after reset
+``bist``              on the final netlists at 1.25 GHz, all 12 macros pass, and a
+                      failing macro is reported by name and address (RID table of
+                      lane 1, address 0x59)
+``tap-table``         the table with IDCODE 0x2AC50001 passes
+``layout-figures``    SLVT 5.4%, hold buffers 4.08% of cell area, lane rows 55.7%
+                      full
+``flat-timing``       setup +3.0 ps at SS (func and bist, capture +11.3 ps), hold
+                      +8.1 ps at FF, skew 87.4 ps rise and 92.9 ps fall at SS and
+                      58.8 and 64.2 ps at FF
+``flat-timing``,      setup +86.9 ps, hold +8.1 ps
+1.125 GHz grade
+``abstract-check``    outline, every pin and the supply pins equal to release
+                      1.2's abstract
+``decoder-equiv``     976 equivalence points proved by induction
+====================  ==============================================================
+
+Of the bad inputs, ``abstract-check-bad`` sees the check fail on one
+pin moved by one track (``cfg_req_data[0]``, 0.048 um), and
+``decoder-equiv-bad`` sees a changed ready term refused. No other
+result of ``make own-selftest`` is recorded for release 2.0, and
+``scan-map``, ``model-timing``, ``handoff-sdc-read`` and the lane
+assertions have no recorded result on L13 and T22. ``make signoff``
+from a clean checkout, with the release bars, is not recorded either.
+
+On final layouts ``flat-timing`` reads the top's resolved constraints
+of the grade and mode (``acs_top_GRADE_MODE.sdc``), so the top's port
+budgets count from the reference register that the top picks among
+its own registers, as the top's sign-off does. Counted from the mean
+of every register, the lanes' included, the configuration and
+``out_valid`` outputs read 8 ps short while the top's sign-off passed
+them by 14 ps.
+
+The whole sign-off runs of the 1.25 GHz configurations on L13 and T22
+gave the lane setup +17.8 ps at SS and hold +7.3 ps at FF, and the top
+setup +11.0 ps and hold +7.3 ps. Neither gave SIGNOFF PASS. In the
+lane's run ``rebuilt`` failed, because the views committed in
+``views/acs_lane`` differed from those of the spare-cell stage. The
+top's ``levels`` check failed because the lane's run had failed, and
+its ``faults`` check failed on the patch of review row B6 (section
+3.1). Every other check of both runs passed. The runs of the 1.125 GHz
+configurations have no recorded result here.
+
 3.1 Planted faults
 ------------------
 
 Sign-off's ``faults`` check plants each failing case of the design
 review record that a patch to the RTL can bring back, in a copy of the
 project, and requires that the named bench run fail on it and pass
-without it. The patches are in ``tests/faults/``. The entries of both
-levels' configurations of release 1.1 are listed below. Each passed in
-runs S21 and S22, and none is slow enough to be left to the release
-bars.
+without it. The patches are in ``tests/faults/`` and apply to the
+tree's own sources. The entries of both levels' configurations of
+release 1.1 are listed below. Each passed in runs S21 and S22, and
+none is slow enough to be left to the release bars.
 
 =====  ========  ==================================================  ==================
 Row    Level     Fault planted                                       Caught by
@@ -390,11 +531,15 @@ half of R5 are not planted, because no small patch brings them back.
 R8, R9 and B5 are floorplan faults, and B1, B2 and B3 are caught only
 on a synthesized or routed netlist, so none of them is planted.
 
-The configurations of release 1.2 keep these nine entries and add the
-two below, which bring back the function of releases 1.0 and 1.1 in
-the patched copy. Every entry now builds that copy first
-(``build = "make release-sources"``), so each patch applies to the
-sources of release 1.2.
+The configurations of release 1.2 kept these nine entries and added two
+more, which brought back the completion rule and the IDCODE of
+releases 1.0 and 1.1 in the patched copy of its sources. The lane's
+``faults`` check passed 4 of 4 and the top's 7 of 7 in release 1.2.
+
+In release 2.0 each of the four configurations holds the entries of
+its level, the lane's four (R2, R4, R5 and the completion rule) and
+the top's seven (R1, R3, R6, R7, B4, B6 and the IDCODE). The two added
+in release 1.2 now plant the faults below in the tree.
 
 =============================  ========  ====================================  ==========
 Patch                          Level     Fault planted                         Caught by
@@ -402,18 +547,30 @@ Patch                          Level     Fault planted                         C
 ``old_completion_rule.patch``  acs_lane  completion to ``own_port`` routed by  ``checks``
                                          ``cr`` alone, never blocked with
                                          ``LOOPBACK``
-``old_idcode.patch``           acs_top   IDCODE 0x0AC50001                     ``tap``
+``old_idcode.patch``           acs_top   IDCODE 0x1AC50001 of release 1.2,     ``tap``
+                                         with version 1
 =============================  ========  ====================================  ==========
 
-The lane's ``faults`` check passes 4 of 4 in release 1.2.
+In release 1.2, ``old_idcode.patch`` restored the IDCODE 0x0AC50001 of
+releases 1.0 and 1.1.
 
-3.2 GDS XOR against release 1.1
--------------------------------
+In the whole sign-off runs of release 2.0, the lane's ``faults`` check
+passed 4 of 4. The top's passed 6 of 7, and the patch of row B6
+(``request_ends_on_lane_answer.patch``) did not apply, because release
+2.0 moved the decoder's end-of-wait condition into the term
+``wait_done``. The patch now plants the fault in ``wait_done``, so
+that a request ends on the answer without waiting for its own
+maintenance slot. No ``faults`` run with the renewed patch is
+recorded.
 
-``make gds-xor-lane gds-xor-top`` compares the GDS of each release 1.2
-level with release 1.1's, layer by layer. Both levels differ only on
-M2 to M6 and V1 to V5, the masks that the revision cuts again, and on
-no base layer. The lane's differing polygons are listed below.
+3.2 GDS XOR of release 1.2 against release 1.1
+----------------------------------------------
+
+A stage of release 1.2 compared the GDS of each release 1.2 level with
+release 1.1's, layer by layer. Both levels differed only on M2 to M6
+and V1 to V5, the masks that the revision cut again, and on no base
+layer. Release 2.0 is new in every mask and has no such comparison.
+The lane's differing polygons of release 1.2 are listed below.
 
 =====  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===
 Level  M2   V1   V2   M3   V3   M4   V4   M5   V5   M6
@@ -421,19 +578,18 @@ Level  M2   V1   V2   M3   V3   M4   V4   M5   V5   M6
 lane   455  132  828  398  26   14   2    2    2    1
 =====  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===
 
-The shapes on M4 to M6 are the old wires of existing nets that were
-routed again. The top holds the lane's differences in each of its four
-lanes. To show that the XOR sees a change of the base layers,
-``make gds-xor-bad LEVEL=lane`` and ``LEVEL=top`` move one cell of the
-release 1.2 GDS, and the comparison must then fail. It fails on 14 base
-layers, as required.
+The shapes on M4 to M6 were the old wires of existing nets that were
+routed again. The top held the lane's differences in each of its four
+lanes. To show that the XOR saw a change of the base layers, one cell
+of the release 1.2 GDS of each level was moved, and the comparison then
+failed on 14 base layers, as required.
 
-3.3 Clock latency against release 1.1
--------------------------------------
+3.3 Clock latency of release 1.2 against release 1.1
+----------------------------------------------------
 
-The ECO stage compares the lane's latency files at each corner with
-those of release 1.1. The values are listed below in ps, rising edge
-first.
+The ECO stage of release 1.2 compared the lane's latency files at each
+corner with those of release 1.1. The values are listed below in ps,
+rising edge first.
 
 ======  ===============  ===============  ========================
 Corner  Release 1.1      Release 1.2      Result
@@ -446,24 +602,23 @@ SS      183.28 / 193.64  183.29 / 193.65  failed, one step higher
 The SS comparison failed by one rounding step (0.01 ps) on both edges.
 The mean register arrival at SS rose by 0.0062 ps on the rising edge,
 and the values of release 1.1 stood 0.0027 and 0.0006 ps below their
-next step. The rise comes from the changed wires' coupling to many
+next step. The rise came from the changed wires' coupling to many
 clock nets, each part below the extractor's coupling threshold and
-therefore counted to ground. It is spread over the leaves of several
+therefore counted to ground. It was spread over the leaves of several
 clock gates, with at most +0.085 ps on 24 registers. Wider clearances,
 blockages under the clock trunks and a route on M2 and M3 alone gave
 +0.0044 to +0.0051 ps, still past the step. The lane's SS latency file
 was therefore renewed in ``views/`` with this reason, and the TT and
-FF files are unchanged. Flat timing on L9 and T10 gives the figures of
+FF files were unchanged. Flat timing on L9 and T10 gave the figures of
 release 1.1 (section 3).
 
-3.4 Timing of the changed nets
-------------------------------
+3.4 Timing of the changed nets of release 1.2
+---------------------------------------------
 
-``make -f flow/eco/metal.mk LEVEL=lane fix-timing`` reports the worst
-path through each changed net at SS for setup and at FF for hold
-(``acs_lane_fix_timing_slow.tsv`` and ``acs_lane_fix_timing_fast.tsv``
-under ``build/metal/lane/reports``). The lane's worst figures are
-listed below. Only the lane's reports are summarized here.
+The ECO stage of release 1.2 reported the worst path through each
+changed net at SS for setup and at FF for hold. The lane's worst
+figures are listed below. Only the lane's reports are summarized
+here.
 
 ============  ======  ==========  ==========================================
 Check         Corner  Slack (ps)  Worst path
@@ -476,11 +631,26 @@ hold          FF      +23.5       on an existing net, the scan path from
                                   ``out_fields[0]`` to ``out_fields[28]``
 ============  ======  ==========  ==========================================
 
-The lane's worst slack in release run S32 is +14.0 ps for setup and
+The lane's worst slack in release run S32 was +14.0 ps for setup and
 +7.7 ps for hold, against +13.3 and +7.7 ps in release 1.1. A first
 version of the change joined the ``dest`` compare three gates ahead of
 the decision and missed flat setup by 237 ps. It was rebuilt with the
 compare one gate ahead of the decision before any release.
+
+3.5 Equivalence of the configuration decoder
+--------------------------------------------
+
+Release 2.0 changed ``cfg_decoder`` in two points, without a change
+at any port. The ready register's next state takes ``cfg_rsp_ready``
+only at its last gates (terms ``idle_after_cycle`` and
+``response_taken``), and the context selects load on registered terms
+alone (terms ``wait_done`` and ``waits_next``), since a response on
+the link never leads to ``WAIT``. ``make decoder-equiv``
+(``tests/decoder_equiv.sh``) reads the decoder of release 1.2 from
+its commit beside the tree's and proves every output and register
+equal by induction in Yosys, over 976 equivalence points. It passes.
+``make decoder-equiv-bad`` gives the check a copy with one ready term
+changed, which it refuses.
 
 4 Known gaps
 ============
@@ -513,10 +683,22 @@ The following weaknesses are known and not covered by a test.
   own bench (section 1.3) catches it, but sign-off counts an extra
   bench only outside the release bars, so the release runs still list
   it as a survivor.
-* The skew across the hierarchy leaves 15.4 ps to its limit on the
-  falling edge at SS (84.6 ps), and 26.2 ps on the rising edge. The
-  clock stage's discrete choices still moved it by up to 20 ps between
-  tries (``runs/clock_balance.rst``, section 8).
+* In release 1.2 the skew across the hierarchy left 15.4 ps to its
+  limit on the falling edge at SS (84.6 ps), and 26.2 ps on the rising
+  edge. The clock stage's discrete choices moved it by up to 20 ps
+  between tries (run record *Clock balance across the hierarchy*,
+  section 8). In release 2.0 it is 92.9 ps on the falling edge at SS,
+  7.1 ps inside the limit.
+* The lane's ``bist_fail`` budget is 500 ps, and the top's measured
+  share is 539.6 ps, 39.6 ps over it (specification, section 12.1).
+  The lane's own path is 87.4 ps inside the budget, and flat timing
+  meets the path, but the lane's sign-off alone does not show it. The
+  budget was not moved, because that rebuilds both levels from
+  synthesis.
+* Three hand mutants of the configuration decoder's ready logic are
+  misses (section 2.2). Two change no output, and the third only
+  delays ``cfg_req_ready`` by a cycle, which the interface
+  specification allows.
 
 5 What sign-off leaves out
 ==========================
@@ -546,12 +728,15 @@ Check              Not judged
 ``mutants``        At the release bars the lane's own bench is not counted.
 =================  ===========================================================
 
-The DRC deck was run again on the ECO layouts with further seeds
+On release 1.1's layouts the DRC deck was run again with further seeds
 (``signoff run CONFIG --only drc --seed N``, each with a folder of its
-own), and ``make drc-coverage`` lists the windows that the finished
+own), and ``make drc-coverage`` listed the windows that the finished
 runs drew in ``runs/drc_coverage_lane.tsv`` and
 ``runs/drc_coverage_top.tsv``. Every run passed. The coverage reached
-is listed below.
+is listed below. In release 2.0 the same target reads the release runs
+of the 1.25 GHz configurations and their seeded runs. The whole runs
+of release 2.0 drew the default windows alone, and the lane's deck
+reported no violation. No seeded DRC run of release 2.0 is recorded.
 
 ========  =======  ==========================  ===============  ==========
 Level     Windows  Runs                        Windows drawn    Not drawn
@@ -563,24 +748,26 @@ acs_top   468      release draw and 51 seeds   436 (93%)        32
 The draw is weighted, not even. Of the top's windows, 42 were drawn in
 40 or more of the 52 runs and 67 in only one, so each further seed
 added fewer new windows: 41 for the first seed, and two on average for
-each of the last ten. The lane's
-windows over its SRAM, whose layout the kit lacks, came last. A top
-run with 4 cores takes 10 to 12 minutes, and the runs went on only as
-far as the session allowed. The 32 top windows not drawn are scattered
-over the die, and the deck has not checked them.
+each of the last ten. The lane's windows over its SRAM, whose layout
+the kit lacks, came last. A top run with 4 cores takes 10 to 12
+minutes, and the runs went on only as far as the session allowed. The
+32 top windows not drawn were scattered over the die, and the deck did
+not check them.
 
 5.1 Release 1.2
 ---------------
 
-On both levels of release 1.2, sign-off's ``equiv`` compares the
+On both levels of release 1.2, sign-off's ``equiv`` compared the
 netlist of layouts L9 and T10 with the patched RTL, synthesized again,
-and passes in the release runs S32 and S33. Their ``frozen`` checks
-hold ``base_layers``, ``clock_tree``, ``pins`` and ``outline`` to those
-of layouts L8 and T9 with no exception, and pass with
+and passed in the release runs S32 and S33. Their ``frozen`` checks
+held ``base_layers``, ``clock_tree``, ``pins`` and ``outline`` to those
+of layouts L8 and T9 with no exception, and passed with
 ``nets_rerouted`` 30 in the lane and 5 at the top, the changed nets.
+The configurations that made these checks left the tree with release
+1.2.
 
 The DRC deck runs on a seeded draw of windows, so a release run need
-not draw the windows that the fix changed. The windows that hold a
+not draw the windows that the fix changed. The windows that held a
 changed wire are counted below. At the top, the lane's changed wires
 are counted in each of the four lanes.
 
@@ -595,13 +782,13 @@ Besides the draw of the release run, seeds were chosen from the
 windows that the same seeds drew on release 1.1's layouts: 8 and 9 in
 the lane, and 5, 15, 27, 33, 108, 151, 101, 9, 7, 6, 35, 30, 3, 18, 109
 and 104 at the top, each run with ``--only drc`` and an output folder
-of its own. Every run passed. ``make drc-coverage-metal`` lists the
+of its own. Every run passed. A target of release 1.2 listed the
 windows and the runs that drew them in
 ``runs/drc_coverage_lane_metal.tsv`` and
 ``runs/drc_coverage_top_metal.tsv``. The six top windows not drawn
 (10,4, 10,18, 11,8, 11,23, 13,9 and 13,17) lie over the lanes, where
-the only changed wires are the lane's own, and no run of release 1.1
-drew them either in 51 seeds. The lane's wires in them are checked in
-the lane's own windows, all 14 of which were drawn, but the deck has
-not checked these six windows of the top, so the target still reports
-them and fails.
+the only changed wires were the lane's own, and no run of release 1.1
+drew them either in 51 seeds. The lane's wires in them were checked in
+the lane's own windows, all 14 of which were drawn, but the deck did
+not check these six windows of the top, so that target reported them
+and failed.

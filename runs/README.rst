@@ -73,7 +73,39 @@ T9     top    T8 with 20 spare clusters on L8's views       final       +42.2   
 L9     lane   L8 with release 1.2's change on 12 spares     final       +14.5    0         +9.1     n/a       0        2851.6
 T10    top    T9 with release 1.2's change on 2 spares,     final       +42.2    0         +8.5     n/a       0        2053.9
               on L9's views
+L10    lane   release 1.2's RTL at 800 ps, release 1.2's    final       -60.1    -2465.7   n/r      0         0        n/r
+              budgets (trial)
+T11    top    release 1.2's RTL at 800 ps, pins left to     final       +2.1     0         n/r      0         0        n/r
+              the pin placer (trial)
+L11    lane   budgets from the top's measured share         final       +5.0     0         n/r      0         0        n/r
+T12    top    on L11, south strip holds the link's control  final       n/r      n/r       n/r      0         0        n/r
+              registers (flat +5.2)
+T13    top    pins at release 1.2's positions               final       -16.5    -16.5     n/r      0         0        n/r
+T14    top    ready logic with the link's input last        final       n/r      n/r       n/r      0         0        n/r
+T15    top    link registers moved to their pins,           CTS         -140.5   -168.4    n/r      n/r       n/r      n/r
+              legalized out of the strip
+T16    top    moved registers join the strip's group        CTS         -115.6   -629.7    n/r      n/r       n/r      n/r
+T17    top    the gates between register and pin move too   final       0.0      0         +8.4     0         0        n/r
+L12    lane   setup margin of 10 ps                         final       +4.1     0         +7.9     0         0        n/r
+T18    top    setup margin of 10 ps, adjustment 0.2         global      n/r      n/r       n/r      over      n/r      n/r
+                                                            route
+T18b   top    setup margin of 10 ps, adjustment 0.1         final       +11.0    0         +8.3     0         0        n/r
+L13    lane   second round of budgets                       final       +16.5    0         +7.9     0         0        2865.2
+T19    top    spares on T18b (flat -2.7, skew 103.0 ps)     final       n/r      n/r       +8.2     0         0        n/r
+T20    top    bank clock pins with six delay buffers,       final       -19.1    n/r       +8.2     0         0        n/r
+              early leaves past 25 ps delayed
+T21    top    early leaves past 10 ps, context selects on   final       -21.1    -21.1     +7.9     0         0        n/r
+              registered terms
+T22    top    decoder's control registers in the south      final       +3.0     0         +8.1     0         0        2210.2
+              strip, spares (release 2.0)
 =====  =====  ============================================  ==========  =======  ========  =======  ========  =======  ===========
+
+Layouts L10 to T22 are release 2.0's, at 800 ps; their record is
+``release_2_0.rst``. T18 stopped at global route, 76 tracks short in
+the corridor beside lane 3. The WNS of T12 and of T17 to T22 is the
+top's own timing at its final stage, on the lanes' views; flat timing
+of each is in ``release_2_0.rst``. Cell area of L13 and T22 is
+sign-off's figure of runs S34 and S35.
 
 Release 1.0 (commit 0889e39) rebuilt layouts L7 and T8 from a clean
 checkout, byte for byte in their DEF, netlist and SPEF files
@@ -117,6 +149,9 @@ The runs that decided something have a record of their own:
 * ``metal_eco.rst``: the metal-only ECO of release 1.2, its tries, the
   lane's latency files and its figures against release 1.1 (layouts L9
   and T10).
+* ``release_2_0.rst``: the trial at 800 ps, the lane budgets, the
+  configuration link, the spare-cell stage and the closure of release
+  2.0 (layouts L10 to T22), with its sign-off runs.
 
 4 Sign-off runs
 ===============
