@@ -113,8 +113,8 @@ drc_runs      = $(SIGNOFF_OUT)/acs_$(1)_1250 $(patsubst %/report.json,%,$(sort $
 .PHONY: drc-coverage
 
 drc-coverage:
-	$(DRC_WINDOWS) --def build/lane/final/acs_lane.def --table runs/drc_coverage_lane.tsv $(call drc_runs,lane)
-	$(DRC_WINDOWS) --def build/top/final/acs_top.def --table runs/drc_coverage_top.tsv $(call drc_runs,top)
+	$(DRC_WINDOWS) --def build/spare/lane/final/acs_lane.def --table runs/drc_coverage_lane.tsv $(call drc_runs,lane)
+	$(DRC_WINDOWS) --def build/spare/top/final/acs_top.def --table runs/drc_coverage_top.tsv $(call drc_runs,top)
 
 # ---- cleaning ---------------------------------------------------------------
 

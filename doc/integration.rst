@@ -609,14 +609,27 @@ FF      -3.5 to 0.0        -4.3 to 0.0        -0.5 to +0.1      -0.4 to 0.0
 ======  =================  =================  ================  =================
 
 The largest pessimism was at ``cfg_req_valid`` at every corner. The
-check fails where the model is more than 1.0 ps optimistic or more
+differences of release 2.0 (``make handoff`` on the release build) are
+listed below in the same way.
+
+======  =================  =================  ================  =================
+Corner  Setup at inputs    Hold at inputs     Outputs, late     Outputs, early
+======  =================  =================  ================  =================
+SS      -0.9 to +0.4       0.0 to 0.0         -1.1 to +0.2      -0.8 to -0.1
+TT      -0.5 to +0.3       0.0 to 0.0         -0.6 to +0.2      -0.4 to 0.0
+FF      -0.5 to +0.2       0.0 to 0.0         -0.6 to +0.1      -0.4 to 0.0
+======  =================  =================  ================  =================
+
+The check fails where the model is more than 1.0 ps optimistic or more
 than 10.0 ps pessimistic at any data port. The two asynchronous resets
 are reported but not held to these bounds, because their constraints
 (a maximum delay that ignores the clock latency) cannot act on a
 model's recovery arc, which already holds that latency. In release 1.2
 the model read ``rst_n`` 707 to 861 ps tighter than the routed top
 (slack -106.7 ps at SS against +753.8 ps), and ``trst_n`` 32 to 52 ps
-looser (+7,867 ps against +7,815 ps at SS). The level above must therefore
+looser (+7,867 ps against +7,815 ps at SS). In release 2.0 it read
+``rst_n`` 679 to 809 ps tighter and ``trst_n`` 34 to 55 ps looser. The
+level above must therefore
 time both resets from its own reset constraints, and not from the
 model's arcs.
 
@@ -881,17 +894,13 @@ run at the 1.25 GHz grade, and flat timing again at the 1.125 GHz
 grade. Releases 1.0, 1.1 and 1.2 are rebuilt from their commits, as
 the README describes.
 
-The figures of release 2.0 come from whole sign-off runs of the
-1.25 GHz configurations on the final layouts L13 (lane) and T22 (top),
-made before the release run, and from the project's own checks on the
-same layouts. Neither sign-off run gave SIGNOFF PASS. The lane's run
-failed its ``rebuilt`` check, because the views committed in the tree
-then differed from those of the spare-cell stage, and the top's run
-failed ``levels`` on the lane's result and ``faults`` on one planted
-fault whose patch did not apply (Fornacite-ACS verification summary,
-section 3). The release run from a clean checkout, the runs of the
-1.125 GHz configurations and the model comparison of section 7.3 are
-not recorded for release 2.0. The main figures are listed below.
+The figures of release 2.0 come from ``make signoff`` with the
+release bars on a clean checkout of the release commit, which rebuilt
+the final layouts L13 (lane) and T22 (top) and passed all four
+configurations (runs S38 to S41) and every own check, and from ``make
+handoff`` on the same build, whose model comparison of section 7.3
+kept the top's model within +1.0 and -10.0 ps of the routed top at
+every data port (Fornacite-ACS verification summary, section 3). The main figures are listed below.
 
 ==========================  =============  =============
 Figure                      Release 1.2    Release 2.0

@@ -473,11 +473,17 @@ Check                 Result on L13 and T22
 
 Of the bad inputs, ``abstract-check-bad`` sees the check fail on one
 pin moved by one track (``cfg_req_data[0]``, 0.048 um), and
-``decoder-equiv-bad`` sees a changed ready term refused. No other
-result of ``make own-selftest`` is recorded for release 2.0, and
-``scan-map``, ``model-timing``, ``handoff-sdc-read`` and the lane
-assertions have no recorded result on L13 and T22. ``make signoff``
-from a clean checkout, with the release bars, is not recorded either.
+``decoder-equiv-bad`` sees a changed ready term refused. ``make
+own-selftest`` passed on L13 and T22: every own check refused its bad
+input, the lane assertions stopped each of their five patches, and
+``model-timing-bad``, ``handoff-sdc-read-bad`` and
+``scan-diagnose-bad`` refused theirs. ``make signoff`` from a clean
+checkout of the release commit, with the release bars, ran every own
+check above and the scan map (22,875 cells in 16 chains, every parity
+traced), and ``make handoff`` then ran ``model-timing`` (the model
+within +1.0 and -10.0 ps of the routed top at every data port and
+corner) and ``handoff-sdc-read`` (all 20 resolved constraint files of
+both levels, grades and modes read on their own).
 
 On final layouts ``flat-timing`` reads the top's resolved constraints
 of the grade and mode (``acs_top_GRADE_MODE.sdc``), so the top's port
@@ -487,15 +493,18 @@ of every register, the lanes' included, the configuration and
 ``out_valid`` outputs read 8 ps short while the top's sign-off passed
 them by 14 ps.
 
-The whole sign-off runs of the 1.25 GHz configurations on L13 and T22
-gave the lane setup +17.8 ps at SS and hold +7.3 ps at FF, and the top
-setup +11.0 ps and hold +7.3 ps. Neither gave SIGNOFF PASS. In the
-lane's run ``rebuilt`` failed, because the views committed in
-``views/acs_lane`` differed from those of the spare-cell stage. The
-top's ``levels`` check failed because the lane's run had failed, and
-its ``faults`` check failed on the patch of review row B6 (section
-3.1). Every other check of both runs passed. The runs of the 1.125 GHz
-configurations have no recorded result here.
+The first whole sign-off runs of the 1.25 GHz configurations on L13
+and T22 (S34 and S35) gave the lane setup +17.8 ps at SS and hold
++7.3 ps at FF, and the top setup +11.0 ps and hold +7.3 ps, without
+SIGNOFF PASS. In the lane's run ``rebuilt`` failed, because the views
+committed in ``views/acs_lane`` were still release 1.2's. The top's
+``levels`` check failed because the lane's run had failed, and its
+``faults`` check failed on the patch of review row B6 (section 3.1),
+which no longer applied to the decoder. After the views were renewed
+and the patch rewritten, the 1.125 GHz runs (S36 and S37) passed, and
+``make signoff`` from a clean checkout of the release commit, with the
+release bars, passed all four configurations (S38 to S41) with every
+own check.
 
 3.1 Planted faults
 ------------------

@@ -227,4 +227,24 @@ D2     L9 and T10   drc alone, seeds chosen  5 to 15     PASS, each
                     for the changed wires,   min a run
                     ``make
                     drc-coverage-metal``
+S34    L13          whole lane, 1.25 GHz,    12 min 20   FAIL, rebuilt only
+                    record
+S35    L13 and T22  whole top, 1.25 GHz,     13 min 38   FAIL, levels and
+                    record                               faults (B6 patch)
+S36    L13          whole lane, 1.125 GHz,   n/r         PASS
+                    record
+S37    L13 and T22  whole top, 1.125 GHz,    13 min 39   PASS
+                    record
+S38    L13          ``make signoff`` from a  46 min 56   PASS
+                    clean checkout of        (all four)
+                    dd5e908, release bars,
+                    lane at 1.25 GHz
+S39    L13 and T22  the same run, top at                 PASS
+                    1.25 GHz
+S40    L13          the same run, lane at                PASS
+                    1.125 GHz
+S41    L13 and T22  the same run, top at                 PASS
+                    1.125 GHz
+D3     L13 and T22  drc alone, seeds 1 and   n/r         see
+                    up                                   ``release_2_0.rst``
 =====  ===========  =======================  ==========  ====================

@@ -183,3 +183,27 @@ model timing           every data port within +0.1 and -8.0 ps at the three
                        corners, as in release 1.1
 SDC read on its own    10 reads, no warning
 =====================  ======================================================
+
+7 Release 2.0
+=============
+
+``make handoff`` ran on the clean build of release 2.0 (commit
+dd5e908, layouts L13 and T22) right after ``make signoff`` and took
+32 s. It wrote 47 files and their manifest. The resolved constraints
+are now written for both grades, ``acs_LEVEL_1250_MODE.sdc`` and
+``acs_LEVEL_1125_MODE.sdc``, and the views come from the layouts after
+the spare-cell stage. The top's abstract equals release 1.2's in
+outline, pins and supply pins (``make abstract-check``). The steps gave
+the results below.
+
+=====================  ======================================================
+Step                   Result
+=====================  ======================================================
+scan map               22,875 cells, 0 errors, 85 spare flops and 128 TAP
+                       flops unscanned
+chain table            16 chains, 1,429 to 1,431 cells, 115 lockup latches
+TAP table              IDCODE 0x2AC50001, simulated on the final netlists
+model timing           every data port within +0.4 and -1.1 ps at the three
+                       corners
+SDC read on its own    20 reads, both grades, no warning
+=====================  ======================================================

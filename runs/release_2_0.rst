@@ -19,30 +19,29 @@ ideal clocks) and on the routed layouts. The failing and nearest paths
 are listed below by class, at SS. Lane figures are the lane's own
 timing against its budgets, flat figures the linked levels.
 
-=================  ===================================================  ==========  ==========
-Class              Worst path                                            Lane (ps)   Flat (ps)
-=================  ===================================================  ==========  ==========
-egress enable      ``out_ready`` pin to ``u_egress.u_port_gate`` copies  -60.1       +38.3
-                   (ENA), through the top's port buffer and the
-                   lane's enable OR
-egress enable      ``hdr_out_ready`` to the status counter gates        -43.3       +50 or more
-configuration      ``u_cfg_decoder.ready`` to ``cfg_req_ready``          n/a         -11.9
-link
-configuration      ``u_cfg_decoder.response[54]`` to ``cfg_rsp_data``    n/a         +3.4
-link
-configuration      ``cfg_rsp_ready`` to ``u_cfg_decoder.ready`` (D)      n/a         +4.6
-link
-bank grant         request register to the bank SRAM address             n/a         +39.7
-bank return        ``bank_rsp_valid`` to ``u_payload.stage9_valid``      -25.7       +42.7
-                   (budget 650 ps)
-front hold         ``front_hold`` to the lane's holds                   +48.8       +113.0
-lane stage 5       RID SRAM read through SEC-DED to ``out_entry``        +9.5        +9.5
-lane stage 12      status read to ``read_word``                          +13.5       +13.5
-scan at speed      ``scan_in[4]`` (400 ps) to a top segment's SI pin     n/a         -2.6
-scan at speed      ``u_payload.out_slot`` to ``scan_out[6]`` (200 ps)    n/a         -45.7 at
-                                                                                     placement,
-                                                                                     met routed
-=================  ===================================================  ==========  ==========
+==================  =================================================  =========  ==============
+Class               Worst path                                         Lane (ps)  Flat (ps)
+==================  =================================================  =========  ==============
+egress enable       ``out_ready`` pin to the ``u_egress.u_port_gate``  -60.1      +38.3
+                    copies (ENA), through the top's port buffer
+                    and the lane's enable OR
+egress enable       ``hdr_out_ready`` to the status counter gates      -43.3      +50 or more
+configuration link  ``u_cfg_decoder.ready`` to ``cfg_req_ready``       n/a        -11.9
+configuration link  ``u_cfg_decoder.response[54]`` to                  n/a        +3.4
+                    ``cfg_rsp_data``
+configuration link  ``cfg_rsp_ready`` to ``u_cfg_decoder.ready`` (D)   n/a        +4.6
+bank grant          request register to the bank SRAM address          n/a        +39.7
+bank return         ``bank_rsp_valid`` to ``u_payload.stage9_valid``   -25.7      +42.7
+                    (budget 650 ps)
+front hold          ``front_hold`` to the lane's holds                 +48.8      +113.0
+lane stage 5        RID SRAM read through SEC-DED to ``out_entry``     +9.5       +9.5
+lane stage 12       status read to ``read_word``                       +13.5      +13.5
+scan at speed       ``scan_in[4]`` (400 ps) to a top segment's SI      n/a        -2.6
+                    pin
+scan at speed       ``u_payload.out_slot`` to ``scan_out[6]``          n/a        -45.7 at
+                    (200 ps)                                                      placement, met
+                                                                                  routed
+==================  =================================================  =========  ==============
 
 Flat timing of the routed trial gave setup -11.9 ps (tns -14.5 ps) at
 SS in func, capture and bist, hold +6.6 ps at FF, and skew across the
@@ -157,6 +156,14 @@ buffers (-50.2 ps flat). The changes were made in three steps.
 4 Spare cells
 =============
 
+The pictures below mark the spare clusters of L13 and T22 in red.
+
+.. image:: acs_lane_spare_2_0.png
+   :alt: Lane L13 with its 16 spare clusters
+
+.. image:: acs_top_spare_2_0.png
+   :alt: Top T22 with its 20 spare clusters beside the units and in the edge regions
+
 The spare-cell placement of release 1.1 is the last stage of both
 levels (``make lane-spare``, ``make top-spare``). The lane's ties route
 with every other net held, and the lane's latency files come out equal
@@ -204,25 +211,26 @@ paths from ``cfg_rsp_ready`` inside the cycle.
 6 Final layouts
 ===============
 
-The figures of L13 and T22 from whole sign-off runs of this build
-(S34 to S37) are listed below, with release 1.2's beside them.
+The figures of L13 and T22 from the release runs (S38 to S41, section
+7) are listed below, with release 1.2's beside them. They equal those
+of the first whole runs S34 to S37 on the same layouts.
 
-=================================  ==============  ==============  ==============
-Figure                             2.0, 1.25 GHz   2.0, 1.125 GHz  Release 1.2
-=================================  ==============  ==============  ==============
-Lane setup / hold (ps)             +17.8 / +7.3    @L1125          +14.0 / +7.7
-Top setup / hold (ps)              +11.0 / +7.3    @T1125          +67.6 / +8.0
-Flat setup / hold (ps)             +3.0 / +8.1     +86.9 / +8.1    +18.2 / +8.5
-Skew at SS, rise and fall (ps)     87.4, 92.9      87.4, 92.9      73.8, 84.6
-Lane / top static drop             0.38% / 1.90%   @D1125          0.39% / 1.71%
-Lane / top clock slew at TT (ps)   39.7 / 32.2     the same        56.0 / n/r
-Lane / top port skew (ps)          31.0 / 28.4     the same        n/r
-Lane / top power (mW)              18.7 / 129.3    @P1125          16.82 / 115.6
-Lane cell area (um2)               2,865.2         the same        2,851.6
-Mutants, all and control           lane 93.3% and  the same RTL    the same
-                                   100%, top 96.7%
-                                   and 100%
-=================================  ==============  ==============  ==============
+================================  ===============  ==============  =============
+Figure                            2.0, 1.25 GHz    2.0, 1.125 GHz  Release 1.2
+================================  ===============  ==============  =============
+Lane setup / hold (ps)            +17.8 / +7.3     +106.6 / +7.3   +14.0 / +7.7
+Top setup / hold (ps)             +11.0 / +7.3     +88.1 / +7.3    +67.6 / +8.0
+Flat setup / hold (ps)            +3.0 / +8.1      +86.9 / +8.1    +18.2 / +8.5
+Skew at SS, rise and fall (ps)    87.4, 92.9       87.4, 92.9      73.8, 84.6
+Lane / top static drop            0.38% / 1.90%    0.34% / 1.72%   0.39% / 1.71%
+Lane / top clock slew at TT (ps)  39.7 / 32.2      39.7 / 32.2     56.0 / n/r
+Lane / top port skew (ps)         31.0 / 28.4      31.0 / 28.4     n/r
+Lane / top power (mW)             18.7 / 129.3     16.9 / 116.6    16.82 / 115.6
+Lane cell area (um2)              2,865.2          2,865.2         2,851.6
+Mutants, all and control          lane 93.3% and   the same RTL    the same
+                                  95%, top 96.7%
+                                  and 100%
+================================  ===============  ==============  =============
 
 Margins thinner than release 1.2's, and their causes:
 
@@ -235,3 +243,42 @@ Margins thinner than release 1.2's, and their causes:
   brings within a delay buffer of their targets.
 * The top's drop (1.90%) rises with the workload power at 1.25 GHz,
   as the plan expected (about 1.90%).
+
+7 Release runs
+==============
+
+``make signoff THREADS=8 SIGNOFF_CORES=8 SIGNOFF_FLAGS=--release`` ran
+on a fresh clone of the release commit dd5e908, beside the lock folder,
+with an empty build folder. It rebuilt both levels, with the DEF digests
+of the working build (L13 ``70af9ca390af``, T22 ``04f83d45d8c6``), and
+took 46 min 56 s. All four configurations passed with the release bars,
+and every own check passed.
+
+.. code-block:: text
+
+   SIGNOFF PASS acs_lane_1250: 31 passed; not applicable: frozen, antenna, levels   (S38)
+   SIGNOFF PASS acs_top_1250: 32 passed; not applicable: frozen, antenna            (S39)
+   SIGNOFF PASS acs_lane: 31 passed; not applicable: frozen, antenna, levels        (S40)
+   SIGNOFF PASS acs_top: 32 passed; not applicable: frozen, antenna                 (S41)
+   scan_shift: 16 chains pass
+   test_access: run xcheck passed
+   test_access: run bist passed
+   test_access: run bist_fault passed
+   test_access: run tap_table passed
+   layout_figures: all figures met
+   flat_timing: func, all figures met        (and shift, capture, bist; at both grades)
+   abstract: candidate equals reference in outline, 2291 pins and supply pins
+   decoder-equiv: rtl/top/cfg_decoder.sv equals release 1.2's decoder (976 are proven)
+   scan map check: 22875 rows, 22875 parities traced, 0 errors
+
+``make handoff`` followed on the same build in 32 s and wrote 47 files
+with their manifest. The top's timing model lay within +1.0 and
+-10.0 ps of the routed top at every data port and corner, and each of
+the 20 resolved constraint files read on its own. The mutant survivors
+of the release runs are those of release 1.2: ``lane_payload.sv:75``
+and ``lane_rid_table.sv:128`` among all mutants and
+``lane_decode.sv:89`` in control logic in the lane, and
+``bank_arbiter.sv:160`` at the top. The lane's own bench catches
+``lane_decode.sv:89``, and sign-off counts an extra bench only outside
+the release bars, so S34 and S36 read 100% in control logic and the
+release runs 95%.

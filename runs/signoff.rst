@@ -617,3 +617,38 @@ The mutant draws of S32 and S33 placed no mutant in the changed logic.
 They list three survivors in the lane, ``lane_payload.sv:75`` and
 ``lane_rid_table.sv:128`` among all mutants and ``lane_decode.sv:89``
 in control logic, and one at the top, ``bank_arbiter.sv:160``.
+
+18 Release 2.0 (S34 to S41)
+===========================
+
+Release 2.0 is judged by four configurations on the same layouts, L13
+and T22: ``acs_lane_1250`` and ``acs_top_1250`` at 800 ps and
+``acs_lane`` and ``acs_top`` at 888.8 ps, each top reading the lane run
+of its own grade. The first whole runs (S34 to S37) were made with
+``--record`` on the working build. The lane's run at 1.25 GHz (S34)
+failed only ``rebuilt``, since ``views/`` still held release 1.2's
+views, and the top's (S35) failed ``levels`` on that result and
+``faults`` on the patch of review row B6, which no longer applied to
+the rewritten decoder. After ``make views-update`` and a new B6 patch,
+the 1.125 GHz runs (S36 and S37) passed, and the top's faults passed 7
+of 7 in a run of their own.
+
+``make signoff THREADS=8 SIGNOFF_CORES=8 SIGNOFF_FLAGS=--release`` on a
+fresh clone of commit dd5e908, beside the lock folder, with an empty
+build folder, rebuilt L13 and T22 byte for byte in their DEF (digests
+``70af9ca390af`` and ``04f83d45d8c6``) and passed on all four
+configurations (S38 to S41) with every own check, in 46 min 56 s.
+
+.. code-block:: text
+
+   SIGNOFF PASS acs_lane_1250: 31 passed; not applicable: frozen, antenna, levels   (S38)
+   SIGNOFF PASS acs_top_1250: 32 passed; not applicable: frozen, antenna            (S39)
+   SIGNOFF PASS acs_lane: 31 passed; not applicable: frozen, antenna, levels        (S40)
+   SIGNOFF PASS acs_top: 32 passed; not applicable: frozen, antenna                 (S41)
+   figures: setup_slack_ns=0.017767 hold_slack_ns=0.007274 power_mw=18.708          (S38)
+   figures: setup_slack_ns=0.010967 hold_slack_ns=0.007257 power_mw=129.34          (S39)
+   figures: setup_slack_ns=0.106567 hold_slack_ns=0.007274 power_mw=16.860          (S40)
+   figures: setup_slack_ns=0.088056 hold_slack_ns=0.007257 power_mw=116.58          (S41)
+
+The figures against release 1.2's are in ``release_2_0.rst``,
+section 6.
