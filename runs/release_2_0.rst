@@ -208,6 +208,26 @@ still came 40 to 52 ps before the flat mean. Holding the decoder's
 control registers in the south strip beside the link's pins put its
 paths from ``cfg_rsp_ready`` inside the cycle.
 
+5.1 Lane area ledger
+--------------------
+
+The lane keeps the rows of release 1.2 (146.4 x 43.2 um, 5,190 um2 of
+rows beside the SRAM). At 56% those rows hold about 2,906 um2. The
+ledger below sets the lane's cells against that room. Only the lanes
+of the release layouts were measured. L10 to L12 were judged on timing
+alone, and their areas were not recorded.
+
+=======  =========================================  ===============  ===========
+Layout   Change                                     Cell area (um2)  Rows used
+=======  =========================================  ===============  ===========
+L9       release 1.2, with 16 spare clusters        2,851.6          55.5%
+L13      lane budgets of release 2.0, setup margin  2,865.2          55.7%
+         of 10 ps, 16 spare clusters
+=======  =========================================  ===============  ===========
+
+Closing at 800 ps took 13.6 um2 more than release 1.2, within the
+room, so the lane was not widened. Its share of SLVT cells is 2.4%.
+
 6 Final layouts
 ===============
 
@@ -243,6 +263,10 @@ Margins thinner than release 1.2's, and their causes:
   brings within a delay buffer of their targets.
 * The top's drop (1.90%) rises with the workload power at 1.25 GHz,
   as the plan expected (about 1.90%).
+* Hold at FF is 0.4 ps (lane), 0.7 ps (top) and 0.4 ps (flat) below
+  release 1.2's. The hold repair keeps release 1.2's margins of 9 ps in
+  the lane and 8 ps at the top, and the shortfall against release 1.2
+  was not pursued.
 
 7 Release runs
 ==============
