@@ -506,7 +506,7 @@ SS, from ``make flat-timing``. The findings are listed below.
        1.2's, and the hand mutants of the ready logic are listed in
        the verification summary, section 2.2. On L13 and T22
        ``port_enable`` still gates ``cfg_req_ready`` and
-       ``cfg_rsp_valid``, which have +3.0 and +3.4 ps flat and +11 ps
+       ``cfg_rsp_valid``, which have +3.4 and +3.0 ps flat and +11 ps
        in the top's sign-off. The locked bench's ``resets`` and
        ``reset_timing`` pass.
    * - G4

@@ -668,7 +668,7 @@ freely as before.
 ``port_enable``, the output of the reset synchronizer through the
 test-mode mux, still drives the reset gates of ``cfg_req_ready`` and
 ``cfg_rsp_valid`` at the south pins (section 7). On the final layouts
-those outputs have +3.0 and +3.4 ps in flat timing at SS and +11 ps in
+those outputs have +3.4 and +3.0 ps in flat timing at SS and +11 ps in
 the top's sign-off.
 
 8.2 Lane size
@@ -1034,7 +1034,7 @@ The worst path of the trial was ``cfg_req_ready``, and the
 configuration link's registers now stand at their pins (section 8.1).
 No logic was moved between pipeline stages. On the final layouts L13
 and T22 every path meets in flat timing at 800 ps, with setup +3.0 ps
-or more at SS (``cfg_req_ready`` +3.0 ps and ``cfg_rsp_valid``
+or more at SS (``cfg_rsp_valid`` +3.0 ps and ``cfg_req_ready``
 +3.4 ps) and hold +8.1 ps at FF. At 888.8 ps flat setup is +86.9 ps.
 
 12.1 Lane port budgets
