@@ -15,9 +15,9 @@ CI_TOP_NETLIST ?= build/top/synth/acs_top.v
 
 # ---- targets ------------------------------------------------------
 
-.PHONY: ci ci-lane-function ci-top-function ci-early
+.PHONY: ci ci-lane-function ci-top-function ci-early ci-abstract
 
-ci: ci-lane-function ci-top-function ci-flow ci-early
+ci: ci-lane-function ci-top-function ci-flow ci-early ci-abstract
 
 # The bench, model and RTL are the same at both grades, so function is
 # judged once, at the 1.25 GHz grade.
@@ -34,3 +34,11 @@ ci-early: ci-flow $(CI_TOP_NETLIST)
 	$(SIGNOFF) run signoff/acs_lane.toml --early $(CI_LANE_PLACED) -j $(CI_CORES) --out $(CI_OUT)/lane_early
 	$(SIGNOFF) run signoff/acs_top_1250.toml --early $(CI_TOP_NETLIST) -j $(CI_CORES) --out $(CI_OUT)/top_1250_early
 	$(SIGNOFF) run signoff/acs_top.toml --early $(CI_TOP_NETLIST) -j $(CI_CORES) --out $(CI_OUT)/top_early
+
+# The top's floorplan, on the lane's views, holds release 1.2's outline,
+# pins and supply pins, and the check is seen to refuse a moved pin.
+ci-abstract:
+	$(MAKE) top-floorplan THREADS=$(THREADS)
+	$(MAKE) -f flow/common/level.mk LEVEL=top THREADS=$(THREADS) abstract
+	$(MAKE) abstract-check ABSTRACT_CANDIDATE=build/top/reports/acs_top_floorplan.lef
+	$(MAKE) abstract-check-bad
