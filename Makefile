@@ -3,7 +3,7 @@
 # ------------------------------------------------------------------
 
 THREADS ?= 4
-STAGES  := synth floorplan scan global place cts route eco final gds views sdc image timing check equiv
+STAGES  := synth floorplan scan global place cts route eco final gds views sdc image timing check equiv abstract
 LEVELS  := lane top
 
 LEVEL_TARGETS := $(foreach level,$(LEVELS),$(addprefix $(level)-,$(STAGES)))

@@ -38,7 +38,6 @@ ci-early: ci-flow $(CI_TOP_NETLIST)
 # The top's floorplan, on the lane's views, holds release 1.2's outline,
 # pins and supply pins, and the check is seen to refuse a moved pin.
 ci-abstract:
-	$(MAKE) top-floorplan THREADS=$(THREADS)
-	$(MAKE) -f flow/common/level.mk LEVEL=top THREADS=$(THREADS) abstract
+	$(MAKE) top-abstract THREADS=$(THREADS)
 	$(MAKE) abstract-check ABSTRACT_CANDIDATE=build/top/reports/acs_top_floorplan.lef
 	$(MAKE) abstract-check-bad
