@@ -742,10 +742,19 @@ On release 1.1's layouts the DRC deck was run again with further seeds
 own), and ``make drc-coverage`` listed the windows that the finished
 runs drew in ``runs/drc_coverage_lane.tsv`` and
 ``runs/drc_coverage_top.tsv``. Every run passed. The coverage reached
-is listed below. In release 2.0 the same target reads the release runs
-of the 1.25 GHz configurations and their seeded runs. The whole runs
-of release 2.0 drew the default windows alone, and the lane's deck
-reported no violation. No seeded DRC run of release 2.0 is recorded.
+is listed below. In release 2.0 the same target reads the whole runs
+of the 1.25 GHz configurations (S34 and S35, whose draw equals that of
+the release runs) and the seeded runs of layouts L13 and T22: 14 of
+the lane with 2 to 3 cores each and 24 of the top with 3 to 6 cores
+each, as far as the session allowed. Every run passed. The lane drew 72
+of its 75 windows. The three not drawn lie in the column over its SRAM
+(x 48.8 um, rows 1, 2 and 4), as in release 1.1, where those came
+last. The top drew 384 of its 468 windows, and the 84 not drawn are
+listed in ``runs/drc_coverage_top.tsv``. The deck did not check the
+windows that were not drawn. In the whole runs the markers in rules
+that stock blocks also break were 20,327 in the lane and 117,812 at
+the top, and were not judged. The coverage of release 1.1 is listed
+below.
 
 ========  =======  ==========================  ===============  ==========
 Level     Windows  Runs                        Windows drawn    Not drawn

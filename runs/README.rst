@@ -245,6 +245,8 @@ S40    L13          the same run, lane at                PASS
                     1.125 GHz
 S41    L13 and T22  the same run, top at                 PASS
                     1.125 GHz
-D3     L13 and T22  drc alone, seeds 1 and   n/r         see
-                    up                                   ``release_2_0.rst``
+D3     L13 and T22  drc alone, lane seeds 1  9 to 15     PASS, each
+                    to 14, top seeds 1 to    min a run
+                    8, 13 to 23, 25 to 29
+                    (``make drc-coverage``)
 =====  ===========  =======================  ==========  ====================

@@ -306,3 +306,29 @@ and ``lane_rid_table.sv:128`` among all mutants and
 ``lane_decode.sv:89``, and sign-off counts an extra bench only outside
 the release bars, so S34 and S36 read 100% in control logic and the
 release runs 95%.
+
+8 DRC coverage
+==============
+
+Sign-off's DRC deck runs on a seeded draw of windows, 36 of the lane's
+75 and 94 of the top's 468 in a run. Beside the draw of the whole
+runs, which equals that of the release runs, 14 seeded runs of the
+lane and 24 of the top (``signoff run CONFIG --only drc --seed N``,
+each with a folder of its own) ran on L13 and T22, and ``make
+drc-coverage`` listed the windows that the finished runs drew. Every
+run passed.
+
+========  =======  ==========================  ===============  ==========
+Level     Windows  Runs                        Windows drawn    Not drawn
+========  =======  ==========================  ===============  ==========
+acs_lane  75       release draw and 14 seeds   72 (96%)         3
+acs_top   468      release draw and 24 seeds   384 (82%)        84
+========  =======  ==========================  ===============  ==========
+
+The three lane windows not drawn lie in the column over the SRAM, whose
+layout the kit lacks, as in release 1.1, where those came last. The
+top's seeds ran two or three at a time beside other runs and took 9 to
+15 minutes each, and the runs went on only as far as the session
+allowed. The windows not drawn are listed in
+``drc_coverage_lane.tsv`` and ``drc_coverage_top.tsv``, and the deck
+did not check them.
