@@ -432,17 +432,18 @@ instructions of the Fornacite-ACS interface specification, section
 =====  ==================  =======  =========================================
 Code   Instruction         DR bits  Data register
 =====  ==================  =======  =========================================
-0x1    ``IDCODE``          32       0x2AC50001, read only
+0x1    ``IDCODE``          32       0x3AC50001, read only
 0x8    ``MBIST_CTRL``      1        run bit, a rise starts March C- and a
                                     fall aborts it
 0x9    ``MBIST_STATUS``    110      BIST results, read only
 0xF    ``BYPASS``          1        bypass
 =====  ==================  =======  =========================================
 
-The IDCODE carries version 2 in bits 31:28 in release 2.0. Parts of
-release 1.2 read 0x1AC50001, and parts of releases 1.0 and 1.1 read
-0x0AC50001, so a board test can refuse a release 1.2 part where the
-1.25 GHz grade belongs. The table handed over,
+The IDCODE carries version 3 in bits 31:28 in release 2.1. Parts of
+release 2.0 read 0x2AC50001, parts of release 1.2 read 0x1AC50001, and
+parts of releases 1.0 and 1.1 read 0x0AC50001, so a board test can
+refuse a release 1.2 part where the 1.25 GHz grade belongs, and tell a
+release 2.1 part, whose scan map is new, from a release 2.0 part. The table handed over,
 ``acs_top_tap_instructions.tsv``, is not copied from the specification.
 It is rebuilt by simulation of the final netlist. The layout of
 ``MBIST_STATUS`` is given in the Fornacite-ACS interface specification,

@@ -14,10 +14,11 @@ that is visible at the ports of ``acs_top`` and of the lane partition
 ``acs_lane``. Bit 0 is the least significant bit everywhere, and all
 numbers are hexadecimal where they carry the prefix ``0x``.
 
-This document describes release 2.0. The ports of ``acs_top`` behave
-as in release 1.2 in every cycle, and only the IDCODE differs (section
-7.2). The IDCODE version field (bits 31:28) is 2 in release 2.0, 1 in
-release 1.2 (0x1AC50001) and 0 in releases 1.0 and 1.1 (0x0AC50001).
+This document describes release 2.1. The ports of ``acs_top`` behave
+as in releases 2.0 and 1.2 in every cycle, and only the IDCODE differs
+(section 7.2). The IDCODE version field (bits 31:28) is 3 in release
+2.1, 2 in release 2.0 (0x2AC50001), 1 in release 1.2 (0x1AC50001) and 0
+in releases 1.0 and 1.1 (0x0AC50001).
 Releases 1.0 and 1.1 also differed in one point of function. They
 routed a completion that passes checks 1 to 3 by ``cr`` alone unless
 ``dest`` equals ``upstream_port``, so a completion to ``own_port`` with
@@ -760,7 +761,7 @@ selects BYPASS.
 =====  =================  =======  ===========================================
 Code   Instruction        DR bits  Data register
 =====  =================  =======  ===========================================
-0x1    ``IDCODE``         32       0x2AC50001 (read only)
+0x1    ``IDCODE``         32       0x3AC50001 (read only)
 0x8    ``MBIST_CTRL``     1        run bit; a rise starts March C-, a fall
                                    aborts it
 0x9    ``MBIST_STATUS``   110      results (read only, section 7.3)

@@ -50,8 +50,10 @@ Release  Commit   Layouts   Change                                IDCODE
 1.1      2a2ae6d  L8, T9    spare cells, placed as an ECO         0x0AC50001
 1.2      73e7341  L9, T10   completions to ``own_port`` and the   0x1AC50001
                             IDCODE version, in metal only
-2.0                         new implementation in every mask,     0x2AC50001
+2.0      dd5e908  L13, T22  new implementation in every mask,     0x2AC50001
                             1.25 GHz grade
+2.1                         power recovery, new implementation    0x3AC50001
+                            in every mask
 =======  =======  ========  ====================================  ==========
 
 1.1 Levels
@@ -924,10 +926,11 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register. Its
 instructions (``IDCODE``, ``MBIST_CTRL``, ``MBIST_STATUS`` and
 ``BYPASS``) and the layout of the status register are given in the
 Fornacite-ACS interface specification, sections 7.2 and 7.3.
-``IDCODE`` reads 0x2AC50001. Its version field (bits 31:28) is 2, so a
-tester can tell a release 2.0 part, new in every mask, from a release
-1.2 part (0x1AC50001), which would miss timing at 800 ps, and from a
-part of release 1.0 or 1.1 (0x0AC50001).
+``IDCODE`` reads 0x3AC50001. Its version field (bits 31:28) is 3, so a
+tester can tell a release 2.1 part, new in every mask with its own scan
+chains and scan map, from a release 2.0 part (0x2AC50001), from a
+release 1.2 part (0x1AC50001), which would miss timing at 800 ps, and
+from a part of release 1.0 or 1.1 (0x0AC50001).
 
 11 Bank count and rate
 ======================

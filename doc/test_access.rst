@@ -41,7 +41,7 @@ serial input enters at the last bit of the selected length.
 =====  ================  ========  ==============================  ==============================  ===========================
 Code   Instruction       DR bits   Function                        Capture-DR                      Update-DR
 =====  ================  ========  ==============================  ==============================  ===========================
-0x1    ``IDCODE``        32        device identification           loads 0x2AC50001                no effect
+0x1    ``IDCODE``        32        device identification           loads 0x3AC50001                no effect
 0x8    ``MBIST_CTRL``    1         BIST run bit                    loads the current run bit       loads the run bit from the
                                                                                                    shifted value
 0x9    ``MBIST_STATUS``  110       BIST results (section 3)        loads the status vector         no effect
@@ -49,11 +49,12 @@ Code   Instruction       DR bits   Function                        Capture-DR   
 =====  ================  ========  ==============================  ==============================  ===========================
 
 Bits 31:28 of ``IDCODE`` hold the version, which is 2 in release 2.0.
-Parts of release 1.2 load 0x1AC50001 and parts of releases 1.0 and 1.1
-load 0x0AC50001, so the version field tells a release 2.0 part, which
-meets the 1.25 GHz grade, from an earlier one. The TAP table of the
-hand-off is measured by simulation of the final netlist, and on
-release 2.0's netlist it gives the table above with 0x2AC50001.
+Parts of release 2.0 load 0x2AC50001, parts of release 1.2 load
+0x1AC50001 and parts of releases 1.0 and 1.1 load 0x0AC50001, so the
+version field tells a release 2.1 part, whose scan chains and scan map
+are new, from an earlier one. The TAP table of the hand-off is
+measured by simulation of the final netlist, and on release 2.1's
+netlist it must give the table above with 0x3AC50001.
 
 A rise of the run bit starts a BIST run and a fall aborts it. The run
 bit is cleared by ``trst_n`` and by the Test-Logic-Reset state, however

@@ -13,7 +13,8 @@ ports and checks every output against the reference model
 interface specification, not the RTL.
 
 The RTL, model and benches in the tree are those of release 1.2, with
-the IDCODE at version 2 (0x2AC50001) for release 2.0. The RTL has one
+the IDCODE at version 3 (0x3AC50001) for release 2.1 (version 2 in
+release 2.0). The RTL has one
 further change of release 2.0, in the ready and context-select logic
 of ``cfg_decoder``, which is proved equal to release 1.2's (section
 3.5) and seen at no port. Release 1.2 kept
@@ -194,8 +195,8 @@ RID checks                             a completion that fails checks 1 to 3
                                        is blocked by them first
 =====================================  =====================================
 
-The ``tap`` run read the IDCODE 0x1AC50001 in release 1.2 and reads
-0x2AC50001 in release 2.0. The lane bench's own completion cases are
+The ``tap`` run read the IDCODE 0x1AC50001 in release 1.2 and
+0x2AC50001 in release 2.0, and reads 0x3AC50001 in release 2.1. The lane bench's own completion cases are
 part of its ``traffic`` run (section 1.3).
 
 2 Mutant survivors
@@ -558,6 +559,8 @@ Patch                          Level     Fault planted                         C
                                          ``LOOPBACK``
 ``old_idcode.patch``           acs_top   IDCODE 0x1AC50001 of release 1.2,     ``tap``
                                          with version 1
+``release2_idcode.patch``      acs_top   IDCODE 0x2AC50001 of release 2.0,     ``tap``
+                                         with version 2
 =============================  ========  ====================================  ==========
 
 In release 1.2, ``old_idcode.patch`` restored the IDCODE 0x0AC50001 of

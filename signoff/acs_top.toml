@@ -192,6 +192,11 @@ fails = "bench:run/test=config"
 patch = "tests/faults/old_idcode.patch"
 fails = "bench:run/test=tap"
 
+# The IDCODE of release 2.0
+[[fault]]
+patch = "tests/faults/release2_idcode.patch"
+fails = "bench:run/test=tap"
+
 # ---- committed views ----------------------------------------------
 
 # The abstract, the timing models and the clock latency files in

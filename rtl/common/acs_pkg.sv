@@ -164,7 +164,7 @@ package acs_pkg;
 
   // ---- identification ------------------------------------------------
 
-  localparam logic [31:0] IDCODE  = 32'h2AC5_0001;
+  localparam logic [31:0] IDCODE  = 32'h3AC5_0001;
 
   // ---- SEC-DED (64,57) encode ----------------------------------------
 
