@@ -114,10 +114,10 @@ module acs_lane
   check_fields_t        stage6_fields;
 
   logic                 stage10_valid;
-  logic [SLOT_BITS-1:0] stage10_slot;
-  check_fields_t        stage10_fields;
   logic [DATA_BITS-1:0] stage10_entry;
   logic                 stage10_uncorrectable;
+  logic [SLOT_BITS-1:0] head_slot;
+  check_fields_t        head_fields;
 
   logic                 stage11_valid;
   logic [SLOT_BITS-1:0] stage11_slot;
@@ -311,10 +311,10 @@ module acs_lane
     .bank_rsp_valid    (bank_rsp_valid),
     .bank_rsp_data     (bank_rsp_data),
     .out_valid         (stage10_valid),
-    .out_slot          (stage10_slot),
-    .out_fields        (stage10_fields),
     .out_entry         (stage10_entry),
-    .out_uncorrectable (stage10_uncorrectable)
+    .out_uncorrectable (stage10_uncorrectable),
+    .head_slot         (head_slot),
+    .head_fields       (head_fields)
   );
 
   // ---- stage 11: decision --------------------------------------------
@@ -327,8 +327,8 @@ module acs_lane
     .own_port         (own_port),
     .upstream_port    (upstream_port),
     .in_valid         (stage10_valid),
-    .in_slot          (stage10_slot),
-    .in_fields        (stage10_fields),
+    .in_slot          (head_slot),
+    .in_fields        (head_fields),
     .in_entry         (stage10_entry),
     .in_uncorrectable (stage10_uncorrectable),
     .out_valid        (stage11_valid),

@@ -53,6 +53,7 @@ module lane_access_check
   logic                   rewrite;
   logic [SLOT_BITS-1:0]   rewritten;
   logic                   stage_clk;
+  logic                   data_clk;
 
   // ---- header and port -----------------------------------------------
 
@@ -179,8 +180,21 @@ module lane_access_check
   end
 
   always_ff @(posedge stage_clk) begin
-    out_slot   <= rewritten;
     out_action <= in_valid ? action : ACT_NONE;
+  end
+
+  // The slot, egress and reason are read only with out_valid, so they
+  // load with a header. out_action stays on the stage gate, so that it
+  // turns to ACT_NONE when the stage empties.
+  acs_clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (reset || (in_valid && !back_hold)),
+    .test_enable (scan_en),
+    .gated_clk   (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    out_slot   <= rewritten;
     out_egress <= egress;
     out_reason <= reason;
   end

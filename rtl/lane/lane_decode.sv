@@ -35,6 +35,7 @@ module lane_decode
   logic [31:0]        code_data;
   logic [31:0]        status_value;
   logic               stage_clk;
+  logic               command_clk;
 
   // ---- header class --------------------------------------------------
 
@@ -114,7 +115,19 @@ module lane_decode
     out_slot      <= in_slot;
     out_fields    <= fields;
     out_lookup_id <= lookup_id;
-    out_command   <= command;
+  end
+
+  // Every reader of the command also reads out_maint, so the command
+  // loads only with a maintenance slot.
+  acs_clock_gate u_command_gate (
+    .clk         (clk),
+    .enable      (reset || (!front_hold && in_maint)),
+    .test_enable (scan_en),
+    .gated_clk   (command_clk)
+  );
+
+  always_ff @(posedge command_clk) begin
+    out_command <= command;
   end
 
 endmodule

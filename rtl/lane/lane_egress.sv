@@ -25,6 +25,7 @@ module lane_egress
 );
 
   logic                 second_clk;
+  logic                 second_data_clk;
   logic                 second_valid;
   logic [SLOT_BITS-1:0] second_slot;
   logic [1:0]           second_action;
@@ -59,7 +60,16 @@ module lane_egress
     end
   end
 
-  always_ff @(posedge second_clk) begin
+  // The data are read only with second_valid, so they load with a
+  // header.
+  acs_clock_gate u_second_data_gate (
+    .clk         (clk),
+    .enable      (reset || (in_valid && !back_hold)),
+    .test_enable (scan_en),
+    .gated_clk   (second_data_clk)
+  );
+
+  always_ff @(posedge second_data_clk) begin
     second_slot   <= in_slot;
     second_action <= in_action;
     second_egress <= in_egress;

@@ -19,48 +19,52 @@ module lane_payload
   input  logic [WORD_BITS-1:0] bank_rsp_data,
 
   output logic                 out_valid,
-  output logic [SLOT_BITS-1:0] out_slot,
-  output check_fields_t        out_fields,
   output logic [DATA_BITS-1:0] out_entry,
-  output logic                 out_uncorrectable
+  output logic                 out_uncorrectable,
+  output logic [SLOT_BITS-1:0] head_slot,
+  output check_fields_t        head_fields
 );
 
-  localparam int DEPTH         = 4;
-  localparam int POINTER_BITS  = $clog2(DEPTH);
+  // A header holds its entry from its bank request until it enters
+  // stage 11. At most five are in that span: the top's skid, request
+  // register and pending release, and stages 9 and 10.
+  localparam int DEPTH         = 5;
+  localparam int COUNT_BITS    = $clog2(DEPTH + 1);
 
   logic                    push;
   logic                    pop;
-  logic [POINTER_BITS-1:0] write_pointer;
-  logic [POINTER_BITS-1:0] read_pointer;
+  logic [DEPTH-1:0]        write_select;
+  logic [DEPTH-1:0]        read_select;
   logic [SLOT_BITS-1:0]    entry_slot   [DEPTH];
   check_fields_t           entry_fields [DEPTH];
 
   logic                    stage9_clk;
   logic                    stage9_valid;
-  logic [SLOT_BITS-1:0]    stage9_slot;
-  check_fields_t           stage9_fields;
   logic [WORD_BITS-1:0]    stage9_word;
 
   logic [DATA_BITS-1:0]    bank_data;
   logic                    bank_corrected;
   logic                    bank_uncorrectable;
   logic                    stage10_clk;
+  logic                    stage10_data_clk;
 
   // ---- payload queue -------------------------------------------------
 
+  // An entry is released as its header moves from stage 10 into the
+  // decision register, which reads the slot and fields from the queue.
   assign push = !front_hold && in_valid;
-  assign pop  = bank_rsp_valid;
+  assign pop  = out_valid && !back_hold;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      write_pointer <= '0;
-      read_pointer  <= '0;
+      write_select <= DEPTH'(1);
+      read_select  <= DEPTH'(1);
     end else begin
       if (push) begin
-        write_pointer <= write_pointer + 1'b1;
+        write_select <= {write_select[DEPTH-2:0], write_select[DEPTH-1]};
       end
       if (pop) begin
-        read_pointer <= read_pointer + 1'b1;
+        read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
       end
     end
   end
@@ -72,7 +76,7 @@ module lane_payload
 
     acs_clock_gate u_entry_gate (
       .clk         (clk),
-      .enable      (reset || (push && (write_pointer == POINTER_BITS'(entry)))),
+      .enable      (reset || (push && write_select[entry])),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
@@ -84,6 +88,17 @@ module lane_payload
 
     assign entry_slot[entry]   = slot;
     assign entry_fields[entry] = fields;
+  end
+
+  // ---- queue head ----------------------------------------------------
+
+  always_comb begin
+    head_slot   = '0;
+    head_fields = '0;
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      head_slot   = head_slot | ({SLOT_BITS{read_select[entry]}} & entry_slot[entry]);
+      head_fields = head_fields | ({$bits(check_fields_t){read_select[entry]}} & entry_fields[entry]);
+    end
   end
 
   // ---- response register ---------------------------------------------
@@ -99,14 +114,12 @@ module lane_payload
     if (reset) begin
       stage9_valid <= 1'b0;
     end else begin
-      stage9_valid <= pop;
+      stage9_valid <= bank_rsp_valid;
     end
   end
 
   always_ff @(posedge stage9_clk) begin
-    stage9_slot   <= entry_slot[read_pointer];
-    stage9_fields <= entry_fields[read_pointer];
-    stage9_word   <= bank_rsp_data;
+    stage9_word <= bank_rsp_data;
   end
 
   // ---- bank entry register -------------------------------------------
@@ -133,9 +146,15 @@ module lane_payload
     end
   end
 
-  always_ff @(posedge stage10_clk) begin
-    out_slot          <= stage9_slot;
-    out_fields        <= stage9_fields;
+  // The entry is read only with out_valid, so it loads with a header.
+  acs_clock_gate u_stage10_data_gate (
+    .clk         (clk),
+    .enable      (reset || (stage9_valid && !back_hold)),
+    .test_enable (scan_en),
+    .gated_clk   (stage10_data_clk)
+  );
+
+  always_ff @(posedge stage10_data_clk) begin
     out_entry         <= bank_data;
     out_uncorrectable <= bank_uncorrectable;
   end
@@ -152,7 +171,8 @@ module lane_payload
   // start of a simulation cannot arm the checks.
   localparam int RESET_CYCLES = 8;
 
-  logic [POINTER_BITS:0] count;
+  logic [COUNT_BITS-1:0] count;
+  logic [COUNT_BITS-1:0] waiting;
   bit [3:0]              reset_run = '0;
   bit                    checks_on = 1'b0;
 
@@ -174,24 +194,26 @@ module lane_payload
     end
   end
 
+  // count holds every header with an entry. waiting, which also serves
+  // the assertions alone, holds those whose bank entry is not released.
   always_ff @(posedge clk) begin
     if (reset) begin
-      count <= '0;
-    end else if (push && !pop) begin
-      count <= count + 1'b1;
-    end else if (pop && !push) begin
-      count <= count - 1'b1;
+      count   <= '0;
+      waiting <= '0;
+    end else begin
+      count   <= count + COUNT_BITS'(push) - COUNT_BITS'(pop);
+      waiting <= waiting + COUNT_BITS'(push) - COUNT_BITS'(bank_rsp_valid);
     end
   end
 
   always_ff @(posedge clk) begin
     if (checks_on && !reset && !scan_en) begin
-      push_full: assert (!(push && !pop && (count == (POINTER_BITS+1)'(DEPTH))))
+      push_full: assert (!(push && !pop && (count == COUNT_BITS'(DEPTH))))
         else $error("push onto a full payload queue");
-      pop_empty: assert (!(pop && (count == '0)))
-        else $error("pop from an empty payload queue");
-      pop_held: assert (!(pop && back_hold))
-        else $error("pop from the payload queue under back_hold");
+      pop_empty: assert (!(bank_rsp_valid && (waiting == '0)))
+        else $error("bank response with no header waiting in the payload queue");
+      pop_held: assert (!(bank_rsp_valid && back_hold))
+        else $error("bank response under back_hold");
     end
   end
 

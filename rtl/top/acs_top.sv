@@ -436,6 +436,7 @@ module acs_top
   cfg_decoder u_cfg_decoder (
     .clk             (clk),
     .rst_n           (top_rst_n),
+    .scan_en         (scan_en),
     .cfg_req_valid   (cfg_req_valid),
     .cfg_req_ready   (cfg_req_ready_core),
     .cfg_req_data    (cfg_req_data),

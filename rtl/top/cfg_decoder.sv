@@ -7,6 +7,7 @@ module cfg_decoder
 (
   input  logic                                clk,
   input  logic                                rst_n,
+  input  logic                                scan_en,
   input  logic                                cfg_req_valid,
   output logic                                cfg_req_ready,
   input  logic [WORD_BITS-1:0]                cfg_req_data,
@@ -113,6 +114,12 @@ module cfg_decoder
   logic                       read_answered;
   logic                       slot_granted;
 
+  logic                       response_reload;
+  logic                       table_read;
+  logic                       request_clk;
+  logic                       bank_clk;
+  logic                       response_clk;
+
   // ---- link input ------------------------------------------------------
 
   // Every beat is registered at the pins and decoded one cycle later,
@@ -202,11 +209,14 @@ module cfg_decoder
     end
   end
 
-  // A lane answers a read at its stage 5, before the request's own slot
-  // reaches the arbiter, so its data are held until the slot is granted.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge bank_clk) begin
     bank_data   <= decoded_data;
     bank_status <= decoded_uncorrectable ? STS_ERROR : decoded_corrected ? STS_CORRECTED : STS_DONE;
+  end
+
+  // A lane answers a read at its stage 5, before the request's own slot
+  // reaches the arbiter, so its data are held until the slot is granted.
+  always_ff @(posedge request_clk) begin
     if (lane_rsp_valid[lane_select] & (state == WAIT)) begin
       lane_data   <= lane_rsp_data[lane_select][DATA_BITS-1:0];
       lane_status <= lane_rsp_status[lane_select];
@@ -306,27 +316,72 @@ module cfg_decoder
     end
   end
 
+  // ---- clock gates -----------------------------------------------------
+
+  // The enables are made from registers only, since the link's inputs
+  // leave no room in the cycle for a gate enable. The beat, ready and
+  // sequence registers beside the link's pins stay on clk.
+  assign table_read = is_read & ~to_port;
+
+  acs_clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (~rst_n | (state != IDLE) | beat_valid),
+    .test_enable (scan_en),
+    .gated_clk   (request_clk)
+  );
+
+  // Bank data reach the response only for a context read. They also
+  // load when a command is taken, because the response is remade from
+  // them in the next cycle.
+  acs_clock_gate u_bank_gate (
+    .clk         (clk),
+    .enable      (~rst_n | beat_valid | (to_context & is_read)),
+    .test_enable (scan_en),
+    .gated_clk   (bank_clk)
+  );
+
+  // In IDLE the response is remade in every cycle from fields that only
+  // change with a request, and from the read data after a table read.
+  // The gate therefore stays open after a table read, and for one cycle
+  // after a reset or a request, in which the idle response replaces the
+  // reset value or the response that was held on the link.
+  always_ff @(posedge clk) begin
+    response_reload <= ~rst_n | (state != IDLE);
+  end
+
+  acs_clock_gate u_response_gate (
+    .clk         (clk),
+    .enable      (~rst_n | response_reload | (state != IDLE) | table_read),
+    .test_enable (scan_en),
+    .gated_clk   (response_clk)
+  );
+
   // ---- registers -------------------------------------------------------
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state          <= IDLE;
       ready          <= 1'b0;
-      opcode         <= '0;
-      target         <= '0;
-      tag            <= '0;
-      index          <= '0;
-      port_cfg       <= '0;
-      response       <= '0;
       response_valid <= 1'b0;
       context_select <= '0;
     end else begin
       state          <= state_next;
       ready          <= ready_next;
       response_valid <= state_next == RESPOND;
-      if (state != RESPOND) begin
-        response <= {response_status, tag, is_write, response_data};
+      for (int k = 0; k < NUM_BANKS; k++) begin
+        context_select[k] <= waits_next & to_context & ((index % BANK_COUNT) == 12'(k));
       end
+    end
+  end
+
+  always_ff @(posedge request_clk) begin
+    if (!rst_n) begin
+      opcode   <= '0;
+      target   <= '0;
+      tag      <= '0;
+      index    <= '0;
+      port_cfg <= '0;
+    end else begin
       if (state == IDLE && beat_valid) begin
         opcode <= beat_data[63:60];
         target <= beat_data[59:56];
@@ -336,15 +391,20 @@ module cfg_decoder
       if (state == DRAIN && east_empty) begin
         port_cfg <= beat[PORT_CFG_BITS-1:0];
       end
-      for (int k = 0; k < NUM_BANKS; k++) begin
-        context_select[k] <= waits_next & to_context & ((index % BANK_COUNT) == 12'(k));
-      end
+    end
+  end
+
+  always_ff @(posedge response_clk) begin
+    if (!rst_n) begin
+      response <= '0;
+    end else if (state != RESPOND) begin
+      response <= {response_status, tag, is_write, response_data};
     end
   end
 
   // The data beat is encoded one cycle after it is taken, because the
   // link leaves too little of the cycle for the parity trees.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge request_clk) begin
     if (state == IDLE && beat_valid) begin
       beat <= '0;
     end else if (state == DATA && beat_valid) begin

@@ -63,6 +63,7 @@ module mbist_ctrl
   logic [NUM_MACROS-1:0]                 fail_seen;
   logic [NUM_MACROS-1:0][ROW_BITS-1:0]   fail_addr;
   logic                                  result_clk;
+  logic                                  active_clk;
 
   // ---- run bit ---------------------------------------------------------
 
@@ -95,19 +96,36 @@ module mbist_ctrl
   assign march_end = (state == MARCH) & (~run | (element_done & element[5]));
   assign flush_end = (state == FLUSH) & (flush_count == 3'(FLUSH_CYCLES));
 
+  // The run bit's edge detector, finished and the status flags must
+  // move in idle cycles and stay on the free clock. Everything else
+  // holds its value in IDLE once finished has passed, so it is clocked
+  // only from the start of a run to the cycle after its end.
+  acs_clock_gate u_active_gate (
+    .clk         (clk),
+    .enable      (~rst_n | busy | start),
+    .test_enable (scan_en),
+    .gated_clk   (active_clk)
+  );
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      state        <= IDLE;
       run_previous <= 1'b1;
-      aborted      <= 1'b0;
       finished     <= 1'b0;
-      op_enable    <= 1'b0;
-      flush_count  <= '0;
     end else begin
       run_previous <= run;
       finished     <= drain_end | flush_end;
-      op_enable    <= (state == MARCH) & run;
-      flush_count  <= (state == FLUSH) ? flush_count + 1'b1 : '0;
+    end
+  end
+
+  always_ff @(posedge active_clk) begin
+    if (!rst_n) begin
+      state       <= IDLE;
+      aborted     <= 1'b0;
+      op_enable   <= 1'b0;
+      flush_count <= '0;
+    end else begin
+      op_enable   <= (state == MARCH) & run;
+      flush_count <= (state == FLUSH) ? flush_count + 1'b1 : '0;
       if (start) begin
         aborted <= 1'b0;
       end else if (state != IDLE && !run) begin
@@ -151,7 +169,7 @@ module mbist_ctrl
   // ---- march position --------------------------------------------------
 
   // Set on the way into a run, so these carry no reset.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge active_clk) begin
     op_write <= step_write;
     op_addr  <= descending ? ~step : step;
     op_data  <= step_data;
@@ -172,7 +190,7 @@ module mbist_ctrl
 
   // ---- failure record --------------------------------------------------
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge active_clk) begin
     if (!rst_n) begin
       read_valid <= '0;
     end else begin
@@ -180,7 +198,7 @@ module mbist_ctrl
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge active_clk) begin
     read_addr <= {read_addr[FAIL_LATENCY-2:0], op_addr};
     if (state == DRAIN) begin
       fail_seen <= '0;
