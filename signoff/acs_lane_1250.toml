@@ -5,10 +5,14 @@
 include = "signoff/acs_lane_1250.limits.toml"
 design  = "signoff/designs/acs_lane_1250.json"
 
+# Layouts judged
+[vars]
+layouts = "build/spare"
+
 [files]
 synth = "build/lane/synth/acs_lane.v"
-def   = "build/spare/lane/final/acs_lane.def"
-gds   = "build/spare/lane/final/acs_lane.gds"
+def   = "$layouts/lane/final/acs_lane.def"
+gds   = "$layouts/lane/final/acs_lane.gds"
 
 # ---- modes --------------------------------------------------------
 
@@ -174,12 +178,12 @@ fails = "bench:run/test=checks"
 # views/ are the ones that the routed layout gives.
 [[rebuilt]]
 committed = "views/acs_lane/acs_lane.lef"
-built     = "build/spare/lane/views/acs_lane.lef"
+built     = "$layouts/lane/views/acs_lane.lef"
 
 [[rebuilt]]
 committed = "views/acs_lane/acs_lane_*.lib"
-built     = "build/spare/lane/views/acs_lane_*.lib"
+built     = "$layouts/lane/views/acs_lane_*.lib"
 
 [[rebuilt]]
 committed = "views/acs_lane/acs_lane_*.latency"
-built     = "build/spare/lane/views/acs_lane_*.latency"
+built     = "$layouts/lane/views/acs_lane_*.latency"

@@ -5,14 +5,17 @@
 include = "signoff/acs_top.limits.toml"
 design  = "design.json"
 
-# The lane's abstract and timing views, one Liberty file a corner
+# Layouts judged, the lane's views in them (one Liberty file a
+# corner), and the lane's own run at this grade
 [vars]
-lane_views = "build/spare/lane/views"
+layouts     = "build/spare"
+lane_views  = "$layouts/lane/views"
+lane_report = "build/signoff/acs_lane/report.json"
 
 [files]
 synth = "build/top/synth/acs_top.v"
-def   = "build/spare/top/final/acs_top.def"
-gds   = "build/spare/top/final/acs_top.gds"
+def   = "$layouts/top/final/acs_top.def"
+gds   = "$layouts/top/final/acs_top.gds"
 
 # ---- modes --------------------------------------------------------
 
@@ -53,10 +56,10 @@ model = ["tb/fakeram_256x64.sv"]
 [[macro]]
 name = "acs_lane"
 lef  = "$lane_views/acs_lane.lef"
-gds  = "build/spare/lane/final/acs_lane.gds"
+gds  = "$layouts/lane/final/acs_lane.gds"
 lib  = { slow = "$lane_views/acs_lane_slow.lib", typical = "$lane_views/acs_lane_typical.lib", fast = "$lane_views/acs_lane_fast.lib" }
 # The lane's own run at this grade
-report = "build/signoff/acs_lane/report.json"
+report = "$lane_report"
 
 # ---- scan ---------------------------------------------------------
 
@@ -159,6 +162,18 @@ sources.VSS = [
   ["M9", 155.27, 210.00], ["M9", 160.27, 210.00], ["M9", 165.27, 210.00], ["M9", 155.27, 216.00], ["M9", 160.27, 216.00], ["M9", 165.27, 216.00], ["M9", 155.27, 222.00], ["M9", 160.27, 222.00], ["M9", 165.27, 222.00]
 ]
 
+# ---- second top-level bench ---------------------------------------
+
+# Two BIST runs in a row, on quiet ports and under traffic, each
+# followed by configuration accesses, then traffic on new tables. A
+# register of the BIST controller stopped in idle would leave busy high
+# and both ready outputs low after the first run. Sign-off counts this
+# bench for coverage and mutants, and not at a release.
+[[extra_bench]]
+top      = "top_bist_twice_tb"
+files    = ["model/acs_model.sv", "tb/acs_fault_pkg.sv", "tb/acs_tb_pkg.sv", "tb/top_bist_twice_tb.sv"]
+plusargs = ["+test=twice", "+test=twice_waiting"]
+
 # ---- planted faults -----------------------------------------------
 
 # Failing cases of the design review record whose fault lies in the
@@ -197,18 +212,23 @@ fails = "bench:run/test=tap"
 patch = "tests/faults/release2_idcode.patch"
 fails = "bench:run/test=tap"
 
+# The BIST controller's finished register stopped in idle
+[[fault]]
+patch = "tests/faults/bist_finished_stopped.patch"
+fails = "bench:run/test=bist"
+
 # ---- committed views ----------------------------------------------
 
 # The abstract, the timing models and the clock latency files in
 # views/ are the ones that the routed layout gives.
 [[rebuilt]]
 committed = "views/acs_top/acs_top.lef"
-built     = "build/spare/top/views/acs_top.lef"
+built     = "$layouts/top/views/acs_top.lef"
 
 [[rebuilt]]
 committed = "views/acs_top/acs_top_*.lib"
-built     = "build/spare/top/views/acs_top_*.lib"
+built     = "$layouts/top/views/acs_top_*.lib"
 
 [[rebuilt]]
 committed = "views/acs_top/acs_top_*.latency"
-built     = "build/spare/top/views/acs_top_*.latency"
+built     = "$layouts/top/views/acs_top_*.latency"
