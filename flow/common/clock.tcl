@@ -107,7 +107,7 @@ if {[llength $late_groups]} {
         $clock_pin connect $leaf
         lappend pins [$gate getName]/$::env(GATE_CLOCK_PIN)
       }
-      insert_buffer -buffer_cell $::env(CTS_ROOT_BUFFER) -load_pins $pins \
+      insert_buffer -buffer_cell $::env(LATE_GATE_BUFFER) -load_pins $pins \
         -buffer_name late_gate_clock$group -net_name late_gate_clock$group
       set buffer [[net_driver [[$first findITerm $::env(GATE_CLOCK_PIN)] getNet]] getInst]
       set probes [lmap gate $chunk {gate_probe $gate}]
@@ -224,7 +224,7 @@ if {[llength $sram_clocks]} {
     set inst [$iterm getInst]
     set leaf [nearest_leaf_net $iterm $root]
     $iterm connect $leaf
-    insert_buffer -buffer_cell $::env(CTS_ROOT_BUFFER) -load_pins [list [$inst getName]/$::env(MACRO_CLOCK_PIN)] \
+    insert_buffer -buffer_cell $::env(MACRO_CLOCK_BUFFER) -load_pins [list [$inst getName]/$::env(MACRO_CLOCK_PIN)] \
       -buffer_name sram_clock$index -net_name sram_clock$index
     set buffer [[net_driver [$iterm getNet]] getInst]
     set box [$iterm getBBox]

@@ -24,7 +24,9 @@ estimate_parasitics -global_routing
 read_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
-repair_design
+if {$::env(ROUTE_REPAIR_DESIGN)} {
+  repair_design
+}
 repair_setup_global $::env(SETUP_MARGIN)
 repair_hold $::env(HOLD_MARGIN)
 detailed_placement
