@@ -28,7 +28,7 @@ own-checks:
 # Every check must fail on its bad input.
 own-selftest: scan-shift-bad fourstate-bad bist-bad layout-figures-bad flat-timing-bad flat-skew-bad \
               lane-assertions-bad model-timing-bad tap-table-bad scan-diagnose-bad handoff-sdc-read-bad \
-              abstract-check-bad decoder-equiv-bad
+              abstract-check-bad decoder-equiv-bad power-estimate-bad
 
 # ================================================================
 # Data under check
@@ -457,6 +457,7 @@ handoff-sdc-read-bad:
 	echo "handoff-sdc-read-bad: the unresolved constraints were refused"
 
 include tests/tap_table.mk
+include tests/power_estimate.mk
 
 
 # ================================================================
