@@ -557,3 +557,226 @@ One weakness stays open. The top's share of ``bist_fail`` is 539.6 ps,
 39.6 ps over the lane's 500 ps budget. The lane's own path is 87.4 ps
 inside the budget, and flat timing meets the path. The budget was not
 moved, because moving it rebuilds both levels from synthesis.
+
+5 Power recovery of release 2.1
+===============================
+
+The plan for release 2.1, a new implementation of both levels that
+cuts the workload power of release 2.0 in the same outline and at both
+grades (specification, sections 3.1, 4.8 and 9.1), was checked against
+the requirements, the RTL of release 2.0 and its sign-off power
+reports in the same way. Rows P1 to P5 were found before the RTL was
+changed. Rows E1 to E9 give, for the payload queue's new release rule
+and for each new clock gate, the failing case that a wrong rule or
+enable would cause. Release 2.1 has no layout yet, so checks on its
+layouts and netlists stand below without a result. Results on the RTL
+are those of the tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 35 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - P1
+     - Release 2.0 met the egress enable path without the two-entry
+       output buffer of row G1, so the east port register loads on
+       ``hdr_out_ready`` and the status counter and capture gates take
+       the same signal. A rule that forbids every enable from
+       ``out_ready`` leaves the port register unable to hold a refused
+       group, and a registered copy moves the counts and snapshots by
+       a cycle. Building the buffer instead costs about 1,090 flops and
+       400 um2 in a lane with about 41 um2 of room.
+     - high
+     - ``out_ready`` and ``hdr_out_ready`` take no new load. The port
+       register and the status gates keep release 2.0's enables, and
+       the new enables take only registers, ``front_hold`` and
+       ``back_hold``.
+     - Flat timing from ``out_ready`` at 800 ps on every candidate
+       layout, no worse than on L13 and T22. The locked bench's
+       ``backpressure`` run and the status accesses of its ``config``
+       run, and the lane bench's ``status`` run, which all pass on the
+       RTL. Flat timing has no result yet.
+   * - P2
+     - A maintenance slot has ``in_valid`` 0 and ``in_maint`` 1, and its
+       command, index, write data, read data and SEC-DED status ride
+       the ingress, decode, stage 4 and stage 5 registers to
+       ``maint_rsp_*``. Gated on the header's valid alone, those
+       registers keep the last header's contents, so a RID write under
+       traffic writes the previous command's index and data, and a RID
+       or status read returns the wrong word.
+     - high
+     - No register that a slot passes is gated on the valid bit alone.
+       The decode command loads with every maintenance slot, since its
+       readers also read the stage's maintenance bit. The other front
+       registers keep their enables, and the ingress maintenance request
+       keeps release 2.0's, because its only load term would be the
+       ``maint_valid`` port. The back stages carry no maintenance slot.
+       Valid and maintenance bits keep their own enables.
+     - ``config`` and ``checks``, with RID and status reads and writes
+       under traffic, pass on the RTL. A planted fault or mutant that
+       drops the maintenance term from the decode command's enable must
+       fail one of them, and has no result yet.
+   * - P3
+     - ``cfg_req_ready`` must rise after ``table_init`` with nothing in
+       flight and fall when BIST starts. The BIST run synchronizer and
+       its previous value must sample the run bit while idle, or no run
+       starts. ``finished`` is set on the edge that returns the
+       sequencer to ``IDLE``, so a clock stopped there leaves ``busy``
+       high, and ``in_ready`` and ``cfg_req_ready`` low, after the first
+       run. ``status_done`` must clear in reset. Gating the decoder and
+       the BIST controller as whole units stops all of these.
+     - high
+     - Those registers stay on ``clk`` as in release 2.0
+       (specification, section 4.8). Reset is a term of every new
+       enable, and the other terms come from registers. No enable takes
+       ``cfg_req_valid``, whose 295 ps budget had +3.0 ps in flat timing
+       in release 2.0.
+     - ``config``, ``resets``, ``bist`` and ``bist_fault`` on the RTL
+       and the final netlists, the second top bench's ``twice`` and
+       ``twice_waiting`` with two BIST runs in a row and traffic after,
+       and the planted fault ``bist_finished_stopped.patch``, which
+       ``bist`` must catch. On the RTL every run passes, the second
+       bench at 888.8 and 800 ps. The netlists and the planted fault
+       have no result yet.
+   * - P4
+     - Sign-off's power run averaged all 26,056 cycles of the
+       ``workload`` run, whose first 8,869 are reset and 545
+       configuration writes, while the drop is specified at
+       sustained-workload power. Over cycles 8,900 to 25,200 the lane
+       draws 18.80 mW against 18.71 mW, and its drop is 0.407% against
+       its 0.4% share, so release 2.0 misses that share at sustained
+       power by 0.007%. Gating by valid would also have cut mostly
+       preamble power, where the stages idle, and overstated the
+       saving.
+     - high
+     - The locked limits of both grades set the window to those cycles
+       (7,120 to 20,160 ns at 800 ps, 7,911 to 22,397 ns at 888.8 ps).
+       The goals are restated over it, lane logic power at most 11.7 mW
+       and the top's own at most 8.2 mW, and flops carried without need
+       are removed first (specification, section 9.1).
+     - Sign-off's power and ir checks with the window at both grades,
+       beside release 2.0's figures over the window (13.04 and 9.63 mW,
+       0.407% and 1.904% at 800 ps). No result yet.
+   * - P5
+     - Release 2.0 reached 92.9 ps of skew only with six delay buffers
+       at each bank clock pin and delayed early leaves (103.0 ps on T19
+       before them). New clock gates add leaf stages and move the lane's
+       latency, against which those buffers were tuned.
+     - medium
+     - Skew at most 95 ps, 5 ps inside the specification's 100 ps. The
+       delay buffers stay unless the new tree shows that they are not
+       needed.
+     - Flat skew at SS and FF on every candidate layout. No result yet.
+   * - E1
+     - Released at stage 11 with release 2.0's four entries, the queue
+       overflows when a header launches its request while four others
+       still hold entries, and the oldest slot is overwritten before the
+       decision stage reads it. Released on ``bank_rsp_valid`` as
+       before, the decision stage would read the slot of the header
+       behind.
+     - high
+     - Five entries with one-hot selects, released when the header in
+       stage 10 moves into stage 11 (specification, section 3.1).
+     - The lane's assertions on a full queue, a response with no header
+       waiting and a response under ``back_hold``, in every run. The
+       queue holds five entries in ``backpressure``, ``config``,
+       ``checks``, ``resets``, ``reset_timing``, ``tap`` and ``bist``,
+       which pass on the RTL.
+   * - E2
+     - Without ``!back_hold`` in its enable, the stage 10 entry of a
+       header held by ``back_hold`` is replaced by the entry in stage 9,
+       and the header is decided on the next header's entry.
+     - high
+     - ``reset || (stage9_valid && !back_hold)``, with the stage's valid
+       bit on its own gate.
+     - The seven runs of E1, which hold headers in stage 10, pass on
+       the RTL. Terms whose removal changes only unread registers are
+       to be listed as equivalent mutants (verification summary,
+       section 2.3).
+   * - E3
+     - Without ``!back_hold``, a header held in stage 11 leaves with the
+       slot, egress and reason of the header behind it.
+     - high
+     - ``reset || (in_valid && !back_hold)`` for the slot, egress and
+       reason. ``out_valid`` and ``out_action`` stay on release 2.0's
+       stage gate, so that the action reads ``ACT_NONE`` in an empty
+       stage.
+     - The seven runs of E1 pass on the RTL.
+   * - E4
+     - Without ``!back_hold``, the egress second entry takes the held
+       decision stage's group in place of the group that moved up in
+       the cycle of a refusal, and that group leaves with another's
+       contents.
+     - high
+     - ``reset || (in_valid && !back_hold)`` for the second entry's
+       data. Its valid bit and the east port register keep release
+       2.0's enables.
+     - The seven runs of E1 pass on the RTL.
+   * - E5
+     - With the header's valid in place of ``in_maint``, the decode
+       command keeps the last slot's command, and a RID or status access
+       acts on the wrong index and data (row P2).
+     - high
+     - ``reset || (!front_hold && in_maint)``.
+     - Every run but ``bist_fault`` passes maintenance slots, and
+       ``config``, ``resets``, ``reset_timing`` and ``bist`` hold one
+       by ``front_hold``. All pass on the RTL.
+   * - E6
+     - Without ``beat_valid``, a command beat taken in ``IDLE`` is not
+       loaded and the request is decoded from the last one's fields.
+       Without ``state != IDLE``, the data beat and the lane's answer
+       are lost.
+     - high
+     - ``~rst_n | (state != IDLE) | beat_valid`` for the request
+       fields, port register value and lane answer (251 flops).
+     - ``make decoder-equiv``, which matches these registers with
+       release 1.2's decoder, passes over 917 points. ``config``,
+       ``checks`` and ``ecc`` pass on the RTL.
+   * - E7
+     - Without the context-read term, a context read returns the
+       previous bank word. Without ``beat_valid``, the response remade
+       in the cycle after a command is taken reads stale bank data.
+     - high
+     - ``~rst_n | beat_valid | (to_context & is_read)`` for
+       ``bank_data`` and ``bank_status`` (59 flops).
+     - ``make decoder-equiv``, through the response register, which it
+       matches. ``config``, ``ecc``, ``bist`` and the second bench make
+       context reads and pass on the RTL.
+   * - E8
+     - Without ``response_reload``, the response keeps its reset value
+       or the response just taken, where release 1.2's decoder remakes
+       it in ``IDLE``. Without ``table_read``, the response of a read
+       lacks its data.
+     - high
+     - ``~rst_n | response_reload | (state != IDLE) | table_read``, with
+       the new register ``response_reload`` set after a reset and after
+       every request.
+     - ``make decoder-equiv``, which matches the response register.
+       ``config``, ``checks``, ``ecc``, ``resets`` and ``bist`` make
+       table reads and pass on the RTL.
+   * - E9
+     - Without ``start``, the BIST sequencer never leaves ``IDLE`` and
+       no run starts. Without ``busy``, it stops after the first cycle of
+       a run. ``finished`` behind this gate is the case of row P3.
+     - high
+     - ``~rst_n | busy | start`` for the sequencer, march position and
+       failure record (167 flops), with the registers of row P3 on
+       ``clk``.
+     - ``bist``, ``bist_fault``, ``reset_timing`` and both runs of the
+       second bench start runs and pass on the RTL. The planted fault
+       of row P3 has no result yet.
+
+No finding was rejected. Lesser remarks were taken into the plan. The
+valids that arrive on lane ports (``hdr_in_valid`` and
+``bank_rsp_valid``) serve as enables only after their lane budgets are
+derived again, and no gate of release 2.1 takes either. More enables
+on ``front_hold`` raise its fanout against +39.3 ps at its 405 ps
+budget, and release 2.1 adds one per lane. Over the lanes only M7 is
+the top's, so wider use of upper metal for the crossbars is limited to
+the bank strip and the channels. New gates come out of the lane's
+41 um2 of room. The return crossbar's data registers were already
+gated in release 2.0.

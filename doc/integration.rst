@@ -17,11 +17,13 @@ off at 1.125 GHz (888.8 ps), so one part serves both speed grades. Its
 function, ports and formats are given in the Fornacite-ACS
 specification and the Fornacite-ACS interface specification.
 
-These notes describe release 2.0, a new implementation of both levels
-in every mask. It keeps the function of release 1.2, its outline, its
-pins and its supply pins, so that it takes release 1.2's place in the
-switch. Its IDCODE carries version 2 (section 6.2). The earlier
-releases were built for 1.125 GHz alone and are listed below.
+These notes describe release 2.1, a new implementation of both levels
+in every mask that cuts the workload power of release 2.0. It keeps
+the function of releases 1.2 and 2.0, their outline, their pins and
+their supply pins, so that it takes their place in the switch. Its
+IDCODE carries version 3 (section 6.2). What changes for the level
+above is given in section 10. The releases are listed below. Releases
+1.0 to 1.2 were built for 1.125 GHz alone.
 
 =======  =======  ========  ==============================================
 Release  Commit   Layouts   Change
@@ -32,17 +34,22 @@ Release  Commit   Layouts   Change
 1.2      73e7341  L9, T10   completions to ``own_port`` and IDCODE
                             version 1, in the metal and via layers alone
                             (section 8.4)
+2.0      dd5e908  L13, T22  new implementation in every mask, 1.25 GHz
+                            grade, IDCODE version 2
+2.1                         power recovery, new implementation in every
+                            mask, IDCODE version 3
 =======  =======  ========  ==============================================
 
-The figures of release 2.0 in these notes come from the final layouts
-L13 and T22 at the 1.25 GHz grade (section 9). Where release 2.0 has
-no figure of its own yet, the figure of release 1.2 at 1.125 GHz is
+Release 2.1 has no layouts yet. The figures in these notes are those
+of release 2.0, from the final layouts L13 and T22 at the 1.25 GHz
+grade (section 9), unless they are marked otherwise. Where release 2.0
+has no figure of its own, the figure of release 1.2 at 1.125 GHz is
 given and marked as such.
 
 ``acs_top`` holds the eight PASID-context banks, the crossbars,
 configuration, BIST and the TAP, and four placed instances of the
 hardened lane partition ``acs_lane``. The two levels are listed below
-with their sizes, which release 2.0 keeps from release 1.2.
+with their sizes, which releases 2.0 and 2.1 keep from release 1.2.
 
 ========  ======================  ==================  ========================
 Module    Instances               Size (um)           SRAM macros
@@ -398,7 +405,8 @@ The chain lengths of release 1.2, whose layouts kept the chains of L7
 and T8, are listed below. Release 2.0 stitches its chains again, and
 the chain table that it hands over (section 6.4) gives their lengths.
 Its 16 chains hold 1,429 to 1,431 cells each, and the scan shift
-simulation passes through all of them on the final layouts.
+simulation passes through all of them on the final layouts. Release
+2.1 stitches them again (section 10).
 
 ================================  =====================
 Chains                            Length (scan cells)
@@ -528,8 +536,8 @@ constraints    ``acs_top_<grade>_<mode>.sdc``  one file for each grade and mode,
 
 The abstract keeps the outline, pins and supply pins of release 1.2, so
 the level above keeps its floorplan. The GDS, netlists, parasitics,
-timing models and latency files are new in release 2.0, and the level
-above must take them again.
+timing models and latency files are new in release 2.0, and again in
+release 2.1 (section 10), and the level above must take them again.
 
 The spare-cell stage writes the constraints of both grades, named
 ``acs_LEVEL_GRADE_MODE.sdc`` (for example ``acs_top_1250_func.sdc`` and
@@ -944,3 +952,51 @@ on the following.
   abstract of layout T8, which T9 and T10 kept byte for byte and which
   release 2.0's abstract matches. The bump pattern has not been checked
   against the switch's package.
+
+10 Release 2.1 at the level above
+=================================
+
+Release 2.1 takes release 2.0's place in the switch without a change
+to the floorplan of the level above or to its use of the ports. What
+the level above receives again is given below. Release 2.1 has no
+layouts yet, so none of its own figures is given here.
+
+The abstract keeps the outline (172.368 x 257.04 um), every signal
+pin's position, layer and shape, and the supply pins of release 1.2,
+as release 2.0 did. The project's abstract check compares the top's
+abstract with release 1.2's and must pass on release 2.1's final
+layout. The level above keeps its floorplan, its bump pattern and its
+keep-out over the block.
+
+The ports behave as release 2.0's in every cycle, with the port
+budgets of section 5.4 at both grades. The one change seen at the
+ports is the IDCODE, which reads 0x3AC50001 (section 6.2), so a board
+test that identifies parts by their IDCODE must accept version 3 where
+release 2.1 is fitted.
+
+Every mask is new. The GDS, netlists, parasitics, timing models and
+constraints of each grade are handed over again for both levels. The
+clock trees are built again with the new clock gates, so the latency
+files of section 5.2 are new, and a level above that balances its tree
+against the block must take them. The model comparison of section 7.3
+is repeated on the new layouts.
+
+From release 2.1 power and static drop are judged over cycles 8,900 to
+25,200 of the ``workload`` run, inside its sustained traffic, and no
+longer over the whole run with its reset and configuration preamble
+(Fornacite-ACS specification, section 9.1). The window is set in the
+locked limits of both grades. Over it, at 1.25 GHz, release 2.0 drew
+18.80 mW in each lane and 130.55 mW in the whole block, and its drop
+was 0.407% in the lane and 1.904% at the top. At 1.25 times that power
+the block takes 2.889% of the 3%, which leaves the level above 0.111%,
+against the 0.154% that section 4 derives from the whole run. The
+drops of release 2.1 over the window, and the share that they leave,
+come from its sign-off runs.
+
+Release 2.1 stitches its 16 scan chains again on its own placement.
+The ports and the shift rate stay, but the chain lengths, the cells at
+each position, their parities, the lockup latches and the scan map all
+change. Tester patterns and diagnosis must use the scan map and chain
+table of release 2.1's hand-off (section 6.4), never release 2.0's.
+The TAP instruction table keeps its instructions and gives the new
+IDCODE, and the spare-cell map is written again for the new layouts.

@@ -866,8 +866,13 @@ cycle in which ``front_hold`` is low. ``back_hold`` is high in a cycle
 after a valid group on the east port was refused, and the lane then
 keeps stages 9 to 11. ``hdr_out_ready`` is ``out_ready`` or an empty
 east port, the same for all four lanes, and enables the port register
-directly. ``bank_rsp_valid`` pops the oldest header of the payload
-queue into stage 9, with ``bank_rsp_data`` as its bank entry.
+directly. ``bank_rsp_valid`` loads ``bank_rsp_data`` into the response
+register at stage 9 as the bank entry of the oldest header still
+waiting for one. The header's slot stays in the lane's payload queue
+until the header enters stage 11, the decision stage, which reads it
+there. Where the slot waits is not visible at the lane's ports, and
+the timing of ``bank_rsp_valid`` and of the east port is that of
+release 2.0.
 
 ``maint_data`` is the 64-bit word to store, with its check bits made at
 the top for a write and as sent for a raw write. ``maint_rsp_data``

@@ -30,11 +30,17 @@ egress, and rewrites the header. Ports, field formats, the order of the
 checks and the reason codes are given in the Fornacite-ACS interface
 specification, sections 2 to 5.
 
-This document describes release 2.0, a new implementation of both
-levels in every mask. It has the function of release 1.2 and keeps its
-outline, pins and supply pins, so that it takes release 1.2's place in
-the switch. The one change seen at the ports is the IDCODE version
-(section 10.4). The earlier releases were built for 1.125 GHz alone.
+This document describes release 2.1, a new implementation of both
+levels in every mask that cuts the workload power of release 2.0. It
+has the function of release 2.0 cycle for cycle at the top's ports and
+keeps the outline, pins and supply pins of releases 1.2 and 2.0, so
+that it takes their place in the switch. Each field is carried only as
+far as the last stage that reads it, and registers that idle in
+sustained traffic are clock-gated by their content (sections 3.1 and
+4.8). The one change seen at the ports is the IDCODE version (section
+10.4). Release 2.0 was the first implementation for 1.25 GHz, with the
+function of release 1.2. The earlier releases were built for 1.125 GHz
+alone.
 Release 1.1 added the spare cells of section 8.6 to the routed layouts
 of release 1.0. Release 1.2 changed the function in two points, in the
 metal and via layers alone, with those spare cells. A completion
@@ -84,6 +90,25 @@ the top's 1,381 flops and 4 clock gates. The specification's figure of
 114,000 cells was an estimate. No logic was added to reach it, and the
 planned size is corrected to the measured one (section 11).
 
+The synthesis counts of release 2.1's RTL are compared below with
+those of release 2.0's RTL, from the project's synthesis script at
+800 ps. They are synthesis figures only, and release 2.1 has no layout
+figures yet.
+
+=============  ====================  ====================
+Level          Release 2.0           Release 2.1
+=============  ====================  ====================
+lane flops     5,354                 5,074
+lane gates     23                    28
+top flops      1,589                 1,590
+top gates      7                     11
+=============  ====================  ====================
+
+The lane loses the 572 flops of the slot and check-field copies in
+stages 9 and 10 and gains a fifth payload queue entry of 286 flops and
+six pointer flops (section 3.1). The top gains one flop in
+``cfg_decoder`` (section 4.8).
+
 1.2 Lane units
 --------------
 
@@ -106,8 +131,8 @@ Unit                   Function
 ``lane_access_check``  permission and address-type checks, action and
                        reason code
 ``lane_rewrite``       OHC-A PASID and privilege rewrite
-``lane_payload``       header registers of stages 1 to 6 and 9 to 12,
-                       payload queue
+``lane_payload``       payload queue, response register (stage 9) and
+                       bank entry register (stage 10)
 ``lane_ingress``       input register with a skid of one group
 ``lane_egress``        east port register with a second entry
 ``lane_status``        action counters and first blocked header
@@ -152,6 +177,9 @@ The RTL of release 1.0 was frozen at commit 07135c9. From then on every
 RTL change needs a reason from a report, a review or a failing test,
 and CI also runs coverage (90% of lines and branches). Release 2.0
 starts from the RTL of release 1.2 with the IDCODE at version 2.
+Release 2.1 changes the RTL of both levels for power alone, with the
+IDCODE at version 3, and the locked top-level bench judges that the
+ports behave as before.
 
 2 Targets
 =========
@@ -175,6 +203,15 @@ utilization of each lane             56% (section 8.2)
 static IR drop                       3% per rail at 1.25 times the
                                      sustained-workload power (section 9)
 ===================================  =====================================
+
+Release 2.1 must also meet the power goals of section 9.1 at 1.25 GHz
+and give up none of release 2.0's margins at either grade. The worst
+setup slack at 800 ps must stay at +17.8 ps or more in the lane,
++11.0 ps at the top and +3.0 ps in flat timing, and hold at FF may
+fall by at most 1 ps from release 2.0's. Skew across the hierarchy is
+held to 95 ps, 5 ps inside the limit, because the new clock gates add
+leaf stages to a tree whose falling edge reached 92.9 ps in release
+2.0.
 
 3 Pipeline
 ==========
@@ -201,13 +238,44 @@ Cycle  Register           Level  Logic before the register
 8      bank SRAM address  top    conflict detection, round robin, address
                                  and maintenance mux, wire to the bank
 9      response           lane   SRAM clock-to-output, return mux, wire to
-                                 the lane, pop of the payload queue
+                                 the lane
 10     bank entry         lane   SEC-DED correction
-11     decision           lane   permission and address-type checks,
-                                 rewrite
+11     decision           lane   read of the slot and check fields from
+                                 the payload queue, permission and
+                                 address-type checks, rewrite
 12     egress             lane   none, the second entry is bypassed when
                                  empty
 =====  =================  =====  ===========================================
+
+3.1 Payload queue
+-----------------
+
+From stage 6 to stage 11 a header's slot (256 bits) and its check
+fields (30 bits) wait in the lane's payload queue, and no stage
+register carries them. The queue has five entries, each behind a clock
+gate of its own, with one-hot write and read selects. A header is
+written into the entry at the write select in the cycle in which it
+launches its bank request (``in_valid`` with ``front_hold`` low). The
+decision stage reads the slot and fields of the entry at the read
+select, and the entry is released in the cycle in which the header in
+stage 10 moves into stage 11 (stage 10 valid and ``back_hold`` low).
+``bank_rsp_valid`` loads only the stage 9 response register. Headers
+and bank entries therefore meet in order, as in every earlier release.
+
+A header holds its entry from its bank request until it enters stage
+11. In that span it stands in one of five places, each of which holds
+at most one group: the top's skid, the top's request register, the
+holding registers of ``return_xbar`` before its release, stage 9 and
+stage 10. Five entries are therefore enough under any mix of holds. In
+simulation of the twelve bench runs the queue holds five entries in
+the runs ``backpressure``, ``config``, ``checks``, ``resets``,
+``reset_timing``, ``tap`` and ``bist``, and assertions in the lane
+stop a run that writes a full queue, gets a bank response with no
+header waiting, or gets one under ``back_hold``.
+
+In release 2.0 the queue had four entries, was released on
+``bank_rsp_valid``, and the slot and fields were copied into stages 9
+and 10. Reading them at stage 11 instead removes those 572 flops.
 
 4 Holds and ordering
 ====================
@@ -222,9 +290,11 @@ at most one read per bank, round robin over lanes, and lookups of the
 same bank and row share one read. Read data are collected in the
 holding registers of ``return_xbar``. When the last read of a group
 has returned, the whole group is released to the four lanes in one
-cycle (``bank_rsp_valid``), and each lane pops its oldest header into
-stage 9 with that entry. A header that needs no bank read travels with
-its group and is released with it. Headers are therefore matched to
+cycle (``bank_rsp_valid``), and each lane loads the bank entry into
+stage 9 for its oldest header still waiting for one. The header's slot
+and check fields stay in the payload queue until stage 11 reads them
+(section 3.1). A header that needs no bank read travels with its group
+and is released with it. Headers are therefore matched to
 their bank entries by order, never by a fixed delay. Every valid slot
 leaves with an action, in group order and on the slot it entered, and
 nothing is dropped.
@@ -339,6 +409,116 @@ Every hold-driven gate is forced open while the core reset is asserted
 and while ``scan_en`` is high. Without the reset term, a register behind
 a closed gate misses its synchronous reset, and a refused group stays
 on the east port through a reset.
+
+4.8 Gating by content
+---------------------
+
+In release 2.0 a stage register took every clock edge in which its
+stage moved, whether it carried a header or not. Release 2.1 gates a
+register group by its content where the group is read only with a
+valid header or a maintenance slot. The new gates follow these rules:
+
+* Each is an ``acs_clock_gate`` with ``scan_en`` as its test enable,
+  so shift, capture and BIST behave as before.
+* The level's synchronous reset is a term of every new enable, and
+  every other term comes from a register, or from ``front_hold`` or
+  ``back_hold`` through at most one gate.
+* ``out_ready`` and ``hdr_out_ready`` take no new load. The egress
+  port register and the status counter gates keep release 2.0's
+  enables (Fornacite-ACS design review, row P1).
+* A stage's valid and maintenance bits keep their own enable, so that
+  an emptied stage clears. Registers that must change in idle cycles
+  stay on ``clk``.
+* A data register that a maintenance slot passes through is never
+  gated on the header's valid bit alone (design review, row P2).
+
+The lane's gates are listed below by stage, with the enable of each
+beside its reset term and the flops behind it in the synthesis of
+release 2.1's RTL. The status counter value gate alone has no reset
+term, as in release 2.0. The rows marked *new* are release 2.1's.
+
+=====  ===========================================  ==================================  =====
+Stage  Register group                               Enable                              Flops
+=====  ===========================================  ==================================  =====
+1      ingress register                             ``!front_hold``                     334
+1      ingress skid                                 skid load                           334
+2      decode register                              ``!front_hold``                     301
+2      decode command, *new*                        ``!front_hold && in_maint``         76
+3      RID check register                           ``!front_hold``                     293
+4      RID read register                            ``!front_hold``                     357
+4      RID spare entry                              ``front_hold && read_pending``      64
+5      RID entry register                           ``!front_hold``                     350
+6      bank request register                        ``!front_hold``                     300
+6      payload queue, five entries of 286, each     write to that entry                 1,430
+       behind its own gate
+9      response register                            ``!back_hold``                      65
+10     bank entry valid                             ``!back_hold``                      1
+10     bank entry and uncorrectable bit, *new*      stage 9 valid and ``!back_hold``    51
+11     decision valid and action                    ``!back_hold``                      3
+11     decision slot, egress and reason, *new*      stage 10 valid and ``!back_hold``   269
+12     second entry valid                           ``!back_hold``                      1
+12     second entry data, *new*                     stage 11 valid and ``!back_hold``   271
+12     east port register                           ``hdr_out_ready``                   272
+-      status counters, capture and read data,      loads, clears, ``hdr_out_ready``    213
+       six gates
+-      on ``clk``: port settings, BIST inputs,      none                                89
+       queue selects, reset and control bits
+=====  ===========================================  ==================================  =====
+
+Stage 10 keeps 51 of its 58 entry bits, because no check reads the
+reserved bits 56:50 of a PASID-context entry. The decision stage's
+``out_action`` stays on the stage gate with ``out_valid``, so that it
+turns to ``ACT_NONE`` when the stage empties, as in release 2.0. The
+decode command is read only together with the stage's maintenance
+bit, so it loads only with a maintenance slot. The ingress register's
+maintenance request keeps release 2.0's enable, because its only load
+term would be the ``maint_valid`` port, whose budget was not derived
+again for a gate enable. The front stages carry a header in nearly
+every cycle of sustained traffic and keep their enables.
+
+At the top, ``cfg_decoder`` and ``mbist_ctrl`` idle over the workload,
+and their gates are listed below. The registers that must move in idle
+cycles stay on ``clk`` (design review, row P3). In the decoder these
+are ``beat_data``, ``beat_valid``, ``expect_data``, ``ready``,
+``response_valid``, ``state``, ``context_select``, ``read_answered``,
+``slot_granted``, ``bank_valid`` and ``lane_valid``. In the BIST
+controller they are the run synchronizer, ``run_previous``,
+``finished``, ``status_done`` and ``status_busy``. No enable takes
+``cfg_req_valid``, whose 295 ps budget had +3.0 ps in flat timing in
+release 2.0. The bank arbiter's two gates, the four holding-register
+gates of ``return_xbar`` and the BIST result gate are release 2.0's.
+
+=================  ===========================================  ==========================================  =====
+Unit               Register group                               Enable                                      Flops
+=================  ===========================================  ==========================================  =====
+``cfg_decoder``    ``opcode``, ``target``, ``tag``, ``index``,  ``~rst_n | (state != IDLE) | beat_valid``   251
+                   ``beat``, ``word``, ``port_cfg``,
+                   ``lane_data``, ``lane_status``
+``cfg_decoder``    ``bank_data``, ``bank_status``               ``~rst_n | beat_valid |``                   59
+                                                                ``(to_context & is_read)``
+``cfg_decoder``    ``response``                                 ``~rst_n | response_reload |``              64
+                                                                ``(state != IDLE) | table_read``
+``cfg_decoder``    link and sequence registers listed above,    none                                        84
+                   ``response_reload``
+``mbist_ctrl``     sequencer state, march position, failure     ``~rst_n | busy | start``                   167
+                   record
+``mbist_ctrl``     ``status_fail``, ``status_address``          ``flush_end & ~aborted``                    108
+``mbist_ctrl``     run synchronizer, ``run_previous``,          none                                        6
+                   ``finished``, ``status_done``,
+                   ``status_busy``
+=================  ===========================================  ==========================================  =====
+
+In ``IDLE`` the decoder's response is remade in every cycle from
+fields that change only with a request, and from the read data after
+a table read (``table_read`` is any read but one of the port
+registers). The new register ``response_reload`` holds the gate open
+for one cycle after a reset and after every request, so that the idle
+response replaces the reset value or the response just taken. The
+bank read data also load when a command is taken, because the response
+is remade from them in the next cycle. The BIST controller's gated
+registers hold their values in ``IDLE`` once ``finished`` has passed,
+so they are clocked from the start of a run to the cycle after its
+end.
 
 5 Tables
 ========
@@ -616,6 +796,12 @@ release 2.0 is 146.448 x 43.2 um (6,326.6 um2), as in release 1.2, and
 its 2,865.2 um2 of cells fill 55.7% of its 5,190 um2 of rows. The bank
 strip is 58.32 um and the south strip 14.04 um tall, as before.
 
+Release 2.1 keeps the same outline, pins and supply pins. Its lane
+rows at 56% hold about 41 um2 more than the cells of release 2.0's
+lane. The new clock gates and their enables take area from that room,
+and the flops removed from stages 9 and 10 give area back. The lane
+may still widen by whole sites within the same limits.
+
 8.1 Outline
 -----------
 
@@ -839,6 +1025,63 @@ workload on the bench, at the grade's clock. The shares are the same at both gra
 so the 1.25 GHz grade, whose power is higher, sets the grid of each
 level.
 
+9.1 Power window and goals
+--------------------------
+
+The drop is stated at sustained-workload power with all banks
+reading. The ``workload`` run spends its first 8,869 cycles on reset
+and 545 configuration writes before the groups whose rate it measures,
+so from release 2.1 power and drop are judged over cycles 8,900 to
+25,200 of that run alone. The window is set in the locked limits of
+each grade, from 7,120 to 20,160 ns at 800 ps and from 7,911 to
+22,397 ns at 888.8 ps. The same window gives the logic power, which is
+the level's power less that of its macros
+(``logic_power_mw = power_mw - macro_power_mw``). In the lane that
+leaves out the RID SRAM, and at the top the four lanes and the eight
+bank SRAMs.
+
+The power goals of release 2.1 stand in the locked limits of the
+1.25 GHz grade and are listed below. The figures at 1.125 GHz are
+recorded beside them but carry no goal. The drop of each level must
+stay within its share of section 9 over the window, at both grades.
+
+=====================  ===============  ======================
+Level                  Goal at 800 ps   Cut from release 2.0
+=====================  ===============  ======================
+lane logic power       11.7 mW          10% below 13.04 mW
+top own logic power    8.2 mW           15% below 9.63 mW
+=====================  ===============  ======================
+
+Release 2.0's figures over the window are the baseline. They come from
+sign-off's power and ir checks with the window, on layouts L13 and
+T22, and are listed below.
+
+==================================  ==========  ===========
+Figure                              At 800 ps   At 888.8 ps
+==================================  ==========  ===========
+lane power                          18.80 mW    16.95 mW
+lane logic power                    13.04 mW    11.75 mW
+lane sequential                     7.60 mW     6.85 mW
+lane clock network                  3.05 mW     2.75 mW
+lane combinational                  2.39 mW     2.16 mW
+lane static drop                    0.407%      0.367%
+top own logic power                 9.63 mW     8.68 mW
+top combinational                   5.10 mW     4.60 mW
+top clock network                   2.42 mW     2.18 mW
+top sequential                      2.10 mW     1.89 mW
+top static drop                     1.904%      1.716%
+==================================  ==========  ===========
+
+Over the window release 2.0's lane misses its 0.4% share by 0.007% at
+800 ps, while the two levels together take 2.311% of the 2.4%. Over
+the whole run the lane drew 18.71 mW and dropped 0.377%, because the
+stage registers draw nearly the same power with or without a header.
+A scan flop that takes every edge costs about 1.3 uW of clock-pin
+power at 1.25 GHz, so release 2.1 first removes the flops that carried
+fields past their last reader (section 3.1), and then gates the
+registers that run empty (section 4.8). The back stages run empty in
+about 39% of cycles in sustained traffic.
+
 10 Test
 =======
 
@@ -882,6 +1125,13 @@ In release 1.2 the chains differ by at most two flops (0.14%), inside
 the 2% target. The chains of release 2.0 also hold 1,429 to 1,431
 cells each, as the scan shift check on the final layouts shows. Shift runs at 100 MHz at both grades, so one load of
 1,431 cycles takes 14.31 us.
+
+Release 2.1 stitches its chains again on its own placement. In the
+synthesis of its RTL each lane holds 5,074 flops, all of them scanned,
+and the top 1,460 scan flops besides its 2 reset synchronizer flops
+and 128 ``tck`` flops. That is 21,756 scan cells in all, against
+22,875 in release 2.0. The lengths of its chains are given by the scan
+shift check on its final layouts.
 
 10.2 Scan map
 -------------
@@ -1048,7 +1298,7 @@ the part of the path that lies outside it. The budgets are the
 external delays of ``constraints/acs_lane.sdc``, the same at both
 grades, and the lane's sign-off configurations repeat them. They
 count from the mean clock arrival at the lane's registers, and every
-minimum delay is 0.
+minimum delay is 0 but that of ``scan_in``.
 
 ``make lane-budgets`` (``tests/lane_budgets.tcl``) times the linked
 levels flat at SS and gives the top's share of each port group. For an
@@ -1080,13 +1330,27 @@ Ports                              Direction  Budget (ps)  Top's share (ps)   La
 ``bank_req_*``                     out        590          532.4              +19.9
 ``maint_rsp_*``                    out        560          510.2              +36.2
 ``bist_fail``                      out        500          539.6              +87.4
+``scan_in`` at speed, release 2.1  in         300 to 545   523 (trial)        n/r
 =================================  =========  ===========  =================  =================
 
 The valid bits of ``hdr_out_*`` also return through the top's
 empty-port term to the egress enable of every lane, so they carry a
-budget of their own. The scan ports take 200 ps at speed, in and out,
-because the tester drives and strobes them only while shifting. In
-shift mode they take 4,000 ps.
+budget of their own. ``scan_out``, ``scan_en`` and ``scan_mode`` take
+200 ps at speed, because the tester drives and strobes the scan pins
+only while shifting. In shift mode the scan pins take 4,000 ps.
+
+From release 2.1 ``scan_in`` arrives no earlier than 300 ps after the
+lanes' mean clock arrival in every mode, and no later than 545 ps at
+speed. Each lane segment is fed by the lockup latch at the end of its
+top segment, which opens on the falling edge of the top's clock, so
+the bit reaches the lane pin in the second half of the cycle. A trial
+of the top at 800 ps measured it 523 ps after the mean. With the
+minimum taken from 0 ps, as in release 2.0, the lane's hold repair
+padded the path from ``scan_in`` to a first scan flop behind a late
+clock gate until the top's half cycle no longer held it, and the same
+trial missed setup by 54.7 ps from ``scan_lockup_3_end`` to
+``u_lane0/scan_in[3]``. The lane's slack at the new budget is not yet
+measured.
 
 Each budget was set between the top's share and what the lane needs,
 which is its budget plus its slack. A trial at release 1.2's budgets
@@ -1126,3 +1390,6 @@ far earlier (Fornacite-ACS design review, row G6).
 #. The top's share of ``bist_fail`` is 39.6 ps over the lane's budget
    (section 12.1). Flat timing meets the path, and any change to the
    top's BIST wiring must be checked there.
+#. The gates of release 2.1 add three enables on ``back_hold`` and one
+   on ``front_hold`` in every lane (section 4.8). In release 2.0 those
+   inputs had +58.6 and +39.3 ps at their 405 ps budgets.

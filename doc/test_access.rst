@@ -48,7 +48,7 @@ Code   Instruction       DR bits   Function                        Capture-DR   
 0xF    ``BYPASS``        1         one-bit path from TDI to TDO    loads 0                         no effect
 =====  ================  ========  ==============================  ==============================  ===========================
 
-Bits 31:28 of ``IDCODE`` hold the version, which is 2 in release 2.0.
+Bits 31:28 of ``IDCODE`` hold the version, which is 3 in release 2.1.
 Parts of release 2.0 load 0x2AC50001, parts of release 1.2 load
 0x1AC50001 and parts of releases 1.0 and 1.1 load 0x0AC50001, so the
 version field tells a release 2.1 part, whose scan chains and scan map
@@ -85,7 +85,10 @@ after each run, aborted or not.
 The BIST was simulated on the final netlists of release 2.0 with
 ``clk`` at 1.25 GHz. Every macro passed, and a macro model made to fail
 was reported by name and first failing address (macro 1, the RID
-table of lane 1, address 0x59).
+table of lane 1, address 0x59). Release 2.1 has no final netlist yet.
+On its RTL the locked bench's ``bist`` and ``bist_fault`` runs pass,
+and a second bench makes two runs in a row, on quiet ports and under
+traffic, with the ports back after each.
 
 3.2 Status register
 -------------------
@@ -136,6 +139,16 @@ inverts the data it passes on, so a value seen at ``scan_out`` is
 inverted once for every scan cell between the cell that stored it and
 the port, the storing cell included. Lockup latches do not invert.
 
+Every clock gate of both levels takes ``scan_en`` as its test enable,
+so shift clocks every scan flop whatever the gate's own enable. The
+gates added in release 2.1 follow the same rule: in the lane, those of
+the stage 10 entry, the stage 11 data, the egress second entry data,
+the decode command and a fifth payload queue entry, and at the top the
+three gates of ``cfg_decoder`` and one of ``mbist_ctrl``
+(Fornacite-ACS specification, section 4.8). In capture ``scan_en`` is
+low and each gate follows its functional enable, so a flop behind a
+gate that stays closed keeps the value that was shifted in.
+
 4.2 Lengths
 -----------
 
@@ -171,6 +184,15 @@ The lane segments hold 10, 4, 5 and 4 lockup latches in segments 0 to
 5,354 in each lane), and differ in length by at most 2 cells, or
 0.14%. One load or unload takes 1,431 shift cycles, 14.31 us at
 100 MHz.
+
+Release 2.1 stitches its chains again on its own placement. The
+synthesis of its RTL gives 5,074 scan flops in each lane, 280 fewer
+than release 2.0, because the slot and check fields are no longer
+copied into stages 9 and 10. The top has 1,460, one more, because
+``cfg_decoder`` gained the register ``response_reload``, which is a
+scan flop like every other ``clk`` register. That is 21,756 scan cells
+in all. The lengths of its chains, its lockup latches and its scan map
+come from its own layouts and are not yet measured.
 
 4.3 Cells outside the chains
 ----------------------------
@@ -312,8 +334,9 @@ was cut at 64 sources, the command says so and reports the
 combination as incomplete, because the sources past the cut are
 missing from both lists.
 
-As an example, a pattern that fails on ``scan_out[5]`` in unload cycle
-1373 is traced as follows.
+As an example, taken from the map of release 1.0's layouts, a pattern
+that fails on ``scan_out[5]`` in unload cycle 1373 is traced as
+follows.
 
 ::
 

@@ -12,20 +12,23 @@ ports and checks every output against the reference model
 ``dut.u_lane0`` to ``dut.u_lane3``. The bench and the model follow the
 interface specification, not the RTL.
 
-The RTL, model and benches in the tree are those of release 1.2, with
-the IDCODE at version 3 (0x3AC50001) for release 2.1 (version 2 in
-release 2.0). The RTL has one
-further change of release 2.0, in the ready and context-select logic
-of ``cfg_decoder``, which is proved equal to release 1.2's (section
-3.5) and seen at no port. Release 1.2 kept
-its changes as a patch applied to a copy of release 1.0's sources, and
-its bench results below come from that copy. The top-level bench, its
-reference model, the SRAM model and the cell models
-(``tb/acs_tb.sv``, ``tb/acs_tb_pkg.sv``, ``tb/acs_fault_pkg.sv``,
+The model and the top-level bench in the tree are those of release
+1.2, with the IDCODE at version 3 (0x3AC50001) for release 2.1
+(version 2 in release 2.0). The RTL has the function of release 1.2,
+with changes seen at no port. Release 2.0 changed the ready and
+context-select logic of ``cfg_decoder``. Release 2.1 keeps the lane's
+slot and check fields in the payload queue until the decision stage
+and adds the clock gates of the specification, section 4.8, in the
+lane, the decoder and the BIST controller. The decoder is proved equal
+to release 1.2's (section 3.5), and the locked bench judges the rest.
+Release 1.2 kept its changes as a patch applied to a copy of release
+1.0's sources, and its bench results below come from that copy. The
+top-level bench, its reference model, the SRAM model and the cell
+models (``tb/acs_tb.sv``, ``tb/acs_tb_pkg.sv``, ``tb/acs_fault_pkg.sv``,
 ``tb/fakeram_256x64.sv``, ``tb/cells/`` and ``model/acs_model.sv``) are
-locked, so the bench that judged release 1.2 judges release 2.0 and
-the project cannot change it. The lane bench (section 1.3) is not
-locked, since the lane's own ports may change. Open items of both
+locked, so the bench that judged release 1.2 judges releases 2.0 and
+2.1 and the project cannot change it. The lane bench (section 1.3) is
+not locked, since the lane's own ports may change. Open items of both
 levels and both grades are listed in ``tb/pending``.
 
 The RTL, model and bench are the same at both grades, so CI judges
@@ -37,12 +40,13 @@ both levels (``signoff/acs_lane_1250.toml`` and
 1 Runs
 ======
 
-The bench has the twelve runs below. All pass on the tree's RTL with
-``bash tests/run_bench.sh`` (12 passed, 0 failed, about 5 s of
-simulation). ``BENCH_BUILD`` moves the build and the logs to another
-folder. In the whole sign-off runs of release 2.0 (section 3), the
-``bench`` and ``gatesim`` checks of both 1.25 GHz configurations
-passed on the RTL and on the netlists.
+The bench has the twelve runs below. All pass on the tree's RTL of
+release 2.1 with ``bash tests/run_bench.sh`` (12 passed, 0 failed,
+about 7 s of simulation). ``BENCH_BUILD`` moves the build and the logs
+to another folder. In the whole sign-off runs of release 2.0 (section
+3), the ``bench`` and ``gatesim`` checks of both 1.25 GHz
+configurations passed on the RTL and on the netlists. Release 2.1 has
+no sign-off run yet, so the bench has no result on its netlists.
 
 =================  ===========================================================
 Run                Content
@@ -70,7 +74,7 @@ Run                Content
 ``resets``         each reset alone in mid-traffic, reset with a refused group
 ``reset_timing``   minimum reset lengths, alone and together, at each cycle of
                    the clock crossings
-``tap``            TAP reset with ``tck`` stopped, IDCODE (0x2AC50001),
+``tap``            TAP reset with ``tck`` stopped, IDCODE (0x3AC50001),
                    BYPASS, IR capture
 ``bist``           March C- on all 12 macros, BIST with headers in flight,
                    abort by five TMS ones
@@ -170,7 +174,9 @@ The bench found release 1.1's lane on its specification. With it, the
 lane's mutant check caught 28 of 30 and 20 of 20 outside the release
 bars. The two survivors over all modules are those of section 2. For
 the lane bench of release 1.2, which is the one in the tree, no seed
-sweep and no netlist run is recorded.
+sweep and no netlist run is recorded. On release 2.1's lane RTL its
+four runs pass with the default seed at 800 ps, and no other seed has
+been run.
 
 1.4 Release 1.2 cases
 ---------------------
@@ -196,8 +202,45 @@ RID checks                             a completion that fails checks 1 to 3
 =====================================  =====================================
 
 The ``tap`` run read the IDCODE 0x1AC50001 in release 1.2 and
-0x2AC50001 in release 2.0, and reads 0x3AC50001 in release 2.1. The lane bench's own completion cases are
-part of its ``traffic`` run (section 1.3).
+0x2AC50001 in release 2.0, and reads 0x3AC50001 in release 2.1. The
+lane bench's own completion cases are part of its ``traffic`` run
+(section 1.3).
+
+1.5 Second top-level bench
+--------------------------
+
+Release 2.1 gates most of the BIST controller's registers. A second
+bench, ``tb/top_bist_twice_tb.sv``, drives ``acs_top`` at its ports
+with the locked bench's package and reference model, and makes two
+complete BIST runs in a row, each followed by configuration accesses
+and traffic. It is built as the locked bench is, with
+``top_bist_twice_tb`` as the top module, and takes the same
+``+test`` and ``+period_ns`` plusargs. Both top configurations
+declare it as an extra bench, so sign-off counts it for coverage and
+mutants, though not at a release, and does not run it in ``bench`` or
+``gatesim``. Its two runs are listed below.
+
+=================  ===========================================================
+Run                Content
+=================  ===========================================================
+``twice``          two BIST runs on quiet ports, each followed by table and
+                   port register accesses, then traffic on new tables, and a
+                   core reset after which ``MBIST_STATUS`` must read 0
+``twice_waiting``  two BIST runs requested under traffic with back-pressure,
+                   with a group and a table read kept waiting through each
+                   run and the zero fill after it, then traffic on new
+                   tables
+=================  ===========================================================
+
+Each run reads the IDCODE first and checks every header and response
+against the model. Both runs need the ports to return after the first
+BIST run, which a register of the BIST controller stopped in ``IDLE``
+would prevent by leaving ``busy`` high, and ``in_ready`` and
+``cfg_req_ready`` low (design review, row P3). On the tree's RTL
+both runs pass at 888.8 ps and at 800 ps. At 888.8 ps ``twice`` took
+380 groups and answered 260 configuration requests, and
+``twice_waiting`` took 4,990 groups and answered 517. No seed but the
+default and no netlist run is recorded.
 
 2 Mutant survivors
 ==================
@@ -233,7 +276,7 @@ bit 1 of the round-robin pointer  lane. Section 2.6 fixes the pointer but
                                   ports. A group is released whole, so its
                                   exit cycle and its reads do not change, and
                                   ``conflicts`` judges the exit of every group
-``lane_payload.sv:75``, reset     loads an entry of the payload queue during
+``lane_payload.sv:79``, reset     loads an entry of the payload queue during
 term of an entry's gate enable    reset. The entries have no reset and are
                                   read only after a push has written them
 ``lane_rid_table.sv:128``,        marks a slot without a lookup as read in the
@@ -241,7 +284,7 @@ term of an entry's gate enable    reset. The entries have no reset and are
 ``table_read``                    change, so the reads do not either. The
                                   spare entry takes a word that only that
                                   slot carries, and nothing uses it
-``lane_decode.sv:89``, read       makes a status write also sample the
+``lane_decode.sv:90``, read       makes a status write also sample the
 opcode compare of a status        counter and raise ``maint_rsp_valid``.
 command stuck at 1 (control       Section 8.2 forbids that response at the
 logic)                            lane's ports, but the top ignores a lane's
@@ -249,6 +292,12 @@ logic)                            lane's ports, but the top ignores a lane's
                                   link (section 5.3) does not change. The
                                   bench sees only the top's ports
 ================================  ============================================
+
+The line numbers in the table above and in the next one are those of
+release 2.1's RTL. Up to release 2.0 the entry gate's enable stood at
+``lane_payload.sv:75``, and the RID and status read compares of the
+decode stage at ``lane_decode.sv:87`` and ``:89``, which are the lines
+that the run results below name.
 
 Five survivors of the earlier draw are now pinned by the specification
 (sections 4.4, 5.6 and 5.8), and the draw no longer holds them. Each was
@@ -264,7 +313,7 @@ at 1
 the RID macro enable removed
 ``lane_rid_table.sv:108``, RID access for every    10 of 12, on reads
 maintenance slot
-``lane_decode.sv:87``, RID read command stuck at   10 of 12, on reads
+``lane_decode.sv:88``, RID read command stuck at   10 of 12, on reads
 1
 ``lane_status.sv:120``, ``:130`` and ``:140``,     ``config``, on the
 saturation compare of each counter removed         first counter read
@@ -364,6 +413,76 @@ either term removed. A proof on a copy of the decoder shows this. With
 after a response, from ``IDLE``. The interface specification, section
 5.3, takes a request only "at the earliest" in the cycle after the
 previous response, so no bench run can fail on that delay.
+
+2.3 Enables of release 2.1
+--------------------------
+
+Each clock gate that release 2.1 adds (specification, section 4.8)
+must be reached by bench runs in the case that its enable decides. A
+term whose removal changes only registers that no output reads while
+they differ is covered by a proof or listed as an equivalent mutant.
+The cases were counted in simulation of the tree's RTL at 888.8 ps,
+over the twelve runs and the two runs of the second bench, with a
+monitor that is not part of either bench. The runs that reach each
+case are listed below.
+
+===============================  ========================================  ===================================
+Gate and enable                  Case decided by the enable                Runs that reach it
+===============================  ========================================  ===================================
+stage 10 entry, stage 9 valid    a header held in stage 10 by              ``backpressure``, ``config``,
+and ``!back_hold``               ``back_hold`` keeps its bank entry while  ``checks``, ``resets``,
+                                 stage 9 holds the next one                ``reset_timing``, ``tap``, ``bist``
+stage 11 slot, egress and        a header held in stage 11 keeps its       the same seven runs
+reason, stage 10 valid and       slot, egress and reason while stage 10
+``!back_hold``                   holds the next header
+egress second entry data,        the second entry keeps the group that     the same seven runs
+stage 11 valid and               moved up in the cycle of a refusal
+``!back_hold``
+decode command,                  the command loads with every              every run but ``bist_fault``, and
+``!front_hold && in_maint``      maintenance slot and with no header       with a slot held by ``front_hold``
+                                                                           in ``config``, ``resets``,
+                                                                           ``reset_timing`` and ``bist``
+payload queue entries, write     five headers hold entries at once         the same seven runs
+to that entry
+decoder request fields,          a beat in ``IDLE`` loads the request,     every run
+``state != IDLE`` or             and idle cycles leave it
+``beat_valid``
+decoder bank data, beat or       a context read returns the bank word      ``config``, ``ecc``, ``bist``,
+context read                                                               ``twice``, ``twice_waiting``
+decoder response,                the idle response is remade after a       table reads in ``config``,
+``response_reload``, not idle    table read and in the cycle after a       ``checks``, ``ecc``, ``resets``,
+or table read                    request                                   ``reset_timing``, ``bist`` and both
+                                                                           runs of the second bench, requests
+                                                                           in every run
+BIST sequencer, ``busy`` or      a run starts from ``IDLE``, runs to its   ``reset_timing`` (24 starts),
+``start``                        end and returns the ports                 ``bist`` (6), ``bist_fault`` (2),
+                                                                           ``twice`` and ``twice_waiting``
+                                                                           (2 each)
+===============================  ========================================  ===================================
+
+The ``!back_hold`` term of the three back-stage gates keeps a held
+stage's data with its valid bit, so without it a header would leave
+with the bank entry, slot or egress of the header behind it. The
+``in_maint`` term of the decode command is the case of design review
+row P2. Without the valid or the maintenance term, or without the
+reset term, these registers also load in cycles whose content no
+output reads: an empty stage, a header in the decode stage, or reset.
+Without ``!front_hold`` the command would take the slot in stage 1
+while stage 2 is held, which matters only when both stages hold
+maintenance slots, a case the top never sends (interface
+specification, section 8.2). Such mutants are to be listed as
+equivalent.
+
+The decoder's three gates are covered by its proof (section 3.5),
+which reads each gate as a load enable and matches every output and
+every register but ``bank_data`` and ``bank_status`` with release
+1.2's decoder. A wrong term that changes a matched register fails the
+proof. A term that changes only the bank read data, and never the
+response, passes it. The BIST controller has no proof, and its gate
+is judged by the runs above and by the planted fault of row P3
+(section 3.1).
+
+No mutant run of release 2.1's RTL is recorded yet.
 
 3 Project checks
 ================
@@ -507,6 +626,10 @@ and the patch rewritten, the 1.125 GHz runs (S36 and S37) passed, and
 release bars, passed all four configurations (S38 to S41) with every
 own check.
 
+On release 2.1's RTL ``decoder-equiv`` and ``decoder-equiv-bad`` have
+been run (section 3.5). The own checks that read final layouts have no
+result for release 2.1, which has no layouts yet.
+
 3.1 Planted faults
 ------------------
 
@@ -548,23 +671,35 @@ releases 1.0 and 1.1 in the patched copy of its sources. The lane's
 
 In release 2.0 each of the four configurations holds the entries of
 its level, the lane's four (R2, R4, R5 and the completion rule) and
-the top's seven (R1, R3, R6, R7, B4, B6 and the IDCODE). The two added
-in release 1.2 now plant the faults below in the tree.
+the top's seven (R1, R3, R6, R7, B4, B6 and the IDCODE). Release 2.1
+adds two entries to both top configurations, so the top holds nine.
+The entries added since release 1.2 plant the faults below in the
+tree, and each names the run that must fail on it.
 
-=============================  ========  ====================================  ==========
-Patch                          Level     Fault planted                         Caught by
-=============================  ========  ====================================  ==========
-``old_completion_rule.patch``  acs_lane  completion to ``own_port`` routed by  ``checks``
-                                         ``cr`` alone, never blocked with
-                                         ``LOOPBACK``
-``old_idcode.patch``           acs_top   IDCODE 0x1AC50001 of release 1.2,     ``tap``
-                                         with version 1
-``release2_idcode.patch``      acs_top   IDCODE 0x2AC50001 of release 2.0,     ``tap``
-                                         with version 2
-=============================  ========  ====================================  ==========
+====================================  ========  ====================================  ==========
+Patch                                 Level     Fault planted                         Caught by
+====================================  ========  ====================================  ==========
+``old_completion_rule.patch``         acs_lane  completion to ``own_port`` routed by  ``checks``
+                                                ``cr`` alone, never blocked with
+                                                ``LOOPBACK``
+``old_idcode.patch``                  acs_top   IDCODE 0x1AC50001 of release 1.2,     ``tap``
+                                                with version 1
+``release2_idcode.patch``             acs_top   IDCODE 0x2AC50001 of release 2.0,     ``tap``
+                                                with version 2
+``bist_finished_stopped.patch``       acs_top   BIST ``finished`` clocked through a   ``bist``
+                                                gate open only outside ``IDLE``
+                                                (design review, row P3)
+====================================  ========  ====================================  ==========
 
 In release 1.2, ``old_idcode.patch`` restored the IDCODE 0x0AC50001 of
-releases 1.0 and 1.1.
+releases 1.0 and 1.1. With ``finished`` stopped, the register is set
+on the edge that returns the sequencer to ``IDLE`` and never clears,
+so ``busy`` stays high and ``in_ready`` and ``cfg_req_ready`` stay low
+after the first run. The patch of row R6
+(``bist_start_across_reset.patch``) was rebased onto release 2.1's BIST
+controller, where ``run_previous`` stays on ``clk``. All thirteen
+patches apply to the tree's sources, three of them at shifted lines.
+No ``faults`` run of release 2.1 is recorded yet.
 
 In the whole sign-off runs of release 2.0, the lane's ``faults`` check
 passed 4 of 4. The top's passed 6 of 7, and the patch of row B6
@@ -572,8 +707,8 @@ passed 4 of 4. The top's passed 6 of 7, and the patch of row B6
 2.0 moved the decoder's end-of-wait condition into the term
 ``wait_done``. The patch now plants the fault in ``wait_done``, so
 that a request ends on the answer without waiting for its own
-maintenance slot. No ``faults`` run with the renewed patch is
-recorded.
+maintenance slot, and the top's runs S37, S39 and S41 passed
+``faults`` with it.
 
 3.2 GDS XOR of release 1.2 against release 1.1
 ----------------------------------------------
@@ -660,9 +795,31 @@ alone (terms ``wait_done`` and ``waits_next``), since a response on
 the link never leads to ``WAIT``. ``make decoder-equiv``
 (``tests/decoder_equiv.sh``) reads the decoder of release 1.2 from
 its commit beside the tree's and proves every output and register
-equal by induction in Yosys, over 976 equivalence points. It passes.
-``make decoder-equiv-bad`` gives the check a copy with one ready term
-changed, which it refuses.
+equal by induction in Yosys. On release 2.0's decoder it passed over
+976 equivalence points. ``make decoder-equiv-bad`` gives the check a
+copy with one ready term changed, which it refuses.
+
+Release 2.1 puts 374 of the decoder's 458 flops behind three clock
+gates (specification, section 4.8), and the proof now reads each gate
+as a load enable. The gate cell is read from the kit's cell model in
+``tb/cells/``, and Yosys's ``formalff -declockgate`` turns every
+register behind a gate into a register on ``clk`` with a load enable. The step fails if a
+latch, a register on another clock or an enable that depends on
+``clk`` is left, because the induction would then take a gated
+register for one that loads in every cycle. The decoder of release 1.2
+has no ``scan_en`` input, so it is given an unused one, and the proof
+holds for either value. ``bank_data`` and ``bank_status`` are left out
+of the register match, with the reason in the script. Behind their
+gate they follow the bank word only while a context read is under
+way, so they may differ from release 1.2's while no output reads them.
+Every output and every other register is still matched, and the
+response register, which reads them, among them. A proof that runs
+past ten minutes fails.
+
+On the tree's decoder of release 2.1 the proof passes over 917
+equivalence points, the 976 of release 2.0 less the 59 bits of bank
+data and status, in about 25 s. ``decoder-equiv-bad`` is refused with
+one point unproven.
 
 4 Known gaps
 ============
@@ -691,7 +848,7 @@ The following weaknesses are known and not covered by a test.
   macro, at most 1,280.
 * The lane's maintenance response (interface specification, section
   8.2) is not seen at the top's ports, so a lane that answers a write
-  passes the top's bench (survivor ``lane_decode.sv:89``). The lane's
+  passes the top's bench (survivor ``lane_decode.sv:90``). The lane's
   own bench (section 1.3) catches it, but sign-off counts an extra
   bench only outside the release bars, so the release runs still list
   it as a survivor.
@@ -711,6 +868,14 @@ The following weaknesses are known and not covered by a test.
   misses (section 2.2). Two change no output, and the third only
   delays ``cfg_req_ready`` by a cycle, which the interface
   specification allows.
+* The lane's gates of release 2.1 have no proof against release 2.0's
+  lane. The locked bench judges them at the top's ports only, and a
+  term whose removal changes only registers that are not read is
+  caught by no test (section 2.3). The BIST controller's gate has no
+  proof either.
+* The payload queue's depth of five rests on the occupancy argument
+  of the specification, section 3.1, and on the lane's assertions in
+  the bench runs that fill it. No proof covers it.
 
 5 What sign-off leaves out
 ==========================
