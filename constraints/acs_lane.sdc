@@ -88,13 +88,28 @@ foreach inputs [list $config_inputs $bist_inputs] {
     set_input_delay {*}$core_clock -max 500 $inputs
     set_input_delay {*}$core_clock -min 0   $inputs
 }
-set_output_delay {*}$core_clock -max 500 [get_ports bist_fail]
+# bist_fail takes the top's measured share (539.6 ps in release 2.0)
+set_output_delay {*}$core_clock -max 545 [get_ports bist_fail]
 set_output_delay {*}$core_clock -min 0   [get_ports bist_fail]
 
 # Scan
-set scan_inputs  [get_ports {scan_in[*] scan_en scan_mode}]
+set scan_inputs  [get_ports {scan_en scan_mode}]
+set scan_data    [get_ports {scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
 set_input_delay  {*}$core_clock -max $::scan_in_delay  $scan_inputs
 set_input_delay  {*}$core_clock -min 0                $scan_inputs
+
+# Each segment comes in from a lockup latch of the top, which opens on
+# the falling edge, so scan_in arrives in the second half of the cycle
+# in every mode (523 ps after the mean at 800 ps). Taken from 0 ps, its
+# hold check padded the path to a late-clocked first flop until the
+# top's half cycle no longer held it.
+if {$::clk_period == $::core_period} {
+  set scan_data_max 545
+} else {
+  set scan_data_max $::scan_in_delay
+}
+set_input_delay  {*}$core_clock -max $scan_data_max $scan_data
+set_input_delay  {*}$core_clock -min 300            $scan_data
 set_output_delay {*}$core_clock -max $::scan_out_delay $scan_outputs
 set_output_delay {*}$core_clock -min 0                $scan_outputs

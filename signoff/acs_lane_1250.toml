@@ -85,23 +85,48 @@ name     = "maint_*"
 input_ns = [0.0, 0.520]
 
 [[timing.port]]
+name      = "bist_fail"
+output_ns = [0.0, 0.545]
+
+[[timing.port]]
 name      = ["rst_n", "cfg_*", "bist_*"]
 input_ns  = [0.0, 0.500]
 output_ns = [0.0, 0.500]
 
 [[timing.port]]
-name      = "scan_*"
+name      = "scan_in*"
+modes     = ["shift"]
+input_ns  = [0.300, 4.0]
+
+[[timing.port]]
+name      = ["scan_out*", "scan_en", "scan_mode"]
 modes     = ["shift"]
 input_ns  = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
 # Outside shift the scan pins carry no timed transfer. They take the
-# top's figures, so that they keep a hold check at speed.
+# top's figures, so that they keep a hold check at speed. In every mode
+# the top's lockup latches hand scan_in over in the second half of the
+# cycle.
 [[timing.port]]
-name      = "scan_*"
+name      = "scan_in*"
+modes     = ["func", "capture", "bist"]
+input_ns  = [0.300, 0.545]
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["func", "capture", "bist"]
+output_ns = [0.0, 0.200]
+
+[[timing.port]]
+name      = "scan_en"
 modes     = ["func", "capture", "bist"]
 input_ns  = [0.0, 0.200]
-output_ns = [0.0, 0.200]
+
+[[timing.port]]
+name      = "scan_mode"
+modes     = ["func", "capture", "bist"]
+input_ns  = [0.0, 0.200]
 
 # ---- macros -------------------------------------------------------
 
@@ -171,6 +196,11 @@ fails = "bench:run/test=checks"
 [[fault]]
 patch = "tests/faults/old_completion_rule.patch"
 fails = "bench:run/test=checks"
+
+# The decode stage's command register gated on valid in place of maint
+[[fault]]
+patch = "tests/faults/maint_dropped_from_enable.patch"
+fails = "bench:run/test=config"
 
 # ---- committed views ----------------------------------------------
 

@@ -56,9 +56,18 @@ if {$::env(SPLIT_ALL_GATES)} {
     expr {[[$gate findITerm $::env(GATE_CLOCK_PIN)] getNet] eq $clock_net ? $gate : [continue]}
   }]
 }
+# Gates whose enable comes from registers early in the cycle and whose
+# registers idle over the workload are split into wide groups, since
+# each copy and its share of a late-gate buffer take every clock edge.
 foreach gate $split_gates {
   $gate swapMaster [[ord::get_db] findMaster $::env(LATE_GATE_CELL)]
-  lassign [split_clock_gate $gate $::env(LATE_GATE_GROUP_SIZE)] copies latch_copies
+  set group_size $::env(LATE_GATE_GROUP_SIZE)
+  foreach pattern $::env(WIDE_GATE_PATTERNS) {
+    if {[string match $pattern [$gate getName]]} {
+      set group_size $::env(WIDE_GATE_GROUP_SIZE)
+    }
+  }
+  lassign [split_clock_gate $gate $group_size] copies latch_copies
   lappend late_groups $copies
   set late_gates [concat $late_gates $copies $latch_copies]
   set latch_gates [concat $latch_gates $latch_copies]

@@ -127,7 +127,14 @@ GATE_OUTPUT_PIN        = GCLK
 SPLIT_ALL_GATES        = 1
 LATE_GATE_PORTS        =
 LATE_GATE_CELL         = ICGx4_ASAP7_75t_$(PRIMARY_TAG)
-LATE_GATE_GROUP_SIZE   = 4
+# The configuration decoder's and BIST sequencer's gates hold their
+# registers through the workload, so their copies drive 32 registers
+# each, within the 30 to 60 of the plan, with no buffer between.
+WIDE_GATE_PATTERNS     = u_cfg_decoder.* u_mbist_ctrl.*
+WIDE_GATE_GROUP_SIZE   = 32
+# Other copies drive eight registers. Four, as in release 2.0, took
+# 0.21 mW more in copies and their buffers (trials T30 and T31).
+LATE_GATE_GROUP_SIZE   = 8
 LATE_GATE_OFFSET       = 0
 LATE_GATE_BUFFERS      = 2
 LATE_GATE_PER_BUFFER   = 6
@@ -158,11 +165,12 @@ TREE_DELAY_TOLERANCE   = 11
 # builder, which choose among the nets above the four nearest leaves.
 HANG_LIMIT             = 6
 HANG_LEAVES            = 4
-# Hold repair aims 8 ps past each miss, against differences between
+# Hold repair aims 10 ps past each miss, against differences between
 # the router's extraction and sign-off's and the budgets' reference
 # register, which sign-off picks on its own wires. With 6, sign-off
-# read -1.7 ps at the configuration inputs (layout tries).
-HOLD_MARGIN            = 8
+# read -1.7 ps at the configuration inputs (layout tries), and with 8
+# +5.7 ps (trial T30 of release 2.1).
+HOLD_MARGIN            = 10
 
 # ---- routing --------------------------------------------------------
 
@@ -184,7 +192,7 @@ export DESIGN_NAME SYNTH_EFFORT LANE_NAME LANE_INSTANCE_FORMAT CORE_UTILIZATION 
        SCAN_OUT_PINS SCAN_END_LOCKUP SCAN_EXCLUDE SHIFT_PERIOD PLACE_DENSITY PIN_SIDE_PORTS PLACE_ARGS SETUP_MARGIN \
        CLOCK_WIRE_LAYER CLOCK_PORT CLOCK_PORTS MACRO_CLOCK_PIN MACRO_CLOCK_EARLY MACRO_CLOCK_TOLERANCE MACRO_CLOCK_STEPS BLOCK_BALANCE_TOLERANCE BLOCK_BALANCE_STEPS BLOCK_DRIVER_CELLS BLOCK_TRIM_FLAVOURS BLOCK_NAMES \
        BLOCK_CLOCK_PIN BLOCK_SLOW_LIB BLOCK_DRIVER_DELAY GATE_CLOCK_PIN \
-       GATE_OUTPUT_PIN SPLIT_ALL_GATES LATE_GATE_PORTS LATE_GATE_CELL LATE_GATE_GROUP_SIZE \
+       GATE_OUTPUT_PIN SPLIT_ALL_GATES LATE_GATE_PORTS LATE_GATE_CELL WIDE_GATE_PATTERNS WIDE_GATE_GROUP_SIZE LATE_GATE_GROUP_SIZE \
        LATE_GATE_OFFSET LATE_GATE_BUFFERS LATE_GATE_PER_BUFFER LATE_GATE_TOLERANCE LATCH_GATE_LEVELS LATE_LEAF_LIMIT EARLY_LEAF_LIMIT EARLY_LEAF_STEPS CTS_BUFFERS CTS_ROOT_BUFFER LATE_GATE_BUFFER MACRO_CLOCK_BUFFER \
        CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MAX_SKEW TREE_DELAY_STEPS TREE_DELAY_TOLERANCE HANG_LIMIT HANG_LEAVES HOLD_MARGIN \
        ROUTE_REPAIR_DESIGN ROUTING_ADJUSTMENT ECO_ROUNDS

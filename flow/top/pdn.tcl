@@ -17,7 +17,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.3
+# M5 pairs every 2.7 um, as in the lane. At 5.4 um the clock and
+# late-gate buffers of the bank strip sat up to 2.7 um from a strap and
+# read the top's worst drop (2.8% on VDD in a trial of release 2.1).
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 2.7  -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
 # M7 pairs every 5.4 um carry each lane's current to its M6 pins. At
 # 10.8 um the drop at the middle of a lane read 3.0% on VDD. The drop
