@@ -51,9 +51,12 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # ---- lanes --------------------------------------------------------
 
-# Each lane brings its supply on M6; the M7 straps land on it.
+# Each lane brings its supply on M6; the M7 straps land on it. The
+# top's M6 straps stop 0.216 um short of a lane. Cut at its edge, they
+# ended 48 nm from the lane's M6 obstruction once the lane stood at
+# x = 15.984 um, and broke M6 spacing in 64 places (release 2.1).
 define_pdn_grid -name lanes -voltage_domains CORE -macro -cells $::env(LANE_NAME) \
-  -halo [list 0 $::env(LANE_HALO) 0 $::env(LANE_HALO)]
+  -halo [list 0.216 $::env(LANE_HALO) 0.216 $::env(LANE_HALO)]
 add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch 0.078
 
 # ---- bank SRAMs -----------------------------------------------------
