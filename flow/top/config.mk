@@ -127,13 +127,13 @@ GATE_OUTPUT_PIN        = GCLK
 SPLIT_ALL_GATES        = 1
 LATE_GATE_PORTS        =
 LATE_GATE_CELL         = ICGx4_ASAP7_75t_$(PRIMARY_TAG)
-# The configuration decoder's and BIST sequencer's gates hold their
-# registers through the workload, so their copies drive 32 registers
-# each, within the 30 to 60 of the plan, with no buffer between. The
-# response gate is left out: its registers stand at the cfg_rsp_data
-# pins, and 32 of them a copy gave 150 ps of clock slew and 50.6 ps of
-# port skew (release 2.1, layout T32).
-WIDE_GATE_PATTERNS     = u_cfg_decoder.u_request_gate* u_cfg_decoder.u_bank_gate* u_mbist_ctrl.*
+# The decoder's bank gate and the BIST sequencer's gates hold compact
+# register groups through the workload, so their copies drive 32
+# registers each, within the 30 to 60 of the plan, with no buffer
+# between. The decoder's request registers lie spread along the link's
+# pins, where 32 a copy gave 102 ps of clock slew (layout T32), so
+# their copies drive eight.
+WIDE_GATE_PATTERNS     = u_cfg_decoder.u_bank_gate* u_mbist_ctrl.*
 WIDE_GATE_GROUP_SIZE   = 32
 # Other copies drive eight registers. Four, as in release 2.0, took
 # 0.21 mW more in copies and their buffers (trials T30 and T31).

@@ -114,11 +114,8 @@ module cfg_decoder
   logic                       read_answered;
   logic                       slot_granted;
 
-  logic                       response_reload;
-  logic                       table_read;
   logic                       request_clk;
   logic                       bank_clk;
-  logic                       response_clk;
 
   // ---- link input ------------------------------------------------------
 
@@ -321,8 +318,6 @@ module cfg_decoder
   // The enables are made from registers only, since the link's inputs
   // leave no room in the cycle for a gate enable. The beat, ready and
   // sequence registers beside the link's pins stay on clk.
-  assign table_read = is_read & ~to_port;
-
   acs_clock_gate u_request_gate (
     .clk         (clk),
     .enable      (~rst_n | (state != IDLE) | beat_valid),
@@ -338,22 +333,6 @@ module cfg_decoder
     .enable      (~rst_n | beat_valid | (to_context & is_read)),
     .test_enable (scan_en),
     .gated_clk   (bank_clk)
-  );
-
-  // In IDLE the response is remade in every cycle from fields that only
-  // change with a request, and from the read data after a table read.
-  // The gate therefore stays open after a table read, and for one cycle
-  // after a reset or a request, in which the idle response replaces the
-  // reset value or the response that was held on the link.
-  always_ff @(posedge clk) begin
-    response_reload <= ~rst_n | (state != IDLE);
-  end
-
-  acs_clock_gate u_response_gate (
-    .clk         (clk),
-    .enable      (~rst_n | response_reload | (state != IDLE) | table_read),
-    .test_enable (scan_en),
-    .gated_clk   (response_clk)
   );
 
   // ---- registers -------------------------------------------------------
@@ -394,7 +373,10 @@ module cfg_decoder
     end
   end
 
-  always_ff @(posedge response_clk) begin
+  // The response registers stand at the cfg_rsp_data pins, so they
+  // stay on clk. A gate there left its copies 41.6 ps from the mean
+  // clock arrival, over the 40 ps allowed at ports (release 2.1).
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       response <= '0;
     end else if (state != RESPOND) begin
