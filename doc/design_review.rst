@@ -566,11 +566,12 @@ cuts the workload power of release 2.0 in the same outline and at both
 grades (specification, sections 3.1, 4.8 and 9.1), was checked against
 the requirements, the RTL of release 2.0 and its sign-off power
 reports in the same way. Rows P1 to P5 were found before the RTL was
-changed. Rows E1 to E9 give, for the payload queue's new release rule
-and for each new clock gate, the failing case that a wrong rule or
-enable would cause. Release 2.1 has no layout yet, so checks on its
-layouts and netlists stand below without a result. Results on the RTL
-are those of the tree.
+changed. Rows E1 to E7 and E9 give, for the payload queue's new
+release rule and for each new clock gate, the failing case that a
+wrong rule or enable would cause. Row E8 records a gate that was tried
+and withdrawn. Trial layouts are named as in the run records. Checks
+on the release's own layouts and netlists stand below without a
+result. Results on the RTL are those of the tree.
 
 .. list-table::
    :header-rows: 1
@@ -747,17 +748,17 @@ are those of the tree.
        matches. ``config``, ``ecc``, ``bist`` and the second bench make
        context reads and pass on the RTL.
    * - E8
-     - Without ``response_reload``, the response keeps its reset value
-       or the response just taken, where release 1.2's decoder remakes
-       it in ``IDLE``. Without ``table_read``, the response of a read
-       lacks its data.
-     - high
-     - ``~rst_n | response_reload | (state != IDLE) | table_read``, with
-       the new register ``response_reload`` set after a reset and after
-       every request.
-     - ``make decoder-equiv``, which matches the response register.
-       ``config``, ``checks``, ``ecc``, ``resets`` and ``bist`` make
-       table reads and pass on the RTL.
+     - A gate on the decoder's response register was tried. Those
+       registers stand at the ``cfg_rsp_data`` pins, and the gate's
+       copies of eight left them up to 41.6 ps from the mean clock
+       arrival of the port registers at SS (50.6 ps with copies of 32),
+       against the 40 ps that sign-off allows.
+     - medium
+     - The gate was withdrawn, and the response register is on ``clk``
+       as in release 2.0.
+     - Sign-off's ``clocks`` item (``port_skew``) failed on layouts T32
+       and T33 and passed on T35, with the register on ``clk``.
+       ``make decoder-equiv`` and the twelve runs pass on the RTL.
    * - E9
      - Without ``start``, the BIST sequencer never leaves ``IDLE`` and
        no run starts. Without ``busy``, it stops after the first cycle of

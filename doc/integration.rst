@@ -978,8 +978,12 @@ Every mask is new. The GDS, netlists, parasitics, timing models and
 constraints of each grade are handed over again for both levels. The
 clock trees are built again with the new clock gates, so the latency
 files of section 5.2 are new, and a level above that balances its tree
-against the block must take them. The model comparison of section 7.3
-is repeated on the new layouts.
+against the block must take them. At the top each gate is split into
+copies placed among their registers, eight registers a copy (four in
+release 2.0) and 32 for the decoder's bank gate and the BIST
+sequencer's gates. The configuration link's port registers take no
+gate and stay on ``clk``, as in release 2.0. The model comparison of
+section 7.3 is repeated on the new layouts.
 
 From release 2.1 power and static drop are judged over cycles 8,900 to
 25,200 of the ``workload`` run, inside its sustained traffic, and no

@@ -100,14 +100,15 @@ Level          Release 2.0           Release 2.1
 =============  ====================  ====================
 lane flops     5,354                 5,074
 lane gates     23                    28
-top flops      1,589                 1,590
-top gates      7                     11
+top flops      1,589                 1,589
+top gates      7                     10
 =============  ====================  ====================
 
 The lane loses the 572 flops of the slot and check-field copies in
 stages 9 and 10 and gains a fifth payload queue entry of 286 flops and
-six pointer flops (section 3.1). The top gains one flop in
-``cfg_decoder`` (section 4.8).
+six pointer flops (section 3.1). The top keeps its flop count and
+gains three clock gates, two in ``cfg_decoder`` and one in
+``mbist_ctrl`` (section 4.8).
 
 1.2 Lane units
 --------------
@@ -496,10 +497,8 @@ Unit               Register group                               Enable          
                    ``lane_data``, ``lane_status``
 ``cfg_decoder``    ``bank_data``, ``bank_status``               ``~rst_n | beat_valid |``                   59
                                                                 ``(to_context & is_read)``
-``cfg_decoder``    ``response``                                 ``~rst_n | response_reload |``              64
-                                                                ``(state != IDLE) | table_read``
-``cfg_decoder``    link and sequence registers listed above,    none                                        84
-                   ``response_reload``
+``cfg_decoder``    ``response``, at the ``cfg_rsp_data`` pins   none                                        64
+``cfg_decoder``    link and sequence registers listed above     none                                        83
 ``mbist_ctrl``     sequencer state, march position, failure     ``~rst_n | busy | start``                   167
                    record
 ``mbist_ctrl``     ``status_fail``, ``status_address``          ``flush_end & ~aborted``                    108
@@ -508,17 +507,15 @@ Unit               Register group                               Enable          
                    ``status_busy``
 =================  ===========================================  ==========================================  =====
 
-In ``IDLE`` the decoder's response is remade in every cycle from
-fields that change only with a request, and from the read data after
-a table read (``table_read`` is any read but one of the port
-registers). The new register ``response_reload`` holds the gate open
-for one cycle after a reset and after every request, so that the idle
-response replaces the reset value or the response just taken. The
-bank read data also load when a command is taken, because the response
-is remade from them in the next cycle. The BIST controller's gated
-registers hold their values in ``IDLE`` once ``finished`` has passed,
-so they are clocked from the start of a run to the cycle after its
-end.
+The decoder's response register stays on ``clk``, as in release 2.0.
+It stands at the ``cfg_rsp_data`` pins (section 8.1), where the copies
+of a gate of its own left it outside the skew that sign-off allows at
+port registers (design review, row E8). Of the decoder's 457 flops,
+310 are behind its two gates. The bank read data also load when a
+command is taken, because the response is remade from them in the next
+cycle. The BIST controller's gated registers hold their values in
+``IDLE`` once ``finished`` has passed, so they are clocked from the
+start of a run to the cycle after its end.
 
 5 Tables
 ========
@@ -629,13 +626,18 @@ gates behind ``hdr_out_ready`` are split into copies that each drive
 up to twelve registers with no buffer between, and the copies are hung
 where their registers meet the mean.
 
-At the top, every clock gate on ``clk`` is split into copies of four
-registers. The tree is then built, and the steps below place the
-remaining sinks by their arrival at SS, taken midway between early and
-late as the registers' mean is. A sink's buffer hangs on the latest
-tree net above its nearest leaves that does not bring it late, and
-delay buffers sized to the gap bring it to its target. No tree net
-takes more than six such loads.
+At the top, every clock gate on ``clk`` is split into copies placed
+among their registers, eight registers a copy (four in release 2.0).
+The copies of the decoder's bank gate and of the BIST sequencer's
+gates drive 32, within the 30 to 60 registers that a gate should
+serve, but the decoder's request registers lie spread along the link's
+pins, where 32 a copy gave 102 ps of clock slew, so they keep eight.
+The tree is then built, and the steps below place the remaining sinks
+by their arrival at SS, taken midway between early and late as the
+registers' mean is. A sink's buffer hangs on the latest tree net above
+its nearest leaves that does not bring it late, and delay buffers
+sized to the gap bring it to its target. No tree net takes more than
+six such loads.
 
 #. Copies of a gate are taken in groups of six neighbours, each group
    with a buffer of its own, hung where its registers meet the mean.
@@ -1128,8 +1130,8 @@ cells each, as the scan shift check on the final layouts shows. Shift runs at 10
 
 Release 2.1 stitches its chains again on its own placement. In the
 synthesis of its RTL each lane holds 5,074 flops, all of them scanned,
-and the top 1,460 scan flops besides its 2 reset synchronizer flops
-and 128 ``tck`` flops. That is 21,756 scan cells in all, against
+and the top 1,459 scan flops besides its 2 reset synchronizer flops
+and 128 ``tck`` flops. That is 21,755 scan cells in all, against
 22,875 in release 2.0. The lengths of its chains are given by the scan
 shift check on its final layouts.
 

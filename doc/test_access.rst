@@ -144,7 +144,7 @@ so shift clocks every scan flop whatever the gate's own enable. The
 gates added in release 2.1 follow the same rule: in the lane, those of
 the stage 10 entry, the stage 11 data, the egress second entry data,
 the decode command and a fifth payload queue entry, and at the top the
-three gates of ``cfg_decoder`` and one of ``mbist_ctrl``
+two gates of ``cfg_decoder`` and one of ``mbist_ctrl``
 (Fornacite-ACS specification, section 4.8). In capture ``scan_en`` is
 low and each gate follows its functional enable, so a flop behind a
 gate that stays closed keeps the value that was shifted in.
@@ -188,9 +188,8 @@ The lane segments hold 10, 4, 5 and 4 lockup latches in segments 0 to
 Release 2.1 stitches its chains again on its own placement. The
 synthesis of its RTL gives 5,074 scan flops in each lane, 280 fewer
 than release 2.0, because the slot and check fields are no longer
-copied into stages 9 and 10. The top has 1,460, one more, because
-``cfg_decoder`` gained the register ``response_reload``, which is a
-scan flop like every other ``clk`` register. That is 21,756 scan cells
+copied into stages 9 and 10. The top keeps release 2.0's 1,459,
+because its new clock gates add no register. That is 21,755 scan cells
 in all. The lengths of its chains, its lockup latches and its scan map
 come from its own layouts and are not yet measured.
 

@@ -449,11 +449,6 @@ decoder request fields,          a beat in ``IDLE`` loads the request,     every
 ``beat_valid``
 decoder bank data, beat or       a context read returns the bank word      ``config``, ``ecc``, ``bist``,
 context read                                                               ``twice``, ``twice_waiting``
-decoder response,                the idle response is remade after a       table reads in ``config``,
-``response_reload``, not idle    table read and in the cycle after a       ``checks``, ``ecc``, ``resets``,
-or table read                    request                                   ``reset_timing``, ``bist`` and both
-                                                                           runs of the second bench, requests
-                                                                           in every run
 BIST sequencer, ``busy`` or      a run starts from ``IDLE``, runs to its   ``reset_timing`` (24 starts),
 ``start``                        end and returns the ports                 ``bist`` (6), ``bist_fault`` (2),
                                                                            ``twice`` and ``twice_waiting``
@@ -473,7 +468,7 @@ maintenance slots, a case the top never sends (interface
 specification, section 8.2). Such mutants are to be listed as
 equivalent.
 
-The decoder's three gates are covered by its proof (section 3.5),
+The decoder's two gates are covered by its proof (section 3.5),
 which reads each gate as a load enable and matches every output and
 every register but ``bank_data`` and ``bank_status`` with release
 1.2's decoder. A wrong term that changes a matched register fails the
@@ -799,7 +794,7 @@ equal by induction in Yosys. On release 2.0's decoder it passed over
 976 equivalence points. ``make decoder-equiv-bad`` gives the check a
 copy with one ready term changed, which it refuses.
 
-Release 2.1 puts 374 of the decoder's 458 flops behind three clock
+Release 2.1 puts 310 of the decoder's 457 flops behind two clock
 gates (specification, section 4.8), and the proof now reads each gate
 as a load enable. The gate cell is read from the kit's cell model in
 ``tb/cells/``, and Yosys's ``formalff -declockgate`` turns every
@@ -818,7 +813,7 @@ past ten minutes fails.
 
 On the tree's decoder of release 2.1 the proof passes over 917
 equivalence points, the 976 of release 2.0 less the 59 bits of bank
-data and status, in about 25 s. ``decoder-equiv-bad`` is refused with
+data and status, in about 15 s. ``decoder-equiv-bad`` is refused with
 one point unproven.
 
 4 Known gaps
