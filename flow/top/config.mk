@@ -131,7 +131,7 @@ LATE_GATE_CELL         = ICGx4_ASAP7_75t_$(PRIMARY_TAG)
 # register groups through the workload, so their copies drive 32
 # registers each, within the 30 to 60 of the plan, with no buffer
 # between. The decoder's request registers lie spread along the link's
-# pins, where 32 a copy gave 102 ps of clock slew (layout T32), so
+# pins, where 32 a copy gave 102 ps of clock slew (layout T33), so
 # their copies drive eight.
 WIDE_GATE_PATTERNS     = u_cfg_decoder.u_bank_gate* u_mbist_ctrl.*
 WIDE_GATE_GROUP_SIZE   = 32
