@@ -15,7 +15,7 @@ wires, and the GDS merge. Both pictures below show the final layouts
 without their supply straps.
 
 .. image:: acs_lane_final.png
-   :alt: Routed lane partition, 146.4 x 43.2 um
+   :alt: Routed lane partition, 140.4 x 43.2 um
 
 .. image:: acs_top_final.png
    :alt: Routed top with four lanes and eight banks, 172.4 x 257.0 um
@@ -98,7 +98,40 @@ T21    top    early leaves past 10 ps, context selects on   final       -21.1   
               registered terms
 T22    top    decoder's control registers in the south      final       +3.0     0         +8.1     0         0        2210.2
               strip, spares (release 2.0)
+L14    lane   release 2.1's RTL: payload queue read at      final       +21.0    0         n/r      0         0        n/r
+              stage 11, back-stage and command gates
+L15    lane   SRAM clock buffer BUFx4 (4 threads)           final       +21.8    0         n/r      0         0        n/r
+L16    lane   ``scan_in`` 300 to 545 ps at speed            final       +26.7    0         -62.9    0         0        n/r
+L17    lane   ``scan_in`` from 300 ps in shift too          final       +26.7    0         +7.3     0         0        n/r
+L18    lane   ``bist_fail`` at 545 ps, spares (release      final       +20.4    0         +7.2     0         0        2712.8
+              2.1)
+T23    top    release 2.1's RTL on L13's views              grt         n/r      n/r       n/r      overflow  n/r      n/r
+T24    top    T23 without design repair on global routes    final       -83.4    -183.6    n/r      0         0        n/r
+T25    top    L14's views                                   final       -54.7    n/r       +5.8     0         64       n/r
+T26    top    late-gate and SRAM clock buffers BUFx4,       final       +14.3    0         +1.9     0         64       n/r
+              copies ICGx2
+T27    top    T26 with BUFx4 alone in the tree              final       +8.5     0         +6.9     0         64       n/r
+T28    top    decoder and BIST copies of 32, lane-only      final       0.0      0         +6.2     0         64       n/r
+              ports unbuffered
+T29    top    T28 with BUFx12 late-gate buffers             final       +25.9    0         +5.2     0         64       n/r
+T30    top    ports buffered, M5 every 2.7 um, other        final       +13.0    0         +5.7     0         64       n/r
+              copies of 8
+T31    top    T30 with copies of 4                          final       +34.5    0         +3.1     0         64       n/r
+T32    top    hold 10 ps past each miss, straps clear of    final       +26.5    0         +8.9     0         0        n/r
+              the lanes, L18's views
+T33    top    response gate's copies of 8                   final       +30.1    0         +6.9     0         0        n/r
+T34    top    request gate's copies of 8                    final       +16.2    0         +8.5     0         0        n/r
+T35    top    response registers on the free clock,         final       +25.2    0         +9.3     0         0        n/r
+              spares (release 2.1)
 =====  =====  ============================================  ==========  =======  ========  =======  ========  =======  ===========
+
+Layouts L14 to T35 are release 2.1's, at 800 ps; their record is
+``release_2_1.rst``. WNS and hold of L16 to L18 and T25 to T35 are
+sign-off's ``slack`` item on the top's own timing and the lanes'
+views; L14, L15 and T24 give the flow's own final timing. T23 stopped
+at global route, overflowing in the west strip beside lane 3. The 64
+markers of T25 to T31 were M6 spacing between the top's straps and
+lane 3, which T32 cleared. Cell area of L18 is sign-off's figure of run S42.
 
 Layouts L10 to T22 are release 2.0's, at 800 ps; their record is
 ``release_2_0.rst``. T18 stopped at global route, 76 tracks short in
@@ -249,4 +282,19 @@ D3     L13 and T22  drc alone, lane seeds 1  9 to 15     PASS, each
                     to 14, top seeds 1 to    min a run
                     8, 13 to 23, 25 to 29
                     (``make drc-coverage``)
+B1     L13          power and ir over the    3 min       FAIL, drop 0.407%
+                    window, 1.25 GHz
+B2     L13 and T22  the same, top            3 min       PASS
+B3     L13          the same, lane,          4 min       PASS
+                    1.125 GHz
+B4     L13 and T22  the same, top,           3 min       PASS
+                    1.125 GHz
+S42    L18          whole lane, 1.25 GHz,    n/r         PASS
+                    record
+S43    L18 and T35  whole top, 1.25 GHz,     n/r         FAIL, rebuilt only
+                    record
+S44    L18          whole lane, 1.125 GHz,   n/r         PASS
+                    record
+S45    L18 and T35  whole top, 1.125 GHz,    66 min 20   PASS
+                    record                   (all four)
 =====  ===========  =======================  ==========  ====================
