@@ -40,9 +40,10 @@ Release  Commit   Layouts   Change
                             mask, IDCODE version 3
 =======  =======  ========  ==============================================
 
-Release 2.1 has no layouts yet. The figures in these notes are those
-of release 2.0, from the final layouts L13 and T22 at the 1.25 GHz
-grade (section 9), unless they are marked otherwise. Where release 2.0
+The figures of release 2.1's layouts L18 and T35 are given in the
+project's README and its release record. The figures in these notes
+are those of release 2.0, from the final layouts L13 and T22 at the
+1.25 GHz grade (section 9), unless they are marked otherwise. Where release 2.0
 has no figure of its own, the figure of release 1.2 at 1.125 GHz is
 given and marked as such.
 

@@ -92,8 +92,8 @@ planned size is corrected to the measured one (section 11).
 
 The synthesis counts of release 2.1's RTL are compared below with
 those of release 2.0's RTL, from the project's synthesis script at
-800 ps. They are synthesis figures only, and release 2.1 has no layout
-figures yet.
+800 ps. They are synthesis figures. The figures of release 2.1's
+layouts L18 and T35 are in the project's README and release record.
 
 =============  ====================  ====================
 Level          Release 2.0           Release 2.1
@@ -1351,8 +1351,8 @@ minimum taken from 0 ps, as in release 2.0, the lane's hold repair
 padded the path from ``scan_in`` to a first scan flop behind a late
 clock gate until the top's half cycle no longer held it, and the same
 trial missed setup by 54.7 ps from ``scan_lockup_3_end`` to
-``u_lane0/scan_in[3]``. The lane's slack at the new budget is not yet
-measured.
+``u_lane0/scan_in[3]``. On the release layouts the lane met every
+budget in sign-off, at both grades.
 
 Each budget was set between the top's share and what the lane needs,
 which is its budget plus its slack. A trial at release 1.2's budgets

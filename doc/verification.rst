@@ -622,8 +622,11 @@ release bars, passed all four configurations (S38 to S41) with every
 own check.
 
 On release 2.1's RTL ``decoder-equiv`` and ``decoder-equiv-bad`` have
-been run (section 3.5). The own checks that read final layouts have no
-result for release 2.1, which has no layouts yet.
+been run (section 3.5). On the release layouts L18 and T35 every own
+check passed in the working build (scan shift of 16 chains, four-state,
+BIST and the failing macro on the final netlists, TAP table with
+0x3AC50001, layout figures, flat timing at both grades, the abstract
+against release 1.2's and the decoder's equivalence).
 
 3.1 Planted faults
 ------------------

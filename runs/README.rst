@@ -297,4 +297,7 @@ S44    L18          whole lane, 1.125 GHz,   n/r         PASS
                     record
 S45    L18 and T35  whole top, 1.125 GHz,    66 min 20   PASS
                     record                   (all four)
+D4     L18 and T35  drc alone, lane seeds 1  8 to 10     PASS, each
+                    to 6, 9 and 10           min a run
+                    (``make drc-coverage``)
 =====  ===========  =======================  ==========  ====================

@@ -416,3 +416,28 @@ checks that cover them ran as follows.
   judged by sign-off's ``clocks`` item at the top (skew at the top's
   own registers and port skew) and not by flat skew, which ran only on
   the release layouts.
+
+9 DRC coverage
+==============
+
+Sign-off's DRC deck runs on a seeded draw of windows, 36 of the lane's
+75 and 94 of the top's 468 in a run. Beside the draw of the working
+runs S42 and S43, which equals that of the release runs, eight seeded
+runs of the lane (``signoff run signoff/acs_lane_1250.toml --only drc
+--seed N``, seeds 1 to 6, 9 and 10, about 10 minutes each) passed. The
+other seeded runs of the lane and those of the top were stopped to
+leave the machine to the release run, and are not counted.
+``make drc-coverage`` lists the windows drawn in
+``runs/drc_coverage_lane.tsv`` and ``runs/drc_coverage_top.tsv``.
+
+=========  =======  ===============================  ===============  ===========
+Level      Windows  Runs                             Drawn            Not drawn
+=========  =======  ===============================  ===============  ===========
+acs_lane   75       release draw and 8 seeds         70 (93%)         5
+acs_top    468      release draw                     94 (20%)         374
+=========  =======  ===============================  ===============  ===========
+
+The five lane windows not drawn lie over the SRAM (columns 4 and 5 of
+rows 1, 2 and 4, x from 37.4 to 56.2 um). The 374 top windows not
+drawn are listed in the table. No window drawn held a marker in a
+class beyond a stock block's.
