@@ -297,6 +297,16 @@ S44    L18          whole lane, 1.125 GHz,   n/r         PASS
                     record
 S45    L18 and T35  whole top, 1.125 GHz,    66 min 20   PASS
                     record                   (all four)
+S46    L18          ``make signoff`` from a  53 min 15   PASS
+                    clean checkout of        (all four)
+                    c498aaa, release bars,
+                    lane at 1.25 GHz
+S47    L18 and T35  the same run, top at                 PASS
+                    1.25 GHz
+S48    L18          the same run, lane at                PASS
+                    1.125 GHz
+S49    L18 and T35  the same run, top at                 PASS
+                    1.125 GHz
 D4     L18 and T35  drc alone, lane seeds 1  8 to 10     PASS, each
                     to 6, 9 and 10           min a run
                     (``make drc-coverage``)

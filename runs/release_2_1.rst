@@ -441,3 +441,25 @@ The five lane windows not drawn lie over the SRAM (columns 4 and 5 of
 rows 1, 2 and 4, x from 37.4 to 56.2 um). The 374 top windows not
 drawn are listed in the table. No window drawn held a marker in a
 class beyond a stock block's.
+
+10 Release runs
+===============
+
+``make signoff THREADS=8 SIGNOFF_CORES=8 SIGNOFF_FLAGS=--release`` on a
+fresh clone of commit c498aaa, beside the lock folder, with an empty
+build folder, rebuilt L18 and T35 byte for byte in their DEF and ended
+in SIGNOFF PASS on all four configurations (S46 to S49), the goals of
+logic power included, with every own check, in 53 min 15 s. While it
+ran, the own checks at 800 ps, flat timing at 888.8 ps and the scan
+map were also run beside it in the same clone, and passed; the run's
+own pass of them, which the verdict rests on, passed as well. ``make
+handoff`` followed in 24 s and wrote 46 files with their manifest.
+
+.. code-block:: text
+
+   SIGNOFF PASS acs_lane_1250: 31 passed; not applicable: frozen, antenna, levels
+   SIGNOFF PASS acs_top_1250: 32 passed; not applicable: frozen, antenna
+   SIGNOFF PASS acs_lane: 31 passed; not applicable: frozen, antenna, levels
+   SIGNOFF PASS acs_top: 32 passed; not applicable: frozen, antenna
+   scan_shift: 16 chains pass
+   scan map check: 21755 rows, 21755 parities traced, 0 errors

@@ -652,3 +652,43 @@ configurations (S38 to S41) with every own check, in 46 min 56 s.
 
 The figures against release 1.2's are in ``release_2_0.rst``,
 section 6.
+
+19 Release 2.1 (B1 to B4, S42 to S49)
+=====================================
+
+Release 2.0's layouts were judged over the new power window with
+``--only power,ir`` (B1 to B4). Only B1 failed, on the lane's drop,
+0.407% against 0.4% (``release_2_1.rst``, section 1).
+
+The first whole runs of release 2.1's layouts L18 and T35 (S42 to S45)
+were made with ``--record`` on the working build. The top's run at
+1.25 GHz (S43) failed only ``rebuilt``, since ``views/`` still held
+the top's timing models of an earlier trial layout; after the views
+were renewed, the 1.125 GHz runs passed, and every own check passed.
+The planted faults of the new review rows were caught:
+``maint_dropped_from_enable`` by ``config`` in the lane runs and
+``bist_finished_stopped`` and ``release2_idcode`` by ``bist`` and
+``tap`` in the top runs.
+
+.. code-block:: text
+
+   SIGNOFF PASS acs_lane_1250: 30 passed; not applicable: frozen, antenna, levels, record   (S42)
+   SIGNOFF FAIL acs_top_1250 (not signed off): 30 passed; failed: rebuilt; not applicable: frozen, antenna, record   (S43)
+   SIGNOFF PASS acs_lane: 30 passed; not applicable: frozen, antenna, levels, record        (S44)
+   SIGNOFF PASS acs_top: 31 passed; not applicable: frozen, antenna, record                 (S45)
+   figures: power_mw=16.408 setup_slack_ns=0.020396 hold_slack_ns=0.007224 logic_power_mw=10.642   (S42)
+   figures: power_mw=119.896 setup_slack_ns=0.025231 hold_slack_ns=0.009289 logic_power_mw=8.1905  (S43)
+
+``make signoff THREADS=8 SIGNOFF_CORES=8 SIGNOFF_FLAGS=--release`` on a
+fresh clone of commit c498aaa, beside the lock folder, with an empty
+build folder, rebuilt L18 and T35 byte for byte in their DEF (digests
+``7ad9b681c42b`` and ``9dff1d82b096``) and passed on all four
+configurations (S46 to S49), the goals of logic power included, with
+every own check, in 53 min 15 s. ``make handoff`` followed in 24 s.
+
+.. code-block:: text
+
+   SIGNOFF PASS acs_lane_1250: 31 passed; not applicable: frozen, antenna, levels   (S46)
+   SIGNOFF PASS acs_top_1250: 32 passed; not applicable: frozen, antenna            (S47)
+   SIGNOFF PASS acs_lane: 31 passed; not applicable: frozen, antenna, levels        (S48)
+   SIGNOFF PASS acs_top: 32 passed; not applicable: frozen, antenna                 (S49)
