@@ -477,7 +477,38 @@ response, passes it. The BIST controller has no proof, and its gate
 is judged by the runs above and by the planted fault of row P3
 (section 3.1).
 
-No mutant run of release 2.1's RTL is recorded yet.
+``tests/enable_mutants.sh`` makes, for each new enable, one mutant
+for each dropped term and one with the enable forced to 1, runs the
+bench runs that reach it, and proves the others equal at the unit's
+ports with the gates read as load enables (the decoder's response
+compared only while ``cfg_rsp_valid`` is high). It exits 1 while a
+mutant is neither caught nor proved. On release 2.1's RTL it gave the
+results below (28 mutants).
+
+=================================  ===========================================================
+Result                             Mutants
+=================================  ===========================================================
+caught by bench runs               the ``!back_hold`` term of stage 10, stage 11 and the second
+                                   entry, and each of those forced to 1 (``backpressure``,
+                                   ``config``, ``checks``, ``resets``, ``reset_timing``,
+                                   ``tap``, ``bist``); the decode command forced to 1 (lane
+                                   bench ``holds``); the decoder's request reset, state and
+                                   beat terms and its bank read term; the BIST sequencer's
+                                   ``busy`` and ``start`` terms (``reset_timing``, ``bist``,
+                                   ``bist_fault``)
+proved equal at the ports          the reset and valid terms of the three back-stage gates;
+                                   the decode command's reset and maintenance terms; the
+                                   decoder's request gate forced to 1 and the bank gate's
+                                   reset and beat terms and the bank gate forced to 1
+survived                           the decode command without ``!front_hold``; the BIST
+                                   sequencer's gate without its reset term, and forced to 1
+=================================  ===========================================================
+
+The three survivors are listed as misses. Without ``!front_hold`` the
+decode command takes a maintenance slot in stage 1 while stage 2 is
+held, which matters only when both stages hold maintenance slots. The
+BIST sequencer's registers without the reset term, or always clocked,
+give the same outputs in every run, and no proof of that unit exists.
 
 3 Project checks
 ================
