@@ -506,9 +506,17 @@ survived                           the decode command without ``!front_hold``; t
 
 The three survivors are listed as misses. Without ``!front_hold`` the
 decode command takes a maintenance slot in stage 1 while stage 2 is
-held, which matters only when both stages hold maintenance slots. The
-BIST sequencer's registers without the reset term, or always clocked,
-give the same outputs in every run, and no proof of that unit exists.
+held, which matters only when both stages hold maintenance slots, a
+case that neither bench sends, and the proof finds the difference at
+the lane's ports. Without the reset term, the BIST sequencer's gate
+stays closed through a reset that starts in ``IDLE``, so ``op_enable``,
+``aborted``, ``flush_count`` and ``read_valid`` keep their start
+values, and an ``op_enable`` that comes up high would drive BIST
+operations into the macros after reset. No bench run starts there, so
+this is a test gap. The sequencer forced open (release 2.0's clocking)
+is not proved: induction fails because the gated tree holds the march
+registers in ``IDLE``, and a proof from reset did not finish in 15
+minutes.
 
 3 Project checks
 ================
