@@ -712,7 +712,8 @@ SRAM by width, two and six, and each cluster aims at the centre of its
 cell of the grid. In release 1.1 every register of the lane lay within
 14.7 um of a cluster's centre (20.7 um along the axes), and 7.1 um on
 average. In release 2.0 every register of the lane lies within 14.5 um
-of a cluster.
+of a cluster, and in release 2.1 within 13.7 um (19.3 um along the
+axes).
 
 At the top, the clusters stand beside the placed registers of each
 unit and in the west and east edge regions, which hold the port buffers
@@ -722,23 +723,24 @@ each cluster aims at the median of its group. The request crossbar's
 address multiplexers belong to the bank arbiter. The distance from each
 unit's cells to the nearest cluster is listed below, with the clusters,
 cells and mean of release 1.1 (layout T9) and the farthest cell of
-both release 1.1 and release 2.0 (layout T22).
+release 1.1, release 2.0 (layout T22) and release 2.1 (layout T35,
+from the spare-cell stage's log of the release build).
 
-==================  =========  ========  ========  ============  ============
-Unit or region      Clusters   Cells     Mean, um  Farthest, um  Farthest, um
-                    (1.1)      (1.1)     (1.1)     (1.1)         (2.0)
-==================  =========  ========  ========  ============  ============
-configuration       3          457       9.2       23.7          59.6
+==================  =========  ========  ========  ============  ============  ============
+Unit or region      Clusters   Cells     Mean, um  Farthest, um  Farthest, um  Farthest, um
+                    (1.1)      (1.1)     (1.1)     (1.1)         (2.0)         (2.1)
+==================  =========  ========  ========  ============  ============  ============
+configuration       3          457       9.2       23.7          59.6          64.4
 decoder
-MBIST controller    2          310       6.4       38.3          47.9
-group control       1          17        6.5       30.0          15.3
-return crossbar     3          441       23.5      68.3          57.0
-bank arbiter and    3          224       12.3      27.0          30.2
+MBIST controller    2          310       6.4       38.3          47.9          59.6
+group control       1          17        6.5       30.0          15.3          11.5
+return crossbar     3          441       23.5      68.3          57.0          54.8
+bank arbiter and    3          224       12.3      27.0          30.2          14.6
 request crossbar
-TAP                 1          145       4.0       7.7           7.3
-west edge region    4          3,776     11.9      79.4          101.5
-east edge region    3          1,207     19.2      46.3          56.8
-==================  =========  ========  ========  ============  ============
+TAP                 1          145       4.0       7.7           7.3           7.4
+west edge region    4          3,776     11.9      79.4          101.5         104.3
+east edge region    3          1,207     19.2      46.3          56.8          51.1
+==================  =========  ========  ========  ============  ============  ============
 
 The return crossbar, the west region and the east region spread over
 most of the die's height, so some of their cells are far from a
