@@ -13,10 +13,10 @@ OWN_DIR := build/own
 .PHONY: own-checks own-selftest scan-shift scan-shift-lane fourstate fourstate-netlist bist \
         layout-figures flat-timing scan-shift-bad fourstate-bad bist-bad layout-figures-bad \
         flat-timing-bad flat-skew-bad lane-assertions-bad model-timing model-timing-bad \
-        handoff-sdc-read handoff-sdc-read-bad
+        handoff-sdc-read handoff-sdc-read-bad maint-spacing maint-spacing-bad
 
 OWN_CHECKS := scan-shift fourstate fourstate-netlist bist tap-table layout-figures flat-timing abstract-check \
-              decoder-equiv
+              decoder-equiv maint-spacing
 
 # Every check runs, and the target fails if any of them missed.
 own-checks:
@@ -28,7 +28,7 @@ own-checks:
 # Every check must fail on its bad input.
 own-selftest: scan-shift-bad fourstate-bad bist-bad layout-figures-bad flat-timing-bad flat-skew-bad \
               lane-assertions-bad model-timing-bad tap-table-bad scan-diagnose-bad handoff-sdc-read-bad \
-              abstract-check-bad decoder-equiv-bad power-estimate-bad
+              abstract-check-bad decoder-equiv-bad power-estimate-bad maint-spacing-bad
 
 # ================================================================
 # Data under check
@@ -495,3 +495,17 @@ decoder-equiv-bad:
 	@if bash tests/decoder_equiv.sh $(OWN_DIR)/cfg_decoder_bad.sv; then \
 	  echo "decoder-equiv-bad: a changed ready term passed"; exit 1; fi
 	@echo "decoder-equiv-bad: the changed ready term was refused"
+
+# ================================================================
+# Maintenance slot spacing
+# ================================================================
+
+# The lanes rely on the top keeping maintenance slots two stages apart
+# (interface specification, section 8.2). The top's rule is proved on
+# group_ctrl and watched at every lane in the bench runs.
+maint-spacing:
+	@MAINT_SPACING_DIR=$(OWN_DIR)/maint_spacing bash tests/maint_spacing.sh
+
+# A top that launches a slot in the cycle after another must fail both.
+maint-spacing-bad:
+	@MAINT_SPACING_DIR=$(OWN_DIR)/maint_spacing_bad bash tests/maint_spacing.sh --bad
