@@ -297,23 +297,23 @@ $(OWN_DIR)/spef/acs_top_%.spef: build/top/place/acs_top_%.def
 
 FLAT_SPEFS := $(sort $(LANE_SPEF_SS) $(LANE_SPEF_FF) $(TOP_SPEF_SS) $(TOP_SPEF_FF))
 
-flat-timing flat-timing-bad flat-skew-bad lane-budgets: export TOP_NAME         = acs_top
-flat-timing flat-timing-bad flat-skew-bad lane-budgets: export LANE_NAME       := $(LANE_NAME)
-flat-timing flat-timing-bad flat-skew-bad lane-budgets: export TOP_SDC          = constraints/acs_top.sdc
-flat-timing flat-timing-bad flat-skew-bad lane-budgets: export SS_LIBS         := $(SLOW_LIBS)
-flat-timing flat-timing-bad flat-skew-bad lane-budgets: export FF_LIBS         := $(FAST_LIBS)
-flat-timing flat-timing-bad flat-skew-bad lane-budgets: export LANE_NETLIST    := $(LANE_NETLIST)
-flat-timing flat-timing-bad flat-skew-bad lane-budgets: export TOP_NETLIST     := $(TOP_NETLIST)
-flat-timing flat-timing-bad flat-skew-bad lane-budgets: export LANE_SPEF_SS    := $(LANE_SPEF_SS)
-flat-timing flat-timing-bad flat-skew-bad lane-budgets: export LANE_SPEF_FF    := $(LANE_SPEF_FF)
-flat-timing flat-timing-bad flat-skew-bad lane-budgets: export TOP_SPEF_SS     := $(TOP_SPEF_SS)
-flat-timing flat-timing-bad flat-skew-bad lane-budgets: export TOP_SPEF_FF     := $(TOP_SPEF_FF)
-flat-timing flat-timing-bad flat-skew-bad lane-budgets: export LANE_PARASITICS := $(call parasitics,$(LANE_STAGE))
-flat-timing flat-timing-bad flat-skew-bad lane-budgets: export TOP_PARASITICS  := $(call parasitics,$(TOP_STAGE))
-flat-timing flat-timing-bad flat-skew-bad lane-budgets: export MACRO_CLOCK_PIN  = clk
-flat-timing flat-timing-bad flat-skew-bad lane-budgets: export CLOCK_LEAF_LIMIT = 64
-flat-timing flat-timing-bad flat-skew-bad lane-budgets: export SKEW_CLOCK       = clk
-flat-timing flat-timing-bad flat-skew-bad lane-budgets: export SKEW_LIMIT       = 100
+flat-timing flat-timing-bad flat-skew-bad lane-budgets lane-port-slack: export TOP_NAME         = acs_top
+flat-timing flat-timing-bad flat-skew-bad lane-budgets lane-port-slack: export LANE_NAME       := $(LANE_NAME)
+flat-timing flat-timing-bad flat-skew-bad lane-budgets lane-port-slack: export TOP_SDC          = constraints/acs_top.sdc
+flat-timing flat-timing-bad flat-skew-bad lane-budgets lane-port-slack: export SS_LIBS         := $(SLOW_LIBS)
+flat-timing flat-timing-bad flat-skew-bad lane-budgets lane-port-slack: export FF_LIBS         := $(FAST_LIBS)
+flat-timing flat-timing-bad flat-skew-bad lane-budgets lane-port-slack: export LANE_NETLIST    := $(LANE_NETLIST)
+flat-timing flat-timing-bad flat-skew-bad lane-budgets lane-port-slack: export TOP_NETLIST     := $(TOP_NETLIST)
+flat-timing flat-timing-bad flat-skew-bad lane-budgets lane-port-slack: export LANE_SPEF_SS    := $(LANE_SPEF_SS)
+flat-timing flat-timing-bad flat-skew-bad lane-budgets lane-port-slack: export LANE_SPEF_FF    := $(LANE_SPEF_FF)
+flat-timing flat-timing-bad flat-skew-bad lane-budgets lane-port-slack: export TOP_SPEF_SS     := $(TOP_SPEF_SS)
+flat-timing flat-timing-bad flat-skew-bad lane-budgets lane-port-slack: export TOP_SPEF_FF     := $(TOP_SPEF_FF)
+flat-timing flat-timing-bad flat-skew-bad lane-budgets lane-port-slack: export LANE_PARASITICS := $(call parasitics,$(LANE_STAGE))
+flat-timing flat-timing-bad flat-skew-bad lane-budgets lane-port-slack: export TOP_PARASITICS  := $(call parasitics,$(TOP_STAGE))
+flat-timing flat-timing-bad flat-skew-bad lane-budgets lane-port-slack: export MACRO_CLOCK_PIN  = clk
+flat-timing flat-timing-bad flat-skew-bad lane-budgets lane-port-slack: export CLOCK_LEAF_LIMIT = 64
+flat-timing flat-timing-bad flat-skew-bad lane-budgets lane-port-slack: export SKEW_CLOCK       = clk
+flat-timing flat-timing-bad flat-skew-bad lane-budgets lane-port-slack: export SKEW_LIMIT       = 100
 
 # Skew does not depend on the mode, so it is judged in func alone.
 flat-timing: $(FLAT_SPEFS)
@@ -474,6 +474,19 @@ lane-budgets: $(FLAT_SPEFS)
 	  $(call run_check_layout,tests/lane_budgets.tcl,$(BUDGET_DIR)/lane_budgets.log) \
 	  || { tail -20 $(BUDGET_DIR)/lane_budgets.log; exit 1; }
 	@grep -h "^lane budgets" $(BUDGET_DIR)/lane_budgets.log
+
+# The lane alone on its final layout at SS, with its own budgets, for
+# the slack column of the specification's budget table.
+PORT_SLACK_MODE ?= func
+
+.PHONY: lane-port-slack
+
+lane-port-slack: $(LANE_SPEF_SS)
+	@mkdir -p $(BUDGET_DIR)
+	@RESOLVED_SDC=$(LAYOUT_ROOT)/lane/sdc/$(LANE_NAME)_$(GRADE)_$(PORT_SLACK_MODE).sdc \
+	  $(call run_check_layout,tests/lane_port_slack.tcl,$(BUDGET_DIR)/lane_port_slack_$(PORT_SLACK_MODE).log) \
+	  || { tail -20 $(BUDGET_DIR)/lane_port_slack_$(PORT_SLACK_MODE).log; exit 1; }
+	@grep -h "^lane port slack" $(BUDGET_DIR)/lane_port_slack_$(PORT_SLACK_MODE).log
 
 # ================================================================
 # Configuration decoder against release 1.2's
