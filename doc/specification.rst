@@ -1306,33 +1306,36 @@ minimum delay is 0 but that of ``scan_in``.
 levels flat at SS and gives the top's share of each port group. For an
 input it is the latest arrival at the lane pin, and for an output the
 time that the top needs after the lane pin, both counted from the
-lanes' mean clock arrival (344.8 ps on the final layouts). The
-budgets, the top's share on the final layouts and the lane's own slack
-at that budget (lane alone, routed, SS) are listed below.
+lanes' mean clock arrival (329.8 ps on release 2.1's layouts). The
+budgets, the top's share on release 2.1's layouts and the lane's own
+slack at that budget are listed below. The slack is that of the worst
+path of each group in layout L18 alone, routed, at SS and 800 ps, with
+the lane's resolved hand-off constraints of the mode ``func``
+(``capture`` for ``scan_in``), as ``make lane-port-slack`` gives it.
 
 =================================  =========  ===========  =================  =================
 Ports                              Direction  Budget (ps)  Top's share (ps)   Lane slack (ps)
 =================================  =========  ===========  =================  =================
-``hdr_in_valid``                   in         545          483.9              +49.0
-``hdr_in_slot``                    in         505          494.6              +42.3
-``hdr_out_ready``                  in         530          514.2              +41.2
-``bank_rsp_data``                  in         580          538.9              +21.4
-``bank_rsp_valid``                 in         580          325.2              +15.6
-``front_hold``                     in         405          191.0              +39.3
-``back_hold``                      in         405          291.8              +58.6
-``maint_*``                        in         520          433.9              +30.0
-``rst_n``                          in         500          299.9              +111.4
-``cfg_*``                          in         500          474.9              +91.0
-``bist_*``                         in         500          433.2              +86.6
-``hdr_out_valid``                  out        545          476.8              +58.7
-``hdr_out_slot``                   out        515          500.8              +37.0
-``hdr_out_action``                 out        515          445.4              +70.2
-``hdr_out_egress``                 out        515          444.9              +73.4
-``hdr_out_reason``                 out        515          444.0              +35.8
-``bank_req_*``                     out        590          532.4              +19.9
-``maint_rsp_*``                    out        560          510.2              +36.2
-``bist_fail``                      out        500          539.6              +87.4
-``scan_in`` at speed, release 2.1  in         300 to 545   523 (trial)        n/r
+``hdr_in_valid``                   in         545          495.4              +21.1
+``hdr_in_slot``                    in         505          493.7              +45.9
+``hdr_out_ready``                  in         530          521.5              +24.7
+``bank_rsp_data``                  in         580          574.3              +28.9
+``bank_rsp_valid``                 in         580          452.9              +37.8
+``front_hold``                     in         405          263.2              +51.9
+``back_hold``                      in         405          351.0              +87.7
+``maint_*``                        in         520          478.9              +57.5
+``rst_n``                          in         500          230.1              +98.4
+``cfg_*``                          in         500          465.7              +94.0
+``bist_*``                         in         500          510.7              +96.0
+``hdr_out_valid``                  out        545          496.0              +65.9
+``hdr_out_slot``                   out        515          518.6              +50.8
+``hdr_out_action``                 out        515          453.5              +87.4
+``hdr_out_egress``                 out        515          457.7              +102.3
+``hdr_out_reason``                 out        515          457.2              +64.9
+``bank_req_*``                     out        590          571.0              +40.8
+``maint_rsp_*``                    out        560          499.1              +47.2
+``bist_fail``                      out        545          443.8              +54.9
+``scan_in`` at speed               in         300 to 545   523 (trial)        +79.5
 =================================  =========  ===========  =================  =================
 
 The valid bits of ``hdr_out_*`` also return through the top's
@@ -1356,11 +1359,16 @@ budget in sign-off, at both grades.
 
 Each budget was set between the top's share and what the lane needs,
 which is its budget plus its slack. A trial at release 1.2's budgets
-gave the first shares, and the budgets were set again in two rounds.
-The share of ``bist_fail`` is 39.6 ps over its budget. The lane's own
-path is 87.4 ps inside it and flat timing meets the path, so the
-budget stayed at 500 ps, since moving it rebuilds both levels from
-synthesis.
+gave the first shares, and the budgets were set again in two rounds
+for release 2.0. Release 2.1 moved ``bist_fail`` from 500 to 545 ps,
+above its share of 539.6 ps in release 2.0. On release 2.1's layouts
+two shares exceed their budgets: ``hdr_out_slot`` by 3.6 ps, because
+the narrower lane leaves more wire between its east pins and the
+top's, and ``bist_*`` by 10.7 ps (433.2 ps in release 2.0), at
+``bist_addr[1]`` of lane 0, a path whose growth was not traced. The lane
+has +50.8 and +96.0 ps on those paths at its budgets, so it meets the
+top's share with margin, and flat timing meets both paths. The
+budgets were not moved, because that rebuilds both levels.
 
 Release 1.2's budgets were derived for 888.8 ps, from estimates split
 between the levels and, for ``hdr_out_ready``, from flat timing of
@@ -1389,9 +1397,11 @@ far earlier (Fornacite-ACS design review, row G6).
    register. At 800 ps it has 375 ps inside the block, against
    463.8 ps at 888.8 ps (section 6.2), and the lane's budget rests on
    the top's measured share (section 12.1).
-#. The top's share of ``bist_fail`` is 39.6 ps over the lane's budget
-   (section 12.1). Flat timing meets the path, and any change to the
-   top's BIST wiring must be checked there.
+#. The top's shares of ``hdr_out_slot`` and ``bist_*`` exceed the
+   lane's budgets by 3.6 and 10.7 ps (section 12.1). Flat timing meets
+   both paths, and any change to the top's east pins or BIST wiring
+   must be checked there.
 #. The gates of release 2.1 add three enables on ``back_hold`` and one
    on ``front_hold`` in every lane (section 4.8). In release 2.0 those
-   inputs had +58.6 and +39.3 ps at their 405 ps budgets.
+   inputs had +58.6 and +39.3 ps at their 405 ps budgets, and in
+   release 2.1 +87.7 and +51.9 ps.

@@ -895,12 +895,13 @@ The following weaknesses are known and not covered by a test.
   between tries (run record *Clock balance across the hierarchy*,
   section 8). In release 2.0 it is 92.9 ps on the falling edge at SS,
   7.1 ps inside the limit.
-* The lane's ``bist_fail`` budget is 500 ps, and the top's measured
-  share is 539.6 ps, 39.6 ps over it (specification, section 12.1).
-  The lane's own path is 87.4 ps inside the budget, and flat timing
-  meets the path, but the lane's sign-off alone does not show it. The
-  budget was not moved, because that rebuilds both levels from
-  synthesis.
+* On release 2.1's layouts the top's shares of ``hdr_out_slot`` and
+  ``bist_*`` exceed the lane's budgets by 3.6 and 10.7 ps
+  (specification, section 12.1). The lane's own paths are 50.8 and
+  96.0 ps inside the budgets, and flat timing meets both paths, but
+  the lane's sign-off alone does not show it. Release 2.1 moved the
+  ``bist_fail`` budget to 545 ps, above the top's share of release
+  2.0.
 * Three hand mutants of the configuration decoder's ready logic are
   misses (section 2.2). Two change no output, and the third only
   delays ``cfg_req_ready`` by a cycle, which the interface

@@ -374,12 +374,18 @@ release 2.0's (+86.9 and +88.1 ps) while those at 800 ps are better.
 
 Port budgets. ``make lane-budgets`` on the release layouts gave the
 top's share of each lane port, counted from the lanes' mean clock
-arrival of 329.8 ps. Every share lies within its budget but that of
-``hdr_out_slot``, 518.6 ps against 515 ps (500.8 ps in release 2.0):
-the narrower lane leaves 3.0 um more wire on each side between its
-east pins and the top's, and flat timing meets the path. The share of
-``hdr_out_ready`` is 521.5 ps (514.2 ps in release 2.0) against its
-530 ps budget, and of ``bist_fail`` 443.8 ps against the new 545 ps.
+arrival of 329.8 ps. Every share lies within its budget but two.
+``hdr_out_slot`` takes 518.6 ps against 515 ps (500.8 ps in release
+2.0), because the narrower lane leaves 3.0 um more wire on each side
+between its east pins and the top's. ``bist_*`` takes 510.7 ps against
+500 ps (433.2 ps in release 2.0), at ``u_lane0/bist_addr[1]``. This
+second excess is in the same report but was left out of this record
+when it was first written, and the cause of its growth was not traced.
+Flat timing meets both paths, and the lane alone has +50.8 and
++96.0 ps on them at its budgets (``make lane-port-slack``,
+specification section 12.1). The share of ``hdr_out_ready`` is
+521.5 ps (514.2 ps in release 2.0) against its 530 ps budget, and of
+``bist_fail`` 443.8 ps against the new 545 ps.
 
 8 Review rows P1 to P5
 ======================
