@@ -478,12 +478,47 @@ is judged by the runs above and by the planted fault of row P3
 (section 3.1).
 
 ``tests/enable_mutants.sh`` makes, for each new enable, one mutant
-for each dropped term and one with the enable forced to 1, runs the
-bench runs that reach it, and proves the others equal at the unit's
-ports with the gates read as load enables (the decoder's response
-compared only while ``cfg_rsp_valid`` is high). It exits 1 while a
-mutant is neither caught nor proved. On release 2.1's RTL it gave the
-results below (28 mutants).
+for each dropped term and one with the enable forced to 1. Each mutant
+goes through four steps, and the first that settles it counts:
+
+#. The bench runs that reach the gate, of the locked bench and of the
+   unit's extra bench.
+#. The reset proof. Reset is a term of every new enable (design review
+   row P3), so one reset cycle from any state must put every register
+   that has a reset value at that value. The unit is read with its
+   gates as load enables, the registers whose next state is a constant
+   under reset and not the same constant out of it are found, and each
+   value is proved for the cycle after a reset from a free start state
+   (Yosys ``sat``). Registers without a reset value are listed and left
+   out: 4,645 of the lane's 5,080 bits, 310 of the decoder's 457 and
+   267 of the BIST sequencer's 281.
+#. Equivalence at the unit's ports, by induction from five matched
+   cycles and a bounded proof of the first six cycles from one shared
+   start state with reset in the first cycle. Registers that no output
+   reads while they differ are matched through a view that reads 0
+   then: the back stages' data with their valid bits, the decode
+   command with its maintenance bit, the decoder's response with
+   ``cfg_rsp_valid``, and in the BIST sequencer the march position
+   while ``busy``, ``op_write``, ``op_addr`` and ``op_data`` while
+   ``op_enable`` and each read address with its ``read_valid`` bit.
+#. For the decode command alone, equivalence under the slot spacing of
+   the interface specification, section 8.2 (``tests/decode_spacing_proof.sh``,
+   SBY). The tree's ``lane_ingress`` feeds the tree's and the
+   mutant's ``lane_decode``, the ingress's input assertions and the
+   spacing are assumed, and the stage 2 maintenance bit and the
+   command while it is high are proved equal by induction. The script
+   also sees the same proof fail without the spacing and reaches
+   every cover, or it does not decide. The top keeps that spacing by
+   the proof and bench monitor of section 3.6.
+
+A step that does not decide within ten minutes does not settle the
+mutant, and one that is neither caught nor proved survives and makes
+the script exit 1. The script also sees each step fail once on a known
+difference before it counts any mutant: the stage 10 entry loaded under
+``back_hold``, the BIST sequencer's gate without ``busy`` and the
+decoder's request gate without its reset term. On release 2.1's RTL
+it gave the results below (28 mutants, the script of commit 3d6843d,
+42 min on four cores).
 
 =================================  ===========================================================
 Result                             Mutants
@@ -496,27 +531,33 @@ caught by bench runs               the ``!back_hold`` term of stage 10, stage 11
                                    beat terms and its bank read term; the BIST sequencer's
                                    ``busy`` and ``start`` terms (``reset_timing``, ``bist``,
                                    ``bist_fault``)
+caught by the reset proof          the BIST sequencer's gate without its reset term
+                                   (``flush_count`` keeps a start value of 4)
 proved equal at the ports          the reset and valid terms of the three back-stage gates;
                                    the decode command's reset and maintenance terms; the
                                    decoder's request gate forced to 1 and the bank gate's
-                                   reset and beat terms and the bank gate forced to 1
-survived                           the decode command without ``!front_hold``; the BIST
-                                   sequencer's gate without its reset term, and forced to 1
+                                   reset and beat terms and the bank gate forced to 1; the BIST
+                                   sequencer's gate forced to 1
+proved equal under the spacing     the decode command without ``!front_hold``
+survived                           none
 =================================  ===========================================================
 
-The three survivors are listed as misses. Without ``!front_hold`` the
-decode command takes a maintenance slot in stage 1 while stage 2 is
-held, which matters only when both stages hold maintenance slots, a
-case that neither bench sends, and the proof finds the difference at
-the lane's ports. Without the reset term, the BIST sequencer's gate
-stays closed through a reset that starts in ``IDLE``, so ``op_enable``,
-``aborted``, ``flush_count`` and ``read_valid`` keep their start
-values, and an ``op_enable`` that comes up high would drive BIST
-operations into the macros after reset. No bench run starts there, so
-this is a test gap. The sequencer forced open (release 2.0's clocking)
-is not proved: induction fails because the gated tree holds the march
-registers in ``IDLE``, and a proof from reset did not finish in 15
-minutes.
+The reset term of the back-stage, decode and bank gates passes the
+reset proof, because no register behind those gates has a reset value.
+Without ``!front_hold`` the decode command takes a maintenance slot
+in stage 1 while stage 2 is held, which differs from the tree only
+when both stages hold maintenance slots. The proof without the spacing
+finds that difference, and a scratch run of the lane bench with slots
+one stage apart saw the mutant fail. The top never sends that case
+(section 3.6).
+
+The BIST sequencer forced open is proved equal only through its view.
+Its raw ports differ: after a one-cycle reset during ``MARCH`` the
+gated side keeps ``op_write`` at 0 while the open side moves it to 1,
+with ``op_enable`` low. The view rests on the top reading ``op_write``,
+``op_addr`` and ``op_data`` only through the macros' test inputs,
+which the lanes and banks take only with their registered test enable.
+That was read from the RTL and is not proved.
 
 3 Project checks
 ================
@@ -858,6 +899,50 @@ equivalence points, the 976 of release 2.0 less the 59 bits of bank
 data and status, in about 15 s. ``decoder-equiv-bad`` is refused with
 one point unproven.
 
+3.6 Maintenance slot spacing
+----------------------------
+
+The lane takes a maintenance slot with ``maint_valid`` high and
+``hdr_in_valid`` low, and the top keeps two slots at least two stages
+apart (interface specification, section 8.2). ``group_ctrl`` keeps
+that spacing: it launches no slot in the cycle after another, none
+while the front holds, and none into a cycle that the front hold will
+stop. ``make maint-spacing`` (``tests/maint_spacing.sh``) checks the
+rule in two ways. A monitor at the lane's input ports
+(``tests/maint_spacing_monitor.sv``) counts each slot's place in stage
+1 loads, with the ingress skid modelled. SBY proves with it, by
+induction, that ``group_ctrl`` keeps the rule for every input sequence
+after one reset cycle, and the same monitor, bound into every lane of
+the locked bench, stops a run on a slot closer than the rule. On
+release 2.1's RTL the proof passed, and every one of the twelve runs
+passed with the slots per lane and smallest spacing below (the same in
+all four lanes).
+
+=============  ==============  ===================
+Run            Slots per lane  Smallest spacing
+=============  ==============  ===================
+workload       544             14
+latency        144             14
+conflicts      52              14
+backpressure   144             14
+config         1,192           10
+checks         3,728           13
+ecc            784             13
+resets         1,155           10
+reset_timing   288             11
+tap            144             14
+bist           1,883           11
+bist_fault     0               none
+=============  ==============  ===================
+
+``make maint-spacing-bad`` removes the ``~maint_valid`` term from the
+slot launch (``tests/cases/maint_slots_adjacent.patch``). The proof is
+then refuted in its third step, and the monitor stops ``config`` at
+352 ns with a slot one stage behind another. The locked bench alone
+fails three runs with that patch, thousands of cycles later. The bench
+runs come no closer than ten stages, so the monitor guards the bench
+traffic and the proof covers the rest.
+
 4 Known gaps
 ============
 
@@ -907,10 +992,12 @@ The following weaknesses are known and not covered by a test.
   delays ``cfg_req_ready`` by a cycle, which the interface
   specification allows.
 * The lane's gates of release 2.1 have no proof against release 2.0's
-  lane. The locked bench judges them at the top's ports only, and a
-  term whose removal changes only registers that are not read is
-  caught by no test (section 2.3). The BIST controller's gate has no
-  proof either.
+  lane. Their hand mutants are caught or proved equal to the tree
+  (section 2.3), which judges the terms of each enable and not the
+  whole change. The BIST sequencer's gate is proved equal to the
+  sequencer forced open only through a view of ``op_write``,
+  ``op_addr`` and ``op_data`` while ``op_enable`` is high, which rests
+  on how the top reads them.
 * The payload queue's depth of five rests on the occupancy argument
   of the specification, section 3.1, and on the lane's assertions in
   the bench runs that fill it. No proof covers it.
