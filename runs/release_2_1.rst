@@ -469,3 +469,55 @@ handoff`` followed in 24 s and wrote 46 files with their manifest.
    SIGNOFF PASS acs_top: 32 passed; not applicable: frozen, antenna
    scan_shift: 16 chains pass
    scan map check: 21755 rows, 21755 parities traced, 0 errors
+
+11 Checks after the release
+===========================
+
+The checks below were added or run after commit c498aaa. None of them
+changes the RTL, the constraints, the flow or a sign-off configuration,
+so the release's layouts and sign-off runs stand.
+
+Maintenance slot spacing. The lane relies on the top keeping two
+maintenance slots at least two stages apart (interface specification,
+section 8.2), and no check held the top to it. ``make maint-spacing``
+now proves the rule on ``group_ctrl`` by induction and watches it at
+every lane in the twelve bench runs, where slots came no closer than
+ten stages. ``make maint-spacing-bad`` relaunches a slot in the cycle
+after another, and both the proof and the monitor refuse it
+(verification summary, section 3.6).
+
+Hand mutants of the gate enables. ``tests/enable_mutants.sh`` gained a
+reset proof, a bounded proof of the first cycles beside each
+induction, views of the BIST sequencer's registers, and a proof of the
+decode command under the slot spacing. Its three survivors at the
+release (the decode command without ``!front_hold``, the BIST
+sequencer's gate without its reset term and forced open) are settled,
+and no mutant survives.
+
+.. code-block:: text
+
+   enable_mutants: command_hold_dropped proved equivalent at the lane's decode under the slot spacing that the top keeps
+   enable_mutants: active_reset_dropped caught by the reset proof
+   enable_mutants: active_forced proved equivalent at the ports of mbist_ctrl, op_write, op_addr and op_data while op_enable
+   real    42m2.900s
+
+The last proof holds only through its view. The raw ports of the
+sequencer forced open differ after a one-cycle reset during ``MARCH``,
+with ``op_enable`` low, and the view rests on how the top reads the
+operation, which was read from the RTL and not proved.
+
+Port budgets. The ``lane-budgets`` report of the release layouts gives
+``bist_*`` a share of 510.7 ps against its 500 ps budget (433.2 ps in
+release 2.0), at ``u_lane0/bist_addr[1]``. Section 7 named only
+``hdr_out_slot``, and now names both. ``make lane-port-slack`` times L18
+alone with its resolved hand-off constraints and gives the lane's slack
+at each budget, +96.0 ps on ``bist_*`` and +50.8 ps on
+``hdr_out_slot``, so the lane meets the top's share on both, and flat
+timing meets both paths. The specification's budget table, section
+12.1, now holds release 2.1's shares and the lane's slack on L18.
+
+Spare cells. The spare-cell stage's log of the release build gives the
+farthest cell of each top unit from its nearest cluster on T35. The
+west edge region reaches 104.3 um (101.5 um on T22), and every lane
+register lies within 13.7 um of a cluster (integration notes, section
+8.2).
