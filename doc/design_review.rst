@@ -569,9 +569,10 @@ reports in the same way. Rows P1 to P5 were found before the RTL was
 changed. Rows E1 to E7 and E9 give, for the payload queue's new
 release rule and for each new clock gate, the failing case that a
 wrong rule or enable would cause. Row E8 records a gate that was tried
-and withdrawn. Trial layouts are named as in the run records. Checks
-on the release's own layouts and netlists stand below without a
-result. Results on the RTL are those of the tree.
+and withdrawn. Trial layouts are named as in the run records. Results
+on the RTL are those of the tree, and results on the layouts and
+netlists those of release 2.1's runs (run record of release 2.1,
+section 8).
 
 .. list-table::
    :header-rows: 1
@@ -600,7 +601,12 @@ result. Results on the RTL are those of the tree.
        layout, no worse than on L13 and T22. The locked bench's
        ``backpressure`` run and the status accesses of its ``config``
        run, and the lane bench's ``status`` run, which all pass on the
-       RTL. Flat timing has no result yet.
+       RTL and on the synthesized netlists. On the release layouts the
+       top's share of ``hdr_out_ready`` is 521.5 ps against its 530 ps
+       budget (514.2 ps on T22), and flat setup at 800 ps is +20.3 ps
+       over every path (+3.0 ps on L13 and T22). The flat slack of the
+       ``out_ready`` path alone was not reported, and trial layouts
+       were judged by sign-off's timing of each level, not flat.
    * - P2
      - A maintenance slot has ``in_valid`` 0 and ``in_maint`` 1, and its
        command, index, write data, read data and SEC-DED status ride
@@ -618,9 +624,10 @@ result. Results on the RTL are those of the tree.
        ``maint_valid`` port. The back stages carry no maintenance slot.
        Valid and maintenance bits keep their own enables.
      - ``config`` and ``checks``, with RID and status reads and writes
-       under traffic, pass on the RTL. A planted fault or mutant that
-       drops the maintenance term from the decode command's enable must
-       fail one of them, and has no result yet.
+       under traffic, pass on the RTL. The planted fault
+       ``maint_dropped_from_enable.patch``, which loads the decode
+       command on the header's valid, is caught by ``config`` in both
+       lane configurations (S42, S44).
    * - P3
      - ``cfg_req_ready`` must rise after ``table_init`` with nothing in
        flight and fall when BIST starts. The BIST run synchronizer and
@@ -641,8 +648,11 @@ result. Results on the RTL are those of the tree.
        ``twice_waiting`` with two BIST runs in a row and traffic after,
        and the planted fault ``bist_finished_stopped.patch``, which
        ``bist`` must catch. On the RTL every run passes, the second
-       bench at 888.8 and 800 ps. The netlists and the planted fault
-       have no result yet.
+       bench at 888.8 and 800 ps. ``bist`` and ``bist-fault`` pass on
+       the final netlists, sign-off's ``gatesim`` on the synthesized
+       ones, and ``bist`` catches the planted fault (S43, S45). The reset
+       proof of ``tests/enable_mutants.sh`` holds every new enable to
+       its reset term (verification summary, section 2.3).
    * - P4
      - Sign-off's power run averaged all 26,056 cycles of the
        ``workload`` run, whose first 8,869 are reset and 545
@@ -661,7 +671,9 @@ result. Results on the RTL are those of the tree.
        are removed first (specification, section 9.1).
      - Sign-off's power and ir checks with the window at both grades,
        beside release 2.0's figures over the window (13.04 and 9.63 mW,
-       0.407% and 1.904% at 800 ps). No result yet.
+       0.407% and 1.904% at 800 ps). Release 2.1 gives 10.64 and
+       8.19 mW, 0.374% and 1.671% at 800 ps (S46, S47), and 9.59 and
+       7.39 mW, 0.337% and 1.506% at 888.8 ps (S48, S49).
    * - P5
      - Release 2.0 reached 92.9 ps of skew only with six delay buffers
        at each bank clock pin and delayed early leaves (103.0 ps on T19
@@ -671,7 +683,10 @@ result. Results on the RTL are those of the tree.
      - Skew at most 95 ps, 5 ps inside the specification's 100 ps. The
        delay buffers stay unless the new tree shows that they are not
        needed.
-     - Flat skew at SS and FF on every candidate layout. No result yet.
+     - Flat skew at SS and FF on every candidate layout. On the release
+       layouts it is 75.7 and 76.2 ps at SS and 43.9 and 47.7 ps at FF.
+       Trial layouts were judged by sign-off's ``clocks`` item at the
+       top and not by flat skew.
    * - E1
      - Released at stage 11 with release 2.0's four entries, the queue
        overflows when a header launches its request while four others
@@ -769,7 +784,8 @@ result. Results on the RTL are those of the tree.
        ``clk``.
      - ``bist``, ``bist_fault``, ``reset_timing`` and both runs of the
        second bench start runs and pass on the RTL. The planted fault
-       of row P3 has no result yet.
+       of row P3 is caught, and the gate's hand mutants are caught or
+       proved equal (verification summary, section 2.3).
 
 No finding was rejected. Lesser remarks were taken into the plan. The
 valids that arrive on lane ports (``hdr_in_valid`` and
