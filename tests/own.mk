@@ -297,23 +297,23 @@ $(OWN_DIR)/spef/acs_top_%.spef: build/top/place/acs_top_%.def
 
 FLAT_SPEFS := $(sort $(LANE_SPEF_SS) $(LANE_SPEF_FF) $(TOP_SPEF_SS) $(TOP_SPEF_FF))
 
-flat-timing flat-timing-bad flat-skew-bad lane-budgets lane-port-slack: export TOP_NAME         = acs_top
-flat-timing flat-timing-bad flat-skew-bad lane-budgets lane-port-slack: export LANE_NAME       := $(LANE_NAME)
-flat-timing flat-timing-bad flat-skew-bad lane-budgets lane-port-slack: export TOP_SDC          = constraints/acs_top.sdc
-flat-timing flat-timing-bad flat-skew-bad lane-budgets lane-port-slack: export SS_LIBS         := $(SLOW_LIBS)
-flat-timing flat-timing-bad flat-skew-bad lane-budgets lane-port-slack: export FF_LIBS         := $(FAST_LIBS)
-flat-timing flat-timing-bad flat-skew-bad lane-budgets lane-port-slack: export LANE_NETLIST    := $(LANE_NETLIST)
-flat-timing flat-timing-bad flat-skew-bad lane-budgets lane-port-slack: export TOP_NETLIST     := $(TOP_NETLIST)
-flat-timing flat-timing-bad flat-skew-bad lane-budgets lane-port-slack: export LANE_SPEF_SS    := $(LANE_SPEF_SS)
-flat-timing flat-timing-bad flat-skew-bad lane-budgets lane-port-slack: export LANE_SPEF_FF    := $(LANE_SPEF_FF)
-flat-timing flat-timing-bad flat-skew-bad lane-budgets lane-port-slack: export TOP_SPEF_SS     := $(TOP_SPEF_SS)
-flat-timing flat-timing-bad flat-skew-bad lane-budgets lane-port-slack: export TOP_SPEF_FF     := $(TOP_SPEF_FF)
-flat-timing flat-timing-bad flat-skew-bad lane-budgets lane-port-slack: export LANE_PARASITICS := $(call parasitics,$(LANE_STAGE))
-flat-timing flat-timing-bad flat-skew-bad lane-budgets lane-port-slack: export TOP_PARASITICS  := $(call parasitics,$(TOP_STAGE))
-flat-timing flat-timing-bad flat-skew-bad lane-budgets lane-port-slack: export MACRO_CLOCK_PIN  = clk
-flat-timing flat-timing-bad flat-skew-bad lane-budgets lane-port-slack: export CLOCK_LEAF_LIMIT = 64
-flat-timing flat-timing-bad flat-skew-bad lane-budgets lane-port-slack: export SKEW_CLOCK       = clk
-flat-timing flat-timing-bad flat-skew-bad lane-budgets lane-port-slack: export SKEW_LIMIT       = 100
+flat-timing flat-timing-bad flat-skew-bad lane-budgets lane-port-slack out-ready-paths: export TOP_NAME         = acs_top
+flat-timing flat-timing-bad flat-skew-bad lane-budgets lane-port-slack out-ready-paths: export LANE_NAME       := $(LANE_NAME)
+flat-timing flat-timing-bad flat-skew-bad lane-budgets lane-port-slack out-ready-paths: export TOP_SDC          = constraints/acs_top.sdc
+flat-timing flat-timing-bad flat-skew-bad lane-budgets lane-port-slack out-ready-paths: export SS_LIBS         := $(SLOW_LIBS)
+flat-timing flat-timing-bad flat-skew-bad lane-budgets lane-port-slack out-ready-paths: export FF_LIBS         := $(FAST_LIBS)
+flat-timing flat-timing-bad flat-skew-bad lane-budgets lane-port-slack out-ready-paths: export LANE_NETLIST    := $(LANE_NETLIST)
+flat-timing flat-timing-bad flat-skew-bad lane-budgets lane-port-slack out-ready-paths: export TOP_NETLIST     := $(TOP_NETLIST)
+flat-timing flat-timing-bad flat-skew-bad lane-budgets lane-port-slack out-ready-paths: export LANE_SPEF_SS    := $(LANE_SPEF_SS)
+flat-timing flat-timing-bad flat-skew-bad lane-budgets lane-port-slack out-ready-paths: export LANE_SPEF_FF    := $(LANE_SPEF_FF)
+flat-timing flat-timing-bad flat-skew-bad lane-budgets lane-port-slack out-ready-paths: export TOP_SPEF_SS     := $(TOP_SPEF_SS)
+flat-timing flat-timing-bad flat-skew-bad lane-budgets lane-port-slack out-ready-paths: export TOP_SPEF_FF     := $(TOP_SPEF_FF)
+flat-timing flat-timing-bad flat-skew-bad lane-budgets lane-port-slack out-ready-paths: export LANE_PARASITICS := $(call parasitics,$(LANE_STAGE))
+flat-timing flat-timing-bad flat-skew-bad lane-budgets lane-port-slack out-ready-paths: export TOP_PARASITICS  := $(call parasitics,$(TOP_STAGE))
+flat-timing flat-timing-bad flat-skew-bad lane-budgets lane-port-slack out-ready-paths: export MACRO_CLOCK_PIN  = clk
+flat-timing flat-timing-bad flat-skew-bad lane-budgets lane-port-slack out-ready-paths: export CLOCK_LEAF_LIMIT = 64
+flat-timing flat-timing-bad flat-skew-bad lane-budgets lane-port-slack out-ready-paths: export SKEW_CLOCK       = clk
+flat-timing flat-timing-bad flat-skew-bad lane-budgets lane-port-slack out-ready-paths: export SKEW_LIMIT       = 100
 
 # Skew does not depend on the mode, so it is judged in func alone.
 flat-timing: $(FLAT_SPEFS)
@@ -474,6 +474,20 @@ lane-budgets: $(FLAT_SPEFS)
 	  $(call run_check_layout,tests/lane_budgets.tcl,$(BUDGET_DIR)/lane_budgets.log) \
 	  || { tail -20 $(BUDGET_DIR)/lane_budgets.log; exit 1; }
 	@grep -h "^lane budgets" $(BUDGET_DIR)/lane_budgets.log
+
+# Paths from out_ready alone, flat, for design review row P1.
+# OUT_READY_DIR keeps the reports of another layout root apart.
+OUT_READY_DIR ?= $(OWN_DIR)/out_ready
+
+.PHONY: out-ready-paths
+
+out-ready-paths: $(FLAT_SPEFS)
+	@mkdir -p $(OUT_READY_DIR)
+	@MODE=func MODE_SDC=constraints/modes/func.sdc REPORT_PREFIX=$(OUT_READY_DIR)/func SKEW_CHECK=0 \
+	  RESOLVED_SDC=$(if $(filter final,$(TOP_STAGE)),$(LAYOUT_ROOT)/top/sdc/acs_top_$(GRADE)_func.sdc) \
+	  $(call run_check_layout,tests/out_ready_paths.tcl,$(OUT_READY_DIR)/func.log) \
+	  || { tail -20 $(OUT_READY_DIR)/func.log; exit 1; }
+	@grep -h "^out_ready" $(OUT_READY_DIR)/func.log
 
 # The lane alone on its final layout at SS, with its own budgets, for
 # the slack column of the specification's budget table.
