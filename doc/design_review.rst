@@ -604,9 +604,12 @@ section 8).
        RTL and on the synthesized netlists. On the release layouts the
        top's share of ``hdr_out_ready`` is 521.5 ps against its 530 ps
        budget (514.2 ps on T22), and flat setup at 800 ps is +20.3 ps
-       over every path (+3.0 ps on L13 and T22). The flat slack of the
-       ``out_ready`` path alone was not reported, and trial layouts
-       were judged by sign-off's timing of each level, not flat.
+       over every path (+3.0 ps on L13 and T22). The paths from
+       ``out_ready`` alone (``make out-ready-paths``) have +24.2 ps at
+       800 ps and +113.0 ps at 888.8 ps, against +52.5 and +141.3 ps on
+       L13 and T22, so this check is not met. The causes are listed in
+       the run record of release 2.1, section 11. Trial layouts were
+       judged by sign-off's timing of each level, not flat.
    * - P2
      - A maintenance slot has ``in_valid`` 0 and ``in_maint`` 1, and its
        command, index, write data, read data and SEC-DED status ride

@@ -322,8 +322,9 @@ to 8.19 mW (-1.44 mW, -14.9%) against 8.2 mW.
 7 Release layouts
 =================
 
-The release layouts are L18 and T35 with their spare cells (DEF
-digests 7ad9b681c42b and 9dff1d82b096), built with 8 threads. The
+The release layouts are L18 and T35 with their spare cells (SHA-1 of
+the DEF 7ad9b681c42b and 9dff1d82b096, SHA-256 b2531c0ca364 and
+c95fd192356e), built with 8 threads. The
 whole sign-off of all four configurations with ``--record`` ran in
 the working tree on them (runs S42 to S45): every item passed but the
 top's ``rebuilt`` at 1.25 GHz, whose committed views were renewed from
@@ -400,8 +401,9 @@ checks that cover them ran as follows.
   netlists from four start states (``gatesim``). The top's share of
   ``hdr_out_ready`` rose from 514.2 to 521.5 ps, within its 530 ps
   budget, and flat timing at 800 ps has +20.3 ps over every path
-  against release 2.0's +3.0 ps; the flat slack of the ``out_ready``
-  path alone was not reported.
+  against release 2.0's +3.0 ps. The flat slack of the ``out_ready``
+  paths alone was not reported at the release; section 11 gives it,
+  and it falls behind release 2.0's.
 * P2 (``valid || maint``). The planted fault
   ``maint_dropped_from_enable.patch`` gates the decode stage's command
   register on ``valid`` and is caught by the ``config`` run in both
@@ -521,3 +523,32 @@ farthest cell of each top unit from its nearest cluster on T35. The
 west edge region reaches 104.3 um (101.5 um on T22), and every lane
 register lies within 13.7 um of a cluster (integration notes, section
 8.2).
+
+Paths from ``out_ready``. Design review row P1 asks that flat timing
+from ``out_ready`` be no worse than on L13 and T22. ``make
+out-ready-paths`` times those paths alone, flat, with each top's
+resolved constraints, on the release layouts and on release 2.0's
+(``LAYOUT_ROOT`` set to a clean build of dd5e908). The check is not
+met at either grade.
+
+=============  ================  ================  ===============
+Layouts        Setup, 800 ps     Setup, 888.8 ps   Hold, FF
+=============  ================  ================  ===============
+L13 and T22    +52.5 ps          +141.3 ps         +14.9 ps
+L18 and T35    +24.2 ps          +113.0 ps         +33.0 ps
+=============  ================  ================  ===============
+
+Both worst paths end at a copy of a lane's egress port gate
+(``u_port_gate.u_cell_copy17`` of lane 0 on T35, ``copy22`` of lane 3
+on T22). Against release 2.0, the top's part from the port to the
+lane's input buffer is 20.8 ps longer, the lane's part to the gate's
+enable 12.0 ps longer (a buffer, a NOR2, an inverter and a buffer after
+repair, where release 2.0 had one OR2), and the gate's clock arrives
+15.8 ps earlier. The reference register of the port's budget launches
+17.9 ps earlier, which gives some of it back. The path still meets
+timing at both grades, and no layout was changed for it.
+
+.. code-block:: text
+
+   out_ready func ss setup: worst slack 24.2 ps to u_lane0/u_egress.u_port_gate.u_cell_copy17
+   out_ready func ff hold: worst slack 33.0 ps to u_group_ctrl.back_hold$_SDFF_PP0_

@@ -635,7 +635,7 @@ of 7 in a run of their own.
 
 ``make signoff THREADS=8 SIGNOFF_CORES=8 SIGNOFF_FLAGS=--release`` on a
 fresh clone of commit dd5e908, beside the lock folder, with an empty
-build folder, rebuilt L13 and T22 byte for byte in their DEF (digests
+build folder, rebuilt L13 and T22 byte for byte in their DEF (SHA-256
 ``70af9ca390af`` and ``04f83d45d8c6``) and passed on all four
 configurations (S38 to S41) with every own check, in 46 min 56 s.
 
@@ -681,8 +681,9 @@ The planted faults of the new review rows were caught:
 
 ``make signoff THREADS=8 SIGNOFF_CORES=8 SIGNOFF_FLAGS=--release`` on a
 fresh clone of commit c498aaa, beside the lock folder, with an empty
-build folder, rebuilt L18 and T35 byte for byte in their DEF (digests
-``7ad9b681c42b`` and ``9dff1d82b096``) and passed on all four
+build folder, rebuilt L18 and T35 byte for byte in their DEF (SHA-1
+``7ad9b681c42b`` and ``9dff1d82b096``, SHA-256 ``b2531c0ca364`` and
+``c95fd192356e``) and passed on all four
 configurations (S46 to S49), the goals of logic power included, with
 every own check, in 53 min 15 s. ``make handoff`` followed in 24 s.
 
