@@ -1365,7 +1365,9 @@ above its share of 539.6 ps in release 2.0. On release 2.1's layouts
 two shares exceed their budgets: ``hdr_out_slot`` by 3.6 ps, because
 the narrower lane leaves more wire between its east pins and the
 top's, and ``bist_*`` by 10.7 ps (433.2 ps in release 2.0), at
-``bist_addr[1]`` of lane 0, a path whose growth was not traced. The lane
+``bist_addr[1]`` of lane 0. There the top's wire from the table
+loader's address multiplexer to the lane takes 335.2 ps through eight
+repeaters, against 189.3 ps through four in release 2.0. The lane
 has +50.8 and +96.0 ps on those paths at its budgets, so it meets the
 top's share with margin, and flat timing meets both paths. The
 budgets were not moved, because that rebuilds both levels.

@@ -381,7 +381,11 @@ arrival of 329.8 ps. Every share lies within its budget but two.
 between its east pins and the top's. ``bist_*`` takes 510.7 ps against
 500 ps (433.2 ps in release 2.0), at ``u_lane0/bist_addr[1]``. This
 second excess is in the same report but was left out of this record
-when it was first written, and the cause of its growth was not traced.
+when it was first written. The path starts at ``u_table_init.op_enable``
+and passes the table loader's address multiplexer (an AO32). From its
+output to the lane pin the top takes 335.2 ps through eight repeaters
+and slew buffers on T35, against 189.3 ps through four on T22, flat at
+SS.
 Flat timing meets both paths, and the lane alone has +50.8 and
 +96.0 ps on them at its budgets (``make lane-port-slack``,
 specification section 12.1). The share of ``hdr_out_ready`` is
