@@ -1065,6 +1065,13 @@ minutes, and the runs went on only as far as the session allowed. The
 32 top windows not drawn were scattered over the die, and the deck did
 not check them.
 
+On release 2.1's layouts L18 and T35 the release draw and 14 seeded
+runs of the lane and 32 of the top, 3 cores each, drew 72 of the
+lane's 75 windows and 405 of the top's 468. Every run passed. The
+three lane windows not drawn are those over the SRAM, as in release
+2.0, and the 63 top windows not drawn are listed in
+``runs/drc_coverage_top.tsv``.
+
 5.1 Release 1.2
 ---------------
 

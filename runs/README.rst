@@ -310,4 +310,8 @@ S49    L18 and T35  the same run, top at                 PASS
 D4     L18 and T35  drc alone, lane seeds 1  8 to 10     PASS, each
                     to 6, 9 and 10           min a run
                     (``make drc-coverage``)
+D5     L18 and T35  drc alone, lane seeds 7  5 to 14     PASS, each
+                    and 8 and 11 to 14, top  min a run
+                    seeds 1 to 32 (``make
+                    drc-coverage``)
 =====  ===========  =======================  ==========  ====================

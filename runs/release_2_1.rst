@@ -434,25 +434,28 @@ checks that cover them ran as follows.
 
 Sign-off's DRC deck runs on a seeded draw of windows, 36 of the lane's
 75 and 94 of the top's 468 in a run. Beside the draw of the working
-runs S42 and S43, which equals that of the release runs, eight seeded
-runs of the lane (``signoff run signoff/acs_lane_1250.toml --only drc
---seed N``, seeds 1 to 6, 9 and 10, about 10 minutes each) passed. The
-other seeded runs of the lane and those of the top were stopped to
-leave the machine to the release run, and are not counted.
-``make drc-coverage`` lists the windows drawn in
-``runs/drc_coverage_lane.tsv`` and ``runs/drc_coverage_top.tsv``.
+runs S42 and S43, which equals that of the release runs, 14 seeded
+runs of the lane and 32 of the top were made on L18 and T35
+(``signoff run signoff/acs_LEVEL_1250.toml --only drc --seed N``, seeds
+1 to 14 and 1 to 32, 3 cores each, 5 to 6 minutes a lane run and 12 to
+14 minutes a top run). Every run passed. The first tries of top seeds
+29 to 32 stopped when the build disk filled, wrote no verdict and were
+removed, and those seeds were run again and passed. ``make
+drc-coverage`` lists the windows drawn in ``runs/drc_coverage_lane.tsv``
+and ``runs/drc_coverage_top.tsv``.
 
 =========  =======  ===============================  ===============  ===========
 Level      Windows  Runs                             Drawn            Not drawn
 =========  =======  ===============================  ===============  ===========
-acs_lane   75       release draw and 8 seeds         70 (93%)         5
-acs_top    468      release draw                     94 (20%)         374
+acs_lane   75       release draw and 14 seeds        72 (96%)         3
+acs_top    468      release draw and 32 seeds        405 (87%)        63
 =========  =======  ===============================  ===============  ===========
 
-The five lane windows not drawn lie over the SRAM (columns 4 and 5 of
-rows 1, 2 and 4, x from 37.4 to 56.2 um). The 374 top windows not
-drawn are listed in the table. No window drawn held a marker in a
-class beyond a stock block's.
+The three lane windows not drawn lie in the column over the SRAM
+(column 5, rows 1, 2 and 4, x 46.8 um), as in release 2.0. The 63 top
+windows not drawn are scattered over the die and marked in the table.
+No window drawn held a marker in a class beyond a stock block's, and
+the deck did not check the windows that were not drawn.
 
 10 Release runs
 ===============
