@@ -14,7 +14,7 @@ define run_synth
 	SYNTH_TOP=$(DESIGN_NAME) SYNTH_OUT_DIR=$(1) SYNTH_THREADS=$(THREADS) \
 	SYNTH_SOURCES="$(SYNTH_SOURCES)" SYNTH_SDC=$(SDC_FILE) \
 	SYNTH_BLACKBOXES="$(SYNTH_BLACKBOXES)" SYNTH_EFFORT=$(SYNTH_EFFORT) \
-	$(SYNTH_TOOL) tools/synth.tcl > $(2) 2>&1 || { tail -20 $(2); exit 1; }
+	SYNTH_DEFINES="$(SYNTH_DEFINES)" $(SYNTH_TOOL) tools/synth.tcl > $(2) 2>&1 || { tail -20 $(2); exit 1; }
 	grep -h "FLOW-040" $(2) || true
 endef
 

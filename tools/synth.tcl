@@ -35,6 +35,9 @@ set rtl_args [list -top $top]
 foreach box $::env(SYNTH_BLACKBOXES) {
   lappend rtl_args -blackbox $box
 }
+foreach define [expr {[info exists ::env(SYNTH_DEFINES)] ? $::env(SYNTH_DEFINES) : ""}] {
+  lappend rtl_args -define $define
+}
 read_rtl {*}$rtl_args {*}$::env(SYNTH_SOURCES)
 
 read_sdc -read_dir $::env(SDC_HELPER_DIR) $::env(SYNTH_SDC)
