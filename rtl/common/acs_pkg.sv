@@ -2,15 +2,21 @@
 // acs_pkg.sv   Shared sizes, field positions and codes
 // ------------------------------------------------------------------
 
+// The part is chosen at build by ACS_NUM_BANKS: 8 for the eight-bank
+// part, 12 for the twelve-bank part.
+`ifndef ACS_NUM_BANKS
+`define ACS_NUM_BANKS 8
+`endif
+
 package acs_pkg;
 
   // ---- sizes ---------------------------------------------------------
 
   localparam int NUM_LANES     = 4;
-  localparam int NUM_BANKS     = 8;
-  localparam int BANK_BITS     = 3;
+  localparam int NUM_BANKS     = `ACS_NUM_BANKS;
+  localparam int BANK_BITS     = $clog2(NUM_BANKS);
   localparam int ROW_BITS      = 8;
-  localparam int CTX_ADDR_BITS = 11;
+  localparam int CTX_ADDR_BITS = ROW_BITS + BANK_BITS;
   localparam int SLOT_BITS     = 256;
   localparam int WORD_BITS     = 64;
   localparam int DATA_BITS     = 57;
@@ -164,7 +170,18 @@ package acs_pkg;
 
   // ---- identification ------------------------------------------------
 
-  localparam logic [31:0] IDCODE  = 32'h3AC5_0001;
+  localparam logic [31:0] IDCODE_EIGHT_BANKS  = 32'h3AC5_0001;
+  localparam logic [31:0] IDCODE_TWELVE_BANKS = 32'h0AC5_C001;
+  localparam logic [31:0] IDCODE              = (NUM_BANKS == 12) ? IDCODE_TWELVE_BANKS : IDCODE_EIGHT_BANKS;
+
+  // ---- bank request address ------------------------------------------
+
+  // A lane sends {row, bank}, which for a power-of-two bank count is
+  // the context address itself.
+  function automatic logic [CTX_ADDR_BITS-1:0] bank_field(input logic [PASID_BITS:0] address);
+    if (NUM_BANKS == (1 << BANK_BITS)) return address[CTX_ADDR_BITS-1:0];
+    return {ROW_BITS'(address / NUM_BANKS), BANK_BITS'(address % NUM_BANKS)};
+  endfunction
 
   // ---- SEC-DED (64,57) encode ----------------------------------------
 

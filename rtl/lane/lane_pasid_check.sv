@@ -129,7 +129,7 @@ module lane_pasid_check
   always_ff @(posedge stage_clk) begin
     out_slot      <= in_slot;
     out_fields    <= fields;
-    bank_req_addr <= in_rid_read ? context_address[CTX_ADDR_BITS-1:0] : '0;
+    bank_req_addr <= in_rid_read ? bank_field(context_address) : '0;
   end
 
 endmodule

@@ -26,7 +26,9 @@ module bank_arbiter
 
   localparam int LANE_BITS = $clog2(NUM_LANES);
 
-  localparam logic [CTX_ADDR_BITS-1:0] BANK_COUNT = CTX_ADDR_BITS'(NUM_BANKS);
+  // The lanes send {row, bank}, so the bank is the low field of the
+  // request address for any bank count.
+  localparam logic [CTX_ADDR_BITS-1:0] BANK_COUNT = CTX_ADDR_BITS'(1 << BANK_BITS);
 
   typedef logic [NUM_LANES-1:0][NUM_LANES-1:0] lane_matrix_t;
 
