@@ -174,13 +174,23 @@ package acs_pkg;
   localparam logic [31:0] IDCODE_TWELVE_BANKS = 32'h0AC5_C001;
   localparam logic [31:0] IDCODE              = (NUM_BANKS == 12) ? IDCODE_TWELVE_BANKS : IDCODE_EIGHT_BANKS;
 
-  // ---- bank request address ------------------------------------------
+  // ---- bank split ----------------------------------------------------
 
-  // A lane sends {row, bank}, which for a power-of-two bank count is
-  // the context address itself.
-  function automatic logic [CTX_ADDR_BITS-1:0] bank_field(input logic [PASID_BITS:0] address);
-    if (NUM_BANKS == (1 << BANK_BITS)) return address[CTX_ADDR_BITS-1:0];
-    return {ROW_BITS'(address / NUM_BANKS), BANK_BITS'(address % NUM_BANKS)};
+  localparam int CONTEXT_ENTRIES = NUM_BANKS * 256;
+
+  // Quotient and remainder of a 12-bit context address term by a bank
+  // count that is not a power of two. The quotient is kept modulo 256,
+  // which is exact for every context address in range.
+  typedef struct packed {
+    logic [ROW_BITS-1:0]  quotient;
+    logic [BANK_BITS-1:0] remainder;
+  } bank_split_t;
+
+  function automatic bank_split_t bank_split(input logic [CONTEXT_BASE_BITS-1:0] value);
+    bank_split_t split;
+    split.quotient  = ROW_BITS'(value / CONTEXT_BASE_BITS'(NUM_BANKS));
+    split.remainder = BANK_BITS'(value % CONTEXT_BASE_BITS'(NUM_BANKS));
+    return split;
   endfunction
 
   // ---- SEC-DED (64,57) encode ----------------------------------------

@@ -109,6 +109,9 @@ module acs_lane
   logic [DATA_BITS-1:0] stage5_entry;
   logic                 stage5_uncorrectable;
   logic                 stage5_maint;
+  bank_split_t          stage5_stored_split;
+  bank_split_t          stage5_offset_split;
+  logic                 stage5_context_outside;
 
   logic [SLOT_BITS-1:0] stage6_slot;
   check_fields_t        stage6_fields;
@@ -268,6 +271,9 @@ module acs_lane
     .out_entry            (stage5_entry),
     .out_uncorrectable    (stage5_uncorrectable),
     .out_maint            (stage5_maint),
+    .out_stored_split     (stage5_stored_split),
+    .out_offset_split     (stage5_offset_split),
+    .out_context_outside  (stage5_context_outside),
     .maint_rsp_valid      (maint_rsp_valid),
     .maint_rsp_data       (maint_rsp_data),
     .maint_rsp_status     (maint_rsp_status)
@@ -276,25 +282,28 @@ module acs_lane
   // ---- stage 6: bank request -----------------------------------------
 
   lane_pasid_check u_pasid_check (
-    .clk              (clk),
-    .reset            (reset_chain),
-    .scan_en          (scan_en),
-    .front_hold       (front_hold),
-    .in_valid         (stage5_valid),
-    .in_slot          (stage5_slot),
-    .in_fields        (stage5_fields),
-    .in_reason        (stage5_reason),
-    .in_bus_outside   (stage5_bus_outside),
-    .in_rid_read      (stage5_rid_read),
-    .in_entry         (stage5_entry),
-    .in_uncorrectable (stage5_uncorrectable),
-    .in_maint         (stage5_maint),
-    .out_valid        (bank_req_valid),
-    .out_slot         (stage6_slot),
-    .out_fields       (stage6_fields),
-    .bank_req_read    (bank_req_read),
-    .bank_req_addr    (bank_req_addr),
-    .bank_req_maint   (bank_req_maint)
+    .clk                (clk),
+    .reset              (reset_chain),
+    .scan_en            (scan_en),
+    .front_hold         (front_hold),
+    .in_valid           (stage5_valid),
+    .in_slot            (stage5_slot),
+    .in_fields          (stage5_fields),
+    .in_reason          (stage5_reason),
+    .in_bus_outside     (stage5_bus_outside),
+    .in_rid_read        (stage5_rid_read),
+    .in_entry           (stage5_entry),
+    .in_uncorrectable   (stage5_uncorrectable),
+    .in_maint           (stage5_maint),
+    .in_stored_split    (stage5_stored_split),
+    .in_offset_split    (stage5_offset_split),
+    .in_context_outside (stage5_context_outside),
+    .out_valid          (bank_req_valid),
+    .out_slot           (stage6_slot),
+    .out_fields         (stage6_fields),
+    .bank_req_read      (bank_req_read),
+    .bank_req_addr      (bank_req_addr),
+    .bank_req_maint     (bank_req_maint)
   );
 
   // ---- payload queue and stages 9 and 10 -----------------------------

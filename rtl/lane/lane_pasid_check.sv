@@ -19,6 +19,9 @@ module lane_pasid_check
   input  logic [DATA_BITS-1:0]     in_entry,
   input  logic                     in_uncorrectable,
   input  logic                     in_maint,
+  input  bank_split_t              in_stored_split,
+  input  bank_split_t              in_offset_split,
+  input  logic                     in_context_outside,
 
   output logic                     out_valid,
   output logic [SLOT_BITS-1:0]     out_slot,
@@ -37,8 +40,8 @@ module lane_pasid_check
   logic                         pasid_enable;
   logic [PASID_BITS-1:0]        pasid_limit;
   logic [CONTEXT_BASE_BITS-1:0] context_base;
-  logic [SUM_BITS-1:0]          context_address;
   logic                         context_outside;
+  logic [CTX_ADDR_BITS-1:0]     request_address;
   logic [3:0]                   reason;
   logic                         bank_read;
   check_fields_t                fields;
@@ -55,8 +58,30 @@ module lane_pasid_check
 
   // ---- context address -----------------------------------------------
 
-  assign context_address = SUM_BITS'(context_base) + SUM_BITS'(in_fields.pasid);
-  assign context_outside = (context_address >= SUM_BITS'(NUM_BANKS * 256));
+  // The request carries {row, bank}. For a power-of-two bank count that
+  // is the context address itself. Otherwise stage 5 has split the base
+  // and the offset by NUM_BANKS and tested the range, and only the two
+  // pairs are added here.
+  if (NUM_BANKS == (1 << BANK_BITS)) begin : g_address
+    logic [SUM_BITS-1:0] context_address;
+
+    assign context_address = SUM_BITS'(context_base) + SUM_BITS'(in_fields.pasid);
+    assign context_outside = (context_address >= SUM_BITS'(NUM_BANKS * 256));
+    assign request_address = context_address[CTX_ADDR_BITS-1:0];
+  end else begin : g_split_address
+    logic [BANK_BITS:0]   remainder;
+    logic                 carry;
+    logic [ROW_BITS-1:0]  row;
+    logic [BANK_BITS-1:0] bank;
+
+    assign remainder = in_stored_split.remainder + in_offset_split.remainder;
+    assign carry     = remainder >= (BANK_BITS+1)'(NUM_BANKS);
+    assign bank      = BANK_BITS'(remainder - (carry ? (BANK_BITS+1)'(NUM_BANKS) : '0));
+    assign row       = in_stored_split.quotient + in_offset_split.quotient + ROW_BITS'(carry);
+
+    assign context_outside = in_context_outside;
+    assign request_address = {row, bank};
+  end
 
   // ---- checks in order -----------------------------------------------
 
@@ -129,7 +154,7 @@ module lane_pasid_check
   always_ff @(posedge stage_clk) begin
     out_slot      <= in_slot;
     out_fields    <= fields;
-    bank_req_addr <= in_rid_read ? bank_field(context_address) : '0;
+    bank_req_addr <= in_rid_read ? request_address : '0;
   end
 
 endmodule

@@ -41,6 +41,9 @@ module lane_rid_table
   output logic [DATA_BITS-1:0] out_entry,
   output logic                 out_uncorrectable,
   output logic                 out_maint,
+  output bank_split_t          out_stored_split,
+  output bank_split_t          out_offset_split,
+  output logic                 out_context_outside,
 
   output logic                 maint_rsp_valid,
   output logic [WORD_BITS-1:0] maint_rsp_data,
@@ -254,6 +257,82 @@ module lane_rid_table
     out_entry         <= rid_data;
     stage5_corrected  <= rid_corrected;
     out_uncorrectable <= rid_uncorrectable;
+  end
+
+  // ---- bank split of base and PASID ----------------------------------
+
+  // With a bank count that is not a power of two, stage 6 adds the
+  // quotient and remainder pairs of the base as stored and of an offset,
+  // which is the PASID plus the change that the correction makes to the
+  // base. The PASID is divided in stage 4, which has no other logic. The
+  // stored base is divided beside the syndrome tree, and the flipped
+  // bit's pair goes into the offset, so that the divider never waits for
+  // the correction.
+  if (NUM_BANKS != (1 << BANK_BITS)) begin : g_bank_split
+    bank_split_t                  stage4_pasid_split;
+    logic                         stage4_pasid_outside;
+    logic [DATA_BITS-1:0]         stored_data;
+    logic [CONTEXT_BASE_BITS-1:0] stored_base;
+    logic [CONTEXT_BASE_BITS-1:0] corrected_base;
+    logic [CONTEXT_BASE_BITS-1:0] flipped;
+    logic                         flip_down;
+    bank_split_t                  flip_split;
+    logic [BANK_BITS-1:0]         flip_remainder;
+    logic [ROW_BITS-1:0]          flip_quotient;
+    logic [BANK_BITS:0]           offset_remainder;
+    logic                         offset_carry;
+    bank_split_t                  offset_split;
+    logic [CONTEXT_BASE_BITS:0]   low_sum;
+
+    always_ff @(posedge stage4_clk) begin
+      stage4_pasid_split   <= bank_split(in_fields.pasid[CONTEXT_BASE_BITS-1:0]);
+      stage4_pasid_outside <= in_fields.pasid >= PASID_BITS'(CONTEXT_ENTRIES);
+    end
+
+    assign stored_data    = secded_data(stage4_word);
+    assign stored_base    = stored_data[RID_BASE_LSB +: CONTEXT_BASE_BITS];
+    assign corrected_base = rid_data[RID_BASE_LSB +: CONTEXT_BASE_BITS];
+
+    // ---- correction term ---------------------------------------------
+
+    // flipped has one bit set at most
+    assign flipped   = corrected_base ^ stored_base;
+    assign flip_down = |(flipped & stored_base);
+
+    always_comb begin
+      flip_split = '0;
+      for (int j = 0; j < CONTEXT_BASE_BITS; j++) begin
+        flip_split = flip_split | ({$bits(bank_split_t){flipped[j]}} & bank_split(CONTEXT_BASE_BITS'(1) << j));
+      end
+    end
+
+    // Taking off (q, r) is adding (-q - 1, NUM_BANKS - r), which keeps
+    // the remainder sum positive.
+    assign flip_remainder = flip_down ? BANK_BITS'(NUM_BANKS) - flip_split.remainder : flip_split.remainder;
+    assign flip_quotient  = flip_down ? ~flip_split.quotient : flip_split.quotient;
+
+    // ---- offset ------------------------------------------------------
+
+    assign offset_remainder       = stage4_pasid_split.remainder + flip_remainder;
+    assign offset_carry           = offset_remainder >= (BANK_BITS+1)'(NUM_BANKS);
+    assign offset_split.remainder = BANK_BITS'(offset_remainder - (offset_carry ? (BANK_BITS+1)'(NUM_BANKS) : '0));
+    assign offset_split.quotient  = stage4_pasid_split.quotient + flip_quotient + ROW_BITS'(offset_carry);
+
+    // ---- context range -----------------------------------------------
+
+    // The quotients wrap at 256, so the range is taken from the corrected
+    // base and the PASID themselves.
+    assign low_sum = corrected_base + stage4_fields.pasid[CONTEXT_BASE_BITS-1:0];
+
+    always_ff @(posedge stage5_clk) begin
+      out_stored_split    <= bank_split(stored_base);
+      out_offset_split    <= offset_split;
+      out_context_outside <= stage4_pasid_outside || (low_sum >= (CONTEXT_BASE_BITS+1)'(CONTEXT_ENTRIES));
+    end
+  end else begin : g_no_split
+    assign out_stored_split    = '0;
+    assign out_offset_split    = '0;
+    assign out_context_outside = 1'b0;
   end
 
   // ---- maintenance response ------------------------------------------

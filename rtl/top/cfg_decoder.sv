@@ -426,7 +426,18 @@ module cfg_decoder
   assign maint_data  = word;
 
   assign context_write = is_write;
-  assign context_row   = ROW_BITS'(index / BANK_COUNT);
+
+  // A bank count that is not a power of two needs a division for the
+  // row. It is registered in the cycle after the command is taken, long
+  // before the slot reaches the banks, so that the divider does not sit
+  // in front of the wire to the far bank row.
+  if (NUM_BANKS == (1 << BANK_BITS)) begin : g_row_field
+    assign context_row = ROW_BITS'(index / BANK_COUNT);
+  end else begin : g_row_register
+    always_ff @(posedge request_clk) begin
+      context_row <= ROW_BITS'(index / BANK_COUNT);
+    end
+  end
 
   assign rid_base        = port_cfg[15:0];
   assign secondary_bus   = port_cfg[23:16];

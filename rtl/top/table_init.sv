@@ -20,7 +20,7 @@ module table_init
   // ---- fill ------------------------------------------------------------
 
   // A fill starts out of every reset and again at the end of each BIST
-  // run. All twelve macros are written in parallel, one word a cycle.
+  // run. Every macro is written in parallel, one word a cycle.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       running   <= 1'b1;
