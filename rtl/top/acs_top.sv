@@ -45,6 +45,8 @@ module acs_top
   logic [NUM_LANES-1:0]                    lane_rst_n;
   logic                                    top_rst_n;
   logic                                    port_enable;
+  logic                                    port_enable_south;
+  logic                                    port_enable_east;
   logic                                    in_ready_core;
   logic                                    cfg_req_ready_core;
   logic                                    cfg_rsp_valid_core;
@@ -139,19 +141,21 @@ module acs_top
   // ---- reset -----------------------------------------------------------
 
   reset_ctrl u_reset_ctrl (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .scan_mode  (scan_mode),
-    .lane_rst_n  (lane_rst_n),
-    .top_rst_n   (top_rst_n),
-    .port_enable (port_enable)
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .scan_mode         (scan_mode),
+    .lane_rst_n        (lane_rst_n),
+    .top_rst_n         (top_rst_n),
+    .port_enable       (port_enable),
+    .port_enable_south (port_enable_south),
+    .port_enable_east  (port_enable_east)
   );
 
   // ---- port handshakes in reset ------------------------------------------
 
   assign in_ready      = in_ready_core & port_enable;
-  assign cfg_req_ready = cfg_req_ready_core & port_enable;
-  assign cfg_rsp_valid = cfg_rsp_valid_core & port_enable;
+  assign cfg_req_ready = cfg_req_ready_core & port_enable_south;
+  assign cfg_rsp_valid = cfg_rsp_valid_core & port_enable_south;
 
   // ---- lanes -----------------------------------------------------------
 
@@ -331,7 +335,7 @@ module acs_top
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
-  assign out_valid  = lane_out_valid & {NUM_LANES{port_enable}};
+  assign out_valid  = lane_out_valid & {NUM_LANES{port_enable_east}};
   assign out_slot   = lane_out_slot;
   assign out_action = lane_out_action;
   assign out_egress = lane_out_egress;

@@ -10,13 +10,21 @@ module reset_ctrl
   input  logic                 scan_mode,
   output logic [NUM_LANES-1:0] lane_rst_n,
   output logic                 top_rst_n,
-  output logic                 port_enable
+  output logic                 port_enable,
+  output logic                 port_enable_south,
+  output logic                 port_enable_east
 );
 
   localparam int DEPTH = 4;
   localparam int TOP   = NUM_LANES;
 
+  // The twelve-bank outline puts the west, south and east ports 280 to
+  // 330 um apart, so each edge takes its own copy of the synchronizer's
+  // second stage.
+  localparam int PORT_COPIES = (NUM_BANKS == 8) ? 0 : 2;
+
   logic                           rst_sync_n;
+  logic [1:0]                     rst_copy_n;
 
   // The pipelines are identical in logic and must not be merged, because
   // each is placed beside its own partition.
@@ -26,10 +34,13 @@ module reset_ctrl
 
   // ---- synchronizer ----------------------------------------------------
 
-  acs_reset_sync u_reset_sync (
+  acs_reset_sync #(
+    .COPIES     (PORT_COPIES)
+  ) u_reset_sync (
     .clk        (clk),
     .rst_n      (rst_n),
-    .rst_sync_n (rst_sync_n)
+    .rst_sync_n (rst_sync_n),
+    .rst_copy_n (rst_copy_n)
   );
 
   // ---- pipelines -------------------------------------------------------
@@ -65,6 +76,25 @@ module reset_ctrl
     .test_reset_n       (rst_n),
     .reset_n            (port_enable)
   );
+
+  if (PORT_COPIES > 0) begin : g_port_edges
+    acs_reset_mux u_south_reset_mux (
+      .test_mode          (scan_mode),
+      .functional_reset_n (rst_copy_n[0]),
+      .test_reset_n       (rst_n),
+      .reset_n            (port_enable_south)
+    );
+
+    acs_reset_mux u_east_reset_mux (
+      .test_mode          (scan_mode),
+      .functional_reset_n (rst_copy_n[1]),
+      .test_reset_n       (rst_n),
+      .reset_n            (port_enable_east)
+    );
+  end else begin : g_port_shared
+    assign port_enable_south = port_enable;
+    assign port_enable_east  = port_enable;
+  end
 
   assign lane_rst_n = pipeline_rst_n[NUM_LANES-1:0];
   assign top_rst_n  = pipeline_rst_n[TOP];
