@@ -64,6 +64,7 @@ define run_equiv
 	cp -r $(SYNTH_DIR)/stages $(1)/in/stages
 	$(SYNTH_TOOL) ref --top $(DESIGN_NAME) $(foreach lib,$(SLOW_LIBS) $(MACRO_LIB),--lib $(lib)) \
 	  $(foreach box,$(SYNTH_BLACKBOXES),--blackbox $(box)) --remove-port scan_out \
+	  $(foreach define,$(SYNTH_DEFINES),-D $(define)) \
 	  -o $(1)/in/ref.v --findings $(1)/in/ref.findings $(SYNTH_SOURCES) > $(3) 2>&1
 	printf '%s\n' \
 	  "input_paths:" \
