@@ -277,7 +277,7 @@ module lane_tb;
 
   logic [63:0] rid_word     [256];
   bit          rid_written  [256];
-  logic [63:0] context_word [2048];
+  logic [63:0] context_word [NUM_BANKS * 256];
   int          rid_pool     [$];
 
   function automatic rid_entry_t random_rid_entry();
@@ -297,7 +297,7 @@ module lane_tb;
       1:       entry.pasid_limit = 20'h0003F;
       default: entry.pasid_limit = 20'hFFFFF;
     endcase
-    entry.context_base = chance(88) ? 12'(below(12'h700)) : 12'(12'h7F8 + below(8));
+    entry.context_base = chance(88) ? 12'(below(NUM_BANKS * 256 - 256)) : 12'(NUM_BANKS * 256 - 8 + below(8));
     entry.domain       = chance(85) ? DOMAIN_MAIN : DOMAIN_OTHER;
     return entry;
   endfunction
@@ -333,7 +333,7 @@ module lane_tb;
 
   function automatic void fill_context_table();
     context_entry_t entry;
-    for (int address = 0; address < 2048; address++)
+    for (int address = 0; address < NUM_BANKS * 256; address++)
       context_word[address] = stored_word(random_context_entry(), 6, 6);
     for (int address = ECC_BASE; address < ECC_BASE + 16; address++)
       context_word[address] = flip_bits(encode(random_context_entry()), 2);
@@ -432,20 +432,20 @@ module lane_tb;
   // ================================================================
 
   typedef struct {
-    bit           maint;
-    logic [255:0] slot;
-    logic [1:0]   action;
-    logic [3:0]   reason;
-    logic [8:0]   egress;
-    logic [255:0] out_slot;
-    bit           read;
-    logic [10:0]  address;
-    logic [15:0]  lookup_id;
-    bit           rewritten;
-    bit           completion;
-    int           taken;
-    int           released;
-    bit           seen;
+    bit                       maint;
+    logic [255:0]             slot;
+    logic [1:0]               action;
+    logic [3:0]               reason;
+    logic [8:0]               egress;
+    logic [255:0]             out_slot;
+    bit                       read;
+    logic [CTX_ADDR_BITS-1:0] address;
+    logic [15:0]              lookup_id;
+    bit                       rewritten;
+    bit                       completion;
+    int                       taken;
+    int                       released;
+    bit                       seen;
   } item_t;
 
   function automatic logic [8:0] port_mask(logic [3:0] port);
@@ -534,9 +534,9 @@ module lane_tb;
     address = int'(rid.context_base) + (pasid_present ? int'(pasid) : 0);
     if (address >= NUM_BANKS * 256) return block(item, RSN_CONTEXT_RANGE);
 
-    // Bank entry
+    // Bank entry. The bank request carries {row, bank}.
     item.read    = 1'b1;
-    item.address = 11'(address);
+    item.address = {ROW_BITS'(address / NUM_BANKS), BANK_BITS'(address % NUM_BANKS)};
     if (decode(context_word[address], data) == 2'd2) return block(item, RSN_CONTEXT_ECC);
     bank_entry = context_entry_t'(data);
     if (!bank_entry.valid) return block(item, RSN_CONTEXT_INVALID);
@@ -665,16 +665,16 @@ module lane_tb;
   // bank load is m stays m cycles without back_hold in the request
   // register, and its release raises bank_rsp_valid one cycle later.
   typedef struct {
-    bit          header;
-    bit          read;
-    logic [10:0] address;
-    int          load;
+    bit                       header;
+    bit                       read;
+    logic [CTX_ADDR_BITS-1:0] address;
+    int                       load;
   } group_t;
 
   typedef struct {
-    bit          read;
-    logic [10:0] address;
-    int          ready;
+    bit                       read;
+    logic [CTX_ADDR_BITS-1:0] address;
+    int                       ready;
   } release_t;
 
   group_t   request_group;
@@ -1088,7 +1088,8 @@ module lane_tb;
       release_t entry;
       entry          = releases.pop_front();
       bank_rsp_valid = 1'b1;
-      if (entry.read) bank_rsp_data = context_word[entry.address];
+      if (entry.read)
+        bank_rsp_data = context_word[entry.address[CTX_ADDR_BITS-1:BANK_BITS] * NUM_BANKS + entry.address[BANK_BITS-1:0]];
       foreach (exits[n]) begin
         if (exits[n].released < 0) begin
           exits[n].released = cycle;
@@ -1261,7 +1262,7 @@ module lane_tb;
         0:  begin entry.valid = 1'b1; entry.sv = 1'b1; end
         3:  entry.valid = 1'b0;
         7:  begin entry.valid = 1'b1; entry.sv = 1'b0; entry.pasid_enable = 1'b0; end
-        10: begin entry.valid = 1'b1; entry.sv = 1'b0; entry.pasid_enable = 1'b1; entry.context_base = 12'h7FC; end
+        10: begin entry.valid = 1'b1; entry.sv = 1'b0; entry.pasid_enable = 1'b1; entry.context_base = 12'(NUM_BANKS * 256 - 4); end
         12: begin entry.valid = 1'b1; entry.sv = 1'b0; entry.context_base = 12'(ECC_BASE); end
         14: begin
           entry.valid        = 1'b1;

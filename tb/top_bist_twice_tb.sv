@@ -19,7 +19,8 @@ module top_bist_twice_tb;
   localparam int  INIT_LAST    = 270;
   localparam int  BIST_CYCLES  = 2560;
   localparam int  INIT_CYCLES  = 256;
-  localparam int  STATUS_BITS  = 110;
+  localparam int  STATUS_BITS  = 2 + 9 * NUM_MACROS;
+  localparam int  TAP_BITS     = 128 * ((STATUS_BITS + 127) / 128);
   localparam real TCK_HALF     = 10.0;
   localparam real TRST_MIN     = 20.0;
   localparam int  RUN_LIMIT    = 20000;
@@ -577,7 +578,7 @@ module top_bist_twice_tb;
   endtask
 
   // From Run-Test/Idle through one scan and back to Run-Test/Idle
-  task automatic tap_scan(bit instruction, int length, logic [127:0] data_in, output logic [127:0] data_out);
+  task automatic tap_scan(bit instruction, int length, logic [TAP_BITS-1:0] data_in, output logic [TAP_BITS-1:0] data_out);
     data_out = '0;
     tap_step(1'b1);
     if (instruction) tap_step(1'b1);
@@ -595,20 +596,20 @@ module top_bist_twice_tb;
   logic [3:0] tap_ir;
 
   task automatic tap_instruction(logic [3:0] code);
-    logic [127:0] captured;
-    tap_scan(1'b1, 4, 128'(code), captured);
+    logic [TAP_BITS-1:0] captured;
+    tap_scan(1'b1, 4, TAP_BITS'(code), captured);
     if (captured[3:0] !== 4'b0001) fail($sformatf("instruction register captured %b, expected 0001", captured[3:0]));
     tap_ir = code;
   endtask
 
   task automatic tap_set_run(bit value);
-    logic [127:0] captured;
+    logic [TAP_BITS-1:0] captured;
     if (tap_ir != IR_CTRL) tap_instruction(IR_CTRL);
-    tap_scan(1'b0, 1, 128'(value), captured);
+    tap_scan(1'b0, 1, TAP_BITS'(value), captured);
   endtask
 
   task automatic tap_read_status(int length, output logic [STATUS_BITS-1:0] status);
-    logic [127:0] captured;
+    logic [TAP_BITS-1:0] captured;
     if (tap_ir != IR_STATUS) tap_instruction(IR_STATUS);
     tap_scan(1'b0, length, '0, captured);
     status = '0;
@@ -616,9 +617,9 @@ module top_bist_twice_tb;
   endtask
 
   task automatic tap_check_idcode();
-    logic [127:0] captured;
+    logic [TAP_BITS-1:0] captured;
     if (tap_ir != IR_IDCODE) tap_instruction(IR_IDCODE);
-    tap_scan(1'b0, 32, 128'(rng.next()), captured);
+    tap_scan(1'b0, 32, TAP_BITS'(rng.next()), captured);
     if (captured[31:0] !== IDCODE_VALUE) fail($sformatf("IDCODE read %08h, expected %08h", captured[31:0], IDCODE_VALUE));
   endtask
 
@@ -729,7 +730,7 @@ module top_bist_twice_tb;
 
     // results of a passing run
     tap_read_status(STATUS_BITS, status);
-    if (status !== STATUS_BITS'(1)) fail($sformatf("BIST run %0d: MBIST_STATUS %028h, expected 1", number, status));
+    if (status !== STATUS_BITS'(1)) fail($sformatf("BIST run %0d: MBIST_STATUS %h, expected 1", number, status));
 
     // both ports reopen after the zero fill
     while ((in_rise_cycle < 0 || cfg_rise_cycle < 0) && cycle - done_cycle < READY_LIMIT) @(posedge clk);
@@ -788,7 +789,7 @@ module top_bist_twice_tb;
     core_reset();
     wait_ready("a core reset after two BIST runs");
     tap_read_status(STATUS_BITS, status);
-    if (status !== '0) fail($sformatf("MBIST_STATUS %028h after a core reset, expected 0", status));
+    if (status !== '0) fail($sformatf("MBIST_STATUS %h after a core reset, expected 0", status));
     cfg_post(OP_READ, TARGET_PORT, 1, '0);
     setup_tables();
     send_groups(40);

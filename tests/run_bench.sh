@@ -6,8 +6,18 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-# BENCH_BUILD moves the build and logs out of the project's folder
-build=${BENCH_BUILD:-build/tb/verilator}
+# BENCH_PART=b12 builds the twelve-bank part and runs it at its own
+# period. BENCH_BUILD moves the build and logs out of the project's
+# folder.
+export BENCH_PART=${BENCH_PART:-}
+if [ -n "$BENCH_PART" ]; then
+  design=signoff/designs/acs_top_$BENCH_PART.json
+  build=${BENCH_BUILD:-build/tb/verilator_$BENCH_PART}
+else
+  design=design.json
+  build=${BENCH_BUILD:-build/tb/verilator}
+fi
+period=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' "$design")
 mkdir -p "$build"
 tests/bench_files.sh > "$build/files.f"
 
@@ -27,7 +37,7 @@ verilator --binary --timing -Wno-fatal -j 4 --top-module acs_tb \
 if [ $# -gt 0 ]; then
   runs=("$@")
 else
-  mapfile -t runs < <(tests/bench_runs.sh)
+  mapfile -t runs < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' "$design")
 fi
 
 passed=0
@@ -38,7 +48,7 @@ for plusargs in "${runs[@]}"; do
   log="$build/$name.log"
   run_start=$(date +%s.%N)
   # shellcheck disable=SC2086
-  "$build/obj/Vacs_tb" $plusargs +period_ns=0.8888 > "$log" 2>&1 || true
+  "$build/obj/Vacs_tb" $plusargs +period_ns="$period" > "$log" 2>&1 || true
   seconds=$(echo "$(date +%s.%N) - $run_start" | bc)
   last=$(grep -v '^- \|^FIGURE \|^\s*$' "$log" | tail -n 1)
   if [ "$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|%Error' "$log"; then
