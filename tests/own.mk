@@ -8,15 +8,51 @@ THREADS   ?= 4
 include flow/common/platform.mk
 include tools/checks.mk
 
-OWN_DIR := build/own
+# ================================================================
+# Part under check
+# ================================================================
+
+# PART=b12 checks the twelve-bank part, built under build/b12 from the
+# RTL with ACS_NUM_BANKS=12. The eight-bank part keeps the paths and
+# outputs of release 2.1.
+PART ?= b8
+
+ifeq ($(PART),b8)
+PART_BUILD   := build
+PART_DEFINES :=
+BENCH_PART   :=
+OWN_DIR      ?= build/own
+else ifeq ($(PART),b12)
+PART_BUILD   := build/b12
+PART_DEFINES := ACS_NUM_BANKS=12
+BENCH_PART   := b12
+OWN_DIR      ?= build/own/b12
+export ACS_NUM_BANKS := 12
+else
+$(error PART is b8 or b12, not $(PART))
+endif
 
 .PHONY: own-checks own-selftest scan-shift scan-shift-lane fourstate fourstate-netlist bist \
         layout-figures flat-timing scan-shift-bad fourstate-bad bist-bad layout-figures-bad \
         flat-timing-bad flat-skew-bad lane-assertions-bad model-timing model-timing-bad \
         handoff-sdc-read handoff-sdc-read-bad maint-spacing maint-spacing-bad
 
-OWN_CHECKS := scan-shift fourstate fourstate-netlist bist tap-table layout-figures flat-timing abstract-check \
-              decoder-equiv maint-spacing
+# The twelve-bank part has its own outline, so release 1.2's abstract
+# does not apply to it. The decoder is proved against release 1.2's
+# eight-bank decoder, and the slot spacing proof covers every input
+# sequence of group_ctrl, which has no bank count, so both run with the
+# eight-bank part only.
+ifeq ($(PART),b8)
+OWN_CHECKS    := scan-shift fourstate fourstate-netlist bist tap-table layout-figures flat-timing abstract-check \
+                 decoder-equiv maint-spacing
+OWN_SELFTESTS := scan-shift-bad fourstate-bad bist-bad layout-figures-bad flat-timing-bad flat-skew-bad \
+                 lane-assertions-bad model-timing-bad tap-table-bad scan-diagnose-bad handoff-sdc-read-bad \
+                 abstract-check-bad decoder-equiv-bad power-estimate-bad maint-spacing-bad
+else
+OWN_CHECKS    := scan-shift fourstate fourstate-netlist bist tap-table layout-figures flat-timing
+OWN_SELFTESTS := scan-shift-bad fourstate-bad bist-bad layout-figures-bad flat-timing-bad flat-skew-bad \
+                 tap-table-bad
+endif
 
 # Every check runs, and the target fails if any of them missed.
 own-checks:
@@ -26,9 +62,7 @@ own-checks:
 	done; exit $$status
 
 # Every check must fail on its bad input.
-own-selftest: scan-shift-bad fourstate-bad bist-bad layout-figures-bad flat-timing-bad flat-skew-bad \
-              lane-assertions-bad model-timing-bad tap-table-bad scan-diagnose-bad handoff-sdc-read-bad \
-              abstract-check-bad decoder-equiv-bad power-estimate-bad maint-spacing-bad
+own-selftest: $(OWN_SELFTESTS)
 
 # ================================================================
 # Data under check
@@ -37,7 +71,7 @@ own-selftest: scan-shift-bad fourstate-bad bist-bad layout-figures-bad flat-timi
 # A level is checked on its final layout, after the spare-cell stage,
 # once that exists, and on its placed layout before. Timing checks take
 # the grade named by GRADE.
-LAYOUT_ROOT  ?= build/spare
+LAYOUT_ROOT  ?= $(PART_BUILD)/spare
 SOURCE_ROOT  ?=
 GRADE        ?= 1250
 GRADE_SDC    := constraints/grades/$(GRADE).sdc
@@ -46,15 +80,15 @@ LANE_STAGE   ?= $(if $(wildcard $(LAYOUT_ROOT)/lane/final/acs_lane.def),final,pl
 TOP_STAGE    ?= $(if $(wildcard $(LAYOUT_ROOT)/top/final/acs_top.def),final,place)
 
 # $(1) level, $(2) stage, $(3) suffix
-stage_path    = $(if $(filter final,$(2)),$(LAYOUT_ROOT)/$(1)/final/acs_$(1)$(3),build/$(1)/place/acs_$(1)_$(2)$(3))
+stage_path    = $(if $(filter final,$(2)),$(LAYOUT_ROOT)/$(1)/final/acs_$(1)$(3),$(PART_BUILD)/$(1)/place/acs_$(1)_$(2)$(3))
 
 LANE_NETLIST ?= $(call stage_path,lane,$(LANE_STAGE),.v)
 TOP_NETLIST  ?= $(call stage_path,top,$(TOP_STAGE),.v)
 LANE_DEF     ?= $(call stage_path,lane,$(LANE_STAGE),.def)
 TOP_DEF      ?= $(call stage_path,top,$(TOP_STAGE),.def)
 
-LANE_CHAINS  ?= build/lane/reports/scan_chains.txt
-TOP_CHAINS   ?= build/top/reports/scan_chains.txt
+LANE_CHAINS  ?= $(PART_BUILD)/lane/reports/scan_chains.txt
+TOP_CHAINS   ?= $(PART_BUILD)/top/reports/scan_chains.txt
 
 LANE_NAME    := acs_lane
 LANE_VIEWS   ?= $(LAYOUT_ROOT)/lane/views
@@ -97,9 +131,10 @@ RTL_FILES := $(addprefix $(SOURCE_ROOT),rtl/common/acs_pkg.sv $(filter-out rtl/c
              $(sort $(wildcard rtl/lane/*.sv)) $(sort $(wildcard rtl/top/*.sv)))
 RAM_MODEL ?= $(SOURCE_ROOT)tb/fakeram_256x64.sv
 
+# The part's defines stand between the cell models and the sources.
 # $(1) list file, $(2) sources after the cell models
 define file_list
-mkdir -p $(dir $(1)); cat $(CELL_MODEL_DIR)/models.f > $(1); printf '%s\n' $(2) >> $(1)
+mkdir -p $(dir $(1)); cat $(CELL_MODEL_DIR)/models.f > $(1); printf '%s\n' $(strip $(addprefix +define+,$(PART_DEFINES)) $(2)) >> $(1)
 endef
 
 # $(1) file that must exist, $(2) check name
@@ -151,9 +186,12 @@ scan-shift-bad: scan-shift
 
 ACCESS_DIR := $(OWN_DIR)/access
 
-# The bench's own four-state runs on the RTL.
+# The bench's own four-state runs on the RTL. The eight-bank part keeps
+# its runs beside the bench's build.
+FOURSTATE_DIR ?= $(if $(BENCH_PART),$(OWN_DIR)/fourstate,build/tb/fourstate)
+
 fourstate:
-	tests/run_fourstate.sh
+	BENCH_PART=$(BENCH_PART) FOURSTATE_DIR=$(FOURSTATE_DIR) tests/run_fourstate.sh
 
 # No control output may be unknown after reset, on the netlists.
 fourstate-netlist: $(CELL_MODEL_DIR)/models.f
@@ -216,6 +254,21 @@ lane-assertions-bad:
 
 BIST_SEED ?= 1
 
+# The eight-bank part draws its failing macro and address from the
+# seed. The twelve-bank part plants its fault in bank 9 (macro 13), one
+# of the four banks that the eight-bank part lacks, at 0xA7.
+ifeq ($(PART),b8)
+BIST_FAULT      :=
+STUCK_MODEL     := tests/cases/fakeram_256x64_stuck.sv
+STUCK_REPORT    := macro  7 .*FAIL at address 0x91
+STUCK_PLACE     := macro 7 at 0x91
+else
+BIST_FAULT      := +fault_macro=13 +fault_address=167
+STUCK_MODEL     := tests/cases/fakeram_256x64_stuck_b12.sv
+STUCK_REPORT    := macro 14 .*FAIL at address 0xc6
+STUCK_PLACE     := macro 14 at 0xC6
+endif
+
 bist: $(CELL_MODEL_DIR)/models.f
 	@$(call need_file,$(TOP_NETLIST),bist)
 	@$(call need_file,$(LANE_NETLIST),bist)
@@ -223,19 +276,19 @@ bist: $(CELL_MODEL_DIR)/models.f
 	@echo "bist: $(TOP_NETLIST) with $(LANE_NETLIST)"
 	@status=0; \
 	for run in bist bist_fault; do \
-	  $(call run_check_sim,$(ACCESS_DIR)/netlist.f,test_access_tb,+run=$$run +seed=$(BIST_SEED),$(ACCESS_DIR)/$$run.log) \
+	  $(call run_check_sim,$(ACCESS_DIR)/netlist.f,test_access_tb,+run=$$run +seed=$(BIST_SEED)$(if $(BIST_FAULT), $(BIST_FAULT)),$(ACCESS_DIR)/$$run.log) \
 	    || status=1; \
 	  grep -h -i -e '^bist' -e '^test_access' -e error $(ACCESS_DIR)/$$run.log; \
 	done; exit $$status
 
 # A macro model with a stuck cell must be reported by name and address.
 bist-bad: $(CELL_MODEL_DIR)/models.f
-	@$(call file_list,$(ACCESS_DIR)/stuck.f,$(SOURCE_ROOT)tb/acs_fault_pkg.sv $(SOURCE_ROOT)tests/cases/fakeram_256x64_stuck.sv $(LANE_NETLIST) $(TOP_NETLIST) $(SOURCE_ROOT)tests/test_access_tb.sv)
+	@$(call file_list,$(ACCESS_DIR)/stuck.f,$(SOURCE_ROOT)tb/acs_fault_pkg.sv $(SOURCE_ROOT)$(STUCK_MODEL) $(LANE_NETLIST) $(TOP_NETLIST) $(SOURCE_ROOT)tests/test_access_tb.sv)
 	@$(call run_check_sim,$(ACCESS_DIR)/stuck.f,test_access_tb,+run=bist,$(ACCESS_DIR)/bist_bad.log); \
 	  status=$$?; grep -h 'FAIL' $(ACCESS_DIR)/bist_bad.log; \
 	  if [ $$status -eq 0 ]; then echo "bist-bad: the stuck cell passed"; exit 1; fi; \
-	  grep -q 'macro  7 .*FAIL at address 0x91' $(ACCESS_DIR)/bist_bad.log \
-	    || { echo "bist-bad: the stuck cell was not reported as macro 7 at 0x91"; exit 1; }; \
+	  grep -q '$(STUCK_REPORT)' $(ACCESS_DIR)/bist_bad.log \
+	    || { echo "bist-bad: the stuck cell was not reported as $(STUCK_PLACE)"; exit 1; }; \
 	  echo "bist-bad: the stuck cell was reported by macro and address"
 
 # ================================================================
@@ -285,12 +338,12 @@ layout-figures-bad:
 TIMING_DIR := $(OWN_DIR)/timing
 FLAT_MODES ?= func shift capture bist
 
-$(OWN_DIR)/spef/acs_lane_%.spef: build/lane/place/acs_lane_%.def
+$(OWN_DIR)/spef/acs_lane_%.spef: $(PART_BUILD)/lane/place/acs_lane_%.def
 	@mkdir -p $(@D)
 	LEVEL=lane ESTIMATE_DEF=$< ESTIMATE_SPEF=$@ EXTRA_LEFS= EXTRA_LIBS= EXTRA_RC_TCL= \
 	  $(call run_check_layout,tests/estimate_spef.tcl,$@.log) || { tail -5 $@.log; exit 1; }
 
-$(OWN_DIR)/spef/acs_top_%.spef: build/top/place/acs_top_%.def
+$(OWN_DIR)/spef/acs_top_%.spef: $(PART_BUILD)/top/place/acs_top_%.def
 	@mkdir -p $(@D)
 	LEVEL=top ESTIMATE_DEF=$< ESTIMATE_SPEF=$@ EXTRA_LEFS=$(LANE_LEF) EXTRA_LIBS=$(LANE_LIB) EXTRA_RC_TCL=flow/top/rc.tcl \
 	  $(call run_check_layout,tests/estimate_spef.tcl,$@.log) || { tail -5 $@.log; exit 1; }

@@ -6,8 +6,9 @@
 
 TAP_DIR          := $(OWN_DIR)/access
 TAP_TABLE        := $(TAP_DIR)/tap_instructions.tsv
-TAP_EXPECTED     := $(SOURCE_ROOT)tests/cases/tap_instructions.txt
-TAP_EXPECTED_BAD := $(SOURCE_ROOT)tests/cases/tap_instructions_bad.txt
+TAP_CASE         := $(if $(BENCH_PART),tap_instructions_$(BENCH_PART),tap_instructions)
+TAP_EXPECTED     := $(SOURCE_ROOT)tests/cases/$(TAP_CASE).txt
+TAP_EXPECTED_BAD := $(SOURCE_ROOT)tests/cases/$(TAP_CASE)_bad.txt
 
 # $(1) expected table, $(2) table written, $(3) log
 define run_tap_table
@@ -28,10 +29,12 @@ tap-table: $(CELL_MODEL_DIR)/models.f
 	  exit $$status
 
 # The wrong length of code 0x9 and the wrong IDCODE of code 0x1 must be
-# reported, and nothing else. The IDCODEs are those of code 0x1 in the
-# two tables.
-TAP_IDCODE     = $(shell awk '$$1 == "0x1" {print $$3}' $(TAP_EXPECTED))
-TAP_IDCODE_BAD = $(shell awk '$$1 == "0x1" {print $$3}' $(TAP_EXPECTED_BAD))
+# reported, and nothing else. Both are read from the rows of codes 0x1
+# and 0x9 in the two tables.
+TAP_IDCODE          = $(shell awk '$$1 == "0x1" {print $$3}' $(TAP_EXPECTED))
+TAP_IDCODE_BAD      = $(shell awk '$$1 == "0x1" {print $$3}' $(TAP_EXPECTED_BAD))
+TAP_STATUS_BITS     = $(shell awk '$$1 == "0x9" {print $$2}' $(TAP_EXPECTED))
+TAP_STATUS_BITS_BAD = $(shell awk '$$1 == "0x9" {print $$2}' $(TAP_EXPECTED_BAD))
 
 tap-table-bad: $(CELL_MODEL_DIR)/models.f
 	@$(call need_file,$(TOP_NETLIST),tap-table-bad)
@@ -40,7 +43,7 @@ tap-table-bad: $(CELL_MODEL_DIR)/models.f
 	@$(call run_tap_table,$(TAP_EXPECTED_BAD),$(TAP_DIR)/tap_instructions_bad.tsv,$(TAP_DIR)/tap_table_bad.log); \
 	  status=$$?; grep -h 'tap_table: FAIL' $(TAP_DIR)/tap_table_bad.log; \
 	  if [ $$status -eq 0 ]; then echo "tap-table-bad: the wrong table passed"; exit 1; fi; \
-	  grep -q 'tap_table: FAIL code 0x9 dr_bits 110, expected 111$$' $(TAP_DIR)/tap_table_bad.log \
+	  grep -q 'tap_table: FAIL code 0x9 dr_bits $(TAP_STATUS_BITS), expected $(TAP_STATUS_BITS_BAD)$$' $(TAP_DIR)/tap_table_bad.log \
 	    || { echo "tap-table-bad: the length of code 0x9 was not reported"; exit 1; }; \
 	  grep -q "tap_table: FAIL code 0x1 capture $(TAP_IDCODE), expected $(TAP_IDCODE_BAD)$$" $(TAP_DIR)/tap_table_bad.log \
 	    || { echo "tap-table-bad: the IDCODE of code 0x1 was not reported"; exit 1; }; \

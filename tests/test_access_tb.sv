@@ -6,11 +6,12 @@
 
 module test_access_tb;
 
-  // The core clock of the 1.25 GHz grade, at which BIST runs
+  // The core clock of the 1.25 GHz grade, at which BIST runs. The
+  // macro count follows the part's ACS_NUM_BANKS.
   localparam real CLK_PERIOD  = 0.8;
   localparam real TCK_HALF    = 10.0;
-  localparam int  STATUS_BITS = 110;
-  localparam int  MACROS      = 12;
+  localparam int  MACROS      = acs_fault_pkg::NUM_MACROS;
+  localparam int  STATUS_BITS = 2 + 9 * MACROS;
   localparam int  LANES       = 4;
 
   localparam logic [3:0] IR_CTRL   = 4'h8;
@@ -265,14 +266,14 @@ module test_access_tb;
   // address, and an error for every macro whose result is not the
   // expected one.
   task automatic judge_march(logic [STATUS_BITS-1:0] status, int faulty_macro, int faulty_address);
-    if ($isunknown(status)) fail($sformatf("MBIST_STATUS has unknown bits: %028h", status));
+    if ($isunknown(status)) fail($sformatf("MBIST_STATUS has unknown bits: %0h", status));
     for (int macro = 0; macro < MACROS; macro++) begin
       logic       failed;
       logic [7:0] address;
       string      model;
       bit         expected;
       failed   = status[2 + macro];
-      address  = status[14 + 8 * macro +: 8];
+      address  = status[2 + MACROS + 8 * macro +: 8];
       model    = acs_fault_pkg::macro_name[macro];
       expected = macro == faulty_macro;
       $display("bist macro %2d  %-20s %-50s %s", macro, macro_label(macro), model == "" ? "(no model found)" : model,
@@ -289,7 +290,9 @@ module test_access_tb;
   // TAP instruction table
   // ================================================================
 
-  localparam int TABLE_BOUND = 128;
+  // The bound must exceed the longest data register, so that the marker
+  // bit gives its length.
+  localparam int TABLE_BOUND = STATUS_BITS < 128 ? 128 : 256;
 
   string table_codes    [$];
   string table_lengths  [$];
@@ -492,8 +495,9 @@ module test_access_tb;
     cfg_req_data  = '0;
     cfg_rsp_ready = 1'b1;
 
-    // The table run shifts about 2,800 tck cycles, 56 us at 50 MHz.
-    watchdog_us = run == "tap_table" ? 100 : 40;
+    // The table run shifts about 2,800 tck cycles with a bound of 128
+    // bits and 5,400 with 256, 56 and 108 us at 50 MHz.
+    watchdog_us = run == "tap_table" ? (TABLE_BOUND > 128 ? 200 : 100) : 40;
     fork
       begin
         repeat (watchdog_us) #(1000.0);
