@@ -19,12 +19,13 @@ module reset_ctrl
   localparam int TOP   = NUM_LANES;
 
   // The twelve-bank outline puts the west, south and east ports 280 to
-  // 330 um apart, so each edge takes its own copy of the synchronizer's
-  // second stage.
-  localparam int PORT_COPIES = (NUM_BANKS == 8) ? 0 : 2;
+  // 330 um apart, so the south and east ports take synchronizers of
+  // their own. Each may release a cycle apart from the others, which no
+  // port shows, because every ready and valid behind them is still held
+  // by the reset pipeline.
+  localparam bit PORT_EDGES = NUM_BANKS != 8;
 
   logic                           rst_sync_n;
-  logic [1:0]                     rst_copy_n;
 
   // The pipelines are identical in logic and must not be merged, because
   // each is placed beside its own partition.
@@ -34,13 +35,10 @@ module reset_ctrl
 
   // ---- synchronizer ----------------------------------------------------
 
-  acs_reset_sync #(
-    .COPIES     (PORT_COPIES)
-  ) u_reset_sync (
+  acs_reset_sync u_reset_sync (
     .clk        (clk),
     .rst_n      (rst_n),
-    .rst_sync_n (rst_sync_n),
-    .rst_copy_n (rst_copy_n)
+    .rst_sync_n (rst_sync_n)
   );
 
   // ---- pipelines -------------------------------------------------------
@@ -77,17 +75,32 @@ module reset_ctrl
     .reset_n            (port_enable)
   );
 
-  if (PORT_COPIES > 0) begin : g_port_edges
+  if (PORT_EDGES) begin : g_port_edges
+    logic south_sync_n;
+    logic east_sync_n;
+
+    acs_reset_sync u_reset_sync_south (
+      .clk        (clk),
+      .rst_n      (rst_n),
+      .rst_sync_n (south_sync_n)
+    );
+
+    acs_reset_sync u_reset_sync_east (
+      .clk        (clk),
+      .rst_n      (rst_n),
+      .rst_sync_n (east_sync_n)
+    );
+
     acs_reset_mux u_south_reset_mux (
       .test_mode          (scan_mode),
-      .functional_reset_n (rst_copy_n[0]),
+      .functional_reset_n (south_sync_n),
       .test_reset_n       (rst_n),
       .reset_n            (port_enable_south)
     );
 
     acs_reset_mux u_east_reset_mux (
       .test_mode          (scan_mode),
-      .functional_reset_n (rst_copy_n[1]),
+      .functional_reset_n (east_sync_n),
       .test_reset_n       (rst_n),
       .reset_n            (port_enable_east)
     );
