@@ -3,12 +3,15 @@
 # ------------------------------------------------------------------
 
 THREADS ?= 4
+# The part built: b8 (eight banks, release 2.1) or b12 (twelve banks).
+# Each part has its own build folder and settings (flow/parts/).
+PART    ?= b8
 STAGES  := synth floorplan scan global place cts route eco final gds views sdc image timing check equiv abstract
 LEVELS  := lane top
 
 LEVEL_TARGETS := $(foreach level,$(LEVELS),$(addprefix $(level)-,$(STAGES)))
 
-.PHONY: all $(LEVEL_TARGETS) ci-flow check-selftest signoff release clean-lane clean-top FORCE
+.PHONY: all $(LEVEL_TARGETS) ci-flow check-selftest signoff signoff-part release release-part clean-lane clean-top FORCE
 
 all: lane-place top-place
 
@@ -16,7 +19,7 @@ all: lane-place top-place
 
 $(LEVEL_TARGETS):
 	$(MAKE) -f flow/common/level.mk LEVEL=$(firstword $(subst -, ,$@)) \
-	  THREADS=$(THREADS) $(lastword $(subst -, ,$@))
+	  THREADS=$(THREADS) PART=$(PART) $(lastword $(subst -, ,$@))
 
 # The top places and times the lane by the views of its routed
 # database, and merges the lane's GDS into its own.
@@ -42,10 +45,10 @@ SPARE_STAGES := spare final gds views sdc
 .PHONY: lane-spare top-spare
 
 lane-spare: lane-final
-	$(MAKE) -f flow/eco/spare.mk LEVEL=lane THREADS=$(THREADS) $(SPARE_STAGES)
+	$(MAKE) -f flow/eco/spare.mk LEVEL=lane THREADS=$(THREADS) PART=$(PART) $(SPARE_STAGES)
 
 top-spare: top-final lane-spare
-	$(MAKE) -f flow/eco/spare.mk LEVEL=top THREADS=$(THREADS) $(SPARE_STAGES)
+	$(MAKE) -f flow/eco/spare.mk LEVEL=top THREADS=$(THREADS) PART=$(PART) $(SPARE_STAGES)
 
 # ---- continuous integration ---------------------------------------------
 
@@ -72,7 +75,13 @@ include flow/handoff.mk
 SIGNOFF_CORES ?= 4
 SIGNOFF_OUT   ?= build/signoff
 SIGNOFF_FLAGS ?=
-SIGNOFF_RUNS  := acs_lane_1250 acs_top_1250 acs_lane acs_top
+# The eight-bank part is judged at both grades, the twelve-bank part at
+# 1.25 GHz alone.
+SIGNOFF_RUNS_b8   := acs_lane_1250 acs_top_1250 acs_lane acs_top
+SIGNOFF_RUNS_b12  := acs_lane_b12 acs_top_b12
+SIGNOFF_RUNS      := $(SIGNOFF_RUNS_$(PART))
+FLAT_GRADES_b8    := 1125
+FLAT_GRADES_b12   :=
 
 # Both levels are built once and judged at both grades, each lane run
 # ahead of the top run of its grade, since the top reads its verdict.
@@ -80,19 +89,33 @@ SIGNOFF_RUNS  := acs_lane_1250 acs_top_1250 acs_lane acs_top
 # always runs, and the target fails if any failed. Only the lines of
 # the own checks name the sub-make, so that a dry run (make -n) starts
 # no sign-off run.
-signoff: top-spare
+signoff-part: top-spare
 	mkdir -p $(SIGNOFF_OUT) && rm -f $(SIGNOFF_OUT)/failed
 	for run in $(SIGNOFF_RUNS); do \
 	  $(SIGNOFF) run signoff/$$run.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$$run \
 	    || touch $(SIGNOFF_OUT)/failed; \
 	done
 	$(MAKE) own-checks GRADE=1250 || touch $(SIGNOFF_OUT)/failed
-	$(MAKE) flat-timing GRADE=1125 || touch $(SIGNOFF_OUT)/failed
+	$(foreach grade,$(FLAT_GRADES_$(PART)),$(MAKE) flat-timing GRADE=$(grade) || touch $(SIGNOFF_OUT)/failed;)
 	$(MAKE) scan-map || touch $(SIGNOFF_OUT)/failed
 	test ! -f $(SIGNOFF_OUT)/failed
 
-# The release bars, on the layouts that the target above has built.
+# Both parts, each built and judged in full, the second also when the
+# first fails.
+signoff:
+	status=0; \
+	$(MAKE) signoff-part PART=b8 || status=1; \
+	$(MAKE) signoff-part PART=b12 || status=1; \
+	exit $$status
+
+# The release bars, on the layouts that the targets above have built.
 release:
+	status=0; \
+	$(MAKE) release-part PART=b8 || status=1; \
+	$(MAKE) release-part PART=b12 || status=1; \
+	exit $$status
+
+release-part:
 	mkdir -p $(SIGNOFF_OUT) && rm -f $(SIGNOFF_OUT)/release_failed
 	for run in $(SIGNOFF_RUNS); do \
 	  $(SIGNOFF) run signoff/$$run.toml --release -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/$$run \
@@ -119,4 +142,4 @@ drc-coverage:
 # ---- cleaning ---------------------------------------------------------------
 
 clean-lane clean-top:
-	rm -rf build/$(lastword $(subst -, ,$@))
+	rm -rf $(PART_BUILD)/$(lastword $(subst -, ,$@))

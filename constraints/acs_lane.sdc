@@ -42,36 +42,75 @@ set_load 5 [all_outputs]
 source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk]
 
+# Budgets in ps by part, derived from the top's measured shares
+# (specification, section 12.1). The build names the twelve-bank part
+# by ACS_NUM_BANKS, as it does for the RTL.
+set banks [expr {[info exists ::env(ACS_NUM_BANKS)] ? $::env(ACS_NUM_BANKS) : 8}]
+set budget [dict get {
+    8 {
+        hdr_in_valid   545
+        hdr_in_slot    505
+        hdr_out        515
+        hdr_out_valid  545
+        hdr_out_ready  530
+        bank_req       590
+        bank_rsp       580
+        holds          405
+        maint_in       520
+        maint_out      560
+        config         500
+        bist_in        500
+        bist_fail      545
+        scan_in        545
+    }
+    12 {
+        hdr_in_valid   545
+        hdr_in_slot    505
+        hdr_out        535
+        hdr_out_valid  580
+        hdr_out_ready  530
+        bank_req       595
+        bank_rsp       580
+        holds          405
+        maint_in       520
+        maint_out      560
+        config         500
+        bist_in        500
+        bist_fail      570
+        scan_in        545
+    }
+} $banks]
+
 # Header in, from the west pins through a top port buffer. The valid
 # bits pass the top's port enable as well.
-set_input_delay  {*}$core_clock -max 545 [get_ports hdr_in_valid]
+set_input_delay  {*}$core_clock -max [dict get $budget hdr_in_valid] [get_ports hdr_in_valid]
 set_input_delay  {*}$core_clock -min 0   [get_ports hdr_in_valid]
-set_input_delay  {*}$core_clock -max 505 [get_ports {hdr_in_slot[*]}]
+set_input_delay  {*}$core_clock -max [dict get $budget hdr_in_slot] [get_ports {hdr_in_slot[*]}]
 set_input_delay  {*}$core_clock -min 0   [get_ports {hdr_in_slot[*]}]
 
 # Header out, to the east pins through a top port buffer. The valid
 # bits also return through the top's empty-port term to every lane's
 # egress enable, so they leave earlier.
 set header_outputs [get_ports {hdr_out_slot[*] hdr_out_action[*] hdr_out_egress[*] hdr_out_reason[*]}]
-set_output_delay {*}$core_clock -max 515 $header_outputs
+set_output_delay {*}$core_clock -max [dict get $budget hdr_out] $header_outputs
 set_output_delay {*}$core_clock -min 0   $header_outputs
-set_output_delay {*}$core_clock -max 545 [get_ports hdr_out_valid]
+set_output_delay {*}$core_clock -max [dict get $budget hdr_out_valid] [get_ports hdr_out_valid]
 set_output_delay {*}$core_clock -min 0   [get_ports hdr_out_valid]
 
 # Egress enable, from the out_ready pin along the east edge
-set_input_delay  {*}$core_clock -max 530 [get_ports hdr_out_ready]
+set_input_delay  {*}$core_clock -max [dict get $budget hdr_out_ready] [get_ports hdr_out_ready]
 set_input_delay  {*}$core_clock -min 0   [get_ports hdr_out_ready]
 
 # Bank request and return, across the bank strip
 set request_outputs [get_ports {bank_req_valid bank_req_read bank_req_addr[*] bank_req_maint}]
 set return_inputs   [get_ports {bank_rsp_valid bank_rsp_data[*]}]
-set_output_delay {*}$core_clock -max 590 $request_outputs
+set_output_delay {*}$core_clock -max [dict get $budget bank_req] $request_outputs
 set_output_delay {*}$core_clock -min 0   $request_outputs
-set_input_delay  {*}$core_clock -max 580 $return_inputs
+set_input_delay  {*}$core_clock -max [dict get $budget bank_rsp] $return_inputs
 set_input_delay  {*}$core_clock -min 0   $return_inputs
 
 # Front and back holds
-set_input_delay  {*}$core_clock -max 405 [get_ports {front_hold back_hold}]
+set_input_delay  {*}$core_clock -max [dict get $budget holds] [get_ports {front_hold back_hold}]
 set_input_delay  {*}$core_clock -min 0   [get_ports {front_hold back_hold}]
 
 # Reset, port registers, maintenance and BIST, registered at both ends.
@@ -80,16 +119,16 @@ set maint_inputs    [get_ports {maint_valid maint_op[*] maint_target[*] maint_in
 set maint_outputs   [get_ports {maint_rsp_valid maint_rsp_data[*] maint_rsp_status[*]}]
 set config_inputs   [get_ports {rst_n cfg_rid_base[*] cfg_secondary_bus[*] cfg_subordinate_bus[*] cfg_own_port[*] cfg_upstream_port[*]}]
 set bist_inputs     [get_ports {bist_en bist_we bist_addr[*] bist_data}]
-set_input_delay  {*}$core_clock -max 520 $maint_inputs
+set_input_delay  {*}$core_clock -max [dict get $budget maint_in] $maint_inputs
 set_input_delay  {*}$core_clock -min 0   $maint_inputs
-set_output_delay {*}$core_clock -max 560 $maint_outputs
+set_output_delay {*}$core_clock -max [dict get $budget maint_out] $maint_outputs
 set_output_delay {*}$core_clock -min 0   $maint_outputs
-foreach inputs [list $config_inputs $bist_inputs] {
-    set_input_delay {*}$core_clock -max 500 $inputs
-    set_input_delay {*}$core_clock -min 0   $inputs
-}
+set_input_delay  {*}$core_clock -max [dict get $budget config] $config_inputs
+set_input_delay  {*}$core_clock -min 0   $config_inputs
+set_input_delay  {*}$core_clock -max [dict get $budget bist_in] $bist_inputs
+set_input_delay  {*}$core_clock -min 0   $bist_inputs
 # bist_fail takes the top's measured share (539.6 ps in release 2.0)
-set_output_delay {*}$core_clock -max 545 [get_ports bist_fail]
+set_output_delay {*}$core_clock -max [dict get $budget bist_fail] [get_ports bist_fail]
 set_output_delay {*}$core_clock -min 0   [get_ports bist_fail]
 
 # Scan
@@ -105,7 +144,7 @@ set_input_delay  {*}$core_clock -min 0                $scan_inputs
 # hold check padded the path to a late-clocked first flop until the
 # top's half cycle no longer held it.
 if {$::clk_period == $::core_period} {
-  set scan_data_max 545
+  set scan_data_max [dict get $budget scan_in]
 } else {
   set scan_data_max $::scan_in_delay
 }

@@ -2,12 +2,20 @@
 # handoff.mk   Hand-off views of both levels
 # ------------------------------------------------------------------
 
+# The twelve-bank part hands off its own views, at 1.25 GHz alone, into
+# folders of its own.
+ifeq ($(PART),b12)
+HANDOFF_DIR     := build/handoff/b12
+HANDOFF_GRADES  := 1250
+COMMITTED_VIEWS := views/b12
+else
 HANDOFF_DIR     := build/handoff
+HANDOFF_GRADES  := 1250 1125
+COMMITTED_VIEWS := views
+endif
 LAYOUT_ROOT     ?= build/spare
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES   := func shift capture bist
-HANDOFF_GRADES  := 1250 1125
-COMMITTED_VIEWS := views
 
 .PHONY: handoff handoff-copy views-update
 
@@ -30,8 +38,8 @@ endef
 SPARE_MAPS := $(LAYOUT_ROOT)/lane/reports/acs_lane_spare_map.tsv $(LAYOUT_ROOT)/top/reports/acs_top_spare_map.tsv
 SPARE_VIEW := $(HANDOFF_DIR)/acs_top_spare_cells.tsv
 
-TEST_SOURCES := build/scan_map/acs_top_scan_map.tsv build/scan_map/acs_top_unscanned.tsv \
-                build/scan_map/acs_top_scan_chains.tsv build/own/access/tap_instructions.tsv
+TEST_SOURCES := $(SCAN_MAP_DIR)/acs_top_scan_map.tsv $(SCAN_MAP_DIR)/acs_top_unscanned.tsv \
+                $(SCAN_MAP_DIR)/acs_top_scan_chains.tsv $(TAP_TABLE)
 TEST_VIEWS   := $(HANDOFF_DIR)/test/acs_top_scan_map.tsv $(HANDOFF_DIR)/test/acs_top_unscanned.tsv \
                 $(HANDOFF_DIR)/test/acs_top_scan_chains.tsv $(HANDOFF_DIR)/test/acs_top_tap_instructions.tsv
 
@@ -52,15 +60,15 @@ handoff: top-spare
 
 handoff-copy:
 	@for file in $(call level_sources,lane,acs_lane) $(call level_sources,top,acs_top) $(TEST_SOURCES) \
-	  build/own/model/acs_top_model_timing.txt $(SPARE_MAPS); do \
+	  $(MODEL_REPORT) $(SPARE_MAPS); do \
 	  test -f $$file || { echo "handoff: $$file is missing"; exit 1; }; done
 	mkdir -p $(HANDOFF_DIR)/acs_lane $(HANDOFF_DIR)/acs_top $(HANDOFF_DIR)/test
 	cp $(call level_sources,lane,acs_lane) $(HANDOFF_DIR)/acs_lane/
 	cp $(call level_sources,top,acs_top) $(HANDOFF_DIR)/acs_top/
-	cp build/scan_map/acs_top_scan_map.tsv build/scan_map/acs_top_unscanned.tsv \
-	   build/scan_map/acs_top_scan_chains.tsv $(HANDOFF_DIR)/test/
-	cp build/own/access/tap_instructions.tsv $(HANDOFF_DIR)/test/acs_top_tap_instructions.tsv
-	cp build/own/model/acs_top_model_timing.txt $(HANDOFF_DIR)/
+	cp $(SCAN_MAP_DIR)/acs_top_scan_map.tsv $(SCAN_MAP_DIR)/acs_top_unscanned.tsv \
+	   $(SCAN_MAP_DIR)/acs_top_scan_chains.tsv $(HANDOFF_DIR)/test/
+	cp $(TAP_TABLE) $(HANDOFF_DIR)/test/acs_top_tap_instructions.tsv
+	cp $(MODEL_REPORT) $(HANDOFF_DIR)/
 	{ echo "# spare cells of acs_top and acs_lane; a lane's rows hold in each lane, in the lane's coordinates"; \
 	  head -1 $(word 1,$(SPARE_MAPS)); tail -q -n +2 $(SPARE_MAPS); } > $(SPARE_VIEW)
 

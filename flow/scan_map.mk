@@ -15,13 +15,15 @@ endif
 # A level is read at its final layout once that exists, and otherwise
 # at the last placement stage written. The final layouts are release
 # 1.2's under LAYOUT_ROOT. Chains exist from global placement on,
-# and the ECO leaves them as they are.
+# and the ECO leaves them as they are. The part's build folder comes
+# from the own checks (build/b12 for PART=b12).
 SCAN_MAP_STAGE_ORDER := eco route cts place global
-LAYOUT_ROOT          ?= build/spare
+SCAN_MAP_BUILD       ?= $(or $(PART_BUILD),build)
+LAYOUT_ROOT          ?= $(SCAN_MAP_BUILD)/spare
 
 scan_map_stage = $(if $(wildcard $(LAYOUT_ROOT)/$(1)/final/acs_$(1).def),final,$(firstword \
-                 $(foreach stage,$(SCAN_MAP_STAGE_ORDER),$(if $(wildcard build/$(1)/place/acs_$(1)_$(stage).def),$(stage))) global))
-scan_map_file   = $(if $(filter final,$(2)),$(LAYOUT_ROOT)/$(1)/final/acs_$(1)$(3),build/$(1)/place/acs_$(1)_$(2)$(3))
+                 $(foreach stage,$(SCAN_MAP_STAGE_ORDER),$(if $(wildcard $(SCAN_MAP_BUILD)/$(1)/place/acs_$(1)_$(stage).def),$(stage))) global))
+scan_map_file   = $(if $(filter final,$(2)),$(LAYOUT_ROOT)/$(1)/final/acs_$(1)$(3),$(SCAN_MAP_BUILD)/$(1)/place/acs_$(1)_$(2)$(3))
 
 SCAN_MAP_TOP_STAGE    ?= $(call scan_map_stage,top)
 SCAN_MAP_LANE_STAGE   ?= $(call scan_map_stage,lane)
@@ -30,11 +32,11 @@ SCAN_MAP_TOP_DEF      ?= $(call scan_map_file,top,$(SCAN_MAP_TOP_STAGE),.def)
 SCAN_MAP_LANE_NETLIST ?= $(call scan_map_file,lane,$(SCAN_MAP_LANE_STAGE),.v)
 SCAN_MAP_LANE_DEF     ?= $(call scan_map_file,lane,$(SCAN_MAP_LANE_STAGE),.def)
 SCAN_MAP_LANE_LEF     ?= $(LAYOUT_ROOT)/lane/views/acs_lane.lef
-SCAN_MAP_TOP_CHAINS   ?= build/top/reports/scan_chains.txt
-SCAN_MAP_LANE_CHAINS  ?= build/lane/reports/scan_chains.txt
+SCAN_MAP_TOP_CHAINS   ?= $(SCAN_MAP_BUILD)/top/reports/scan_chains.txt
+SCAN_MAP_LANE_CHAINS  ?= $(SCAN_MAP_BUILD)/lane/reports/scan_chains.txt
 SCAN_MAP_CONE_LIMIT   ?= 64
 
-SCAN_MAP_DIR          := build/scan_map
+SCAN_MAP_DIR          := $(if $(BENCH_PART),build/scan_map/$(BENCH_PART),build/scan_map)
 SCAN_MAP              ?= $(SCAN_MAP_DIR)/acs_top_scan_map.tsv
 SCAN_MAP_UNSCANNED    ?= $(SCAN_MAP_DIR)/acs_top_unscanned.tsv
 

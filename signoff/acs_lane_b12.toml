@@ -16,21 +16,27 @@ gds   = "$layouts/lane/final/acs_lane.gds"
 
 # ---- modes --------------------------------------------------------
 
+# The constraints take the part's port budgets from its bank count.
+
 [[mode]]
 name = "func"
 sdc  = ["constraints/grades/1250.sdc", "constraints/modes/func.sdc", "constraints/acs_lane.sdc"]
+vars = { ACS_NUM_BANKS = "12" }
 
 [[mode]]
 name = "shift"
 sdc  = ["constraints/grades/1250.sdc", "constraints/modes/shift.sdc", "constraints/acs_lane.sdc"]
+vars = { ACS_NUM_BANKS = "12" }
 
 [[mode]]
 name = "capture"
 sdc  = ["constraints/grades/1250.sdc", "constraints/modes/capture.sdc", "constraints/acs_lane.sdc"]
+vars = { ACS_NUM_BANKS = "12" }
 
 [[mode]]
 name = "bist"
 sdc  = ["constraints/grades/1250.sdc", "constraints/modes/bist.sdc", "constraints/acs_lane.sdc"]
+vars = { ACS_NUM_BANKS = "12" }
 
 # ---- port budgets -------------------------------------------------
 
@@ -41,9 +47,10 @@ name    = "*"
 driver  = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
-# Budgets of the 1.25 GHz grade, derived from the top's measured share
-# (specification, section 12.1), at both grades. The more specific
-# names come first, since a later "*" entry would also match them.
+# Budgets of the twelve-bank part, derived from the top's measured
+# share on the routed trial of the part (specification, section 12.1).
+# The more specific names come first, since a later "*" entry would
+# also match them.
 [[timing.port]]
 name     = "hdr_out_ready"
 input_ns = [0.0, 0.530]
@@ -58,15 +65,15 @@ input_ns = [0.0, 0.505]
 
 [[timing.port]]
 name      = "hdr_out_valid"
-output_ns = [0.0, 0.545]
+output_ns = [0.0, 0.580]
 
 [[timing.port]]
 name      = "hdr_out_*"
-output_ns = [0.0, 0.515]
+output_ns = [0.0, 0.535]
 
 [[timing.port]]
 name      = "bank_req_*"
-output_ns = [0.0, 0.590]
+output_ns = [0.0, 0.595]
 
 [[timing.port]]
 name     = "bank_rsp_*"
@@ -86,7 +93,7 @@ input_ns = [0.0, 0.520]
 
 [[timing.port]]
 name      = "bist_fail"
-output_ns = [0.0, 0.545]
+output_ns = [0.0, 0.570]
 
 [[timing.port]]
 name      = ["rst_n", "cfg_*", "bist_*"]
@@ -201,6 +208,12 @@ fails = "bench:run/test=checks"
 [[fault]]
 patch = "tests/faults/maint_dropped_from_enable.patch"
 fails = "bench:run/test=config"
+
+# The stored base split without the bit that SEC-DED corrects, so that
+# a base with a single-bit error reads another bank or row
+[[fault]]
+patch = "tests/faults/base_correction_dropped.patch"
+fails = "bench:run/test=ecc"
 
 # ---- committed views ----------------------------------------------
 

@@ -117,9 +117,10 @@ mode     = "func"
 workload = "test=workload"
 
 # Bumps stand on a 50 um pitch for each rail, VDD offset from VSS by
-# half a pitch both ways. Each bump has a 16 um square pad over the
-# three M9 straps of its column, and is fed at nine points: on each of
-# the three straps, at its middle and 6 um either side.
+# half a pitch both ways, over the whole height of the part's die
+# (307.26 um), wherever a bump's 16 um pad fits. Each bump has its pad
+# over the three M9 straps of its column, and is fed at nine points:
+# on each of the three straps, at its middle and 6 um either side.
 # VDD bumps at x 35.27 + 50i, y 41 + 50j
 sources.VDD = [
   ["M9",  30.27,  35.00], ["M9",  35.27,  35.00], ["M9",  40.27,  35.00], ["M9",  30.27,  41.00], ["M9",  35.27,  41.00], ["M9",  40.27,  41.00], ["M9",  30.27,  47.00], ["M9",  35.27,  47.00], ["M9",  40.27,  47.00],
@@ -136,7 +137,10 @@ sources.VDD = [
   ["M9", 130.27, 185.00], ["M9", 135.27, 185.00], ["M9", 140.27, 185.00], ["M9", 130.27, 191.00], ["M9", 135.27, 191.00], ["M9", 140.27, 191.00], ["M9", 130.27, 197.00], ["M9", 135.27, 197.00], ["M9", 140.27, 197.00],
   ["M9",  30.27, 235.00], ["M9",  35.27, 235.00], ["M9",  40.27, 235.00], ["M9",  30.27, 241.00], ["M9",  35.27, 241.00], ["M9",  40.27, 241.00], ["M9",  30.27, 247.00], ["M9",  35.27, 247.00], ["M9",  40.27, 247.00],
   ["M9",  80.27, 235.00], ["M9",  85.27, 235.00], ["M9",  90.27, 235.00], ["M9",  80.27, 241.00], ["M9",  85.27, 241.00], ["M9",  90.27, 241.00], ["M9",  80.27, 247.00], ["M9",  85.27, 247.00], ["M9",  90.27, 247.00],
-  ["M9", 130.27, 235.00], ["M9", 135.27, 235.00], ["M9", 140.27, 235.00], ["M9", 130.27, 241.00], ["M9", 135.27, 241.00], ["M9", 140.27, 241.00], ["M9", 130.27, 247.00], ["M9", 135.27, 247.00], ["M9", 140.27, 247.00]
+  ["M9", 130.27, 235.00], ["M9", 135.27, 235.00], ["M9", 140.27, 235.00], ["M9", 130.27, 241.00], ["M9", 135.27, 241.00], ["M9", 140.27, 241.00], ["M9", 130.27, 247.00], ["M9", 135.27, 247.00], ["M9", 140.27, 247.00],
+  ["M9",  30.27, 285.00], ["M9",  35.27, 285.00], ["M9",  40.27, 285.00], ["M9",  30.27, 291.00], ["M9",  35.27, 291.00], ["M9",  40.27, 291.00], ["M9",  30.27, 297.00], ["M9",  35.27, 297.00], ["M9",  40.27, 297.00],
+  ["M9",  80.27, 285.00], ["M9",  85.27, 285.00], ["M9",  90.27, 285.00], ["M9",  80.27, 291.00], ["M9",  85.27, 291.00], ["M9",  90.27, 291.00], ["M9",  80.27, 297.00], ["M9",  85.27, 297.00], ["M9",  90.27, 297.00],
+  ["M9", 130.27, 285.00], ["M9", 135.27, 285.00], ["M9", 140.27, 285.00], ["M9", 130.27, 291.00], ["M9", 135.27, 291.00], ["M9", 140.27, 291.00], ["M9", 130.27, 297.00], ["M9", 135.27, 297.00], ["M9", 140.27, 297.00]
 ]
 # VSS bumps at x 10.27 + 50i, y 16 + 50j
 sources.VSS = [
@@ -159,7 +163,11 @@ sources.VSS = [
   ["M9",   5.27, 210.00], ["M9",  10.27, 210.00], ["M9",  15.27, 210.00], ["M9",   5.27, 216.00], ["M9",  10.27, 216.00], ["M9",  15.27, 216.00], ["M9",   5.27, 222.00], ["M9",  10.27, 222.00], ["M9",  15.27, 222.00],
   ["M9",  55.27, 210.00], ["M9",  60.27, 210.00], ["M9",  65.27, 210.00], ["M9",  55.27, 216.00], ["M9",  60.27, 216.00], ["M9",  65.27, 216.00], ["M9",  55.27, 222.00], ["M9",  60.27, 222.00], ["M9",  65.27, 222.00],
   ["M9", 105.27, 210.00], ["M9", 110.27, 210.00], ["M9", 115.27, 210.00], ["M9", 105.27, 216.00], ["M9", 110.27, 216.00], ["M9", 115.27, 216.00], ["M9", 105.27, 222.00], ["M9", 110.27, 222.00], ["M9", 115.27, 222.00],
-  ["M9", 155.27, 210.00], ["M9", 160.27, 210.00], ["M9", 165.27, 210.00], ["M9", 155.27, 216.00], ["M9", 160.27, 216.00], ["M9", 165.27, 216.00], ["M9", 155.27, 222.00], ["M9", 160.27, 222.00], ["M9", 165.27, 222.00]
+  ["M9", 155.27, 210.00], ["M9", 160.27, 210.00], ["M9", 165.27, 210.00], ["M9", 155.27, 216.00], ["M9", 160.27, 216.00], ["M9", 165.27, 216.00], ["M9", 155.27, 222.00], ["M9", 160.27, 222.00], ["M9", 165.27, 222.00],
+  ["M9",   5.27, 260.00], ["M9",  10.27, 260.00], ["M9",  15.27, 260.00], ["M9",   5.27, 266.00], ["M9",  10.27, 266.00], ["M9",  15.27, 266.00], ["M9",   5.27, 272.00], ["M9",  10.27, 272.00], ["M9",  15.27, 272.00],
+  ["M9",  55.27, 260.00], ["M9",  60.27, 260.00], ["M9",  65.27, 260.00], ["M9",  55.27, 266.00], ["M9",  60.27, 266.00], ["M9",  65.27, 266.00], ["M9",  55.27, 272.00], ["M9",  60.27, 272.00], ["M9",  65.27, 272.00],
+  ["M9", 105.27, 260.00], ["M9", 110.27, 260.00], ["M9", 115.27, 260.00], ["M9", 105.27, 266.00], ["M9", 110.27, 266.00], ["M9", 115.27, 266.00], ["M9", 105.27, 272.00], ["M9", 110.27, 272.00], ["M9", 115.27, 272.00],
+  ["M9", 155.27, 260.00], ["M9", 160.27, 260.00], ["M9", 165.27, 260.00], ["M9", 155.27, 266.00], ["M9", 160.27, 266.00], ["M9", 165.27, 266.00], ["M9", 155.27, 272.00], ["M9", 160.27, 272.00], ["M9", 165.27, 272.00]
 ]
 
 # ---- second top-level bench ---------------------------------------
@@ -173,6 +181,20 @@ sources.VSS = [
 top      = "top_bist_twice_tb"
 files    = ["model/acs_model.sv", "tb/acs_fault_pkg.sv", "tb/acs_tb_pkg.sv", "tb/top_bist_twice_tb.sv"]
 plusargs = ["+test=twice", "+test=twice_waiting"]
+
+# ---- twelve-bank bench --------------------------------------------
+
+# The part's own cases at the top's ports: a lookup of every context
+# entry, the last address and the first past it, rows 0 and 255 of
+# banks 8 to 11, bases corrected before the PASID is added, conflicts
+# on the new banks, configuration accesses of every bank, and BIST with
+# a stuck bit in each of macros 12 to 15. The main bench has its twelve
+# runs already. Sign-off counts this bench for coverage and mutants,
+# and not at a release.
+[[extra_bench]]
+top      = "top_twelve_banks_tb"
+files    = ["model/acs_model.sv", "tb/acs_fault_pkg.sv", "tb/acs_tb_pkg.sv", "tb/top_twelve_banks_tb.sv"]
+plusargs = ["+test=edges", "+test=conflicts", "+test=config", "+test=bist_fault"]
 
 # ---- planted faults -----------------------------------------------
 
@@ -216,6 +238,17 @@ fails = "bench:run/test=tap"
 [[fault]]
 patch = "tests/faults/bist_finished_stopped.patch"
 fails = "bench:run/test=bist"
+
+# The IDCODE of the eight-bank part
+[[fault]]
+patch = "tests/faults/twelve_bank_idcode.patch"
+fails = "bench:run/test=tap"
+
+# The stored base split without the bit that SEC-DED corrects, so that
+# a base with a single-bit error reads another bank or row
+[[fault]]
+patch = "tests/faults/base_correction_dropped.patch"
+fails = "bench:run/test=ecc"
 
 # ---- committed views ----------------------------------------------
 

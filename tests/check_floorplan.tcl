@@ -99,10 +99,44 @@ result slvt_share [expr {$slvt_share <= 28.0}] [format "%.1f%% of cells, at most
 # ---- outline ------------------------------------------------------------------
 
 # The specification asks for a die about 1.5 times taller than wide.
+# A part with an outline of its own states its ratio and area, and
+# keeps the corridors beside the lanes at least CORRIDOR_MIN wide.
 if {[llength $lanes] > 0} {
-  set aspect [expr {[um [$die dy]] / [um [$die dx]]}]
-  result outline_aspect [expr {$aspect >= 1.35 && $aspect <= 1.65}] \
-    [format "%.3f height over width, 1.35 to 1.65" $aspect]
+  set width  [um [$die dx]]
+  set height [um [$die dy]]
+  set aspect [expr {$height / $width}]
+  set aspect_min $::env(OUTLINE_ASPECT_MIN)
+  set aspect_max $::env(OUTLINE_ASPECT_MAX)
+  result outline_aspect [expr {$aspect >= $aspect_min && $aspect <= $aspect_max}] \
+    [format "%.3f height over width (%.3f x %.3f um), %s to %s" $aspect $width $height $aspect_min $aspect_max]
+
+  if {$::env(DIE_AREA_MAX) ne ""} {
+    set area [expr {$width * $height}]
+    result outline_area [expr {$area <= $::env(DIE_AREA_MAX)}] \
+      [format "%.0f um2, at most %s um2" $area $::env(DIE_AREA_MAX)]
+  }
+
+  set narrowest 1e9
+  set narrowest_lane ""
+  foreach inst $lanes {
+    set box [$inst getBBox]
+    foreach corridor [list [um [expr {[$box xMin] - [$die xMin]}]] [um [expr {[$die xMax] - [$box xMax]}]]] {
+      if {$corridor < $narrowest} {
+        set narrowest $corridor
+        set narrowest_lane [$inst getName]
+      }
+    }
+  }
+  result corridors [expr {$narrowest >= $::env(CORRIDOR_MIN)}] \
+    [format "narrowest %.3f um beside %s, at least %s um" $narrowest $narrowest_lane $::env(CORRIDOR_MIN)]
+
+  # The die is widened past the part's width only for the corridors.
+  if {$::env(DIE_WIDTH_MIN) > 0} {
+    set lane_width [um [[[lindex $lanes 0] getBBox] dx]]
+    set needed [expr {max($::env(DIE_WIDTH_MIN), $lane_width + 2 * $::env(CORRIDOR_MIN) + 2 * $::env(WIDTH_GRID))}]
+    result die_width [expr {$width >= $::env(DIE_WIDTH_MIN) && $width <= $needed + 1e-6}] \
+      [format "%.3f um, from %s um, widened only for the corridors (at most %.3f um)" $width $::env(DIE_WIDTH_MIN) $needed]
+  }
 }
 
 # ---- keep-outs --------------------------------------------------------------
@@ -233,6 +267,36 @@ if {$level eq "lane"} {
 }
 result macro_orientation [expr {[llength $wrong] == 0}] \
   "[expr {[llength $srams] + [llength $lanes]}] macros, wrong: [lrange $wrong 0 4]"
+
+# Banks stand in BANK_ROWS rows of equal count, with logic bands of at
+# least BANK_ROW_GAP less a row above and below each row.
+if {[llength $lanes] > 0} {
+  set spans {}
+  foreach inst $lanes {
+    lappend spans [list [[$inst getBBox] yMin] [[$inst getBBox] yMax] lane]
+  }
+  set counts {}
+  dict for {y members} $rows {
+    lappend spans [list $y [[[lindex $members 0] getBBox] yMax] banks]
+    lappend counts [llength $members]
+  }
+  set spans [lsort -integer -index 0 $spans]
+  set narrowest_band 1e9
+  for {set index 1} {$index < [llength $spans] - 1} {incr index} {
+    lassign [lindex $spans $index] low high kind
+    if {$kind ne "banks"} {
+      continue
+    }
+    set below [um [expr {$low - [lindex $spans [expr {$index - 1}] 1]}]]
+    set above [um [expr {[lindex $spans [expr {$index + 1}] 0] - $high}]]
+    set narrowest_band [expr {min($narrowest_band, $below, $above)}]
+  }
+  set band_min [expr {$::env(BANK_ROW_GAP) - $row}]
+  set equal [expr {[llength [lsort -unique $counts]] == 1}]
+  result bank_rows [expr {[dict size $rows] == $::env(BANK_ROWS) && $equal && $narrowest_band >= $band_min}] \
+    [format "bank rows %d (planned %s) of %s banks, narrowest logic band %.2f um, at least %.2f" \
+      [dict size $rows] $::env(BANK_ROWS) [join [lsort -unique $counts] /] $narrowest_band $band_min]
+}
 
 if {[llength $lanes] > 1} {
   set ordered [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} $lanes]

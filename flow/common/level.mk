@@ -9,13 +9,18 @@ LEVEL          ?= lane
 # are written for the grade named here.
 GRADE          ?= 1250
 GRADE_SDC      := constraints/grades/$(GRADE).sdc
+PART           ?= b8
 
 include flow/common/platform.mk
 include flow/$(LEVEL)/config.mk
+include flow/parts/$(PART).mk
 include tools/flow.mk
 
 COMMON_RTL     := rtl/common/acs_pkg.sv $(filter-out rtl/common/acs_pkg.sv,$(sort $(wildcard rtl/common/*.sv)))
-BUILD_DIR      := build/$(LEVEL)
+BUILD_DIR      := $(BUILD_ROOT)/$(LEVEL)
+# The top's stages read the lane's views and GDS from the lane's own
+# stages of the same part.
+LANE_LAYOUTS   := $(BUILD_ROOT)
 SYNTH_DIR      := $(BUILD_DIR)/synth
 RESULTS_DIR    := $(BUILD_DIR)/place
 REPORTS_DIR    := $(BUILD_DIR)/reports
@@ -50,12 +55,12 @@ $(HASH_DIR)/$(1).sha: $(2) FORCE | $(HASH_DIR)
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-LEVEL_SETTINGS := flow/common/platform.mk flow/$(LEVEL)/config.mk
+LEVEL_SETTINGS := flow/common/platform.mk flow/$(LEVEL)/config.mk $(PART_SETTINGS)
 PNR_INPUTS      = $(LEVEL_SETTINGS) flow/common/util.tcl $(PNR_COMMANDS) $(SDC_FILE) $(EXTRA_LEFS) $(EXTRA_LIBS) \
                   $(EXTRA_TYPICAL_LIBS) $(EXTRA_FAST_LIBS) $(EXTRA_LATENCIES) $(EXTRA_RC_TCL)
 
 $(eval $(call content_hash,synth,$(SYNTH_SOURCES) $(SDC_FILE) tools/synth.tcl $(LEVEL_SETTINGS)))
-$(eval $(call content_hash,floorplan,$(NETLIST) $(PNR_INPUTS) $(PIN_REFERENCE_LEF) flow/common/floorplan.tcl $(wildcard flow/$(LEVEL)/sizes.tcl flow/$(LEVEL)/macros.tcl flow/$(LEVEL)/pins.tcl flow/$(LEVEL)/pdn.tcl)))
+$(eval $(call content_hash,floorplan,$(NETLIST) $(PNR_INPUTS) $(PIN_REFERENCE_LEF) flow/common/floorplan.tcl $(wildcard flow/$(LEVEL)/sizes.tcl flow/$(LEVEL)/macros.tcl flow/$(LEVEL)/pins.tcl flow/$(LEVEL)/pin_rules.tcl flow/$(LEVEL)/pdn.tcl)))
 $(eval $(call content_hash,scan,$(STAGE_PREFIX)_floorplan.odb $(PNR_INPUTS) flow/common/scan_swap.tcl))
 $(eval $(call content_hash,global,$(STAGE_PREFIX)_scan.odb $(PNR_INPUTS) flow/common/global_place.tcl flow/common/scan_stitch.tcl flow/$(LEVEL)/scan_ports.tcl))
 $(eval $(call content_hash,place,$(STAGE_PREFIX)_global.odb $(PNR_INPUTS) flow/common/detail_place.tcl))
@@ -220,7 +225,7 @@ CHECK_STAGE    ?= place
 check: export CHECK_DEF         = $(STAGE_PREFIX)_$(CHECK_STAGE).def
 check: export CHECK_CHAINS      = $(REPORTS_DIR)/scan_chains.txt
 check: export CHECK_SIZES       = $(REPORTS_DIR)/sizes.txt
-check: export CHECK_LANE_CHAINS = build/lane/reports/scan_chains.txt
+check: export CHECK_LANE_CHAINS = $(BUILD_ROOT)/lane/reports/scan_chains.txt
 check: $(STAGE_PREFIX)_$(CHECK_STAGE).odb
 	$(call run_pnr,tests/check_floorplan.tcl,$(LOG_DIR)/check_$(CHECK_STAGE).log)
 	@grep -h "^check" $(LOG_DIR)/check_$(CHECK_STAGE).log

@@ -26,6 +26,20 @@ foreach name [concat $west_pins $east_pins] {
   set south_pins [lsearch -all -inline -exact -not $south_pins $name]
 }
 
+# Where the part asks for it, the bank request and return pins stand
+# in a span of BANK_PIN_SPAN um at the middle of the south edge, which
+# the top places over the middle pin channel of its bank rows.
+if {$::env(BANK_PIN_SPAN) ne ""} {
+  set bank_pins [port_names {bank_req_* bank_rsp_*}]
+  foreach name $bank_pins {
+    set south_pins [lsearch -all -inline -exact -not $south_pins $name]
+  }
+  set middle [expr {($core_left + $core_right) / 2.0}]
+  set low    [expr {$middle - $::env(BANK_PIN_SPAN) / 2.0}]
+  set high   [expr {$middle + $::env(BANK_PIN_SPAN) / 2.0}]
+  set_io_pin_constraint -pin_names $bank_pins -region bottom:[format "%.3f-%.3f" $low $high]
+}
+
 set_io_pin_constraint -pin_names $west_pins  -region left:*
 set_io_pin_constraint -pin_names $east_pins  -region right:*
 set_io_pin_constraint -pin_names $south_pins -region bottom:*

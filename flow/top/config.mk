@@ -35,6 +35,14 @@ LANE_CHANNEL           = 4.86
 SOUTH_STRIP_MIN        = 14.04
 BANK_CHANNEL           = 8.1
 BANK_ROW_GAP           = 8.1
+# The eight banks stand in one row, which sets the die's width.
+BANK_ROWS              = 1
+CORRIDOR_MIN           = $(EDGE_X)
+DIE_WIDTH_MIN          = 0
+# The specification's outline, about 1.5 times taller than wide
+OUTLINE_ASPECT_MIN     = 1.35
+OUTLINE_ASPECT_MAX     = 1.65
+DIE_AREA_MAX           =
 # Only the TAP is held in the south strip. The configuration decoder
 # and the BIST controller read every bank and lane, and held there
 # their buses filled the corridors beside lane 3 (global route 1,500
@@ -48,6 +56,8 @@ SOUTH_MODULES          = u_tap_ctrl
 SOUTH_CELLS            = u_cfg_decoder.ready* u_cfg_decoder.response_valid* u_cfg_decoder.beat_valid* \
                          u_cfg_decoder.expect_data* u_cfg_decoder.state* u_cfg_decoder.context_select* \
                          u_cfg_decoder.read_answered* u_cfg_decoder.slot_granted*
+# Registers held in the bank strip's logic bands, as band:pattern
+BAND_CELLS             =
 MACRO_PIN_PITCH        = 0.048
 MACRO_HALO_X           = 1.08
 MACRO_HALO_Y           = 0.54
@@ -188,7 +198,7 @@ ECO_ROUNDS             = 3
 
 export DESIGN_NAME SYNTH_EFFORT LANE_NAME LANE_INSTANCE_FORMAT CORE_UTILIZATION \
        WIDTH_GRID EDGE_X NORTH_EDGE LANE_CHANNEL SOUTH_STRIP_MIN BANK_CHANNEL \
-       BANK_ROW_GAP SOUTH_MODULES SOUTH_CELLS MACRO_PIN_PITCH MACRO_HALO_X MACRO_HALO_Y LANE_HALO TAP_DISTANCE \
+       BANK_ROW_GAP BAND_CELLS BANK_ROWS CORRIDOR_MIN DIE_WIDTH_MIN OUTLINE_ASPECT_MIN OUTLINE_ASPECT_MAX DIE_AREA_MAX SOUTH_MODULES SOUTH_CELLS MACRO_PIN_PITCH MACRO_HALO_X MACRO_HALO_Y LANE_HALO TAP_DISTANCE \
        PIN_REFERENCE_LEF MIN_ROUTING_LAYER \
        MIN_CLK_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_SINKS_PER_BUFFER \
        HOLD_BUFFERS_PER_FLOP SCAN_SEGMENTS SCAN_LANE_SEGMENTS SCAN_IN_PINS \

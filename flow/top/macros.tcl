@@ -57,3 +57,49 @@ foreach inst [$block getInsts] {
     }
   }
 }
+
+# ---- logic bands of the bank strip ----------------------------------
+
+# Registers named in BAND_CELLS (band:pattern) are held in a logic band
+# of the bank strip: south, middle or north of the bank rows, found
+# from the placed banks. The band spans the core's width, and a band
+# that holds nothing gets no region.
+if {$::env(BAND_CELLS) ne ""} {
+  set row_tops {}
+  set row_bottoms {}
+  foreach inst [macro_instances $::env(MACRO_NAME)] {
+    lappend row_bottoms [[$inst getBBox] yMin]
+    lappend row_tops [[$inst getBBox] yMax]
+  }
+  set row_bottoms [lsort -integer -unique $row_bottoms]
+  set row_tops    [lsort -integer -unique $row_tops]
+  set halo        [dbu $::env(MACRO_HALO_Y)]
+  set bands [dict create \
+    south  [list [dbu $bank_bottom] [expr {[lindex $row_bottoms 0] - $halo}]] \
+    middle [list [expr {[lindex $row_tops 0] + $halo}] [expr {[lindex $row_bottoms end] - $halo}]] \
+    north  [list [expr {[lindex $row_tops end] + $halo}] [dbu $bank_top]]]
+  set members [dict create]
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL"} {
+      continue
+    }
+    foreach entry $::env(BAND_CELLS) {
+      lassign [split $entry :] band pattern
+      if {[string match $pattern [$inst getName]]} {
+        dict lappend members $band $inst
+        break
+      }
+    }
+  }
+  dict for {band insts} $members {
+    lassign [dict get $bands $band] low high
+    set region [odb::dbRegion_create $block ${band}_band]
+    odb::dbBox_create $region [dbu $core_left] $low [dbu $core_right] $high
+    $region setRegionType INCLUSIVE
+    set group [odb::dbGroup_create $region ${band}_band]
+    foreach inst $insts {
+      $group addInst $inst
+    }
+    puts "logic bands: [llength $insts] cells held in the $band band"
+  }
+}

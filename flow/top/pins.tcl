@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# pins.tcl   Top pins at release 1.2's positions
+# pins.tcl   Top pins from a reference abstract or by rule
 # ------------------------------------------------------------------
 
 # The block drops into release 1.2's place in the switch, so every
@@ -8,6 +8,13 @@
 # the header link within the rows of lane i, west in and east out, the
 # link's ready signals, clk and rst_n beside the bank strip, and the
 # configuration, scan and test pins on the south edge.
+
+# A part with an outline of its own has no reference abstract, and
+# places its pins by those rules.
+if {$::env(PIN_REFERENCE_LEF) eq ""} {
+  source $::env(FLOW_DIR)/top/pin_rules.tcl
+  return
+}
 
 set reference [open $::env(PIN_REFERENCE_LEF)]
 set pin    ""

@@ -33,16 +33,16 @@ set own_area        [expr {($cell_area + $bank_area) / ($utilization - $tap_shar
 set width_grid      $::env(WIDTH_GRID)
 set edge_x          $::env(EDGE_X)
 set pair_width      [expr {2 * $macro_width + $::env(BANK_CHANNEL)}]
-set bank_row_width  [expr {$bank_count / 2 * $pair_width}]
+set bank_rows       $::env(BANK_ROWS)
+set pairs_per_row   [expr {$bank_count / 2 / $bank_rows}]
+set bank_row_width  [expr {$pairs_per_row * $pair_width}]
+set corridor_min    [snap_up $::env(CORRIDOR_MIN) $width_grid]
 
-# The die is as wide as the wider of a lane and one row of banks, so
-# that the banks stay in one row and the outline near 1.5.
-set die_width       [snap_up [expr {max($lane_width, $bank_row_width) + 2 * $edge_x}] $width_grid]
+# The die is as wide as the widest of a bank row with its edges, the
+# lane with its corridors, and the part's given width.
+set die_width       [snap_up [expr {max($bank_row_width + 2 * $edge_x, $lane_width + 2 * $corridor_min, $::env(DIE_WIDTH_MIN))}] $width_grid]
 set core_margin     $row_height
 
-set banks_in_row    [expr {$die_width - 2 * $edge_x >= $bank_count * $macro_width + $bank_count / 2 * $::env(BANK_CHANNEL)}]
-set bank_rows       [expr {$banks_in_row ? 1 : 2}]
-set pairs_per_row   [expr {$bank_count / 2 / $bank_rows}]
 set pair_gap        [snap_down [expr {($die_width - $pairs_per_row * $pair_width) / ($pairs_per_row + 1)}] $width_grid]
 set row_gap         $::env(BANK_ROW_GAP)
 set bank_strip_min  [expr {$bank_rows * $macro_height + ($bank_rows + 1) * $row_gap}]
@@ -64,6 +64,9 @@ set lane1_y         $bank_top
 set lane0_y         [expr {$lane1_y + $lane_height + $::env(LANE_CHANNEL)}]
 set lane_x          [snap_down [expr {($die_width - $lane_width) / 2}] $width_grid]
 
+set corridor_west   $lane_x
+set corridor_east   [expr {$die_width - $lane_x - $lane_width}]
+
 set core_left       $core_margin
 set core_bottom     $core_margin
 set core_right      [expr {$die_width - $core_margin}]
@@ -74,5 +77,5 @@ report_sizes {
   row_height lane_width lane_height macro_width macro_height flop_count gate_count lane_x
   scan_area lockup_area clock_area hold_area cell_area south_area bank_area own_area
   bank_rows pair_gap bank_strip south_strip die_width die_height aspect_ratio
-  lane0_y lane1_y bank_bottom lane2_y lane3_y
+  lane0_y lane1_y bank_bottom lane2_y lane3_y corridor_west corridor_east bank_slack
 }

@@ -1,0 +1,66 @@
+# ------------------------------------------------------------------
+# top.mk   Twelve-bank part, top settings by stage
+# ------------------------------------------------------------------
+
+# ---- hardened lane ------------------------------------------------
+
+LANE_VIEWS     = $(LANE_LAYOUTS)/lane/views
+EXTRA_GDS      = $(LANE_LAYOUTS)/lane/final/$(LANE_NAME).gds
+
+# ---- floorplan ----------------------------------------------------
+
+# Two rows of six banks, three facing pairs each, between lanes 1 and
+# 2. The die keeps release 2.1's width, so that the part fits the
+# switch's column of port blocks, unless a corridor beside the lanes
+# would come out narrower than release 2.0's 13.4 um.
+BANK_ROWS      = 2
+CORRIDOR_MIN   = 13.4
+DIE_WIDTH_MIN  = 172.368
+# The part's own outline, 1.78 times taller than wide, in place of the
+# specification's 1.5, which would need 10,000 um2 of empty corridor
+# (design review, row D5)
+OUTLINE_ASPECT_MIN = 1.75
+OUTLINE_ASPECT_MAX = 1.80
+DIE_AREA_MAX   = 53000
+
+# The decoder's context selects drive the maintenance multiplexer of
+# every bank, across both bank rows, so they are not held in the south
+# strip with the decoder's other control registers.
+SOUTH_CELLS    = u_cfg_decoder.ready* u_cfg_decoder.response_valid* u_cfg_decoder.beat_valid* \
+                 u_cfg_decoder.expect_data* u_cfg_decoder.state* \
+                 u_cfg_decoder.read_answered* u_cfg_decoder.slot_granted*
+
+# The request registers, conflict logic and round robin stand in the
+# middle band between the bank rows, with the group control. The
+# return crossbar's holding registers are left to the placer: held in
+# the bands that face each lane pair, they pulled the return
+# multiplexers away from the lane pins (trial T4).
+BAND_CELLS     = middle:u_bank_arbiter.* middle:u_group_ctrl.*
+
+# The part has its own outline and places its pins by rule.
+PIN_REFERENCE_LEF =
+IO_PLACER_H    = M4
+IO_PLACER_V    = M5
+PIN_CORNER_AVOIDANCE = 1.08
+PIN_MIN_TRACKS = 3
+
+export IO_PLACER_H IO_PLACER_V PIN_CORNER_AVOIDANCE PIN_MIN_TRACKS
+
+# ---- placement ----------------------------------------------------
+
+# Timing repair left the port reset multiplexer on the rst_n pin beside
+# the buffers that it made, which sign-off's port buffer rule refuses
+# (first pass T15), so loads left on an input pin after repair go
+# behind a buffer of their own.
+PORT_BUFFER_AFTER_REPAIR = 1
+
+export PORT_BUFFER_AFTER_REPAIR
+
+# ---- clock tree ---------------------------------------------------
+
+# The south half carries the decoder's, the BIST controller's and two
+# holding-register gates on the same upper tree nets. With six loads a
+# net those nets filled, and the gate buffer of lane 3's holding
+# registers went on a leaf 53 ps after its target, which put the skew
+# across the hierarchy at 114 ps (layout T9).
+HANG_LIMIT     = 8
