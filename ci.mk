@@ -39,10 +39,13 @@ ci-lane-function:
 ci-top-function:
 	$(SIGNOFF) run signoff/acs_top_1250.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(CI_OUT)/top_function
 
+# Each part's layout chain runs its stages one at a time, since the
+# top's stages start the lane's views and GDS as two prerequisites
+# that share the lane's stage files.
 ci-b8-layout:
-	$(MAKE) ci-flow
-	$(MAKE) ci-early
-	$(MAKE) ci-abstract
+	$(MAKE) -j1 ci-flow
+	$(MAKE) -j1 ci-early
+	$(MAKE) -j1 ci-abstract
 
 # Constraints of both levels at both grades
 ci-early: $(CI_TOP_NETLIST)
@@ -68,8 +71,8 @@ ci-b12-top-function:
 	$(SIGNOFF) run signoff/acs_top_b12.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(CI_OUT)/b12_top_function
 
 ci-b12-layout:
-	$(MAKE) ci-b12-flow
-	$(MAKE) ci-b12-early
+	$(MAKE) -j1 ci-b12-flow
+	$(MAKE) -j1 ci-b12-early
 
 # The part's lane through stitched global placement, proved against the
 # RTL and held to the plan; then the top, placed on the lane's views,
