@@ -800,3 +800,160 @@ the top's, so wider use of upper metal for the crossbars is limited to
 the bank strip and the channels. New gates come out of the lane's
 41 um2 of room. The return crossbar's data registers were already
 gated in release 2.0.
+
+6 Twelve-bank part of release 3.0
+=================================
+
+The plan for the twelve-bank part (specification, section 14), a
+second part from the same sources with an outline of its own, was
+checked against the requirements in the same way. Rows D1 to D5 were
+found before work on the part began. The bank-row width (124.6 um),
+the strip height (108.54 um), the die height (307.3 um), the wire
+that the far bank row adds to the return (about 50 um) and the
+146-bit status register were recomputed and confirmed. Rows D6 and D7
+were found on the part's trial layouts. Results are those of the first
+pass, layouts b12-L6 and b12-T16 (sign-off runs S54 and S55), and of
+the part's bench and proofs on the tree's RTL. Trial layouts are named as in the run records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 35 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - D1
+     - The 10,000 measured groups of the ``workload`` run start at cycle
+       8,869 and, at 2.75 headers per cycle, take 14,545 cycles and end
+       near cycle 23,414 (23,684 at 2.7). A power window to cycle 24,000
+       (19,200 ns) held 316 to 586 cycles without measured traffic, up
+       to 3.9% of it. That lowers the power and can hide a drop miss of
+       the size that release 2.0 had (0.007%).
+     - high
+     - The window ends at cycle 23,000 (7,120 to 18,400 ns at 800 ps) in
+       both locked limits of the part, inside the measured groups. The
+       bench prints the cycle of its last measured group
+       (``FIGURE last_group_cycle``).
+     - The part's ``workload`` run ends its last measured group in cycle
+       23,299, and seeds 1 to 10 in cycles 23,205 to 23,377, all after
+       the window. Sign-off's power and ir checks with the window pass
+       on both levels: 0.353% on VDD and 0.332% on VSS in the lane (S54),
+       1.726% on VSS and 1.242% on VDD at the top (S55), estimates that
+       rest on the typical-only SRAM model.
+   * - D2
+     - The context base leaves SEC-DED correction at stage 5. With only
+       the PASID's quotient and remainder formed early, the base's
+       division by 12 and the final correction both stay in stage 6.
+       The measured modulo-12 decode was 20.9 ps short at 888.8 ps
+       (specification, section 11), and a first version that did it all
+       in stage 6 missed by 15.6 ps at 800 ps in synthesis. A stage
+       added there would take the one free latency cycle that the bank
+       return may need.
+     - high
+     - The PASID's pair is formed in stage 4, the stored base's pair
+       beside the syndrome tree in stage 5, with the pair of the bit
+       that correction flips folded into an offset pair, and the range
+       test is registered in stage 5. Stage 6 holds a 4-bit add, a
+       compare with 12 and an 8-bit add (specification, section 14.5).
+       No stage is added.
+     - ``tests/bank_split_proof.sh`` proves bank, row and
+       ``CONTEXT_RANGE`` against the corrected base plus the PASID for
+       every stored word with at most one bit in error and every PASID,
+       in 129 s, and refutes ``bank_split_sign_lost.patch`` at step 5.
+       In synthesis stage 5 has +24.1 ps or more and stage 6 +36.5 ps or
+       more. Placed, the modulo path of stage 6 has +87.7 ps flat at SS
+       with lane b12-L6 under top b12-T15. Stage 5 has no figure of its
+       own on b12-L6 and is covered by the lane's worst setup slack in
+       sign-off, +21.8 ps (S54).
+       The bench measures latency 12, and the planted fault
+       ``base_correction_dropped.patch`` is caught by ``ecc``.
+   * - D3
+     - The corridors of 13.4 um in a die 172.4 um wide fit a lane of
+       145.6 um. Release 2.1's lane is 140.4 um wide, and the
+       twelve-bank lane grows with its bank decode, up to 147.7 um at
+       its 6,380 um2 goal, so the corridor width rested on the wrong
+       lane.
+     - low
+     - The corridors take what the trial's lane leaves, and a corridor
+       narrower than 13.4 um widens the die by whole sites.
+     - The floorplan check reports both corridors on the placed top,
+       15.120 um on the west and 15.552 um on the east beside a lane of
+       141.696 um, and passes on b12-T7 and on the first pass. It also holds
+       the die to release 2.1's width unless the corridors need more.
+   * - D4
+     - Four requests on twelve banks give a mean group time of 1.454
+       cycles with a variance of 0.302, so over 10,000 groups the
+       rate's standard error is 0.010 headers per cycle, not 0.006.
+     - low
+     - The figure is corrected in the specification, section 14.1. The
+       margin of 0.05 headers per cycle is still five standard errors.
+     - The part's ``workload`` run measures 2.749 headers per cycle
+       against the goal of 2.7. Seeds 1 to 10 give 2.735 to 2.763, a
+       spread that agrees with a standard error of 0.010.
+   * - D5
+     - The stack is 307.3 um tall on a width of 172.4 um, a ratio of
+       1.78 against the specification's ratio of about 1.5. A die about
+       205 um wide would restore it.
+     - not taken
+     - The part is a derivative with an outline of its own. A ratio of
+       1.5 would add about 10,000 um2 of corridor that holds no cells,
+       about 19% of the die, against the 56% utilization that the
+       specification sets for die cost, and a width of 172.4 um keeps
+       the part in the switch's column of port blocks. The
+       specification (section 14.7) gives the part's ratio beside the
+       eight-bank part's 1.49, and the outline joins the part's limits
+       as the top's die-area goal at its RTL freeze.
+     - The floorplan check holds the part to its own outline, a ratio of
+       1.75 to 1.80 and at most 53,000 um2, and to its corridors. It
+       passes with 172.368 x 307.260 um, a ratio of 1.783 and
+       52,962 um2.
+   * - D6
+     - One reset synchronizer register gates ``in_ready`` on the west
+       edge, ``cfg_req_ready`` and ``cfg_rsp_valid`` on the south edge
+       (295 ps inside the block) and ``out_valid`` on the east edge
+       (420 ps). The part's outline puts them 280 to 330 um apart. Left
+       free on trial b12-T5 the synchronizer stood 357 um from
+       ``out_valid[0]``, which read -46.7 ps after the clock tree, and
+       held in the south band on b12-T6 -102.4 ps. Moving the link's pins
+       (b12-T11) broke the link instead, and the top's sign-off on b12-T12
+       failed ``out_valid[0]`` by 16.5 ps.
+     - high
+     - The south and east gates take reset synchronizers of their own,
+       so that each edge has its register beside its pins. A first fix
+       gave them copies of the second stage fed by the shared first
+       stage, which sign-off's ``crossings`` refused on b12-T15 (run
+       S53), because a first stage may feed one flop. The synchronizers
+       may release a cycle apart, which no port shows, since the reset
+       pipeline still holds every ready and valid behind them. The
+       eight-bank part keeps one synchronizer and its netlists are
+       unchanged.
+     - On b12-T16 flat timing meets every mode at SS and FF (+12.5 ps),
+       and the top's run S55 passes ``crossings`` (14 of 14),
+       ``slack`` and ``electrical``. Both parts' benches pass all 12
+       runs.
+   * - D7
+     - The lanes' bank request and return pins lay within 20 um at the
+       lane's middle (x 76 to 96 um), so the buses of lanes 2 and 3,
+       and of 0 and 1, met at one spot over the middle pin channel of
+       the south bank row. Global routing of trial b12-T13 failed with
+       2,159 congestion markers, 6% of the die over capacity and up to
+       151% of the tracks near (88.9, 108.3) um, where 1,470 nets
+       crossed one edge of 1,539 tracks. Earlier trials had routed with
+       the same pins on a thin margin.
+     - medium
+     - The pins are spread over 56 um, the middle bank pair and half of
+       each gap beside it, which still leaves the far pair of either
+       row half a row away. The lane was rebuilt (b12-L6) and the top after
+       it.
+     - Global routing of b12-T14 and b12-T15 finished with 30 and 41
+       congestion markers, and detailed routing left none. The top's
+       run S55 on b12-T16 passes ``routing``. The top's shares of
+       ``bank_req_*`` and ``bank_rsp_data`` are 584.7 and 580.3 ps
+       against 595 and 580 ps, so the return is 0.3 ps over its budget
+       (537.9 ps on b12-T15 with the same lane), which stays open. The
+       floorplan check passes on the first pass.
+
+No finding was rejected, and D5 was not taken for the reason in its
+row.

@@ -38,6 +38,8 @@ Release  Commit   Layouts   Change
                             grade, IDCODE version 2
 2.1                         power recovery, new implementation in every
                             mask, IDCODE version 3
+3.0                         twelve-bank part in an outline of its own,
+                            IDCODE 0x0AC5C001, in progress (section 11)
 =======  =======  ========  ==============================================
 
 The figures of release 2.1's layouts L18 and T35 are given in the
@@ -61,9 +63,11 @@ acs_lane  ``u_lane0`` to          146.448 x 43.2      1 RID table in each
 ========  ======================  ==================  ========================
 
 ``acs_top`` is instantiated without parameter overrides. The bank
-count ``NUM_BANKS`` is set to 8 in the package ``acs_pkg``, which must
-be compiled before the modules that import it. The hardened views are
-valid only for the RTL, package and kit that they were built with.
+count ``NUM_BANKS`` is set in the package ``acs_pkg``, which must be
+compiled before the modules that import it, from the define
+``ACS_NUM_BANKS``. It is 8 when the define is not given, and 12 in the
+part of section 11. The hardened views are valid only for the RTL,
+package, define and kit that they were built with.
 All copies return the same ``PORT_ID`` and IDCODE, and the port's own
 number is written into ``PORT_CFG`` after reset.
 
@@ -1007,3 +1011,83 @@ change. Tester patterns and diagnosis must use the scan map and chain
 table of release 2.1's hand-off (section 6.4), never release 2.0's.
 The TAP instruction table keeps its instructions and gives the new
 IDCODE, and the spare-cell map is written again for the new layouts.
+
+11 Twelve-bank part at the level above
+======================================
+
+The same sources also build a twelve-bank part, which becomes release
+3.0 and is in progress. It is a block of its own, with twelve
+PASID-context banks, its own outline, pins and views, and it does not
+take the eight-bank part's place in a floorplan. Its ports, port
+budgets, clocks, modes and resets are those of sections 2 and 5, and
+the values that differ at the ports are given in the Fornacite-ACS
+interface specification, section 9. The figures below are those of its
+first pass, layouts b12-L6 and b12-T16, at the 1.25 GHz grade, which is the
+part's only grade. Figures that rest on the SRAM model are estimates.
+
+11.1 Outline and pins
+---------------------
+
+``acs_top`` of the part is 172.368 x 307.260 um (52,962 um2), as wide
+as the eight-bank part and 50.22 um taller, 1.783 times taller than
+wide (Fornacite-ACS specification, section 14.7). The lanes
+(141.696 x 43.2 um) run from x 15.120 to 156.816 um. The regions along
+the west and east edges are listed below, from north to south, as read
+from the part's abstract of layout b12-T16.
+
+=============  ===================  ===========
+Region         y (um)               Orientation
+=============  ===================  ===========
+lane 0         262.170 to 305.370   N
+channel        257.310 to 262.170
+lane 1         214.110 to 257.310   N
+bank strip     105.570 to 214.110
+lane 2         62.370 to 105.570    FS
+channel        57.510 to 62.370
+lane 3         14.310 to 57.510     FS
+south strip    0 to 14.310
+=============  ===================  ===========
+
+The part has no reference abstract, so its pins are placed by the rules
+of section 2 on the new outline. The header pins of slot ``i`` lie
+within lane ``i``'s span on the west and east edges on M4. The
+configuration, scan and TAP pins and ``tck`` and ``trst_n`` lie on the
+south edge on M5, and ``clk`` and ``rst_n`` on the west edge beside the
+middle logic band of the bank strip (y 155.760 and 155.904 um). The
+edges carry 1,031, 1,089 and 171 pins, as in the eight-bank part, but
+at other positions, so the level above must place and route the part
+from its own abstract. ``cfg_req_data`` lies at x 5.136 to 14.376 um,
+and ``cfg_rsp_data`` is spread from x 4.560 to 167.592 um.
+
+11.2 Supplies
+-------------
+
+The drop analysis of the part assumes bumps on the 50 um pitch of
+section 3 over the whole height of the die, each with its pad over the
+three M9 straps of its column and fed at nine points. VDD bumps stand
+at x 35.27, 85.27 and 135.27 um and y 41 to 291 um (18 bumps), and VSS
+bumps at x 10.27, 60.27, 110.27 and 160.27 um and y 16 to 266 um (24
+bumps). Over the power window the top's sign-off (run S55) gives
+147.4 mW with the 16 macros counted at 2.23 mW each. The drops of the
+two levels add to 2.058% on VSS (0.332% in the lane, run S54, and
+1.726% at the top) and 1.595% on VDD (0.353% and 1.242%). At 1.25
+times that power VSS takes 2.57% of the 3%, which leaves the level
+above 0.43%.
+
+11.3 Test, identification and hand-off
+--------------------------------------
+
+The part reads IDCODE 0x0AC5C001 (part number 0xAC5C, version 0), so a
+board test that identifies parts by their IDCODE must list it apart
+from the eight-bank parts. The BIST covers 16 macros, and
+``MBIST_STATUS`` is 146 bits long. The 16 scan chains hold 1,380 to
+1,382 cells, and tester patterns and diagnosis must use the part's own
+scan map and chain table.
+
+``make PART=b12 handoff`` builds the part's views into
+``build/handoff/b12/``, from the layouts under ``build/b12/spare``,
+with the constraints of the 1.25 GHz grade alone, 38 files with their
+manifest. The part's abstracts and timing models are committed in
+``views/b12/``. The model comparison of section 7.3 puts the part's
+timing models within +1.0 and -10.0 ps of the routed top at every
+data port, at each corner.

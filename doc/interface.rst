@@ -24,6 +24,11 @@ routed a completion that passes checks 1 to 3 by ``cr`` alone unless
 ``dest`` equals ``upstream_port``, so a completion to ``own_port`` with
 ``cr`` 0 left by the port it came in on (section 3.2).
 
+The same sources also build a twelve-bank part, which becomes release
+3.0 and is in progress. Its ports behave as this document states with
+``NUM_BANKS`` at 12, and the values that differ from the eight-bank
+part are given in section 9.
+
 1 Clocks and resets
 ===================
 
@@ -61,8 +66,8 @@ fall as soon as ``rst_n`` is asserted, without waiting for the reset
 pipeline, so no transfer takes place in any cycle in which ``rst_n`` is
 low. Headers and configuration requests taken before that are lost.
 
-While the core is in reset and until ``table_init`` has written all
-twelve macros, ``in_ready`` and ``cfg_req_ready`` are low and
+While the core is in reset and until ``table_init`` has written every
+macro, ``in_ready`` and ``cfg_req_ready`` are low and
 ``out_valid``, ``cfg_rsp_valid`` are low. Every egress port register is
 cleared by the reset whatever the level of ``out_ready``. The table
 initialization takes 256 cycles, so ``in_ready`` first rises 262 to 270
@@ -402,7 +407,8 @@ Bits     Field               Meaning
 -----------------------
 
 The PASID-context table holds ``NUM_BANKS`` x 256 entries, spread over
-``NUM_BANKS`` banks at the top (``NUM_BANKS`` is 8). The data bits of
+``NUM_BANKS`` banks at the top (``NUM_BANKS`` is 8, or 12 in the part
+of section 9). The data bits of
 an entry are listed below. Bits 56:50 are stored and returned but not
 interpreted.
 
@@ -424,7 +430,7 @@ Bits     Field               Meaning
 ---------------
 
 A macro read is a cycle in which a macro is enabled with its write
-enable low. Each of the 12 macros is read only in the cases listed
+enable low. Each macro is read only in the cases listed
 below. Table initialization, configuration writes, port register and
 lane status accesses, and refused requests read no macro. Every count
 can be made from the top's ports.
@@ -455,7 +461,8 @@ that index bits 9:8 select.
 A request needs a bank read when it passes checks 1 to 9 of section
 3.1. Completions, headers of class other and requests blocked by one of
 those checks need none. The PASID-context banks (macros 4 to 11 for
-banks 0 to 7) are read as follows.
+banks 0 to 7, and section 9.1 for the twelve-bank part) are read as
+follows.
 
 ======================================  ======================================
 Event                                   Reads
@@ -566,7 +573,8 @@ Target                    Index
 0 port registers          0 ``PORT_CFG``, 1 ``PORT_ID`` (read only)
 1 RID table               bits 7:0 entry; bits 9:8 the replica read;
                           a write goes to all four replicas
-2 PASID-context table     bits 10:0 context address
+2 PASID-context table     bits 10:0 context address (section 9 for
+                          the twelve-bank part)
 3 lane status             bits 3:2 lane, bits 1:0 counter (section 5.6)
 ========================  ==============================================
 
@@ -770,14 +778,15 @@ Code   Instruction        DR bits  Data register
 
 Data registers shift least significant bit first. ``MBIST_CTRL``
 captures the run bit in Capture-DR and takes the shifted value in
-Update-DR. ``trst_n`` selects ``IDCODE``.
+Update-DR. ``trst_n`` selects ``IDCODE``. The twelve-bank part has its
+own IDCODE and a longer ``MBIST_STATUS`` (section 9).
 
 7.3 Memory BIST
 ---------------
 
 A rise of the run bit, seen by the core after its own reset has ended
-and after ``table_init`` has finished, starts March C- on all twelve
-macros in parallel, once every header and maintenance slot taken has
+and after ``table_init`` has finished, starts March C- on every macro
+in parallel, once every header and maintenance slot taken has
 passed its table reads. The run takes 2,560 cycles plus its latency.
 ``table_init`` then writes every entry to zero again, after which
 ``in_ready`` and ``cfg_req_ready`` rise. Table contents are lost.
@@ -797,7 +806,9 @@ Bits      Field        Meaning
                        macro ``n``
 ========  ===========  ====================================================
 
-The address field of a macro that passed reads 0.
+The address field of a macro that passed reads 0. The numbering and
+the status layout of the twelve-bank part are given in sections 9.1
+and 9.2.
 
 8 Lane partition ports
 ======================
@@ -825,7 +836,9 @@ Port                     Direction  Width  Function
 ``bank_req_valid``       out        1      the lane's slot of a group holds a
                                            header
 ``bank_req_read``        out        1      the header needs a bank read
-``bank_req_addr``        out        11     context address
+``bank_req_addr``        out        11     ``{row, bank}``, which is the
+                                           context address (12 bits in
+                                           the part of section 9)
 ``bank_req_maint``       out        1      the group is a maintenance slot
 ``bank_rsp_valid``       in         1      the header's group is released
 ``bank_rsp_data``        in         64     stored bank word
@@ -930,3 +943,72 @@ is cycle ``b`` of section 5.8. A read that leaves stage 2 in cycle
 ``t + 1``, directly behind a write, sees a clear but not a load. The
 top keeps maintenance slots at least two stages apart, so it never
 sends that case.
+
+9 Twelve-bank part
+==================
+
+The twelve-bank part has the ports, formats, checks, ordering rules
+and timing of sections 1 to 8 with ``NUM_BANKS`` at 12. Latency without
+conflicts stays 12 cycles, and the bound of 39 cycles of section 2.6
+holds as stated. The values that differ from the eight-bank part are
+listed below.
+
+=====================================  ==================  ==================  =========
+Item                                   Eight-bank part     Twelve-bank part    Section
+=====================================  ==================  ==================  =========
+``NUM_BANKS``, ``PORT_ID`` bits 3:0    8                   12                  5.5
+context addresses                      0 to 2,047          0 to 3,071          3.1, 4.3
+bank                                   address mod 8       address mod 12      3.1
+row                                    address / 8         address / 12        3.1
+``CONTEXT_RANGE``                      2,048 or more       3,072 or more       3.1
+context index (target 2)               bits 10:0, below    bits 11:0, below    5.4
+                                       2,048               3,072
+macros                                 12                  16                  4.4, 7.3
+``IDCODE``                             0x3AC50001          0x0AC5C001          7.2
+``MBIST_STATUS`` bits                  110                 146                 7.3
+lane ``bank_req_addr`` bits            11                  12                  8.1
+=====================================  ==================  ==================  =========
+
+The part's IDCODE holds version 0 in bits 31:28 and part number 0xAC5C
+in bits 27:12, where every eight-bank part holds 0xAC50, so a tester
+tells the two parts apart. A configuration read of ``PORT_ID`` returns
+0xAC5 in bits 19:8 and 12 in bits 3:0. A context table read on the
+link reads bank index modulo 12 at row index divided by 12, and an
+index of 3,072 or more is refused with status 3.
+
+9.1 Macro numbering
+-------------------
+
+The 16 macros of the part are numbered as follows.
+
+=======  ==============================  =========================================
+Macro    Table                           Instance
+=======  ==============================  =========================================
+0 to 3   RID tables of lanes 0 to 3      ``u_laneN/u_rid_table.u_table.u_macro``
+4 to 15  PASID-context banks 0 to 11     ``gen_bank[N].u_bank.u_ram.u_macro``,
+                                         ``N`` from 0 to 11
+=======  ==============================  =========================================
+
+9.2 BIST status
+---------------
+
+``MBIST_STATUS`` of the part holds the fields below, with the rules of
+section 7.3.
+
+========  ===========  ====================================================
+Bits      Field        Meaning
+========  ===========  ====================================================
+0         ``done``     the last run completed
+1         ``busy``     a run is in progress
+17:2      ``fail``     bit ``2+n``: macro ``n`` failed
+145:18    ``address``  bits ``18+8*n+7:18+8*n``: first failing address of
+                       macro ``n``
+========  ===========  ====================================================
+
+9.3 Bank request at the lane
+----------------------------
+
+The lane's ``bank_req_addr`` is 12 bits wide in the part. Bits 3:0
+carry the bank (0 to 11) and bits 11:4 the row (0 to 255). In the
+eight-bank part bits 2:0 carry the bank and bits 10:3 the row, which
+together are the context address.

@@ -47,7 +47,9 @@ metal and via layers alone, with those spare cells. A completion
 addressed to ``own_port`` became redirected or blocked by the ``uf``
 control (section 5), and the IDCODE version went from 0 to 1. Releases
 1.0 and 1.1 routed such a completion by ``cr`` alone, so with ``cr`` 0
-it left by the port it came in on. The releases are listed below.
+it left by the port it came in on. The tree also builds a twelve-bank
+part from the same sources (section 14), which becomes release 3.0 and
+is in progress. The releases are listed below.
 
 =======  =======  ========  ====================================  ==========
 Release  Commit   Layouts   Change                                IDCODE
@@ -60,6 +62,8 @@ Release  Commit   Layouts   Change                                IDCODE
                             1.25 GHz grade
 2.1                         power recovery, new implementation    0x3AC50001
                             in every mask
+3.0                         twelve-bank part, 2.7 headers per     0x0AC5C001
+                            cycle, in an outline of its own
 =======  =======  ========  ====================================  ==========
 
 1.1 Levels
@@ -169,7 +173,8 @@ SRAMs, clock gates and synchronizers are instantiated only through
 their wrappers (``acs_sram_256x64``, ``acs_clock_gate`` and
 ``acs_sync``). ``NUM_BANKS`` is defined in the package ``acs_pkg`` and
 used by both levels, because a hardened block takes no parameter
-overrides.
+overrides. The package takes it from the build define
+``ACS_NUM_BANKS``, which is 8 when it is not defined (section 14.2).
 
 1.4 RTL freeze
 --------------
@@ -180,7 +185,8 @@ and CI also runs coverage (90% of lines and branches). Release 2.0
 starts from the RTL of release 1.2 with the IDCODE at version 2.
 Release 2.1 changes the RTL of both levels for power alone, with the
 IDCODE at version 3, and the locked top-level bench judges that the
-ports behave as before.
+ports behave as before. The RTL freeze of the twelve-bank part is
+given in section 14.10.
 
 2 Targets
 =========
@@ -520,10 +526,11 @@ start of a run to the cycle after its end.
 5 Tables
 ========
 
-All 12 macros are the kit's ``fakeram_256x64`` (16.72 x 42.0 um, pins
-on M4 along one 42 um edge, one read or write per cycle). The kit
-provides only a typical Liberty view, so the macros carry a 10% derate,
-and every timing or power figure that rests on them is an estimate.
+All 12 macros (16 in the twelve-bank part) are the kit's
+``fakeram_256x64`` (16.72 x 42.0 um, pins on M4 along one 42 um edge,
+one read or write per cycle). The kit provides only a typical Liberty
+view, so the macros carry a 10% derate, and every timing or power
+figure that rests on them is an estimate.
 
 The tables and their use are summarized below. Entry formats and the
 SEC-DED code are given in the Fornacite-ACS interface specification,
@@ -1227,9 +1234,9 @@ arbiter, all of which sit in the top.
 
 To measure that growth, the design was synthesized once with 12 banks,
 with the project's synthesis script and settings and nothing else
-changed. The bank count is a package constant, and ``BANK_BITS`` (3)
-and ``CTX_ADDR_BITS`` (11) do not follow it, so the three were set to
-12, 4 and 12 together. The comparison was made on the RTL before the
+changed. The bank count was then a package constant, and ``BANK_BITS``
+(3) and ``CTX_ADDR_BITS`` (11) did not follow it, so the three were set
+to 12, 4 and 12 together. The comparison was made on the RTL before the
 lane's status counters gained their load path. The table below
 compares the two counts from the same command line.
 
@@ -1257,7 +1264,8 @@ height-to-width ratio of 1.20 or 1.01 against about 1.5, and 55,000 or
 50 um of height and gives a ratio near 2. ``NUM_BANKS`` therefore stays
 at 8, which gives the 12 macros and eight banks of section 1.1 and the
 outline of section 8, and the planned size is corrected to the
-measured one.
+measured one. The twelve-bank part of section 14 is a derivative with
+an outline and a bank decode of its own.
 
 12 Boundary timing
 ==================
@@ -1407,3 +1415,400 @@ far earlier (Fornacite-ACS design review, row G6).
    on ``front_hold`` in every lane (section 4.8). In release 2.0 those
    inputs had +58.6 and +39.3 ps at their 405 ps budgets, and in
    release 2.1 +87.7 and +51.9 ps.
+
+14 Twelve-bank part
+===================
+
+The tree also builds a second part from the same sources, with twelve
+PASID-context banks in place of eight. It serves a switch whose
+headers are shorter and arrive at a higher rate, and it becomes
+release 3.0, which is in progress. Its function, pipeline, holds,
+tables, resets and test are those of sections 3 to 7 and 10 with
+``NUM_BANKS`` at 12. The values that differ at the ports are given in
+the Fornacite-ACS interface specification, section 9. Both levels are
+implemented anew, in an outline of their own, and the part is signed
+off at the 1.25 GHz grade alone. The eight-bank part remains release
+2.1 (commit c498aaa, layouts L18 and T35), and the tree still builds
+and signs it off.
+
+14.1 Targets
+------------
+
+The part must meet every target of section 2 at 800 ps. The targets
+below replace the rate target and add the part's own.
+
+====================================  ======================================
+Target                                Limit
+====================================  ======================================
+sustained rate, 12 banks              at least 2.7 headers per cycle
+latency without conflicts or holds    12 cycles, within the limit of 13
+power and drop window                 cycles 8,900 to 23,000 of the
+                                      ``workload`` run (7,120 to 18,400 ns)
+lane die                              at most 6,380 um2, rows at 56%
+top die                               the outline of section 14.7
+cells of each level                   at most 48,000
+====================================  ======================================
+
+Section 11 gives 2.75 headers per cycle for twelve banks, so the rate
+target has a margin of 1.8%. Over the 10,000 measured groups of the
+``workload`` run the standard error of the rate is 0.010 headers per
+cycle, a fifth of that margin. At 1.25 GHz the target is about 3.4 G
+headers per second. The power window must end before the last measured group
+leaves (Fornacite-ACS design review, row D1), and on the part's bench
+that group leaves in cycle 23,299.
+
+14.2 Choosing the part
+----------------------
+
+The part is chosen at build by the define ``ACS_NUM_BANKS``, which
+``acs_pkg`` reads. Without the define the package takes 8, and the
+eight-bank netlists are those of release 2.1 byte for byte. With the
+define at 12 the same RTL elaborates the twelve-bank part. A hardened
+lane is never built with a parameter override, because its views hold
+only for the netlist that they were made from, and the lane of the
+eight-bank part is not reused, because the bank request gains a bit.
+
+``make PART=b12`` followed by a target builds the part under
+``build/b12/``, with the settings of ``flow/parts/b12.mk`` and of
+``flow/parts/b12/`` for each level. Without ``PART`` the tree builds
+the eight-bank part under ``build/``. The part's sign-off
+configurations are ``signoff/acs_lane_b12.toml`` and
+``signoff/acs_top_b12.toml``, with the locked limits
+``acs_lane_b12.limits.toml`` and ``acs_top_b12.limits.toml``, and
+``make PART=b12 signoff`` runs them with the project's own checks.
+
+14.3 Sizes
+----------
+
+The sizes below follow from the bank count in ``acs_pkg``.
+
+=================================  =============  ===============
+Size                               Eight banks    Twelve banks
+=================================  =============  ===============
+``NUM_BANKS``                      8              12
+``BANK_BITS``                      3              4
+``CTX_ADDR_BITS``                  11             12
+``NUM_MACROS``                     12             16
+context entries                    2,048          3,072
+``MBIST_STATUS`` bits              110            146
+IDCODE                             0x3AC50001     0x0AC5C001
+bank count in ``PORT_ID``          8              12
+=================================  =============  ===============
+
+The status register holds 2 + 9 x ``NUM_MACROS`` bits. The part's
+IDCODE carries part number 0xAC5C and version 0, so a tester tells it
+from every eight-bank part (part number 0xAC50). On the first pass
+(section 14.9) the lane holds 11,669 cells in synthesis and 15,378 as
+placed, and the top 9,474 and 20,345 of its own.
+
+14.4 Banks and rows
+-------------------
+
+The bank is the context address modulo 12 and the row is the address
+divided by 12. The context addresses run from 0 to 3,071, so each
+bank holds rows 0 to 255 as in the eight-bank part. A context address
+of 3,072 or more is blocked with ``CONTEXT_RANGE`` before any bank is
+read. The lane sends the pair as ``{row, bank}`` on its 12-bit
+``bank_req_addr``. With eight banks the same pair is the context
+address itself, so the eight-bank lane is unchanged. The configuration
+decoder splits a context index of the link in the same way.
+
+14.5 Bank decode in the lane
+----------------------------
+
+With eight banks the bank is a bit field of the context address. With
+twelve it is the remainder of a 12-bit sum by 12, which is deeper, and
+done whole in stage 6 of a first version it missed by 15.6 ps at
+800 ps in synthesis. The context base leaves SEC-DED correction only
+at stage 5, so its division cannot wait for the corrected entry
+(Fornacite-ACS design review, row D2). The work is therefore spread
+over stages 4 to 6 as listed below. Each term is a pair of quotient
+and remainder by 12.
+
+=====  ============  ========================================================
+Stage  Register      Work before the register
+=====  ============  ========================================================
+4      RID read      pair of the PASID's low 12 bits, and a flag for a PASID
+                     of 3,072 or more (the stage otherwise holds only the
+                     SRAM clock-to-output)
+5      RID entry     pair of the stored base, uncorrected, formed beside the
+                     syndrome tree. The pair of the base bit that correction
+                     flips is added to the PASID's pair, which gives an offset
+                     pair. The range test on the corrected base plus the
+                     PASID is registered here.
+6      bank request  4-bit add of the two remainders, compare with 12, and
+                     8-bit add of the two quotients with the carry, giving
+                     ``{row, bank}``
+=====  ============  ========================================================
+
+Where correction clears a bit of the base, that bit's pair (q, r) is
+taken off by adding (-q - 1, 12 - r), which keeps the remainder sum
+positive. The quotients are kept modulo 256, which is exact for every
+address in range, and the range test is therefore made on the
+corrected base and the PASID themselves. The split adds 38 flops to
+each lane. In the eight-bank part a generate block ties the new terms
+to 0, and its netlists are unchanged.
+
+The slacks of the split's paths in synthesis at 800 ps are listed
+below, with the first version's figures where the path existed.
+
+============================  ============  ==================
+Path                          Slack (ps)    First version (ps)
+============================  ============  ==================
+stage 4, PASID pair           +40.1
+stage 5, corrected entry      +108.1        +89.7
+stage 5, base pair            +36.0
+stage 5, offset pair          +24.1
+stage 5, range flag           +33.7
+stage 6, ``bank_req_addr``    +58.3         -15.6
+stage 6, ``bank_req_read``    +36.5
+stage 6, reason               +52.6
+============================  ============  ==================
+
+On the first pass the modulo path of stage 6 has +87.7 ps in flat
+timing at SS, and the lane's worst setup slack in its own sign-off is
++21.8 ps. ``tests/bank_split_proof.sh`` proves that the bank, the row
+and ``CONTEXT_RANGE`` are those of the corrected base plus the PASID,
+modulo and divided by 12 and compared with 3,072, for every stored
+word with at most one bit in error and every PASID. Its scope and
+gaps are given in the Fornacite-ACS verification summary, section 6.3.
+
+14.6 Top
+--------
+
+The top's units are those of section 1.3 with twelve banks, a 4x12
+request crossbar and a 12x4 return crossbar, and with 16 macros in
+``table_init`` and ``mbist_ctrl``. Two changes in the RTL act only in
+the part.
+
+The configuration decoder registers its context row, the index divided
+by 12, in the cycle after the command is taken, so that the divider
+does not stand in front of the wire to the far bank row. The
+maintenance slot reaches the banks several cycles after that. In synthesis the path from the
+index to the row register has +118.8 ps and the path from that
+register to a bank address +431.0 ps. On the first pass every path
+into a bank address has +83.5 ps or more in flat timing at SS.
+
+The reset gates of the south ports (``cfg_req_ready`` and
+``cfg_rsp_valid``) and of the east ports (``out_valid``) take reset
+synchronizers of their own, while ``in_ready`` keeps the original. The
+part's outline puts the west, south and east ports 280 to 330 um
+apart. From one synchronizer, the path to ``out_valid[0]`` read -102.4
+to +10.3 ps in the top's own timing of trials b12-T5 to b12-T12,
+wherever the synchronizer was placed, and the top's sign-off on
+b12-T12 failed it by 16.5 ps. A first try gave the south and east
+ports copies of the second stage fed by the shared first stage, which
+sign-off's crossing check refused on b12-T15 (section 14.9). Each
+synchronizer may leave reset a cycle apart from the others. No port
+shows this, because every ready and valid behind the three port gates
+is still held low by the reset pipeline for four more cycles. The part
+has six synchronizer flops, none of them scanned.
+
+The macros are numbered 0 to 15. Macros 0 to 3 are the RID tables of
+lanes 0 to 3, and macros 4 to 15 are banks 0 to 11 (``gen_bank[0]`` to
+``gen_bank[11]``).
+
+14.7 Floorplan
+--------------
+
+The regions stand from north to south as in section 8.1: lane 0, a
+channel, lane 1, the bank strip, lane 2, a channel, lane 3 and the
+south strip. The bank strip holds two rows of six banks. Each row is
+three facing pairs (``FN`` and ``N``) around 8.1 um pin channels, so it
+is 6 x 16.72 + 3 x 8.1 = 124.62 um wide, narrower than the lane. The
+lane and its corridors therefore set the die width. The sizes below
+are those of the flow's size reports for layouts b12-L6 and b12-T16.
+
+The lane is 43.2 um tall, 156 rows and their margins, as in section
+8.2. Its cells after scan insertion, with the allowances of that
+section, take 2,562.1 um2 and the macro 702.2 um2, so the lane needs
+(2,562.1 + 702.2) / (0.56 - 0.0043) = 5,874 um2 of core. Over 42.12 um
+that is 139.5 um, rounded up to 139.536 um on the 0.432 um grid, and
+with a margin of 1.08 um at each side the lane is 141.696 um wide. Its
+die is 141.696 x 43.2 um, 6,121.3 um2, within the goal of 6,380 um2.
+The SRAM stands at x 39.312 um, where the last M5 strap pair west of it
+clears its halo. At x 38.880 um the pair got no vias, and the lane's
+drop on layout b12-L4 was 0.695% on VDD against its 0.4% share.
+
+The die keeps release 2.1's width of 172.368 um, so that the part fits
+the switch's column of port blocks. It widens by whole sites only when
+a corridor beside the lanes would be narrower than release 2.0's
+13.4 um. The lane leaves 30.672 um, and placed on the 0.432 um grid at
+x 15.120 um it leaves corridors of 15.120 um on the west and 15.552 um
+on the east. The three pairs of each bank row stand with equal gaps of
+11.664 um.
+
+The bank strip is two macro rows of 42.0 um with a logic band of at
+least 8.1 um above, between and below them, 2 x 42.0 + 3 x 8.1 =
+108.3 um, rounded up to whole rows as 108.54 um, which gives three
+bands of 8.18 um. The top's own cells need less. At 56% they and the
+banks need 17,906 um2, which is 103.9 um of height over the die's
+width. Less the channels, the north edge and the 14.04 um south strip,
+that leaves 78.5 um for the strip, so the macros set its height. The height of the die is
+
+0.54 + 1.62 + 4 x 43.2 + 2 x 4.86 + 108.54 + 14.04 = 307.26 um
+
+The die is 172.368 x 307.260 um, 52,962 um2, and 1.783 times taller
+than wide, against 1.49 for the eight-bank part. This ratio is the
+part's own (Fornacite-ACS design review, row D5). The specification's
+ratio of about 1.5 would need a die about 205 um wide at the same
+height, and its 10,000 um2 of added corridor would hold no cells,
+against the 56% utilization that the specification sets for die cost.
+The width of 172.368 um also keeps the part in the switch's column of
+port blocks. The project's floorplan check holds the part to a ratio
+of 1.75 to 1.80, at most 53,000 um2, two equal bank rows and corridors
+of at least 13.4 um.
+
+Placement regions are used as follows.
+
+* The middle band holds ``bank_arbiter`` and ``group_ctrl``: the
+  request registers, conflict detection, round robin and the holds.
+* The holding registers of ``return_xbar`` are left to the placer. Held
+  in the bands that face each lane pair (trial b12-T4), they pulled the
+  return multiplexers away from the lane pins. The return from the
+  south row to lane 0 fell from +119.3 to +74.8 ps after placement, and
+  from the north row to lane 3 from +124.3 to +77.1 ps, against trial
+  b12-T3.
+* The reset synchronizer is also left free. Held in the south band
+  (trial b12-T6), it went to the band's west end, 320 um from
+  ``out_valid[0]``, which then missed by 102.4 ps after the clock
+  tree.
+* The decoder's context selects are not held in the south strip with
+  its other control registers, because they drive the maintenance
+  multiplexer of every bank in both rows. Held there (trial b12-T1), they
+  missed by 42.7 ps at the chip enable of ``gen_bank[11]`` after
+  placement.
+
+The part has no reference abstract, so its pins are placed by the
+rules of section 8.5 on the new outline: the header pins of slot ``i``
+within lane ``i``'s span on the west and east edges on M4, the
+configuration, scan and TAP pins on the south edge on M5, and ``clk``
+and ``rst_n`` on the west edge beside the bank strip's logic rows. The
+configuration link's pins lie at the west end of the south edge. Moved
+into its middle third (trial b12-T11), they drew the link's registers away
+from the decoder's control, and the link missed its 295 ps by up to
+49.2 ps, so the move was taken back.
+
+The bank request and return pins of every lane lie over 56 um at the
+lane's middle, which spans the middle bank pair and half of each gap
+beside it. The far pair of either row is then half a row away and not
+a whole row. Within 20 um they drew the buses of lanes 2 and 3 to one
+spot over the middle pin channel of the south bank row, and global
+routing of the top failed on trial b12-T13, with up to 151% of the tracks
+used near (88.9, 108.3) um. On layout b12-L6 ``bank_req_addr`` lies at
+x 71.5 to 73.8 um and ``bank_rsp_data`` at x 89.7 to 98.8 um, in the
+lane's coordinates.
+
+14.8 Lane port budgets
+----------------------
+
+The lane's budgets are set by part in ``constraints/acs_lane.sdc``,
+which reads ``ACS_NUM_BANKS`` as the RTL does. Each budget must lie
+between the top's share and what the lane needs, which is its budget
+plus its slack, as in section 12.1. The budgets of both parts, the
+top's share on the first pass and the lane's slack at the part's
+budgets are listed below. The shares are those of ``make lane-budgets``
+on the first pass (b12-L6 and b12-T16), counted from the lanes' mean
+clock arrival, and the slack is that of ``make lane-port-slack`` on
+b12-L6.
+
+====================  =========  =======  ========  ===========  ===========
+Ports                 Direction  8 banks  12 banks  Top's share  Lane slack
+                                 (ps)     (ps)      (ps)         (ps)
+====================  =========  =======  ========  ===========  ===========
+``hdr_in_valid``      in         545      545       489.3        +57.5
+``hdr_in_slot``       in         505      505       456.4        +46.7
+``hdr_out_ready``     in         530      530       513.9        +27.0
+``bank_rsp_data``     in         580      580       580.3        +21.5
+``bank_rsp_valid``    in         580      580       356.4        +34.9
+``front_hold``        in         405      405       308.9        +53.3
+``back_hold``         in         405      405       273.3        +42.6
+``maint_*``           in         520      520       467.2        +32.6
+``rst_n``             in         500      500       293.9        +98.0
+``cfg_*``             in         500      500       470.8        +93.9
+``bist_*``            in         500      500       450.2        +98.8
+``hdr_out_valid``     out        545      580       506.6        +58.4
+``hdr_out_slot``      out        515      535       478.3        +44.5
+``hdr_out_action``    out        515      535       450.5        +52.5
+``hdr_out_egress``    out        515      535       447.3        +93.0
+``hdr_out_reason``    out        515      535       451.2        +47.0
+``bank_req_*``        out        590      595       584.7        +24.2
+``maint_rsp_*``       out        560      560       467.6        +48.1
+``bist_fail``         out        545      570       400.4        +37.3
+====================  =========  =======  ========  ===========  ===========
+
+Four budgets were moved after trial b12-T7, where the top's shares of
+``hdr_out_valid``, ``hdr_out_slot``, ``bank_req_*`` and ``bist_fail``
+were 552.4, 504.5, 578.7 and 539.2 ps against 545, 515, 590 and
+545 ps. At the eight-bank budgets the lane of trial b12-L3 had +61.6,
++53.4, +19.4 and +60.6 ps on those outputs, so each new budget stays
+below what the lane needs. The bank return budget was not moved. Its
+share rose to 593.2 ps on trial b12-T12, over its 580 ps, with the
+top's layout alone, and a budget moves only after the return path has
+been fixed in the floorplan. With the bank pins over 56 um the share
+was 563.5 ps on b12-T14 and 537.9 ps on b12-T15. On b12-T16, whose top
+changed only in its reset synchronizers and their placement, it is
+580.3 ps, 0.3 ps over the budget, while the lane has +21.5 ps there.
+Every other share of the first pass lies within its budget. The scan
+input keeps the eight-bank rule of section 12.1.
+
+14.9 First pass
+---------------
+
+The first full pass of both levels to GDS consists of layouts b12-L6
+(lane) and b12-T16 (top), built from the frozen RTL. Its figures are
+listed below, from the project's flat timing and layout figures and
+from the sign-off runs S54 and S55 (run record of the twelve-bank
+part's first pass). Flat timing covers the four modes at SS and FF.
+Figures of paths that start or end at a macro rest on the typical-only
+SRAM model and are estimates (section 5).
+
+==========================  ======================  ============================
+Figure                      Target                  b12-L6 and b12-T16
+==========================  ======================  ============================
+flat setup at SS            met                     +12.5 ps
+flat hold at FF             met                     +9.1 ps
+skew at SS, rise and fall   within 100 ps           78.5, 87.1 ps
+skew at FF, rise and fall   within 100 ps           50.0, 54.7 ps
+SLVT cells, lane            at most 28%             3.0% (455 of 15,378)
+SLVT cells, top             at most 28%             25.6% (5,345 of 20,919)
+SLVT cells, design          at most 28%             8.7% (7,165 of 82,431)
+hold buffers, design        under 8% of cell area   4.38%
+chain lengths               within 2%               1,380 to 1,382 (0.14%)
+lane utilization            56%                     56.0% of 4,990 um2 of rows
+lane setup, hold (S54)      met                     +21.8, +8.1 ps
+top setup, hold (S55)       met                     +20.4, +8.3 ps
+lane drop (S54)             0.4%                    0.353% VDD, 0.332% VSS
+top drop (S55)              2.0%                    1.242% VDD, 1.726% VSS
+rate, latency               2.7 headers/cycle, 13   2.749, 12 cycles
+==========================  ======================  ============================
+
+On the earlier top b12-T15, with the same lane and the reset
+synchronizer of section 14.6 still shared, the stage 6 modulo path had
++87.7 ps, the bank grant +94.9 ps to a bank address and +133.2 ps to a
+chip enable, and the bank return +47.6 ps at its worst (south row to
+lane 3), all flat. On b12-T16 the paths from ``out_ready`` have
++40.7 ps at SS and +13.4 ps of hold at FF.
+
+The lane is signed off at this pass: run S54 ends in SIGNOFF PASS with
+30 items passed. The top is not. Run S55 passed 30 items, among them
+``crossings``, ``electrical``, ``slack``, ``ir``, ``levels``, ``goals``,
+``bench``, ``gatesim``, ``mutants`` and ``faults``, and failed one,
+``drc``: 18 markers of rule ``M4.S.2`` (M4 horizontal spacing), three
+at the west pin edge of the lane's SRAM in each lane that the drawn
+windows covered. The lane's own run did not draw that window. The
+top's share of ``bank_rsp_data`` is 0.3 ps over its budget (section
+14.8). Both are the next work, and the first is listed in
+``tb/pending``.
+
+14.10 RTL freeze
+----------------
+
+The RTL of the part is frozen at commit f013be2. The outline of
+section 14.7, 172.368 x 307.260 um (52,962 um2), is the top's die-area
+goal and joins the part's locked limits at that freeze. From then on
+every RTL change needs a reason from a report, a review or a failing
+test, as in section 1.4. Two changes after the first synthesis had
+such reasons: the registered context row of the decoder and the port
+reset synchronizers of section 14.6, the second from the trial's path
+reports and the crossing failure of run S53.

@@ -12,7 +12,8 @@ Fornacite-ACS test access
 Fornacite-ACS is tested through 16 scan chains and an IEEE 1149.1 TAP.
 The chains cover every ``clk`` flop of the top and of the four lane
 instances. The TAP starts the March C- memory BIST of all 12 SRAM
-macros and reads its results. The test ports, their timing and the
+macros (16 in the twelve-bank part of section 6) and reads its
+results. The test ports, their timing and the
 reset behaviour are given in the Fornacite-ACS interface specification,
 sections 1 and 7. This document gives the TAP's instructions, the
 layout of the BIST results, the scan chains as built, and the scan-cell
@@ -437,3 +438,75 @@ Column              Content
 In the map of release 1.0's layouts every chain has a ``parity_first``
 of 1, and ``parity_last`` is 1 on the chains of odd length and 0 on the
 others.
+
+6 Twelve-bank part
+==================
+
+The twelve-bank part, which becomes release 3.0, has the TAP, BIST and
+scan structure of sections 2 to 5 with 16 macros. Its figures are
+those of its first pass, layouts b12-L6 and b12-T16, unless another layout is
+named.
+
+6.1 Instructions
+----------------
+
+Two rows of the instruction table differ in the part. They are given
+below, and the other rows are those of section 2.2.
+
+=====  ================  ========  ==============================  ==============================  ===========================
+Code   Instruction       DR bits   Function                        Capture-DR                      Update-DR
+=====  ================  ========  ==============================  ==============================  ===========================
+0x1    ``IDCODE``        32        device identification           loads 0x0AC5C001                no effect
+0x9    ``MBIST_STATUS``  146       BIST results (section 6.2)      loads the status vector         no effect
+=====  ================  ========  ==============================  ==============================  ===========================
+
+The IDCODE holds version 0 and part number 0xAC5C, where the
+eight-bank parts hold 0xAC50. The TAP table check of the part compares
+the simulated table with ``tests/cases/tap_instructions_b12.txt``. It
+passed on the final netlists of b12-L6 and b12-T16.
+
+6.2 Status register
+-------------------
+
+``MBIST_STATUS`` of the part holds the fields below, with the rules of
+section 3.2.
+
+========  ===========  =======================================================
+Bits      Field        Meaning
+========  ===========  =======================================================
+0         ``done``     the last run completed
+1         ``busy``     a run is in progress
+17:2      ``fail``     bit ``2+n`` is set when macro ``n`` failed
+145:18    ``address``  bits ``18+8n+7`` to ``18+8n`` hold the first failing
+                       address of macro ``n``
+========  ===========  =======================================================
+
+The macros of the part are numbered as follows.
+
+=======  ===============================  =======================================
+Macro    Table                            Instance
+=======  ===============================  =======================================
+0 to 3   RID table of lanes 0 to 3        ``u_laneN/u_rid_table.u_table.u_macro``
+4 to 15  PASID-context banks 0 to 11      ``gen_bank[N].u_bank.u_ram.u_macro``
+=======  ===============================  =======================================
+
+A run takes 2,560 cycles plus its latency, as in the eight-bank part,
+because all macros are tested in parallel. On the final
+netlists of b12-L6 and b12-T16, every macro passed, and a model of macro 13
+(``gen_bank[9]``) made to fail at address 0xA7 was reported by name
+and address. The part's extra bench fails a bit in each of macros 12
+to 15 alone, and all 16 together, and checks that the status is
+exactly 146 bits long (Fornacite-ACS verification summary, section
+6.2).
+
+6.3 Scan chains
+---------------
+
+On b12-L6 and b12-T16 each lane segment holds 1,278 or 1,279 cells and
+each top segment 102 or 103, so the 16 chains hold 1,380 to 1,382
+cells, 22,099 in all, within 0.14% of each other. The part has three
+reset synchronizers of two flops each, the west one of the eight-bank
+part and one each for the south and east ports, and all six flops stay
+out of the chains. The scan shift simulation passed through all 16
+chains and the scan map traced 22,099 cells with no error on these
+layouts. The part's scan map is written to ``build/scan_map/b12/``.

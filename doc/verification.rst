@@ -31,11 +31,19 @@ locked, so the bench that judged release 1.2 judges releases 2.0 and
 not locked, since the lane's own ports may change. Open items of both
 levels and both grades are listed in ``tb/pending``.
 
+The bench, the model and the extra benches now also serve the
+twelve-bank part of the specification, section 14. The part is chosen
+at build as for the RTL, and with no part named they build the
+eight-bank part, whose runs give release 2.1's logs line for line but
+one added figure. Section 6 gives the changes and the part's results.
+
 The RTL, model and bench are the same at both grades, so CI judges
 function once, with sign-off's ``lock``, ``design``, ``bench``,
 ``coverage`` and ``mutants`` checks on the 1.25 GHz configurations of
 both levels (``signoff/acs_lane_1250.toml`` and
-``signoff/acs_top_1250.toml``).
+``signoff/acs_top_1250.toml``). It runs the same checks on the
+twelve-bank configurations (``signoff/acs_lane_b12.toml`` and
+``signoff/acs_top_b12.toml``).
 
 1 Runs
 ======
@@ -122,7 +130,8 @@ its macro number from its own hierarchical name: ``u_lane0`` to
 ``u_lane3`` give macros 0 to 3, and the number beside ``bank`` in one
 path element gives macro 4 plus that bank. The same rule reads the
 escaped names of the netlists (``\gen_bank[5].u_bank.u_ram.u_macro``).
-A run fails when the 12 numbers are not each found exactly once.
+A run fails when the 12 numbers (16 in the twelve-bank part) are not
+each found exactly once.
 
 The bench clears the counts in every cycle in which the core is in
 reset, so reads made from a random or all-ones start state are not
@@ -294,7 +303,9 @@ logic)                            lane's ports, but the top ignores a lane's
 ================================  ============================================
 
 The line numbers in the table above and in the next one are those of
-release 2.1's RTL. Up to release 2.0 the entry gate's enable stood at
+release 2.1's RTL. In the tree's RTL, which serves both parts, the
+pointer survivor stands at ``bank_arbiter.sv:162`` and the
+``table_read`` survivor at ``lane_rid_table.sv:131`` (section 6.5). Up to release 2.0 the entry gate's enable stood at
 ``lane_payload.sv:75``, and the RID and status read compares of the
 decode stage at ``lane_decode.sv:87`` and ``:89``, which are the lines
 that the run results below name.
@@ -394,25 +405,38 @@ Mutant                  Change                                     Result
                         ``state == RESPOND``
 ``rsp_ready_inverted``  ``response_taken`` on ``cfg_rsp_ready``    caught by ``config``
                         low
-``enable_dropped``      ``accept_enable`` removed from the ready   caught by ``resets`` and
-                        term                                       ``bist``
-``beat_term_dropped``   ``~beat_valid`` removed from the last      miss, no output changes
+``enable_dropped``      ``accept_enable`` removed from the ready   caught by ``resets``
                         term
-``idle_ignores_beat``   ``~beat_valid`` removed from the ``IDLE``  miss, no output changes
-                        term
-``taken_stuck_0``       ``response_taken`` stuck at 0              miss, allowed by the
-                                                                   interface specification
+``beat_term_dropped``   ``~beat_valid`` removed from the last      proved equal at the
+                        term                                       decoder's ports
+``idle_ignores_beat``   ``~beat_valid`` removed from the ``IDLE``  proved equal at the
+                        term                                       decoder's ports
+``taken_stuck_0``       ``response_taken`` stuck at 0              allowed by the interface
+                                                                   specification, not counted
 ======================  =========================================  ==========================
 
-The script lists the three misses and exits with an error. The two
-``~beat_valid`` terms cover each other. A beat is in flight only in
-``IDLE`` or ``DATA``, and in ``DATA`` neither term of the last branch
-is set, so the next state of the ready register is the same with
-either term removed. A proof on a copy of the decoder shows this. With
-``response_taken`` stuck at 0, ``cfg_req_ready`` rises one cycle later
-after a response, from ``IDLE``. The interface specification, section
-5.3, takes a request only "at the earliest" in the cycle after the
-previous response, so no bench run can fail on that delay.
+The two ``~beat_valid`` terms cover each other. A beat is in flight
+only in ``IDLE`` or ``DATA``, and in ``DATA`` neither term of the last
+branch is set, so the next state of the ready register is the same
+with either term removed. The script proves this in two steps. The
+invariants of the link (``tests/ready_link_invariants.sv``) are proved
+first, by k-induction of depth 12 with SBY on smtbmc and z3. The
+mutant is then proved equal to the decoder at its ports, by a bounded
+proof of 10 cycles and an induction of 5, with the invariants assumed
+on the tree's side. ``beat_term_dropped`` is equal only with those
+invariants, and ``idle_ignores_beat`` also without them. Each proof is
+seen to refuse a mutant that changes ready: the invariant proof
+refutes ``rsp_ready_inverted`` at step 6, and the port proof refutes
+``enable_dropped`` at step 3 and ``rsp_ready_inverted`` at step 8.
+
+With ``response_taken`` stuck at 0, ``cfg_req_ready`` rises one cycle
+later after a response, from ``IDLE``. The interface specification,
+section 5.3, takes a request only "at the earliest" in the cycle after
+the previous response, so no bench run can fail on that delay, and the
+script lists the mutant as allowed. On the tree's RTL the script
+settled all six, with none left, in 219 s and exited 0. It was run on
+the eight-bank part alone, since the ready logic does not depend on
+the bank count.
 
 2.3 Enables of release 2.1
 --------------------------
@@ -958,8 +982,6 @@ The following weaknesses are known and not covered by a test.
 * A RID table read reads all four replicas, although the response
   takes one of them (interface specification, section 4.4). The three
   other reads cost power during configuration reads only.
-* The reference model fixes ``NUM_BANKS`` at 8, and every run checks
-  ``PORT_ID`` against it.
 * The group timing of the interface specification, section 2.6, is
   judged only while ``out_ready`` is high and no configuration request
   is under way. Groups under random back-pressure or configuration
@@ -987,10 +1009,11 @@ The following weaknesses are known and not covered by a test.
   the lane's sign-off alone does not show it. Release 2.1 moved the
   ``bist_fail`` budget to 545 ps, above the top's share of release
   2.0.
-* Three hand mutants of the configuration decoder's ready logic are
-  misses (section 2.2). Two change no output, and the third only
-  delays ``cfg_req_ready`` by a cycle, which the interface
-  specification allows.
+* Of the hand mutants of the configuration decoder's ready logic, two
+  are proved equal only at the decoder's ports, one of them only under
+  the proved invariants of the link, and ``taken_stuck_0`` is allowed
+  by the interface specification and not counted (section 2.2). The
+  script was run on the eight-bank part alone.
 * The lane's gates of release 2.1 have no proof against release 2.0's
   lane. Their hand mutants are caught or proved equal to the tree
   (section 2.3), which judges the terms of each enable and not the
@@ -1001,6 +1024,18 @@ The following weaknesses are known and not covered by a test.
 * The payload queue's depth of five rests on the occupancy argument
   of the specification, section 3.1, and on the lane's assertions in
   the bench runs that fill it. No proof covers it.
+* In the twelve-bank part a second mutant draw (``--seed 2``) leaves
+  five or six survivors in logic that both parts share, which have not
+  been addressed (section 6.5).
+* The configuration decoder's twelve-bank logic, the registered context
+  row and the selects by index modulo 12, has no equivalence proof
+  against a reference. ``make decoder-equiv`` compares with release
+  1.2's eight-bank decoder and is run for the eight-bank part alone.
+  The part's decoder is judged by the ``config`` runs of both benches
+  and by sign-off's ``equiv`` of its netlists against its RTL.
+* The bank-split proof holds ``front_hold`` low, considers only entries
+  whose earlier checks pass, and leaves out the priority of
+  ``CONTEXT_RANGE`` among the checks (section 6.3).
 
 5 What sign-off leaves out
 ==========================
@@ -1110,3 +1145,213 @@ drew them either in 51 seeds. The lane's wires in them were checked in
 the lane's own windows, all 14 of which were drawn, but the deck did
 not check these six windows of the top, so that target reported them
 and failed.
+
+6 Twelve-bank part
+==================
+
+6.1 Benches for both parts
+--------------------------
+
+The top-level bench, the reference model, the second top-level bench
+and the lane bench serve both parts. The part is chosen as for the
+RTL, by the define ``ACS_NUM_BANKS``. ``BENCH_PART=b12 bash
+tests/run_bench.sh`` builds the twelve-bank part with its define and
+runs it at the period of its design file (800 ps), and without
+``BENCH_PART`` the scripts build the eight-bank part as before.
+
+Against release 2.1's bench the changes turn every constant of the
+bank count into an expression of it: the ``MBIST_STATUS`` length
+(2 + 9 x ``NUM_MACROS``) and the offset of its address field
+(2 + ``NUM_MACROS``), the width of the bench's TAP register (128 or
+256 bits), the stride of the standard tables (16 x ``NUM_BANKS``), the
+bank shuffle of the conflict runs and the span of the workload's
+context addresses (a 32nd of the entries). The status is printed in
+hexadecimal at its own width. The ``workload`` run also prints
+``FIGURE last_group_cycle``, the cycle in which its last measured group
+leaves (design review, row D1). The second bench takes the same
+widths, and the lane bench expects ``{address / NUM_BANKS, address mod
+NUM_BANKS}`` on ``bank_req_addr``. The model has one change that is
+not an expression of the bank count. Its array of address queues is
+sized to the next power of two of ``NUM_BANKS``, because the simulator
+lost pushes to a queue in an array of twelve when a loop indexed it by
+a variable.
+
+On release 2.1's RTL each of the twelve runs of the main bench gives
+the same log with the new bench and model as with the old ones, but for
+the added ``FIGURE last_group_cycle 25213``. The rate stays 2.447
+headers per cycle and the latency 12 cycles. The four runs of the lane
+bench and the two of the second bench also give their old logs.
+
+On the twelve-bank part all twelve runs pass at 800 ps, with the
+figures below.
+
+=============================  ================  =====================
+Figure                         Default seed      Seeds 1 to 10
+=============================  ================  =====================
+``headers_per_cycle``          2.749             2.735 to 2.763
+``last_group_cycle``           23,299            23,205 to 23,377
+``latency_cycles``             12
+=============================  ================  =====================
+
+The first measured group leaves in cycle 8,750, so the power window of
+cycles 8,900 to 23,000 lies inside the measured traffic. The spread of
+the rate over ten seeds agrees with its standard error of 0.010
+headers per cycle.
+
+6.2 Bench of the twelve-bank top
+--------------------------------
+
+``tb/top_twelve_banks_tb.sv`` drives the part's top at its ports with
+the main bench's package and reference model, and covers what only the
+part has. Both of the part's top configurations declare it as an extra
+bench, so sign-off counts it for coverage and mutants, though not at a
+release, and does not run it in ``bench`` or ``gatesim``. Its four runs
+are listed below. All pass on the tree's RTL.
+
+==============  ==============================================================
+Run             Content
+==============  ==============================================================
+``edges``       all 3,072 context entries written and looked up, rows 0 and
+                255 of banks 8 to 11, address 3,071 forwarded and 3,072
+                blocked with ``CONTEXT_RANGE`` by the PASID and by the base,
+                bases with each bit flipped, read-back and macro read counts,
+                and a stuck cell that turns one read into a corrected one
+``conflicts``   two-, three- and four-way conflicts and shared rows on banks
+                8 to 11, address pairs (12 and 24, 8 and 24) whose conflict
+                only the modulo-12 bank decides, a lone group in 12 cycles
+                and a four-way run that reaches the bound of 39 cycles
+``config``      writes and raw writes with one and two flipped bits, and reads
+                of rows 0 and 255 of every bank, index 3,071 taken and 3,072
+                or more refused
+``bist_fault``  a stuck bit in each of macros 12 to 15 alone, each reported
+                by its model's name and address, all 16 macros failing
+                together, a passing run, and a status of exactly 146 bits
+==============  ==============================================================
+
+6.3 Bank-split proof
+--------------------
+
+``tests/bank_split_proof.sh`` proves the bank decode of the lane's
+stages 4 to 6 (specification, section 14.5) in two parts. The first
+proves that the SEC-DED decode restores every entry after any
+single-bit error (SBY, abc pdr, 93 s). The second takes the RTL of
+``lane_rid_table`` and ``lane_pasid_check`` with the part's define,
+reads its clock gates as load enables, and proves by k-induction (SBY,
+smtbmc and z3, depth 6) that the bank, the row and ``CONTEXT_RANGE``
+equal those of the decoded base plus the PASID for every word that the
+RID macro returns and every PASID (35 s). Row and bank are stated as
+row x 12 + bank equal to the sum, with the bank below 12, and
+``CONTEXT_RANGE`` as the sum being 3,072 or more. Four covers are
+reached first. Together the two parts cover every base, PASID and
+single-bit error of the stored entry. On the tree's RTL the script
+reports ``bank-split: PASS`` in 129 s.
+
+With ``--patch tests/cases/bank_split_sign_lost.patch``, which always
+adds the corrected bit's pair and never takes it off, the proof is
+refuted at step 5. The proof leaves out the following.
+
+* ``front_hold`` is held low, so stalls are left to the benches.
+* Only entries whose earlier checks pass are considered.
+* The priority of ``CONTEXT_RANGE`` among the checks is not proved.
+
+6.4 Sign-off figures of function
+--------------------------------
+
+Sign-off's function checks (``--only lock,design,bench,coverage,mutants``)
+were run on the 1.25 GHz configurations of the eight-bank part and on
+both configurations of the twelve-bank part, and the planted faults on
+the latter. Their figures are listed below. The mutant scores count
+the extra benches.
+
+==================  ============  ============  ====================  =========  ========
+Configuration       Lines         Branches      Mutants, all          Control    Faults
+==================  ============  ============  ====================  =========  ========
+``acs_lane_1250``   100%          100%          29 of 30 (1 proved    20 of 20   not in
+                                                equivalent, 1 set                the run
+                                                aside)
+``acs_top_1250``    99.57%        99.52%        29 of 30              20 of 20   not in
+                                                                                 the run
+``acs_lane_b12``    100%          100%          29 of 30              20 of 20   6 of 6
+``acs_top_b12``     99.58%        99.53%        29 of 30              20 of 20   11 of 11
+==================  ============  ============  ====================  =========  ========
+
+In the whole sign-off runs of the part on its first pass, the design's
+own bench alone covered 100% of the lane's lines and branches and
+99.6% and 99.5% of the top's. At the release bars, which count that
+bench alone, the lane's run on b12-L6 scored 96.7% of all mutants and
+95.0% of control, and the top's run S55 96.7% and 100%. The planted faults
+passed there as well, 6 of 6 in the lane and 11 of 11 at the top. The
+two faults added for the part are ``twelve_bank_idcode.patch``, which
+restores the eight-bank IDCODE and is caught by ``tap``, and
+``base_correction_dropped.patch``, which splits the stored base without
+the bit that SEC-DED corrects and is caught by ``ecc``. The faults of
+earlier rows whose patches the part's RTL moved were written again and
+act in both parts.
+
+6.5 Survivors of the part
+-------------------------
+
+At the default draw each level of both parts keeps one survivor, the
+same in both parts, and each changes nothing that the interface
+specification defines at the top's ports.
+
+=====================================  ==========================================
+Mutant                                 Why no test catches it
+=====================================  ==========================================
+``bank_arbiter.sv:162``, bit 1 of the  starts the round-robin order at another
+round-robin pointer                    lane, which the interface specification,
+                                       section 2.6, states is not visible at the
+                                       ports
+``lane_rid_table.sv:131``,             the macro enable and every output stay the
+``out_maint`` stuck at 1 in            same
+``table_read``
+=====================================  ==========================================
+
+A second draw (``--seed 2``) leaves five or six further survivors in
+logic that both parts share: the decoder's quiet term, the reset
+synchronizer's first stage, the BIST compare, a ``front_hold`` term in
+the arbiter and the reset of the BIST controller's ``finished``. They
+have not been addressed (section 4).
+
+6.6 Project checks of the part
+------------------------------
+
+With ``PART=b12`` the own checks read the part's layouts under
+``build/b12/`` and write under ``build/own/b12/``. On the first pass,
+layouts b12-L6 and b12-T16 at 800 ps, ``make PART=b12 own-checks
+GRADE=1250`` passed every check in 1 min 32 s, with the results below.
+
+====================  ==============================================================
+Check                 Result on b12-L6 and b12-T16
+====================  ==============================================================
+``scan-shift``        16 chains pass, four of 1,382 cells, eleven of 1,381 and one
+                      of 1,380 (0.14%), 200 bits compared on each
+``fourstate``         12 runs on the RTL, and no unknown on the six control outputs
+                      over 476 cycles on the netlist
+``bist``              all 16 macros pass on the final netlists, and macro 13
+                      (``gen_bank[9]``) made to fail at 0xA7 is reported by name
+                      and address
+``tap-table``         IDCODE 0x0AC5C001 and ``MBIST_STATUS`` of 146 bits, 18 rows
+``layout-figures``    lane rows 56.0% full, SLVT 8.7% (top 25.6%), hold buffers
+                      4.38%, chains 1,380 to 1,382
+``flat-timing``       setup +12.5 ps at SS, hold +9.1 ps at FF, skew 78.5 and
+                      87.1 ps at SS, every mode
+``scan-map``          22,099 rows, every parity traced, no error
+====================  ==============================================================
+
+``make PART=b12 own-selftest`` saw every check refuse its bad input
+(7 of 7). ``make PART=b12 handoff`` wrote the part's 38 views into
+``build/handoff/b12``, with ``model-timing`` within +1.0 and -10.0 ps
+of the routed top at every data port at each corner and
+``handoff-sdc-read`` passing on every resolved constraint file. The
+lane assertions, ``scan-diagnose`` and ``decoder-equiv`` have not been
+run for the part, and the power estimate at placement does not take
+the part. With the same scripts on the eight-bank part's release
+layouts, every own check passed with release 2.1's figures, flat
+timing at 888.8 ps gave +65.5 ps, the scan map traced 21,755 cells,
+and ``make own-selftest`` saw all 15 bad inputs refused.
+
+In the part's sign-off runs S54 and S55, ``rtl`` rests 124 of the lane's
+15,826 compare points and 60 of the top's 9,351 on 20,000 random
+cycles, and the DRC deck ran on 36 of the lane's 75 windows and 112 of
+the top's 558. No ``--release`` run of the part has been made.
