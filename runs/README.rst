@@ -158,6 +158,57 @@ from its 400 ps input delay. The flow now times its setup at the
 shift period, as the sign-off modes do, and keeps its hold check at
 speed.
 
+The twelve-bank part's layouts are listed in the table below, in the
+same terms as above. Their names carry the prefix b12 so that they
+stand apart from the eight-bank layouts of the same numbers.
+
+=======  =====  ============================================  ==========  =======  =========  =======  ========  =======  ===========
+Run      Level  Change                                        Stage       WNS      TNS (ps)   Hold     Overflow  Markers  Cell area
+                                                                          (ps)                (ps)                        (um2)
+=======  =====  ============================================  ==========  =======  =========  =======  ========  =======  ===========
+b12-L1   lane   twelve-bank RTL, base split by 12 in stage 5  final       +26.8    0          +9.1     n/r       0        n/r
+b12-L2   lane   bank pins in 20 um at the lane's middle       final       +19.4    0          n/r      n/r       n/r      n/r
+b12-L3   lane   b12-L2 built again, the lane of b12-T5 to     final       +19.4    0          n/r      n/r       n/r      n/r
+                b12-T7 and of the part's budgets
+b12-T1   top    first floorplan, no band regions              place       -116.7   -4662.4    n/r      n/r       n/r      n/r
+b12-T2   top    band regions, context selects free, on        place       -184.7   -12616.2   n/r      n/r       n/r      n/r
+                b12-L2
+b12-T3   top    arbiter and group control alone in the        place       -86.1    -5331.6    n/r      n/r       n/r      n/r
+                middle band
+b12-T4   top    b12-T3 with the holding registers in the      place       -102.9   -7978.4    n/r      n/r       n/r      n/r
+                north and south bands
+b12-T5   top    b12-T3 to the clock tree                      CTS         -46.7    -85.0      n/r      n/r       n/r      n/r
+b12-T6   top    reset synchronizer in the south band          CTS         -102.4   -259.7     n/r      n/r       n/r      n/r
+b12-T7   top    b12-T3, regions only for bands with members   final       +1.8     0          +10.0    68        0        n/r
+b12-L4   lane   the part's budgets (b12-P1)                   final       +11.0    0          +9.1     n/r       0        2765.2
+b12-T8   top    on b12-L4 (b12-P1)                            final       +10.3    0          +10.2    n/r       0        n/r
+b12-L5   lane   SRAM at x 39.312 um, clear of the M5 pair     final       +17.4    0          n/r      n/r       0        2745.0
+                (b12-P2)
+b12-T9   top    on b12-L5 (b12-P2)                            final       +10.1    0          +9.9     n/r       0        n/r
+b12-T10  top    hang limit of 8 (b12-P3)                      final       -32.3    -73.8      n/r      n/r       0        n/r
+b12-T11  top    configuration pins in the middle third of     final       -58.9    -576.1     n/r      n/r       0        n/r
+                the south edge (b12-P4)
+b12-T12  top    b12-T10's settings built again (b12-P5)       final       -32.3    -73.8      n/r      n/r       0        n/r
+b12-T13  top    decoder's context row registered (b12-P6)     global      n/r      n/r        n/r      2,159     n/r      n/r
+                                                              route
+b12-L6   lane   bank pins over 56 um (b12-P7)                 final       +21.5    0          +9.1     n/r       0        2766.0
+b12-T14  top    on b12-L6 (b12-P7)                            final       +14.3    0          +10.3    30        0        n/r
+b12-T15  top    reset synchronizer's copies, committed RTL    final       +15.2    0          +10.1    41        0        2475.8
+                (b12-P8)
+b12-T16  top    south and east synchronizers of their own,    final       +15.5    0          +10.1    n/r       0        n/r
+                port buffer step (b12-P9)
+=======  =====  ============================================  ==========  =======  =========  =======  ========  =======  ===========
+
+Layouts b12-L1 to b12-T16 are the twelve-bank part's, at 800 ps, and
+their record is the run record *Twelve-bank part: trial and first full
+pass*. WNS and TNS are the flow's own timing at the stage named, after
+the spare-cell stage where the pass ran it (b12-L4 to b12-L6, b12-T8
+to b12-T12 and b12-T14 to b12-T16), and hold is the flow's at FF. The
+part's overflow counts the congested gcells or markers that global
+routing reported. Detailed routing cleared them, and b12-T13 stopped
+at global routing. Cell area of b12-L4 to b12-L6 and b12-T15 is
+sign-off's figure of runs S50 to S53.
+
 3 Records
 =========
 
@@ -315,3 +366,19 @@ D5     L18 and T35  drc alone, lane seeds 7  5 to 14     PASS, each
                     seeds 1 to 32 (``make
                     drc-coverage``)
 =====  ===========  =======================  ==========  ====================
+
+The twelve-bank part's sign-off runs are listed below. Their failing
+items and figures are in the part's run record, section 14, and runs
+S54 and S55 are those with ``--record`` on pass b12-P9.
+
+=====  ===================  =======================  ==========  ====================================
+Run    Layouts              Checks                   Wall time   Verdict
+=====  ===================  =======================  ==========  ====================================
+S50    b12-L4               whole lane               23 min      FAIL, ir, rebuilt and record
+S51    b12-L5               whole lane               23 min      FAIL, rebuilt and record only
+S52    b12-L6               whole lane               25 min      FAIL, rebuilt and record only
+S53    b12-L6 and b12-T15   whole top                31 min      FAIL, crossings, drc, electrical,
+                                                                 levels, rebuilt and record
+S54    b12-L6               whole lane, record       21 min      PASS
+S55    b12-L6 and b12-T16   whole top, record        20 min 19   FAIL, drc only (``M4.S.2``)
+=====  ===================  =======================  ==========  ====================================
