@@ -60,7 +60,7 @@ Release  Commit   Layouts   Change                                IDCODE
                             IDCODE version, in metal only
 2.0      dd5e908  L13, T22  new implementation in every mask,     0x2AC50001
                             1.25 GHz grade
-2.1                         power recovery, new implementation    0x3AC50001
+2.1      c498aaa  L18, T35  power recovery, new implementation    0x3AC50001
                             in every mask
 3.0                         twelve-bank part, 2.7 headers per     0x0AC5C001
                             cycle, in an outline of its own

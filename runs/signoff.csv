@@ -1,5 +1,6 @@
 name,figure,value
 acs_lane,bench_headers_per_cycle,2.447
+acs_lane,bench_last_group_cycle,25213
 acs_lane,bench_latency_cycles,12
 acs_lane,cell_area_um2,2712.83
 acs_lane,core_area_um2,5822.67
@@ -14,6 +15,7 @@ acs_lane,synth_cells,11640
 acs_lane,timed_endpoints,47676
 acs_lane,wire_length_um,95461
 acs_lane_1250,bench_headers_per_cycle,2.447
+acs_lane_1250,bench_last_group_cycle,25213
 acs_lane_1250,bench_latency_cycles,12
 acs_lane_1250,cell_area_um2,2712.83
 acs_lane_1250,core_area_um2,5822.67
@@ -44,6 +46,7 @@ acs_lane_b12,synth_cells,11669
 acs_lane_b12,timed_endpoints,48031
 acs_lane_b12,wire_length_um,98457
 acs_top,bench_headers_per_cycle,2.447
+acs_top,bench_last_group_cycle,25213
 acs_top,bench_latency_cycles,12
 acs_top,cell_area_um2,2168.85
 acs_top,core_area_um2,44073.9
@@ -59,6 +62,7 @@ acs_top,synth_cells,7714
 acs_top,timed_endpoints,29229
 acs_top,wire_length_um,296904
 acs_top_1250,bench_headers_per_cycle,2.447
+acs_top_1250,bench_last_group_cycle,25213
 acs_top_1250,bench_latency_cycles,12
 acs_top_1250,cell_area_um2,2168.85
 acs_top_1250,core_area_um2,44073.9
