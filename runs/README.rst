@@ -382,3 +382,20 @@ S53    b12-L6 and b12-T15   whole top                31 min      FAIL, crossings
 S54    b12-L6               whole lane, record       21 min      PASS
 S55    b12-L6 and b12-T16   whole top, record        20 min 19   FAIL, drc only (``M4.S.2``)
 =====  ===================  =======================  ==========  ====================================
+
+The eight-bank part was judged again on the tree that builds both
+parts, on layouts L18 and T35 rebuilt byte for byte, by ``make
+signoff-part PART=b8 THREADS=8 SIGNOFF_CORES=8``. A first try failed
+``record`` in the lane's run at 800 ps, because the bench's new figure
+``bench_last_group_cycle`` had no row in ``runs/signoff.csv``. The row
+was added (cycle 25,213) and the runs below followed.
+
+=====  ===================  =======================  ==========  ====================================
+Run    Layouts              Checks                   Wall time   Verdict
+=====  ===================  =======================  ==========  ====================================
+S56    L18                  whole lane, 1.25 GHz     59 min      PASS
+                                                     (all four)
+S57    L18 and T35          whole top, 1.25 GHz                  PASS
+S58    L18                  whole lane, 1.125 GHz                PASS
+S59    L18 and T35          whole top, 1.125 GHz                 PASS
+=====  ===================  =======================  ==========  ====================================

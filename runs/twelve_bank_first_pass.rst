@@ -670,9 +670,9 @@ skew across the hierarchy within 0.3 ps of 100 ps on b12-T7 and within
 The checks below were not run, and count as not passed.
 
 * ``make signoff`` of both parts from a clean checkout. The eight-bank
-  part was rebuilt from a clean clone (section 11) and its four
-  configurations judged again on the tree (run record of release 2.1,
-  and the README), and the part's runs used the tree's flow.
+  part was rebuilt from a clean clone (section 11), its four
+  configurations passed again on the tree (runs S56 to S59 of
+  ``runs/README.rst``), and the part's runs used the tree's flow.
 * DRC beyond the default draw of windows, in either level of the part.
 * The named paths of section 6 other than ``out_ready`` on b12-P9.
 * The lane assertions, ``scan-diagnose``, ``decoder-equiv`` and the
