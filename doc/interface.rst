@@ -155,41 +155,49 @@ A slot holds the header as eight 32-bit words. Word ``n`` is bits
 ``32*n+31:32*n`` of the slot. The fields that the stage reads or writes
 are given below. All other bits pass through unchanged.
 
-=====  ========  ==================================================
-Word   Bits      Field
-=====  ========  ==================================================
-0      31:24     ``type``, header type (section 2.4)
-0      20:16     ``ohc``, OHC presence flags; bit 16 is OHC-A
-1      31:16     ``requester_id``
-2      31:16     ``completer_id`` (completions only)
-2      1:0       ``at``, address type, for types with a 32-bit address
-3      1:0       ``at``, address type, for types with a 64-bit address
-4      22        ``pv``, PASID valid (OHC-A)
-4      21        ``pmr``, privileged mode requested (OHC-A)
-4      20        ``er``, execute requested (OHC-A)
-4      19:0      ``pasid`` (OHC-A)
-7      3:0       ``dest``, egress port chosen by ingress routing, 0 to 8
-=====  ========  ==================================================
+======  ========  ==================================================
+Word    Bits      Field
+======  ========  ==================================================
+0       31:24     ``type``, header type (section 2.4)
+0       20:16     ``ohc``, OHC presence flags; bit 16 is OHC-A
+0       12:10     ``attr``, attributes; bit 11 is ``ro``, Relaxed
+                  Ordering
+1       31:16     ``requester_id``
+2       31:16     ``completer_id`` (completions only)
+2       1:0       ``at``, address type, for types with a 32-bit address
+3       1:0       ``at``, address type, for types with a 64-bit address
+3 or 4  22        ``pv``, PASID valid (OHC-A)
+3 or 4  21        ``pmr``, privileged mode requested (OHC-A)
+3 or 4  20        ``er``, execute requested (OHC-A)
+3 or 4  19:0      ``pasid`` (OHC-A)
+7       3:0       ``dest``, egress port chosen by ingress routing, 0 to 8
+======  ========  ==================================================
 
-A header carries a PASID when ``ohc`` bit 16 and ``pv`` are both 1.
-Word 4 is read only when ``ohc`` bit 16 is 1.
+OHC-A follows the header base, so it is word 3 for a type with a
+32-bit address (bit 5 of ``type`` clear) and word 4 for a type with a
+64-bit address (bit 5 set). A header carries a PASID when ``ohc`` bit
+16 and ``pv`` are both 1. The OHC-A word is read only when ``ohc`` bit
+16 is 1, and the other of words 3 and 4 is never read or written as
+OHC-A.
 
 2.4 Header classes
 ------------------
 
-The stage sorts headers into four classes by ``type``, as listed below.
-Bit 5 of ``type`` selects the 64-bit address form, so the address type
-is in word 3, otherwise in word 2.
+The stage sorts headers into four classes by ``type``, with the flit-mode
+type codes of PCIe 6.0 (Table 2-5), as listed below. Bit 5 of ``type``
+selects the 64-bit address form, so the address type is in word 3,
+otherwise in word 2.
 
-=================  ==========  ==========================================
-``type``           Class       Checks
-=================  ==========  ==========================================
-0x01, 0x21         read        memory read
-0x40, 0x60         write       memory write
-0x4C, 0x6C         atomic      needs read and write permission
-0x0A, 0x4A         completion  completion without and with data
-any other value    other       no table lookup, forwarded to ``dest``
-=================  ==========  ==========================================
+======================  ==========  ==========================================
+``type``                Class       Headers
+======================  ==========  ==========================================
+0x03, 0x20, 0x01, 0x21  read        MRd and MRdLk
+0x40, 0x60, 0x5B, 0x7B  write       MWr and DMWr
+0x4C, 0x6C, 0x4D, 0x6D  atomic      FetchAdd, Swap and CAS, which need read
+0x4E, 0x6E                          and write permission
+0x0A, 0x0B, 0x4A, 0x4B  completion  Cpl, CplLk, CplD and CplDLk
+any other value         other       no table lookup, forwarded to ``dest``
+======================  ==========  ==========================================
 
 Read, write and atomic headers are requests.
 
@@ -223,7 +231,8 @@ Code   Name                     Cause
 4      ``SOURCE_BUS``           source validation: requester bus outside the
                                 secondary to subordinate range
 5      ``AT_RESERVED``          address type 3
-6      ``TRANSLATED``           translated address with translation blocking
+6      ``TRANSLATED``           translation request or translated address
+                                with translation blocking
 7      ``PASID_OFF``            PASID present and PASID not enabled
 8      ``PASID_LIMIT``          PASID above the entry's limit
 9      ``CONTEXT_RANGE``        context address of ``NUM_BANKS`` x 256 or
@@ -233,6 +242,7 @@ Code   Name                     Cause
 12     ``DOMAIN``               bank entry domain differs from the RID entry's
 13     ``PERMISSION``           read, write or execute not permitted
 14     ``EGRESS``               egress control: ``dest`` not in the egress mask
+                                and request redirect off
 15     ``LOOPBACK``             ``dest`` is the ingress port and upstream
                                 forwarding is off, for a request or a
                                 completion
@@ -302,7 +312,7 @@ order, and the first that fails blocks the header with its code.
 #. ``sv`` is 1 and ``requester_id[15:8]`` is below ``secondary_bus`` or
    above ``subordinate_bus``: ``SOURCE_BUS``.
 #. ``at`` is 3: ``AT_RESERVED``.
-#. ``at`` is 2 and ``tb`` is 1: ``TRANSLATED``.
+#. ``at`` is 1 or 2 and ``tb`` is 1: ``TRANSLATED``.
 #. PASID present and ``pasid_enable`` is 0: ``PASID_OFF``.
 #. PASID present and ``pasid`` above ``pasid_limit``: ``PASID_LIMIT``.
 #. Context address at or above ``NUM_BANKS`` x 256: ``CONTEXT_RANGE``.
@@ -316,11 +326,15 @@ order, and the first that fails blocks the header with its code.
    * ``dest`` equals ``upstream_port``: forward.
    * ``dest`` equals ``own_port``: redirect if ``uf`` is 1, else block
      with ``LOOPBACK``.
-   * ``ec`` is 1 and bit ``dest`` of ``egress_mask`` is 0: block with
-     ``EGRESS``.
-   * ``at`` is 2 and ``dt`` is 1: forward.
+   * ``at`` is 2 and ``dt`` is 1: forward, whatever ``ec`` and ``rr``
+     say.
+   * ``ec`` is 1 and bit ``dest`` of ``egress_mask`` is 1: forward.
+   * ``ec`` is 1 and bit ``dest`` of ``egress_mask`` is 0: redirect if
+     ``rr`` is 1, else block with ``EGRESS``.
    * ``rr`` is 1: redirect.
    * Otherwise forward.
+
+This is the order of PCIe 6.0, section 6.12.3 and Table 6-11.
 
 A ``dest`` above 8 is taken as a peer port that no egress mask holds.
 A header forwarded to such a ``dest`` leaves with ``out_egress`` 0.
@@ -338,10 +352,11 @@ that passes them is routed as follows, in this order.
 #. ``dest`` equals ``upstream_port``: forward.
 #. ``dest`` equals ``own_port``: redirect if ``uf`` is 1, else block
    with ``LOOPBACK``.
-#. ``cr`` is 1: redirect.
+#. ``cr`` is 1 and ``ro`` is 0: redirect.
 #. Otherwise forward.
 
-When ``own_port`` equals ``upstream_port``, the first rule applies, as
+A completion with ``ro`` set is routed as if ``cr`` were 0, as PCIe
+6.0, section 6.12.1.1, asks. When ``own_port`` equals ``upstream_port``, the first rule applies, as
 it does for requests.
 
 3.3 Other headers
@@ -359,6 +374,9 @@ leave exactly as they entered.
 
 * ``pasid`` is replaced by the bank entry's ``host_pasid``.
 * ``pmr`` is cleared when the bank entry's ``privileged`` is 0.
+
+Both fields are those of the OHC-A word that the type selects
+(section 2.3).
 
 4 Tables
 ========
@@ -777,8 +795,11 @@ Code   Instruction        DR bits  Data register
 =====  =================  =======  ===========================================
 
 Data registers shift least significant bit first. ``MBIST_CTRL``
-captures the run bit in Capture-DR and takes the shifted value in
-Update-DR. ``trst_n`` selects ``IDCODE``. The twelve-bank part has its
+captures the run bit in Capture-DR and takes the shifted value on the
+falling edge of ``tck`` in Update-DR, and the instruction register
+likewise takes the shifted instruction on the falling edge in
+Update-IR, as IEEE 1149.1 asks. ``tck`` may be stopped low right after
+that edge. ``trst_n`` selects ``IDCODE``. The twelve-bank part has its
 own IDCODE and a longer ``MBIST_STATUS`` (section 9).
 
 7.3 Memory BIST

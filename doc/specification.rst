@@ -558,8 +558,9 @@ requester ID names the destination. They are exempt from source
 validation and from the PASID and bank checks. A completion to
 ``upstream_port`` is forwarded. One to ``own_port`` is redirected when
 ``uf`` is 1 and blocked with ``LOOPBACK`` otherwise, so it never leaves
-by the port it came in on. Any other completion is routed by the ``cr``
-control (Fornacite-ACS interface specification, section 3.2).
+by the port it came in on. Any other completion is redirected by the
+``cr`` control unless it has Relaxed Ordering set (Fornacite-ACS
+interface specification, section 3.2).
 
 6 Clocks and modes
 ==================
@@ -1181,8 +1182,14 @@ first failing address.
 10.4 TAP
 --------
 
-The TAP follows IEEE 1149.1 with a 4-bit instruction register. Its
-instructions (``IDCODE``, ``MBIST_CTRL``, ``MBIST_STATUS`` and
+The TAP follows IEEE 1149.1 with a 4-bit instruction register. The
+instruction and the MBIST run bit are loaded on the falling edge of
+``tck`` in Update-IR and Update-DR, so they take effect with ``tck``
+stopped low. The run bit is a register on that edge with no logic
+between it and its synchronizer. The rising edge that enters
+Test-Logic-Reset clears it asynchronously through a register of the
+next state, since a falling-edge register alone would clear it half a
+cycle later. Its instructions (``IDCODE``, ``MBIST_CTRL``, ``MBIST_STATUS`` and
 ``BYPASS``) and the layout of the status register are given in the
 Fornacite-ACS interface specification, sections 7.2 and 7.3.
 ``IDCODE`` reads 0x3AC50001. Its version field (bits 31:28) is 3, so a

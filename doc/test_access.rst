@@ -26,8 +26,9 @@ map that failure diagnosis reads.
 ------------------------
 
 The instruction register is 4 bits wide. It captures ``0b0001`` in
-Capture-IR and takes the shifted value in Update-IR. ``trst_n`` and
-the Test-Logic-Reset state both load ``IDCODE``. Instruction and data
+Capture-IR and takes the shifted value on the falling edge of ``tck``
+in Update-IR. ``trst_n`` and the Test-Logic-Reset state both load
+``IDCODE``, the state on the falling edge. Instruction and data
 registers shift least significant bit first, TDI is sampled on the
 rising edge of ``tck``, and TDO changes on the falling edge. TDO is 0
 outside Shift-IR and Shift-DR.
@@ -57,9 +58,12 @@ are new, from an earlier one. The TAP table of the hand-off is
 measured by simulation of the final netlist, and on release 2.1's
 netlist it must give the table above with 0x3AC50001.
 
-A rise of the run bit starts a BIST run and a fall aborts it. The run
-bit is cleared by ``trst_n`` and by the Test-Logic-Reset state, however
-it is reached, so a run in progress is aborted by either.
+The run bit loads the shifted value on the falling edge of ``tck`` in
+Update-DR, so a run starts or stops with ``tck`` stopped low after that
+edge. A rise of the run bit starts a BIST run and a fall aborts it. The
+run bit is cleared by ``trst_n`` and by the rising edge of ``tck`` that
+enters Test-Logic-Reset, however that state is reached, so a run in
+progress is aborted by either.
 
 3 Memory BIST
 =============

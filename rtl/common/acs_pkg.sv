@@ -95,33 +95,71 @@ package acs_pkg;
 
   // ---- slot fields ---------------------------------------------------
 
-  localparam int SLOT_OHC_A          = 16;
-  localparam int SLOT_TYPE_LSB       = 24;
-  localparam int SLOT_REQUESTER_LSB  = 48;
-  localparam int SLOT_AT_WORD2_LSB   = 64;
-  localparam int SLOT_COMPLETER_LSB  = 80;
-  localparam int SLOT_AT_WORD3_LSB   = 96;
-  localparam int SLOT_PASID_LSB      = 128;
-  localparam int SLOT_ER             = 148;
-  localparam int SLOT_PMR            = 149;
-  localparam int SLOT_PV             = 150;
-  localparam int SLOT_DEST_LSB       = 224;
+  localparam int SLOT_RELAXED_ORDERING = 11;
+  localparam int SLOT_OHC_A            = 16;
+  localparam int SLOT_TYPE_LSB         = 24;
+  localparam int SLOT_REQUESTER_LSB    = 48;
+  localparam int SLOT_AT_WORD2_LSB     = 64;
+  localparam int SLOT_COMPLETER_LSB    = 80;
+  localparam int SLOT_AT_WORD3_LSB     = 96;
+  localparam int SLOT_OHC_A_WORD3_LSB  = 96;
+  localparam int SLOT_OHC_A_WORD4_LSB  = 128;
+  localparam int SLOT_DEST_LSB         = 224;
 
-  localparam int ID_BITS             = 16;
-  localparam int PASID_BITS          = 20;
-  localparam int DOMAIN_BITS         = 16;
-  localparam int CONTEXT_BASE_BITS   = 12;
+  // OHC-A follows the header base, which is 3 DW for a 32-bit address
+  // and 4 DW for a 64-bit one, so it is word 3 or word 4 of the slot.
+  localparam int TYPE_WIDE_ADDRESS     = 5;
+  localparam int OHC_A_PASID_LSB       = 0;
+  localparam int OHC_A_ER              = 20;
+  localparam int OHC_A_PMR             = 21;
+  localparam int OHC_A_PV              = 22;
+
+  localparam int ID_BITS               = 16;
+  localparam int PASID_BITS            = 20;
+  localparam int DOMAIN_BITS           = 16;
+  localparam int CONTEXT_BASE_BITS     = 12;
 
   // ---- header types --------------------------------------------------
 
-  localparam logic [7:0] TYPE_READ_32          = 8'h01;
-  localparam logic [7:0] TYPE_READ_64          = 8'h21;
-  localparam logic [7:0] TYPE_WRITE_32         = 8'h40;
-  localparam logic [7:0] TYPE_WRITE_64         = 8'h60;
-  localparam logic [7:0] TYPE_ATOMIC_32        = 8'h4C;
-  localparam logic [7:0] TYPE_ATOMIC_64        = 8'h6C;
-  localparam logic [7:0] TYPE_COMPLETION       = 8'h0A;
-  localparam logic [7:0] TYPE_COMPLETION_DATA  = 8'h4A;
+  // Flit-mode type codes; bit 5 selects the 64-bit address form
+  localparam logic [7:0] TYPE_MRD_32      = 8'h03;
+  localparam logic [7:0] TYPE_MRD_64      = 8'h20;
+  localparam logic [7:0] TYPE_MRDLK_32    = 8'h01;
+  localparam logic [7:0] TYPE_MRDLK_64    = 8'h21;
+  localparam logic [7:0] TYPE_MWR_32      = 8'h40;
+  localparam logic [7:0] TYPE_MWR_64      = 8'h60;
+  localparam logic [7:0] TYPE_DMWR_32     = 8'h5B;
+  localparam logic [7:0] TYPE_DMWR_64     = 8'h7B;
+  localparam logic [7:0] TYPE_FETCHADD_32 = 8'h4C;
+  localparam logic [7:0] TYPE_FETCHADD_64 = 8'h6C;
+  localparam logic [7:0] TYPE_SWAP_32     = 8'h4D;
+  localparam logic [7:0] TYPE_SWAP_64     = 8'h6D;
+  localparam logic [7:0] TYPE_CAS_32      = 8'h4E;
+  localparam logic [7:0] TYPE_CAS_64      = 8'h6E;
+  localparam logic [7:0] TYPE_CPL         = 8'h0A;
+  localparam logic [7:0] TYPE_CPLLK       = 8'h0B;
+  localparam logic [7:0] TYPE_CPLD        = 8'h4A;
+  localparam logic [7:0] TYPE_CPLDLK      = 8'h4B;
+
+  typedef struct packed {
+    logic [1:0] request_class;
+    logic       completion;
+  } header_kind_t;
+
+  function automatic header_kind_t header_kind(input logic [7:0] header_type);
+    header_kind_t kind;
+    kind.request_class = CLS_OTHER;
+    kind.completion    = 1'b0;
+    case (header_type)
+      TYPE_MRD_32, TYPE_MRD_64, TYPE_MRDLK_32, TYPE_MRDLK_64:         kind.request_class = CLS_READ;
+      TYPE_MWR_32, TYPE_MWR_64, TYPE_DMWR_32, TYPE_DMWR_64:           kind.request_class = CLS_WRITE;
+      TYPE_FETCHADD_32, TYPE_FETCHADD_64, TYPE_SWAP_32, TYPE_SWAP_64,
+      TYPE_CAS_32, TYPE_CAS_64:                                       kind.request_class = CLS_ATOMIC;
+      TYPE_CPL, TYPE_CPLLK, TYPE_CPLD, TYPE_CPLDLK:                   kind.completion    = 1'b1;
+      default:                                                        ;
+    endcase
+    return kind;
+  endfunction
 
   // ---- lane header fields --------------------------------------------
 

@@ -129,11 +129,17 @@ module lane_access_check
           action = ACT_BLOCK;
           reason = RSN_LOOPBACK;
         end
-      end else if (in_fields.egress_control && !egress_allowed) begin
-        action = ACT_BLOCK;
-        reason = RSN_EGRESS;
       end else if (in_fields.direct_translated) begin
         action = ACT_FORWARD;
+      end else if (in_fields.egress_control) begin
+        if (egress_allowed) begin
+          action = ACT_FORWARD;
+        end else if (in_fields.request_redirect) begin
+          action = ACT_REDIRECT;
+        end else begin
+          action = ACT_BLOCK;
+          reason = RSN_EGRESS;
+        end
       end else if (in_fields.request_redirect) begin
         action = ACT_REDIRECT;
       end
@@ -157,6 +163,7 @@ module lane_access_check
   lane_rewrite u_rewrite (
     .slot       (in_slot),
     .rewrite    (rewrite),
+    .wide       (in_slot[SLOT_TYPE_LSB + TYPE_WIDE_ADDRESS]),
     .host_pasid (host_pasid),
     .privileged (privileged),
     .rewritten  (rewritten)

@@ -24,9 +24,10 @@ module lane_decode
 );
 
   logic [7:0]         header_type;
-  logic [1:0]         request_class;
-  logic               completion;
+  header_kind_t       kind;
+  logic               wide_address;
   logic               ohc_a;
+  logic [OHC_A_PV:0]  ohc_a_word;
   decode_fields_t     fields;
   logic [ID_BITS-1:0] lookup_id;
   maint_command_t     command;
@@ -39,39 +40,32 @@ module lane_decode
 
   // ---- header class --------------------------------------------------
 
-  assign header_type = in_slot[SLOT_TYPE_LSB +: 8];
+  assign header_type  = in_slot[SLOT_TYPE_LSB +: 8];
+  assign kind         = header_kind(header_type);
+  assign wide_address = header_type[TYPE_WIDE_ADDRESS];
 
-  always_comb begin
-    request_class = CLS_OTHER;
-    completion    = 1'b0;
-    case (header_type)
-      TYPE_READ_32, TYPE_READ_64:            request_class = CLS_READ;
-      TYPE_WRITE_32, TYPE_WRITE_64:          request_class = CLS_WRITE;
-      TYPE_ATOMIC_32, TYPE_ATOMIC_64:        request_class = CLS_ATOMIC;
-      TYPE_COMPLETION, TYPE_COMPLETION_DATA: completion    = 1'b1;
-      default:                               ;
-    endcase
-  end
-
-  assign fields.request_class = request_class;
-  assign fields.completion    = completion;
+  assign fields.request_class = kind.request_class;
+  assign fields.completion    = kind.completion;
 
   // ---- lookup ID and address type -----------------------------------
 
-  assign lookup_id = completion ? in_slot[SLOT_COMPLETER_LSB +: ID_BITS]
-                                : in_slot[SLOT_REQUESTER_LSB +: ID_BITS];
+  assign lookup_id = kind.completion ? in_slot[SLOT_COMPLETER_LSB +: ID_BITS]
+                                     : in_slot[SLOT_REQUESTER_LSB +: ID_BITS];
 
-  assign fields.address_type = header_type[5] ? in_slot[SLOT_AT_WORD3_LSB +: 2]
-                                              : in_slot[SLOT_AT_WORD2_LSB +: 2];
+  assign fields.address_type = wide_address ? in_slot[SLOT_AT_WORD3_LSB +: 2]
+                                            : in_slot[SLOT_AT_WORD2_LSB +: 2];
 
   // ---- OHC-A ---------------------------------------------------------
 
-  assign ohc_a                = in_slot[SLOT_OHC_A];
-  assign fields.pasid_present = ohc_a && in_slot[SLOT_PV];
+  assign ohc_a      = in_slot[SLOT_OHC_A];
+  assign ohc_a_word = wide_address ? in_slot[SLOT_OHC_A_WORD4_LSB +: OHC_A_PV+1]
+                                   : in_slot[SLOT_OHC_A_WORD3_LSB +: OHC_A_PV+1];
+
+  assign fields.pasid_present = ohc_a && ohc_a_word[OHC_A_PV];
   // The PASID field reads 0 when no PASID is present, so the context
   // address needs no select of its own at stage 6.
-  assign fields.pasid         = fields.pasid_present ? in_slot[SLOT_PASID_LSB +: PASID_BITS] : '0;
-  assign fields.execute       = fields.pasid_present && in_slot[SLOT_ER];
+  assign fields.pasid         = fields.pasid_present ? ohc_a_word[OHC_A_PASID_LSB +: PASID_BITS] : '0;
+  assign fields.execute       = fields.pasid_present && ohc_a_word[OHC_A_ER];
 
   // ---- counter load value --------------------------------------------
 

@@ -102,7 +102,7 @@ module lane_pasid_check
         reason = RSN_SOURCE_BUS;
       end else if (in_fields.address_type == 2'd3) begin
         reason = RSN_AT_RESERVED;
-      end else if ((in_fields.address_type == 2'd2) && translation_blocking) begin
+      end else if ((in_fields.address_type != 2'd0) && translation_blocking) begin
         reason = RSN_TRANSLATED;
       end else if (in_fields.pasid_present && !pasid_enable) begin
         reason = RSN_PASID_OFF;
@@ -124,7 +124,7 @@ module lane_pasid_check
   assign fields.execute             = in_fields.execute;
   assign fields.direct_translated   = (in_fields.address_type == 2'd2) && in_entry[RID_DT];
   assign fields.request_redirect    = in_entry[RID_RR];
-  assign fields.completion_redirect = in_entry[RID_CR];
+  assign fields.completion_redirect = in_entry[RID_CR] && !in_slot[SLOT_RELAXED_ORDERING];
   assign fields.upstream_forward    = in_entry[RID_UF];
   assign fields.egress_control      = in_entry[RID_EC];
   assign fields.domain              = in_entry[RID_DOMAIN_LSB +: DOMAIN_BITS];

@@ -38,6 +38,7 @@ module lane_status
   logic [3:0]           first_reason;
   logic [ID_BITS-1:0]   first_lookup_id;
   logic [7:0]           port_type;
+  header_kind_t         port_kind;
   logic [ID_BITS-1:0]   port_lookup_id;
   logic                 read_load;
   logic                 read_clk;
@@ -76,9 +77,9 @@ module lane_status
   // ---- counters ------------------------------------------------------
 
   assign port_type      = port_slot[SLOT_TYPE_LSB +: 8];
-  assign port_lookup_id = ((port_type == TYPE_COMPLETION) || (port_type == TYPE_COMPLETION_DATA))
-                        ? port_slot[SLOT_COMPLETER_LSB +: ID_BITS]
-                        : port_slot[SLOT_REQUESTER_LSB +: ID_BITS];
+  assign port_kind      = header_kind(port_type);
+  assign port_lookup_id = port_kind.completion ? port_slot[SLOT_COMPLETER_LSB +: ID_BITS]
+                                               : port_slot[SLOT_REQUESTER_LSB +: ID_BITS];
 
   // The counters are clocked only when the port register may load, so a
   // header is counted in the cycle it is taken while port_ready itself

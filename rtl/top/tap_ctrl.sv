@@ -59,6 +59,7 @@ module tap_ctrl
   logic                     select_idcode;
   logic                     select_status;
   logic                     select_ctrl;
+  logic                     test_logic_reset;
 
   // ---- controller ------------------------------------------------------
 
@@ -98,16 +99,24 @@ module tap_ctrl
 
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
-      ir_shift    <= IR_CAPTURE;
+      ir_shift <= IR_CAPTURE;
+    end else if (state == CAPTURE_IR) begin
+      ir_shift <= IR_CAPTURE;
+    end else if (state == SHIFT_IR) begin
+      ir_shift <= {tdi, ir_shift[IR_BITS-1:1]};
+    end
+  end
+
+  // The instruction and the run bit change on the falling edge of tck,
+  // so that both take effect with tck stopped low in Update-IR or
+  // Update-DR.
+  always_ff @(negedge tck or negedge trst_n) begin
+    if (!trst_n) begin
       instruction <= INS_IDCODE;
-    end else begin
-      case (state)
-        TEST_LOGIC_RESET: instruction <= INS_IDCODE;
-        CAPTURE_IR:       ir_shift <= IR_CAPTURE;
-        SHIFT_IR:         ir_shift <= {tdi, ir_shift[IR_BITS-1:1]};
-        UPDATE_IR:        instruction <= ir_shift;
-        default:          ;
-      endcase
+    end else if (state == TEST_LOGIC_RESET) begin
+      instruction <= INS_IDCODE;
+    end else if (state == UPDATE_IR) begin
+      instruction <= ir_shift;
     end
   end
 
@@ -173,12 +182,20 @@ module tap_ctrl
 
   // ---- MBIST run bit ---------------------------------------------------
 
-  // The edge that enters Test-Logic-Reset clears the run bit, so five
-  // TMS ones from any state leave the core alone.
+  // The rising edge that enters Test-Logic-Reset clears the run bit, so
+  // five TMS ones from any state leave the core alone. The run bit
+  // itself loads on the falling edge, so the clear reaches it
+  // asynchronously from a register of its own.
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
-      run <= 1'b0;
-    end else if (state_next == TEST_LOGIC_RESET) begin
+      test_logic_reset <= 1'b1;
+    end else begin
+      test_logic_reset <= state_next == TEST_LOGIC_RESET;
+    end
+  end
+
+  always_ff @(negedge tck or posedge test_logic_reset) begin
+    if (test_logic_reset) begin
       run <= 1'b0;
     end else if (state == UPDATE_DR && select_ctrl) begin
       run <= dr_shift[0];
