@@ -104,14 +104,11 @@ BLOCK_TRIM_FLAVOURS    =
 GATE_CLOCK_PIN         = CLK
 GATE_OUTPUT_PIN        = GCLK
 
-# The egress and status gates take hdr_out_ready, 630 ps into the cycle,
-# and are split into copies with no buffer between a copy and its
-# registers. The copies' registers aim at the mean arrival, inside the
-# 44 ps of port skew and the 100 ps of skew across the hierarchy. At
-# 690 ps the gates needed a late branch that put 272 egress registers
-# 55 ps after the mean (layout L4); flat timing of layouts L4 and T5
-# showed the top delivering the pin 580 to 590 ps after the mean, and
-# the budget was moved to 630 ps.
+# The egress and status gates take hdr_out_ready, whose budget is
+# 530 ps into the cycle, and are split into copies with no buffer
+# between a copy and its registers. The copies' registers aim at the
+# mean arrival, inside the 40 ps of port skew at 800 ps and the 100 ps
+# of skew across the hierarchy.
 SPLIT_ALL_GATES        = 0
 LATE_GATE_PORTS        = hdr_out_ready
 LATE_GATE_CELL         = ICGx4_ASAP7_75t_$(PRIMARY_TAG)

@@ -156,7 +156,7 @@ LATE_GATE_TOLERANCE    = 10
 LATCH_GATE_LEVELS      = 3
 # Leaves whose registers come more than 20 ps after the mean are fed
 # from higher up, to keep the configuration port registers inside the
-# 44 ps of port skew on routed wires.
+# 40 ps of port skew at 800 ps on routed wires.
 LATE_LEAF_LIMIT        = 20
 # Leaves whose registers come more than 10 ps before the mean take up
 # to three delay buffers. The configuration decoder's registers beside
