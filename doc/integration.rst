@@ -478,8 +478,7 @@ A memory test of all 12 macros is run through the TAP as follows.
    to 7.
 #. Load ``MBIST_CTRL`` and shift in 0, so that the next 1 makes a new
    rise.
-#. Write the tables and ``PORT_CFG`` again once ``cfg_req_ready`` is
-   high.
+#. Write the tables again once ``cfg_req_ready`` is high.
 
 The BIST was simulated on the final netlists of release 2.0 at
 1.25 GHz. Every macro passed, and a macro model made to fail was

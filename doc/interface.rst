@@ -129,7 +129,16 @@ time. ``out_valid``, ``out_slot``, ``out_action``, ``out_egress`` and
 is low. A group appears on the east port whatever the level of
 ``out_ready``, so a receiver may wait for ``out_valid`` before raising
 ``out_ready``. A group leaves the east port whole, with every valid
-slot in the same cycle. Fields of an invalid slot are 0.
+slot in the same cycle. Fields of an invalid slot are 0, except in the
+first six ``clk`` cycles after ``rst_n`` falls. ``out_valid`` is then
+already 0, while ``out_slot``, ``out_action``, ``out_egress`` and
+``out_reason`` can still carry headers until the reset clears the port
+registers at the sixth rising edge of ``clk``.
+
+Every output of ``acs_top`` comes from a register (``scan_out`` is tied
+to 0 in the RTL, section 7.1). ``in_ready``, ``cfg_req_ready``,
+``out_valid`` and ``cfg_rsp_valid`` are also forced low by ``rst_n``
+(section 1.2).
 
 2.2 Latency and rate
 --------------------
@@ -541,7 +550,8 @@ Bits     Field        Meaning
 =======  ===========  ======================================================
 
 A write's data beat holds the 57 data bits in bits 56:0, and the
-check bits are computed on the way in. A raw write's data beat is the
+check bits are computed on the way in. Bits 63:57 of a write's data
+beat are ignored. A raw write's data beat is the
 whole 64-bit stored word, written without change, so that single and
 double errors can be placed in an entry. A raw write to port
 registers or lane status is handled as a write. A refused write still
@@ -552,7 +562,8 @@ takes its data beat.
 
 Every request gets exactly one response beat, in request order. A
 request is taken only when the previous response has been taken, at
-the earliest in the cycle after it.
+the earliest in the cycle after it. ``cfg_rsp_valid`` and
+``cfg_rsp_data`` are held until the response is taken.
 
 =======  ===========  ======================================================
 Bits     Field        Meaning
@@ -571,6 +582,16 @@ A write or raw write gets its response like a read, with bit 57 set and
 data 0, and with status 0 or, when refused, status 3. This holds for
 every target. Nothing else on the link produces a response. A
 maintenance slot produces nothing on the east port.
+
+Let ``c`` be the cycle in which the request's last beat is taken, the
+command beat of a read or the data beat of a write. While
+``cfg_rsp_ready`` and ``out_ready`` are high and no reset, table
+initialization or BIST run is under way, ``cfg_rsp_valid`` is high by
+cycle ``c + 46``, and by cycle ``c + 15`` when no header is in flight.
+A context table read behind headers in which every group reads four
+rows of one bank reaches 46 cycles. While ``out_ready`` is low, a
+``PORT_CFG`` write and every table or status access can wait as long
+as the headers taken before them.
 
 A slot without a header (a bit of ``in_valid`` low in a taken group)
 produces no response anywhere. It leaves the east port with its group
@@ -740,12 +761,19 @@ A configuration read and write of one      served in request order
 entry
 BIST and traffic                           BIST waits until every taken
                                            group and maintenance slot has
-                                           passed its table reads; headers
-                                           already in the back stages leave
-                                           normally. ``in_ready`` and
-                                           ``cfg_req_ready`` stay low during
-                                           BIST and the table initialization
-                                           that follows it
+                                           passed its table reads, and until
+                                           every configuration request whose
+                                           command beat was taken has been
+                                           carried out with its table access
+                                           and answered. A read returns the
+                                           entry as it was before the run.
+                                           Headers already in the back
+                                           stages leave normally.
+                                           ``in_ready`` stays low during BIST
+                                           and the table initialization that
+                                           follows it, and ``cfg_req_ready``
+                                           too once no write waits for its
+                                           data beat (section 7.3)
 Two writes to one RID entry                the later write wins in all four
                                            replicas
 =========================================  ==================================
@@ -810,7 +838,45 @@ and after ``table_init`` has finished, starts March C- on every macro
 in parallel, once every header and maintenance slot taken has
 passed its table reads. The run takes 2,560 cycles plus its latency.
 ``table_init`` then writes every entry to zero again, after which
-``in_ready`` and ``cfg_req_ready`` rise. Table contents are lost.
+``in_ready`` and ``cfg_req_ready`` rise. A fall of the run bit aborts
+the march. A fall before the march has begun also ends in
+``table_init``, so the tables read zero after every run. Table
+contents are lost, while ``PORT_CFG`` and the lane status counters
+keep their values through a run.
+
+The ports follow the run bit as listed below. The delays are counted
+in rising edges of ``clk`` after the ``tck`` edge that changes the run
+bit, the first rising edge after it being edge 1. The run bit reaches
+``clk`` through a two-stage synchronizer, so each delay can be one
+edge longer.
+
+=========================================  ================================  =====
+Event                                      Ports                             Edge
+=========================================  ================================  =====
+run bit set, on the falling edge of        ``in_ready`` low, and             4
+``tck`` in Update-DR                       ``cfg_req_ready`` unless a write
+                                           waits for its data beat
+the same run, with no header or            both high again                   2,830
+configuration request in flight
+run bit cleared during the march, on the   both high again                   268
+falling edge of ``tck`` in Update-DR, by
+``trst_n`` or on the rising edge of
+``tck`` that enters Test-Logic-Reset
+=========================================  ================================  =====
+
+Headers and configuration requests taken before the ports fall hold
+back the march. With ``out_ready`` high, and the data beat of a
+pending write offered as soon as ``cfg_req_ready`` allows, they delay
+the return of the ports by at most 42 edges, to edge 2,872. Headers in
+which every group reads four rows of one bank, with a context table
+read taken in the last cycle before the ports fall, reach this bound.
+While ``out_ready`` is low, headers that still need a bank read wait,
+and the march waits with them.
+
+A rise of the run bit that the core sees while ``table_init`` is still
+running is ignored, and the run bit must be cleared and set again.
+This can happen to a rise made as late as three ``clk`` cycles before
+``in_ready`` rises.
 
 The macros are numbered as follows: 0 to 3 are the RID tables of lanes
 0 to 3, and 4 to 11 are banks 0 to 7. ``MBIST_STATUS`` holds the fields

@@ -397,10 +397,14 @@ BIST takes every macro, so it must not start while a taken header or
 maintenance slot still needs a table read. A run request is handled in
 this order:
 
-#. ``in_ready`` and ``cfg_req_ready`` fall.
+#. ``in_ready`` falls, and ``cfg_req_ready`` falls once no write waits
+   for its data beat.
 #. Every group and maintenance slot already taken passes its table
-   reads. Under back-pressure this waits for the release of the group
-   in the request register.
+   reads, and every configuration request whose command beat was taken
+   is carried out with its table access and answered. A read returns
+   the entry as it was before the run. Under back-pressure this waits
+   until every taken group has had its bank reads, which lasts as long
+   as ``out_ready`` is low.
 #. ``front_hold`` rises and ``mbist_ctrl`` takes the macros.
 
 Headers already past their bank reads leave normally during the run.

@@ -83,9 +83,21 @@ A run is started and read back through the TAP as follows.
    rise.
 
 The core starts a run only on a rise of the run bit that it sees after
-its own reset has ended and after ``table_init`` has finished. Every
-table entry is lost, and ``table_init`` writes all 12 macros to zero
-after each run, aborted or not.
+its own reset has ended and after ``table_init`` has finished, so a
+rise made as late as three ``clk`` cycles before ``in_ready`` rises can
+be ignored. Every table entry is lost, and ``table_init`` writes all
+12 macros to zero after each run, aborted or not, and also after a fall
+of the run bit before the march has begun. ``PORT_CFG`` and the lane
+status counters keep their values.
+
+Counted in rising edges of ``clk`` after the falling edge of ``tck`` in
+Update-DR that sets the run bit, ``in_ready`` and ``cfg_req_ready``
+fall at edge 4 on quiet ports and rise again at edge 2,830. Counted
+from the edge that clears the run bit during the march, or from the
+assertion of ``trst_n``, they rise at edge 268. The synchronizer can
+add one edge to each figure, and the Fornacite-ACS interface
+specification, section 7.3, gives what headers and configuration
+requests in flight add.
 
 The BIST was simulated on the final netlists of release 2.0 with
 ``clk`` at 1.25 GHz. Every macro passed, and a macro model made to fail
