@@ -37,27 +37,9 @@ repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 
 # Loads that repair left on an input pin beside its buffers get a
-# buffer of their own, where the part asks for it.
+# buffer of their own, where the level asks for it.
 if {[info exists ::env(PORT_BUFFER_AFTER_REPAIR)] && $::env(PORT_BUFFER_AFTER_REPAIR)} {
-  foreach port [all_inputs] {
-    set name [get_full_name $port]
-    set net  [[[ord::get_db_block] findBTerm $name] getNet]
-    if {$net eq "NULL" || $name in $::env(CLOCK_PORTS)} {
-      continue
-    }
-    set pins {}
-    foreach load [$net getITerms] {
-      if {![string match $::env(PORT_BUFFER_PATTERN) [[[$load getInst] getMaster] getName]]} {
-        lappend pins [sta::db_to_sta_pin $load]
-      }
-    }
-    if {[llength $pins] == 0} {
-      continue
-    }
-    set label [regsub -all {\W} $name _]
-    insert_buffer -buffer_cell $::env(PORT_BUFFER) -load_pins $pins \
-      -buffer_name kept_$label -net_name ${label}_kept
-  }
+  buffer_port_loads kept
 }
 
 detailed_placement

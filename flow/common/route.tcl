@@ -29,6 +29,11 @@ if {$::env(ROUTE_REPAIR_DESIGN)} {
 }
 repair_setup_global $::env(SETUP_MARGIN)
 repair_hold $::env(HOLD_MARGIN)
+
+# Repair on global routes can join logic to an input pin again.
+if {[info exists ::env(PORT_BUFFER_AFTER_REPAIR)] && $::env(PORT_BUFFER_AFTER_REPAIR)} {
+  buffer_port_loads kept_route
+}
 detailed_placement
 check_placement
 

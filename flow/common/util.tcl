@@ -897,3 +897,29 @@ proc gate_probe {gate} {
   }
   fail "no register below [$gate getName]"
 }
+
+# Every load of an input pin that is not a buffer goes behind a buffer
+# of its own, so that no logic meets a port directly. The buffer's name
+# starts with the prefix, which differs between the stages that call it.
+proc buffer_port_loads {prefix} {
+  foreach port [all_inputs] {
+    set name [get_full_name $port]
+    set net  [[[ord::get_db_block] findBTerm $name] getNet]
+    if {$net eq "NULL" || $name in $::env(CLOCK_PORTS)} {
+      continue
+    }
+    set pins {}
+    foreach load [$net getITerms] {
+      if {![string match $::env(PORT_BUFFER_PATTERN) [[[$load getInst] getMaster] getName]]} {
+        lappend pins [sta::db_to_sta_pin $load]
+      }
+    }
+    if {[llength $pins] == 0} {
+      continue
+    }
+    set label [regsub -all {\W} $name _]
+    insert_buffer -buffer_cell $::env(PORT_BUFFER) -load_pins $pins \
+      -buffer_name ${prefix}_$label -net_name ${label}_$prefix
+    puts "port buffer: $name, [llength $pins] loads"
+  }
+}

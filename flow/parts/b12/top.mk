@@ -46,16 +46,6 @@ PIN_MIN_TRACKS = 3
 
 export IO_PLACER_H IO_PLACER_V PIN_CORNER_AVOIDANCE PIN_MIN_TRACKS
 
-# ---- placement ----------------------------------------------------
-
-# Timing repair left the port reset multiplexer on the rst_n pin beside
-# the buffers that it made, which sign-off's port buffer rule refuses
-# (first pass T15), so loads left on an input pin after repair go
-# behind a buffer of their own.
-PORT_BUFFER_AFTER_REPAIR = 1
-
-export PORT_BUFFER_AFTER_REPAIR
-
 # ---- clock tree ---------------------------------------------------
 
 # The south half carries the decoder's, the BIST controller's and two
