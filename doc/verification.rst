@@ -12,24 +12,21 @@ ports and checks every output against the reference model
 ``dut.u_lane0`` to ``dut.u_lane3``. The bench and the model follow the
 interface specification, not the RTL.
 
-The model and the top-level bench in the tree are those of release
-1.2, with the IDCODE at version 3 (0x3AC50001) for release 2.1
-(version 2 in release 2.0). The RTL has the function of release 1.2,
-with changes seen at no port. Release 2.0 changed the ready and
-context-select logic of ``cfg_decoder``. Release 2.1 keeps the lane's
-slot and check fields in the payload queue until the decision stage
-and adds the clock gates of the specification, section 4.8, in the
-lane, the decoder and the BIST controller. The decoder is proved equal
-to release 1.2's (section 3.5), and the locked bench judges the rest.
+The model and the top-level bench follow the interface specification
+as it stands: the header classes, the place of OHC-A, translation
+blocking, Relaxed Ordering and peer routing of PCIe 6.0 (sections 2.3
+to 3.4), and the TAP's update on the falling edge of ``tck``
+(section 7.2). In those points alone the RTL and the bench differ from
+release 2.1, whose function was that of release 1.2 with changes seen
+at no port. The decoder is proved equal to release 1.2's (section 3.5).
 Release 1.2 kept its changes as a patch applied to a copy of release
 1.0's sources, and its bench results below come from that copy. The
-top-level bench, its reference model, the SRAM model and the cell
-models (``tb/acs_tb.sv``, ``tb/acs_tb_pkg.sv``, ``tb/acs_fault_pkg.sv``,
-``tb/fakeram_256x64.sv``, ``tb/cells/`` and ``model/acs_model.sv``) are
-locked, so the bench that judged release 1.2 judges releases 2.0 and
-2.1 and the project cannot change it. The lane bench (section 1.3) is
-not locked, since the lane's own ports may change. Open items of both
-levels and both grades are listed in ``tb/pending``.
+sign-off limits are the only locked files, so the top-level bench,
+its package, the model, the SRAM model and the cell models
+(``tb/acs_tb.sv``, ``tb/acs_tb_pkg.sv``, ``tb/acs_fault_pkg.sv``,
+``tb/fakeram_256x64.sv``, ``tb/cells/`` and ``model/acs_model.sv``)
+are the project's, as the lane bench (section 1.3) is. Open items of
+both levels and both grades are listed in ``tb/pending``.
 
 The bench, the model and the extra benches now also serve the
 twelve-bank part of the specification, section 14. The part is chosen
@@ -48,9 +45,9 @@ twelve-bank configurations (``signoff/acs_lane_b12.toml`` and
 1 Runs
 ======
 
-The bench has the twelve runs below. All pass on the tree's RTL of
-release 2.1 with ``bash tests/run_bench.sh`` (12 passed, 0 failed,
-about 7 s of simulation). ``BENCH_BUILD`` moves the build and the logs
+The bench has the twelve runs below. All pass on the tree's RTL with
+``bash tests/run_bench.sh`` (12 passed, 0 failed, about 9 s of
+simulation). ``BENCH_BUILD`` moves the build and the logs
 to another folder. In the whole sign-off runs of release 2.0 (section
 3), the ``bench`` and ``gatesim`` checks of both 1.25 GHz
 configurations passed on the RTL and on the netlists. Release 2.1 has
@@ -75,15 +72,17 @@ Run                Content
                    context write or read, table and port register accesses
                    at every offset from a held lookup, status accesses under
                    traffic
-``checks``         every reason code and routing outcome, range edges,
-                   completions outside the table, and from release 1.2 the
-                   directed completions of section 1.4
+``checks``         the directed headers of section 1.6, every reason code and
+                   routing outcome, range edges, completions outside the
+                   table, and from release 1.2 the directed completions of
+                   section 1.4
 ``ecc``            single and double errors in both tables
 ``resets``         each reset alone in mid-traffic, reset with a refused group
 ``reset_timing``   minimum reset lengths, alone and together, at each cycle of
                    the clock crossings
 ``tap``            TAP reset with ``tck`` stopped, IDCODE (0x3AC50001),
-                   BYPASS, IR capture
+                   BYPASS, IR capture, and a BIST run started and aborted
+                   with ``tck`` stopped in Update-DR (section 1.6)
 ``bist``           March C- on all 12 macros, BIST with headers in flight,
                    abort by five TMS ones
 ``bist_fault``     one SRAM model made to fail, reported by macro and address
@@ -159,13 +158,14 @@ hand.
 ==============  ==============================================================
 Run             Content
 ==============  ==============================================================
-``traffic``     every header class, action, egress mask and reason code, the
-                PASID and privilege rewrite, single and double errors in both
-                tables, bank request timing, RID reads, two ``PORT_CFG``
-                settings (sections 2.3 to 2.5, 3, 4, 5.5, 8.1 and 8.2). Release
-                1.2 adds 42 directed completions at three port settings,
-                with all four status counters checked (sections 3.2 and
-                5.6)
+``traffic``     every header type code and class, OHC-A in word 3 or 4,
+                Relaxed Ordering at random, every action, egress mask and
+                reason code, the PASID and privilege rewrite, single and
+                double errors in both tables, bank request timing, RID reads,
+                two ``PORT_CFG`` settings (sections 2.3 to 2.5, 3, 4, 5.5,
+                8.1 and 8.2). Release 1.2 adds 42 directed completions at
+                three port settings, with all four status counters checked
+                (sections 3.2 and 5.6)
 ``status``      counter reads, loads, clears and saturation, the sampling
                 rule of reads and loads inside a dense header stream, and no
                 response to a status write (sections 5.6, 5.8 and 8.2)
@@ -191,14 +191,19 @@ been run.
 ---------------------
 
 Release 1.2 added 132 directed completions to each ``checks`` run, and
-the locked bench keeps them. They are judged by the model, which
-follows the completion rule of the interface specification, section
-3.2, and they cover the cases below.
+the bench keeps them. Each takes one of the four completion types at
+random, and half of them have Relaxed Ordering set. They are judged by
+the model, which follows the completion rule of the interface
+specification, section 3.2, and the bench holds each to the outcome of
+that rule as well. They cover the cases below.
 
 =====================================  =====================================
 Case                                   Settings
 =====================================  =====================================
 ``uf`` and ``cr``                      all four settings, 00, 01, 10 and 11
+Relaxed Ordering                       set in half of them, which forwards
+                                       a completion to a peer port under
+                                       ``cr``
 ``dest``                               ``own_port``, ``upstream_port`` and
                                        neither of them
 ``own_port`` equal to                  the ``upstream_port`` rule applies
@@ -220,9 +225,9 @@ lane bench's own completion cases are part of its ``traffic`` run
 
 Release 2.1 gates most of the BIST controller's registers. A second
 bench, ``tb/top_bist_twice_tb.sv``, drives ``acs_top`` at its ports
-with the locked bench's package and reference model, and makes two
+with the top-level bench's package and reference model, and makes two
 complete BIST runs in a row, each followed by configuration accesses
-and traffic. It is built as the locked bench is, with
+and traffic. It is built as the top-level bench is, with
 ``top_bist_twice_tb`` as the top module, and takes the same
 ``+test`` and ``+period_ns`` plusargs. Both top configurations
 declare it as an extra bench, so sign-off counts it for coverage and
@@ -248,8 +253,68 @@ would prevent by leaving ``busy`` high, and ``in_ready`` and
 ``cfg_req_ready`` low (design review, row P3). On the tree's RTL
 both runs pass at 888.8 ps and at 800 ps. At 888.8 ps ``twice`` took
 380 groups and answered 260 configuration requests, and
-``twice_waiting`` took 4,990 groups and answered 517. No seed but the
+``twice_waiting`` took 5,061 groups and answered 519. No seed but the
 default and no netlist run is recorded.
+
+1.6 Flit-mode headers and the TAP update edge
+----------------------------------------------
+
+Random headers of every bench draw every type code of the interface
+specification, section 2.4, together with 00h and other codes of class
+other, and set Relaxed Ordering at random. ``build_header`` places
+OHC-A in word 3 or word 4 by bit 5 of the type, and the model reads
+and rewrites the same word. The ``checks`` run starts with 25 directed
+headers, listed below, whose outcome the interface specification gives
+directly (sections 2.3, 2.4, 3.1, 3.2 and 3.4). The bench holds each to
+that outcome on the east port beside the model, and a failure names
+the case. The RID entries lie at 0x6200, with port 3 as ``own_port``
+and port 0 upstream. Context entries 1, 2 and 3 grant read only, write
+only, and read and write, and entry 5 is not privileged.
+
+====================================================  ===============================
+Case                                                  Expected
+====================================================  ===============================
+MRd (03h) from below the RID base                     block, ``RID_RANGE``
+MRd (03h), DMWr (5Bh), Swap (4Dh) and CAS (4Eh)       block, ``PERMISSION``
+without the permission that their class needs
+MRd (20h), DMWr (7Bh), Swap (6Dh) and CAS (6Eh)       forward, PASID rewritten in
+to upstream with a PASID                              word 4
+MWr (40h) with PASID 5 in word 3                      forward, PASID rewritten and
+                                                      ``pmr`` cleared in word 3
+MWr (40h) with OHC-A in word 3 without a PASID,       forward unchanged
+and bit 22 set in word 4
+MWr (60h and 40h) with AT 1 under ``tb``              block, ``TRANSLATED``
+MWr (60h) with AT 2 to a refused peer, ``ec`` and     forward to the peer
+``dt``
+MWr (60h) and MRd (20h, with a PASID) to a refused    redirect, the PASID rewritten
+peer, ``ec`` and ``rr``
+MWr (60h) to an allowed peer, ``ec`` and ``rr``       forward to the peer
+Cpl (0Ah) and CplD (4Ah) to a peer with Relaxed       forward to the peer
+Ordering, under ``cr``
+CplLk (0Bh) and CplDLk (4Bh) to a peer without        redirect
+Relaxed Ordering, under ``cr``
+CplLk and CplDLk to ``own_port`` without ``uf``,      block, ``LOOPBACK``, and
+one in each lane                                      counter 3 holds the completer
+                                                      ID
+====================================================  ===============================
+
+The ``tap`` run ends with a BIST run started and aborted with ``tck``
+stopped. With ``in_ready`` and ``cfg_req_ready`` high, ``MBIST_CTRL``
+is loaded, a 1 is shifted in, and ``tck`` is stopped low right after
+its falling edge in Update-DR. Both ready outputs must fall at the
+``clk`` edge that the interface specification, section 7.3, gives for
+a set run bit, or one edge later, and stay low while ``tck`` stays
+stopped for 600 cycles. A 0 written the same way during the march must
+bring both back at the edge given there for a clear, or one edge
+later. The run prints the four edges in a ``NOTE`` line. On the tree's
+RTL both outputs fall at edge 4 and rise at edge 268, at 888.8 ps and
+in the twelve-bank part at 800 ps.
+
+Every directed header, the four reads of counter 3 and the TAP case
+fail on the RTL of commit cd8fd00, which classes only 01h, 21h, 40h,
+60h, 4Ch, 6Ch, 0Ah and 4Ah, reads OHC-A in word 4 and loads the run
+bit on the rising edge that leaves Update-DR. All of them pass on the
+tree's RTL in both parts.
 
 2 Mutant survivors
 ==================
@@ -505,7 +570,7 @@ is judged by the runs above and by the planted fault of row P3
 for each dropped term and one with the enable forced to 1. Each mutant
 goes through four steps, and the first that settles it counts:
 
-#. The bench runs that reach the gate, of the locked bench and of the
+#. The bench runs that reach the gate, of the top-level bench and of the
    unit's extra bench.
 #. The reset proof. Reset is a term of every new enable (design review
    row P3), so one reset cycle from any state must put every register
@@ -937,7 +1002,7 @@ rule in two ways. A monitor at the lane's input ports
 1 loads, with the ingress skid modelled. SBY proves with it, by
 induction, that ``group_ctrl`` keeps the rule for every input sequence
 after one reset cycle, and the same monitor, bound into every lane of
-the locked bench, stops a run on a slot closer than the rule. On
+the top-level bench, stops a run on a slot closer than the rule. On
 release 2.1's RTL the proof passed, and every one of the twelve runs
 passed with the slots per lane and smallest spacing below (the same in
 all four lanes).
@@ -962,7 +1027,7 @@ bist_fault     0               none
 ``make maint-spacing-bad`` removes the ``~maint_valid`` term from the
 slot launch (``tests/cases/maint_slots_adjacent.patch``). The proof is
 then refuted in its third step, and the monitor stops ``config`` at
-352 ns with a slot one stage behind another. The locked bench alone
+352 ns with a slot one stage behind another. The top-level bench alone
 fails three runs with that patch, thousands of cycles later. The bench
 runs come no closer than ten stages, so the monitor guards the bench
 traffic and the proof covers the rest.

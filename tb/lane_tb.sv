@@ -359,6 +359,7 @@ module lane_tb;
     logic [15:0] requester_id;
     logic [15:0] completer_id;
     logic [1:0]  at;
+    logic        relaxed_ordering;
     logic        ohc_a;
     logic        pv;
     logic        pmr;
@@ -367,22 +368,59 @@ module lane_tb;
     logic [3:0]  dest;
   } header_t;
 
-  localparam logic [7:0] OTHER_TYPES [4] = '{8'h00, 8'h30, 8'h44, 8'h7E};
+  // Slot fields and type codes of the interface specification, kept
+  // here so that the bench does not take them from the RTL's package
+  localparam int HEADER_RELAXED_ORDERING = 11;
+  localparam int HEADER_OHC_A            = 16;
+  localparam int HEADER_TYPE_LSB         = 24;
+  localparam int HEADER_REQUESTER_LSB    = 48;
+  localparam int HEADER_AT_WORD2_LSB     = 64;
+  localparam int HEADER_COMPLETER_LSB    = 80;
+  localparam int HEADER_AT_WORD3_LSB     = 96;
+  localparam int HEADER_DEST_LSB         = 224;
+  localparam int OHC_A_PV                = 22;
+  localparam int OHC_A_PMR               = 21;
+  localparam int OHC_A_ER                = 20;
+
+  localparam logic [7:0] READ_TYPES       [4] = '{8'h03, 8'h20, 8'h01, 8'h21};
+  localparam logic [7:0] WRITE_TYPES      [4] = '{8'h40, 8'h60, 8'h5B, 8'h7B};
+  localparam logic [7:0] ATOMIC_TYPES     [6] = '{8'h4C, 8'h6C, 8'h4D, 8'h6D, 8'h4E, 8'h6E};
+  localparam logic [7:0] COMPLETION_TYPES [4] = '{8'h0A, 8'h0B, 8'h4A, 8'h4B};
+  localparam logic [7:0] OTHER_TYPES      [4] = '{8'h00, 8'h30, 8'h44, 8'h7E};
+
+  typedef enum int {CLASS_OTHER, CLASS_READ, CLASS_WRITE, CLASS_ATOMIC, CLASS_COMPLETION} header_class_t;
+
+  function automatic header_class_t header_class(logic [7:0] header_type);
+    foreach (READ_TYPES[n]) if (header_type == READ_TYPES[n]) return CLASS_READ;
+    foreach (WRITE_TYPES[n]) if (header_type == WRITE_TYPES[n]) return CLASS_WRITE;
+    foreach (ATOMIC_TYPES[n]) if (header_type == ATOMIC_TYPES[n]) return CLASS_ATOMIC;
+    foreach (COMPLETION_TYPES[n]) if (header_type == COMPLETION_TYPES[n]) return CLASS_COMPLETION;
+    return CLASS_OTHER;
+  endfunction
+
+  // OHC-A follows the header base, which ends after word 2 for a 32-bit
+  // address and after word 3 for a 64-bit one.
+  function automatic int ohc_a_lsb(logic [7:0] header_type);
+    return header_type[5] ? 128 : 96;
+  endfunction
 
   function automatic logic [255:0] build_slot(header_t header);
     logic [255:0] slot;
-    slot                                = random256();
-    slot[SLOT_TYPE_LSB +: 8]            = header.header_type;
-    slot[SLOT_OHC_A]                    = header.ohc_a;
-    slot[SLOT_REQUESTER_LSB +: ID_BITS] = header.requester_id;
-    slot[SLOT_COMPLETER_LSB +: ID_BITS] = header.completer_id;
-    slot[SLOT_PV]                       = header.pv;
-    slot[SLOT_PMR]                      = header.pmr;
-    slot[SLOT_ER]                       = header.er;
-    slot[SLOT_PASID_LSB +: PASID_BITS]  = header.pasid;
-    slot[SLOT_DEST_LSB +: 4]            = header.dest;
-    if (header.header_type[5]) slot[SLOT_AT_WORD3_LSB +: 2] = header.at;
-    else slot[SLOT_AT_WORD2_LSB +: 2] = header.at;
+    int           ohc;
+    slot = random256();
+    ohc  = ohc_a_lsb(header.header_type);
+    slot[HEADER_TYPE_LSB +: 8]            = header.header_type;
+    slot[HEADER_RELAXED_ORDERING]         = header.relaxed_ordering;
+    slot[HEADER_OHC_A]                    = header.ohc_a;
+    slot[HEADER_REQUESTER_LSB +: ID_BITS] = header.requester_id;
+    slot[HEADER_COMPLETER_LSB +: ID_BITS] = header.completer_id;
+    slot[HEADER_DEST_LSB +: 4]            = header.dest;
+    if (header.header_type[5]) slot[HEADER_AT_WORD3_LSB +: 2] = header.at;
+    else slot[HEADER_AT_WORD2_LSB +: 2] = header.at;
+    slot[ohc + OHC_A_PV]                  = header.pv;
+    slot[ohc + OHC_A_PMR]                 = header.pmr;
+    slot[ohc + OHC_A_ER]                  = header.er;
+    slot[ohc +: PASID_BITS]               = header.pasid;
     return slot;
   endfunction
 
@@ -396,10 +434,10 @@ module lane_tb;
     header_t header;
     case (below(20))
       0, 1:            header.header_type = OTHER_TYPES[below(4)];
-      2, 3, 4:         header.header_type = chance(50) ? TYPE_COMPLETION : TYPE_COMPLETION_DATA;
-      5, 6:            header.header_type = chance(50) ? TYPE_ATOMIC_32 : TYPE_ATOMIC_64;
-      7, 8, 9, 10, 11: header.header_type = chance(50) ? TYPE_WRITE_32 : TYPE_WRITE_64;
-      default:         header.header_type = chance(50) ? TYPE_READ_32 : TYPE_READ_64;
+      2, 3, 4:         header.header_type = COMPLETION_TYPES[below(4)];
+      5, 6:            header.header_type = ATOMIC_TYPES[below(6)];
+      7, 8, 9, 10, 11: header.header_type = WRITE_TYPES[below(4)];
+      default:         header.header_type = READ_TYPES[below(4)];
     endcase
     header.requester_id = random_lookup_id();
     header.completer_id = random_lookup_id();
@@ -409,10 +447,11 @@ module lane_tb;
       5, 6:       header.at = 2'd1;
       default:    header.at = 2'd0;
     endcase
-    header.ohc_a = chance(75);
-    header.pv    = chance(80);
-    header.pmr   = chance(60);
-    header.er    = chance(30);
+    header.relaxed_ordering = chance(50);
+    header.ohc_a            = chance(75);
+    header.pv               = chance(80);
+    header.pmr              = chance(60);
+    header.er               = chance(30);
     case (below(10))
       0:       header.pasid = 20'(random64());
       1, 2:    header.pasid = 20'(16 + below(48));
@@ -475,8 +514,9 @@ module lane_tb;
     item_t          item;
     logic [7:0]     header_type;
     logic [3:0]     dest;
-    logic [1:0]     request_class;
+    header_class_t  request_class;
     bit             completion;
+    int             ohc;
     int             index;
     logic [56:0]    data;
     rid_entry_t     rid;
@@ -487,48 +527,45 @@ module lane_tb;
     int             address;
     logic [7:0]     bus;
 
-    header_type     = slot[SLOT_TYPE_LSB +: 8];
-    dest            = slot[SLOT_DEST_LSB +: 4];
-    completion      = header_type inside {TYPE_COMPLETION, TYPE_COMPLETION_DATA};
+    header_type     = slot[HEADER_TYPE_LSB +: 8];
+    dest            = slot[HEADER_DEST_LSB +: 4];
+    request_class   = header_class(header_type);
+    completion      = request_class == CLASS_COMPLETION;
+    ohc             = ohc_a_lsb(header_type);
     item            = '{default: '0};
     item.slot       = slot;
     item.out_slot   = slot;
     item.reason     = RSN_NONE;
     item.released   = -1;
     item.completion = completion;
-    case (header_type)
-      TYPE_READ_32, TYPE_READ_64:     request_class = CLS_READ;
-      TYPE_WRITE_32, TYPE_WRITE_64:   request_class = CLS_WRITE;
-      TYPE_ATOMIC_32, TYPE_ATOMIC_64: request_class = CLS_ATOMIC;
-      default:                        request_class = CLS_OTHER;
-    endcase
 
     // Other headers
-    if (!completion && request_class == CLS_OTHER) return forward(item, dest);
+    if (request_class == CLASS_OTHER) return forward(item, dest);
 
     // RID table
-    item.lookup_id = completion ? slot[SLOT_COMPLETER_LSB +: ID_BITS] : slot[SLOT_REQUESTER_LSB +: ID_BITS];
+    item.lookup_id = completion ? slot[HEADER_COMPLETER_LSB +: ID_BITS] : slot[HEADER_REQUESTER_LSB +: ID_BITS];
     index = int'(item.lookup_id) - int'(rid_base);
     if (index < 0 || index > 255) return block(item, RSN_RID_RANGE);
     if (decode(rid_word[index], data) == 2'd2) return block(item, RSN_RID_ECC);
     rid = rid_entry_t'(data);
     if (!rid.valid) return block(item, RSN_RID_INVALID);
 
-    // Completions
+    // Completions, where Relaxed Ordering takes a peer completion out
+    // of completion redirect
     if (completion) begin
       if (dest == upstream_port) return forward(item, dest);
       if (dest == own_port) return rid.uf ? redirect(item) : block(item, RSN_LOOPBACK);
-      return rid.cr ? redirect(item) : forward(item, dest);
+      return rid.cr && !slot[HEADER_RELAXED_ORDERING] ? redirect(item) : forward(item, dest);
     end
 
     // Checks before the bank read
     bus = item.lookup_id[15:8];
     if (rid.sv && (bus < secondary_bus || bus > subordinate_bus)) return block(item, RSN_SOURCE_BUS);
-    at = header_type[5] ? slot[SLOT_AT_WORD3_LSB +: 2] : slot[SLOT_AT_WORD2_LSB +: 2];
+    at = header_type[5] ? slot[HEADER_AT_WORD3_LSB +: 2] : slot[HEADER_AT_WORD2_LSB +: 2];
     if (at == 2'd3) return block(item, RSN_AT_RESERVED);
-    if (at == 2'd2 && rid.tb) return block(item, RSN_TRANSLATED);
-    pasid_present = slot[SLOT_OHC_A] && slot[SLOT_PV];
-    pasid         = slot[SLOT_PASID_LSB +: PASID_BITS];
+    if (at != 2'd0 && rid.tb) return block(item, RSN_TRANSLATED);
+    pasid_present = slot[HEADER_OHC_A] && slot[ohc + OHC_A_PV];
+    pasid         = slot[ohc +: PASID_BITS];
     if (pasid_present && !rid.pasid_enable) return block(item, RSN_PASID_OFF);
     if (pasid_present && pasid > rid.pasid_limit) return block(item, RSN_PASID_LIMIT);
     address = int'(rid.context_base) + (pasid_present ? int'(pasid) : 0);
@@ -541,26 +578,33 @@ module lane_tb;
     bank_entry = context_entry_t'(data);
     if (!bank_entry.valid) return block(item, RSN_CONTEXT_INVALID);
     if (bank_entry.domain != rid.domain) return block(item, RSN_DOMAIN);
-    if ((request_class inside {CLS_READ, CLS_ATOMIC}) && !bank_entry.read) return block(item, RSN_PERMISSION);
-    if ((request_class inside {CLS_WRITE, CLS_ATOMIC}) && !bank_entry.write) return block(item, RSN_PERMISSION);
-    if (pasid_present && slot[SLOT_ER] && !bank_entry.execute) return block(item, RSN_PERMISSION);
+    if ((request_class == CLASS_READ || request_class == CLASS_ATOMIC) && !bank_entry.read)
+      return block(item, RSN_PERMISSION);
+    if ((request_class == CLASS_WRITE || request_class == CLASS_ATOMIC) && !bank_entry.write)
+      return block(item, RSN_PERMISSION);
+    if (pasid_present && slot[ohc + OHC_A_ER] && !bank_entry.execute) return block(item, RSN_PERMISSION);
 
-    // Routing
+    // Routing. Egress control refuses a peer that its mask leaves out,
+    // which request redirect then sends upstream.
     if (dest == upstream_port) item = forward(item, dest);
     else if (dest == own_port) begin
       if (!rid.uf) return block(item, RSN_LOOPBACK);
       item = redirect(item);
     end
-    else if (rid.ec && (dest > 4'd8 || !bank_entry.egress_mask[dest])) return block(item, RSN_EGRESS);
     else if (at == 2'd2 && rid.dt) item = forward(item, dest);
+    else if (rid.ec && (dest > 4'd8 || !bank_entry.egress_mask[dest])) begin
+      if (!rid.rr) return block(item, RSN_EGRESS);
+      item = redirect(item);
+    end
+    else if (rid.ec) item = forward(item, dest);
     else if (rid.rr) item = redirect(item);
     else item = forward(item, dest);
 
     // Rewrite for upstream
     if (pasid_present && (item.action == ACT_REDIRECT || dest == upstream_port)) begin
       item.rewritten = 1'b1;
-      item.out_slot[SLOT_PASID_LSB +: PASID_BITS] = bank_entry.host_pasid;
-      if (!bank_entry.privileged) item.out_slot[SLOT_PMR] = 1'b0;
+      item.out_slot[ohc +: PASID_BITS] = bank_entry.host_pasid;
+      if (!bank_entry.privileged) item.out_slot[ohc + OHC_A_PMR] = 1'b0;
     end
     return item;
   endfunction
@@ -785,7 +829,7 @@ module lane_tb;
       expected = completion_cases[n];
       if (hdr_out_action !== expected.action || hdr_out_reason !== expected.reason || hdr_out_egress !== expected.egress)
         fail($sformatf("completion to port %0d from ID 0x%04h left with action %0d reason %0d egress 0x%03h, the rule gives %0d %0d 0x%03h",
-                       slot[SLOT_DEST_LSB +: 4], slot[SLOT_COMPLETER_LSB +: ID_BITS], hdr_out_action,
+                       slot[HEADER_DEST_LSB +: 4], slot[HEADER_COMPLETER_LSB +: ID_BITS], hdr_out_action,
                        hdr_out_reason, hdr_out_egress, expected.action, expected.reason, expected.egress));
       completion_cases.delete(n);
       completion_cases_checked++;
@@ -1012,10 +1056,13 @@ module lane_tb;
       fail($sformatf("header taken in cycle %0d left with action %0d reason %0d egress 0x%03h, expected %0d %0d 0x%03h",
                      expected.taken, hdr_out_action, hdr_out_reason, hdr_out_egress,
                      expected.action, expected.reason, expected.egress));
-    if (hdr_out_slot !== expected.out_slot)
-      fail($sformatf("header taken in cycle %0d left with slot word 4 0x%08h, expected 0x%08h%s",
-                     expected.taken, hdr_out_slot[128 +: 32], expected.out_slot[128 +: 32],
-                     hdr_out_slot[128 +: 32] == expected.out_slot[128 +: 32] ? " (other words differ)" : ""));
+    if (hdr_out_slot !== expected.out_slot) begin
+      int ohc;
+      ohc = ohc_a_lsb(expected.slot[HEADER_TYPE_LSB +: 8]);
+      fail($sformatf("header taken in cycle %0d left with OHC-A word %0d 0x%08h, expected 0x%08h%s",
+                     expected.taken, ohc / 32, hdr_out_slot[ohc +: 32], expected.out_slot[ohc +: 32],
+                     hdr_out_slot[ohc +: 32] == expected.out_slot[ohc +: 32] ? " (other words differ)" : ""));
+    end
 
     if (!expected.seen) begin
       exits[0].seen = 1'b1;
@@ -1161,13 +1208,15 @@ module lane_tb;
 
   function automatic void take_header(logic [255:0] slot);
     item_t item;
+    int    ohc;
+    ohc        = ohc_a_lsb(slot[HEADER_TYPE_LSB +: 8]);
     item       = decide(slot);
     item.taken = cycle;
     launches.push_back(item);
     exits.push_back(item);
     reason_seen[item.reason]++;
     if (item.rewritten) rewrites_seen++;
-    if (item.rewritten && slot[SLOT_PMR] && !item.out_slot[SLOT_PMR]) pmr_cleared++;
+    if (item.rewritten && slot[ohc + OHC_A_PMR] && !item.out_slot[ohc + OHC_A_PMR]) pmr_cleared++;
     if (item.completion && item.action == ACT_REDIRECT) completions_redirected++;
   endfunction
 
@@ -1341,7 +1390,7 @@ module lane_tb;
     header_t header;
     for (int n = 0; n < 9; n++) begin
       header              = random_header();
-      header.header_type  = n[0] ? TYPE_WRITE_64 : TYPE_READ_32;
+      header.header_type  = n[0] ? 8'h60 : 8'h03;
       header.requester_id = rid_base + 16'(rid_pool[14]);
       header.at           = 2'd0;
       header.ohc_a        = 1'b1;
@@ -1361,7 +1410,7 @@ module lane_tb;
     // Entries set to fail one check each
     foreach (CHECK_ENTRIES[n]) begin
       header              = random_header();
-      header.header_type  = TYPE_READ_64;
+      header.header_type  = 8'h20;
       header.requester_id = rid_base + 16'(rid_pool[CHECK_ENTRIES[n]]);
       header.at           = 2'd0;
       header.ohc_a        = CHECK_ENTRIES[n] != 12;
@@ -1401,11 +1450,16 @@ module lane_tb;
     offer_t           offer;
     completion_case_t entry;
     header              = random_header();
-    header.header_type  = chance(50) ? TYPE_COMPLETION : TYPE_COMPLETION_DATA;
+    header.header_type  = COMPLETION_TYPES[below(4)];
     header.completer_id = completer_id;
     header.dest         = dest;
-    offer               = '{default: '0};
-    offer.slot          = build_slot(header);
+
+    // Relaxed Ordering takes a peer completion out of completion redirect.
+    if (header.relaxed_ordering && action == ACT_REDIRECT && dest != upstream_port && dest != own_port)
+      action = ACT_FORWARD;
+
+    offer      = '{default: '0};
+    offer.slot = build_slot(header);
     offers.push_back(offer);
 
     entry.slot   = offer.slot;

@@ -518,27 +518,26 @@ module top_bist_twice_tb;
   endtask
 
   function automatic logic [7:0] random_type();
-    logic [7:0] value;
-    int         pick;
+    int pick;
     pick = rng.below(100);
-    if (pick < 75) return REQUEST_TYPES[rng.below(6)];
-    if (pick < 90) return rng.chance(50) ? 8'h0A : 8'h4A;
-    do value = 8'(rng.next()); while (header_class(value) != CLASS_OTHER);
-    return value;
+    if (pick < 75) return random_request_type(rng);
+    if (pick < 90) return random_completion_type(rng);
+    return random_other_type(rng);
   endfunction
 
   function automatic logic [255:0] random_header();
     header_fields_t fields;
-    fields.header_type  = random_type();
-    fields.requester_id = rng.chance(5) ? RID_BASE - 16'd1 : RID_BASE + 16'(rng.below(RIDS + 1));
-    fields.completer_id = rng.chance(5) ? RID_BASE + 16'd256 : RID_BASE + 16'(rng.below(RIDS + 1));
-    fields.at           = 2'(rng.below(4));
-    fields.ohc_a        = rng.chance(95);
-    fields.pv           = rng.chance(90);
-    fields.pmr          = rng.chance(50);
-    fields.er           = rng.chance(20);
-    fields.pasid        = 20'(rng.below(PASIDS + 2));
-    fields.dest         = rng.chance(95) ? 4'(rng.below(9)) : 4'(rng.range(9, 15));
+    fields.header_type      = random_type();
+    fields.requester_id     = rng.chance(5) ? RID_BASE - 16'd1 : RID_BASE + 16'(rng.below(RIDS + 1));
+    fields.completer_id     = rng.chance(5) ? RID_BASE + 16'd256 : RID_BASE + 16'(rng.below(RIDS + 1));
+    fields.at               = 2'(rng.below(4));
+    fields.relaxed_ordering = rng.chance(50);
+    fields.ohc_a            = rng.chance(95);
+    fields.pv               = rng.chance(90);
+    fields.pmr              = rng.chance(50);
+    fields.er               = rng.chance(20);
+    fields.pasid            = 20'(rng.below(PASIDS + 2));
+    fields.dest             = rng.chance(95) ? 4'(rng.below(9)) : 4'(rng.range(9, 15));
     return build_header(fields, rng.bits256());
   endfunction
 

@@ -399,9 +399,9 @@ module top_twelve_banks_tb;
         fail($sformatf("%s in slot %0d left with action %0d reason %0d, expected %0d %0d", expected.what, lane,
                        out_action[2*lane +: 2], out_reason[4*lane +: 4], expected.action, expected.reason));
       else if (expected.action == FORWARD && expected.with_pasid &&
-               out_slot[256*lane + 128 +: 20] !== expected.host_pasid)
+               out_slot[256*lane + 32*ohc_a_word(header[31:24]) +: 20] !== expected.host_pasid)
         fail($sformatf("%s in slot %0d left with PASID %05h, expected the entry's host PASID %05h", expected.what,
-                       lane, out_slot[256*lane + 128 +: 20], expected.host_pasid));
+                       lane, out_slot[256*lane + 32*ohc_a_word(header[31:24]) +: 20], expected.host_pasid));
       directed.delete(k);
       directed_seen++;
       return;
@@ -693,7 +693,7 @@ module top_twelve_banks_tb;
   function automatic logic [255:0] lookup(int requester, int pasid, bit with_pasid = 1'b1,
                                           logic [3:0] dest = UPSTREAM);
     header_fields_t fields;
-    fields       = request_fields(REQUEST_TYPES[rng.below(6)], RID_BASE + 16'(requester), 20'(pasid), dest);
+    fields       = request_fields(random_request_type(rng), RID_BASE + 16'(requester), 20'(pasid), dest);
     fields.at    = 2'(rng.below(3));
     fields.pv    = with_pasid;
     fields.ohc_a = with_pasid || rng.chance(50);
