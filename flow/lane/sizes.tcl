@@ -42,15 +42,19 @@ set core_width    [expr {$core_right - $core_left}]
 set macro_x       [snap_down [expr {$core_left + $core_width / 3.0 - $macro_width / 2.0}] $width_grid]
 set macro_y       [snap_up $core_bottom $::env(MACRO_PIN_PITCH)]
 
-# Where the part asks for it, the SRAM steps east until the last pair of
-# M5 straps west of it stands clear of its halo, so that the rows ending
-# at the halo are fed from beside them. A pair cut by the halo gets no
-# vias to the rails, and clock buffers at the row ends then read the
-# lane's worst drop.
+# The SRAM steps east until its halo begins just past the end of a pair
+# of M5 straps, no more than the largest gap away, so that the rows
+# ending at the halo are fed from beside them. A pair under the halo
+# gets no vias to the rails, and clock buffers at the row ends then
+# read the lane's worst drop.
 if {$::env(MACRO_STRAP_PAIR) ne ""} {
-  lassign $::env(MACRO_STRAP_PAIR) strap_offset strap_pitch pair_width
+  lassign $::env(MACRO_STRAP_PAIR) strap_offset strap_pitch pair_width largest_gap
   set halo_x $::env(MACRO_HALO_X)
-  while {fmod($macro_x - $halo_x - $core_left - $strap_offset, $strap_pitch) < $pair_width} {
+  while 1 {
+    set past_pair [expr {fmod($macro_x - $halo_x - $core_left - $strap_offset, $strap_pitch) - $pair_width}]
+    if {$past_pair >= 0 && $past_pair <= $largest_gap} {
+      break
+    }
     set macro_x [expr {$macro_x + $width_grid}]
   }
 }

@@ -13,8 +13,10 @@
 # middle pair and half of each gap beside it.
 BANK_PIN_SPAN  = 56
 
-# The SRAM stands where the last M5 strap pair west of it clears its
-# halo. At a third of the core it straddled the pair at 36.48 um, and
-# the clock buffers at the row ends beside the halo read 0.695% of drop
-# on VDD against the lane's 0.4% (layout L4).
-MACRO_STRAP_PAIR = 0.3 2.7 0.312
+# ---- clock tree ---------------------------------------------------
+
+# A leaf of the status counters' load registers, which take front_hold,
+# came 40.4 ps after the mean at SS on layout b12-L7, past the 40 ps of
+# port skew at 800 ps. Leaves whose registers come more than 25 ps
+# after the mean are fed from higher up.
+LATE_LEAF_LIMIT = 25
