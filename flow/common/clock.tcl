@@ -425,57 +425,65 @@ foreach gate $latch_gates {
 # away, and its registers then come up to 70 ps after the mean, past the
 # port skew that sign-off allows. Such a leaf's buffer is fed again
 # from the net on its own path whose arrival brings it nearest the mean.
+# Feeding a leaf from higher up loads the net above it, and the leaves
+# still below that net come later, so the search repeats, up to
+# LATE_LEAF_PASSES times, until no leaf moves.
 if {$::env(LATE_LEAF_LIMIT) ne ""} {
   set ::clock_tree_built 1
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
-  set register_mean [mean_clock_arrival $::env(CLOCK_PORT) slow]
-  set leaves [dict create]
-  # Lockup latches count too: a leaf of its own below another leaf put
-  # the top's segment-end latches 40 ps after the latest register.
-  set leaf_pins [concat [all_registers -clock_pins -edge_triggered -rise_clock [get_clocks $::env(CLOCK_PORT)]] \
-    [all_registers -clock_pins -level_sensitive]]
-  foreach pin $leaf_pins {
-    set sink [sta::sta_to_db_pin $pin]
-    set net [$sink getNet]
-    if {[[[$sink getInst] getMaster] isBlock] || $net eq "NULL"} {
-      continue
-    }
-    set arrival [pin_arrival $pin slow]
-    if {![dict exists $leaves [$net getName]] || $arrival > [lindex [dict get $leaves [$net getName]] 1]} {
-      dict set leaves [$net getName] [list $net $arrival $pin]
-    }
-  }
-  set moved 0
-  dict for {name entry} $leaves {
-    lassign $entry net arrival pin
-    set late [expr {$arrival - $register_mean}]
-    if {$late <= $::env(LATE_LEAF_LIMIT) || $net eq $root || ![ungated_leaf $net $root]} {
-      continue
-    }
-    set parent [tree_net_above $net $root 1]
-    if {$parent eq $net} {
-      continue
-    }
-    set source [tree_net_at $parent $root [expr {[net_arrival $parent slow] - $late}] slow]
-    if {$source eq $parent} {
-      continue
-    }
-    set input {}
-    foreach iterm [[[net_driver $net] getInst] getITerms] {
-      if {[$iterm isInputSignal] && [$iterm getNet] eq $parent} {
-        set input $iterm
+  for {set pass 0} {$pass < $::env(LATE_LEAF_PASSES)} {incr pass} {
+    set register_mean [mean_clock_arrival $::env(CLOCK_PORT) slow]
+    set leaves [dict create]
+    # Lockup latches count too: a leaf of its own below another leaf put
+    # the top's segment-end latches 40 ps after the latest register.
+    set leaf_pins [concat [all_registers -clock_pins -edge_triggered -rise_clock [get_clocks $::env(CLOCK_PORT)]] \
+      [all_registers -clock_pins -level_sensitive]]
+    foreach pin $leaf_pins {
+      set sink [sta::sta_to_db_pin $pin]
+      set net [$sink getNet]
+      if {[[[$sink getInst] getMaster] isBlock] || $net eq "NULL"} {
+        continue
+      }
+      set arrival [pin_arrival $pin slow]
+      if {![dict exists $leaves [$net getName]] || $arrival > [lindex [dict get $leaves [$net getName]] 1]} {
+        dict set leaves [$net getName] [list $net $arrival $pin]
       }
     }
-    $input disconnect
-    $input connect $source
-    hang_count $source
-    estimate_parasitics -placement
-    puts [format "late leaf: %s from %s to %s, registers %.1f ps after the mean, now %.1f ps" \
-      $name [$parent getName] [$source getName] $late [expr {[pin_arrival $pin slow] - $register_mean}]]
-    incr moved
+    set moved 0
+    dict for {name entry} $leaves {
+      lassign $entry net arrival pin
+      set late [expr {$arrival - $register_mean}]
+      if {$late <= $::env(LATE_LEAF_LIMIT) || $net eq $root || ![ungated_leaf $net $root]} {
+        continue
+      }
+      set parent [tree_net_above $net $root 1]
+      if {$parent eq $net} {
+        continue
+      }
+      set source [tree_net_at $parent $root [expr {[net_arrival $parent slow] - $late}] slow]
+      if {$source eq $parent} {
+        continue
+      }
+      set input {}
+      foreach iterm [[[net_driver $net] getInst] getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] eq $parent} {
+          set input $iterm
+        }
+      }
+      $input disconnect
+      $input connect $source
+      hang_count $source
+      estimate_parasitics -placement
+      puts [format "late leaf: %s from %s to %s, registers %.1f ps after the mean, now %.1f ps" \
+        $name [$parent getName] [$source getName] $late [expr {[pin_arrival $pin slow] - $register_mean}]]
+      incr moved
+    }
+    puts "late leaves: $moved fed from higher up"
+    if {$moved == 0} {
+      break
+    }
   }
-  puts "late leaves: $moved fed from higher up"
 }
 
 # ---- early leaves --------------------------------------------------------

@@ -17,6 +17,13 @@ BANK_PIN_SPAN  = 56
 
 # A leaf of the status counters' load registers, which take front_hold,
 # came 40.4 ps after the mean at SS on layout b12-L7, past the 40 ps of
-# port skew at 800 ps. Leaves whose registers come more than 25 ps
-# after the mean are fed from higher up.
-LATE_LEAF_LIMIT = 25
+# port skew at 800 ps. It hangs with four other late leaves and five
+# lockup latch gates below one level-3 buffer, which extraction finds
+# about 25 ps later than the clock tree stage estimates. Leaves more
+# than 10 ps late at that stage are fed from higher up, the search
+# repeats until none is left, and a tree net may take eight such loads,
+# so that all four other leaves move (two did at six). That leaf then
+# comes 39.2 ps after the mean.
+LATE_LEAF_LIMIT  = 10
+LATE_LEAF_PASSES = 3
+HANG_LIMIT       = 8
