@@ -756,9 +756,33 @@ proc split_clock_gate {gate group_size} {
   set sinks [nearest_neighbour_order $sinks]
   set groups [expr {int(ceil([llength $sinks] / double($group_size)))}]
   set size   [expr {int(ceil([llength $sinks] / double($groups)))}]
+
+  # Where the part asks for it, a step of the chain longer than
+  # GATE_GROUP_BREAK also ends a group, so that no copy drives two
+  # clusters far apart.
+  set break_dbu 0
+  if {[info exists ::env(GATE_GROUP_BREAK)] && $::env(GATE_GROUP_BREAK) ne ""} {
+    set break_dbu [expr {$::env(GATE_GROUP_BREAK) * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  }
+  set member_lists {}
+  set members {}
+  foreach sink $sinks {
+    if {[llength $members]} {
+      lassign [lindex $members end] y x
+      set step [expr {abs([lindex $sink 0] - $y) + abs([lindex $sink 1] - $x)}]
+      if {[llength $members] >= $size || ($break_dbu > 0 && $step > $break_dbu)} {
+        lappend member_lists $members
+        set members {}
+      }
+    }
+    lappend members $sink
+  }
+  lappend member_lists $members
+
   set copies [list $gate]
-  for {set group 0} {$group < $groups} {incr group} {
-    set members [lrange $sinks [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+  set group -1
+  foreach members $member_lists {
+    incr group
     if {$group == 0} {
       set copy $gate
       set net  $gated

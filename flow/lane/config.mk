@@ -22,14 +22,16 @@ WIDTH_GRID             = 0.432
 MACRO_PIN_PITCH        = 0.048
 MACRO_HALO_X           = 2.16
 MACRO_HALO_Y           = 0.54
-# Offset, pitch and width of the core's M5 strap pairs (pdn.tcl), and
-# the largest gap between the last pair west of the SRAM and its halo.
-# At a third of the core the SRAM's halo covered the pair at 36.48 um,
-# and the clock buffers at the row ends beside it read the lane's worst
-# drop: 0.695% on VDD in the twelve-bank part (layout b12-L4) and
-# 0.412% on VSS in layout L19, 2.2 um east of the pair before it,
-# against the lane's 0.4%.
-MACRO_STRAP_PAIR       = 0.3 2.7 0.312 0.54
+# Offset, pitch and width of the core's M5 strap pairs (pdn.tcl), the
+# largest gap between the last pair west of the SRAM and its halo, and
+# the clearance between the SRAM's west edge and any pair. At a third of
+# the core the SRAM's halo covered the pair at 36.48 um, and the clock
+# buffers at the row ends beside it read the lane's worst drop (0.412%
+# on VSS in layout L19, 2.2 um east of the pair before it, against the
+# lane's 0.4%). At 39.312 um the pair at 39.18 um crossed the SRAM's
+# west edge, and its vias to the SRAM's M4 bars stood 40 nm or less from
+# the M4 pins (18 markers of M4.S.2 in the top, layout b12-T16).
+MACRO_STRAP_PAIR       = 0.3 2.7 0.312 0.9 0.1
 LANE_HALO              = 0
 TAP_DISTANCE           = 25
 IO_PLACER_H            = M4

@@ -44,15 +44,19 @@ set macro_y       [snap_up $core_bottom $::env(MACRO_PIN_PITCH)]
 
 # The SRAM steps east until its halo begins just past the end of a pair
 # of M5 straps, no more than the largest gap away, so that the rows
-# ending at the halo are fed from beside them. A pair under the halo
-# gets no vias to the rails, and clock buffers at the row ends then
-# read the lane's worst drop.
+# ending at the halo are fed from beside them, and until its own west
+# edge stands clear of every pair. A pair under the halo gets no vias
+# to the rails, and clock buffers at the row ends then read the lane's
+# worst drop. A pair over the SRAM's west edge lands vias on its M4
+# supply bars beside the M4 pins, closer than the M4 spacing rule.
 if {$::env(MACRO_STRAP_PAIR) ne ""} {
-  lassign $::env(MACRO_STRAP_PAIR) strap_offset strap_pitch pair_width largest_gap
+  lassign $::env(MACRO_STRAP_PAIR) strap_offset strap_pitch pair_width largest_gap edge_clearance
   set halo_x $::env(MACRO_HALO_X)
   while 1 {
     set past_pair [expr {fmod($macro_x - $halo_x - $core_left - $strap_offset, $strap_pitch) - $pair_width}]
-    if {$past_pair >= 0 && $past_pair <= $largest_gap} {
+    set edge_pair [expr {fmod($macro_x - $core_left - $strap_offset, $strap_pitch)}]
+    set edge_clear [expr {$edge_pair >= $pair_width + $edge_clearance && $edge_pair <= $strap_pitch - $edge_clearance}]
+    if {$past_pair >= 0 && $past_pair <= $largest_gap && $edge_clear} {
       break
     }
     set macro_x [expr {$macro_x + $width_grid}]

@@ -54,3 +54,11 @@ export IO_PLACER_H IO_PLACER_V PIN_CORNER_AVOIDANCE PIN_MIN_TRACKS
 # registers went on a leaf 53 ps after its target, which put the skew
 # across the hierarchy at 114 ps (layout T9).
 HANG_LIMIT     = 8
+
+# The nearest-neighbour chain of a gate's registers jumps between
+# clusters, and a copy whose group straddled a jump drove registers of
+# the decoder 100 um apart, with 89.9 ps of clock slew at TT against
+# 60 ps (layout b12-T19). A step of more than 20 um ends a group.
+GATE_GROUP_BREAK = 20
+
+export GATE_GROUP_BREAK
