@@ -2,34 +2,34 @@ name,figure,value
 acs_lane,bench_headers_per_cycle,2.447
 acs_lane,bench_last_group_cycle,25213
 acs_lane,bench_latency_cycles,12
-acs_lane,cell_area_um2,2712.83
+acs_lane,cell_area_um2,2711.82
 acs_lane,core_area_um2,5822.67
 acs_lane,die_area_um2,6065.28
 acs_lane,excepted_endpoints,0
 acs_lane,exceptions,7
-acs_lane,hold_slack_ns,0.007224
+acs_lane,hold_slack_ns,0.006847
 acs_lane,period_ns,0.8888
-acs_lane,power_mw,14.7891
-acs_lane,setup_slack_ns,0.109196
-acs_lane,synth_cells,11640
+acs_lane,power_mw,15.0454
+acs_lane,setup_slack_ns,0.115119
+acs_lane,synth_cells,11661
 acs_lane,timed_endpoints,47676
-acs_lane,wire_length_um,95461
+acs_lane,wire_length_um,99071.6
 acs_lane_1250,bench_headers_per_cycle,2.447
 acs_lane_1250,bench_last_group_cycle,25213
 acs_lane_1250,bench_latency_cycles,12
-acs_lane_1250,cell_area_um2,2712.83
+acs_lane_1250,cell_area_um2,2711.82
 acs_lane_1250,core_area_um2,5822.67
 acs_lane_1250,die_area_um2,6065.28
 acs_lane_1250,excepted_endpoints,0
 acs_lane_1250,exceptions,7
-acs_lane_1250,hold_slack_ns,0.007224
-acs_lane_1250,logic_power_mw,10.6418
+acs_lane_1250,hold_slack_ns,0.006847
+acs_lane_1250,logic_power_mw,10.9263
 acs_lane_1250,period_ns,0.8
-acs_lane_1250,power_mw,16.4085
-acs_lane_1250,setup_slack_ns,0.020396
-acs_lane_1250,synth_cells,11640
+acs_lane_1250,power_mw,16.6931
+acs_lane_1250,setup_slack_ns,0.026319
+acs_lane_1250,synth_cells,11661
 acs_lane_1250,timed_endpoints,47676
-acs_lane_1250,wire_length_um,95461
+acs_lane_1250,wire_length_um,99071.6
 acs_lane_b12,bench_headers_per_cycle,2.749
 acs_lane_b12,bench_last_group_cycle,23299
 acs_lane_b12,bench_latency_cycles,12
@@ -48,36 +48,36 @@ acs_lane_b12,wire_length_um,98457
 acs_top,bench_headers_per_cycle,2.447
 acs_top,bench_last_group_cycle,25213
 acs_top,bench_latency_cycles,12
-acs_top,cell_area_um2,2168.85
+acs_top,cell_area_um2,2154.27
 acs_top,core_area_um2,44073.9
 acs_top,die_area_um2,44305.5
 acs_top,excepted_endpoints,4836
 acs_top,exceptions,15
-acs_top,hold_slack_ns,0.009289
+acs_top,hold_slack_ns,0.008241
 acs_top,max_delays_ns,18.8888
 acs_top,period_ns,0.8888
-acs_top,power_mw,108.077
-acs_top,setup_slack_ns,0.078288
-acs_top,synth_cells,7714
-acs_top,timed_endpoints,29229
-acs_top,wire_length_um,296904
+acs_top,power_mw,109.247
+acs_top,setup_slack_ns,0.123602
+acs_top,synth_cells,7966
+acs_top,timed_endpoints,29237
+acs_top,wire_length_um,286785
 acs_top_1250,bench_headers_per_cycle,2.447
 acs_top_1250,bench_last_group_cycle,25213
 acs_top_1250,bench_latency_cycles,12
-acs_top_1250,cell_area_um2,2168.85
+acs_top_1250,cell_area_um2,2154.27
 acs_top_1250,core_area_um2,44073.9
 acs_top_1250,die_area_um2,44305.5
 acs_top_1250,excepted_endpoints,4836
 acs_top_1250,exceptions,15
-acs_top_1250,hold_slack_ns,0.009289
-acs_top_1250,logic_power_mw,8.19052
+acs_top_1250,hold_slack_ns,0.008241
+acs_top_1250,logic_power_mw,8.32994
 acs_top_1250,max_delays_ns,18.8
 acs_top_1250,period_ns,0.8
-acs_top_1250,power_mw,119.896
-acs_top_1250,setup_slack_ns,0.025231
-acs_top_1250,synth_cells,7714
-acs_top_1250,timed_endpoints,29229
-acs_top_1250,wire_length_um,296904
+acs_top_1250,power_mw,121.195
+acs_top_1250,setup_slack_ns,0.034802
+acs_top_1250,synth_cells,7966
+acs_top_1250,timed_endpoints,29237
+acs_top_1250,wire_length_um,286785
 acs_top_b12,bench_headers_per_cycle,2.749
 acs_top_b12,bench_last_group_cycle,23299
 acs_top_b12,bench_latency_cycles,12

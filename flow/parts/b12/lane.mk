@@ -22,8 +22,7 @@ BANK_PIN_SPAN  = 56
 # about 25 ps later than the clock tree stage estimates. Leaves more
 # than 10 ps late at that stage are fed from higher up, the search
 # repeats until none is left, and a tree net may take eight such loads,
-# so that all four other leaves move (two did at six). That leaf then
-# comes 39.2 ps after the mean.
+# so that all four other leaves move (two did at six).
 LATE_LEAF_LIMIT  = 10
 LATE_LEAF_PASSES = 3
 HANG_LIMIT       = 8
