@@ -14,11 +14,17 @@ that is visible at the ports of ``acs_top`` and of the lane partition
 ``acs_lane``. Bit 0 is the least significant bit everywhere, and all
 numbers are hexadecimal where they carry the prefix ``0x``.
 
-This document describes release 2.1. The ports of ``acs_top`` behave
-as in releases 2.0 and 1.2 in every cycle, and only the IDCODE differs
-(section 7.2). The IDCODE version field (bits 31:28) is 3 in release
-2.1, 2 in release 2.0 (0x2AC50001), 1 in release 1.2 (0x1AC50001) and 0
-in releases 1.0 and 1.1 (0x0AC50001).
+This document describes the design as the tree builds it. Its ports
+differ from release 2.1's in the header classes and the place of OHC-A
+(sections 2.3 and 2.4), translation blocking, completion redirect and
+peer routing (sections 3.1 and 3.2), and the edge on which the TAP
+updates (section 7.2). Release 2.1's parts forward MRd, DMWr, Swap,
+CAS, CplLk and CplDLk unchecked and read OHC-A in word 4 for every
+type. The IDCODE is still release 2.1's. Releases 2.1, 2.0 and 1.2
+behave alike at the ports but for the IDCODE, whose version field
+(bits 31:28) is 3 in release 2.1 (0x3AC50001), 2 in release 2.0
+(0x2AC50001), 1 in release 1.2 (0x1AC50001) and 0 in releases 1.0 and
+1.1 (0x0AC50001).
 Releases 1.0 and 1.1 also differed in one point of function. They
 routed a completion that passes checks 1 to 3 by ``cr`` alone unless
 ``dest`` equals ``upstream_port``, so a completion to ``own_port`` with

@@ -30,15 +30,20 @@ egress, and rewrites the header. Ports, field formats, the order of the
 checks and the reason codes are given in the Fornacite-ACS interface
 specification, sections 2 to 5.
 
-This document describes release 2.1, a new implementation of both
-levels in every mask that cuts the workload power of release 2.0. It
-has the function of release 2.0 cycle for cycle at the top's ports and
-keeps the outline, pins and supply pins of releases 1.2 and 2.0, so
-that it takes their place in the switch. Each field is carried only as
+This document describes the design as the tree builds it: release
+2.1, a new implementation of both levels in every mask that cuts the
+workload power of release 2.0, with the access check corrected for
+PCIe 6.0 flit mode and the TAP updated on the falling edge of ``tck``
+(Fornacite-ACS interface specification, sections 2.3 to 3.4 and 7.2).
+Those corrections were laid out again as lane L21 and top T39, which
+are not a release yet. The design keeps the outline, pins and supply
+pins of releases 1.2, 2.0 and 2.1, so that it takes their place in the
+switch. Release 2.1 had the function of release 2.0 cycle for cycle at
+the top's ports. Each field is carried only as
 far as the last stage that reads it, and registers that idle in
 sustained traffic are clock-gated by their content (sections 3.1 and
-4.8). The one change seen at the ports is the IDCODE version (section
-10.4). Release 2.0 was the first implementation for 1.25 GHz, with the
+4.8). Release 2.1's one change seen at the ports was the IDCODE version
+(section 10.4). Release 2.0 was the first implementation for 1.25 GHz, with the
 function of release 1.2. The earlier releases were built for 1.125 GHz
 alone.
 Release 1.1 added the spare cells of section 8.6 to the routed layouts
@@ -908,6 +913,17 @@ width grid. The plan expected 170 um. The hold-buffer allowance is
 has a cell area of 2,826 um2 and a utilization of 58.9% as the sign-off
 command counts it (run record *Sign-off runs to GDS*, section 3).
 
+The SRAM starts at a third of the core (x 38.448 um in the eight-bank
+lane) and steps east on the 0.432 um grid until its halo begins at most
+0.9 um past the end of an M5 strap pair and its west edge stands
+0.1 um clear of every pair. It stands at x 39.744 um in both parts,
+with the halo 0.79 um past the pair at 36.48 um. Rows that end at a
+halo covering a pair are fed from the pair before it, and the clock
+buffers at their ends read the lane's worst drop (0.412% against the
+lane's 0.4% at x 38.448 um). A pair over the SRAM's west edge lands its
+vias to the SRAM's M4 supply bars within 40 nm of the M4 pins, which
+breaks rule ``M4.S.2`` (at x 39.312 um).
+
 8.3 Bank strip
 --------------
 
@@ -1637,9 +1653,9 @@ section, take 2,562.1 um2 and the macro 702.2 um2, so the lane needs
 that is 139.5 um, rounded up to 139.536 um on the 0.432 um grid, and
 with a margin of 1.08 um at each side the lane is 141.696 um wide. Its
 die is 141.696 x 43.2 um, 6,121.3 um2, within the goal of 6,380 um2.
-The SRAM stands at x 39.312 um, where the last M5 strap pair west of it
-clears its halo. At x 38.880 um the pair got no vias, and the lane's
-drop on layout b12-L4 was 0.695% on VDD against its 0.4% share.
+The SRAM stands at x 39.744 um by the rule of section 8.2. At
+x 38.880 um the halo cut a strap pair, and the lane's drop on layout
+b12-L4 was 0.695% on VDD against its 0.4% share.
 
 The die keeps release 2.1's width of 172.368 um, so that the part fits
 the switch's column of port blocks. It widens by whole sites only when
