@@ -1029,8 +1029,9 @@ part's only grade. Figures that rest on the SRAM model are estimates.
 
 ``acs_top`` of the part is 172.368 x 307.260 um (52,962 um2), as wide
 as the eight-bank part and 50.22 um taller, 1.783 times taller than
-wide (Fornacite-ACS specification, section 14.7). The lanes
-(141.696 x 43.2 um) run from x 15.120 to 156.816 um. The regions along
+wide (Fornacite-ACS specification, section 14.7). The lanes of the
+first pass (141.696 x 43.2 um) run from x 15.120 to 156.816 um, and
+those of layout b12-L10 (142.128 x 43.2 um) to 157.248 um. The regions along
 the west and east edges are listed below, from north to south, as read
 from the part's abstract of layout b12-T16.
 

@@ -1662,7 +1662,9 @@ the switch's column of port blocks. It widens by whole sites only when
 a corridor beside the lanes would be narrower than release 2.0's
 13.4 um. The lane leaves 30.672 um, and placed on the 0.432 um grid at
 x 15.120 um it leaves corridors of 15.120 um on the west and 15.552 um
-on the east. The three pairs of each bank row stand with equal gaps of
+on the east. With the flit-mode RTL the lane synthesizes to 11,940
+cells and is one grid step wider, 142.128 um (6,139.9 um2, layout
+b12-L10), and both corridors are 15.120 um. The three pairs of each bank row stand with equal gaps of
 11.664 um.
 
 The bank strip is two macro rows of 42.0 um with a logic band of at

@@ -1322,23 +1322,29 @@ refuted at step 5. The proof leaves out the following.
 6.4 Sign-off figures of function
 --------------------------------
 
-Sign-off's function checks (``--only lock,design,bench,coverage,mutants``)
-were run on the 1.25 GHz configurations of the eight-bank part and on
-both configurations of the twelve-bank part, and the planted faults on
-the latter. Their figures are listed below. The mutant scores count
-the extra benches.
+Sign-off's function checks were run whole, with the layouts, on the
+1.25 GHz configurations of the eight-bank part (runs S63 and S64) and
+on both configurations of the twelve-bank part (S68 and S69), on the
+tree's RTL with the flit-mode access check. Their figures are listed
+below. The mutant scores count the extra benches.
 
 ==================  ============  ============  ====================  =========  ========
 Configuration       Lines         Branches      Mutants, all          Control    Faults
 ==================  ============  ============  ====================  =========  ========
-``acs_lane_1250``   100%          100%          29 of 30 (1 proved    20 of 20   not in
-                                                equivalent, 1 set                the run
+``acs_lane_1250``   100%          100%          29 of 30 (1 proved    20 of 20   5 of 5
+                                                equivalent, 1 set
                                                 aside)
-``acs_top_1250``    99.57%        99.52%        29 of 30              20 of 20   not in
-                                                                                 the run
-``acs_lane_b12``    100%          100%          29 of 30              20 of 20   6 of 6
-``acs_top_b12``     99.58%        99.53%        29 of 30              20 of 20   11 of 11
+``acs_top_1250``    99.79%        99.76%        29 of 30              20 of 20   9 of 9
+``acs_lane_b12``    100%          100%          29 of 30 (1 proved    20 of 20   6 of 6
+                                                equivalent, 1 set
+                                                aside)
+``acs_top_b12``     99.79%        99.77%        29 of 30              20 of 20   11 of 11
 ==================  ============  ============  ====================  =========  ========
+
+The top's only uncovered line and branch are the ``default`` arm of a
+case in ``cfg_decoder.sv`` (line 285). The survivors are
+``lane_rid_table.sv:131`` in the lane and ``bank_arbiter.sv:162`` at
+the top, in both parts.
 
 In the whole sign-off runs of the part on its first pass, the design's
 own bench alone covered 100% of the lane's lines and branches and

@@ -11,14 +11,16 @@ Fornacite-ACS runs to GDS
 
 The lane partition and the top were taken from placement through the
 clock tree, global and detailed routing, a repair round on extracted
-wires, and the GDS merge. Both pictures below show the final layouts
-without their supply straps.
+wires, and the GDS merge. The pictures below show the final layouts
+of the eight-bank part, lane L21 and top T39, without their supply
+straps. Those of release 2.1 (``acs_lane_final.png`` and
+``acs_top_final.png``) stay beside them.
 
-.. image:: acs_lane_final.png
-   :alt: Routed lane partition, 140.4 x 43.2 um
+.. image:: acs_lane_l21.png
+   :alt: Routed lane partition L21, 140.4 x 43.2 um
 
-.. image:: acs_top_final.png
-   :alt: Routed top with four lanes and eight banks, 172.4 x 257.0 um
+.. image:: acs_top_t39.png
+   :alt: Routed top T39 with four lanes and eight banks, 172.4 x 257.0 um
 
 2 Runs
 ======
@@ -209,6 +211,35 @@ routing reported. Detailed routing cleared them, and b12-T13 stopped
 at global routing. Cell area of b12-L4 to b12-L6 and b12-T15 is
 sign-off's figure of runs S50 to S53.
 
+Layouts L19 to T39 and b12-L7 to b12-T20 carry the flit-mode access
+check of commit 67acb47 in both parts, each level built from synthesis.
+Their record is ``flit_rules_layouts.rst``. WNS is the flow's own
+figure at SS after the spare-cell stage; hold and cell area are
+sign-off's where a whole run judged the layout.
+
+=======  =====  ============================================  ==========  =======  =========  =======  ========  =======  ===========
+Run      Level  Change                                        Stage       WNS      TNS (ps)   Hold     Overflow  Markers  Cell area
+                                                                          (ps)                (ps)                        (um2)
+=======  =====  ============================================  ==========  =======  =========  =======  ========  =======  ===========
+L19      lane   new RTL                                       final       +18.3    0          +8.3     n/r       0        2691.5
+T36      top    new RTL on L19                                final       +15.7    0          n/r      n/r       n/r      n/r
+T37      top    input pins buffered after global-route        final       +13.8    0          n/r      n/r       n/r      n/r
+                repair
+L20      lane   SRAM at 39.312 um                             final       +20.3    0          +8.6     n/r       0        2705.8
+T38      top    on L20                                        final       +19.7    0          n/r      n/r       n/r      n/r
+L21      lane   SRAM at 39.744 um                             final       +15.4    0          +6.8     n/r       0        2711.8
+T39      top    on L21                                        final       +33.2    0          +8.2     n/r       0        2154.3
+b12-L7   lane   new RTL                                       final       +23.9    0          n/r      n/r       n/r      n/r
+b12-T17  top    new RTL on b12-L7                             final       +24.5    0          n/r      n/r       n/r      n/r
+b12-L8   lane   late leaves past 25 ps                        final       +18.1    0          n/r      n/r       n/r      n/r
+b12-T18  top    on b12-L8                                     final       +19.9    0          n/r      n/r       n/r      n/r
+b12-L9   lane   late leaves past 10 ps, three searches,       final       +25.4    0          +7.7     n/r       n/r      n/r
+                eight hung loads
+b12-T19  top    on b12-L9                                     final       +12.9    0          +5.9     n/r       n/r      n/r
+b12-L10  lane   SRAM at 39.744 um                             final       +21.0    0          +7.0     n/r       0        2747.1
+b12-T20  top    on b12-L10, gate groups end at 20 um steps    final       +16.3    0          +8.0     n/r       0        2536.3
+=======  =====  ============================================  ==========  =======  =========  =======  ========  =======  ===========
+
 3 Records
 =========
 
@@ -236,6 +267,10 @@ The runs that decided something have a record of their own:
 * ``release_2_0.rst``: the trial at 800 ps, the lane budgets, the
   configuration link, the spare-cell stage and the closure of release
   2.0 (layouts L10 to T22), with its sign-off runs.
+* ``flit_rules_layouts.rst``: both parts laid out again for the
+  flit-mode access check, the failures on the way (input pin buffer,
+  drop and DRC at the SRAM's edge, the twelve-bank lane's port skew and
+  a gate copy's clock slew) and sign-off runs S60 to S69.
 
 4 Sign-off runs
 ===============
@@ -398,4 +433,24 @@ S56    L18                  whole lane, 1.25 GHz     59 min      PASS
 S57    L18 and T35          whole top, 1.25 GHz                  PASS
 S58    L18                  whole lane, 1.125 GHz                PASS
 S59    L18 and T35          whole top, 1.125 GHz                 PASS
+=====  ===================  =======================  ==========  ====================================
+
+The layouts of the flit-mode access check were judged by the runs
+below, each with ``--record``. Their failing items and the fixes are
+in ``flit_rules_layouts.rst``, section 5.
+
+=====  ===================  =======================  ==========  ====================================
+Run    Layouts              Checks                   Wall time   Verdict
+=====  ===================  =======================  ==========  ====================================
+S60    L19                  whole lane, 1.25 GHz     n/r         FAIL, ``ir`` alone
+S61    L20                  whole lane, 1.25 GHz     n/r         PASS
+S62    L20 and T38          whole top, 1.25 GHz      stopped     FAIL, ``drc`` (``M4.S.2``)
+S63    L21                  whole lane, 1.25 GHz     20 min      PASS
+S64    L21 and T39          whole top, 1.25 GHz      22 min      FAIL, ``goals`` alone (logic power)
+S65    L21                  whole lane, 1.125 GHz    18 min      PASS
+S66    L21 and T39          whole top, 1.125 GHz     19 min 26   PASS
+S67    b12-L10              whole lane               stopped     FAIL, ``rebuilt`` (stale views)
+S68    b12-L10              whole lane, record       40 min 18   PASS
+                                                     (both)
+S69    b12-L10 and b12-T20  whole top, record                    PASS
 =====  ===================  =======================  ==========  ====================================

@@ -33,18 +33,18 @@ acs_lane_1250,wire_length_um,99071.6
 acs_lane_b12,bench_headers_per_cycle,2.749
 acs_lane_b12,bench_last_group_cycle,23299
 acs_lane_b12,bench_latency_cycles,12
-acs_lane_b12,cell_area_um2,2766
-acs_lane_b12,core_area_um2,5877.26
-acs_lane_b12,die_area_um2,6121.27
+acs_lane_b12,cell_area_um2,2747.15
+acs_lane_b12,core_area_um2,5895.45
+acs_lane_b12,die_area_um2,6139.93
 acs_lane_b12,excepted_endpoints,0
 acs_lane_b12,exceptions,7
-acs_lane_b12,hold_slack_ns,0.008141
+acs_lane_b12,hold_slack_ns,0.007043
 acs_lane_b12,period_ns,0.8
-acs_lane_b12,power_mw,17.3148
-acs_lane_b12,setup_slack_ns,0.021831
-acs_lane_b12,synth_cells,11669
+acs_lane_b12,power_mw,17.2598
+acs_lane_b12,setup_slack_ns,0.021073
+acs_lane_b12,synth_cells,11939
 acs_lane_b12,timed_endpoints,48031
-acs_lane_b12,wire_length_um,98457
+acs_lane_b12,wire_length_um,99126.4
 acs_top,bench_headers_per_cycle,2.447
 acs_top,bench_last_group_cycle,25213
 acs_top,bench_latency_cycles,12
@@ -81,16 +81,16 @@ acs_top_1250,wire_length_um,286785
 acs_top_b12,bench_headers_per_cycle,2.749
 acs_top_b12,bench_last_group_cycle,23299
 acs_top_b12,bench_latency_cycles,12
-acs_top_b12,cell_area_um2,2551.44
+acs_top_b12,cell_area_um2,2536.31
 acs_top_b12,core_area_um2,52703.1
 acs_top_b12,die_area_um2,52961.8
-acs_top_b12,excepted_endpoints,5724
+acs_top_b12,excepted_endpoints,5748
 acs_top_b12,exceptions,15
-acs_top_b12,hold_slack_ns,0.008251
+acs_top_b12,hold_slack_ns,0.008022
 acs_top_b12,max_delays_ns,18.8
 acs_top_b12,period_ns,0.8
-acs_top_b12,power_mw,147.417
-acs_top_b12,setup_slack_ns,0.020419
-acs_top_b12,synth_cells,9514
-acs_top_b12,timed_endpoints,32446
-acs_top_b12,wire_length_um,359319
+acs_top_b12,power_mw,146.848
+acs_top_b12,setup_slack_ns,0.02
+acs_top_b12,synth_cells,9320
+acs_top_b12,timed_endpoints,32494
+acs_top_b12,wire_length_um,354450
