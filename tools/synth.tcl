@@ -58,7 +58,13 @@ if {[llength $reset_muxes] > 0} {
 # ---- build ------------------------------------------------------------
 
 set_layout_estimate -figures {derate 0.05}
-synthesize -effort $::env(SYNTH_EFFORT) -stages $out_dir/stages
+# With SYNTH_TRIES above 1, so many builds are made from other seeds
+# and the best by the estimate stands (FLOW-047).
+set synth_args [list -effort $::env(SYNTH_EFFORT) -stages $out_dir/stages]
+if {[info exists ::env(SYNTH_TRIES)] && $::env(SYNTH_TRIES) ne "" && $::env(SYNTH_TRIES) > 1} {
+  lappend synth_args -tries $::env(SYNTH_TRIES)
+}
+synthesize {*}$synth_args
 
 # ---- results ------------------------------------------------------------
 
