@@ -381,35 +381,55 @@ if {[llength $latch_gates]} {
   estimate_parasitics -placement
   set register_mean [mean_clock_arrival $::env(CLOCK_PORT) slow]
 }
-foreach gate $latch_gates {
+# Hangs a lockup latch's gate copy on the net, from its nearest leaf up
+# to LATCH_GATE_LEVELS levels, that brings its latch nearest the mean.
+# Where the latch stays further from the mean than LATCH_GATE_TOLERANCE,
+# the nets above the HANG_LEAVES nearest leaves are tried as well: with
+# the nearest leaf's nets full, three gate copies of the top hung on
+# that leaf and put their latches 49 to 77 ps after the mean (layout
+# tries on the top's netlist of eight synthesis builds).
+proc hang_latch_gate {gate root register_mean} {
   set clock_pin [$gate findITerm $::env(GATE_CLOCK_PIN)]
-  set leaf [nearest_leaf_net $clock_pin $root]
   set probe [gate_probe $gate]
   set best ""
   set best_error 0
-  set net $leaf
-  for {set level 0} {$level < $::env(LATCH_GATE_LEVELS) && $net ne $root} {incr level} {
-    if {![hang_room $net] && $net ne $leaf} {
-      set above [tree_net_above $net $root 1]
-      if {$above eq $net} {
+  set tried {}
+  set leaves [list [nearest_leaf_net $clock_pin $root]]
+  set wide [expr {[info exists ::env(LATCH_GATE_TOLERANCE)] && $::env(LATCH_GATE_TOLERANCE) ne ""}]
+  for {set pass 0} {$pass < 2} {incr pass} {
+    if {$pass == 1} {
+      if {!$wide || $best_error <= $::env(LATCH_GATE_TOLERANCE)} {
         break
       }
-      set net $above
-      continue
+      set leaves [nearest_leaf_nets $clock_pin $root $::env(HANG_LEAVES)]
     }
-    $clock_pin disconnect
-    $clock_pin connect $net
-    estimate_parasitics -placement
-    set error [expr {abs([pin_arrival $probe slow] - $register_mean)}]
-    if {$best eq "" || $error < $best_error} {
-      set best $net
-      set best_error $error
+    foreach leaf $leaves {
+      set net $leaf
+      for {set level 0} {$level < $::env(LATCH_GATE_LEVELS) && $net ne $root} {incr level} {
+        if {(![hang_room $net] && $net ne $leaf) || $net in $tried} {
+          set above [tree_net_above $net $root 1]
+          if {$above eq $net} {
+            break
+          }
+          set net $above
+          continue
+        }
+        lappend tried $net
+        $clock_pin disconnect
+        $clock_pin connect $net
+        estimate_parasitics -placement
+        set error [expr {abs([pin_arrival $probe slow] - $register_mean)}]
+        if {$best eq "" || $error < $best_error} {
+          set best $net
+          set best_error $error
+        }
+        set above [tree_net_above $net $root 1]
+        if {$above eq $net} {
+          break
+        }
+        set net $above
+      }
     }
-    set above [tree_net_above $net $root 1]
-    if {$above eq $net} {
-      break
-    }
-    set net $above
   }
   $clock_pin disconnect
   $clock_pin connect $best
@@ -417,6 +437,10 @@ foreach gate $latch_gates {
   estimate_parasitics -placement
   puts [format "latch gate: %s on %s, latch at %.1f ps against the mean %.1f ps" \
     [$gate getName] [$best getName] [pin_arrival $probe slow] $register_mean]
+}
+
+foreach gate $latch_gates {
+  hang_latch_gate $gate $root $register_mean
 }
 
 # ---- late leaves ----------------------------------------------------
@@ -501,7 +525,12 @@ if {[info exists ::env(EARLY_LEAF_LIMIT)] && $::env(EARLY_LEAF_LIMIT) ne ""} {
   set register_mean [mean_clock_arrival $::env(CLOCK_PORT) slow]
   set target [expr {$register_mean - $::env(EARLY_LEAF_LIMIT) / 2.0}]
   set leaves [dict create]
-  foreach pin [all_registers -clock_pins -edge_triggered -rise_clock [get_clocks $::env(CLOCK_PORT)]] {
+  # Lockup latches count too: a leaf of segment-end latches alone came
+  # 21 ps before the mean, and the half cycle into one of them lost as
+  # much (layout tries on the top's netlist of eight synthesis builds).
+  set leaf_pins [concat [all_registers -clock_pins -edge_triggered -rise_clock [get_clocks $::env(CLOCK_PORT)]] \
+    [all_registers -clock_pins -level_sensitive]]
+  foreach pin $leaf_pins {
     set sink [sta::sta_to_db_pin $pin]
     set net [$sink getNet]
     if {[[[$sink getInst] getMaster] isBlock] || $net eq "NULL"} {
@@ -513,6 +542,7 @@ if {[info exists ::env(EARLY_LEAF_LIMIT)] && $::env(EARLY_LEAF_LIMIT) ne ""} {
     }
   }
   set delayed 0
+  set delayed_leaves {}
   dict for {name entry} $leaves {
     lassign $entry net arrival pin
     if {$register_mean - $arrival <= $::env(EARLY_LEAF_LIMIT) || $net eq $root || ![ungated_leaf $net $root]} {
@@ -531,9 +561,23 @@ if {[info exists ::env(EARLY_LEAF_LIMIT)] && $::env(EARLY_LEAF_LIMIT) ne ""} {
     }
     puts [format "early leaf: %s, registers %.1f ps before the mean, now %.1f ps, %d delay buffers" \
       $name [expr {$register_mean - $arrival}] [expr {$register_mean - $now}] $step]
+    if {$step > 0} {
+      lappend delayed_leaves $net
+    }
     incr delayed
   }
   puts "early leaves: $delayed delayed"
+
+  # A lockup latch's gate copy that hangs on a delayed leaf is hung
+  # again: the delay put two segment-end latches of the top 13 ps after
+  # its latest register, and they set the skew across the hierarchy
+  # (layout T39).
+  foreach gate $latch_gates {
+    set net [[$gate findITerm $::env(GATE_CLOCK_PIN)] getNet]
+    if {[lsearch -exact $delayed_leaves $net] >= 0} {
+      hang_latch_gate $gate $root $register_mean
+    }
+  }
 }
 
 # ---- arrivals on the built tree -----------------------------------------

@@ -5,6 +5,7 @@
 source $::env(FLOW_DIR)/common/util.tcl
 
 set ::clock_tree_built 1
+set ::final_constraints 1
 load_stage [stage_file eco odb] $::env(CORNERS)
 set_propagated_clock [all_clocks]
 

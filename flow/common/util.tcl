@@ -111,6 +111,33 @@ proc read_constraints {} {
     }
   }
 
+  # Each output of a hardened block is taken as late as its budget
+  # allows: the block's registers' mean clock arrival (its pin's arrival
+  # and its internal latency) plus the period, less the uncertainty and
+  # the budget, and less BLOCK_BUDGET_MARGIN for the derates, which the
+  # internal latency leaves out. Repair then keeps the level's share of
+  # each output within the block's budget, where the block's own early
+  # arrival hid the path: the top's share of hdr_out_slot came 28.6 ps
+  # over the lane's budget with 134 ps of slack on the lane's view
+  # (layout T39). These delays serve the flow alone: the final
+  # constraints, the views and the hand-off leave them out.
+  if {$::env(BLOCK_NAMES) ne "" && [info exists ::env(BLOCK_OUTPUT_BUDGETS)] && $::env(BLOCK_OUTPUT_BUDGETS) ne ""
+      && ![info exists ::views_only] && ![info exists ::final_constraints]} {
+    set clock   [get_clocks $::env(CLOCK_PORT)]
+    set period  [get_property $clock period]
+    set latency [block_clock_latency $::env(BLOCK_SLOW_LIB) 0]
+    foreach name $::env(BLOCK_NAMES) {
+      foreach inst [macro_instances $name] {
+        set reference [get_pins [$inst getName]/$::env(BLOCK_CLOCK_PIN)]
+        foreach {pattern budget} $::env(BLOCK_OUTPUT_BUDGETS) {
+          set delay [expr {$latency + $period - $::env(BLOCK_BUDGET_UNCERTAINTY) - $budget + $::env(BLOCK_BUDGET_MARGIN)}]
+          set_input_delay -clock $clock -max $delay -reference_pin $reference -add_delay \
+            [get_pins [$inst getName]/$pattern]
+        }
+      }
+    }
+  }
+
   # The platform estimates clock wires at 51 ohm/um, but the tree is
   # routed on M4 to M6, so it is estimated as M5.
   set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)

@@ -11,6 +11,12 @@ SDC_FILE               = $(TOP_SDC)
 SYNTH_SOURCES          = $(COMMON_RTL) $(sort $(wildcard rtl/lane/*.sv)) $(sort $(wildcard rtl/top/*.sv))
 SYNTH_BLACKBOXES       = acs_lane
 SYNTH_EFFORT           = high
+# The build hangs on the order in which synthesis meets the gates, so
+# that any edit of the text draws it anew: one edit of the TAP alone
+# took the top from 7,726 to 7,978 cells, and layout then added 331
+# repair buffers (layouts T35 and T39). Eight builds from other seeds
+# are made, and the best by the estimate stands.
+SYNTH_TRIES            = 8
 
 # ---- hardened lane ------------------------------------------------
 
@@ -135,8 +141,22 @@ BLOCK_BALANCE_STEPS    = 3
 # Sizes tried for the buffer that drives a lane's clock pin, once the
 # register tree has its delay
 BLOCK_DRIVER_CELLS     = $(foreach size,4 5 6f 8 10 12 16f,BUFx$(size)_ASAP7_75t_L)
-# Flavours tried for the buffers that feed a lane, on extracted wires
+# Flavours tried for the buffers that feed a lane, on extracted wires,
+# for up to three buffers ahead of its pin
 BLOCK_TRIM_FLAVOURS    = SL L R
+BLOCK_TRIM_CHAIN       = 3
+# A lane whose registers stay more than 5 ps before the mean with every
+# flavour takes this buffer ahead of its pin, and its flavours are set
+# again.
+BLOCK_TRIM_DELAY_LIMIT = 5
+BLOCK_TRIM_DELAY_CELL  = BUFx4_ASAP7_75t_L
+# The lane's output budgets in ps (specification, section 12.1), which
+# the flow holds the top's share of each lane output to, with 25 ps of
+# uncertainty and 10 ps for the derates
+BLOCK_OUTPUT_BUDGETS   = hdr_out_slot* 515 hdr_out_action* 515 hdr_out_egress* 515 hdr_out_reason* 515 \
+                         hdr_out_valid 545 bank_req_* 590 maint_rsp_* 560 bist_fail 545
+BLOCK_BUDGET_UNCERTAINTY = 25
+BLOCK_BUDGET_MARGIN    = 10
 GATE_CLOCK_PIN         = CLK
 GATE_OUTPUT_PIN        = GCLK
 SPLIT_ALL_GATES        = 1
@@ -159,6 +179,9 @@ LATE_GATE_PER_BUFFER   = 6
 LATE_GATE_TOLERANCE    = 10
 # A lockup latch gate may hang up to this many levels above its leaf.
 LATCH_GATE_LEVELS      = 3
+# A latch further than this from the mean has its gate tried on the
+# nets above the four nearest leaves as well.
+LATCH_GATE_TOLERANCE   = 15
 # Leaves whose registers come more than 20 ps after the mean are fed
 # from higher up, to keep the configuration port registers inside the
 # 40 ps of port skew at 800 ps on routed wires.
@@ -202,16 +225,16 @@ ROUTE_REPAIR_DESIGN    = 1
 ROUTING_ADJUSTMENT     = 0.1
 ECO_ROUNDS             = 3
 
-export DESIGN_NAME SYNTH_EFFORT LANE_NAME LANE_INSTANCE_FORMAT CORE_UTILIZATION \
+export DESIGN_NAME SYNTH_EFFORT SYNTH_TRIES LANE_NAME LANE_INSTANCE_FORMAT CORE_UTILIZATION \
        WIDTH_GRID EDGE_X NORTH_EDGE LANE_CHANNEL SOUTH_STRIP_MIN BANK_CHANNEL \
        BANK_ROW_GAP BAND_CELLS BANK_ROWS CORRIDOR_MIN DIE_WIDTH_MIN OUTLINE_ASPECT_MIN OUTLINE_ASPECT_MAX DIE_AREA_MAX SOUTH_MODULES SOUTH_CELLS MACRO_PIN_PITCH MACRO_HALO_X MACRO_HALO_Y LANE_HALO TAP_DISTANCE \
        PIN_REFERENCE_LEF MIN_ROUTING_LAYER \
        MIN_CLK_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_SINKS_PER_BUFFER \
        HOLD_BUFFERS_PER_FLOP SCAN_SEGMENTS SCAN_LANE_SEGMENTS SCAN_IN_PINS \
        SCAN_OUT_PINS SCAN_END_LOCKUP SCAN_EXCLUDE SHIFT_PERIOD PLACE_DENSITY PIN_SIDE_PORTS PLACE_ARGS SETUP_MARGIN PORT_BUFFER_AFTER_REPAIR \
-       CLOCK_WIRE_LAYER CLOCK_PORT CLOCK_PORTS MACRO_CLOCK_PIN MACRO_CLOCK_EARLY MACRO_CLOCK_TOLERANCE MACRO_CLOCK_STEPS BLOCK_BALANCE_TOLERANCE BLOCK_BALANCE_STEPS BLOCK_DRIVER_CELLS BLOCK_TRIM_FLAVOURS BLOCK_NAMES \
+       CLOCK_WIRE_LAYER CLOCK_PORT CLOCK_PORTS MACRO_CLOCK_PIN MACRO_CLOCK_EARLY MACRO_CLOCK_TOLERANCE MACRO_CLOCK_STEPS BLOCK_BALANCE_TOLERANCE BLOCK_BALANCE_STEPS BLOCK_DRIVER_CELLS BLOCK_TRIM_FLAVOURS BLOCK_TRIM_CHAIN BLOCK_TRIM_DELAY_LIMIT BLOCK_TRIM_DELAY_CELL BLOCK_OUTPUT_BUDGETS BLOCK_BUDGET_UNCERTAINTY BLOCK_BUDGET_MARGIN BLOCK_NAMES \
        BLOCK_CLOCK_PIN BLOCK_SLOW_LIB BLOCK_DRIVER_DELAY GATE_CLOCK_PIN \
        GATE_OUTPUT_PIN SPLIT_ALL_GATES LATE_GATE_PORTS LATE_GATE_CELL WIDE_GATE_PATTERNS WIDE_GATE_GROUP_SIZE LATE_GATE_GROUP_SIZE \
-       LATE_GATE_OFFSET LATE_GATE_BUFFERS LATE_GATE_PER_BUFFER LATE_GATE_TOLERANCE LATCH_GATE_LEVELS LATE_LEAF_LIMIT LATE_LEAF_PASSES EARLY_LEAF_LIMIT EARLY_LEAF_STEPS CTS_BUFFERS CTS_ROOT_BUFFER LATE_GATE_BUFFER MACRO_CLOCK_BUFFER \
+       LATE_GATE_OFFSET LATE_GATE_BUFFERS LATE_GATE_PER_BUFFER LATE_GATE_TOLERANCE LATCH_GATE_LEVELS LATCH_GATE_TOLERANCE LATE_LEAF_LIMIT LATE_LEAF_PASSES EARLY_LEAF_LIMIT EARLY_LEAF_STEPS CTS_BUFFERS CTS_ROOT_BUFFER LATE_GATE_BUFFER MACRO_CLOCK_BUFFER \
        CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MAX_SKEW TREE_DELAY_STEPS TREE_DELAY_TOLERANCE HANG_LIMIT HANG_LEAVES HOLD_MARGIN \
        ROUTE_REPAIR_DESIGN ROUTING_ADJUSTMENT ECO_ROUNDS

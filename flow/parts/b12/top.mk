@@ -62,3 +62,9 @@ HANG_LIMIT     = 8
 GATE_GROUP_BREAK = 20
 
 export GATE_GROUP_BREAK
+
+# ---- lane budgets -------------------------------------------------
+
+# The part's lane output budgets in ps (specification, section 14)
+BLOCK_OUTPUT_BUDGETS = hdr_out_slot* 535 hdr_out_action* 535 hdr_out_egress* 535 hdr_out_reason* 535 \
+                       hdr_out_valid 580 bank_req_* 595 maint_rsp_* 560 bist_fail 570
