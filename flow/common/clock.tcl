@@ -525,11 +525,15 @@ if {[info exists ::env(EARLY_LEAF_LIMIT)] && $::env(EARLY_LEAF_LIMIT) ne ""} {
   set register_mean [mean_clock_arrival $::env(CLOCK_PORT) slow]
   set target [expr {$register_mean - $::env(EARLY_LEAF_LIMIT) / 2.0}]
   set leaves [dict create]
-  # Lockup latches count too: a leaf of segment-end latches alone came
-  # 21 ps before the mean, and the half cycle into one of them lost as
-  # much (layout tries on the top's netlist of eight synthesis builds).
-  set leaf_pins [concat [all_registers -clock_pins -edge_triggered -rise_clock [get_clocks $::env(CLOCK_PORT)]] \
-    [all_registers -clock_pins -level_sensitive]]
+  # With EARLY_LEAF_LATCHES, lockup latches count too: a leaf of
+  # segment-end latches alone came 21 ps before the mean, and the half
+  # cycle into one of them lost as much (layout tries on the top's
+  # netlist of eight synthesis builds).
+  set latches [expr {[info exists ::env(EARLY_LEAF_LATCHES)] && $::env(EARLY_LEAF_LATCHES) eq "1"}]
+  set leaf_pins [all_registers -clock_pins -edge_triggered -rise_clock [get_clocks $::env(CLOCK_PORT)]]
+  if {$latches} {
+    set leaf_pins [concat $leaf_pins [all_registers -clock_pins -level_sensitive]]
+  }
   foreach pin $leaf_pins {
     set sink [sta::sta_to_db_pin $pin]
     set net [$sink getNet]
@@ -568,11 +572,11 @@ if {[info exists ::env(EARLY_LEAF_LIMIT)] && $::env(EARLY_LEAF_LIMIT) ne ""} {
   }
   puts "early leaves: $delayed delayed"
 
-  # A lockup latch's gate copy that hangs on a delayed leaf is hung
-  # again: the delay put two segment-end latches of the top 13 ps after
-  # its latest register, and they set the skew across the hierarchy
-  # (layout T39).
-  foreach gate $latch_gates {
+  # With EARLY_LEAF_LATCHES, a lockup latch's gate copy that hangs on a
+  # delayed leaf is hung again: the delay put two segment-end latches of
+  # the top 13 ps after its latest register, and they set the skew
+  # across the hierarchy (layout T39).
+  foreach gate [expr {$latches ? $latch_gates : {}}] {
     set net [[$gate findITerm $::env(GATE_CLOCK_PIN)] getNet]
     if {[lsearch -exact $delayed_leaves $net] >= 0} {
       hang_latch_gate $gate $root $register_mean

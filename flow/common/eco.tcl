@@ -104,7 +104,8 @@ if {$::env(BLOCK_NAMES) ne "" && $::env(BLOCK_TRIM_FLAVOURS) ne ""} {
   set early {}
   foreach name $::env(BLOCK_NAMES) {
     foreach inst [macro_instances $name] {
-      if {[trim_block $inst $root $register_mean $register_fall] < -$::env(BLOCK_TRIM_DELAY_LIMIT)} {
+      set offset [trim_block $inst $root $register_mean $register_fall]
+      if {$::env(BLOCK_TRIM_DELAY_LIMIT) ne "" && $offset < -$::env(BLOCK_TRIM_DELAY_LIMIT)} {
         lappend early $inst
       }
     }
