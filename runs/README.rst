@@ -12,15 +12,16 @@ Fornacite-ACS runs to GDS
 The lane partition and the top were taken from placement through the
 clock tree, global and detailed routing, a repair round on extracted
 wires, and the GDS merge. The pictures below show the final layouts
-of the eight-bank part, lane L21 and top T39, without their supply
+of the eight-bank part, lane L21 and top T43, without their supply
 straps. Those of release 2.1 (``acs_lane_final.png`` and
-``acs_top_final.png``) stay beside them.
+``acs_top_final.png``) and that of top T39 (``acs_top_t39.png``) stay
+beside them.
 
 .. image:: acs_lane_l21.png
    :alt: Routed lane partition L21, 140.4 x 43.2 um
 
-.. image:: acs_top_t39.png
-   :alt: Routed top T39 with four lanes and eight banks, 172.4 x 257.0 um
+.. image:: acs_top_t43.png
+   :alt: Routed top T43 with four lanes and eight banks, 172.4 x 257.0 um
 
 2 Runs
 ======
@@ -238,7 +239,23 @@ b12-L9   lane   late leaves past 10 ps, three searches,       final       +25.4 
 b12-T19  top    on b12-L9                                     final       +12.9    0          +5.9     n/r       n/r      n/r
 b12-L10  lane   SRAM at 39.744 um                             final       +21.0    0          +7.0     n/r       0        2747.1
 b12-T20  top    on b12-L10, gate groups end at 20 um steps    final       +16.3    0          +8.0     n/r       0        2536.3
+T40      top    on L21, best of eight synthesis builds,       final       +24.1    0          n/r      n/r       0        n/r
+                latch gates hung again after early leaves,
+                early lanes take a delay buffer
+T41      top    latch-gate search over four leaves            final       0.0      0          n/r      n/r       0        n/r
+T42      top    lockup latches among the early leaves         final       +18.8    0          n/r      n/r       0        n/r
+T43      top    lane outputs timed at their budgets           final       +10.5    0          +8.9     n/r       0        2126.4
+b12-T21  top    on b12-L10 with T43's settings (trial)        final       -31.8    -313.3     n/r      n/r       0        n/r
 =======  =====  ============================================  ==========  =======  =========  =======  ========  =======  ===========
+
+Layouts T40 to T43 and the trial b12-T21 mend the eight-bank top's
+logic power, skew across the hierarchy and share of ``hdr_out_slot``.
+Their record is the run record *Eight-bank top T43: logic power, skew
+and the lanes' output shares*. WNS is the flow's own figure at SS
+after the eco stage for T40 to T42 and after the spare-cell stage for
+T43 and b12-T21. T41's
+0.0 ps is a path into the lockup latch ``scan_lockup_9_end`` that
+borrows at 800 ps. Hold and cell area of T43 are sign-off's.
 
 3 Records
 =========
@@ -271,6 +288,10 @@ The runs that decided something have a record of their own:
   flit-mode access check, the failures on the way (input pin buffer,
   drop and DRC at the SRAM's edge, the twelve-bank lane's port skew and
   a gate copy's clock slew) and sign-off runs S60 to S69.
+* ``top_t43.rst``: the eight-bank top's logic power, skew across the
+  hierarchy and share of ``hdr_out_slot`` traced to their causes and
+  mended (layouts T40 to T43, trial b12-T21), with sign-off runs S70
+  to S74.
 
 4 Sign-off runs
 ===============
@@ -453,4 +474,17 @@ S67    b12-L10              whole lane               stopped     FAIL, ``rebuilt
 S68    b12-L10              whole lane, record       40 min 18   PASS
                                                      (both)
 S69    b12-L10 and b12-T20  whole top, record                    PASS
+S70    L21 and T43          whole top, 1.25 GHz      20 min 56   FAIL, ``levels`` (lane GDS not yet
+                                                                 judged) and ``goals`` (stale pending
+                                                                 row)
+S71    L21                  whole lane, 1.25 GHz     66 min 27   PASS
+                                                     (all four)
+S72    L21 and T43          whole top, 1.25 GHz                  PASS
+S73    L21                  whole lane, 1.125 GHz                PASS
+S74    L21 and T43          whole top, 1.125 GHz                 PASS
 =====  ===================  =======================  ==========  ====================================
+
+Runs S70 to S74 judged top T43 with ``--record``; S71 to S74 are one
+``make signoff-part PART=b8`` with the own checks. Their record is the
+run record *Eight-bank top T43: logic power, skew and the lanes'
+output shares*, section 5.

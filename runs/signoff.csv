@@ -48,36 +48,36 @@ acs_lane_b12,wire_length_um,99126.4
 acs_top,bench_headers_per_cycle,2.447
 acs_top,bench_last_group_cycle,25213
 acs_top,bench_latency_cycles,12
-acs_top,cell_area_um2,2154.27
+acs_top,cell_area_um2,2126.42
 acs_top,core_area_um2,44073.9
 acs_top,die_area_um2,44305.5
-acs_top,excepted_endpoints,4836
+acs_top,excepted_endpoints,4844
 acs_top,exceptions,15
-acs_top,hold_slack_ns,0.008241
+acs_top,hold_slack_ns,0.008858
 acs_top,max_delays_ns,18.8888
 acs_top,period_ns,0.8888
-acs_top,power_mw,109.247
-acs_top,setup_slack_ns,0.123602
-acs_top,synth_cells,7966
-acs_top,timed_endpoints,29237
-acs_top,wire_length_um,286785
+acs_top,power_mw,108.978
+acs_top,setup_slack_ns,0.102645
+acs_top,synth_cells,7708
+acs_top,timed_endpoints,29241
+acs_top,wire_length_um,292498
 acs_top_1250,bench_headers_per_cycle,2.447
 acs_top_1250,bench_last_group_cycle,25213
 acs_top_1250,bench_latency_cycles,12
-acs_top_1250,cell_area_um2,2154.27
+acs_top_1250,cell_area_um2,2126.42
 acs_top_1250,core_area_um2,44073.9
 acs_top_1250,die_area_um2,44305.5
-acs_top_1250,excepted_endpoints,4836
+acs_top_1250,excepted_endpoints,4844
 acs_top_1250,exceptions,15
-acs_top_1250,hold_slack_ns,0.008241
-acs_top_1250,logic_power_mw,8.32994
+acs_top_1250,hold_slack_ns,0.008858
+acs_top_1250,logic_power_mw,8.03441
 acs_top_1250,max_delays_ns,18.8
 acs_top_1250,period_ns,0.8
-acs_top_1250,power_mw,121.195
-acs_top_1250,setup_slack_ns,0.034802
-acs_top_1250,synth_cells,7966
-acs_top_1250,timed_endpoints,29237
-acs_top_1250,wire_length_um,286785
+acs_top_1250,power_mw,120.895
+acs_top_1250,setup_slack_ns,0.013845
+acs_top_1250,synth_cells,7708
+acs_top_1250,timed_endpoints,29241
+acs_top_1250,wire_length_um,292498
 acs_top_b12,bench_headers_per_cycle,2.749
 acs_top_b12,bench_last_group_cycle,23299
 acs_top_b12,bench_latency_cycles,12
