@@ -676,7 +676,9 @@ section 8).
        beside release 2.0's figures over the window (13.04 and 9.63 mW,
        0.407% and 1.904% at 800 ps). Release 2.1 gives 10.64 and
        8.19 mW, 0.374% and 1.671% at 800 ps (S46, S47), and 9.59 and
-       7.39 mW, 0.337% and 1.506% at 888.8 ps (S48, S49).
+       7.39 mW, 0.337% and 1.506% at 888.8 ps (S48, S49). The layouts
+       of the flit-mode access check gave the top 8.33 mW on T39 (S64)
+       and 8.03 mW on T43 (S72), with the lane at 10.93 mW on L21.
    * - P5
      - Release 2.0 reached 92.9 ps of skew only with six delay buffers
        at each bank clock pin and delayed early leaves (103.0 ps on T19
@@ -689,7 +691,10 @@ section 8).
      - Flat skew at SS and FF on every candidate layout. On the release
        layouts it is 75.7 and 76.2 ps at SS and 43.9 and 47.7 ps at FF.
        Trial layouts were judged by sign-off's ``clocks`` item at the
-       top and not by flat skew.
+       top and not by flat skew. On the layouts of the flit-mode access
+       check it was 85.0 and 98.4 ps at SS on L21 and T39, past the
+       95 ps, and is 73.8 and 82.5 ps at SS and 55.0 and 62.0 ps at FF
+       on L21 and T43.
    * - E1
      - Released at stage 11 with release 2.0's four entries, the queue
        overflows when a header launches its request while four others

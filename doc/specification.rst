@@ -35,7 +35,7 @@ This document describes the design as the tree builds it: release
 workload power of release 2.0, with the access check corrected for
 PCIe 6.0 flit mode and the TAP updated on the falling edge of ``tck``
 (Fornacite-ACS interface specification, sections 2.3 to 3.4 and 7.2).
-Those corrections were laid out again as lane L21 and top T39, which
+Those corrections were laid out again as lane L21 and top T43, which
 are not a release yet. The design keeps the outline, pins and supply
 pins of releases 1.2, 2.0 and 2.1, so that it takes their place in the
 switch. Release 2.1 had the function of release 2.0 cycle for cycle at
@@ -672,15 +672,19 @@ six such loads.
    higher in the tree and take their delay buffers again. With at most
    three, six of the eight banks landed 27 to 62 ps before the mean,
    which is why step 3 allows six.
-#. Lockup latch gates are hung where their latches meet the mean, and
-   leaves whose registers or lockup latches come more than 20 ps after
-   the mean are fed from higher up.
-#. A leaf whose earliest register comes more than 10 ps before the
-   mean takes up to three delay buffers ahead of its driver, aimed at
-   5 ps before the mean. A leaf beside the root comes early once the
-   register tree's delay stands ahead of the others, and an early
+#. Lockup latch gates are hung where their latches meet the mean,
+   among the nets up to three levels above the nearest leaf, and above
+   the four nearest leaves where the latch would stay more than 15 ps
+   from the mean. Leaves whose registers or lockup latches come more
+   than 20 ps after the mean are fed from higher up.
+#. A leaf whose earliest register or lockup latch comes more than
+   10 ps before the mean takes up to three delay buffers ahead of its
+   driver, aimed at 5 ps before the mean, and the latch gates on a
+   delayed leaf are hung again. A leaf beside the root comes early once
+   the register tree's delay stands ahead of the others, an early
    register at the end of a port path leaves that path less of its
-   budget.
+   budget, and an early segment-end latch shortens the half cycle into
+   it.
 
 A lane's latency is the mean arrival at its registers, midway between
 early and late, that the lane's views stage measures at each corner
@@ -699,7 +703,20 @@ set to the flavour (SLVT, LVT or RVT) that brings the lane's registers
 nearest the top's on the extracted wires, as the mean of the rising
 and the falling edge. The top's deeper tree comes about 23 ps later on
 the falling edge than on the rising one, and a lane about 10 ps. A
-flavour keeps the footprint and pins, so no wire changes.
+flavour keeps the footprint and pins, so no wire changes. A lane that
+stays more than 5 ps before the mean with every flavour takes a BUFx4
+between its last feed buffer and its pin, which is placed, routed and
+extracted before the flavours are set again; on layout T43 lane 0,
+whose feed is the longest, took one.
+
+From the placement on, the top's flow times each lane output at the
+latest arrival that the lane's budget allows (section 12.1): the
+lane's registers' mean arrival, which is the pin's clock arrival and
+the lane's latency, plus the period, less the 25 ps of setup
+uncertainty, the budget and 10 ps for the derates that the latency
+leaves out. Timed by the lane's views alone, a lane output that the
+lane drives early leaves the top's path slack, and the top's share can
+exceed the budget that a later lane would use.
 
 After the tree, setup repair on both levels aims 10 ps past each miss
 (``SETUP_MARGIN``), to cover differences between the router's
@@ -1341,36 +1358,36 @@ minimum delay is 0 but that of ``scan_in``.
 levels flat at SS and gives the top's share of each port group. For an
 input it is the latest arrival at the lane pin, and for an output the
 time that the top needs after the lane pin, both counted from the
-lanes' mean clock arrival (329.8 ps on release 2.1's layouts). The
-budgets, the top's share on release 2.1's layouts and the lane's own
-slack at that budget are listed below. The slack is that of the worst
-path of each group in layout L18 alone, routed, at SS and 800 ps, with
-the lane's resolved hand-off constraints of the mode ``func``
-(``capture`` for ``scan_in``), as ``make lane-port-slack`` gives it.
+lanes' mean clock arrival (381.5 ps on layouts L21 and T43). The
+budgets, the top's share on those layouts and the lane's own slack at
+that budget are listed below. The slack is that of the worst path of
+each group in layout L21 alone, routed, at SS and 800 ps, with the
+lane's resolved hand-off constraints of the mode ``func`` (``capture``
+for ``scan_in``), as ``make lane-port-slack`` gives it.
 
 =================================  =========  ===========  =================  =================
 Ports                              Direction  Budget (ps)  Top's share (ps)   Lane slack (ps)
 =================================  =========  ===========  =================  =================
-``hdr_in_valid``                   in         545          495.4              +21.1
-``hdr_in_slot``                    in         505          493.7              +45.9
-``hdr_out_ready``                  in         530          521.5              +24.7
-``bank_rsp_data``                  in         580          574.3              +28.9
-``bank_rsp_valid``                 in         580          452.9              +37.8
-``front_hold``                     in         405          263.2              +51.9
-``back_hold``                      in         405          351.0              +87.7
-``maint_*``                        in         520          478.9              +57.5
-``rst_n``                          in         500          230.1              +98.4
-``cfg_*``                          in         500          465.7              +94.0
-``bist_*``                         in         500          510.7              +96.0
-``hdr_out_valid``                  out        545          496.0              +65.9
-``hdr_out_slot``                   out        515          518.6              +50.8
-``hdr_out_action``                 out        515          453.5              +87.4
-``hdr_out_egress``                 out        515          457.7              +102.3
-``hdr_out_reason``                 out        515          457.2              +64.9
-``bank_req_*``                     out        590          571.0              +40.8
-``maint_rsp_*``                    out        560          499.1              +47.2
-``bist_fail``                      out        545          443.8              +54.9
-``scan_in`` at speed               in         300 to 545   523 (trial)        +79.5
+``hdr_in_valid``                   in         545          492.3              +55.1
+``hdr_in_slot``                    in         505          487.4              +45.4
+``hdr_out_ready``                  in         530          505.1              +26.8
+``bank_rsp_data``                  in         580          530.8              +30.9
+``bank_rsp_valid``                 in         580          391.8              +33.8
+``front_hold``                     in         405          274.7              +30.1
+``back_hold``                      in         405          270.2              +40.4
+``maint_*``                        in         520          433.7              +34.3
+``rst_n``                          in         500          293.9              +90.0
+``cfg_*``                          in         500          429.7              +95.1
+``bist_*``                         in         500          425.9              +87.3
+``hdr_out_valid``                  out        545          449.4              +34.5
+``hdr_out_slot``                   out        515          485.2              +15.4
+``hdr_out_action``                 out        515          450.3              +70.0
+``hdr_out_egress``                 out        515          451.5              +101.5
+``hdr_out_reason``                 out        515          449.9              +59.9
+``bank_req_*``                     out        590          523.5              +32.6
+``maint_rsp_*``                    out        560          457.1              +45.3
+``bist_fail``                      out        545          482.7              +63.3
+``scan_in`` at speed               in         300 to 545   523 (trial)        +78.9
 =================================  =========  ===========  =================  =================
 
 The valid bits of ``hdr_out_*`` also return through the top's
@@ -1396,16 +1413,16 @@ Each budget was set between the top's share and what the lane needs,
 which is its budget plus its slack. A trial at release 1.2's budgets
 gave the first shares, and the budgets were set again in two rounds
 for release 2.0. Release 2.1 moved ``bist_fail`` from 500 to 545 ps,
-above its share of 539.6 ps in release 2.0. On release 2.1's layouts
-two shares exceed their budgets: ``hdr_out_slot`` by 3.6 ps, because
-the narrower lane leaves more wire between its east pins and the
-top's, and ``bist_*`` by 10.7 ps (433.2 ps in release 2.0), at
-``bist_addr[1]`` of lane 0. There the top's wire from the table
-loader's address multiplexer to the lane takes 335.2 ps through eight
-repeaters, against 189.3 ps through four in release 2.0. The lane
-has +50.8 and +96.0 ps on those paths at its budgets, so it meets the
-top's share with margin, and flat timing meets both paths. The
-budgets were not moved, because that rebuilds both levels.
+above its share of 539.6 ps in release 2.0. The top's flow times each
+lane output at the latest arrival that its budget allows (section 6.1),
+so that repair holds the top's share of every lane output within the
+lane's budget; the final constraints, the views and the hand-off leave
+those delays out. On release 2.1's layouts, whose flow timed the
+outputs by the lane's views alone, the shares of ``hdr_out_slot`` and
+``bist_*`` exceeded their budgets by 3.6 and 10.7 ps, and on layout T39
+that of ``hdr_out_slot`` by 28.6 ps. The lane's inputs are not held so
+by the flow, and on L21 and T43 every input share is inside its
+budget, ``hdr_out_ready`` with the least room (24.9 ps).
 
 Release 1.2's budgets were derived for 888.8 ps, from estimates split
 between the levels and, for ``hdr_out_ready``, from flat timing of
@@ -1434,10 +1451,11 @@ far earlier (Fornacite-ACS design review, row G6).
    register. At 800 ps it has 375 ps inside the block, against
    463.8 ps at 888.8 ps (section 6.2), and the lane's budget rests on
    the top's measured share (section 12.1).
-#. The top's shares of ``hdr_out_slot`` and ``bist_*`` exceed the
-   lane's budgets by 3.6 and 10.7 ps (section 12.1). Flat timing meets
-   both paths, and any change to the top's east pins or BIST wiring
-   must be checked there.
+#. The top's flow holds its share of each lane output within the
+   lane's budget, but not its share of the lane's inputs (section
+   12.1). On layouts L21 and T43 ``hdr_out_ready`` has the least room,
+   24.9 ps, and any change to the top's pins or BIST wiring must be
+   checked with ``make lane-budgets``.
 #. The gates of release 2.1 add three enables on ``back_hold`` and one
    on ``front_hold`` in every lane (section 4.8). In release 2.0 those
    inputs had +58.6 and +39.3 ps at their 405 ps budgets, and in
