@@ -193,6 +193,16 @@ S73    L21          ``acs_lane``                    PASS
 S74    L21 and T43  ``acs_top``                     PASS
 =====  ===========  ==================  ==========  ==============================================
 
+``make handoff`` on T43 failed one step, the comparison of the top's
+timing models with the routed top (``model-timing``): at
+``cfg_req_valid`` the slow and typical models read hold 2.5 and 2.9 ps
+more optimistic than the routed top, against the 1.0 ps allowed. The
+routed top's worst hold there runs through a hold buffer to
+``u_cfg_decoder.expect_data`` (+65.2 ps at SS), and the slow model
+gives that of ``u_cfg_decoder.ready`` (+67.7 ps). T39, rebuilt from
+commit 6fdcf22 to its digest, passed the comparison at every corner.
+The cause in the view writer was not traced.
+
 The pending row of the logic-power goal was removed after S70. S72's
 DRC draw took 94 of the top's 468 windows and S71's 36 of the lane's
 75. The mutant survivors are those of the earlier runs,
