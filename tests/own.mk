@@ -461,7 +461,8 @@ model-timing-bad: model-timing
 
 SDC_READ_DIR   := $(OWN_DIR)/sdc_read
 SDC_READ_MODES := func shift capture bist
-SDC_READ_GRADES := 1250 1125
+# The twelve-bank part hands off at 1.25 GHz alone.
+SDC_READ_GRADES := 1250 $(if $(filter b8,$(PART)),1125)
 
 # $(1) level, $(2) corner libraries, $(3) SDC, $(4) log
 define sdc_read
