@@ -529,7 +529,8 @@ View           File                            Content
 GDS            ``acs_top.gds``                 layout with the lanes' GDS merged in
 abstract       ``acs_top.lef``                 pins and supply straps of sections 2
                                                and 3, with all layers obstructed
-timing model   ``acs_top_<corner>.lib``        Liberty view of one corner
+timing model   ``acs_top_<corner>.lib``        Liberty view of one corner, for
+                                               every mode (section 7.3)
 clock latency  ``acs_top_<corner>.latency``    mean register arrival of each clock
                                                edge (section 5.2)
 netlist        ``acs_top.v``                   final netlist of the routed layout
@@ -603,6 +604,22 @@ section 5.4 from the ideal ``clk`` edge plus the mean insertion delay
 of section 5.2, since the model has no register to refer to, and both
 leave the port drivers out, as the model was written without them.
 
+The views stage writes each corner's model once in each mode, under
+that mode's case values on ``scan_en`` and ``scan_mode``, and joins
+them into one. The model holds the functional mode's arcs, and adds
+from the test modes the arcs that only they time: those of ``scan_en``
+in shift mode, and those of ``rst_n`` through the scan-mode reset
+bypass to ``in_ready``, ``cfg_req_ready``, ``out_valid`` and
+``cfg_rsp_valid``. Where modes share an arc, each table takes the
+worse of their values. ``scan_mode`` is held in every mode and has no
+arc. In the functional mode the longest clock-to-output of those seven
+outputs starts at the core reset synchronizer, which ``scan_mode``
+bypasses, so in shift and capture mode the model reads them 31 to
+154 ps late at SS and 23 to 112 ps late at FF. Timed as ``make
+model-timing`` times it, but with each mode's hand-off constraints
+(``TOP_HANDOFF_SDC``), no data port of the model reads more than
+1.0 ps optimistic in any mode at any corner on layout T43.
+
 The model's delay arcs are nominal for their corner, while its setup
 and hold arcs already hold the block's 5% on-chip variation. The level
 above must therefore apply its own derate of 0.95 early and 1.05 late
@@ -622,15 +639,15 @@ FF      -3.5 to 0.0        -4.3 to 0.0        -0.5 to +0.1      -0.4 to 0.0
 ======  =================  =================  ================  =================
 
 The largest pessimism was at ``cfg_req_valid`` at every corner. The
-differences of release 2.0 (``make handoff`` on the release build) are
+differences on layout T43 (``make handoff`` at commit 17f035f) are
 listed below in the same way.
 
 ======  =================  =================  ================  =================
 Corner  Setup at inputs    Hold at inputs     Outputs, late     Outputs, early
 ======  =================  =================  ================  =================
-SS      -0.9 to +0.4       0.0 to 0.0         -1.1 to +0.2      -0.8 to -0.1
-TT      -0.5 to +0.3       0.0 to 0.0         -0.6 to +0.2      -0.4 to 0.0
-FF      -0.5 to +0.2       0.0 to 0.0         -0.6 to +0.1      -0.4 to 0.0
+SS      -0.8 to 0.0        0.0 to 0.0         -0.8 to +0.1      -0.8 to 0.0
+TT      -0.5 to 0.0        0.0 to 0.0         -0.6 to -0.1      -0.5 to 0.0
+FF      -0.4 to 0.0        0.0 to 0.0         -0.6 to +0.1      -0.4 to 0.0
 ======  =================  =================  ================  =================
 
 The check fails where the model is more than 1.0 ps optimistic or more
@@ -640,11 +657,10 @@ are reported but not held to these bounds, because their constraints
 model's recovery arc, which already holds that latency. In release 1.2
 the model read ``rst_n`` 707 to 861 ps tighter than the routed top
 (slack -106.7 ps at SS against +753.8 ps), and ``trst_n`` 32 to 52 ps
-looser (+7,867 ps against +7,815 ps at SS). In release 2.0 it read
-``rst_n`` 679 to 809 ps tighter and ``trst_n`` 34 to 55 ps looser. The
-level above must therefore
-time both resets from its own reset constraints, and not from the
-model's arcs.
+looser (+7,867 ps against +7,815 ps at SS). On T43 it reads ``rst_n``
+705 to 872 ps tighter and ``trst_n`` 46 to 76 ps looser. The level
+above must therefore time both resets from its own reset constraints,
+and not from the model's arcs.
 
 8 Spare cells
 =============

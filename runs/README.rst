@@ -292,6 +292,10 @@ The runs that decided something have a record of their own:
   hierarchy and share of ``hdr_out_slot`` traced to their causes and
   mended (layouts T40 to T43, trial b12-T21), with sign-off runs S70
   to S74.
+* ``timing_models_by_mode.rst``: the top's timing models read hold at
+  ``cfg_req_valid`` optimistic, because the views stage left the scan
+  controls free; models written by mode and joined, with the hand-off
+  of both parts and sign-off runs S75 to S80.
 
 4 Sign-off runs
 ===============
@@ -482,9 +486,21 @@ S71    L21                  whole lane, 1.25 GHz     66 min 27   PASS
 S72    L21 and T43          whole top, 1.25 GHz                  PASS
 S73    L21                  whole lane, 1.125 GHz                PASS
 S74    L21 and T43          whole top, 1.125 GHz                 PASS
+S75    L21                  whole lane, 1.25 GHz     51 min 34   PASS
+                                                     (all four)
+S76    L21 and T43          whole top, 1.25 GHz                  PASS
+S77    L21                  whole lane, 1.125 GHz                PASS
+S78    L21 and T43          whole top, 1.125 GHz                 PASS
+S79    b12-L10              whole lane, record       26 min 20   PASS
+                                                     (both)
+S80    b12-L10 and b12-T20  whole top, record                    PASS
 =====  ===================  =======================  ==========  ====================================
 
 Runs S70 to S74 judged top T43 with ``--record``; S71 to S74 are one
 ``make signoff-part PART=b8`` with the own checks. Their record is the
 run record *Eight-bank top T43: logic power, skew and the lanes'
-output shares*, section 5.
+output shares*, section 5. Runs S75 to S80 judged the same layouts
+again, with the top's timing models written by mode, as one ``make
+signoff-part`` of each part with ``--record`` and the own checks.
+Their record is the run record *Timing models written by mode: T43
+and b12-T20*.
